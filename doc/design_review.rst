@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the plan
+alone, by working concrete cases through it. Every finding below came with a
+failing case, and the plan was fixed before the RTL was written. The table keeps
+the result. Bench runs are named by level and test (for example "slice
+``reset_core``"). Layout and sign-off runs come with the first full pass, after
+the first trial netlist, and are marked *not yet run*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - Four-phase row handshake: grant at edge 0, capture at 2, grant low at 3,
+       strobe seen low at 5, next grant at 6 or 7. Two half-rows per seven
+       cycles (0.29 a cycle) against one every two.
+     - serious
+     - Two-phase grant and strobe with one synchronizer crossing per row. Next
+       grant two cycles after capture, capture register released when the
+       second half issues, so a row every 4 cycles.
+     - slice ``full_rate``, ``FIGURE half_rows_per_kcycle`` (goal at least 500)
+   * - R2
+     - FIFO of 16 with 13 held and ``sev_ready`` low. A row is granted at
+       13 + 2, and while its second half sits in the decision register the rule
+       sees 14 + 2 and grants again, which needs entries 16 and 17. The same gap
+       lets ``sev_wm`` jump to ``time_now`` before a half-row with an older
+       timestamp, which then overtakes at the leaf.
+     - serious
+     - A row keeps its two-entry reservation, and its timestamp stays the
+       watermark floor, until its last half is written or discarded.
+     - slice ``reservation``, top ``order``, merge model (``make model``)
+   * - R3
+     - The event-port buffer sits 20 um from the clock pin and is clocked in
+       under 100 ps while slice flops see 460 to 520 ps. Skew exceeds 400 ps
+       against 100.
+     - serious
+     - The top's flops are clocked at slice depth from taps at the slice-pin
+       level with matched local trees, and the corner buffer gets a matched
+       branch. The clock budget has a row for them.
+     - own script for flat insertion and skew at SS and FF, sign-off hold on
+       top-to-slice paths, *not yet run*
+   * - R4
+     - Toggle crossing for configuration. After one ring write the toggle is 1,
+       a ring reset clears it and the core reloads defaults. After two writes,
+       or a write during a core reset, the core misses the value.
+     - serious
+     - Four-phase request and acknowledge with held data. Each reset clears
+       only its own side, a falling request never loads, and every register is
+       resent after a core reset before the initialization pass and the first
+       grant.
+     - slice ``reset_core`` and ``reset_ring``, top ``reset_core`` and
+       ``reset_ring`` (odd and even number of writes, a write during a core
+       reset)
+   * - R5
+     - Grant toggled at cycle n, core reset at n + 1, strobe 30 ns later. The
+       capture rule takes the row with the wrong group into banks that are
+       being initialized.
+     - serious
+     - Capture only with a grant outstanding, drop and count any other strobe.
+       After a core reset the synchronized strobe is the baseline and no grant
+       goes out until it has been quiet for 4,096 cycles, against the pixel
+       die's longest answer of 3,500. ``row_grant`` low in ``test_mode``.
+     - slice ``reset_core`` (reset one cycle after a grant, die answering 20,
+       100 and 3,000 cycles later), slice ``unsolicited``
+   * - R6
+     - Slice 3 holds ts 1,000, ``evt_ready`` is low for 40 ms and ``time_now``
+       reaches 41,000. Compared modulo 2^16 the stale head looks later, and a
+       new event from an idle slice leaves first.
+     - serious
+     - Nodes compare ages against ``time_now``, exact below 2^16 ticks. A sticky
+       status bit flags an event older than 2^15 ticks, and the interface
+       specification states the longest stall.
+     - top ``stall`` (short tick, ``evt_ready`` low for 2^15 + 8,000 ticks, then
+       traffic on an idle slice)
+   * - R7
+     - Column 64 (slice 1, tile 0) active, then an event at column 63 (slice 0,
+       tile 15) with its own tiles idle. An unsliced filter passes it and the
+       slices drop it. This affects 14 of 128 tile columns.
+     - serious
+     - None in the given storage. A slice holds only its own 2,048 tile words,
+       and mirroring both neighbors' edge columns costs 4,096 bits a slice,
+       outside the planned cell count. The strip-edge rule is specified, the
+       reference model follows it, and the README lists it as an open
+       deviation.
+     - top ``strip_edge`` (activity only across each of the seven strip edges)
+   * - R8
+     - A gated register's enable is 0 in reset, so its synchronous reset never
+       acts and the first decision is X in a four-state run. With the gates'
+       test enable held at 1, timing in ``shift`` clocks none of the gated flops
+       and their scan hops get no hold repair.
+     - serious
+     - Reset ORed into every gate's enable, test enable on ``scan_en`` alone.
+       The flow's constraints leave ``scan_en`` and ``test_mode`` free, and only
+       the sign-off modes fix them.
+     - own four-state reset run with no ring write. Sign-off hold in ``shift``
+       at the fast corner *not yet run*
+   * - R9
+     - At full rate the activity banks are busy every edge, so the scrubber
+       never gets a slot. An entry rewritten to exactly expired wraps after
+       ``16 - period`` coarse ticks, one tick at period 15.
+     - serious
+     - Period capped at 14. Refractory scrub on the three pairs a row leaves
+       free, activity write-back rewrites expired words, one stolen slot in 256
+       after an interval without progress, and the configuration bounds the
+       pass against the coarse tick. Initialization writes every entry.
+     - slice ``scrub`` (period 14 and 15 under traffic on other rows, one pixel
+       at t and t + 17 ticks, a tile row silent for over 2^16 ticks with a
+       short tick)
+   * - R10
+     - 33 mW a slice over 62 x 315 um is 1.7 W/mm2. With one feed point a bump
+       the top alone drops about 2.7%, against 2.5% for both levels.
+     - minor
+     - Static IR split as 0.5% slice and 2.0% top. Each bump is modelled as
+       feed points spread over its pad, bumps at most 50 um apart on each rail.
+     - top sign-off static IR per rail, *not yet run*
+   * - R11
+     - M7 is vertical in the technology LEF, so a horizontal trunk there runs
+       the wrong way.
+     - minor
+     - Trunk on M6, vertical drops on M7 and M5.
+     - layers of the routed trunk in the clock tree report, *not yet run*
+   * - R12
+     - Claim: insertion delay consumes the 590 ps and 470 ps port budgets.
+     - rejected
+     - Sign-off counts port budgets from the mean clock arrival at the port
+       registers, which must sit within 5% of the period of their mean.
+     - top timing of ``evt_*`` and ``row_grant*`` at SS, *not yet run*
+   * - R13
+     - Claim: the 10 ns ring budget fails in ``shift``.
+     - rejected
+     - The ring budget binds in ``func``. In ``shift`` the ring data ports reach
+       only scan muxes held by case analysis, and the team sets those delays.
+     - sign-off timing in ``shift`` at both levels, *not yet run*
+
+Writing the interface specification refined two of the fixes without changing
+the architecture:
+
+- R9: the rewrite of an entry can fall just before a coarse tick, so the scrub
+  bound counts ``15 - period`` whole ticks rather than ``16 - period``.
+- R5: a core reset returns every grant line to 0, and a line that was 1 falls.
+  The pixel die answers that fall like any grant, and the quiet time drops the
+  answer and counts it.

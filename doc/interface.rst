@@ -1,0 +1,663 @@
+Interface specification
+=======================
+
+The event readout sits on the logic die under the 512 x 512 pixel array. Eight
+identical slices (``evr_slice``) each read one 64-column strip, and slice ``k``
+serves columns ``64k`` to ``64k+63``. A slice arbitrates row requests from the
+pixel die, captures the granted row, filters its two 32-column halves and queues
+one 90-bit vector event for every half-row that keeps at least one pixel. The top
+(``evr_top``) holds the time base, merges the eight slice streams in timestamp
+order and sends them on a 96-bit valid/ready port to the chip's event formatter.
+A byte-wide register ring on its own clock configures the slices and the top and
+reads their status.
+
+This document gives what is seen at the ports and registers of both levels. The
+slice and top testbenches check the design against it.
+
+Clocks
+------
+
+============  ==========  ==========  =============================================
+clock         ``func``    ``shift``   description
+============  ==========  ==========  =============================================
+``clk``       1.176 ns    10 ns       core, 850 MHz
+``ring_clk``  20 ns       10 ns       register ring, asynchronous to ``clk``
+============  ==========  ==========  =============================================
+
+Every core port is sampled and driven at rising edges of ``clk``, and every ring
+port at rising edges of ``ring_clk``. ``row_req`` and ``row_strobe`` are
+asynchronous and pass two-flop synchronizers. In this document a cycle number
+such as ``c3`` names a rising edge of ``clk``.
+
+Slice ports
+-----------
+
+==================  ===  =====  ============  ===============================================
+port                dir  width  timing        description
+==================  ===  =====  ============  ===============================================
+``clk``             in   1                    core clock
+``rst_n``           in   1      async         core reset, active low
+``ring_clk``        in   1                    ring clock
+``ring_rst_n``      in   1      async         ring reset, active low
+``row_req``         in   64     async         one level per row group
+``row_grant``       out  64     ``clk``       one toggle per grant, from flops
+``row_sel``         in   3      bundled       row within the granted group
+``row_data``        in   128    bundled       bit ``2c`` column ``c`` ON, bit ``2c+1`` OFF
+``row_strobe``      in   1      async         one toggle per answered grant
+``time_now``        in   16     ``clk``       time base, registered at the input
+``sev_valid``       out  1      ``clk``       from a flop
+``sev_ready``       in   1      ``clk``
+``sev_data``        out  90     ``clk``       event word, from flops
+``sev_wm``          out  16     ``clk``       watermark, from flops
+``ring_in_data``    in   8      ``ring_clk``
+``ring_in_frame``   in   1      ``ring_clk``
+``ring_out_data``   out  8      ``ring_clk``  from flops
+``ring_out_frame``  out  1      ``ring_clk``  from flops
+``scan_en``         in   1                    scan shift enable, test enable of every clock gate
+``test_mode``       in   1                    bypasses the reset synchronizers, holds ``row_grant`` low
+``scan_in``         in   8                    core chains
+``scan_out``        out  8                    core chains
+``scan_ring_in``    in   1                    ring chain
+``scan_ring_out``   out  1                    ring chain
+==================  ===  =====  ============  ===============================================
+
+The scan chains are stitched in the layout, so in the RTL ``scan_out`` and
+``scan_ring_out`` are 0 and ``scan_in`` and ``scan_ring_in`` are unused.
+
+Top ports
+---------
+
+==================  ===  =====  ============  ===============================================
+port                dir  width  timing        description
+==================  ===  =====  ============  ===============================================
+``clk``             in   1                    core clock, lower-left corner
+``rst_n``           in   1      async         core reset of the top and every slice
+``ring_clk``        in   1                    ring clock
+``ring_rst_n``      in   1      async         ring reset of the top and every slice
+``row_req``         in   512    async         slice ``k``: ``[64k+63:64k]``
+``row_grant``       out  512    ``clk``       slice ``k``: ``[64k+63:64k]``, 470 ps output delay
+``row_sel``         in   24     bundled       slice ``k``: ``[3k+2:3k]``
+``row_data``        in   1024   bundled       slice ``k``: ``[128k+127:128k]``
+``row_strobe``      in   8      async         slice ``k``: bit ``k``
+``evt_valid``       out  1      ``clk``       590 ps output delay
+``evt_ready``       in   1      ``clk``       530 ps input delay, reaches only flops
+``evt_data``        out  96     ``clk``       590 ps output delay
+``ring_in_data``    in   8      ``ring_clk``  10 ns input delay
+``ring_in_frame``   in   1      ``ring_clk``  10 ns input delay
+``ring_out_data``   out  8      ``ring_clk``  10 ns output delay
+``ring_out_frame``  out  1      ``ring_clk``  10 ns output delay
+``scan_en``         in   1
+``test_mode``       in   1
+``scan_in``         in   8                    chain ``i`` runs through the top's segment, then slices 0 to 7
+``scan_out``        out  8
+``scan_ring_in``    in   1
+``scan_ring_out``   out  1
+==================  ===  =====  ============  ===============================================
+
+The row buses go straight from the top's ports to the slice pins with no logic
+of the top on them. The port budgets bind in ``func`` and count from the mean
+clock arrival at the port registers.
+
+Row interface
+-------------
+
+The row handshake is two-phase. One transition of a grant line asks for one row,
+and one transition of the strobe answers it, so a row costs one synchronizer
+crossing.
+
+#. The pixel die raises ``row_req[g]`` while row group ``g`` (eight rows) has a
+   row to send.
+#. The slice grants group ``g`` by toggling ``row_grant[g]``. At most one grant
+   is outstanding in a slice.
+#. The pixel die drives ``row_sel`` and ``row_data`` and then toggles
+   ``row_strobe``. The row number is ``row = 8g + row_sel``.
+#. The slice captures the row, and the grant is no longer outstanding.
+
+The pixel die must keep to the following. The slice relies on every line.
+
+=====================  =========================================================
+item                   requirement on the pixel die
+=====================  =========================================================
+answer                 exactly one strobe transition for every grant transition,
+                       including a grant line's fall to 0 in a core reset
+answer time            at most 3,500 core cycles after the grant transition
+data setup             ``row_sel`` and ``row_data`` stable no later than the
+                       strobe transition
+data hold              stable for 3 core cycles after the strobe transition
+strobe spacing         at least 4 core cycles between strobe transitions
+request update         ``row_req[g]`` updated no later than the strobe transition
+                       that answers group ``g``
+empty row              allowed (all 128 data bits 0)
+=====================  =========================================================
+
+Capture timing
+~~~~~~~~~~~~~~
+
+``row_strobe`` passes a two-flop synchronizer (``s1``, ``s2``) and a third flop
+``s3`` follows ``s2``. A transition is seen while ``s2`` differs from ``s3``. The
+capture register loads ``row_sel`` and ``row_data`` at every edge while it is
+open and no transition is seen, and it holds from the edge at which ``s2``
+changes.
+
+- Let ``e1`` be the first rising edge of ``clk`` after the strobe transition.
+  ``s1`` takes the new level at ``e1`` and ``s2`` at the next edge. That next
+  edge is the capture edge ``c0``, and the capture register holds the values
+  that ``row_sel`` and ``row_data`` had at ``c0``.
+- The capture edge is therefore 1 to 2 cycles after the strobe transition, and
+  the data window runs from the transition to 3 cycles after it, which leaves
+  about one cycle of margin at each end.
+- A transition inside the setup or hold window of ``e1`` can be first seen one
+  edge later. Benches toggle the strobe away from rising edges of ``clk``.
+- The capture register opens again when the row's last non-empty half issues,
+  or at once for an empty row.
+
+Grants and arbitration
+~~~~~~~~~~~~~~~~~~~~~~
+
+A token-ring arbiter grants the first requesting group after the last granted
+one, wrapping from 63 to 0, from the synchronized ``row_req``. After a core
+reset the last granted group is 63, so group 0 wins first. A grant toggles
+``row_grant[g]`` at the earliest at ``c0 + 2`` of the previous row, and only
+when all of the following hold:
+
+- no grant is outstanding,
+- the quiet time after a core reset is over (section Resets),
+- the slice has loaded its configuration and finished its initialization pass,
+- ``test_mode`` is low,
+- no scrub steal is pending (section Scrub and initialization),
+- the FIFO reservation allows it (section FIFO and reservation).
+
+With a pixel die that answers within one cycle, the next row is captured at
+``c0 + 4``, so a slice takes one row every 4 cycles, which is its filter rate of
+one half-row every two cycles.
+
+Filter pipeline
+---------------
+
+The column token arbiter issues the captured row's two halves in order, first
+half (columns 0 to 31 of the strip) then second half (columns 32 to 63), and
+skips a half whose 64 data bits are all 0. An issued half holds all twelve SRAMs
+of the slice for a two-cycle slot, a read and then a write.
+
+=========  ==================================================================
+edge       step
+=========  ==================================================================
+``c0``     row captured, timestamp ``ts`` taken
+``c1``     first half issued
+``c2``     first half read
+``c3``     first half written back, decision registered, second half issued
+``c4``     first-half event written into the FIFO
+``c4-c5``  second half read and written back
+``c6``     second-half event written into the FIFO
+=========  ==================================================================
+
+- ``ts`` is the value of the ``time_now`` input sampled at ``c0``.
+- A half issued alone (the other half empty) issues at ``c1`` and its event is
+  written at ``c4``.
+- An event written into an empty FIFO is on ``sev_valid`` and ``sev_data``
+  right after that edge. The decision latency, from ``c0`` to the edge at which
+  the row's last event is written, is 6 cycles against the specification's
+  bound of 7.
+- A half-row uses the configuration in force at its issue edge.
+
+Refractory filter
+~~~~~~~~~~~~~~~~~
+
+Every pixel has a 4-bit age, the coarse time of its last event that passed this
+filter. The coarse time of a half-row is ``coarse = (ts >> coarse_shift) mod 16``
+and ``period`` is the refractory period (0 to 14).
+
+- A pixel event is a pixel with its ON bit, its OFF bit or both set. Both bits
+  set count as one event and both are kept if it survives.
+- A pixel event fails the check when ``(coarse - age) mod 16 < period``.
+- Write-back: a pixel whose event passed gets ``age = coarse``. Every other
+  pixel with ``(coarse - age) mod 16 >= period`` (expired) gets
+  ``coarse - period``, which is exactly expired. All other ages are kept.
+- The age is updated for every event that passes this check, whatever the
+  activity filter decides.
+
+Activity filter
+~~~~~~~~~~~~~~~
+
+The strip is cut into 4 x 4 tiles. A pixel at strip column ``c`` and row ``row``
+is in tile column ``t = c / 4`` (0 to 15) and tile row ``row[8:2]`` (0 to 127).
+Every tile keeps a 16-bit word, the ``ts`` of the last half-row that had an input
+event in it. ``window`` is ``ACTIVITY_WINDOW``.
+
+- A pixel event in tile ``t`` passes when one of the tiles ``t - 1``, ``t`` and
+  ``t + 1`` has ``(ts - word) mod 2^16 < window``. The words are read before this
+  half-row's own update.
+- Strip-edge rule: tiles ``-1`` and ``16`` do not exist in a slice and count as
+  inactive. A slice holds only its own strip's 2,048 tile words, so activity on
+  the other side of a strip boundary is never seen.
+- Write-back of the whole tile row (16 words): a tile with an input event in
+  this half-row (ON or OFF, before filtering) gets ``ts``. Every other word with
+  ``(ts - word) mod 2^16 >= window`` gets ``ts - window``, which is exactly
+  expired. All other words are kept.
+- The second half of a row reads after the first half's write-back, so it sees
+  the tiles that the first half updated.
+
+Decision
+~~~~~~~~
+
+- A pixel event survives when it passes both enabled filters. A disabled
+  filter (``CONTROL``) passes every event, and its write-back still runs.
+- A half-row with at least one surviving pixel becomes one event. A half-row
+  with none writes nothing into the FIFO, releases its reservation and counts in
+  ``STATUS_DROPPED``.
+
+While the scrub bound below holds and the filter registers are not changed during
+traffic, both filters decide exactly as they would with unbounded timestamps:
+refractory on coarse ticks, activity on ticks, starting from a state with no
+earlier event after each core reset. The reference model uses this form.
+
+Scrub and initialization
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both filters compare modulo their field width, so a silent entry would alias
+back into its window. A scrubber rewrites expired ages and words to exactly
+expired, with the rules of the write-back above, no input events and the slice's
+current time. A scrub operation is a read and a write of one entry.
+
+- Refractory: every pair of macros has its own pointer. In a slot whose
+  half-row uses pair ``p``, the other three pairs scrub their pointer's entry.
+  In an idle slot all four do.
+- Activity: one pointer and a visited flag for each of the 128 entries. A
+  half-row write-back marks its entry visited. The pointer skips a visited entry
+  in one cycle and scrubs an unvisited one in an idle slot. All flags clear when
+  the pointer wraps.
+- Steal: when the scrubber has made no progress on a pair or on the activity
+  pointer for ``max(SCRUB_INTERVAL, 512)`` cycles, the arbiter withholds the next
+  grant, and the first slot with no half-row scrubs all four pairs and the
+  activity entry. At most one slot in 256 is stolen.
+- Initialization: after the first configuration load that follows a core reset,
+  every entry of every pair (ages ``coarse - period``) and every activity entry
+  (words ``ts - window``) is written once, in 256 cycles, before the first grant.
+
+The configuration must keep each entry from wrapping between two rewrites. With
+``tick = PRESCALE`` core cycles and ``max(SCRUB_INTERVAL, 512)`` written ``I``,
+the longest times between rewrites and the bounds are:
+
+==========  ==========================  ================================================
+filter      longest time between           bound
+            rewrites
+==========  ==========================  ================================================
+refractory  ``256 I`` cycles            ``256 I <= (15 - period) x 2^coarse_shift x tick``
+activity    ``2 x 128 I`` cycles        ``256 I <= (65,535 - window) x tick``
+==========  ==========================  ================================================
+
+- At the defaults (``PRESCALE`` 850, ``coarse_shift`` 7, ``period`` 8,
+  ``window`` 2,000, ``I`` 512) a coarse tick is 2^7 x 850 = 108,800 cycles. The
+  refractory bound is 131,072 <= 7 x 108,800 = 761,600 cycles, a factor of 5.8,
+  and the activity bound is 131,072 <= 63,535 x 850 = 54,004,750 cycles.
+- A refractory entry rewritten to exactly expired wraps when the coarse time has
+  moved ``16 - period`` ticks, and the rewrite can fall just before a coarse
+  tick, so the bound counts ``15 - period`` whole ticks.
+- With the slice idle the times are far shorter: 512 cycles
+  between rewrites of a refractory entry, and at most 512 for an activity entry
+  (two passes of 256). Bench configurations with a short tick must meet the
+  bound for the traffic they run.
+
+Slice event port
+----------------
+
+``sev_valid``, ``sev_ready`` and ``sev_data`` form a valid/ready port. An event
+transfers at a rising edge with both high. Once ``sev_valid`` is high it stays
+high, and ``sev_data`` stays unchanged, until the transfer, except in a core
+reset. Events leave in the order they were written.
+
+=============  ====================================================
+bits           field
+=============  ====================================================
+``[89:81]``    ``row``
+``[80]``       ``half``
+``[79:64]``    ``ts``
+``[63:32]``    ``on[31:0]``, ``on[i]`` is strip column ``32 half + i``
+``[31:0]``     ``off[31:0]``, ``off[i]`` is strip column ``32 half + i``
+=============  ====================================================
+
+Only surviving pixels have their bits set. The global column of ``on[i]`` is
+``64k + 32 half + i`` for slice ``k``.
+
+FIFO and reservation
+~~~~~~~~~~~~~~~~~~~~
+
+The FIFO holds ``FIFO_DEPTH`` events (default 16, set within 8 to 20 after
+trial synthesis) behind an output register that drives ``sev_valid`` and
+``sev_data``. ``stored`` counts the events in the FIFO, not the one in the output
+register, so a slice holds at most ``FIFO_DEPTH + 1`` events.
+
+- The arbiter grants only when ``stored + reserved + 2 <= FIFO_DEPTH``.
+- ``reserved`` counts two for every row granted and not yet finished, less each
+  of its halves already written, found empty or decided with no survivor.
+- A captured row therefore never waits for FIFO space, and no event is ever
+  dropped. Starting from an empty slice with ``sev_ready`` low and every half
+  surviving, exactly ``FIFO_DEPTH / 2`` rows are granted before the grants stop.
+
+Watermark
+~~~~~~~~~
+
+``sev_wm`` is a lower bound on the timestamp of every event that the slice has
+not yet transferred. It is the head event's ``ts`` when the slice holds an event,
+else the ``ts`` of the oldest captured row that is not finished, else the slice's
+registered ``time_now``, and it is registered. Timestamps here are compared
+unwrapped. The benches check these properties:
+
+- every event transferred at or after an edge has ``ts`` not earlier than
+  ``sev_wm`` at that edge,
+- ``sev_wm`` never decreases outside a core reset, and it is 0 in reset,
+- ``sev_wm`` is never later than the ``time_now`` input,
+- when the slice holds no event and has no unfinished captured row,
+  ``sev_wm`` equals a ``time_now`` value from at most three cycles earlier.
+
+Top
+---
+
+Time base
+~~~~~~~~~
+
+A prescaler counts core cycles and ``time_now`` (16 bits) advances by one every
+``PRESCALE`` cycles and wraps. One tick is 1 us at the default of 850. Every
+slice, every merge node and the event port see the same ``time_now`` value in the
+same cycle. ``time_now`` is 0 after a core reset. The slice expects ``time_now``
+to move by +1 (mod 2^16) at most once a cycle.
+
+Merge order
+~~~~~~~~~~~
+
+Seven two-input merge nodes in three levels join the slices. Leaf ``i`` takes
+slices ``2i`` and ``2i+1``. Each node emits the older of its two input heads, and
+a lone head only when its ``ts`` is not later than the other input's watermark.
+Nodes compare ages (``time_now - ts``), which are exact while no event is 2^16
+ticks old. The outcome at the event port is:
+
+- events leave in non-decreasing timestamp order, with timestamps taken
+  unwrapped,
+- events of one slice leave in the order that slice delivered them,
+- events of different slices with equal timestamps leave in any order (the
+  design happens to prefer the lower slice, and the benches must not rely on
+  it),
+- no event is dropped while ``evt_ready`` is low, and each event leaves once.
+
+Event port
+~~~~~~~~~~
+
+``evt_valid``, ``evt_ready`` and ``evt_data`` follow the same valid/ready rules as
+the slice port. Under a storm on every slice with ``evt_ready`` high, the port
+sends one event every cycle.
+
+The data word ``D[92:0]`` is ``{slice[2:0], sev_data[89:0]}``. It is sent as three
+32-bit lanes, each with 31 data bits and one even-parity bit, so every lane holds
+an even number of ones.
+
+====  ================================  ==================
+lane  data bits                         parity bit
+====  ================================  ==================
+0     ``evt_data[30:0] = D[30:0]``      ``evt_data[31]``
+1     ``evt_data[62:32] = D[61:31]``    ``evt_data[63]``
+2     ``evt_data[94:64] = D[92:62]``    ``evt_data[95]``
+====  ================================  ==================
+
+In ``D`` the fields sit at ``off`` ``[31:0]``, ``on`` ``[63:32]``, ``ts``
+``[79:64]``, ``half`` ``[80]``, ``row`` ``[89:81]`` and ``slice`` ``[92:90]``.
+
+Longest stall
+~~~~~~~~~~~~~
+
+The specification's longest ``evt_ready`` stall is 2^15 ticks (32.768 ms at the
+default tick). Order is in fact kept until an undelivered event reaches an age of
+2^16 ticks. Any event that leaves the port with an age of 2^15 ticks or more sets
+``STATUS[0]`` of the top node, which only a core reset clears.
+
+Register ring
+-------------
+
+Packets
+~~~~~~~
+
+A packet is four bytes on consecutive ``ring_clk`` cycles with the frame high on
+all four, and at least one cycle with the frame low between packets.
+
+====  ==========================================================
+byte  content
+====  ==========================================================
+0     hop count
+1     ``{write, address[6:0]}``
+2     ``data[15:8]``
+3     ``data[7:0]``
+====  ==========================================================
+
+- A packet starts at a frame-high byte that follows a frame-low cycle. A node
+  treats the frame as low in reset, so a packet whose byte 0 arrives at the
+  node's first active edge is taken.
+- Every node registers every byte and forwards it one ``ring_clk`` cycle later.
+  A node that receives hop count 0 takes the packet, and every node forwards the
+  hop count less one (mod 256).
+- On a write the addressed node updates the register and forwards the data
+  unchanged. On a read it replaces bytes 2 and 3 with the register value.
+- Unknown addresses read 0 and ignore writes, as do writes to read-only
+  registers. Reserved bits read 0.
+- Bytes after the fourth in one frame are forwarded unchanged and ignored. A
+  packet of fewer than four bytes changes nothing and is forwarded with its hop
+  count less one.
+
+The ring runs from ``ring_in`` through the top's node (hop 0), then slices 0 to 7
+(slice ``k`` is hop ``k + 1``), then one more register at the lower-left corner to
+``ring_out``. A byte sampled from ``ring_in`` at edge ``n`` leaves a slice's
+``ring_out`` after edge ``n`` and the top's ``ring_out`` after edge ``n + 9``,
+with its hop count less 9 at the top.
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+========  ===================  ======  ==========  ==================================================
+address   name                 access  reset       bits
+========  ===================  ======  ==========  ==================================================
+0x00      ``CONTROL``          rw      0x0003      [0] refractory enable, [1] activity enable
+0x01      ``REFRACTORY``       rw      0x0078      [3:0] ``period`` (a write of 15 stores 14), [7:4] ``coarse_shift``
+0x02      ``ACTIVITY_WINDOW``  rw      0x07D0      [15:0] ``window`` in ticks (2,000)
+0x03      ``SCRUB_INTERVAL``   rw      0x0200      [15:0] cycles, values below 512 act as 512
+0x10      ``STATUS_STROBES``   ro      0           unsolicited strobe transitions, saturating
+0x11      ``STATUS_EVENTS``    ro      0           half-row events written into the FIFO, wrapping
+0x12      ``STATUS_DROPPED``   ro      0           issued half-rows with no surviving pixel, wrapping
+0x13      ``STATUS_STATE``     ro      0           [0] configuration loaded, [1] initialization done
+========  ===================  ======  ==========  ==================================================
+
+Top registers
+~~~~~~~~~~~~~
+
+========  ===============  ======  ==========  ==================================================
+address   name             access  reset       bits
+========  ===============  ======  ==========  ==================================================
+0x00      ``PRESCALE``     rw      0x0352      [15:0] core cycles per tick (850), 0 acts as 1
+0x10      ``STATUS``       ro      0           [0] sticky, an event left with age >= 2^15 ticks
+0x11      ``EVENTS_OUT``   ro      0           events sent on the event port, wrapping
+========  ===============  ======  ==========  ==================================================
+
+Registers read back as written, apart from the stored ``period``. Status counters
+and ``STATUS`` are core-side and are cleared by a core reset.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every node keeps its registers on the ring side (the shadow, which reads return)
+and a core copy, which the logic uses. They cross by a four-phase request and
+acknowledge with held data.
+
+#. A write updates the shadow and marks it dirty.
+#. When the request is low, the synchronized acknowledge is low and the shadow is
+   dirty, the ring side copies every shadow register into a held copy, clears
+   dirty and raises the request.
+#. The core side, on a synchronized high request with its acknowledge low, loads
+   every register from the held copy and raises the acknowledge.
+#. The ring side drops the request on the synchronized acknowledge, and the core
+   side drops the acknowledge on the synchronized low request. A falling request
+   never loads.
+
+The outcomes are:
+
+- a write acts in the core at most 10 ``ring_clk`` cycles after the addressed
+  node samples its last byte, when neither side is in reset,
+- every register of a node changes at the same core edge,
+- writes that arrive while a crossing is in progress go with the next one, so
+  the core sees only the last value written to a register in that time,
+- a write made while the core is in reset is applied after the reset ends.
+
+The core side has a ready flop, low in a core reset and high from the first
+active edge after it. Its synchronized rise marks the shadow dirty, so the ring
+side resends every register after each core reset.
+
+Status crossing
+~~~~~~~~~~~~~~~
+
+The core side copies its status counters into a held snapshot and raises a status
+request. The ring side loads its status shadow on the synchronized request and
+acknowledges, and the core side starts a new snapshot once the acknowledge has
+fallen again. A status read returns the ring-side shadow, which is at most 10
+``ring_clk`` cycles old. A read is exact when the counters have not changed for
+10 ``ring_clk`` cycles.
+
+Resets
+------
+
+``rst_n`` resets the core side and ``ring_rst_n`` the ring side, each through its
+own synchronizer at each level (asynchronous assertion, synchronous release). A
+level leaves reset at its first active edge, the third rising edge of the clock
+after the reset pin rises. Inputs before that edge are ignored, and from it on
+they are taken. No port accepts a transfer while the logic behind it is in reset.
+
+==========  =================================  ===========================================
+reset       taken at the first active edge     not taken
+==========  =================================  ===========================================
+core        ``time_now`` and ``sev_ready`` in  no grant before the quiet time, the
+(slice)     a slice, the strobe level as       configuration load and the initialization
+            its baseline                       pass end. A strobe transition is dropped and
+                                               counted
+core (top)  ``evt_ready``, and the time base   no event before the slices' first rows
+            starts from 0
+ring        a packet whose byte 0 arrives at   bytes that arrived before that edge
+            that edge, at either level
+==========  =================================  ===========================================
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+In a slice:
+
+- Every row granted or captured before or during the reset is dropped, and every
+  event held is discarded. ``sev_valid`` is low and ``sev_wm`` is 0.
+- Every ``row_grant`` line goes to 0 at the first edge of the reset and no grant
+  is made. A line that was 1 falls, which the pixel die answers like any grant,
+  and the quiet time absorbs that answer.
+- The core copies return to their reset values, the status counters clear and
+  ``STATUS_STATE`` reads 0 once the status crossing has run.
+- The ring side runs on: packets pass, and reads return the shadow.
+
+At the first active edge the slice takes the synchronized strobe level as its
+baseline. It then grants nothing until the strobe has been quiet for 4,096
+cycles, counted again from every transition. The quiet time covers the pixel
+die's longest answer time of 3,500 cycles, so every answer to a grant made before
+or during the reset arrives inside it. In parallel the ring side resends the
+configuration, the slice runs its initialization pass, and the first grant can
+follow at the first active edge plus 4,096 cycles. Every strobe transition
+between the first active edge and the first grant is dropped and counted in
+``STATUS_STROBES``.
+
+In the top, a core reset also resets every slice. The merge buffers and the
+output buffer empty, ``evt_valid`` is low, ``time_now`` restarts at 0, and the
+time base uses ``PRESCALE`` at its reset value until the resend loads the ring's
+value. No event held at the reset appears after it.
+
+Ring reset alone
+~~~~~~~~~~~~~~~~
+
+- The ring nodes, shadows, held copies and status shadows clear, the frame
+  outputs are low, and a packet in flight is lost.
+- The core side runs on with its loaded copies. Filtering, merging and the time
+  base are not disturbed.
+- After the reset, reads of rw registers return their reset values while the core
+  keeps what it last loaded. The first write after the reset sends every register
+  of that node to the core, so the other registers take their reset values then.
+  Software rewrites every register after a ring reset.
+- Status shadows refill from the core within 10 ``ring_clk`` cycles, with the
+  counts not cleared.
+
+Test mode
+~~~~~~~~~
+
+With ``test_mode`` high the reset synchronizers are bypassed and every
+``row_grant`` output is held low. ``scan_en`` is the test enable of every clock
+gate. Test mode is not part of functional operation.
+
+Where requests meet
+-------------------
+
+=======================  ============================  ================================================
+resource                 requests                      outcome
+=======================  ============================  ================================================
+row arbiter              several groups requesting     token-ring order, first requesting group after
+                                                       the last granted one
+slice FIFO               full, or reservation short    the next grant is withheld, and nothing is dropped
+SRAMs of a slice         two half-rows                 never together: each half-row holds every bank for
+                                                       its two-cycle slot, and the next reads after the
+                                                       previous write
+SRAMs of a slice         scrub and a captured row      the row wins and always issues at ``c1``. A scrub
+                                                       slot started at the row's capture edge is
+                                                       abandoned, with no write and no pointer moved
+SRAMs of a slice         scrub steal                   it withholds a grant and never delays a captured
+                                                       row
+capture register         strobe with no grant          dropped and counted in ``STATUS_STROBES``
+                         outstanding, or in the quiet
+                         time
+activity tiles           tile 0 or 15 and the strip    the missing neighbor counts as inactive
+                         edge
+merge node               two heads                     the older leaves first. Equal timestamps leave in
+                                                       any order, and each slice's own order is kept
+merge node               a lone head                   it leaves only when its ``ts`` is not later than
+                                                       the other input's watermark
+event port               ``evt_ready`` low             events wait, none is dropped, order kept up to the
+                                                       stall limit
+configuration crossing   write during a crossing       sent by the next crossing
+configuration crossing   write during a core reset     applied after the reset ends
+status crossing          counts during a snapshot      reported by the next snapshot
+=======================  ============================  ================================================
+
+Bench figures
+-------------
+
+Each bench prints its figures as ``FIGURE name N`` lines.
+
+===============================  ======================  ========  ===========================================
+figure                           run                     goal      measured as
+===============================  ======================  ========  ===========================================
+``decision_latency_cycles``      slice ``latency``       <= 7      worst over the run of the cycles from
+                                                                   ``c0`` to the edge after which the row's
+                                                                   last event is on ``sev_*``
+``half_rows_per_kcycle``         slice ``full_rate``     >= 500    ``floor(1000 x transfers / 8,000)`` on
+                                                                   ``sev_*`` over an 8,000-cycle window
+``storm_events_per_kcycle``      top ``workload``        >= 1000   ``floor(1000 x transfers / window)`` at
+                                                                   the event port over a steady window
+``lost_events``                  top ``workload``        0         expected events not seen at the port
+                                                                   after the storm drains
+===============================  ======================  ========  ===========================================
+
+- Latency: ``sev_ready`` is held high and the FIFO is empty when each row is
+  captured, both halves of each row survive, and ``c0`` is the second rising edge
+  after the strobe transition. The expected figure is 6.
+- Full rate: both filters disabled (``CONTROL`` = 0, the write-back still runs),
+  ``SCRUB_INTERVAL`` = 1024, every group requesting, both halves of every row
+  non-empty, ``sev_ready`` high and a pixel die that answers within one cycle.
+  The n-th grant (group ``g = n mod 64``, lap ``L = n div 64``) is answered with
+  ``row_sel = {L mod 2, (g + L) mod 4}``, so every tile row is visited every 512
+  cycles and consecutive rows use different pairs, and the scrubber never needs
+  to steal. The window starts 1,000 cycles after the first grant. The expected
+  figure is 500. Under a row order that starves the scrubber, steals can take one
+  slot in 256, and the long-run rate falls to 498.
+- Storm: a sustained storm on every slice with the hit profile of
+  "Virtual Prototyping Framework for Pixel Detector Electronics in High Energy
+  Physics", section IV.A (hits peak at the center of the array's columns and
+  toward its top rows), ``evt_ready`` high, both filters disabled, and more than
+  one event per cycle offered in total. The window is at least 10,000 cycles and
+  starts once every slice has events queued. Expected events are all non-empty
+  half-rows that the pixel die answered. An event seen twice or not expected
+  fails the bench on its own.
