@@ -1,0 +1,156 @@
+// Scrub pointers, activity visited flags, slot steal and the initialization pass.
+module evr_scrub (
+  input  logic            clk,
+  input  logic            reset_n,
+
+  // CONFIGURATION
+  input  logic            config_loaded,
+  input  logic [15:0]     scrub_interval,
+
+  // SLOT
+  input  logic            slot_start,
+  input  logic            start_half,
+  input  logic            stage_write,
+  input  logic            stage_init,
+  input  logic [3:0]      pair_serving,
+  input  logic            slot_half_valid,
+  input  logic [6:0]      slot_tile_row,
+
+  // STATE
+  output logic            initialized,
+  output logic            run,
+  output logic            init_active,
+  output logic [7:0]      init_address,
+
+  // SCRUB ADDRESSES
+  output logic [3:0][7:0] pair_address,
+  output logic            activity_ready,
+  output logic [6:0]      activity_address,
+  output logic            steal_request
+);
+
+  // INITIALIZATION PASS
+  logic [7:0] init_count;
+
+  assign init_active = config_loaded && !initialized;
+  assign run = initialized;
+  assign init_address = init_count;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      init_count <= '0;
+      initialized <= 1'b0;
+    end else if (init_active) begin
+      init_count <= init_count + 8'd1;
+      initialized <= (init_count == 8'd255);
+    end
+  end
+
+  // PAIR POINTERS
+  // A pair writes its scrubbed entry at the same edge as the next slot loads its address, so
+  // the next slot takes the advanced pointer.
+  logic [3:0][7:0] pair_pointer;
+  logic [3:0]      pair_advance;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pair_advance[p] = run && stage_write && !stage_init && !pair_serving[p];
+      pair_address[p] = pair_pointer[p] + 8'(pair_advance[p]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pair_pointer <= '0;
+    end else begin
+      pair_pointer <= pair_address;
+    end
+  end
+
+  // ACTIVITY POINTER
+  // The flags clear one cycle after the pointer wraps, to keep the pointer's flag select off the
+  // path into all 128 flags. The pointer waits in that cycle.
+  logic [127:0] visited;
+  logic [6:0]   activity_pointer;
+  logic         activity_busy;
+  logic         activity_skip;
+  logic         activity_scrubbed;
+  logic         activity_advance;
+  logic         visited_clear;
+  logic         row_written;
+
+  assign activity_address = activity_pointer;
+  assign activity_ready = run && !visited_clear && !visited[activity_pointer] && !activity_busy;
+  assign activity_skip = run && !visited_clear && visited[activity_pointer] && !activity_busy;
+  assign activity_scrubbed = activity_busy && stage_write;
+  assign activity_advance = activity_skip || activity_scrubbed;
+  assign row_written = run && stage_write && slot_half_valid;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      activity_busy <= 1'b0;
+    end else if (slot_start) begin
+      activity_busy <= !start_half && activity_ready;
+    end else if (stage_write) begin
+      activity_busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      activity_pointer <= '0;
+      visited_clear <= 1'b0;
+    end else begin
+      if (activity_advance) begin
+        activity_pointer <= activity_pointer + 7'd1;
+      end
+      visited_clear <= activity_advance && (activity_pointer == 7'd127);
+    end
+  end
+
+  // A half-row written as the flags clear keeps its flag, because its entry is fresh for the
+  // next pass.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      visited <= '0;
+    end else begin
+      for (int e = 0; e < 128; e++) begin
+        if (row_written && (slot_tile_row == 7'(e))) begin
+          visited[e] <= 1'b1;
+        end else if (visited_clear) begin
+          visited[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // SLOT STEAL
+  // Every pair and the activity pointer must move once per interval. A resource that has not
+  // moved by then gets a slot by withholding the next grant.
+  logic [15:0] steal_limit;
+  logic [15:0] steal_count;
+  logic [4:0]  progress;
+  logic [4:0]  progress_next;
+
+  assign steal_limit = (scrub_interval < 16'd512) ? 16'd512 : scrub_interval;
+  assign progress_next = progress | {activity_advance, pair_advance};
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      progress <= '0;
+      steal_count <= '0;
+      steal_request <= 1'b0;
+    end else if (!run || (&progress_next)) begin
+      progress <= '0;
+      steal_count <= '0;
+      steal_request <= 1'b0;
+    end else begin
+      progress <= progress_next;
+      if (steal_count < steal_limit) begin
+        steal_count <= steal_count + 16'd1;
+      end
+      steal_request <= (steal_count >= steal_limit);
+    end
+  end
+
+endmodule
