@@ -1,0 +1,62 @@
+{
+  "top": "evr_slice",
+  "files": [
+    "rtl/common/evr_sync.sv",
+    "rtl/common/evr_reset_sync.sv",
+    "rtl/common/evr_clock_gate.sv",
+    "rtl/common/evr_sram_256x64.sv",
+    "rtl/common/evr_sram_128x64.sv",
+    "rtl/common/evr_ring_link.sv",
+    "rtl/common/evr_config_crossing.sv",
+    "rtl/common/evr_status_crossing.sv",
+    "rtl/common/evr_ring_node.sv",
+    "rtl/slice/evr_row_sync.sv",
+    "rtl/slice/evr_row_arbiter.sv",
+    "rtl/slice/evr_row_capture.sv",
+    "rtl/slice/evr_col_arbiter.sv",
+    "rtl/slice/evr_refractory_pair.sv",
+    "rtl/slice/evr_refractory.sv",
+    "rtl/slice/evr_activity.sv",
+    "rtl/slice/evr_scrub.sv",
+    "rtl/slice/evr_decision.sv",
+    "rtl/slice/evr_event_fifo.sv",
+    "rtl/slice/evr_slice_ring_node.sv",
+    "rtl/slice/evr_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "evr_slice_tb",
+    "files": ["tb/evr_ref_pkg.sv", "tb/evr_pixel_die.sv", "tb/evr_slice_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=smoke",
+      "+test=full_rate",
+      "+test=latency",
+      "+test=reservation",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=unsolicited",
+      "+test=scrub",
+      "+test=ring",
+      "+test=filters"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/evr_ref_pkg.sv",
+  "macros": ["fakeram_256x64", "fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/evr_slice.mk", "sdc": ["constraints/evr_slice.sdc"]},
+  "goal": {"figure": "bench_half_rows_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,102 @@
+{
+  "top": "evr_top",
+  "files": [
+    "rtl/common/evr_clock_gate.sv",
+    "rtl/common/evr_config_crossing.sv",
+    "rtl/common/evr_reset_sync.sv",
+    "rtl/common/evr_ring_link.sv",
+    "rtl/common/evr_ring_node.sv",
+    "rtl/common/evr_sram_128x64.sv",
+    "rtl/common/evr_sram_256x64.sv",
+    "rtl/common/evr_status_crossing.sv",
+    "rtl/common/evr_sync.sv",
+    "rtl/slice/evr_activity.sv",
+    "rtl/slice/evr_col_arbiter.sv",
+    "rtl/slice/evr_decision.sv",
+    "rtl/slice/evr_event_fifo.sv",
+    "rtl/slice/evr_refractory.sv",
+    "rtl/slice/evr_refractory_pair.sv",
+    "rtl/slice/evr_row_arbiter.sv",
+    "rtl/slice/evr_row_capture.sv",
+    "rtl/slice/evr_row_sync.sv",
+    "rtl/slice/evr_scrub.sv",
+    "rtl/slice/evr_slice.sv",
+    "rtl/slice/evr_slice_ring_node.sv",
+    "rtl/top/evr_event_port.sv",
+    "rtl/top/evr_merge_buffer.sv",
+    "rtl/top/evr_merge_node.sv",
+    "rtl/top/evr_merge_tree.sv",
+    "rtl/top/evr_time_base.sv",
+    "rtl/top/evr_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "evr_top_tb",
+    "files": [
+      "tb/evr_ref_pkg.sv",
+      "tb/evr_top_tb_strip.sv",
+      "tb/evr_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=stall",
+      "+test=strip_edge",
+      "+test=filters",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=ring",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/evr_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "evr_slice"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/evr_top.mk",
+    "sdc": [
+      "constraints/evr_top.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_storm_events_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1295 @@
+// Self-checking bench of one readout slice, scoreboarded against the reference model.
+module evr_slice_tb;
+
+  import evr_ref_pkg::*;
+
+  localparam real RING_PERIOD_NS = 20.0;
+  localparam real RING_OFFSET_NS = 5.0;
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+  localparam int STALL_LIMIT = 3000;
+  localparam int ERROR_LIMIT = 20;
+
+  // CLOCKS
+  real  period_ns = 1.176;
+  real  offset_ns = 0.294;
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    offset_ns = period_ns / 4.0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #(RING_PERIOD_NS / 2.0);
+      ring_clk = !ring_clk;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic         rst_n = 1'b0;
+  logic         ring_rst_n = 1'b0;
+  logic [63:0]  row_req;
+  logic [63:0]  row_grant;
+  logic [2:0]   row_sel;
+  logic [127:0] row_data;
+  logic         row_strobe;
+  logic [15:0]  time_now = '0;
+  logic         sev_valid;
+  logic         sev_ready = 1'b1;
+  logic [89:0]  sev_data;
+  logic [15:0]  sev_wm;
+  logic [7:0]   ring_in_data = '0;
+  logic         ring_in_frame = 1'b0;
+  logic [7:0]   ring_out_data;
+  logic         ring_out_frame;
+  logic [7:0]   scan_out;
+  logic         scan_ring_out;
+
+  evr_slice dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .row_req        (row_req),
+    .row_grant      (row_grant),
+    .row_sel        (row_sel),
+    .row_data       (row_data),
+    .row_strobe     (row_strobe),
+    .time_now       (time_now),
+    .sev_valid      (sev_valid),
+    .sev_ready      (sev_ready),
+    .sev_data       (sev_data),
+    .sev_wm         (sev_wm),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'd0),
+    .scan_out       (scan_out),
+    .scan_ring_in   (1'b0),
+    .scan_ring_out  (scan_ring_out)
+  );
+
+  evr_pixel_die die (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .row_grant  (row_grant),
+    .row_req    (row_req),
+    .row_sel    (row_sel),
+    .row_data   (row_data),
+    .row_strobe (row_strobe)
+  );
+
+  // BENCH STATE
+  typedef struct {
+    slice_event_t word;
+    longint       ts;
+    longint       c0;
+    longint       write_edge;
+    bit           last;
+    bit           timed;      // captured with nothing held, so its latency counts
+    bit           seen;
+  } expected_t;
+
+  string            test_name = "smoke";
+  longint           seed = 1;
+  evr_random        random;
+  evr_slice_model   model;
+  slice_registers_t shadow = SLICE_REGISTERS_RESET;
+  int               errors = 0;
+  longint           watchdog_cycles = 200000;
+
+  // time base
+  longint           edge_index = 0;
+  longint           time_abs = 0;
+  int               tick_cycles = 4;
+  int               tick_count = 0;
+  longint           time_at_edge [1024];
+
+  // event port
+  expected_t        expected [$];
+  longint           busy_until = 0;
+  longint           idle_since = 0;
+  longint           last_transfer_edge = -1;
+  bit               stalled = 1'b0;
+  logic [89:0]      stalled_data;
+  longint           previous_wm = -1;
+  int               worst_latency = -1;
+  int               timed_rows = 0;
+  int               held_peak = 0;
+  longint           transfers = 0;
+  longint           rows_captured = 0;
+  bit               ready_level = 1'b1;
+  bit               ready_random = 1'b0;
+  int               ready_percent = 100;
+  longint           window_start = NEVER;
+  longint           window_end = NEVER;
+  longint           window_transfers = 0;
+
+  // resets and grants
+  longint           core_first_reset_edge = 2;
+  longint           core_active_edge = NEVER;
+  longint           first_grant_allowed = NEVER;
+  bit               quiet_phase = 1'b1;
+  logic [63:0]      grant_previous = '0;
+  longint           grants_seen = 0;
+  longint           last_grant_edge = -1;
+  int               strobes_expected = 0;
+
+  // ring
+  typedef struct {
+    logic [63:0] bytes;
+    int          count;
+    longint      first_edge;
+  } ring_frame_t;
+
+  longint           ring_edge = 0;
+  longint           ring_active_edge = NEVER;
+  longint           ring_first_reset_edge = 2;
+  logic [63:0]      frame_bytes = '0;
+  int               frame_count = 0;
+  longint           frame_edge = 0;
+  ring_frame_t      ring_frames [$];
+
+  // BENCH PROCEDURES
+  // Kept in a class so that each procedure is compiled once and not copied into every caller.
+  class slice_bench;
+
+    // CHECK HELPERS
+    function void fail(string text);
+      $display("ERROR edge %0d: %s", edge_index, text);
+      errors++;
+      if (errors >= ERROR_LIMIT) begin
+        $display("too many errors, stopping");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endfunction
+
+    function bit core_in_reset(longint at_edge);
+      return at_edge >= core_first_reset_edge && at_edge < core_active_edge;
+    endfunction
+
+    function int held_after(longint at_edge);
+      int count;
+      count = 0;
+      foreach (expected[i]) begin
+        if (expected[i].write_edge > at_edge) begin
+          break;
+        end
+        count++;
+      end
+      return count;
+    endfunction
+
+    // GRANT CHECKS
+    function void check_grants();
+      logic [63:0] changed;
+      longint grant_edge;
+
+      grant_edge = edge_index - 1;
+      if (core_in_reset(grant_edge) || grant_edge < core_first_reset_edge) begin
+        if (grant_edge >= core_first_reset_edge && row_grant !== '0) begin
+          fail($sformatf("row_grant %h not 0 in a core reset", row_grant));
+        end
+        grant_previous = row_grant;
+        return;
+      end
+      if ($isunknown(row_grant)) begin
+        fail("row_grant unknown");
+        return;
+      end
+
+      changed = row_grant ^ grant_previous;
+      grant_previous = row_grant;
+      if (changed == '0) begin
+        return;
+      end
+      if ($countones(changed) != 1) begin
+        fail($sformatf("several grants at once: %h", changed));
+      end
+      grants_seen++;
+      last_grant_edge = grant_edge;
+      if (quiet_phase) begin
+        if (grant_edge < first_grant_allowed) begin
+          fail($sformatf("grant at edge %0d before the quiet time ends at %0d", grant_edge, first_grant_allowed));
+        end
+        quiet_phase = 1'b0;
+      end
+    endfunction
+
+    // ROW CAPTURE
+    function void push_expected(slice_event_t word, longint c0, longint write_edge, bit last, bit timed);
+      expected_t entry;
+      entry.word = word;
+      entry.ts = time_at_edge[c0 % 1024];
+      entry.c0 = c0;
+      entry.write_edge = write_edge;
+      entry.last = last;
+      entry.timed = timed;
+      entry.seen = 1'b0;
+      expected.push_back(entry);
+    endfunction
+
+    function void capture_row(longint c0, int group, logic [2:0] sel, logic [127:0] data);
+      logic [8:0] row;
+      logic [1:0] made;
+      longint ts;
+      bit timed;
+      longint write_edge;
+      longint finish;
+
+      row = {6'(group), sel};
+      ts = time_at_edge[c0 % 1024];
+      timed = held_after(c0) == 0 && expected.size() == 0 && sev_ready === 1'b1;
+      made = model.filter_row(row, data, ts);
+      rows_captured++;
+
+      write_edge = c0 + LATENCY_FIRST_HALF;
+      finish = c0;
+      for (int half = 0; half < 2; half++) begin
+        if (model.issued[half]) begin
+          finish = write_edge;
+          if (made[half]) begin
+            push_expected(model.produced[half], c0, write_edge, 1'b0, timed);
+          end
+          write_edge = write_edge + (LATENCY_SECOND_HALF - LATENCY_FIRST_HALF);
+        end
+      end
+      if (made != 2'b00) begin
+        expected[expected.size() - 1].last = 1'b1;
+      end
+      if (finish > busy_until) begin
+        busy_until = finish;
+      end
+    endfunction
+
+    // A strobe transition that the slice sees but must not capture.
+    function void drop_strobe(longint toggle_edge);
+      longint c0;
+      c0 = toggle_edge + 2;
+      if (toggle_edge + 1 >= core_active_edge) begin
+        strobes_expected++;
+      end
+      if (quiet_phase && c0 + QUIET_CYCLES > first_grant_allowed) begin
+        first_grant_allowed = c0 + QUIET_CYCLES;
+      end
+    endfunction
+
+    function void take_answers();
+      while (die.answers.size() != 0 && die.answers[0].toggle_edge + 2 <= edge_index) begin
+        longint c0;
+        bit captured;
+        c0 = die.answers[0].toggle_edge + 2;
+        captured = !die.answers[0].stray
+                   && !die.answers[0].reset_fall
+                   && die.answers[0].grant_edge >= core_active_edge
+                   && !core_in_reset(c0);
+        if (captured) begin
+          capture_row(c0, die.answers[0].group, die.answers[0].sel, die.answers[0].data);
+        end else begin
+          drop_strobe(die.answers[0].toggle_edge);
+        end
+        void'(die.answers.pop_front());
+      end
+    endfunction
+
+    // EVENT PORT CHECKS
+    function void check_port();
+      longint sample_edge;
+      longint wm;
+      bit in_reset;
+      int held;
+
+      sample_edge = edge_index - 1;
+      in_reset = core_in_reset(sample_edge) || core_in_reset(edge_index);
+      if (edge_index <= core_first_reset_edge) begin
+        return;
+      end
+
+      // reset values
+      if (in_reset) begin
+        if (core_in_reset(sample_edge)) begin
+          if (sev_valid !== 1'b0) begin
+            fail("sev_valid not low in a core reset");
+          end
+          if (sev_wm !== 16'd0) begin
+            fail($sformatf("sev_wm %h not 0 in a core reset", sev_wm));
+          end
+        end
+        stalled = 1'b0;
+        previous_wm = -1;
+        return;
+      end
+      if ($isunknown(sev_valid) || $isunknown(sev_wm) || (sev_valid === 1'b1 && $isunknown(sev_data))) begin
+        fail("event port unknown after reset");
+        return;
+      end
+
+      // watermark
+      wm = unwrap_time(sev_wm, time_at_edge[edge_index % 1024]);
+      if (expected.size() != 0 && wm > expected[0].ts) begin
+        fail($sformatf("sev_wm %0d later than undelivered event ts %0d (%s)",
+                       wm, expected[0].ts, event_text(expected[0].word)));
+      end
+      if (previous_wm >= 0 && wm < previous_wm) begin
+        fail($sformatf("sev_wm went back from %0d to %0d", previous_wm, wm));
+      end
+      if (idle_since <= edge_index - 3 && edge_index >= core_active_edge + 3) begin
+        bit recent;
+        recent = 1'b0;
+        for (int back = 0; back <= 3; back++) begin
+          if (wm == time_at_edge[(edge_index - back) % 1024]) begin
+            recent = 1'b1;
+          end
+        end
+        if (!recent) begin
+          fail($sformatf("idle sev_wm %0d is not a recent time_now (%0d)", wm, time_at_edge[edge_index % 1024]));
+        end
+      end
+      previous_wm = wm;
+
+      // valid stays with its data until taken
+      if (stalled && (sev_valid !== 1'b1 || sev_data !== stalled_data)) begin
+        fail("sev_valid or sev_data changed before the transfer");
+      end
+      stalled = sev_valid === 1'b1 && sev_ready !== 1'b1;
+      stalled_data = sev_data;
+
+      // an event reaching an empty port shows right after its write edge
+      if (expected.size() != 0 && expected[0].write_edge == sample_edge && last_transfer_edge < sample_edge) begin
+        if (sev_valid !== 1'b1 || sev_data !== 90'(expected[0].word)) begin
+          fail($sformatf("event not on sev_* after its write edge: %s", event_text(expected[0].word)));
+        end
+      end
+
+      if (sev_valid === 1'b1) begin
+        if (expected.size() == 0) begin
+          fail($sformatf("unexpected event %s", event_text(slice_event_t'(sev_data))));
+          if (sev_ready === 1'b1) begin
+            last_transfer_edge = edge_index;
+          end
+          return;
+        end
+        if (expected[0].write_edge > sample_edge) begin
+          fail($sformatf("event on sev_* before its write edge %0d: %s",
+                         expected[0].write_edge, event_text(expected[0].word)));
+        end
+        if (sev_data === 90'(expected[0].word) && !expected[0].seen) begin
+          expected[0].seen = 1'b1;
+          if (expected[0].last && expected[0].timed) begin
+            int latency;
+            latency = int'(sample_edge - expected[0].c0);
+            timed_rows++;
+            if (latency > worst_latency) begin
+              worst_latency = latency;
+            end
+          end
+        end
+        if (sev_ready === 1'b1) begin
+          if (sev_data !== 90'(expected[0].word)) begin
+            fail($sformatf("event mismatch: seen %s, expected %s",
+                           event_text(slice_event_t'(sev_data)), event_text(expected[0].word)));
+          end
+          void'(expected.pop_front());
+          transfers++;
+          last_transfer_edge = edge_index;
+          if (edge_index > window_start && edge_index <= window_end) begin
+            window_transfers++;
+          end
+        end
+      end
+
+      held = held_after(edge_index);
+      if (held > held_peak) begin
+        held_peak = held;
+      end
+      if (held > FIFO_DEPTH) begin
+        fail($sformatf("%0d events held, more than the FIFO depth %0d", held, FIFO_DEPTH));
+      end
+    endfunction
+
+    function void track_idle();
+      if (expected.size() == 0 && edge_index >= busy_until) begin
+        if (idle_since == NEVER) begin
+          idle_since = edge_index;
+        end
+      end else begin
+        idle_since = NEVER;
+      end
+    endfunction
+
+    // EDGE PROCESS
+    // Every rising edge: sample the ports as the slice left them, then move the time base.
+    function void clock_edge();
+      edge_index = edge_index + 1;
+      time_at_edge[edge_index % 1024] = time_abs;
+
+      check_grants();
+      check_port();
+      take_answers();
+      track_idle();
+
+      if (edge_index > watchdog_cycles) begin
+        fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+        $display("BENCH FAIL");
+        $finish;
+      end
+      if (sev_ready === 1'b1 && expected.size() != 0 && !core_in_reset(edge_index)
+          && edge_index - last_transfer_edge > STALL_LIMIT && edge_index - expected[0].write_edge > STALL_LIMIT) begin
+        fail($sformatf("no event delivered for %0d cycles, next %s", STALL_LIMIT, event_text(expected[0].word)));
+        $display("BENCH FAIL");
+        $finish;
+      end
+
+      tick_count++;
+      if (tick_count >= tick_cycles) begin
+        tick_count = 0;
+        time_abs++;
+      end
+    endfunction
+
+    // RING MONITOR
+    function bit ring_in_reset(longint at_edge);
+      return at_edge >= ring_first_reset_edge && at_edge < ring_active_edge;
+    endfunction
+
+    function void ring_sample();
+      ring_edge = ring_edge + 1;
+      if (ring_in_reset(ring_edge - 1) || ring_edge - 1 < ring_first_reset_edge) begin
+        if (ring_in_reset(ring_edge - 1) && ring_out_frame !== 1'b0) begin
+          $display("ERROR ring edge %0d: ring_out_frame not low in a ring reset", ring_edge);
+          errors++;
+        end
+        frame_count = 0;
+      end else if ($isunknown(ring_out_frame)) begin
+        $display("ERROR ring edge %0d: ring_out_frame unknown", ring_edge);
+        errors++;
+      end else if (ring_out_frame) begin
+        if (frame_count == 0) begin
+          frame_edge = ring_edge;
+          frame_bytes = '0;
+        end
+        frame_bytes = {frame_bytes[55:0], ring_out_data};
+        frame_count++;
+      end else if (frame_count != 0) begin
+        ring_frame_t frame;
+        frame.bytes = frame_bytes;
+        frame.count = frame_count;
+        frame.first_edge = frame_edge;
+        ring_frames.push_back(frame);
+        frame_count = 0;
+      end
+    endfunction
+
+    // WAITS
+    task cycles(int count);
+      repeat (count) @(posedge clk);
+      #(offset_ns);
+    endtask
+
+    task ring_cycles(int count);
+      repeat (count) @(posedge ring_clk);
+      #(RING_OFFSET_NS);
+    endtask
+
+    // RING MASTER
+    // Drives count bytes from the top of bytes, one per ring cycle, and returns the edge that samples byte 0.
+    task ring_drive(logic [63:0] bytes, int count, output longint first_edge);
+      @(posedge ring_clk);
+      #(RING_OFFSET_NS);
+      first_edge = ring_edge + 1;
+      for (int i = 0; i < count; i++) begin
+        ring_in_frame = 1'b1;
+        ring_in_data = bytes[8 * (count - 1 - i) +: 8];
+        ring_cycles(1);
+      end
+      ring_in_frame = 1'b0;
+      ring_in_data = '0;
+    endtask
+
+    task ring_exchange(logic [63:0] bytes, int count, output logic [63:0] reply);
+      longint first_edge;
+      int waited;
+      ring_drive(bytes, count, first_edge);
+      waited = 0;
+      while (ring_frames.size() == 0 && waited < 20) begin
+        ring_cycles(1);
+        waited++;
+      end
+      reply = '0;
+      if (ring_frames.size() == 0) begin
+        fail($sformatf("no ring reply to %h", bytes));
+        return;
+      end
+      if (ring_frames[0].count != count) begin
+        fail($sformatf("ring reply of %0d bytes to a %0d-byte frame", ring_frames[0].count, count));
+      end
+      if (ring_frames[0].first_edge != first_edge + 1) begin
+        fail($sformatf("ring reply after %0d cycles, not one", ring_frames[0].first_edge - first_edge));
+      end
+      reply = ring_frames[0].bytes;
+      void'(ring_frames.pop_front());
+      ring_cycles(1);
+    endtask
+
+    task ring_access(logic [7:0] hop, logic write, logic [6:0] address, logic [15:0] data,
+                               output logic [15:0] result);
+      logic [31:0] packet;
+      logic [63:0] reply;
+      packet = ring_packet(hop, write, address, data);
+      ring_exchange({32'd0, packet}, 4, reply);
+      result = reply[15:0];
+      if (reply[31:24] !== hop - 8'd1) begin
+        fail($sformatf("ring hop %h came back as %h", hop, reply[31:24]));
+      end
+      if (reply[23:16] !== packet[23:16]) begin
+        fail($sformatf("ring byte 1 %h came back as %h", packet[23:16], reply[23:16]));
+      end
+      if ((write || hop != 8'd0) && reply[15:0] !== data) begin
+        fail($sformatf("ring data %h of a forwarded or written packet came back as %h", data, reply[15:0]));
+      end
+    endtask
+
+    task ring_write(logic [6:0] address, logic [15:0] data);
+      logic [15:0] result;
+      ring_access(8'd0, 1'b1, address, data, result);
+      shadow = slice_register_write(shadow, address, data);
+    endtask
+
+    task ring_read(logic [6:0] address, output logic [15:0] data);
+      ring_access(8'd0, 1'b0, address, 16'd0, data);
+    endtask
+
+    task expect_register(logic [6:0] address, logic [15:0] value);
+      logic [15:0] data;
+      ring_read(address, data);
+      if (data !== value) begin
+        fail($sformatf("register %h reads %h, expected %h", address, data, value));
+      end
+    endtask
+
+    task write_all(slice_registers_t registers);
+      ring_write(REG_CONTROL, registers.control);
+      ring_write(REG_REFRACTORY, registers.refractory);
+      ring_write(REG_ACTIVITY_WINDOW, registers.activity_window);
+      ring_write(REG_SCRUB_INTERVAL, registers.scrub_interval);
+    endtask
+
+    // Status reads are exact once the counters have been still for the crossing time.
+    task check_status();
+      logic [15:0] strobes;
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      expect_register(REG_STATUS_EVENTS, 16'(model.events_written));
+      expect_register(REG_STATUS_DROPPED, 16'(model.half_rows_dropped));
+      strobes = (strobes_expected > 65535) ? 16'hFFFF : 16'(strobes_expected);
+      expect_register(REG_STATUS_STROBES, strobes);
+      expect_register(REG_STATUS_STATE, 16'h0003);
+    endtask
+
+    // RESETS
+    task core_reset_begin();
+      rst_n = 1'b0;
+      core_first_reset_edge = edge_index + 1;
+      core_active_edge = NEVER;
+      expected.delete();
+      busy_until = 0;
+      model.clear();
+    endtask
+
+    task core_reset_end();
+      rst_n = 1'b1;
+      core_active_edge = edge_index + ACTIVE_EDGE;
+      first_grant_allowed = core_active_edge + QUIET_CYCLES;
+      quiet_phase = 1'b1;
+      strobes_expected = 0;
+      model.registers = shadow;
+    endtask
+
+    task core_reset_pulse(int length);
+      core_reset_begin();
+      cycles(length);
+      core_reset_end();
+    endtask
+
+    task ring_reset_begin();
+      ring_rst_n = 1'b0;
+      ring_first_reset_edge = ring_edge + 1;
+      ring_active_edge = NEVER;
+      shadow = SLICE_REGISTERS_RESET;
+    endtask
+
+    task ring_reset_end();
+      ring_rst_n = 1'b1;
+      ring_active_edge = ring_edge + ACTIVE_EDGE;
+      ring_frames.delete();
+    endtask
+
+    task wait_state_ready();
+      logic [15:0] state;
+      int tries;
+      tries = 0;
+      do begin
+        ring_read(REG_STATUS_STATE, state);
+        tries++;
+      end while (state !== 16'h0003 && tries < 60);
+      if (state !== 16'h0003) begin
+        fail($sformatf("STATUS_STATE stays %h after a core reset", state));
+      end
+    endtask
+
+    // Both resets from time 0; the configuration is written while the core is still in reset, so
+    // the initialization pass after the resend already uses it.
+    task start_up(slice_registers_t registers);
+      die.offset_ns = offset_ns;
+      rst_n = 1'b0;
+      ring_rst_n = 1'b0;
+      ring_cycles(3);
+      ring_reset_end();
+      ring_cycles(4);
+      write_all(registers);
+      ring_cycles(2);
+      #(offset_ns);
+      @(posedge clk);
+      #(offset_ns);
+      core_reset_end();
+      model.clear();
+      wait_state_ready();
+    endtask
+
+    // TRAFFIC CONTROL
+    // Stops requests, lets every answer land and every event leave.
+    task quiesce();
+      int waited;
+      bit ready_was_random;
+      ready_was_random = ready_random;
+      ready_random = 1'b0;
+      ready_level = 1'b1;
+      waited = 0;
+      while (die.pending_rows() != 0 && waited < 40000) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 40000) begin
+        fail($sformatf("%0d rows still waiting for a grant", die.pending_rows()));
+      end
+      die.set_hold(1'b1);
+      cycles(4);
+      waited = 0;
+      while ((die.grants.size() != 0 || die.answers.size() != 0 || expected.size() != 0
+              || edge_index < busy_until + 2) && waited < 20000) begin
+        cycles(1);
+        waited++;
+      end
+      if (waited >= 20000) begin
+        fail("slice does not drain");
+      end
+      cycles(4);
+      ready_random = ready_was_random;
+    endtask
+
+    task run_traffic(int length);
+      die.set_hold(1'b0);
+      cycles(length);
+    endtask
+
+    task wait_grants(longint count, int limit);
+      int waited;
+      waited = 0;
+      while (grants_seen < count && waited < limit) begin
+        cycles(1);
+        waited++;
+      end
+      if (grants_seen < count) begin
+        fail($sformatf("only %0d of %0d grants within %0d cycles", grants_seen, count, limit));
+      end
+    endtask
+
+    function logic [127:0] pixel(int column, bit on, bit off);
+      logic [127:0] data;
+      data = '0;
+      data[2 * column] = on;
+      data[2 * column + 1] = off;
+      return data;
+    endfunction
+
+    function void push_pixel_row(int row, logic [127:0] data);
+      die.push_row(row / 8, 3'(row % 8), data);
+    endfunction
+
+    // Sparse random pixels of random polarity, with the strip-edge tiles well represented.
+    function logic [127:0] sparse_row(int pixels);
+      logic [127:0] data;
+      data = '0;
+      for (int i = 0; i < pixels; i++) begin
+        int column;
+        int polarity;
+        case (random.below(4))
+          0: column = random.below(4);
+          1: column = 60 + random.below(4);
+          default: column = random.below(64);
+        endcase
+        polarity = 1 + random.below(3);
+        data[2 * column +: 2] = 2'(polarity);
+      end
+      return data;
+    endfunction
+
+    function slice_registers_t registers_of(logic [15:0] control, logic [15:0] refractory,
+                                                      logic [15:0] window, logic [15:0] interval);
+      slice_registers_t registers;
+      registers.control = control;
+      registers.refractory = refractory;
+      registers.activity_window = window;
+      registers.scrub_interval = interval;
+      return registers;
+    endfunction
+
+    // TESTS
+    task test_smoke();
+      tick_cycles = 8;
+      watchdog_cycles = 40000;
+      die.answer_spread = 4;
+      start_up(SLICE_REGISTERS_RESET);
+
+      expect_register(REG_CONTROL, 16'h0003);
+      expect_register(REG_REFRACTORY, 16'h0078);
+      expect_register(REG_ACTIVITY_WINDOW, 16'h07D0);
+      expect_register(REG_SCRUB_INTERVAL, 16'h0200);
+      expect_register(REG_STATUS_STROBES, 16'h0000);
+
+      // a lone pixel, its neighbor, a second row of the tile, a repeat, both halves, an empty row
+      push_pixel_row(17, pixel(5, 1, 0));
+      push_pixel_row(17, pixel(6, 1, 0));
+      push_pixel_row(18, pixel(5, 0, 1));
+      push_pixel_row(17, pixel(5, 1, 1));
+      push_pixel_row(19, pixel(10, 1, 0) | pixel(40, 0, 1));
+      push_pixel_row(19, pixel(11, 1, 0) | pixel(41, 0, 1));
+      push_pixel_row(300, '0);
+      run_traffic(200);
+      quiesce();
+
+      for (int i = 0; i < 200; i++) begin
+        push_pixel_row(16 + random.below(32), sparse_row(1 + random.below(6)));
+      end
+      run_traffic(1000);
+      quiesce();
+      check_status();
+    endtask
+
+    task test_full_rate();
+      tick_cycles = 4;
+      watchdog_cycles = 30000;
+      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'd1024));
+      die.answer_cycles = 0;
+      die.answer_spread = 0;
+      die.density = 30;
+      die.full_rate_order = 1'b1;
+      die.generate_rows = 1'b1;
+      die.generated_rows = '1;
+      die.set_hold(1'b0);
+      wait_grants(1, 8000);
+      window_start = last_grant_edge + 1000;
+      window_end = window_start + 8000;
+      cycles(9200);
+      $display("FIGURE half_rows_per_kcycle %0d", (1000 * window_transfers) / 8000);
+      die.generate_rows = 1'b0;
+      quiesce();
+      check_status();
+    endtask
+
+    task test_latency();
+      tick_cycles = 2;
+      watchdog_cycles = 30000;
+      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'h0200));
+      die.answer_cycles = 4;
+      die.answer_spread = 12;
+      die.density = 15;
+      die.generate_rows = 1'b1;
+      die.generated_rows = '1;
+      run_traffic(8000);
+      die.generate_rows = 1'b0;
+      quiesce();
+      $display("FIGURE decision_latency_cycles %0d", worst_latency);
+      if (timed_rows < 100) begin
+        fail($sformatf("latency measured on only %0d rows", timed_rows));
+      end
+      if (worst_latency > LATENCY_BOUND) begin
+        fail($sformatf("decision latency %0d above the bound of %0d", worst_latency, LATENCY_BOUND));
+      end
+      check_status();
+    endtask
+
+    task test_reservation();
+      tick_cycles = 2;
+      watchdog_cycles = 60000;
+      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'h0200));
+
+      // a stalled port takes exactly FIFO_DEPTH / 2 rows of two surviving halves
+      ready_level = 1'b0;
+      die.answer_cycles = 0;
+      die.answer_spread = 2;
+      die.generate_rows = 1'b1;
+      die.generated_rows = '1;
+      die.density = 10;
+      die.set_hold(1'b0);
+      wait_grants(1, 8000);
+      cycles(3000);
+      if (grants_seen != FIFO_DEPTH / 2) begin
+        fail($sformatf("%0d rows granted into a stalled port, expected %0d", grants_seen, FIFO_DEPTH / 2));
+      end
+      if (held_peak != FIFO_DEPTH) begin
+        fail($sformatf("%0d events held at the stall, expected %0d", held_peak, FIFO_DEPTH));
+      end
+
+      // short bursts of ready with rows of one or two halves
+      die.empty_half_percent = 40;
+      ready_percent = 12;
+      ready_random = 1'b1;
+      cycles(12000);
+      ready_percent = 60;
+      cycles(4000);
+      ready_random = 1'b0;
+      die.generate_rows = 1'b0;
+      quiesce();
+      check_status();
+    endtask
+
+    // Reset one cycle after a grant, with the pixel die answering late.
+    task late_answer_case(int delay);
+      longint grants_before;
+      quiesce();
+      die.answer_cycles = delay;
+      die.answer_spread = 0;
+      grants_before = grants_seen;
+      die.push_row(5, 3'd3, sparse_row(4));
+      die.set_hold(1'b0);
+      wait_grants(grants_before + 1, 6000);
+      die.set_hold(1'b1);
+      core_reset_pulse(4);
+      while (die.grants.size() != 0) begin
+        cycles(1);
+      end
+      die.answer_cycles = 1;
+      die.answer_spread = 3;
+      for (int i = 0; i < 40; i++) begin
+        push_pixel_row(random.below(512), sparse_row(1 + random.below(8)));
+      end
+      run_traffic(100);
+      wait_grants(grants_before + 2, 9000);
+      cycles(600);
+      quiesce();
+      check_status();
+    endtask
+
+    task test_reset_core();
+      slice_registers_t registers;
+      tick_cycles = 4;
+      watchdog_cycles = 80000;
+      registers = registers_of(16'h0003, 16'h0085, 16'd800, 16'h0200);
+      start_up(registers);
+      die.answer_cycles = 0;
+      die.answer_spread = 3;
+      die.density = 6;
+      die.generate_rows = 1'b1;
+      die.generated_rows = '1;
+      ready_percent = 85;
+      ready_random = 1'b1;
+
+      // mid-traffic, short: the grant lines that fall are answered after the reset ends
+      run_traffic(2500 + random.below(500));
+      core_reset_pulse(8);
+      wait_grants(grants_seen + 1, 9000);
+      run_traffic(1500);
+
+      // mid-traffic, long enough for every answer to land inside it, then a strobe and a request
+      // in the first cycle after the reset ends
+      core_reset_begin();
+      cycles(400);
+      core_reset_end();
+      while (edge_index < core_active_edge) begin
+        cycles(1);
+      end
+      die.stray_now({random.next(), random.next()});
+      wait_grants(grants_seen + 1, 9000);
+      run_traffic(1500);
+      die.generate_rows = 1'b0;
+      ready_random = 1'b0;
+      quiesce();
+      check_status();
+
+      late_answer_case(20);
+      late_answer_case(100);
+      late_answer_case(3000);
+    endtask
+
+    task test_reset_ring();
+      slice_registers_t registers;
+      logic [63:0] reply;
+      tick_cycles = 4;
+      watchdog_cycles = 60000;
+      registers = registers_of(16'h0003, 16'h0085, 16'd800, 16'h0300);
+      start_up(registers);
+      die.answer_cycles = 0;
+      die.answer_spread = 3;
+      die.density = 6;
+      die.generate_rows = 1'b1;
+      die.generated_rows = '1;
+      ready_percent = 85;
+      ready_random = 1'b1;
+      run_traffic(2000);
+
+      // after an odd number of writes, with a packet in flight; byte 0 of the next packet
+      // arrives at the first active edge
+      ring_write(REG_REFRACTORY, registers.refractory);
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      @(posedge ring_clk);
+      #(RING_OFFSET_NS);
+      ring_in_frame = 1'b1;
+      ring_in_data = 8'd0;
+      ring_cycles(1);
+      ring_in_data = {1'b1, REG_CONTROL};
+      ring_cycles(1);
+      ring_reset_begin();
+      ring_in_data = 8'd0;
+      ring_cycles(2);
+      ring_in_frame = 1'b0;
+      ring_cycles(2);
+      ring_reset_end();
+      while (ring_edge + 2 < ring_active_edge) begin
+        ring_cycles(1);
+      end
+      ring_exchange({32'd0, ring_packet(8'd0, 1'b0, REG_REFRACTORY, 16'd0)}, 4, reply);
+      if (reply[15:0] !== 16'h0078) begin
+        fail($sformatf("REFRACTORY reads %h at the first active ring edge, expected the reset value", reply[15:0]));
+      end
+      run_traffic(2500);
+
+      // rewrite, then an even number of writes
+      quiesce();
+      write_all(registers);
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      run_traffic(1500);
+      ring_write(REG_CONTROL, registers.control);
+      ring_write(REG_CONTROL, registers.control);
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      ring_reset_begin();
+      ring_cycles(3);
+      ring_reset_end();
+      ring_cycles(4);
+      run_traffic(2500);
+      die.generate_rows = 1'b0;
+      quiesce();
+      check_status();
+      expect_register(REG_CONTROL, 16'h0003);
+      expect_register(REG_ACTIVITY_WINDOW, 16'h07D0);
+
+      // a write during a core reset is applied after it
+      write_all(registers);
+      core_reset_begin();
+      cycles(20);
+      registers.refractory = 16'h0083;
+      ring_write(REG_REFRACTORY, registers.refractory);
+      cycles(20);
+      core_reset_end();
+      die.generate_rows = 1'b1;
+      run_traffic(7000);
+      die.generate_rows = 1'b0;
+      ready_random = 1'b0;
+      quiesce();
+      check_status();
+      expect_register(REG_REFRACTORY, 16'h0083);
+    endtask
+
+    task test_unsolicited();
+      tick_cycles = 4;
+      watchdog_cycles = 40000;
+      start_up(SLICE_REGISTERS_RESET);
+
+      // one inside the quiet time restarts it
+      die.stray({random.next(), random.next()});
+      die.answer_spread = 3;
+      for (int burst = 0; burst < 6; burst++) begin
+        for (int i = 0; i < 25; i++) begin
+          push_pixel_row(random.below(512), sparse_row(1 + random.below(10)));
+        end
+        run_traffic(200);
+        quiesce();
+        for (int i = 0; i <= burst % 3; i++) begin
+          die.stray({random.next(), random.next()});
+        end
+        cycles(40);
+      end
+      quiesce();
+      check_status();
+      if (strobes_expected < 7) begin
+        fail($sformatf("only %0d unsolicited strobes were made", strobes_expected));
+      end
+    endtask
+
+    task test_ring();
+      logic [15:0] value;
+      logic [63:0] reply;
+      slice_registers_t registers;
+      tick_cycles = 4;
+      watchdog_cycles = 40000;
+      start_up(SLICE_REGISTERS_RESET);
+
+      // reset values, unknown addresses
+      expect_register(REG_CONTROL, 16'h0003);
+      expect_register(REG_REFRACTORY, 16'h0078);
+      expect_register(REG_ACTIVITY_WINDOW, 16'h07D0);
+      expect_register(REG_SCRUB_INTERVAL, 16'h0200);
+      expect_register(REG_STATUS_STATE, 16'h0003);
+      expect_register(7'h04, 16'h0000);
+      expect_register(7'h14, 16'h0000);
+      expect_register(7'h7F, 16'h0000);
+
+      // writes with reserved bits and the stored period
+      for (int i = 0; i < 12; i++) begin
+        logic [6:0] address;
+        logic [15:0] data;
+        address = 7'(random.below(4));
+        data = 16'(random.next());
+        if (i < 2) begin
+          address = REG_REFRACTORY;
+          data[3:0] = 4'd15;
+        end
+        ring_write(address, data);
+        expect_register(address, slice_register_read(shadow, address));
+      end
+
+      // read-only and unknown addresses ignore writes; other hops pass through
+      ring_access(8'd0, 1'b1, REG_STATUS_STROBES, 16'h1234, value);
+      ring_access(8'd0, 1'b1, 7'h05, 16'h5678, value);
+      ring_access(8'd3, 1'b1, REG_CONTROL, 16'h0000, value);
+      ring_access(8'd9, 1'b0, REG_CONTROL, 16'hBEEF, value);
+      if (value !== 16'hBEEF) begin
+        fail("a read for another hop had its data replaced");
+      end
+      expect_register(REG_STATUS_STROBES, 16'h0000);
+      expect_register(7'h05, 16'h0000);
+      expect_register(REG_CONTROL, shadow.control);
+
+      // a short frame changes nothing; bytes past the fourth are forwarded and ignored
+      ring_exchange({40'd0, 8'd0, 1'b1, REG_CONTROL, 8'h00}, 3, reply);
+      if (reply[23:0] !== {8'hFF, 1'b1, REG_CONTROL, 8'h00}) begin
+        fail($sformatf("short frame came back as %h", reply[23:0]));
+      end
+      ring_exchange({16'd0, ring_packet(8'd0, 1'b0, REG_ACTIVITY_WINDOW, 16'd0), 16'hA5C3}, 6, reply);
+      if (reply[47:40] !== 8'hFF || reply[31:16] !== shadow.activity_window || reply[15:0] !== 16'hA5C3) begin
+        fail($sformatf("long frame came back as %h", reply));
+      end
+      expect_register(REG_CONTROL, shadow.control);
+
+      // the last of quick writes is the one in force; traffic shows it
+      registers = registers_of(16'h0003, 16'h0063, 16'd300, 16'h0200);
+      write_all(registers);
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      core_reset_pulse(6);
+      wait_state_ready();
+      ring_write(REG_CONTROL, 16'h0000);
+      ring_write(REG_CONTROL, 16'h0002);
+      ring_write(REG_CONTROL, 16'h0001);
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      model.registers = shadow;
+      die.answer_spread = 3;
+      for (int i = 0; i < 150; i++) begin
+        push_pixel_row(64 + random.below(32), sparse_row(1 + random.below(6)));
+      end
+      run_traffic(600);
+      quiesce();
+      check_status();
+
+      // counters, ring reset leaves them
+      ring_reset_begin();
+      ring_cycles(3);
+      ring_reset_end();
+      ring_cycles(4);
+      check_status();
+      expect_register(REG_CONTROL, 16'h0003);
+      expect_register(REG_REFRACTORY, 16'h0078);
+    endtask
+
+    task filters_phase(slice_registers_t registers, int rows, int spread);
+      quiesce();
+      write_all(registers);
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      core_reset_pulse(6);
+      wait_state_ready();
+      die.answer_spread = spread;
+
+      // no wrap from tile 15 to tile 0 and back, and tiles 7 and 8 meet across the halves
+      push_pixel_row(40, pixel(62, 1, 0));
+      push_pixel_row(41, pixel(1, 0, 1));
+      push_pixel_row(44, pixel(1, 1, 0));
+      push_pixel_row(45, pixel(62, 1, 1));
+      push_pixel_row(48, pixel(30, 1, 0));
+      push_pixel_row(49, pixel(33, 0, 1) | pixel(29, 1, 0));
+      run_traffic(400);
+
+      for (int i = 0; i < rows; i++) begin
+        int row;
+        row = 8 * random.below(6) + random.below(8) + 128 * random.below(2);
+        push_pixel_row(row, sparse_row(1 + random.below(5)));
+        if (random.chance(3)) begin
+          cycles(200 + random.below(400));
+        end
+      end
+      run_traffic(100);
+      while (die.pending_rows() != 0) begin
+        cycles(10);
+      end
+      quiesce();
+      check_status();
+    endtask
+
+    task test_filters();
+      tick_cycles = 4;
+      watchdog_cycles = 150000;
+      start_up(registers_of(16'h0003, 16'h00A2, 16'd150, 16'h0200));
+      ready_percent = 80;
+      ready_random = 1'b1;
+      filters_phase(registers_of(16'h0003, 16'h00A2, 16'd150, 16'h0200), 1500, 6);
+      filters_phase(registers_of(16'h0001, 16'h0096, 16'd150, 16'h0200), 700, 3);
+      filters_phase(registers_of(16'h0002, 16'h0096, 16'd40, 16'h0200), 700, 3);
+      filters_phase(registers_of(16'h0000, 16'h00A3, 16'd40, 16'h0200), 300, 3);
+      if (model.refractory_fails == 0 || model.activity_fails == 0 || model.edge_fails == 0) begin
+        fail($sformatf("weak stimulus: %0d refractory, %0d activity, %0d strip-edge fails",
+                       model.refractory_fails, model.activity_fails, model.edge_fails));
+      end
+      $display("filters: %0d refractory fails, %0d activity fails (%0d at the strip edges), %0d pixels kept",
+               model.refractory_fails, model.activity_fails, model.edge_fails, model.pixels_kept);
+    endtask
+
+    // One probe pixel against the refractory scrub and one silent tile row against the activity
+    // scrub, both under a storm that leaves the scrubber no idle slot.
+    localparam int PROBE_ROW = 200;      // pair 0, which the storm never uses
+    localparam int PROBE_COLUMN = 37;
+    localparam int SILENT_TILE_ROW = 25;
+
+    task probe_at(longint coarse_tick, int shift);
+      while ((time_abs >> shift) < coarse_tick) begin
+        cycles(16);
+      end
+      push_pixel_row(PROBE_ROW, pixel(PROBE_COLUMN, 1, 0));
+    endtask
+
+    task test_scrub();
+      slice_registers_t registers;
+      longint origin;
+      longint silent_from;
+      int shift;
+      tick_cycles = 3;
+      watchdog_cycles = 260000;
+      shift = 9;
+      registers = registers_of(16'h0003, 16'h009E, 16'd1000, 16'h0200);
+      start_up(registers);
+
+      // storm rows avoid pair 0 and the silent tile row, and keep tile 9 active everywhere
+      die.generated_rows = '0;
+      for (int row = 0; row < ARRAY_ROWS; row++) begin
+        die.generated_rows[row] = (row % 4 != 0) && (row / 4 != SILENT_TILE_ROW);
+      end
+      die.forced_bits = pixel(PROBE_COLUMN, 1, 0);
+      die.density = 8;
+      die.answer_cycles = 0;
+      die.answer_spread = 0;
+      die.generate_rows = 1'b1;
+
+      // the silent tile row gets its last input here
+      push_pixel_row(4 * SILENT_TILE_ROW + 2, pixel(22, 1, 0));
+      push_pixel_row(4 * SILENT_TILE_ROW + 3, pixel(23, 0, 1));
+      run_traffic(200);
+      silent_from = time_abs;
+
+      // probe at period 14
+      origin = (time_abs >> shift) + 1;
+      probe_at(origin, shift);
+      probe_at(origin + 13, shift);
+      probe_at(origin + 17, shift);
+      probe_at(origin + 30, shift);
+      probe_at(origin + 31, shift);
+
+      // a write of 15 stores 14, so nothing changes
+      registers.refractory = 16'h009F;
+      ring_write(REG_REFRACTORY, registers.refractory);
+      expect_register(REG_REFRACTORY, 16'h009E);
+      probe_at(origin + 44, shift);
+      probe_at(origin + 48, shift);
+
+      // the silent tile row after more than 2^16 ticks, inside the window modulo 2^16
+      while (time_abs < silent_from + 65536 + 100) begin
+        cycles(64);
+      end
+      push_pixel_row(4 * SILENT_TILE_ROW, pixel(20, 1, 0));
+      push_pixel_row(4 * SILENT_TILE_ROW + 1, pixel(21, 1, 0));
+      cycles(400);
+      die.generate_rows = 1'b0;
+      quiesce();
+      check_status();
+      $display("scrub: %0d refractory fails, %0d activity fails, %0d rows",
+               model.refractory_fails, model.activity_fails, rows_captured);
+    endtask
+
+  endclass
+
+  slice_bench bench = new();
+
+  always @(posedge clk) begin
+    bench.clock_edge();
+    time_now <= time_abs[15:0];
+    sev_ready <= ready_random ? random.chance(ready_percent) : ready_level;
+  end
+
+  always @(posedge ring_clk) begin
+    bench.ring_sample();
+  end
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    model = new();
+    die.reseed(seed + 7);
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "smoke": bench.test_smoke();
+      "full_rate": bench.test_full_rate();
+      "latency": bench.test_latency();
+      "reservation": bench.test_reservation();
+      "reset_core": bench.test_reset_core();
+      "reset_ring": bench.test_reset_ring();
+      "unsolicited": bench.test_unsolicited();
+      "scrub": bench.test_scrub();
+      "ring": bench.test_ring();
+      "filters": bench.test_filters();
+      default: bench.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    if (rows_captured == 0) begin
+      bench.fail("no row was captured");
+    end
+    if (die.errors != 0) begin
+      bench.fail($sformatf("%0d pixel-die protocol errors", die.errors));
+    end
+    $display("%0d rows captured, %0d events delivered, %0d cycles", rows_captured, transfers, edge_index);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,1532 @@
+// Self-checking testbench of the event readout top with eight pixel-die strips.
+module evr_top_tb;
+
+  import evr_ref_pkg::*;
+
+  // RING NODES
+  localparam int NODES = 9;
+  localparam int TOP_NODE = 0;
+  localparam real RING_HALF_NS = 10.0;
+
+  // CLOCKS AND RESETS
+  real         period_ns;
+  logic        clk;
+  logic        ring_clk;
+  logic        rst_n;
+  logic        ring_rst_n;
+  logic [63:0] cycle;
+  logic [63:0] ring_cycle;
+  logic [31:0] seed;
+  string       test_name;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    forever begin
+      #(RING_HALF_NS);
+      ring_clk = !ring_clk;
+    end
+  end
+
+  // DEVICE
+  wire  [511:0]  row_req;
+  wire  [511:0]  row_grant;
+  wire  [23:0]   row_sel;
+  wire  [1023:0] row_data;
+  wire  [7:0]    row_strobe;
+  logic          evt_valid;
+  logic          evt_ready;
+  logic [95:0]   evt_data;
+  logic [7:0]    ring_in_data;
+  logic          ring_in_frame;
+  logic [7:0]    ring_out_data;
+  logic          ring_out_frame;
+  logic [7:0]    scan_out;
+  logic          scan_ring_out;
+
+  evr_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .row_req        (row_req),
+    .row_grant      (row_grant),
+    .row_sel        (row_sel),
+    .row_data       (row_data),
+    .row_strobe     (row_strobe),
+    .evt_valid      (evt_valid),
+    .evt_ready      (evt_ready),
+    .evt_data       (evt_data),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        (8'h00),
+    .scan_out       (scan_out),
+    .scan_ring_in   (1'b0),
+    .scan_ring_out  (scan_ring_out)
+  );
+
+  // PIXEL DIE
+  logic         strip_storm [8];
+  logic         strip_hold [8];
+  int           strip_delay [8];
+  logic         strip_post_valid [8];
+  logic [8:0]   strip_post_row [8];
+  logic [127:0] strip_post_data [8];
+  logic         strip_stray [8];
+  logic         handed [8];
+  logic         handed_stray [8];
+  logic [8:0]   handed_row [8];
+  logic [127:0] handed_data [8];
+  logic [63:0]  handed_grant_cycle [8];
+  int           strip_outstanding [8];
+  int           strip_pending [8];
+  int           strip_errors [8];
+
+  for (genvar k = 0; k < 8; k++) begin : gen_strip
+    evr_top_tb_strip #(
+      .STRIP (k)
+    ) u_strip (
+      .clk                (clk),
+      .checking           (rst_n),
+      .cycle              (cycle),
+      .seed               (seed),
+      .row_grant          (row_grant[64 * k +: 64]),
+      .row_req            (row_req[64 * k +: 64]),
+      .row_sel            (row_sel[3 * k +: 3]),
+      .row_data           (row_data[128 * k +: 128]),
+      .row_strobe         (row_strobe[k]),
+      .storm              (strip_storm[k]),
+      .hold               (strip_hold[k]),
+      .delay_max          (strip_delay[k]),
+      .post_valid         (strip_post_valid[k]),
+      .post_row           (strip_post_row[k]),
+      .post_data          (strip_post_data[k]),
+      .stray              (strip_stray[k]),
+      .handed             (handed[k]),
+      .handed_stray       (handed_stray[k]),
+      .handed_row         (handed_row[k]),
+      .handed_data        (handed_data[k]),
+      .handed_grant_cycle (handed_grant_cycle[k]),
+      .outstanding        (strip_outstanding[k]),
+      .pending_rows       (strip_pending[k]),
+      .errors             (strip_errors[k])
+    );
+  end
+
+  // ERRORS
+  int        errors;
+  evr_random random_source;
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) begin
+      $display("ERROR: cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic logic [127:0] random_row();
+    return {random_source.next(), random_source.next()};
+  endfunction
+
+  // TIME BASE MODEL
+  // Within an epoch (PRESCALE settled) ts rises by one every PRESCALE cycles, so an event's ts is
+  // the anchor's ts plus the tick edges between the two capture edges. The phase of the tick
+  // edges, register stages included, is learnt: the first event anchors the epoch and each later
+  // one strikes the phases it contradicts, so no phase left means a wrong timestamp. After a core
+  // reset time_now also starts from 0 at the first active edge.
+  localparam int EPOCHS = 16;
+  localparam int ORIGIN_SLACK = 8;         // register stages allowed from the counter to c0
+
+  int          epoch_count;
+  int          epoch_now;
+  int          epoch_prescale [EPOCHS];
+  bit          epoch_anchored [EPOCHS];
+  bit          epoch_failed [EPOCHS];
+  logic [63:0] epoch_origin [EPOCHS];      // first active edge, or 0 when unknown
+  logic [63:0] epoch_anchor_cycle [EPOCHS];
+  logic [15:0] epoch_anchor_ts [EPOCHS];
+  int          epoch_phases [EPOCHS][$];
+  logic [15:0] time_seen;
+
+  function automatic void time_begin(input int prescale, input logic [63:0] origin);
+    epoch_now = epoch_count;
+    epoch_count++;
+    epoch_prescale[epoch_now] = (prescale < 1) ? 1 : prescale;
+    epoch_anchored[epoch_now] = 1'b0;
+    epoch_failed[epoch_now] = 1'b0;
+    epoch_origin[epoch_now] = origin;
+  endfunction
+
+  function automatic void time_pause();
+    epoch_now = -1;
+  endfunction
+
+  function automatic logic [15:0] tick_predict(input int epoch, input int phase,
+                                               input logic [63:0] capture);
+    longint prescale;
+    longint offset;
+    longint ticks_capture;
+    longint ticks_anchor;
+    prescale = longint'(epoch_prescale[epoch]);
+    offset = prescale * 64'd1000000;
+    ticks_capture = (longint'(capture) - longint'(phase) + offset) / prescale;
+    ticks_anchor = (longint'(epoch_anchor_cycle[epoch]) - longint'(phase) + offset) / prescale;
+    return epoch_anchor_ts[epoch] + 16'(ticks_capture - ticks_anchor);
+  endfunction
+
+  function automatic void time_anchor(input int epoch, input logic [63:0] capture,
+                                      input logic [15:0] ts, input int slice, input int row);
+    longint since;
+    bit fits;
+    epoch_anchored[epoch] = 1'b1;
+    epoch_anchor_cycle[epoch] = capture;
+    epoch_anchor_ts[epoch] = ts;
+    epoch_phases[epoch].delete();
+    for (int phase = 0; phase < epoch_prescale[epoch]; phase++) begin
+      epoch_phases[epoch].push_back(phase);
+    end
+    if (epoch_origin[epoch] != '0) begin
+      fits = 1'b0;
+      for (int stages = 0; stages <= ORIGIN_SLACK; stages++) begin
+        since = longint'(capture) - longint'(epoch_origin[epoch]) - stages;
+        if (since >= 0 && 16'(since / epoch_prescale[epoch]) == ts) begin
+          fits = 1'b1;
+        end
+      end
+      if (!fits) begin
+        fail($sformatf("slice %0d row %0d captured %0d cycles after the reset has ts %0d, not counted from 0 at prescale %0d",
+                       slice, row, capture - epoch_origin[epoch], ts, epoch_prescale[epoch]));
+      end
+    end
+  endfunction
+
+  function automatic void time_check(input int epoch, input logic [63:0] capture,
+                                     input logic [15:0] ts, input int slice, input int row);
+    int survivors [$];
+    if (epoch < 0 || epoch >= EPOCHS || epoch_failed[epoch]) begin
+      return;
+    end
+    if (!epoch_anchored[epoch]) begin
+      time_anchor(epoch, capture, ts, slice, row);
+      return;
+    end
+    for (int index = 0; index < epoch_phases[epoch].size(); index++) begin
+      if (tick_predict(epoch, epoch_phases[epoch][index], capture) == ts) begin
+        survivors.push_back(epoch_phases[epoch][index]);
+      end
+    end
+    if (survivors.size() == 0) begin
+      fail($sformatf("slice %0d row %0d captured at cycle %0d has ts %0d, which no tick phase of prescale %0d gives (anchor ts %0d at cycle %0d)",
+                     slice, row, capture, ts, epoch_prescale[epoch], epoch_anchor_ts[epoch],
+                     epoch_anchor_cycle[epoch]));
+      epoch_failed[epoch] = 1'b1;
+    end else begin
+      epoch_phases[epoch] = survivors;
+    end
+  endfunction
+
+  function automatic logic [15:0] time_estimate(input logic [63:0] at_cycle);
+    if (epoch_now >= 0 && epoch_anchored[epoch_now] && !epoch_failed[epoch_now]) begin
+      return tick_predict(epoch_now, epoch_phases[epoch_now][0], at_cycle);
+    end
+    if (epoch_now >= 0 && epoch_origin[epoch_now] != '0 && at_cycle > epoch_origin[epoch_now]) begin
+      return 16'((at_cycle - epoch_origin[epoch_now]) / 64'(epoch_prescale[epoch_now]));
+    end
+    return time_seen;
+  endfunction
+
+  // REFERENCE FILTERS
+  // The core copy of each slice's registers follows every ring write (tests write only while the
+  // slice is idle), returns to the ring shadow at a core reset, and survives a ring reset.
+  evr_slice_model   slice_model [8];
+  slice_registers_t slice_shadow [8];
+  logic [15:0]      prescale_shadow;
+  bit               scenario_pass [int];   // key slice * 1024 + row * 2 + half
+
+  // SCOREBOARD
+  typedef struct packed {
+    logic [63:0] capture;
+    logic [7:0]  epoch;
+    logic [8:0]  row;
+    logic        half;
+    logic [31:0] on;
+    logic [31:0] off;
+  } expected_t;
+
+  expected_t   expected [8][$];
+  logic [63:0] departed_cycle [$];
+  logic [15:0] departed_ts [$];
+  logic [2:0]  departed_slice [$];
+  logic [15:0] last_ts;
+  bit          last_ts_valid;
+
+  int          events_out;               // since the last core reset
+  int          events_out_total;
+  int          events_expected;
+  int          events_lost;
+  int          events_flushed;
+  int          slice_strays [8];
+  logic [63:0] last_release_cycle;
+  int          reset_edges;
+  logic        hold_valid;
+  logic [95:0] hold_data;
+
+  function automatic void take_handover(input int slice, input logic [8:0] row,
+                                        input logic [127:0] data, input logic [63:0] capture);
+    logic [1:0] made;
+    expected_t  entry;
+    int         key;
+    made = slice_model[slice].filter_row(row, data, longint'(time_estimate(capture)));
+    for (int half = 0; half < 2; half++) begin
+      key = slice * 1024 + int'(row) * 2 + half;
+      if (scenario_pass.exists(key) && scenario_pass[key] != made[half]) begin
+        fail($sformatf("reference model says %0d for slice %0d row %0d half %0d, the strip-edge rule %0d",
+                       made[half], slice, row, half, scenario_pass[key]));
+      end
+      if (made[half]) begin
+        entry.capture = capture;
+        entry.epoch = (epoch_now < 0) ? 8'hff : 8'(epoch_now);
+        entry.row = row;
+        entry.half = 1'(half);
+        entry.on = slice_model[slice].produced[half].on;
+        entry.off = slice_model[slice].produced[half].off;
+        expected[slice].push_back(entry);
+        events_expected++;
+      end
+    end
+  endfunction
+
+  function automatic bit older(input logic [15:0] first, input logic [15:0] second,
+                               input logic [15:0] now);
+    return 16'(now - first) > 16'(now - second);
+  endfunction
+
+  function automatic void take_event(input logic [95:0] word);
+    logic [2:0]  slice;
+    logic [8:0]  row;
+    logic        half;
+    logic [15:0] ts;
+    logic [31:0] on;
+    logic [31:0] off;
+    logic [15:0] now;
+    int          found;
+    expected_t   entry;
+
+    // lanes and parity
+    if (!port_parity_ok(word)) begin
+      fail($sformatf("odd lane parity in event %h", word));
+    end
+    {slice, row, half, ts, on, off} = port_data(word);
+
+    // slice order, loss and duplication
+    found = -1;
+    for (int index = 0; index < expected[slice].size(); index++) begin
+      if (found < 0 && expected[slice][index].row == row && expected[slice][index].half == half &&
+          expected[slice][index].on == on && expected[slice][index].off == off) begin
+        found = index;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("unexpected event slice %0d row %0d half %0d ts %0d on %h off %h", slice, row,
+                     half, ts, on, off));
+      return;
+    end
+    if (found > 0) begin
+      fail($sformatf("slice %0d row %0d half %0d left ahead of %0d older events of its slice (first row %0d half %0d)",
+                     slice, row, half, found, expected[slice][0].row, expected[slice][0].half));
+      events_lost += found;
+    end
+    for (int index = 0; index < found; index++) begin
+      void'(expected[slice].pop_front());
+    end
+    entry = expected[slice].pop_front();
+
+    // timestamp
+    time_check((entry.epoch == 8'hff) ? -1 : int'(entry.epoch), entry.capture, ts, int'(slice),
+               int'(row));
+
+    // merge order
+    now = time_estimate(cycle);
+    if (16'(ts - now) < 16'h8000) begin
+      now = ts;
+    end
+    if (last_ts_valid && older(ts, last_ts, now)) begin
+      fail($sformatf("slice %0d row %0d half %0d ts %0d left after ts %0d", slice, row, half, ts,
+                     last_ts));
+    end
+    for (int index = departed_cycle.size() - 1; index >= 0; index--) begin
+      if (departed_cycle[index] <= entry.capture) begin
+        break;
+      end
+      if (older(ts, departed_ts[index], now)) begin
+        fail($sformatf("slice %0d row %0d ts %0d, inside since cycle %0d, was passed by slice %0d ts %0d at cycle %0d",
+                       slice, row, ts, entry.capture, departed_slice[index], departed_ts[index],
+                       departed_cycle[index]));
+        break;
+      end
+    end
+    departed_cycle.push_back(cycle);
+    departed_ts.push_back(ts);
+    departed_slice.push_back(slice);
+    last_ts = ts;
+    last_ts_valid = 1'b1;
+    if (16'(ts - time_seen) < 16'h8000) begin
+      time_seen = ts;
+    end
+    events_out++;
+    events_out_total++;
+  endfunction
+
+  // MONITOR
+  logic [511:0] grant_previous;
+  logic [63:0]  quiet_until [8];
+  bit           quiet_watch [8];
+
+  initial begin
+    cycle = '0;
+    errors = 0;
+    epoch_count = 0;
+    epoch_now = -1;
+    time_seen = '0;
+    last_ts = '0;
+    last_ts_valid = 1'b0;
+    events_out = 0;
+    events_out_total = 0;
+    events_expected = 0;
+    events_lost = 0;
+    events_flushed = 0;
+    slice_strays = '{default: 0};
+    last_release_cycle = '0;
+    reset_edges = 0;
+    hold_valid = 1'b0;
+    quiet_watch = '{default: 1'b0};
+    grant_previous = '0;
+    prescale_shadow = PRESCALE_RESET;
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_model[slice] = new();
+      slice_shadow[slice] = SLICE_REGISTERS_RESET;
+    end
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    evt_ready = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    cycle = cycle + 64'd1;
+
+    // event port
+    if (hold_valid && rst_n && reset_edges == 0) begin
+      if (!evt_valid) begin
+        fail("evt_valid fell without a transfer");
+      end else if (evt_data != hold_data) begin
+        fail("evt_data changed while evt_ready was low");
+      end
+    end
+    hold_valid = evt_valid && !evt_ready;
+    hold_data = evt_data;
+    if (evt_valid && evt_ready && reset_edges == 0) begin
+      take_event(evt_data);
+    end
+
+    // core reset
+    if (!rst_n) begin
+      if (reset_edges > 0) begin
+        if (evt_valid) begin
+          fail("evt_valid high in core reset");
+        end
+        if (row_grant != '0) begin
+          fail("row_grant not 0 in core reset");
+        end
+      end
+      if (reset_edges == 0) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          events_flushed += expected[slice].size();
+          expected[slice].delete();
+          slice_model[slice].clear();
+          slice_model[slice].registers = slice_shadow[slice];
+        end
+      end
+      reset_edges++;
+      for (int slice = 0; slice < 8; slice++) begin
+        slice_strays[slice] = 0;
+      end
+      departed_cycle.delete();
+      departed_ts.delete();
+      departed_slice.delete();
+      last_ts_valid = 1'b0;
+      events_out = 0;
+      hold_valid = 1'b0;
+    end else if (reset_edges > 0) begin
+      reset_edges = 0;
+      last_release_cycle = cycle;
+      for (int slice = 0; slice < 8; slice++) begin
+        quiet_watch[slice] = 1'b1;
+        quiet_until[slice] = cycle + 64'(ACTIVE_EDGE - 1 + QUIET_CYCLES);
+      end
+    end
+
+    // hand-over from the pixel die
+    // A strobe seen here toggled after the previous edge. It counts as unsolicited when it comes
+    // after the first active edge, which is two edges after the first edge with rst_n high.
+    for (int slice = 0; slice < 8; slice++) begin
+      if (handed[slice] && rst_n && reset_edges == 0 &&
+          handed_grant_cycle[slice] > last_release_cycle) begin
+        take_handover(slice, handed_row[slice], handed_data[slice], cycle + 64'd1);
+      end else if ((handed[slice] || handed_stray[slice]) && rst_n && reset_edges == 0 &&
+                   cycle >= last_release_cycle + 64'(ACTIVE_EDGE)) begin
+        slice_strays[slice]++;
+      end
+    end
+
+    // quiet time after a core reset
+    for (int slice = 0; slice < 8; slice++) begin
+      if (rst_n && reset_edges == 0 && quiet_watch[slice]) begin
+        if (row_grant[64 * slice +: 64] != grant_previous[64 * slice +: 64]) begin
+          if (cycle - 64'd1 < quiet_until[slice]) begin
+            fail($sformatf("slice %0d granted %0d cycles before the quiet time ended", slice,
+                           quiet_until[slice] - cycle + 64'd1));
+          end
+          quiet_watch[slice] = 1'b0;
+        end else if (handed[slice] || handed_stray[slice]) begin
+          quiet_until[slice] = cycle + 64'(QUIET_CYCLES);
+        end
+      end
+    end
+    grant_previous = row_grant;
+  end
+
+  // REGISTER RING
+  typedef struct packed {
+    logic [7:0]  hop;
+    logic        write;
+    logic [6:0]  address;
+    logic [15:0] data;
+  } packet_t;
+
+  localparam logic [15:0] EXTRA_BYTES = 16'ha55a;   // bytes five and six of a long frame
+
+  packet_t     ring_outbox [$];
+  logic [15:0] ring_check_value [int];
+  string       ring_check_name [int];
+  int          ring_outbox_length [$];
+  packet_t     ring_sent [$];
+  int          ring_sent_length [$];
+  packet_t     ring_back [$];
+  logic [63:0] ring_send_from;
+  int          ring_byte;
+  int          ring_length;
+  packet_t     ring_current;
+  logic [7:0]  ring_frame_bytes [$];
+  int          ring_reset_edges;
+
+  initial begin
+    ring_cycle = '0;
+    ring_in_data = '0;
+    ring_in_frame = 1'b0;
+    ring_send_from = '0;
+    ring_byte = 0;
+    ring_length = 0;
+    ring_reset_edges = 0;
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_byte == 0 && !ring_in_frame && ring_outbox.size() > 0 &&
+        ring_cycle >= ring_send_from) begin
+      ring_current = ring_outbox.pop_front();
+      ring_length = ring_outbox_length.pop_front();
+      if (ring_length > 0) begin
+        ring_sent.push_back(ring_current);
+        ring_sent_length.push_back(ring_length);
+      end else begin
+        ring_length = -ring_length;
+      end
+      ring_byte = 1;
+    end
+    if (ring_byte >= 1) begin
+      ring_in_frame <= 1'b1;
+      case (ring_byte)
+        1: ring_in_data <= ring_current.hop;
+        2: ring_in_data <= {ring_current.write, ring_current.address};
+        3: ring_in_data <= ring_current.data[15:8];
+        4: ring_in_data <= ring_current.data[7:0];
+        5: ring_in_data <= EXTRA_BYTES[15:8];
+        default: ring_in_data <= EXTRA_BYTES[7:0];
+      endcase
+      ring_byte = (ring_byte == ring_length) ? 0 : ring_byte + 1;
+    end else begin
+      ring_in_frame <= 1'b0;
+      ring_in_data <= '0;
+    end
+  end
+
+  function automatic void ring_compare(input logic [7:0] bytes [$]);
+    packet_t sent;
+    packet_t back;
+    int length;
+    if (ring_back.size() >= ring_sent.size()) begin
+      fail($sformatf("ring returned a frame of %0d bytes that was never sent", bytes.size()));
+      return;
+    end
+    sent = ring_sent[ring_back.size()];
+    length = ring_sent_length[ring_back.size()];
+    back = sent;
+    back.hop = bytes[0];
+    if (bytes.size() > 1) begin
+      {back.write, back.address} = bytes[1];
+    end
+    if (bytes.size() > 3) begin
+      back.data = {bytes[2], bytes[3]};
+    end
+    if (bytes.size() != length) begin
+      fail($sformatf("ring frame of %0d bytes came back with %0d", length, bytes.size()));
+    end
+    if (back.hop != sent.hop - 8'(NODES)) begin
+      fail($sformatf("ring packet came back with hop %0d for hop %0d", back.hop, sent.hop));
+    end
+    if (back.write != sent.write || back.address != sent.address) begin
+      fail($sformatf("ring packet %h came back as %h", sent, back));
+    end
+    if ((sent.write || length < 4 || sent.hop >= 8'(NODES)) && back.data != sent.data) begin
+      fail($sformatf("ring packet %h came back with data %h", sent, back.data));
+    end
+    if (bytes.size() == 6 && {bytes[4], bytes[5]} != EXTRA_BYTES) begin
+      fail($sformatf("bytes past the fourth came back as %h%h", bytes[4], bytes[5]));
+    end
+    if (ring_check_value.exists(ring_back.size()) &&
+        back.data !== ring_check_value[ring_back.size()]) begin
+      fail($sformatf("%s reads %h, expected %h", ring_check_name[ring_back.size()], back.data,
+                     ring_check_value[ring_back.size()]));
+    end
+    ring_back.push_back(back);
+  endfunction
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 64'd1;
+    if (!ring_rst_n) begin
+      if (ring_reset_edges > 0 && ring_out_frame) begin
+        fail("ring_out_frame high in ring reset");
+      end
+      ring_reset_edges++;
+      ring_frame_bytes.delete();
+    end else begin
+      ring_reset_edges = 0;
+      if (ring_out_frame) begin
+        ring_frame_bytes.push_back(ring_out_data);
+      end else if (ring_frame_bytes.size() != 0) begin
+        ring_compare(ring_frame_bytes);
+        ring_frame_bytes.delete();
+      end
+    end
+  end
+
+  // A negative length sends a frame that is not expected back.
+  task automatic ring_frame(input int node, input logic write, input logic [6:0] address,
+                            input logic [15:0] data, input int length);
+    packet_t packet;
+    packet.hop = 8'(node);
+    packet.write = write;
+    packet.address = address;
+    packet.data = data;
+    ring_outbox.push_back(packet);
+    ring_outbox_length.push_back(length);
+  endtask
+
+  // The bench's copy of the core registers follows at once; tests write only while idle.
+  task automatic ring_write(input int node, input logic [6:0] address, input logic [15:0] data);
+    ring_frame(node, 1'b1, address, data, 4);
+    if (node == TOP_NODE && address == REG_PRESCALE) begin
+      prescale_shadow = data;
+    end else if (node >= 1 && node <= 8) begin
+      slice_shadow[node - 1] = slice_register_write(slice_shadow[node - 1], address, data);
+      slice_model[node - 1].registers = slice_shadow[node - 1];
+    end
+  endtask
+
+  task automatic ring_flush();
+    int waited;
+    waited = 0;
+    while ((ring_outbox.size() > 0 || ring_back.size() < ring_sent.size() || ring_byte != 0) &&
+           waited < 400) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (waited >= 400) begin
+      fail("ring packets did not come back");
+    end
+    repeat (CROSSING_RING_CYCLES + 2) @(posedge ring_clk);
+  endtask
+
+  task automatic ring_read(input int node, input logic [6:0] address, output logic [15:0] data);
+    int sequence_number;
+    int waited;
+    sequence_number = ring_sent.size() + ring_outbox.size();
+    ring_frame(node, 1'b0, address, 16'hdead, 4);
+    waited = 0;
+    while (ring_back.size() <= sequence_number && waited < 400) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_back.size() <= sequence_number) begin
+      fail($sformatf("ring read of node %0d address %h did not come back", node, address));
+      data = 'x;
+    end else begin
+      data = ring_back[sequence_number].data;
+    end
+  endtask
+
+  // The read is checked when it comes back, so that reads follow each other on the ring.
+  task automatic ring_expect(input int node, input logic [6:0] address, input logic [15:0] value,
+                             input string name);
+    int sequence_number;
+    sequence_number = ring_sent.size() + ring_outbox.size();
+    ring_frame(node, 1'b0, address, 16'hdead, 4);
+    ring_check_value[sequence_number] = value;
+    ring_check_name[sequence_number] = $sformatf("%s of node %0d", name, node);
+  endtask
+
+  // A PRESCALE write sent while the ring is in reset must be ignored and must not come back.
+  task automatic ring_reset();
+    ring_flush();
+    @(negedge ring_clk);
+    ring_rst_n = 1'b0;
+    ring_frame(TOP_NODE, 1'b1, REG_PRESCALE, 16'd5, -4);
+    repeat (8) @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    prescale_shadow = PRESCALE_RESET;
+    for (int slice = 0; slice < 8; slice++) begin
+      slice_shadow[slice] = SLICE_REGISTERS_RESET;
+    end
+
+    // byte 0 of the next packet arrives at the first active edge
+    ring_send_from = ring_cycle + 64'(ACTIVE_EDGE - 1);
+  endtask
+
+  // STIMULUS HELPERS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic post_rows(input logic [7:0] slices, input int row [8], input logic [127:0] data [8]);
+    @(posedge clk);
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_post_valid[slice] = slices[slice];
+      strip_post_row[slice] = 9'(row[slice]);
+      strip_post_data[slice] = data[slice];
+    end
+    @(posedge clk);
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_post_valid[slice] = 1'b0;
+    end
+  endtask
+
+  task automatic post_row(input int slice, input int row, input logic [127:0] data);
+    int rows [8];
+    logic [127:0] pixels [8];
+    rows = '{default: 0};
+    pixels = '{default: '0};
+    rows[slice] = row;
+    pixels[slice] = data;
+    post_rows(8'h1 << slice, rows, pixels);
+  endtask
+
+  task automatic stray_strobe(input int slice);
+    @(posedge clk);
+    strip_stray[slice] = 1'b1;
+    @(posedge clk);
+    strip_stray[slice] = 1'b0;
+  endtask
+
+  task automatic storm_all(input logic on);
+    @(posedge clk);
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_storm[slice] = on;
+    end
+    @(negedge clk);
+  endtask
+
+  task automatic set_hold(input logic [7:0] slices, input logic value);
+    @(posedge clk);
+    for (int slice = 0; slice < 8; slice++) begin
+      if (slices[slice]) begin
+        strip_hold[slice] = value;
+      end
+    end
+    @(negedge clk);
+  endtask
+
+  function automatic bit die_idle();
+    for (int slice = 0; slice < 8; slice++) begin
+      if (strip_storm[slice] || strip_outstanding[slice] != 0 || strip_pending[slice] != 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int expected_inside();
+    int count;
+    count = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      count += expected[slice].size();
+    end
+    return count;
+  endfunction
+
+  task automatic wait_handed(input int limit);
+    int waited;
+    waited = 0;
+    while (!die_idle() && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!die_idle()) begin
+      fail("the pixel die still holds rows that were never granted");
+    end
+  endtask
+
+  task automatic drain(input int limit);
+    int waited;
+    storm_all(1'b0);
+    evt_ready = 1'b1;
+    waited = 0;
+    while ((!die_idle() || expected_inside() != 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(400);
+  endtask
+
+  task automatic core_reset_begin();
+    @(negedge clk);
+    rst_n = 1'b0;
+    time_pause();
+  endtask
+
+  task automatic core_reset_end();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  function automatic logic [63:0] active_edge();
+    return last_release_cycle + 64'(ACTIVE_EDGE - 1);
+  endfunction
+
+  task automatic start_up();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    evt_ready = 1'b0;
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_storm[slice] = 1'b0;
+      strip_hold[slice] = 1'b0;
+      strip_delay[slice] = 0;
+      strip_post_valid[slice] = 1'b0;
+      strip_post_row[slice] = '0;
+      strip_post_data[slice] = '0;
+      strip_stray[slice] = 1'b0;
+    end
+    repeat (3) @(negedge ring_clk);
+    core_reset_end();
+    @(posedge clk);
+    @(negedge ring_clk);
+    ring_rst_n = 1'b1;
+    ring_send_from = ring_cycle + 64'(ACTIVE_EDGE - 1);
+    evt_ready = 1'b1;
+  endtask
+
+  task automatic bypass_filters();
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_write(slice + 1, REG_CONTROL, 16'h0000);
+    end
+  endtask
+
+  task automatic wait_first_grants();
+    wait_cycles(QUIET_CYCLES + INIT_CYCLES + 400 - int'(cycle - last_release_cycle));
+  endtask
+
+  task automatic check_events_out();
+    ring_expect(TOP_NODE, REG_EVENTS_OUT, 16'(events_out), "EVENTS_OUT");
+  endtask
+
+  task automatic check_status(input int slice);
+    ring_expect(slice + 1, REG_STATUS_EVENTS, 16'(slice_model[slice].events_written),
+                "STATUS_EVENTS");
+    ring_expect(slice + 1, REG_STATUS_DROPPED, 16'(slice_model[slice].half_rows_dropped),
+                "STATUS_DROPPED");
+    ring_expect(slice + 1, REG_STATUS_STROBES, 16'(slice_strays[slice]), "STATUS_STROBES");
+  endtask
+
+  // FINAL REPORT
+  task automatic finish_run();
+    int remaining;
+    ring_flush();
+    remaining = expected_inside();
+    for (int slice = 0; slice < 8; slice++) begin
+      errors += strip_errors[slice];
+      for (int index = 0; index < expected[slice].size(); index++) begin
+        if (index < 4) begin
+          fail($sformatf("slice %0d row %0d half %0d captured at cycle %0d never left",
+                         slice, expected[slice][index].row, expected[slice][index].half,
+                         expected[slice][index].capture));
+        end
+      end
+    end
+    events_lost += remaining;
+    $display("events expected %0d, sent %0d, lost %0d, dropped by core reset %0d",
+             events_expected, events_out_total, events_lost, events_flushed);
+    for (int epoch = 0; epoch < epoch_count; epoch++) begin
+      $display("time base %0d: prescale %0d, %0s, %0d tick phases left", epoch,
+               epoch_prescale[epoch], epoch_anchored[epoch] ? "anchored" : "no event",
+               epoch_anchored[epoch] ? epoch_phases[epoch].size() : 0);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // WORKLOAD
+  // Sustained storm on every strip with the filters bypassed, so every half-row that carries a
+  // pixel must come out. The port should then send one event every cycle.
+  task automatic test_workload();
+    int window;
+    int window_start;
+    int window_count;
+    realtime window_begin;
+    bit queued;
+
+    start_up();
+    time_begin(PRESCALE_RESET, active_edge());
+    bypass_filters();
+    ring_flush();
+    storm_all(1'b1);
+
+    // window opens once every slice has events queued
+    queued = 1'b0;
+    while (!queued && cycle < last_release_cycle + 64'(2 * QUIET_CYCLES)) begin
+      wait_cycles(1);
+      queued = 1'b1;
+      for (int slice = 0; slice < 8; slice++) begin
+        queued &= expected[slice].size() > 0;
+      end
+    end
+    if (!queued) begin
+      fail("the storm never reached every slice");
+    end
+    wait_cycles(200);
+
+    window = 10000;
+    window_begin = $realtime;
+    window_start = events_out;
+    wait_cycles(window);
+    window_count = events_out - window_start;
+    $display("FIGURE storm_window_start_ns %0d", int'(window_begin));
+    $display("FIGURE storm_window_end_ns %0d", int'($realtime));
+
+    drain(4000);
+    check_events_out();
+    $display("FIGURE storm_events_per_kcycle %0d", window_count * 1000 / window);
+    $display("FIGURE lost_events %0d", events_lost + expected_inside());
+  endtask
+
+  // ORDER
+  // Random rows on random strips, random answer delays and random evt_ready stalls, with a tick
+  // of three cycles so that equal and distinct timestamps both meet in the merge tree.
+  task automatic test_order();
+    int length;
+    int ready_mode;
+    int ready_left;
+    logic [127:0] data;
+
+    start_up();
+    ring_write(TOP_NODE, REG_PRESCALE, 16'd3);
+    bypass_filters();
+    ring_flush();
+    wait_cycles(200);
+    time_begin(3, '0);
+    wait_first_grants();
+
+    length = 16000;
+    ready_mode = 0;
+    ready_left = 0;
+    for (int step = 0; step < length; step++) begin
+      @(posedge clk);
+
+      // traffic
+      for (int slice = 0; slice < 8; slice++) begin
+        strip_post_valid[slice] = 1'b0;
+        if (random_source.below(1000) < 40 + 20 * (slice % 3)) begin
+          case (random_source.below(6))
+            0: data = random_row() & {64{2'b01}};
+            1: data = {64'h0, random_source.next()};
+            2: data = {random_source.next(), 64'h0};
+            3: data = 128'h0;
+            4: data = 128'(1) << random_source.below(128);
+            default: data = random_row();
+          endcase
+          strip_post_valid[slice] = 1'b1;
+          strip_post_row[slice] = 9'(random_source.below(512));
+          strip_post_data[slice] = data;
+        end
+        if (step % 2000 == 0) begin
+          strip_delay[slice] = random_source.chance(30) ? 0 : random_source.below(24);
+        end
+      end
+
+      // evt_ready
+      @(negedge clk);
+      if (ready_left == 0) begin
+        ready_mode = random_source.below(4);
+        ready_left = (ready_mode == 3) ? 50 + random_source.below(400) :
+                                         100 + random_source.below(600);
+      end
+      ready_left--;
+      case (ready_mode)
+        0: evt_ready = 1'b1;
+        1: evt_ready = random_source.chance(50);
+        2: evt_ready = random_source.chance(88);
+        default: evt_ready = 1'b0;
+      endcase
+    end
+    @(posedge clk);
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_post_valid[slice] = 1'b0;
+    end
+    @(negedge clk);
+    drain(6000);
+    check_events_out();
+  endtask
+
+  // STALL
+  // evt_ready stays low for 2^15 + 8000 ticks of one cycle (PRESCALE 0 acts as 1), then an idle
+  // slice gets rows. Their new timestamps must wait behind the stale ones, and the sticky STATUS
+  // bit must be set.
+  task automatic test_stall();
+    start_up();
+    ring_write(TOP_NODE, REG_PRESCALE, 16'd0);
+    bypass_filters();
+    ring_flush();
+    wait_cycles(200);
+    time_begin(1, '0);
+    ring_expect(TOP_NODE, REG_TOP_STATUS, 16'h0000, "STATUS before the stall");
+    wait_first_grants();
+
+    // interleaved timestamps, then a second batch halfway
+    evt_ready = 1'b0;
+    for (int row = 0; row < 4; row++) begin
+      for (int slice = 0; slice < 7; slice++) begin
+        post_row(slice, 64 * row + 9 * slice, random_row());
+      end
+    end
+    wait_handed(400);
+    wait_cycles(20000);
+    for (int row = 4; row < 6; row++) begin
+      for (int slice = 6; slice >= 0; slice--) begin
+        post_row(slice, 64 * row + 9 * slice, random_row());
+      end
+    end
+    wait_handed(400);
+
+    // new rows on the idle slice
+    wait_cycles(32768 + 8000 - 20000);
+    for (int row = 0; row < 3; row++) begin
+      post_row(7, 300 + 17 * row, random_row());
+    end
+    wait_handed(200);
+    wait_cycles(40);
+    evt_ready = 1'b1;
+
+    drain(2000);
+    ring_expect(TOP_NODE, REG_TOP_STATUS, 16'h0001, "STATUS after the stall");
+    check_events_out();
+  endtask
+
+  // STRIP EDGE
+  // Activity only at the seven strip edges, with both filters at their reset values. A tile at
+  // a strip edge has no neighbor across it, so the first pixel on either side of an edge is
+  // dropped even when the other side has just fired.
+  task automatic edge_step(input int row_offset, input int left_column, input bit left_pass,
+                           input int right_column, input bit right_pass, input bit left_first);
+    int rows [8];
+    logic [127:0] pixels [8];
+    logic [7:0] slices;
+    int slice;
+    int column;
+    bit pass;
+    int row;
+
+    for (int turn = 0; turn < 2; turn++) begin
+      slices = '0;
+      rows = '{default: 0};
+      pixels = '{default: '0};
+      for (int boundary = 0; boundary < 7; boundary++) begin
+        row = 64 * boundary + row_offset;
+        if ((turn == 0) == left_first) begin
+          slice = boundary;
+          column = left_column;
+          pass = left_pass;
+        end else begin
+          slice = boundary + 1;
+          column = right_column;
+          pass = right_pass;
+        end
+        slices[slice] = 1'b1;
+        rows[slice] = row;
+        pixels[slice] = 128'(1) << (2 * column + turn);
+        scenario_pass[slice * 1024 + row * 2 + column / 32] = pass;
+      end
+      post_rows(slices, rows, pixels);
+      wait_handed(400);
+      wait_cycles(30);
+    end
+  endtask
+
+  task automatic test_strip_edge();
+    start_up();
+    time_begin(PRESCALE_RESET, active_edge());
+    wait_first_grants();
+
+    // right side first, then left
+    edge_step(4, 63, 1'b0, 0, 1'b0, 1'b0);
+    edge_step(5, 62, 1'b1, 1, 1'b1, 1'b0);
+    edge_step(6, 59, 1'b1, 4, 1'b1, 1'b1);
+
+    // left side first, then right
+    edge_step(16, 63, 1'b0, 0, 1'b0, 1'b1);
+    edge_step(17, 63, 1'b1, 0, 1'b1, 1'b1);
+
+    // neighbors inside a strip still count
+    edge_step(32, 60, 1'b0, 3, 1'b0, 1'b1);
+    edge_step(33, 56, 1'b1, 7, 1'b1, 1'b1);
+
+    drain(2000);
+    for (int slice = 0; slice < 8; slice++) begin
+      check_status(slice);
+    end
+    check_events_out();
+  endtask
+
+  // FILTERS
+  // Both filters on, with short windows and a tick of four cycles, over random rows packed into a
+  // few tile rows so that repeats and neighbors meet within the windows. The traffic leaves enough
+  // idle slots for the scrubber to rewrite every entry well inside the windows' wrap time. A
+  // warm-up with the filters bypassed, on rows used nowhere else, settles the bench's time model
+  // first, because the decisions near a window's end depend on the exact tick.
+  task automatic test_filters();
+    int length;
+    int row;
+    logic [127:0] data;
+
+    start_up();
+    ring_write(TOP_NODE, REG_PRESCALE, 16'd4);
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_write(slice + 1, REG_REFRACTORY, 16'h0063);
+      ring_write(slice + 1, REG_ACTIVITY_WINDOW, 16'd50);
+      ring_write(slice + 1, REG_SCRUB_INTERVAL, 16'd600);
+    end
+    bypass_filters();
+    ring_flush();
+    wait_cycles(200);
+    time_begin(4, '0);
+    wait_first_grants();
+
+    // warm-up
+    for (int turn = 0; turn < 12; turn++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        post_row(slice, 480 + turn, random_row());
+      end
+      wait_cycles(3 + 5 * turn);
+    end
+    drain(1000);
+    if (epoch_phases[epoch_now].size() != 1) begin
+      fail($sformatf("the warm-up left %0d tick phases", epoch_phases[epoch_now].size()));
+    end
+
+    // filtered traffic
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_write(slice + 1, REG_CONTROL, 16'h0003);
+    end
+    ring_flush();
+    length = 10000;
+    for (int step = 0; step < length; step++) begin
+      @(posedge clk);
+      for (int slice = 0; slice < 8; slice++) begin
+        strip_post_valid[slice] = 1'b0;
+        if (random_source.chance(6)) begin
+          row = 32 * random_source.below(4) + random_source.below(8);
+          data = {random_source.sparse(6), random_source.sparse(6)} &
+                 ({random_source.next(), random_source.next()} | {64{2'b01}});
+          strip_post_valid[slice] = 1'b1;
+          strip_post_row[slice] = 9'(row);
+          strip_post_data[slice] = data;
+        end
+        if (step % 2500 == 0) begin
+          strip_delay[slice] = random_source.below(12);
+        end
+      end
+      @(negedge clk);
+      evt_ready = !random_source.chance(20);
+    end
+    @(posedge clk);
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_post_valid[slice] = 1'b0;
+    end
+    @(negedge clk);
+    drain(4000);
+    for (int slice = 0; slice < 8; slice++) begin
+      check_status(slice);
+    end
+    check_events_out();
+    $display("reference model: %0d refractory drops, %0d activity drops, %0d at a strip edge",
+             refractory_fails_total(), activity_fails_total(), edge_fails_total());
+  endtask
+
+  function automatic int refractory_fails_total();
+    int total;
+    total = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      total += int'(slice_model[slice].refractory_fails);
+    end
+    return total;
+  endfunction
+
+  function automatic int activity_fails_total();
+    int total;
+    total = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      total += int'(slice_model[slice].activity_fails);
+    end
+    return total;
+  endfunction
+
+  function automatic int edge_fails_total();
+    int total;
+    total = 0;
+    for (int slice = 0; slice < 8; slice++) begin
+      total += int'(slice_model[slice].edge_fails);
+    end
+    return total;
+  endfunction
+
+  // CORE RESET
+  // A core reset alone in the middle of a storm, after one CONTROL write to the even slices and
+  // two to the odd ones. Every slice holds an unanswered grant across the reset, and its line
+  // may also fall in the reset; the die answers all of them after the first active edge, slice 3
+  // in the very first cycle, and the slices must drop and count them. The configuration written
+  // before the reset must come back by itself.
+  function automatic bit all_granted();
+    for (int slice = 0; slice < 8; slice++) begin
+      if (strip_outstanding[slice] == 0) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic test_reset_core();
+    int waited;
+
+    start_up();
+    time_begin(PRESCALE_RESET, active_edge());
+    for (int slice = 0; slice < 8; slice++) begin
+      if (slice % 2 == 1) begin
+        ring_write(slice + 1, REG_CONTROL, 16'h0001);
+      end
+      ring_write(slice + 1, REG_CONTROL, 16'h0000);
+    end
+    ring_flush();
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_delay[slice] = 6;
+    end
+    storm_all(1'b1);
+    wait_first_grants();
+    wait_cycles(1500);
+
+    // reset with a grant outstanding on every slice
+    set_hold(8'hff, 1'b1);
+    waited = 0;
+    while (!all_granted() && waited < 2000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      if (strip_outstanding[slice] != 1) begin
+        fail($sformatf("slice %0d has %0d grants outstanding before the reset", slice,
+                       strip_outstanding[slice]));
+      end
+    end
+    evt_ready = 1'b0;
+    core_reset_begin();
+    wait_cycles(25);
+    core_reset_end();
+
+    // first cycle after the reset ends
+    repeat (ACTIVE_EDGE) @(posedge clk);
+    strip_hold[3] = 1'b0;
+    @(negedge clk);
+    evt_ready = 1'b1;
+    time_begin(PRESCALE_RESET, active_edge());
+    wait_cycles(200);
+    set_hold(8'hff, 1'b0);
+    wait_first_grants();
+    wait_cycles(3000);
+
+    drain(4000);
+    for (int slice = 0; slice < 8; slice++) begin
+      check_status(slice);
+    end
+    check_events_out();
+  endtask
+
+  // RING RESET
+  // A ring reset alone in the middle of a storm, after one CONTROL write to the even slices and
+  // two to the odd ones. Filtering goes on with the core copies, and the first packet after the
+  // reset reads the shadow's reset value. Then CONTROL and PRESCALE are written during a core
+  // reset, and the core must come out of it with those values.
+  task automatic test_reset_ring();
+    start_up();
+    time_begin(PRESCALE_RESET, active_edge());
+    for (int slice = 0; slice < 8; slice++) begin
+      if (slice % 2 == 1) begin
+        ring_write(slice + 1, REG_CONTROL, 16'h0002);
+      end
+      ring_write(slice + 1, REG_CONTROL, 16'h0000);
+    end
+    ring_flush();
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_delay[slice] = 3;
+    end
+    storm_all(1'b1);
+    wait_first_grants();
+    wait_cycles(1000);
+
+    // ring reset alone
+    ring_reset();
+    ring_expect(4, REG_CONTROL, slice_shadow[3].control, "CONTROL after the ring reset");
+    ring_expect(TOP_NODE, REG_PRESCALE, prescale_shadow, "PRESCALE after the ring reset");
+    wait_cycles(3000);
+
+    // ring writes during a core reset
+    core_reset_begin();
+    ring_write(TOP_NODE, REG_PRESCALE, 16'd16);
+    bypass_filters();
+    ring_flush();
+    wait_cycles(20);
+    core_reset_end();
+    wait_cycles(1500);
+    time_begin(16, '0);
+    wait_first_grants();
+    wait_cycles(3000);
+
+    drain(4000);
+    ring_expect(TOP_NODE, REG_PRESCALE, prescale_shadow, "PRESCALE");
+    check_events_out();
+  endtask
+
+  // RING
+  // Every register of every node through the ring: reset values, distinct written values read
+  // back, reserved bits, unknown addresses, long and short frames, a packet addressed past the
+  // last node, and the status counters after rows that the activity filter drops or passes.
+  task automatic test_ring();
+    logic [15:0] data;
+    int rows [8];
+    logic [127:0] pixels [8];
+    int column;
+
+    start_up();
+    time_begin(PRESCALE_RESET, active_edge());
+
+    // reset values
+    ring_expect(TOP_NODE, REG_PRESCALE, PRESCALE_RESET, "PRESCALE");
+    ring_expect(TOP_NODE, REG_TOP_STATUS, 16'h0000, "STATUS");
+    ring_expect(TOP_NODE, REG_EVENTS_OUT, 16'h0000, "EVENTS_OUT");
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_expect(slice + 1, REG_CONTROL, SLICE_REGISTERS_RESET.control, "CONTROL");
+      ring_expect(slice + 1, REG_REFRACTORY, SLICE_REGISTERS_RESET.refractory, "REFRACTORY");
+      ring_expect(slice + 1, REG_ACTIVITY_WINDOW, SLICE_REGISTERS_RESET.activity_window,
+                  "ACTIVITY_WINDOW");
+      ring_expect(slice + 1, REG_SCRUB_INTERVAL, SLICE_REGISTERS_RESET.scrub_interval,
+                  "SCRUB_INTERVAL");
+      ring_expect(slice + 1, REG_STATUS_STROBES, 16'h0000, "STATUS_STROBES");
+      ring_expect(slice + 1, REG_STATUS_EVENTS, 16'h0000, "STATUS_EVENTS");
+      ring_expect(slice + 1, REG_STATUS_DROPPED, 16'h0000, "STATUS_DROPPED");
+    end
+    wait_first_grants();
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_expect(slice + 1, REG_STATUS_STATE, 16'h0003, "STATUS_STATE");
+    end
+
+    // activity filter alone: the first pixel of a tile is dropped, the next two pass
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_write(slice + 1, REG_CONTROL, 16'h0002);
+    end
+    ring_flush();
+    for (int step = 0; step < 3; step++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        rows[slice] = 100 + 4 * slice + step;
+        column = 4 * slice + step;
+        pixels[slice] = 128'(1) << (2 * column + step % 2);
+        scenario_pass[slice * 1024 + rows[slice] * 2] = step != 0;
+      end
+      post_rows(8'hff, rows, pixels);
+      wait_handed(400);
+      wait_cycles(30);
+    end
+
+    // unsolicited strobes, slice k gets k + 1
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int count = 0; count <= slice; count++) begin
+        stray_strobe(slice);
+        wait_cycles(8);
+      end
+    end
+    drain(2000);
+    for (int slice = 0; slice < 8; slice++) begin
+      check_status(slice);
+    end
+    check_events_out();
+
+    // written values, reserved bits, read-only and unknown addresses
+    ring_write(TOP_NODE, REG_PRESCALE, 16'h0123);
+    ring_write(TOP_NODE, REG_EVENTS_OUT, 16'h7777);
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_write(slice + 1, REG_CONTROL, 16'hfff0 | 16'(slice % 4));
+      ring_write(slice + 1, REG_REFRACTORY, 16'hab0f ^ 16'(slice << 4));
+      ring_write(slice + 1, REG_ACTIVITY_WINDOW, 16'h1000 + 16'(17 * slice));
+      ring_write(slice + 1, REG_SCRUB_INTERVAL, 16'h0005 + 16'(slice));
+      ring_write(slice + 1, 7'h05, 16'hffff);
+      ring_write(slice + 1, REG_STATUS_EVENTS, 16'h5a5a);
+    end
+    ring_flush();
+    ring_expect(TOP_NODE, REG_PRESCALE, prescale_shadow, "PRESCALE");
+    check_events_out();
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_expect(slice + 1, REG_CONTROL, slice_register_read(slice_shadow[slice], REG_CONTROL),
+                  "CONTROL");
+      ring_expect(slice + 1, REG_REFRACTORY,
+                  slice_register_read(slice_shadow[slice], REG_REFRACTORY), "REFRACTORY");
+      ring_expect(slice + 1, REG_ACTIVITY_WINDOW, 16'h1000 + 16'(17 * slice), "ACTIVITY_WINDOW");
+      ring_expect(slice + 1, REG_SCRUB_INTERVAL, 16'h0005 + 16'(slice), "SCRUB_INTERVAL");
+      ring_expect(slice + 1, 7'h05, 16'h0000, "unknown address 05");
+      ring_expect(slice + 1, REG_STATUS_EVENTS, 16'(slice_model[slice].events_written),
+                  "STATUS_EVENTS after a write");
+    end
+    ring_expect(TOP_NODE, 7'h7f, 16'h0000, "unknown address 7f");
+
+    // long and short frames
+    ring_frame(3, 1'b1, REG_ACTIVITY_WINDOW, 16'h0bcd, 6);
+    ring_frame(6, 1'b1, REG_ACTIVITY_WINDOW, 16'h0000, 2);
+    ring_flush();
+    ring_expect(3, REG_ACTIVITY_WINDOW, 16'h0bcd, "ACTIVITY_WINDOW after a long frame");
+    ring_expect(6, REG_ACTIVITY_WINDOW, 16'h1000 + 16'(17 * 5), "ACTIVITY_WINDOW after a short frame");
+
+    // past the last node the packet passes untouched
+    ring_read(NODES + 3, REG_CONTROL, data);
+    if (data != 16'hdead) begin
+      fail($sformatf("a packet for no node came back with data %h", data));
+    end
+  endtask
+
+  // BACKPRESSURE
+  // A long evt_ready low in a storm, then the decided-half race: with a tick every cycle, slice
+  // A captures a row and slice B captures one up to seven cycles later. B's newer events must not
+  // pass A's second half while that half is between its decision and the FIFO.
+  task automatic test_backpressure();
+    int pairs [4][2];
+    int rows [8];
+    logic [127:0] pixels [8];
+    int first;
+    int second;
+
+    start_up();
+    ring_write(TOP_NODE, REG_PRESCALE, 16'd1);
+    bypass_filters();
+    ring_flush();
+    wait_cycles(200);
+    time_begin(1, '0);
+    wait_first_grants();
+
+    // long stall in a storm
+    evt_ready = 1'b0;
+    storm_all(1'b1);
+    wait_cycles(5000);
+    evt_ready = 1'b1;
+    wait_cycles(1500);
+    drain(3000);
+
+    // decided half against a later event
+    pairs = '{'{0, 1}, '{2, 5}, '{7, 3}, '{6, 4}};
+    for (int offset = 0; offset < 8; offset++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        first = pairs[pair][0];
+        second = pairs[pair][1];
+        set_hold((8'h1 << first) | (8'h1 << second), 1'b1);
+        rows = '{default: 0};
+        pixels = '{default: '0};
+        rows[first] = 8 * offset + pair;
+        rows[second] = 256 + 8 * offset + pair;
+        pixels[first] = random_row() | 128'h1 | (128'h1 << 64);
+        pixels[second] = random_row() | 128'h1 | (128'h1 << 64);
+        post_rows((8'h1 << first) | (8'h1 << second), rows, pixels);
+        wait_cycles(20);
+        @(posedge clk);
+        strip_hold[first] = 1'b0;
+        repeat (offset) @(posedge clk);
+        strip_hold[second] = 1'b0;
+        wait_handed(200);
+        wait_cycles(40);
+      end
+    end
+    drain(2000);
+    check_events_out();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #(period_ns * 150000.0);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // TEST SELECTION
+  initial begin
+    #1;
+    seed = 32'd1;
+    void'($value$plusargs("seed=%d", seed));
+    random_source = new(longint'(seed));
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("test %s, clock period %0.3f ns, seed %0d", test_name, period_ns, seed);
+    case (test_name)
+      "workload": test_workload();
+      "order": test_order();
+      "stall": test_stall();
+      "strip_edge": test_strip_edge();
+      "filters": test_filters();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "ring": test_ring();
+      "backpressure": test_backpressure();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
