@@ -10,7 +10,7 @@ package evr_ref_pkg;
   localparam int SLICES = 8;
 
   // TIMING RULES
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 20;       // behind the output register
   localparam int QUIET_CYCLES = 4096;
   localparam int ANSWER_CYCLES_MAX = 3500;
   localparam int INIT_CYCLES = 256;

@@ -4,14 +4,17 @@ module evr_slice_tb;
   import evr_ref_pkg::*;
 
   localparam real RING_PERIOD_NS = 20.0;
-  localparam real RING_OFFSET_NS = 5.0;
+  localparam real RING_OFFSET_NS = 5.001;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam int STALL_LIMIT = 3000;
   localparam int ERROR_LIMIT = 20;
 
   // CLOCKS
+  // A process that wakes exactly at a clock edge can hide that edge from other processes in some
+  // simulators, so every bench and pixel-die action sits at an offset that never meets an edge of
+  // either clock.
   real  period_ns = 1.176;
-  real  offset_ns = 0.294;
+  real  offset_ns = 0.294;     // bench actions, a quarter period after a rising edge
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
 
@@ -46,6 +49,10 @@ module evr_slice_tb;
   logic [15:0]  sev_wm;
   logic [7:0]   ring_in_data = '0;
   logic         ring_in_frame = 1'b0;
+  logic [7:0]   ring_next_data = '0;
+  logic         ring_next_frame = 1'b0;
+  bit           core_reset_request = 1'b1;
+  bit           ring_reset_request = 1'b1;
   logic [7:0]   ring_out_data;
   logic         ring_out_frame;
   logic [7:0]   scan_out;
@@ -97,6 +104,7 @@ module evr_slice_tb;
     bit           last;
     bit           timed;      // captured with nothing held, so its latency counts
     bit           seen;
+    bit           late_wm;
   } expected_t;
 
   string            test_name = "smoke";
@@ -108,7 +116,7 @@ module evr_slice_tb;
   longint           watchdog_cycles = 200000;
 
   // time base
-  longint           edge_index = 0;
+  longint           edge_index = 1;      // the rising edge that the next sample shows to the slice
   longint           time_abs = 0;
   int               tick_cycles = 4;
   int               tick_count = 0;
@@ -116,6 +124,8 @@ module evr_slice_tb;
 
   // event port
   expected_t        expected [$];
+  bit               probe_results [$];   // decisions on the scrub run's probe rows
+  bit               silent_results [$];
   longint           busy_until = 0;
   longint           idle_since = 0;
   longint           last_transfer_edge = -1;
@@ -125,6 +135,7 @@ module evr_slice_tb;
   int               worst_latency = -1;
   int               timed_rows = 0;
   int               held_peak = 0;
+  bit               overfull = 1'b0;
   longint           transfers = 0;
   longint           rows_captured = 0;
   bit               ready_level = 1'b1;
@@ -163,7 +174,15 @@ module evr_slice_tb;
   // Kept in a class so that each procedure is compiled once and not copied into every caller.
   class slice_bench;
 
+    localparam int PROBE_ROW = 200;      // pair 0, which the scrub run's storm never uses
+    localparam int PROBE_COLUMN = 37;
+    localparam int SILENT_TILE_ROW = 25;
+
     // CHECK HELPERS
+    function void note(string text);
+      $display("edge %0d: %s", edge_index, text);
+    endfunction
+
     function void fail(string text);
       $display("ERROR edge %0d: %s", edge_index, text);
       errors++;
@@ -236,6 +255,7 @@ module evr_slice_tb;
       entry.last = last;
       entry.timed = timed;
       entry.seen = 1'b0;
+    entry.late_wm = 1'b0;
       expected.push_back(entry);
     endfunction
 
@@ -252,6 +272,12 @@ module evr_slice_tb;
       timed = held_after(c0) == 0 && expected.size() == 0 && sev_ready === 1'b1;
       made = model.filter_row(row, data, ts);
       rows_captured++;
+      if (row == PROBE_ROW) begin
+        probe_results.push_back(made != 2'b00);
+      end
+      if (row / 4 == SILENT_TILE_ROW) begin
+        silent_results.push_back(made != 2'b00);
+      end
 
       write_edge = c0 + LATENCY_FIRST_HALF;
       finish = c0;
@@ -276,7 +302,7 @@ module evr_slice_tb;
     function void drop_strobe(longint toggle_edge);
       longint c0;
       c0 = toggle_edge + 2;
-      if (toggle_edge + 1 >= core_active_edge) begin
+      if (c0 + 1 >= core_active_edge) begin
         strobes_expected++;
       end
       if (quiet_phase && c0 + QUIET_CYCLES > first_grant_allowed) begin
@@ -336,9 +362,10 @@ module evr_slice_tb;
 
       // watermark
       wm = unwrap_time(sev_wm, time_at_edge[edge_index % 1024]);
-      if (expected.size() != 0 && wm > expected[0].ts) begin
+      if (expected.size() != 0 && wm > expected[0].ts && !expected[0].late_wm) begin
         fail($sformatf("sev_wm %0d later than undelivered event ts %0d (%s)",
                        wm, expected[0].ts, event_text(expected[0].word)));
+        expected[0].late_wm = 1'b1;
       end
       if (previous_wm >= 0 && wm < previous_wm) begin
         fail($sformatf("sev_wm went back from %0d to %0d", previous_wm, wm));
@@ -412,9 +439,10 @@ module evr_slice_tb;
       if (held > held_peak) begin
         held_peak = held;
       end
-      if (held > FIFO_DEPTH) begin
-        fail($sformatf("%0d events held, more than the FIFO depth %0d", held, FIFO_DEPTH));
+      if (held > FIFO_DEPTH + 1 && !overfull) begin
+        fail($sformatf("%0d events held, more than the FIFO depth %0d and the output register", held, FIFO_DEPTH));
       end
+      overfull = held > FIFO_DEPTH + 1;
     endfunction
 
     function void track_idle();
@@ -450,6 +478,9 @@ module evr_slice_tb;
         $finish;
       end
 
+    endfunction
+
+    function void tick();
       tick_count++;
       if (tick_count >= tick_cycles) begin
         tick_count = 0;
@@ -463,9 +494,10 @@ module evr_slice_tb;
     endfunction
 
     function void ring_sample();
-      ring_edge = ring_edge + 1;
-      if (ring_in_reset(ring_edge - 1) || ring_edge - 1 < ring_first_reset_edge) begin
-        if (ring_in_reset(ring_edge - 1) && ring_out_frame !== 1'b0) begin
+      longint sample;
+      sample = ring_edge + 1;
+      if (ring_in_reset(ring_edge) || ring_edge < ring_first_reset_edge) begin
+        if (ring_in_reset(ring_edge) && ring_out_frame !== 1'b0) begin
           $display("ERROR ring edge %0d: ring_out_frame not low in a ring reset", ring_edge);
           errors++;
         end
@@ -475,7 +507,7 @@ module evr_slice_tb;
         errors++;
       end else if (ring_out_frame) begin
         if (frame_count == 0) begin
-          frame_edge = ring_edge;
+          frame_edge = sample;
           frame_bytes = '0;
         end
         frame_bytes = {frame_bytes[55:0], ring_out_data};
@@ -506,14 +538,14 @@ module evr_slice_tb;
     task ring_drive(logic [63:0] bytes, int count, output longint first_edge);
       @(posedge ring_clk);
       #(RING_OFFSET_NS);
-      first_edge = ring_edge + 1;
+      first_edge = ring_edge + 2;
       for (int i = 0; i < count; i++) begin
-        ring_in_frame = 1'b1;
-        ring_in_data = bytes[8 * (count - 1 - i) +: 8];
+        ring_next_frame = 1'b1;
+        ring_next_data = bytes[8 * (count - 1 - i) +: 8];
         ring_cycles(1);
       end
-      ring_in_frame = 1'b0;
-      ring_in_data = '0;
+      ring_next_frame = 1'b0;
+      ring_next_data = '0;
     endtask
 
     task ring_exchange(logic [63:0] bytes, int count, output logic [63:0] reply);
@@ -578,6 +610,7 @@ module evr_slice_tb;
     endtask
 
     task write_all(slice_registers_t registers);
+      note($sformatf("configuration %h", registers));
       ring_write(REG_CONTROL, registers.control);
       ring_write(REG_REFRACTORY, registers.refractory);
       ring_write(REG_ACTIVITY_WINDOW, registers.activity_window);
@@ -597,7 +630,10 @@ module evr_slice_tb;
 
     // RESETS
     task core_reset_begin();
-      rst_n = 1'b0;
+      core_reset_request = 1'b1;
+      @(posedge clk);
+      #(offset_ns);
+      note("core reset");
       core_first_reset_edge = edge_index + 1;
       core_active_edge = NEVER;
       expected.delete();
@@ -606,7 +642,10 @@ module evr_slice_tb;
     endtask
 
     task core_reset_end();
-      rst_n = 1'b1;
+      core_reset_request = 1'b0;
+      @(posedge clk);
+      #(offset_ns);
+      note("core reset ends");
       core_active_edge = edge_index + ACTIVE_EDGE;
       first_grant_allowed = core_active_edge + QUIET_CYCLES;
       quiet_phase = 1'b1;
@@ -621,14 +660,18 @@ module evr_slice_tb;
     endtask
 
     task ring_reset_begin();
-      ring_rst_n = 1'b0;
+      ring_reset_request = 1'b1;
+      ring_cycles(1);
+      note("ring reset");
       ring_first_reset_edge = ring_edge + 1;
       ring_active_edge = NEVER;
       shadow = SLICE_REGISTERS_RESET;
     endtask
 
     task ring_reset_end();
-      ring_rst_n = 1'b1;
+      ring_reset_request = 1'b0;
+      ring_cycles(1);
+      note("ring reset ends");
       ring_active_edge = ring_edge + ACTIVE_EDGE;
       ring_frames.delete();
     endtask
@@ -646,18 +689,21 @@ module evr_slice_tb;
       end
     endtask
 
+    task wait_quiet();
+      while (edge_index < first_grant_allowed) begin
+        cycles(1);
+      end
+    endtask
+
     // Both resets from time 0; the configuration is written while the core is still in reset, so
     // the initialization pass after the resend already uses it.
     task start_up(slice_registers_t registers);
-      die.offset_ns = offset_ns;
-      rst_n = 1'b0;
-      ring_rst_n = 1'b0;
+      die.offset_ns = 0.3 * period_ns;
       ring_cycles(3);
       ring_reset_end();
       ring_cycles(4);
       write_all(registers);
       ring_cycles(2);
-      #(offset_ns);
       @(posedge clk);
       #(offset_ns);
       core_reset_end();
@@ -810,6 +856,7 @@ module evr_slice_tb;
       tick_cycles = 2;
       watchdog_cycles = 30000;
       start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'h0200));
+      wait_quiet();
       die.answer_cycles = 4;
       die.answer_spread = 12;
       die.density = 15;
@@ -872,9 +919,11 @@ module evr_slice_tb;
       grants_before = grants_seen;
       die.push_row(5, 3'd3, sparse_row(4));
       die.set_hold(1'b0);
-      wait_grants(grants_before + 1, 6000);
+      @(row_grant);
+      core_reset_begin();
       die.set_hold(1'b1);
-      core_reset_pulse(4);
+      cycles(4);
+      core_reset_end();
       while (die.grants.size() != 0) begin
         cycles(1);
       end
@@ -896,6 +945,7 @@ module evr_slice_tb;
       watchdog_cycles = 80000;
       registers = registers_of(16'h0003, 16'h0085, 16'd800, 16'h0200);
       start_up(registers);
+      wait_quiet();
       die.answer_cycles = 0;
       die.answer_spread = 3;
       die.density = 6;
@@ -938,6 +988,7 @@ module evr_slice_tb;
       watchdog_cycles = 60000;
       registers = registers_of(16'h0003, 16'h0085, 16'd800, 16'h0300);
       start_up(registers);
+      wait_quiet();
       die.answer_cycles = 0;
       die.answer_spread = 3;
       die.density = 6;
@@ -953,18 +1004,18 @@ module evr_slice_tb;
       ring_cycles(CROSSING_RING_CYCLES + 2);
       @(posedge ring_clk);
       #(RING_OFFSET_NS);
-      ring_in_frame = 1'b1;
-      ring_in_data = 8'd0;
+      ring_next_frame = 1'b1;
+      ring_next_data = 8'd0;
       ring_cycles(1);
-      ring_in_data = {1'b1, REG_CONTROL};
+      ring_next_data = {1'b1, REG_CONTROL};
       ring_cycles(1);
       ring_reset_begin();
-      ring_in_data = 8'd0;
+      ring_next_data = 8'd0;
       ring_cycles(2);
-      ring_in_frame = 1'b0;
+      ring_next_frame = 1'b0;
       ring_cycles(2);
       ring_reset_end();
-      while (ring_edge + 2 < ring_active_edge) begin
+      while (ring_edge + 3 < ring_active_edge) begin
         ring_cycles(1);
       end
       ring_exchange({32'd0, ring_packet(8'd0, 1'b0, REG_REFRACTORY, 16'd0)}, 4, reply);
@@ -973,10 +1024,16 @@ module evr_slice_tb;
       end
       run_traffic(2500);
 
-      // rewrite, then an even number of writes
+      // The first write after a ring reset sends the reset values of the registers not yet
+      // rewritten, and the scrubber would use them, so the rewrite is made in a core reset.
       quiesce();
+      core_reset_begin();
       write_all(registers);
-      ring_cycles(CROSSING_RING_CYCLES + 2);
+      core_reset_end();
+      wait_state_ready();
+
+      // an even number of writes, then a ring reset in mid-traffic
+      wait_quiet();
       run_traffic(1500);
       ring_write(REG_CONTROL, registers.control);
       ring_write(REG_CONTROL, registers.control);
@@ -992,16 +1049,16 @@ module evr_slice_tb;
       expect_register(REG_CONTROL, 16'h0003);
       expect_register(REG_ACTIVITY_WINDOW, 16'h07D0);
 
-      // a write during a core reset is applied after it
-      write_all(registers);
+      // a write made during a core reset acts after it
       core_reset_begin();
       cycles(20);
       registers.refractory = 16'h0083;
-      ring_write(REG_REFRACTORY, registers.refractory);
+      write_all(registers);
       cycles(20);
       core_reset_end();
       die.generate_rows = 1'b1;
-      run_traffic(7000);
+      wait_quiet();
+      run_traffic(3000);
       die.generate_rows = 1'b0;
       ready_random = 1'b0;
       quiesce();
@@ -1127,6 +1184,11 @@ module evr_slice_tb;
       wait_state_ready();
       die.answer_spread = spread;
 
+      // the second half sees the first half's tiles, in a quiet tile row and under back-to-back rows
+      push_pixel_row(32, pixel(30, 1, 0) | pixel(33, 0, 1));
+      push_pixel_row(61, pixel(29, 0, 1) | pixel(34, 1, 0));
+      push_pixel_row(36, pixel(31, 1, 0) | pixel(35, 1, 1));
+
       // no wrap from tile 15 to tile 0 and back, and tiles 7 and 8 meet across the halves
       push_pixel_row(40, pixel(62, 1, 0));
       push_pixel_row(41, pixel(1, 0, 1));
@@ -1172,9 +1234,6 @@ module evr_slice_tb;
 
     // One probe pixel against the refractory scrub and one silent tile row against the activity
     // scrub, both under a storm that leaves the scrubber no idle slot.
-    localparam int PROBE_ROW = 200;      // pair 0, which the storm never uses
-    localparam int PROBE_COLUMN = 37;
-    localparam int SILENT_TILE_ROW = 25;
 
     task probe_at(longint coarse_tick, int shift);
       while ((time_abs >> shift) < coarse_tick) begin
@@ -1182,6 +1241,15 @@ module evr_slice_tb;
       end
       push_pixel_row(PROBE_ROW, pixel(PROBE_COLUMN, 1, 0));
     endtask
+
+    function string decisions(bit results [$]);
+      string text;
+      text = "";
+      foreach (results[i]) begin
+        text = {text, results[i] ? "1" : "0"};
+      end
+      return text;
+    endfunction
 
     task test_scrub();
       slice_registers_t registers;
@@ -1193,6 +1261,7 @@ module evr_slice_tb;
       shift = 9;
       registers = registers_of(16'h0003, 16'h009E, 16'd1000, 16'h0200);
       start_up(registers);
+      wait_quiet();
 
       // storm rows avoid pair 0 and the silent tile row, and keep tile 9 active everywhere
       die.generated_rows = '0;
@@ -1236,21 +1305,54 @@ module evr_slice_tb;
       die.generate_rows = 1'b0;
       quiesce();
       check_status();
-      $display("scrub: %0d refractory fails, %0d activity fails, %0d rows",
-               model.refractory_fails, model.activity_fails, rows_captured);
+
+      // the stimulus must have met the times it aimed at
+      if (decisions(probe_results) != "1010101") begin
+        fail($sformatf("probe pixel decisions %s, expected 1010101", decisions(probe_results)));
+      end
+      if (decisions(silent_results) != "0101") begin
+        fail($sformatf("silent tile row decisions %s, expected 0101", decisions(silent_results)));
+      end
     endtask
 
   endclass
 
   slice_bench bench = new();
 
-  always @(posedge clk) begin
+  // Outputs are sampled at the falling edge, where they are settled in every simulator. The
+  // sample taken after rising edge k is what the slice shows to rising edge k + 1.
+  always @(negedge clk) begin
     bench.clock_edge();
+  end
+
+  always @(posedge clk) begin
+    bench.tick();
     time_now <= time_abs[15:0];
     sev_ready <= ready_random ? random.chance(ready_percent) : ready_level;
   end
 
+  // Some simulators pass a variable written by a class task on to continuous logic only at the
+  // next clock edge, so every pin of the slice is driven from a module process.
+  always begin
+    @(posedge clk);
+    #(offset_ns / 2.0);
+    rst_n = !core_reset_request;
+  end
+
+  always begin
+    @(posedge ring_clk);
+    #(RING_OFFSET_NS / 2.0);
+    ring_rst_n = !ring_reset_request;
+  end
+
+  // The ring inputs come from flops, as they do from the neighboring node.
   always @(posedge ring_clk) begin
+    ring_edge = ring_edge + 1;
+    ring_in_frame <= ring_next_frame;
+    ring_in_data <= ring_next_data;
+  end
+
+  always @(negedge ring_clk) begin
     bench.ring_sample();
   end
 

@@ -1168,7 +1168,7 @@ module evr_top_tb;
       for (int slice = 0; slice < 8; slice++) begin
         strip_post_valid[slice] = 1'b0;
         if (random_source.chance(6)) begin
-          row = 32 * random_source.below(4) + random_source.below(8);
+          row = 32 * random_source.below(4) + random_source.below(16);
           data = {random_source.sparse(6), random_source.sparse(6)} &
                  ({random_source.next(), random_source.next()} | {64{2'b01}});
           strip_post_valid[slice] = 1'b1;
@@ -1402,13 +1402,15 @@ module evr_top_tb;
     check_events_out();
 
     // written values, reserved bits, read-only and unknown addresses
+    // Every node gets its own high and low bytes, so a write that lands on a node it only passes
+    // through shows.
     ring_write(TOP_NODE, REG_PRESCALE, 16'h0123);
     ring_write(TOP_NODE, REG_EVENTS_OUT, 16'h7777);
     for (int slice = 0; slice < 8; slice++) begin
       ring_write(slice + 1, REG_CONTROL, 16'hfff0 | 16'(slice % 4));
       ring_write(slice + 1, REG_REFRACTORY, 16'hab0f ^ 16'(slice << 4));
-      ring_write(slice + 1, REG_ACTIVITY_WINDOW, 16'h1000 + 16'(17 * slice));
-      ring_write(slice + 1, REG_SCRUB_INTERVAL, 16'h0005 + 16'(slice));
+      ring_write(slice + 1, REG_ACTIVITY_WINDOW, 16'h1122 * 16'(slice + 1));
+      ring_write(slice + 1, REG_SCRUB_INTERVAL, 16'h0905 + 16'h1010 * 16'(slice));
       ring_write(slice + 1, 7'h05, 16'hffff);
       ring_write(slice + 1, REG_STATUS_EVENTS, 16'h5a5a);
     end
@@ -1420,8 +1422,10 @@ module evr_top_tb;
                   "CONTROL");
       ring_expect(slice + 1, REG_REFRACTORY,
                   slice_register_read(slice_shadow[slice], REG_REFRACTORY), "REFRACTORY");
-      ring_expect(slice + 1, REG_ACTIVITY_WINDOW, 16'h1000 + 16'(17 * slice), "ACTIVITY_WINDOW");
-      ring_expect(slice + 1, REG_SCRUB_INTERVAL, 16'h0005 + 16'(slice), "SCRUB_INTERVAL");
+      ring_expect(slice + 1, REG_ACTIVITY_WINDOW,
+                  slice_register_read(slice_shadow[slice], REG_ACTIVITY_WINDOW), "ACTIVITY_WINDOW");
+      ring_expect(slice + 1, REG_SCRUB_INTERVAL,
+                  slice_register_read(slice_shadow[slice], REG_SCRUB_INTERVAL), "SCRUB_INTERVAL");
       ring_expect(slice + 1, 7'h05, 16'h0000, "unknown address 05");
       ring_expect(slice + 1, REG_STATUS_EVENTS, 16'(slice_model[slice].events_written),
                   "STATUS_EVENTS after a write");
@@ -1433,7 +1437,8 @@ module evr_top_tb;
     ring_frame(6, 1'b1, REG_ACTIVITY_WINDOW, 16'h0000, 2);
     ring_flush();
     ring_expect(3, REG_ACTIVITY_WINDOW, 16'h0bcd, "ACTIVITY_WINDOW after a long frame");
-    ring_expect(6, REG_ACTIVITY_WINDOW, 16'h1000 + 16'(17 * 5), "ACTIVITY_WINDOW after a short frame");
+    ring_expect(6, REG_ACTIVITY_WINDOW, slice_shadow[5].activity_window,
+                "ACTIVITY_WINDOW after a short frame");
 
     // past the last node the packet passes untouched
     ring_read(NODES + 3, REG_CONTROL, data);
@@ -1506,9 +1511,9 @@ module evr_top_tb;
 
   // TEST SELECTION
   initial begin
-    #1;
     seed = 32'd1;
     void'($value$plusargs("seed=%d", seed));
+    #1;
     random_source = new(longint'(seed));
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";

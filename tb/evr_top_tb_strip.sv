@@ -37,8 +37,9 @@ module evr_top_tb_strip #(
   // HIT PROFILE
   // The storm follows the hit distribution of "Virtual Prototyping Framework for Pixel Detector
   // Electronics in High Energy Physics" (section IV.A, the Picopix readout study), which peaks
-  // toward the top centre of the array. We take a linear ramp in both directions: one pixel in
-  // four reports at the top centre (row 511, columns 255 and 256) and one in 64 at the corners.
+  // toward the top center of the array. It ramps linearly in both directions: one pixel in four
+  // reports at the top center (row 511, columns 255 and 256), one in 64 along the bottom row and
+  // the two side columns.
   localparam int DENSITY_PEAK = 16384;     // per 65536
   localparam int DENSITY_FLOOR = 1024;
 

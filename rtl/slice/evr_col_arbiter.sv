@@ -62,12 +62,13 @@ module evr_col_arbiter (
   assign start_ts = second_issue ? row_ts : time_local;
   assign start_data = start_half_index ? capture_data[127:64] : capture_data[63:0];
 
-  // An idle slot may start at any edge but a read edge. A row captured during its read cycle
-  // takes the next edge and the idle slot's write is dropped, so scrubbing never delays a row.
+  // An idle slot may start at any edge but a read edge. A row captured while an idle slot reads
+  // still issues at the next edge, and the idle slot's write is dropped, so scrubbing never
+  // delays a row.
   assign idle_start = run && !start_half && !stage_read && !second_pending;
   assign slot_start = start_half || idle_start;
 
-  // Capture register release
+  // Capture release
   assign capture_release = (capture_now && (low_empty || high_empty)) || second_issue;
   assign empty_halves = capture_now ? (2'(low_empty) + 2'(high_empty)) : 2'd0;
 

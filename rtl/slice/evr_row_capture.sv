@@ -24,8 +24,8 @@ module evr_row_capture (
   localparam int QUIET_CYCLES = 4096;
 
   // STROBE EDGE
-  // In reset the last level follows the synchronized strobe, so the level at reset release is
-  // the baseline and raises no transition.
+  // The third stage has no reset and follows the synchronizer in reset too, so the level at
+  // reset release is the baseline and raises no transition.
   logic strobe_sync;
   logic strobe_last;
   logic transition;

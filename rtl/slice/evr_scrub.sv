@@ -5,6 +5,9 @@ module evr_scrub (
 
   // CONFIGURATION
   input  logic            config_loaded,
+  input  logic [3:0]      refractory_period,
+  input  logic [3:0]      coarse_shift,
+  input  logic [15:0]     activity_window,
   input  logic [15:0]     scrub_interval,
 
   // SLOT
@@ -30,19 +33,39 @@ module evr_scrub (
 );
 
   // INITIALIZATION PASS
-  logic [7:0] init_count;
+  // The first load after a core reset carries the values held before it, and a write made
+  // during the reset follows a few ring cycles later. The pass restarts when the filter
+  // settings change under it, so every entry ends up expired under the settings in force.
+  logic [7:0]  init_count;
+  logic [23:0] filter_settings;
+  logic [23:0] settings_before;
+  logic        settings_changed;
 
   assign init_active = config_loaded && !initialized;
   assign run = initialized;
   assign init_address = init_count;
+  assign filter_settings = {refractory_period, coarse_shift, activity_window};
+  assign settings_changed = (filter_settings != settings_before);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settings_before <= '0;
+    end else begin
+      settings_before <= filter_settings;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       init_count <= '0;
       initialized <= 1'b0;
     end else if (init_active) begin
-      init_count <= init_count + 8'd1;
-      initialized <= (init_count == 8'd255);
+      if (settings_changed) begin
+        init_count <= '0;
+      end else begin
+        init_count <= init_count + 8'd1;
+        initialized <= (init_count == 8'd255);
+      end
     end
   end
 

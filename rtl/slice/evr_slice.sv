@@ -37,7 +37,7 @@ module evr_slice (
   output logic         scan_ring_out
 );
 
-  localparam int FIFO_DEPTH = 16;
+  localparam int FIFO_DEPTH = 20;  // set after trial synthesis
   localparam int COUNT_WIDTH = $clog2(FIFO_DEPTH + 1);
 
   // RESETS
@@ -217,25 +217,28 @@ module evr_slice (
   logic [6:0]      activity_address;
 
   evr_scrub u_scrub (
-    .clk              (clk),
-    .reset_n          (reset_n),
-    .config_loaded    (config_loaded),
-    .scrub_interval   (scrub_interval),
-    .slot_start       (slot_start),
-    .start_half       (start_half),
-    .stage_write      (stage_write),
-    .stage_init       (stage_init),
-    .pair_serving     (pair_serving),
-    .slot_half_valid  (slot_half_valid),
-    .slot_tile_row    (slot_row[8:2]),
-    .initialized      (initialized),
-    .run              (run),
-    .init_active      (init_active),
-    .init_address     (init_address),
-    .pair_address     (pair_address),
-    .activity_ready   (activity_ready),
-    .activity_address (activity_address),
-    .steal_request    (steal_request)
+    .clk               (clk),
+    .reset_n           (reset_n),
+    .config_loaded     (config_loaded),
+    .refractory_period (refractory_period),
+    .coarse_shift      (coarse_shift),
+    .activity_window   (activity_window),
+    .scrub_interval    (scrub_interval),
+    .slot_start        (slot_start),
+    .start_half        (start_half),
+    .stage_write       (stage_write),
+    .stage_init        (stage_init),
+    .pair_serving      (pair_serving),
+    .slot_half_valid   (slot_half_valid),
+    .slot_tile_row     (slot_row[8:2]),
+    .initialized       (initialized),
+    .run               (run),
+    .init_active       (init_active),
+    .init_address      (init_address),
+    .pair_address      (pair_address),
+    .activity_ready    (activity_ready),
+    .activity_address  (activity_address),
+    .steal_request     (steal_request)
   );
 
   // FILTERS
