@@ -18,7 +18,8 @@ endef
 # EQUIVALENCE
 # The checker refuses a path through a link and inputs in its own folder, so it runs in the
 # resolved folder with every input one level down. The scan outputs are taken off both sides,
-# and the scan enable is held off.
+# and the scan enable is held off. The reference keeps the RTL's x values, which may then
+# match either value.
 EQUIV_VTS = R L SL
 EQUIV_LIBS = $(foreach vt,$(EQUIV_VTS),$(KIT_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(wildcard $(KIT_LIBS)/asap7sc7p5t_*_$(vt)VT_SS_nldm_2*.lib.gz)) $(SRAM_LIBS)
