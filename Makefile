@@ -1,0 +1,103 @@
+SHELL = /bin/bash
+.DEFAULT_GOAL = all
+
+# BUILD FOLDER
+# build/ is a link to a cache on the team's machines; a fresh checkout gets a plain folder.
+$(shell [ -d build ] || { rm -f build; mkdir build; })
+
+include tools/tools.mk
+-include flow/flow.mk
+-include formal/model.mk
+
+# SOURCES
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
+TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+
+SLICE_NETLIST = build/synth/evr_slice/evr_slice.v
+TOP_NETLIST = build/synth/evr_top/evr_top.v
+SLICE_PLACED ?= build/flow/evr_slice/2_place.def
+SLICE_PLACED_NETLIST ?= build/flow/evr_slice/2_place.v
+
+# CONTENT STAMPS
+# A stamp's date moves only when the content of its inputs changes, so a stage is redone on a
+# real change alone and never on a fresh checkout's dates.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+all: synth-slice synth-top place-slice place-top
+
+# SYNTHESIS
+build/synth/evr_slice/inputs.sha: $(SLICE_RTL) constraints/evr_slice.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(stamp)
+
+$(SLICE_NETLIST): build/synth/evr_slice/inputs.sha
+	$(call synthesize,evr_slice,$(SLICE_RTL))
+
+build/synth/evr_top/inputs.sha: $(TOP_RTL) constraints/evr_top.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(stamp)
+
+$(TOP_NETLIST): build/synth/evr_top/inputs.sha
+	$(call synthesize,evr_top,$(TOP_RTL))
+
+synth-slice: $(SLICE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+# PLACEMENT
+place-slice: slice-place
+place-top: top-place
+
+# EQUIVALENCE
+# Placement writes its netlist beside the database.
+$(SLICE_PLACED_NETLIST): build/flow/evr_slice/2_place.odb ;
+
+build/equivalence/evr_slice.sha: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST) $(SLICE_RTL) tools/tools.mk FORCE
+	$(stamp)
+
+build/equivalence/evr_slice/proved: build/equivalence/evr_slice.sha
+	$(call equivalence,evr_slice,$(SLICE_PLACED_NETLIST),build/synth/evr_slice/stages,$(SLICE_RTL))
+
+equivalence-slice: build/equivalence/evr_slice/proved
+
+# BENCHES
+SIGNOFF_CORES = 8
+
+bench:
+	signoff run signoff/evr_slice.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/evr_slice.bench
+	signoff run signoff/evr_top.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/evr_top.bench
+
+# EARLY SIGN-OFF
+early: early-slice early-top
+
+early-slice: place-slice
+	signoff run signoff/evr_slice.toml --early $(SLICE_PLACED) -j $(SIGNOFF_CORES) --out build/signoff/evr_slice.early
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/evr_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/evr_top.early
+
+# SIGN-OFF
+# Every level is rebuilt from the sources, then judged whole.
+signoff:
+	rm -rf build/synth build/flow build/equivalence build/signoff
+	$(MAKE) synth-slice synth-top slice-final top-final
+	signoff run signoff/evr_slice.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/evr_top.toml -j $(SIGNOFF_CORES)
+
+# CI
+# Mutants join a level's checks once its bench passes.
+SLICE_CI_CHECKS = lock,design,bench
+TOP_CI_CHECKS = lock,design,bench,mutants
+
+ci-bench:
+	signoff run signoff/evr_slice.toml --only $(SLICE_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/evr_slice.ci
+	signoff run signoff/evr_top.toml --only $(TOP_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/evr_top.ci
+
+ci: ci-bench place-slice flow-check equivalence-slice early
+
+FORCE:
+
+.PHONY: all synth-slice synth-top place-slice place-top equivalence-slice bench early early-slice \
+  early-top signoff ci-bench ci FORCE

@@ -1,0 +1,463 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+if {$::env(LEVEL) eq "evr_top"} {
+  read_lef $::env(SLICE_LEF)
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set failures 0
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+proc verdict {rule ok text} {
+  global failures
+  if {$ok} {
+    puts "PASS $rule: $text"
+  } else {
+    puts "FAIL $rule: $text"
+    incr failures
+  }
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } elseif {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    lappend cells $inst
+  }
+}
+
+# TARGETS
+set utilization_range {52.5 53.5}
+set sram_halo {2.0 1.08}
+set slice_channel {28.0 29.0}
+set top_channel_max 10.0
+set corner_reach 60.0
+
+# SCAN TRACE
+proc clock_root {net} {
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} break
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm A]
+    }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Follows a net through buffers and inverters to the scan inputs and block pins that it reaches.
+proc scan_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[[$inst getMaster] isBlock] || $pin eq "SI"} {
+      lappend sinks $iterm
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set output [$inst findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend sinks {*}[scan_sinks [$output getNet]]
+      }
+    }
+  }
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT"} {
+      lappend sinks $port
+    }
+  }
+  return $sinks
+}
+
+proc trace_chain {start} {
+  global block
+  set flops {}
+  set net [[$block findBTerm $start] getNet]
+  while 1 {
+    set sinks [scan_sinks $net]
+    set next {}
+    foreach sink $sinks {
+      if {[string match *dbITerm* $sink] && [[$sink getMTerm] getName] eq "SI"} {
+        lappend next $sink
+      }
+    }
+    if {[llength $next] > 1} {
+      return [list $flops "forks at [[[lindex $next 0] getInst] getName]"]
+    }
+    if {[llength $next] == 0} {
+      set ends {}
+      foreach sink $sinks {
+        if {[string match *dbBTerm* $sink]} {
+          lappend ends [$sink getName]
+        } else {
+          lappend ends [[$sink getInst] getName]/[[$sink getMTerm] getName]
+        }
+      }
+      return [list $flops $ends]
+    }
+    set flop [[lindex $next 0] getInst]
+    if {[lsearch -exact $flops $flop] >= 0} {
+      return [list $flops "loops at [$flop getName]"]
+    }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      return [list $flops "stops at [$flop getName]"]
+    }
+  }
+}
+
+proc check_chains {targets} {
+  global block
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      lappend scan_flops $inst
+    }
+  }
+  set seen {}
+  set lengths {}
+  foreach {start clock end} $targets {
+    lassign [trace_chain $start] flops ends
+    set clocks [lsort -unique [lmap flop $flops {clock_root [[$flop findITerm CLK] getNet]}]]
+    set last [expr {[llength $flops] ? [[lindex $flops end] getName] : ""}]
+    verdict chain [expr {[llength $flops] > 0 && $clocks eq $clock && [lsearch -exact $ends $end] >= 0
+        && ![string match *stage_first* $last]}] \
+      "$start: [llength $flops] flops on [join $clocks ,], ends at [join $ends ,], last $last"
+    lappend seen {*}$flops
+    if {$clock eq "clk"} {
+      lappend lengths [llength $flops]
+    }
+  }
+  set lengths [lsort -integer $lengths]
+  verdict chain_balance [expr {[lindex $lengths end] - [lindex $lengths 0] <= 2}] \
+    "core chains of [lindex $lengths 0] to [lindex $lengths end] flops"
+  verdict chain_cover [expr {[llength [lsort -unique $seen]] == [llength $scan_flops] && [llength $seen] == [llength $scan_flops]}] \
+    "[llength $seen] of [llength $scan_flops] scan flops on the chains, each once"
+}
+
+# Layer rules read the grid from the layout and the routing layers from the flow's placement script.
+proc check_layers {script top_signal power_layers} {
+  global block
+  set file [open $script]
+  set text [read $file]
+  close $file
+  set layers {}
+  foreach {all low high} [regexp -all -inline {set_routing_layers -signal M([0-9])-M([0-9])} $text] {
+    lappend layers $low $high
+  }
+  set highest [expr {[llength $layers] ? [tcl::mathfunc::max {*}$layers] : 99}]
+  verdict routing_layers [expr {[llength $layers] > 0 && $highest <= $top_signal}] \
+    "$script routes signals up to M$highest, the level's limit is M$top_signal"
+  set drawn {}
+  foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+      # Via landings are short, so only rails and straps longer than 1 um count.
+      foreach box [$swire getWires] {
+        if {![$box isVia] && max([$box getDX], [$box getDY]) > [ord::microns_to_dbu 1.0]} {
+          lappend drawn [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  set drawn [lsort -unique $drawn]
+  verdict power_layers [expr {$drawn eq [lsort $power_layers]}] "grid on [join $drawn ,], planned [join $power_layers ,]"
+  set pin_layers {}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    foreach pin [$port getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend pin_layers [string range [[$box getTechLayer] getName] 1 end]
+      }
+    }
+  }
+  set pin_layers [lsort -unique $pin_layers]
+  verdict pin_layers [expr {[tcl::mathfunc::max {*}$pin_layers] <= $top_signal}] "pins on M[join $pin_layers ,M]"
+}
+
+proc utilization {} {
+  global block macros cells core
+  set area 0.0
+  foreach inst [concat $macros $cells] {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
+}
+
+# SLICE
+proc check_slice {} {
+  global block macros cells core die utilization_range sram_halo slice_channel
+  set value [utilization]
+  lassign $utilization_range low high
+  verdict utilization [expr {$value >= $low && $value <= $high}] \
+    [format "%.2f%% of the core for cells, taps and SRAMs, target %s to %s%%" $value $low $high]
+
+  set counts [dict create fakeram_256x64 0 fakeram7_128x64 0]
+  foreach macro $macros {
+    dict incr counts [[$macro getMaster] getName]
+  }
+  verdict srams [expr {[dict get $counts fakeram_256x64] == 8 && [dict get $counts fakeram7_128x64] == 4 && [llength $macros] == 12}] \
+    "[dict get $counts fakeram_256x64] fakeram_256x64 and [dict get $counts fakeram7_128x64] fakeram7_128x64"
+
+  # Every SRAM has its pins on one edge, which must face the channel in the middle of the core.
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set facing 0
+  set left_edge {}
+  set right_edge {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set center [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin [[$macro findITerm clk] getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    if {($pin_x - $center) * ($middle - $center) > 0} {
+      incr facing
+    } else {
+      puts "  [$macro getName] ([$macro getOrient]) has its pins away from the channel"
+    }
+    if {$center < $middle} {
+      lappend left_edge [$box xMax]
+    } else {
+      lappend right_edge [$box xMin]
+    }
+  }
+  verdict sram_orientation [expr {$facing == [llength $macros]}] "$facing of [llength $macros] SRAMs face the channel with their pins"
+  set channel [expr {[um [tcl::mathfunc::min {*}$right_edge]] - [um [tcl::mathfunc::max {*}$left_edge]]}]
+  lassign $slice_channel low high
+  verdict channel [expr {$channel >= $low && $channel <= $high}] [format "%.3f um between the SRAM columns, target %s to %s um" $channel $low $high]
+
+  lassign $sram_halo halo_x halo_y
+  set halo_x [ord::microns_to_dbu $halo_x]
+  set halo_y [ord::microns_to_dbu $halo_y]
+  set intruders 0
+  foreach macro $macros {
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - $halo_x}]
+    set x1 [expr {[$box xMax] + $halo_x}]
+    set y0 [expr {[$box yMin] - $halo_y}]
+    set y1 [expr {[$box yMax] + $halo_y}]
+    foreach cell $cells {
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMin] < $x1 && [$cell_box xMax] > $x0 && [$cell_box yMin] < $y1 && [$cell_box yMax] > $y0} {
+        incr intruders
+      }
+    }
+  }
+  verdict sram_halo [expr {$intruders == 0}] "$intruders cells within [lindex $sram_halo 0] x [lindex $sram_halo 1] um of an SRAM"
+
+  # Pin order file: each edge lists its pins from left to right, and clk sits at the middle.
+  set file [open $::env(PIN_ORDER)]
+  set lines [split [read $file] "\n"]
+  close $file
+  set previous [dict create top -1 bottom -1]
+  set misplaced {}
+  set listed 0
+  foreach line $lines {
+    if {[regexp {^\s*(#|$)} $line]} continue
+    lassign $line edge name
+    incr listed
+    set port [$block findBTerm $name]
+    if {$port eq "NULL"} {
+      lappend misplaced "$name is no port"
+      continue
+    }
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set on_edge [expr {$edge eq "top" ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
+    if {!$on_edge} {
+      lappend misplaced "$name is off the $edge edge"
+    }
+    if {$x <= [dict get $previous $edge]} {
+      lappend misplaced "$name is out of order on the $edge edge"
+    }
+    dict set previous $edge $x
+  }
+  set signal_ports 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] ni {POWER GROUND}} {
+      incr signal_ports
+    }
+  }
+  verdict pin_order [expr {[llength $misplaced] == 0 && $listed == $signal_ports}] \
+    "$listed of $signal_ports signal ports listed, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 3] {, }]" : ""}]"
+  set clock [[$block findBTerm clk] getBBox]
+  set offset [um [expr {abs(([$clock xMin] + [$clock xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
+  verdict clock_pin [expr {$offset < 0.5 && [$clock yMin] == [$die yMin]}] [format "clk %.3f um from the middle of the bottom edge" $offset]
+
+  set targets {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    lappend targets scan_in\[$chain\] clk scan_out\[$chain\]
+  }
+  lappend targets scan_ring_in ring_clk scan_ring_out
+  check_chains $targets
+  check_layers flow/slice_place.tcl 5 {M1 M2 M5}
+}
+
+# TOP
+proc span {slices first last} {
+  return [list [um [[[lindex $slices $first] getBBox] xMin]] [um [[[lindex $slices $last] getBBox] xMax]]]
+}
+
+proc check_top {} {
+  global block macros cells die top_channel_max corner_reach
+  set slices {}
+  for {set index 0} {$index < 8} {incr index} {
+    lappend slices [$block findInst u_slice_$index]
+  }
+  set row_ok [expr {[lsearch $slices NULL] < 0 && [llength $macros] == 8}]
+  set widest 0.0
+  if {$row_ok} {
+    set bottom [[[lindex $slices 0] getBBox] yMin]
+    for {set index 0} {$index < 8} {incr index} {
+      set box [[lindex $slices $index] getBBox]
+      if {[$box yMin] != $bottom || [[lindex $slices $index] getOrient] ne "R0"} {
+        set row_ok 0
+      }
+      if {$index > 0} {
+        set gap [um [expr {[$box xMin] - [[[lindex $slices [expr {$index - 1}]] getBBox] xMax]}]]
+        if {$gap <= 0} {
+          set row_ok 0
+        }
+        set widest [expr {max($widest, $gap)}]
+      }
+    }
+  }
+  verdict slice_row $row_ok "u_slice_0 to u_slice_7 in one row, left to right, unrotated"
+  verdict channel [expr {$row_ok && $widest <= $top_channel_max}] [format "widest channel between slices %.3f um, limit %.1f um" $widest $top_channel_max]
+  if {!$row_ok} return
+
+  # Top cells stay in the strip under the slices.
+  set strip_top [[[lindex $slices 0] getBBox] yMin]
+  set outside 0
+  foreach cell $cells {
+    if {[[$cell getBBox] yMax] > $strip_top} {
+      incr outside
+    }
+  }
+  verdict strip [expr {$outside == 0}] "$outside of [llength $cells] cells above the strip, which is [format %.2f [um $strip_top]] um tall"
+
+  # Merge tree parts, each by the mean x of its cells against the slices that it serves.
+  set spans [dict create leaf_0 [span $slices 0 1] leaf_1 [span $slices 2 3] leaf_2 [span $slices 4 5] \
+    leaf_3 [span $slices 6 7] middle_0 [span $slices 1 2] middle_1 [span $slices 5 6] root [span $slices 3 3] \
+    event_port [list 0.0 $corner_reach]]
+  set sums [dict create]
+  foreach cell $cells {
+    set name [$cell getName]
+    set part ""
+    if {[regexp {leaf_?([0-3])\M} $name -> index]} {
+      set part leaf_$index
+    } elseif {[regexp {(?:middle|level2)_?([01])\M} $name -> index]} {
+      set part middle_$index
+    } elseif {[regexp {\mu_root\M} $name]} {
+      set part root
+    } elseif {[regexp {\mu_(?:event_port|output_buffer)\M} $name]} {
+      set part event_port
+    }
+    if {$part eq ""} continue
+    set box [$cell getBBox]
+    dict lappend sums $part [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+  dict for {part bounds} $spans {
+    lassign $bounds low high
+    if {![dict exists $sums $part]} {
+      verdict merge_tree 0 "$part has no cells"
+      continue
+    }
+    set xs [dict get $sums $part]
+    set mean [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    verdict merge_tree [expr {$mean >= $low && $mean <= $high}] [format "%s centred at x = %.1f um, planned %.1f to %.1f um" $part $mean $low $high]
+  }
+  set middle_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
+  if {[dict exists $sums root]} {
+    set xs [dict get $sums root]
+    verdict root_left [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] < $middle_x}] "root left of the die's middle"
+  }
+
+  # Row pins stand on the top edge over their slice, every other pin near the lower-left corner.
+  set far {}
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set name [$port getName]
+    set box [$port getBBox]
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    if {[regexp {^(row_req|row_grant|row_data|row_sel|row_strobe)(?:\[([0-9]+)\])?$} $name -> bus bit]} {
+      set width [dict get {row_req 64 row_grant 64 row_data 128 row_sel 3 row_strobe 1} $bus]
+      set slice [lindex $slices [expr {$bit / $width}]]
+      set slice_box [$slice getBBox]
+      if {[$box yMax] != [$die yMax] || $x < [um [$slice_box xMin]] || $x > [um [$slice_box xMax]]} {
+        lappend far $name
+      }
+    } else {
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      if {$x > $corner_reach || $y > $corner_reach} {
+        lappend far $name
+      }
+    }
+  }
+  verdict pins [expr {[llength $far] == 0}] "[llength $far] pins off their place[expr {[llength $far] ? ": [join [lrange $far 0 3] {, }]" : ""}]"
+
+  set targets {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    lappend targets scan_in\[$chain\] clk u_slice_0/scan_in\[$chain\]
+  }
+  lappend targets scan_ring_in ring_clk u_slice_0/scan_ring_in
+  check_chains $targets
+
+  # The slices follow the top's segment in order, slice 7 ending at the scan output ports.
+  set broken {}
+  foreach {out in} {scan_out scan_in scan_ring_out scan_ring_in} {
+    set bits [expr {$out eq "scan_out" ? 8 : 1}]
+    for {set bit 0} {$bit < $bits} {incr bit} {
+      set suffix [expr {$bits > 1 ? "\[$bit\]" : ""}]
+      for {set index 0} {$index < 8} {incr index} {
+        set net [[[lindex $slices $index] findITerm $out$suffix] getNet]
+        set reached {}
+        foreach sink [scan_sinks $net] {
+          if {[string match *dbBTerm* $sink]} {
+            lappend reached [$sink getName]
+          } else {
+            lappend reached [[$sink getInst] getName]/[[$sink getMTerm] getName]
+          }
+        }
+        set expected [expr {$index < 7 ? "u_slice_[expr {$index + 1}]/$in$suffix" : "$out$suffix"}]
+        if {$reached ne [list $expected]} {
+          lappend broken "u_slice_$index/$out$suffix"
+        }
+      }
+    }
+  }
+  verdict slice_chain [expr {[llength $broken] == 0}] "[llength $broken] slice scan outputs off their next stop[expr {[llength $broken] ? ": [join [lrange $broken 0 3] {, }]" : ""}]"
+  check_layers flow/top_place.tcl 7 {M1 M2 M5 M6 M7 M8 M9}
+}
+
+if {$::env(LEVEL) eq "evr_slice"} {
+  check_slice
+} else {
+  check_top
+}
+if {$failures > 0} {
+  puts "FAIL: $failures rules broken"
+  exit 1
+}
+puts "PASS: every rule holds"
