@@ -56,7 +56,7 @@
   "model": "tb/evr_ref_pkg.sv",
   "macros": ["fakeram_256x64", "fakeram7_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/evr_slice.mk", "sdc": ["constraints/evr_slice.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/evr_slice.sdc"]},
   "goal": {"figure": "bench_half_rows_per_kcycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

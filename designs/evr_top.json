@@ -71,6 +71,7 @@
       "+test=stall",
       "+test=strip_edge",
       "+test=filters",
+      "+test=scrub",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=ring",
@@ -86,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/evr_top.mk",
+    "config": "flow/flow.mk",
     "sdc": [
       "constraints/evr_top.sdc"
     ]

@@ -19,7 +19,23 @@ module evr_reset_sync (
     end
   end
 
-  // Scan controls the reset straight from the pin in test mode.
-  assign rst_out_n = test_mode ? rst_in_n : stage_second;
+  // TEST BYPASS
+  // Scan controls the reset straight from the pin in test mode. The select is built from kit
+  // cells, because a synthesized mux keeps a consensus term that passes the raw reset to every
+  // register even with test_mode held low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_test_invert (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  OA22x2_ASAP7_75t_R u_bypass (
+    .A1 (rst_in_n),
+    .A2 (test_mode_n),
+    .B1 (stage_second),
+    .B2 (test_mode),
+    .Y  (rst_out_n)
+  );
 
 endmodule
