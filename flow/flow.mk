@@ -11,7 +11,7 @@ TOP_SDC ?= constraints/evr_top.sdc
 
 SLICE_DIR := $(FLOW_BUILD)/evr_slice
 TOP_DIR := $(FLOW_BUILD)/evr_top
-FLOW_COMMON := flow/flow.mk flow/libraries.tcl flow/checks.tcl
+FLOW_COMMON := flow/libraries.tcl flow/checks.tcl
 
 export FLOW_HOME FLOW_VTS
 
@@ -58,8 +58,10 @@ $(SLICE_DIR)/2_place.odb $(SLICE_DIR)/2_place.def &: $(SLICE_DIR)/place.sum
 	$(call flow_run,flow/slice_place.tcl,$(SLICE_DIR)/2_place.log,\
 		SDC=$(SLICE_SDC) RESULTS=$(SLICE_DIR))
 
-$(SLICE_DIR)/evr_slice_placed.lef $(SLICE_DIR)/evr_slice_placed_slow.lib &: $(SLICE_DIR)/2_place.odb \
-		$(SLICE_SDC) flow/slice_abstract.tcl
+$(SLICE_DIR)/abstract.sum: $(SLICE_DIR)/2_place.def $(SLICE_SDC) flow/slice_abstract.tcl $(FLOW_COMMON) FORCE
+	$(flow_sum)
+
+$(SLICE_DIR)/evr_slice_placed.lef $(SLICE_DIR)/evr_slice_placed_slow.lib &: $(SLICE_DIR)/abstract.sum
 	$(call flow_run,flow/slice_abstract.tcl,$(SLICE_DIR)/abstract.log,\
 		SDC=$(SLICE_SDC) SDC_WITHOUT_DRIVERS=1 RESULTS=$(SLICE_DIR))
 
@@ -109,7 +111,9 @@ flow-check-fail: $(SLICE_DIR)/2_place.def
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
 		> $(SLICE_DIR)/check_fail.log 2>&1; then \
 		echo "flow-check-fail: the rule check passed a swapped pin order"; exit 1; \
-	else grep "^FAIL" $(SLICE_DIR)/check_fail.log; echo "flow-check-fail: rejected as expected"; fi
+	elif grep "^FAIL pin_order" $(SLICE_DIR)/check_fail.log; then \
+		echo "flow-check-fail: rejected as expected"; \
+	else tail -20 $(SLICE_DIR)/check_fail.log; echo "flow-check-fail: the rule check did not run"; exit 1; fi
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)/evr_slice $(FLOW_BUILD)/evr_top

@@ -13,6 +13,7 @@ foreach swire [[$block findNet VDD] getSWires] {
   }
 }
 foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ni {ROUTING CUT}} continue
   gui::set_display_controls "Layers/[$layer getName]" visible [expr {$layer eq $top_layer}]
 }
 set die [$block getDieArea]

@@ -105,10 +105,21 @@ proc stitch {flops head tail_port} {
   foreach tail $tails {
     set old [$tail getNet]
     $tail disconnect
-    $tail connect $previous
     remove_dead $old
+    if {[string match *dbBTerm* $tail]} {
+      # A scan output port gets a buffer of its own, so that no port hangs on a functional net.
+      set port_net [odb::dbNet_create $block [$tail getName]]
+      $tail connect $port_net
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] \
+        [regsub -all {\W+} [$tail getName] _]_buffer]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $port_net
+    } else {
+      $tail connect $previous
+    }
   }
-  puts "scan: chain $head -> $tail_port, [llength $flops] flops"
+  set ends [lmap tail $tails {expr {[string match *dbBTerm* $tail] ? [$tail getName] : "[[$tail getInst] getName]/[[$tail getMTerm] getName]"}}]
+  puts "scan: chain $head -> [join $ends ,], [llength $flops] flops"
 }
 
 set core_flops {}

@@ -10,7 +10,6 @@ check_endpoints
 set block [ord::get_db_block]
 set db [ord::get_db]
 proc um {dbu} { ord::dbu_to_microns $dbu }
-proc dbu {um} { ord::microns_to_dbu $um }
 
 # SRAMS BY NAME
 # The refractory pair's index and half and the activity bank's index are read from the instance path.
@@ -80,13 +79,13 @@ puts [format "floorplan: cells %.1f um2 as synthesized and scanned, macros %.1f 
 # OUTLINE
 # Two macro columns with a 28 um channel between them give the width: 2 x 16.72 + 28 = 61.44 um,
 # rounded up to whole sites. The height then sets the utilization, 53% of the core for cells,
-# taps and macros: (3,300 + 7,060 + taps) / (0.53 x 61.45) is about 315 um at the planned size.
+# taps and macros: (3,300 + 7,060 + taps) / (0.53 x 61.45) is about 315 um at the planned cell
+# area, and the measured area gives the height in each run.
 foreach lib [$db getLibs] {
   set site [$lib findSite asap7sc7p5t]
   if {$site ne "NULL"} break
 }
 set site_width [um [$site getWidth]]
-set row_height [um [$site getHeight]]
 set sram_width [um [[[dict get $pairs 0,low] getMaster] getWidth]]
 set pair_height [um [[[dict get $pairs 0,low] getMaster] getHeight]]
 set bank_height [um [[[dict get $banks 0] getMaster] getHeight]]
@@ -222,7 +221,9 @@ spread [lrange $bottom [expr {$clock_index + 1}] end] [expr {$middle + $track_pi
 
 # POWER GRID
 # M1 and M2 follow the rails, and M5 straps every 5.4 um carry the supply and are the block's
-# power pins. Nothing is drawn above M5, which belongs to the top.
+# power pins. Nothing is drawn above M5, which belongs to the top. At 33 mW a rail between two
+# straps drops about 0.2 mV and a via stack from M2 to M5 about 0.6 mV, within the slice's 0.5%
+# (3.2 mV).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

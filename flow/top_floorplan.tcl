@@ -8,7 +8,6 @@ read_constraints $::env(SDC)
 check_endpoints
 
 set block [ord::get_db_block]
-set db [ord::get_db]
 proc um {dbu} { ord::dbu_to_microns $dbu }
 
 # SLICES BY NAME
@@ -103,10 +102,11 @@ foreach part {leaf_0 leaf_1 leaf_2 leaf_3 middle_0 middle_1 root event_port} {
 
 # MERGE TREE REGIONS
 # Each node sits under the slices that feed it: leaf i under slices 2i and 2i+1, the level-two
-# nodes under slices 1-2 and 5-6, the root just left of the middle. Events flow down the strip in
-# three bands, leaves next to the slices' pins, then the level-two nodes and the root, then the
-# port buffer at the corner. The regions are fences, so the bottom band stays free for the time
-# base, the ring node and repairs.
+# nodes under slices 1-2 and 5-6, the root from the middle of slice 2 to that of slice 3, on the
+# way to the port buffer at the corner. Events flow down the strip in three bands, the leaves
+# next to the slices' pins, then the level-two nodes, then the root and the port buffer. The
+# regions are fences, so the rest of the strip stays free for the time base, the ring node and
+# repairs.
 proc slice_span {first last} {
   global margin_x pitch slice_width
   return [list [expr {$margin_x + $first * $pitch}] [expr {$margin_x + $last * $pitch + $slice_width}]]
@@ -114,13 +114,13 @@ proc slice_span {first last} {
 set band [expr {4 * $grid_y}]
 set leaf_band [list [expr {$strip_top - $margin_y - $band}] [expr {$strip_top - $margin_y}]]
 set middle_band [list [expr {$strip_top - $margin_y - 2 * $band}] [expr {$strip_top - $margin_y - $band}]]
-set port_band [list $margin_y [expr {$strip_top - $margin_y - 2 * $band}]]
+set root_band [list $margin_y [expr {$strip_top - $margin_y - 2 * $band}]]
 set regions [dict create \
   leaf_0 [concat [slice_span 0 1] $leaf_band] leaf_1 [concat [slice_span 2 3] $leaf_band] \
   leaf_2 [concat [slice_span 4 5] $leaf_band] leaf_3 [concat [slice_span 6 7] $leaf_band] \
   middle_0 [concat [slice_span 1 2] $middle_band] middle_1 [concat [slice_span 5 6] $middle_band] \
-  root [concat [slice_span 3 3] $middle_band] \
-  event_port [concat $margin_x [expr {$margin_x + 40.0}] $port_band]]
+  root [concat [expr {[lindex [slice_span 2 2] 0] + $slice_width / 2}] [expr {[lindex [slice_span 3 3] 0] + $slice_width / 2}] $root_band] \
+  event_port [concat $margin_x [expr {$margin_x + 40.0}] $root_band]]
 dict for {part box} $regions {
   lassign $box x0 x1 y0 y1
   set region [odb::dbRegion_create $block $part]
@@ -138,7 +138,6 @@ dict for {part box} $regions {
 set die_top [um [[$block getDieArea] yMax]]
 set row_pins 0
 foreach slice $slices {
-  lassign [$slice getOrigin] origin_x origin_y
   foreach iterm [$slice getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]] != 1} continue
@@ -171,7 +170,8 @@ puts [format "pins: %d pins within %.1f um of the lower-left corner" [llength $c
 
 # POWER GRID
 # The strip's cells take rails on M1 and M2 and straps on M5 like a slice. M6 and M7 cross the
-# whole die and pick up every slice's M5 straps, and M8 and M9 carry the supply to the bumps.
+# whole die and pick up every slice's M5 straps, and M8 and M9 carry the supply to the bumps. Each
+# rail has an M8 and an M9 strap every 25 um, so its bumps can stand 50 um apart at the crossings.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -77,5 +77,6 @@ slack ps   path
 Synthesis' own estimate of the layout leaves these paths 3 ps, and the hops between nodes run
 across the die, so the compare is to be made shallower in the RTL.
 
-Not checked here: hold, the shift mode, and the top's paths into and out of the slices, which
-need the slice's timing views.
+Not checked here: hold and the shift mode. The top's paths to and from the slices rest on the
+slice's view after placement, before its clock tree, so those figures are estimates. The least
+margin there was 87 ps, on the raw core reset into the slices, and 318 ps on ``sev_ready``.

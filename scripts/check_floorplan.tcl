@@ -75,7 +75,7 @@ proc scan_sinks {net} {
     set pin [[$iterm getMTerm] getName]
     if {[[$inst getMaster] isBlock] || $pin eq "SI"} {
       lappend sinks $iterm
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend sinks {*}[scan_sinks [$output getNet]]
@@ -358,8 +358,9 @@ proc check_top {} {
   verdict strip [expr {$outside == 0}] "$outside of [llength $cells] cells above the strip, which is [format %.2f [um $strip_top]] um tall"
 
   # Merge tree parts, each by the mean x of its cells against the slices that it serves.
+  set half [expr {[um [[[lindex $slices 0] getBBox] getDX]] / 2}]
   set spans [dict create leaf_0 [span $slices 0 1] leaf_1 [span $slices 2 3] leaf_2 [span $slices 4 5] \
-    leaf_3 [span $slices 6 7] middle_0 [span $slices 1 2] middle_1 [span $slices 5 6] root [span $slices 3 3] \
+    leaf_3 [span $slices 6 7] middle_0 [span $slices 1 2] middle_1 [span $slices 5 6] root [list [expr {[lindex [span $slices 2 2] 0] + $half}] [expr {[lindex [span $slices 3 3] 0] + $half}]] \
     event_port [list 0.0 $corner_reach]]
   set sums [dict create]
   foreach cell $cells {
