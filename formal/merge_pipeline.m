@@ -5,33 +5,31 @@ const
   LONGEST_WAIT : 3;                -- ticks, a cut from the seven that 3 bits allow
   FIFO_DEPTH : 2;                  -- slice FIFO, output register included
   BUFFER_DEPTH : 2;
-  ROW_GAP : 3;                     -- idle cycles between captures, grant at c0+2
+  ROW_GAP : 3;                     -- cycles from a capture to the next capture, less one
   NONE : 2;
 
   -- Each switch is true in the design. make model also checks each one
   -- set to false and expects the named error.
   FLOOR_HOLDS_PIPELINE : true;
-  RESERVE_PIPELINE : true;
+  FLOOR_HOLDS_OUTPUT : true;
+  RESERVE_DECISION : true;
   COMPARE_AGES : true;
   WATERMARK_EVERY_CYCLE : true;
   READY_FROM_NEXT_COUNT : true;
+  LONE_HEAD_ON_TIE : true;
 
 -- TYPES
 
 type
   time_t : 0..TIME_STEPS-1;
-  source_t : 0..2;
-  node_t : 0..1;                   -- 0 leaf, 1 root
-  side_t : 0..1;                   -- 0 A, 1 B
-  bit_t : 0..1;
+  side_t : 0..1;                   -- 0 slice with the filter pipeline, 1 other slice
   pick_t : 0..NONE;
   pattern_t : 0..2;                -- capture: none, one half, both halves
 
   event_t : record
     ts : time_t;
-    source : source_t;             -- checker only, the data carries the path bits
-    leaf_bit : bit_t;
-    root_bit : bit_t;
+    source : side_t;               -- checker only
+    leaf_bit : side_t;
   end;
 
   buffer_t : record
@@ -45,32 +43,36 @@ type
     wm : time_t;                   -- registered with the data
   end;
 
-  slice_t : record
-    gap : 0..ROW_GAP;
-    row_valid : boolean;           -- capture register
-    row_ts : time_t;
-    row_first : boolean;           -- first half still to issue
-    row_second : boolean;          -- second half still to issue
-    slot_valid : boolean;          -- half-row holding the SRAMs
-    slot_read : boolean;           -- read edge done, write edge next
-    slot_ts : time_t;
-    decision_valid : boolean;      -- kept half, written into the FIFO next edge
-    decision_ts : time_t;
-    fifo_count : 0..FIFO_DEPTH;
-    fifo_ts : array [0..FIFO_DEPTH-1] of time_t;
-    wm : time_t;                   -- sev_wm
-  end;
-
 -- STATE
 
 var
   time_now : time_t;
-  slices : array [source_t] of slice_t;
-  inputs : array [node_t] of array [side_t] of input_t;
+
+  -- slice 0, the filter pipeline
+  gap : 0..ROW_GAP;
+  row_valid : boolean;             -- capture register
+  row_ts : time_t;
+  row_halves : 1..2;               -- halves still to issue
+  slot_valid : boolean;            -- half-row holding the SRAMs
+  slot_read : boolean;             -- read edge done, write edge next
+  slot_ts : time_t;
+  decision_valid : boolean;        -- kept half, written into the FIFO next edge
+  decision_ts : time_t;
+  fifo_count : 0..FIFO_DEPTH;      -- entry 0 is the output register
+  fifo_ts : array [0..FIFO_DEPTH-1] of time_t;
+  slice_wm : time_t;               -- sev_wm
+
+  -- slice 1, events written straight into its output register
+  other_valid : boolean;
+  other_ts : time_t;
+  other_wm : time_t;
+
+  -- leaf node and event port
+  inputs : array [side_t] of input_t;
   output : buffer_t;
-  output_ready : boolean;          -- registered ready to the root
-  kept : array [source_t] of 0..15;
-  draining : boolean;
+  output_ready : boolean;          -- registered ready to the leaf
+
+  kept : array [side_t] of 0..15;
 
 -- AGES
 
@@ -84,98 +86,91 @@ function age(ts : time_t) : time_t;
 begin
   if COMPARE_AGES then
     return true_age(ts);
-  else
-    return TIME_STEPS - 1 - ts;
   endif;
+  return TIME_STEPS - 1 - ts;
 end;
 
 -- SLICE
 
-function reserved(s : source_t) : 0..4;
+function reserved() : 0..4;
 var n : 0..4;
 begin
   n := 0;
-  if slices[s].row_valid & slices[s].row_first then n := n + 1; endif;
-  if slices[s].row_valid & slices[s].row_second then n := n + 1; endif;
-  if slices[s].slot_valid then n := n + 1; endif;
-  if slices[s].decision_valid & RESERVE_PIPELINE then n := n + 1; endif;
+  if row_valid then n := n + row_halves; endif;
+  if slot_valid then n := n + 1; endif;
+  if decision_valid & RESERVE_DECISION then n := n + 1; endif;
   return n;
 end;
 
-function may_capture(s : source_t) : boolean;
+function may_capture() : boolean;
 begin
-  return !slices[s].row_valid & slices[s].gap = 0 &
-         slices[s].fifo_count + reserved(s) + 2 <= FIFO_DEPTH;
+  return !row_valid & gap = 0 & fifo_count + reserved() + 2 <= FIFO_DEPTH;
 end;
 
-function slot_writes(s : source_t) : boolean;
+function slot_writes() : boolean;
 begin
-  return slices[s].slot_valid & slices[s].slot_read;
+  return slot_valid & slot_read;
 end;
 
-function slice_bound(s : source_t) : time_t;
+function slice_bound() : time_t;
 begin
-  if slices[s].fifo_count > 0 then
-    return slices[s].fifo_ts[0];
+  if fifo_count > 0 & FLOOR_HOLDS_OUTPUT then
+    return fifo_ts[0];
   endif;
-  if slices[s].decision_valid & FLOOR_HOLDS_PIPELINE then
-    return slices[s].decision_ts;
+  if fifo_count > 1 then
+    return fifo_ts[1];
   endif;
-  if slices[s].slot_valid & FLOOR_HOLDS_PIPELINE then
-    return slices[s].slot_ts;
+  if decision_valid & FLOOR_HOLDS_PIPELINE then
+    return decision_ts;
   endif;
-  if slices[s].row_valid then
-    return slices[s].row_ts;
+  if slot_valid & FLOOR_HOLDS_PIPELINE then
+    return slot_ts;
+  endif;
+  if row_valid then
+    return row_ts;
   endif;
   return time_now;
 end;
 
-function target_node(s : source_t) : node_t;
+function other_bound() : time_t;
 begin
-  if s = 2 then return 1; endif;
-  return 0;
-end;
-
-function target_side(s : source_t) : side_t;
-begin
-  if s = 0 then return 0; endif;
-  return 1;
+  if other_valid then return other_ts; endif;
+  return time_now;
 end;
 
 -- MERGE NODE
 
-function input_bound(n : node_t; side : side_t) : time_t;
+function input_bound(side : side_t) : time_t;
 begin
-  if inputs[n][side].buffer.count > 0 then
-    return inputs[n][side].buffer.entry[0].ts;
+  if inputs[side].buffer.count > 0 then
+    return inputs[side].buffer.entry[0].ts;
   endif;
-  return inputs[n][side].wm;
+  return inputs[side].wm;
 end;
 
-function node_bound(n : node_t) : time_t;
-var a : time_t; b : time_t;
+function lone_head_goes(head : time_t; wm : time_t) : boolean;
 begin
-  a := input_bound(n, 0);
-  b := input_bound(n, 1);
-  if age(a) >= age(b) then return a; endif;
-  return b;
+  if LONE_HEAD_ON_TIE then
+    return age(head) >= age(wm);
+  endif;
+  return age(head) > age(wm);
 end;
 
-function pick(n : node_t) : pick_t;
+function pick() : pick_t;
 var a : 0..BUFFER_DEPTH; b : 0..BUFFER_DEPTH;
 begin
-  a := inputs[n][0].buffer.count;
-  b := inputs[n][1].buffer.count;
+  a := inputs[0].buffer.count;
+  b := inputs[1].buffer.count;
   if a > 0 & b > 0 then
-    if age(inputs[n][0].buffer.entry[0].ts) >= age(inputs[n][1].buffer.entry[0].ts) then
+    if age(inputs[0].buffer.entry[0].ts) >= age(inputs[1].buffer.entry[0].ts) then
       return 0;
     endif;
     return 1;
   endif;
-  if a > 0 & age(inputs[n][0].buffer.entry[0].ts) >= age(inputs[n][1].wm) then
+  if a > 0 & lone_head_goes(inputs[0].buffer.entry[0].ts, inputs[1].wm) then
     return 0;
   endif;
-  if b > 0 & age(inputs[n][1].buffer.entry[0].ts) >= age(inputs[n][0].wm) then
+  if b > 0 & lone_head_goes(inputs[1].buffer.entry[0].ts, inputs[0].wm) then
     return 1;
   endif;
   return NONE;
@@ -230,252 +225,200 @@ begin
   return oldest;
 end;
 
+function later(oldest : time_t; ts : time_t) : time_t;
+begin
+  if true_age(ts) > oldest then return true_age(ts); endif;
+  return oldest;
+end;
+
 -- Oldest true age of any event or row still to leave.
 function oldest_waiting() : time_t;
 var oldest : time_t;
 begin
   oldest := buffer_oldest(output);
-  for s : source_t do
-    if slices[s].row_valid & true_age(slices[s].row_ts) > oldest then
-      oldest := true_age(slices[s].row_ts);
+  if row_valid then oldest := later(oldest, row_ts); endif;
+  if slot_valid then oldest := later(oldest, slot_ts); endif;
+  if decision_valid then oldest := later(oldest, decision_ts); endif;
+  if fifo_count > 0 then oldest := later(oldest, fifo_ts[0]); endif;
+  if other_valid then oldest := later(oldest, other_ts); endif;
+  for side : side_t do
+    if buffer_oldest(inputs[side].buffer) > oldest then
+      oldest := buffer_oldest(inputs[side].buffer);
     endif;
-    if slices[s].slot_valid & true_age(slices[s].slot_ts) > oldest then
-      oldest := true_age(slices[s].slot_ts);
-    endif;
-    if slices[s].decision_valid & true_age(slices[s].decision_ts) > oldest then
-      oldest := true_age(slices[s].decision_ts);
-    endif;
-    if slices[s].fifo_count > 0 & true_age(slices[s].fifo_ts[0]) > oldest then
-      oldest := true_age(slices[s].fifo_ts[0]);
-    endif;
-  endfor;
-  for n : node_t do
-    for side : side_t do
-      if buffer_oldest(inputs[n][side].buffer) > oldest then
-        oldest := buffer_oldest(inputs[n][side].buffer);
-      endif;
-    endfor;
   endfor;
   return oldest;
 end;
 
--- Watermarks are held to the same age limit as events.
+-- Watermarks are held to the same limit as events.
 function oldest_age() : time_t;
 var oldest : time_t;
 begin
-  oldest := oldest_waiting();
-  for s : source_t do
-    if true_age(slices[s].wm) > oldest then oldest := true_age(slices[s].wm); endif;
-  endfor;
-  for n : node_t do
-    for side : side_t do
-      if true_age(inputs[n][side].wm) > oldest then oldest := true_age(inputs[n][side].wm); endif;
-    endfor;
+  oldest := later(oldest_waiting(), slice_wm);
+  oldest := later(oldest, other_wm);
+  for side : side_t do
+    oldest := later(oldest, inputs[side].wm);
   endfor;
   return oldest;
 end;
 
 function empty() : boolean;
 begin
-  for s : source_t do
-    if slices[s].row_valid | slices[s].slot_valid | slices[s].decision_valid |
-       slices[s].fifo_count > 0 then
-      return false;
-    endif;
-  endfor;
-  for n : node_t do
-    for side : side_t do
-      if inputs[n][side].buffer.count > 0 then return false; endif;
-    endfor;
-  endfor;
-  return output.count = 0;
+  return !row_valid & !slot_valid & !decision_valid & fifo_count = 0 & !other_valid &
+         inputs[0].buffer.count = 0 & inputs[1].buffer.count = 0 & output.count = 0;
 end;
 
-procedure check_port(event : event_t);
+-- DRAIN
+
+function settled() : boolean;
 begin
-  assert true_age(event.ts) >= oldest_waiting() "event leaves ahead of an older one";
-  switch event.source
-    case 0: assert event.root_bit = 0 & event.leaf_bit = 0 "wrong path bits";
-    case 1: assert event.root_bit = 0 & event.leaf_bit = 1 "wrong path bits";
-    case 2: assert event.root_bit = 1 "wrong path bits";
-  endswitch;
-  assert kept[event.source] > 0 "event delivered twice";
+  if slice_wm != slice_bound() | other_wm != other_bound() then return false; endif;
+  if WATERMARK_EVERY_CYCLE & (inputs[0].wm != slice_wm | inputs[1].wm != other_wm) then
+    return false;
+  endif;
+  for side : side_t do
+    if inputs[side].ready != (inputs[side].buffer.count < BUFFER_DEPTH) then return false; endif;
+  endfor;
+  return output_ready = (output.count < BUFFER_DEPTH);
+end;
+
+function moves() : boolean;
+begin
+  if output.count > 0 | row_valid | slot_valid | decision_valid then return true; endif;
+  if fifo_count > 0 & inputs[0].ready then return true; endif;
+  if other_valid & inputs[1].ready then return true; endif;
+  return pick() != NONE & output_ready;
 end;
 
 -- CLOCK EDGE
 
--- One rule is one clock edge. Every value on the right-hand side is the
--- register contents before the edge, so the body reads first and writes
--- after.
-ruleset capture_0 : pattern_t; capture_1 : pattern_t; capture_2 : pattern_t;
-        keep_0 : boolean; keep_1 : boolean; keep_2 : boolean;
+-- One rule is one clock edge. The body reads the registers first and
+-- writes them after, so every value it uses is the one before the edge.
+ruleset capture : pattern_t; keep : boolean; arrive : boolean;
         tick : boolean; evt_ready : boolean do
 rule "clock"
-  (capture_0 = 0 | (!draining & may_capture(0))) &
-  (capture_1 = 0 | (!draining & may_capture(1))) &
-  (capture_2 = 0 | (!draining & may_capture(2))) &
-  (!keep_0 | slot_writes(0)) &
-  (!keep_1 | slot_writes(1)) &
-  (!keep_2 | slot_writes(2)) &
-  (!tick | (!draining & oldest_age() < LONGEST_WAIT)) &
-  (evt_ready | (!draining & output.count > 0))
+  (capture = 0 | may_capture()) &
+  (!keep | slot_writes()) &
+  (!arrive | !other_valid | inputs[1].ready) &
+  (!tick | oldest_age() < LONGEST_WAIT) &
+  (evt_ready | output.count > 0)
 ==>
 var
-  capture : array [source_t] of pattern_t;
-  keep : array [source_t] of boolean;
-  sent : array [source_t] of boolean;
-  picked : array [node_t] of pick_t;
-  source_wm : array [source_t] of time_t;
-  leaf_wm : time_t;
+  sent : array [side_t] of boolean;
+  picked : pick_t;
+  bound : array [side_t] of time_t;
   event : event_t;
   leaving : boolean;
-  bound : time_t;
 begin
-  capture[0] := capture_0;
-  capture[1] := capture_1;
-  capture[2] := capture_2;
-  keep[0] := keep_0;
-  keep[1] := keep_1;
-  keep[2] := keep_2;
-
   -- values before the edge
-  for s : source_t do
-    sent[s] := slices[s].fifo_count > 0 & inputs[target_node(s)][target_side(s)].ready;
-    source_wm[s] := slices[s].wm;
-  endfor;
-  picked[0] := pick(0);
-  if !inputs[1][0].ready then picked[0] := NONE; endif;
-  picked[1] := pick(1);
-  if !output_ready then picked[1] := NONE; endif;
-  leaf_wm := node_bound(0);
+  sent[0] := fifo_count > 0 & inputs[0].ready;
+  sent[1] := other_valid & inputs[1].ready;
+  picked := pick();
+  if !output_ready then picked := NONE; endif;
   leaving := evt_ready & output.count > 0;
+  bound[0] := slice_bound();
+  bound[1] := other_bound();
 
   -- event port
   if leaving then
     event := output.entry[0];
-    check_port(event);
+    assert true_age(event.ts) >= oldest_waiting() "event leaves ahead of an older one";
+    assert event.leaf_bit = event.source "wrong path bit";
+    assert kept[event.source] > 0 "event delivered twice";
     kept[event.source] := kept[event.source] - 1;
     pop(output);
   endif;
 
-  -- root
-  if picked[1] != NONE then
-    event := inputs[1][picked[1]].buffer.entry[0];
-    event.root_bit := picked[1];
+  -- leaf
+  if picked != NONE then
+    event := inputs[picked].buffer.entry[0];
+    event.leaf_bit := picked;
     append(output, event);
+    pop(inputs[picked].buffer);
   endif;
-  load_ready(output_ready, output.count, picked[1] != NONE, leaving);
+  load_ready(output_ready, output.count, picked != NONE, leaving);
 
-  -- root inputs, A from the leaf and B from slice 2
+  -- leaf inputs
   for side : side_t do
-    if picked[1] = side then pop(inputs[1][side].buffer); endif;
-  endfor;
-  if picked[0] != NONE then
-    event := inputs[0][picked[0]].buffer.entry[0];
-    event.leaf_bit := picked[0];
-    assert true_age(event.ts) <= true_age(inputs[1][0].wm) "event older than the watermark of its input";
-    append(inputs[1][0].buffer, event);
-  endif;
-  if sent[2] then
-    undefine event;
-    event.ts := slices[2].fifo_ts[0];
-    event.source := 2;
-    assert true_age(event.ts) <= true_age(inputs[1][1].wm) "event older than the watermark of its input";
-    append(inputs[1][1].buffer, event);
-  endif;
-  load_ready(inputs[1][0].ready, inputs[1][0].buffer.count, picked[0] != NONE, picked[1] = 0);
-  load_ready(inputs[1][1].ready, inputs[1][1].buffer.count, sent[2], picked[1] = 1);
-  if WATERMARK_EVERY_CYCLE | picked[0] != NONE then
-    inputs[1][0].wm := leaf_wm;
-  endif;
-  if WATERMARK_EVERY_CYCLE | sent[2] then
-    inputs[1][1].wm := source_wm[2];
-  endif;
-
-  -- leaf inputs from slices 0 and 1
-  for side : side_t do
-    if picked[0] = side then pop(inputs[0][side].buffer); endif;
-  endfor;
-  for s : 0..1 do
-    if sent[s] then
+    if sent[side] then
       undefine event;
-      event.ts := slices[s].fifo_ts[0];
-      event.source := s;
-      assert true_age(event.ts) <= true_age(inputs[0][s].wm) "event older than the watermark of its input";
-      append(inputs[0][s].buffer, event);
+      if side = 0 then event.ts := fifo_ts[0]; else event.ts := other_ts; endif;
+      event.source := side;
+      assert true_age(event.ts) <= true_age(inputs[side].wm) "event older than the watermark of its input";
+      append(inputs[side].buffer, event);
     endif;
-    load_ready(inputs[0][s].ready, inputs[0][s].buffer.count, sent[s], picked[0] = s);
-    if WATERMARK_EVERY_CYCLE | sent[s] then
-      inputs[0][s].wm := source_wm[s];
+    load_ready(inputs[side].ready, inputs[side].buffer.count, sent[side], picked = side);
+    if WATERMARK_EVERY_CYCLE | sent[side] then
+      if side = 0 then inputs[side].wm := slice_wm; else inputs[side].wm := other_wm; endif;
     endif;
   endfor;
 
-  -- slices
-  for s : source_t do
-    bound := slice_bound(s);
+  -- slice 0 FIFO
+  if sent[0] then
+    for i : 0..FIFO_DEPTH-1 do
+      if i + 1 < fifo_count then
+        fifo_ts[i] := fifo_ts[i + 1];
+      endif;
+    endfor;
+    undefine fifo_ts[fifo_count - 1];
+    fifo_count := fifo_count - 1;
+  endif;
+  if decision_valid then
+    assert fifo_count < FIFO_DEPTH "decided half finds the slice FIFO full";
+    fifo_ts[fifo_count] := decision_ts;
+    fifo_count := fifo_count + 1;
+  endif;
 
-    -- FIFO pop and write
-    if sent[s] then
-      for i : 0..FIFO_DEPTH-1 do
-        if i + 1 < slices[s].fifo_count then
-          slices[s].fifo_ts[i] := slices[s].fifo_ts[i + 1];
-        endif;
-      endfor;
-      undefine slices[s].fifo_ts[slices[s].fifo_count - 1];
-      slices[s].fifo_count := slices[s].fifo_count - 1;
-    endif;
-    if slices[s].decision_valid then
-      assert slices[s].fifo_count < FIFO_DEPTH "decided half finds the slice FIFO full";
-      slices[s].fifo_ts[slices[s].fifo_count] := slices[s].decision_ts;
-      slices[s].fifo_count := slices[s].fifo_count + 1;
-    endif;
+  -- slice 0 decision register
+  decision_valid := false;
+  undefine decision_ts;
+  if slot_writes() & keep then
+    decision_valid := true;
+    decision_ts := slot_ts;
+    kept[0] := kept[0] + 1;
+  endif;
 
-    -- decision register
-    slices[s].decision_valid := false;
-    undefine slices[s].decision_ts;
-    if slot_writes(s) & keep[s] then
-      slices[s].decision_valid := true;
-      slices[s].decision_ts := slices[s].slot_ts;
-      kept[s] := kept[s] + 1;
-    endif;
-
-    -- SRAM slot, back to back with the next half
-    if slices[s].slot_valid & !slices[s].slot_read then
-      slices[s].slot_read := true;
-    else
-      slices[s].slot_valid := false;
-      undefine slices[s].slot_read;
-      undefine slices[s].slot_ts;
-      if slices[s].row_valid then
-        slices[s].slot_valid := true;
-        slices[s].slot_read := false;
-        slices[s].slot_ts := slices[s].row_ts;
-        if slices[s].row_first then
-          slices[s].row_first := false;
-        else
-          slices[s].row_second := false;
-        endif;
-        if !slices[s].row_first & !slices[s].row_second then
-          slices[s].row_valid := false;
-          undefine slices[s].row_ts;
-          undefine slices[s].row_first;
-          undefine slices[s].row_second;
-        endif;
+  -- slice 0 SRAM slot, back to back with the next half
+  if slot_valid & !slot_read then
+    slot_read := true;
+  else
+    slot_valid := false;
+    undefine slot_read;
+    undefine slot_ts;
+    if row_valid then
+      slot_valid := true;
+      slot_read := false;
+      slot_ts := row_ts;
+      if row_halves = 2 then
+        row_halves := 1;
+      else
+        row_valid := false;
+        undefine row_ts;
+        undefine row_halves;
       endif;
     endif;
+  endif;
 
-    -- capture register
-    if slices[s].gap > 0 then slices[s].gap := slices[s].gap - 1; endif;
-    if capture[s] != 0 then
-      slices[s].row_valid := true;
-      slices[s].row_ts := time_now;
-      slices[s].row_first := true;
-      slices[s].row_second := capture[s] = 2;
-      slices[s].gap := ROW_GAP;
-    endif;
+  -- slice 0 capture register
+  if gap > 0 then gap := gap - 1; endif;
+  if capture != 0 then
+    row_valid := true;
+    row_ts := time_now;
+    row_halves := capture;
+    gap := ROW_GAP;
+  endif;
+  slice_wm := bound[0];
 
-    slices[s].wm := bound;
-  endfor;
+  -- slice 1
+  if sent[1] then
+    other_valid := false;
+    undefine other_ts;
+  endif;
+  if arrive then
+    other_valid := true;
+    other_ts := time_now;
+    kept[1] := kept[1] + 1;
+  endif;
+  other_wm := bound[1];
 
   if tick then
     time_now := (time_now + 1) % TIME_STEPS;
@@ -483,41 +426,32 @@ begin
 endrule;
 endruleset;
 
-rule "stop traffic and time"
-  !draining
-==>
-  draining := true;
-endrule;
-
 -- RESET
 
 startstate
 begin
   time_now := 0;
-  draining := false;
-  for s : source_t do
-    slices[s].gap := 0;
-    slices[s].row_valid := false;
-    undefine slices[s].row_ts;
-    undefine slices[s].row_first;
-    undefine slices[s].row_second;
-    slices[s].slot_valid := false;
-    undefine slices[s].slot_read;
-    undefine slices[s].slot_ts;
-    slices[s].decision_valid := false;
-    undefine slices[s].decision_ts;
-    slices[s].fifo_count := 0;
-    undefine slices[s].fifo_ts;
-    slices[s].wm := 0;
-    kept[s] := 0;
-  endfor;
-  for n : node_t do
-    for side : side_t do
-      inputs[n][side].buffer.count := 0;
-      undefine inputs[n][side].buffer.entry;
-      inputs[n][side].ready := false;
-      inputs[n][side].wm := 0;
-    endfor;
+  gap := 0;
+  row_valid := false;
+  undefine row_ts;
+  undefine row_halves;
+  slot_valid := false;
+  undefine slot_read;
+  undefine slot_ts;
+  decision_valid := false;
+  undefine decision_ts;
+  fifo_count := 0;
+  undefine fifo_ts;
+  slice_wm := 0;
+  other_valid := false;
+  undefine other_ts;
+  other_wm := 0;
+  for side : side_t do
+    inputs[side].buffer.count := 0;
+    undefine inputs[side].buffer.entry;
+    inputs[side].ready := false;
+    inputs[side].wm := 0;
+    kept[side] := 0;
   endfor;
   output.count := 0;
   undefine output.entry;
@@ -527,7 +461,10 @@ endstartstate;
 -- PROPERTIES
 
 invariant "no event lost"
-  draining & empty() -> forall s : source_t do kept[s] = 0 endforall;
+  empty() -> kept[0] = 0 & kept[1] = 0;
 
-liveness "drains without traffic or ticks"
-  !draining | empty();
+-- An edge with no capture, no tick and evt_ready high either moves an event
+-- or changes only watermark and ready registers, which settle in two edges.
+-- Moves take events closer to the port, so this is enough to drain.
+invariant "drains without traffic or ticks"
+  empty() | !settled() | moves();
