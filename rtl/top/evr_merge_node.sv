@@ -152,8 +152,8 @@ module evr_merge_node #(
   end
 
   // WATERMARK
-  // The bound of an input is its head's timestamp, else its watermark. A held output event is
-  // older than both bounds and must stay covered until it is taken.
+  // The bound of an input is its head's timestamp, else its watermark. The output register is a
+  // stage of its own, so while it holds an event it forwards that event's timestamp.
   logic [15:0] bound_a;
   logic [15:0] bound_b;
   logic        wrapped_bound_a;
