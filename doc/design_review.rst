@@ -3,10 +3,14 @@ Design review
 
 The plan was reviewed before any design work, from the requirements and the plan
 alone, by working concrete cases through it. Every finding below came with a
-failing case, and the plan was fixed before the RTL was written. The table keeps
-the result. Bench runs are named by level and test (for example "slice
-``reset_core``"). Layout and sign-off runs come with the first full pass, after
-the first trial netlist, and are marked *not yet run*.
+failing case, and the plan was fixed before the RTL was written. Findings made
+later, while the design was built, that changed the architecture or its rules
+follow as R14 to R16. The table keeps the result.
+
+Bench runs are named by level and run (for example slice ``reset_core``) and
+were run in the sign-off command's bench check on the RTL. The merge models run
+with ``make model``, in which each named faulty variant must fail with its own
+error. Layout and sign-off runs that have not been made are marked *not yet run*.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +29,8 @@ the first trial netlist, and are marked *not yet run*.
      - Two-phase grant and strobe with one synchronizer crossing per row. Next
        grant two cycles after capture, capture register released when the
        second half issues, so a row every 4 cycles.
-     - slice ``full_rate``, ``FIGURE half_rows_per_kcycle`` (goal at least 500)
+     - slice ``full_rate``: ``half_rows_per_kcycle`` 500 against at least 500,
+       passes
    * - R2
      - FIFO of 16 with 13 held and ``sev_ready`` low. A row is granted at
        13 + 2, and while its second half sits in the decision register the rule
@@ -35,7 +40,11 @@ the first trial netlist, and are marked *not yet run*.
      - serious
      - A row keeps its two-entry reservation, and its timestamp stays the
        watermark floor, until its last half is written or discarded.
-     - slice ``reservation``, top ``order``, merge model (``make model``)
+     - slice ``reservation`` (a stalled port takes exactly 10 rows and holds 20
+       events), top ``backpressure`` (a decided half against a later event from
+       another slice), top ``order``, all passing. In the merge models the
+       faulty variants ``RESERVE_DECISION``, ``FLOOR_HOLDS_PIPELINE``,
+       ``FLOOR_HOLDS_DECISION`` and ``FLOOR_HOLDS_OUTPUT`` fail as expected
    * - R3
      - The event-port buffer sits 20 um from the clock pin and is clocked in
        under 100 ps while slice flops see 460 to 520 ps. Skew exceeds 400 ps
@@ -44,8 +53,8 @@ the first trial netlist, and are marked *not yet run*.
      - The top's flops are clocked at slice depth from taps at the slice-pin
        level with matched local trees, and the corner buffer gets a matched
        branch. The clock budget has a row for them.
-     - own script for flat insertion and skew at SS and FF, sign-off hold on
-       top-to-slice paths, *not yet run*
+     - own script for flat insertion and skew at SS and FF, and sign-off hold on
+       top-to-slice paths, *not yet run* (no clock tree yet)
    * - R4
      - Toggle crossing for configuration. After one ring write the toggle is 1,
        a ring reset clears it and the core reloads defaults. After two writes,
@@ -55,9 +64,9 @@ the first trial netlist, and are marked *not yet run*.
        only its own side, a falling request never loads, and every register is
        resent after a core reset before the initialization pass and the first
        grant.
-     - slice ``reset_core`` and ``reset_ring``, top ``reset_core`` and
-       ``reset_ring`` (odd and even number of writes, a write during a core
-       reset)
+     - slice ``reset_core`` and ``reset_ring`` (odd and even number of writes,
+       a write during a core reset), top ``reset_core`` and ``reset_ring`` (ring
+       writes during a core reset), all passing
    * - R5
      - Grant toggled at cycle n, core reset at n + 1, strobe 30 ns later. The
        capture rule takes the row with the wrong group into banks that are
@@ -68,7 +77,8 @@ the first trial netlist, and are marked *not yet run*.
        goes out until it has been quiet for 4,096 cycles, against the pixel
        die's longest answer of 3,500. ``row_grant`` low in ``test_mode``.
      - slice ``reset_core`` (reset one cycle after a grant, die answering 20,
-       100 and 3,000 cycles later), slice ``unsolicited``
+       100 and 3,000 cycles later), slice ``unsolicited``, top ``reset_core``
+       (a grant outstanding on every slice across the reset), all passing
    * - R6
      - Slice 3 holds ts 1,000, ``evt_ready`` is low for 40 ms and ``time_now``
        reaches 41,000. Compared modulo 2^16 the stale head looks later, and a
@@ -78,7 +88,8 @@ the first trial netlist, and are marked *not yet run*.
        status bit flags an event older than 2^15 ticks, and the interface
        specification states the longest stall.
      - top ``stall`` (short tick, ``evt_ready`` low for 2^15 + 8,000 ticks, then
-       traffic on an idle slice)
+       traffic on an idle slice), passes. The faulty variant ``COMPARE_AGES``
+       of the cycle model fails as expected
    * - R7
      - Column 64 (slice 1, tile 0) active, then an event at column 63 (slice 0,
        tile 15) with its own tiles idle. An unsliced filter passes it and the
@@ -87,9 +98,10 @@ the first trial netlist, and are marked *not yet run*.
      - None in the given storage. A slice holds only its own 2,048 tile words,
        and mirroring both neighbors' edge columns costs 4,096 bits a slice,
        outside the planned cell count. The strip-edge rule is specified, the
-       reference model follows it, and the README lists it as an open
-       deviation.
+       reference model follows it, and the integration notes list it as a
+       known deviation.
      - top ``strip_edge`` (activity only across each of the seven strip edges)
+       and slice ``filters``, passing
    * - R8
      - A gated register's enable is 0 in reset, so its synchronous reset never
        acts and the first decision is X in a four-state run. With the gates'
@@ -99,8 +111,8 @@ the first trial netlist, and are marked *not yet run*.
      - Reset ORed into every gate's enable, test enable on ``scan_en`` alone.
        The flow's constraints leave ``scan_en`` and ``test_mode`` free, and only
        the sign-off modes fix them.
-     - own four-state reset run with no ring write. Sign-off hold in ``shift``
-       at the fast corner *not yet run*
+     - own four-state reset run with no ring write, and sign-off hold in
+       ``shift`` at the fast corner, both *not yet run*
    * - R9
      - At full rate the activity banks are busy every edge, so the scrubber
        never gets a slot. An entry rewritten to exactly expired wraps after
@@ -110,34 +122,81 @@ the first trial netlist, and are marked *not yet run*.
        free, activity write-back rewrites expired words, one stolen slot in 256
        after an interval without progress, and the configuration bounds the
        pass against the coarse tick. Initialization writes every entry.
-     - slice ``scrub`` (period 14 and 15 under traffic on other rows, one pixel
-       at t and t + 17 ticks, a tile row silent for over 2^16 ticks with a
-       short tick)
+     - slice ``scrub`` (period 14 and a write of 15 under traffic on other
+       rows, one pixel at t and t + 17 ticks, a tile row silent for over 2^16
+       ticks with a short tick), top ``scrub`` (two slices at full rate force
+       steals), passing
    * - R10
      - 33 mW a slice over 62 x 315 um is 1.7 W/mm2. With one feed point a bump
        the top alone drops about 2.7%, against 2.5% for both levels.
      - minor
      - Static IR split as 0.5% slice and 2.0% top. Each bump is modelled as
        feed points spread over its pad, bumps at most 50 um apart on each rail.
-     - top sign-off static IR per rail, *not yet run*
+     - top sign-off static IR per rail, *not yet run* (the top's grid is
+       placed, its drop not yet analysed)
    * - R11
      - M7 is vertical in the technology LEF, so a horizontal trunk there runs
        the wrong way.
      - minor
      - Trunk on M6, vertical drops on M7 and M5.
      - layers of the routed trunk in the clock tree report, *not yet run*
+       (no clock tree yet)
    * - R12
      - Claim: insertion delay consumes the 590 ps and 470 ps port budgets.
      - rejected
      - Sign-off counts port budgets from the mean clock arrival at the port
        registers, which must sit within 5% of the period of their mean.
-     - top timing of ``evt_*`` and ``row_grant*`` at SS, *not yet run*
+     - top timing of ``evt_*`` and ``row_grant*`` at SS from the mean clock
+       arrival, *not yet run*. With ideal clocks after placement these ports
+       meet their budgets
    * - R13
      - Claim: the 10 ns ring budget fails in ``shift``.
      - rejected
      - The ring budget binds in ``func``. In ``shift`` the ring data ports reach
        only scan muxes held by case analysis, and the team sets those delays.
      - sign-off timing in ``shift`` at both levels, *not yet run*
+   * - R14
+     - Crossings check on the placed slice in ``func``, ``test_mode`` held at 0.
+       The raw ``ring_rst_n`` reaches a clock gate's enable in the ring node
+       and 2,574 more pins. Synthesis built the bypass mux
+       ``test_mode ? rst_in_n : stage_second`` free of glitches, with the
+       consensus term ``rst_in_n | stage_second`` that a held ``test_mode``
+       does not cut, so a raw reset release reaches every register unsynchronized.
+     - serious
+     - The bypass is built from an inverter and an OA22 of the kit in the
+       synchronizer's wrapper, which synthesis keeps. The timer then finds the
+       raw reset only at the two synchronizer flops and at the cut bypass input.
+     - sign-off crossings check on the placed slice, *not yet run* since the fix
+       (run record Raw reset past the test-mode bypass)
+   * - R15
+     - ``REFRACTORY`` 0x009E (period 14, shift 9) written during a core reset.
+       The first load after the reset carries the values held from before it,
+       and the write lands about 100 cycles later, inside the 256-cycle
+       initialization pass. Part of the map is left expired under period 8 and
+       shift 7, and the first rows after the quiet time lose pixels that never
+       fired (row 77, half 1, column 34 OFF).
+     - serious
+     - The initialization pass restarts from entry 0 whenever ``REFRACTORY`` or
+       ``ACTIVITY_WINDOW`` changes while it runs, and the first grant waits for
+       its end.
+     - slice ``scrub``, slice ``reset_ring`` (a write during a core reset), top
+       ``scrub``, all passing
+   * - R16
+     - Ring reset in mid-traffic, then the registers rewritten one by one with
+       the core running. The first write sends the reset values of the
+       registers not yet rewritten, the scrubber rewrites ages and tile words
+       under them until the later writes land, and afterwards a pixel at
+       column 43 passes that the reference model drops. A change of
+       ``REFRACTORY`` or a larger window in RUN leaves the maps in the old units
+       in the same way.
+     - minor
+     - None in the design, because the wrong decisions last at most 16 coarse
+       ticks (or the difference of the windows) and software has an exact
+       sequence. The interface specification has software write the filter
+       settings inside a core reset, after a ring reset and for every filter
+       change, and states the transient of a change made in RUN.
+     - slice ``reset_ring`` (rewrites inside a core reset), passing. No run
+       measures the transient of a change in RUN
 
 Writing the interface specification refined two of the fixes without changing
 the architecture:

@@ -205,7 +205,10 @@ Refractory filter
 
 Every pixel has a 4-bit age, the coarse time of its last event that passed this
 filter. The coarse time of a half-row is ``coarse = (ts >> coarse_shift) mod 16``
-and ``period`` is the refractory period (0 to 14).
+and ``period`` is the refractory period (0 to 14). ``coarse_shift`` must be 12 or
+less. Above 12 the coarse time has only ``16 - coarse_shift`` changing bits and
+wraps early at every wrap of ``time_now``, so decisions near that wrap differ
+from the unbounded filter.
 
 - A pixel event is a pixel with its ON bit, its OFF bit or both set. Both bits
   set count as one event and both are kept if it survives.
@@ -246,8 +249,9 @@ Decision
   with none writes nothing into the FIFO, releases its reservation and counts in
   ``STATUS_DROPPED``.
 
-While the scrub bound below holds and the filter registers are not changed during
-traffic, both filters decide exactly as they would with unbounded timestamps:
+While the scrub bound below holds and the filter settings change only inside a
+core reset (section Writing the settings), both filters decide as they would
+with unbounded timestamps:
 refractory on coarse ticks, activity on ticks, starting from a state with no
 earlier event after each core reset. The reference model uses this form.
 
@@ -257,22 +261,30 @@ Scrub and initialization
 Both filters compare modulo their field width, so a silent entry would alias
 back into its window. A scrubber rewrites expired ages and words to exactly
 expired, with the rules of the write-back above, no input events and the slice's
-current time. A scrub operation is a read and a write of one entry.
+current time. A scrub operation is a read and a write of one entry. In RUN the
+scrubber takes every slot that no half-row uses (an idle slot).
 
 - Refractory: every pair of macros has its own pointer. In a slot whose
   half-row uses pair ``p``, the other three pairs scrub their pointer's entry.
   In an idle slot all four do.
 - Activity: one pointer and a visited flag for each of the 128 entries. A
   half-row write-back marks its entry visited. The pointer skips a visited entry
-  in one cycle and scrubs an unvisited one in an idle slot. All flags clear when
-  the pointer wraps.
-- Steal: when the scrubber has made no progress on a pair or on the activity
-  pointer for ``max(SCRUB_INTERVAL, 512)`` cycles, the arbiter withholds the next
-  grant, and the first slot with no half-row scrubs all four pairs and the
-  activity entry. At most one slot in 256 is stolen.
-- Initialization: after the first configuration load that follows a core reset,
-  every entry of every pair (ages ``coarse - period``) and every activity entry
-  (words ``ts - window``) is written once, in 256 cycles, before the first grant.
+  in one cycle and scrubs an unvisited one in an idle slot, at most every other
+  idle slot. The flags clear one cycle after the pointer wraps, while the
+  pointer waits, and a half-row written in that cycle keeps its flag.
+- Steal: the scrubber keeps a progress flag for each pair and one for the
+  activity pointer, and a cycle counter that restarts when all five have moved.
+  When the counter reaches ``max(SCRUB_INTERVAL, 512)``, the arbiter withholds
+  grants until all five flags are set again. The first idle slot scrubs all four
+  pairs and moves the activity pointer, so a steal normally costs one slot, and
+  at full rate about one slot in 256 goes to steals.
+- Initialization: the pass starts at the edge after the first configuration
+  load that follows a core reset. It writes all entries of the four pairs (ages
+  ``coarse - period``) and of the activity banks (words ``ts - window``) in 256
+  cycles, before the first grant. It restarts from entry 0 whenever
+  ``REFRACTORY`` or ``ACTIVITY_WINDOW`` changes while it runs, so all entries
+  end up expired under the settings in force. ``STATUS_STATE[1]`` rises when a
+  pass completes.
 
 The configuration must keep each entry from wrapping between two rewrites. With
 ``tick = PRESCALE`` core cycles and ``max(SCRUB_INTERVAL, 512)`` written ``I``,
@@ -293,10 +305,10 @@ activity    ``2 x 128 I`` cycles        ``256 I <= (65,535 - window) x tick``
 - A refractory entry rewritten to exactly expired wraps when the coarse time has
   moved ``16 - period`` ticks, and the rewrite can fall just before a coarse
   tick, so the bound counts ``15 - period`` whole ticks.
-- With the slice idle the times are far shorter: 512 cycles
-  between rewrites of a refractory entry, and at most 512 for an activity entry
-  (two passes of 256). Bench configurations with a short tick must meet the
-  bound for the traffic they run.
+- With the slice idle the times are far shorter: 512 cycles between rewrites of
+  a refractory entry, and about 512 for an activity entry (one scrub every
+  other slot). Bench configurations with a short tick must meet the bound for
+  the traffic they run.
 
 Slice event port
 ----------------
@@ -322,26 +334,33 @@ Only surviving pixels have their bits set. The global column of ``on[i]`` is
 FIFO and reservation
 ~~~~~~~~~~~~~~~~~~~~
 
-The FIFO holds ``FIFO_DEPTH`` events (default 16, set within 8 to 20 after
-trial synthesis) behind an output register that drives ``sev_valid`` and
-``sev_data``. ``stored`` counts the events in the FIFO, not the one in the output
-register, so a slice holds at most ``FIFO_DEPTH + 1`` events.
+The FIFO holds ``FIFO_DEPTH`` = 20 events behind an output register that drives
+``sev_valid`` and ``sev_data``. ``stored`` counts the events in the FIFO, not the
+one in the output register, so a slice holds at most ``FIFO_DEPTH + 1`` = 21
+events.
 
 - The arbiter grants only when ``stored + reserved + 2 <= FIFO_DEPTH``.
 - ``reserved`` counts two for every row granted and not yet finished, less each
   of its halves already written, found empty or decided with no survivor.
 - A captured row therefore never waits for FIFO space, and no event is ever
   dropped. Starting from an empty slice with ``sev_ready`` low and every half
-  surviving, exactly ``FIFO_DEPTH / 2`` rows are granted before the grants stop.
+  surviving, exactly ``FIFO_DEPTH / 2`` = 10 rows are granted before the grants
+  stop, and the slice then holds 20 events.
 
 Watermark
 ~~~~~~~~~
 
 ``sev_wm`` is a lower bound on the timestamp of every event that the slice has
-not yet transferred. It is the head event's ``ts`` when the slice holds an event,
-else the ``ts`` of the oldest captured row that is not finished, else the slice's
-registered ``time_now``, and it is registered. Timestamps here are compared
-unwrapped. The benches check these properties:
+not yet transferred. It is registered, and its value is the first of these that
+exists:
+
+#. the ``ts`` of the event in the output register,
+#. the ``ts`` of the oldest half-row in the decision register, the SRAM slot or
+   the capture register (the capture register alone is not enough, because it is
+   released when the second half issues),
+#. the slice's registered ``time_now``.
+
+Timestamps here are compared unwrapped. The benches check these properties:
 
 - every event transferred at or after an edge has ``ts`` not earlier than
   ``sev_wm`` at that edge,
@@ -356,20 +375,54 @@ Top
 Time base
 ~~~~~~~~~
 
-A prescaler counts core cycles and ``time_now`` (16 bits) advances by one every
-``PRESCALE`` cycles and wraps. One tick is 1 us at the default of 850. Every
-slice, every merge node and the event port see the same ``time_now`` value in the
-same cycle. ``time_now`` is 0 after a core reset. The slice expects ``time_now``
-to move by +1 (mod 2^16) at most once a cycle.
+A prescaler counts core cycles and the tick counter (16 bits) advances by one
+every ``PRESCALE`` cycles and wraps. One tick is 1 us at the default of 850.
+
+- The counter is 0 after a core reset and first advances at the active edge
+  ``A + PRESCALE - 1``, where ``A`` is the first active edge, then every
+  ``PRESCALE`` edges. A ``PRESCALE`` of 0 acts as 1, and a lowered ``PRESCALE``
+  acts at once.
+- One register stage in the top carries the count to the slices'
+  ``time_now`` ports, and every user (slice, merge node, event port) registers
+  it once more. All users therefore see the count two cycles late, in the same
+  cycle.
+- After a core reset the time base runs at the reset ``PRESCALE`` until the
+  ring node's resend loads the written value, a few ring cycles later.
+- The slice expects ``time_now`` to move by +1 (mod 2^16) at most once a cycle.
 
 Merge order
 ~~~~~~~~~~~
 
 Seven two-input merge nodes in three levels join the slices. Leaf ``i`` takes
-slices ``2i`` and ``2i+1``. Each node emits the older of its two input heads, and
-a lone head only when its ``ts`` is not later than the other input's watermark.
-Nodes compare ages (``time_now - ts``), which are exact while no event is 2^16
-ticks old. The outcome at the event port is:
+slices ``2i`` (input A) and ``2i+1`` (input B), level-two node ``j`` takes leaves
+``2j`` and ``2j+1``, and the root takes the two level-two nodes. Each node
+appends its source bit (0 for A) as the new most significant bit, so the slice
+number at the port is ``{root bit, level-two bit, leaf bit}``.
+
+A node has a two-entry buffer on each input, a compare and an output register
+between its pop and the next hop. The rules are:
+
+- Nodes compare ages, ``time_now - ts`` (mod 2^16), which are exact while no
+  event is 2^16 ticks old. All nodes see the same ``time_now``.
+- The bound of an input is the ``ts`` of its buffer head, or its watermark
+  register when the buffer is empty. The watermark register loads the upstream
+  watermark at every edge, not only with a transfer, and resets to 0.
+- With both heads present the older leaves, and on equal ages input A leaves.
+- A lone head leaves when its age is at least that of the other input's
+  watermark, so a lone head with the same ``ts`` as that watermark leaves.
+- A node pops when its output register is empty or is handing its event on at
+  that edge. Its watermark to the next hop is the older of its two input bounds,
+  computed before the edge and loaded at every edge.
+- An input buffer's ready is registered from its count after the edge, push and
+  pop included, and is high while that count is at most 1. A held output event
+  waits only while the next buffer is full, so that buffer is not empty while
+  the event waits and its head bounds the event.
+
+An event that meets empty buffers takes two cycles a level. From the edge at
+which it leaves a slice on ``sev_*`` it is on ``evt_valid`` 7 edges later with
+``evt_ready`` high (three levels, then the port register).
+
+The outcome at the event port is:
 
 - events leave in non-decreasing timestamp order, with timestamps taken
   unwrapped,
@@ -383,8 +436,11 @@ Event port
 ~~~~~~~~~~
 
 ``evt_valid``, ``evt_ready`` and ``evt_data`` follow the same valid/ready rules as
-the slice port. Under a storm on every slice with ``evt_ready`` high, the port
-sends one event every cycle.
+the slice port. The port has an output register and one spare entry, and its
+ready to the root is the spare entry's empty flag, so ``evt_ready`` reaches only
+flops. Under a storm on every slice with ``evt_ready`` high, the port sends one
+event every cycle. ``EVENTS_OUT`` and ``STATUS[0]`` count a transfer 2 core
+cycles after its edge.
 
 The data word ``D[92:0]`` is ``{slice[2:0], sev_data[89:0]}``. It is sent as three
 32-bit lanes, each with 31 data bits and one even-parity bit, so every lane holds
@@ -454,7 +510,7 @@ Slice registers
 address   name                 access  reset       bits
 ========  ===================  ======  ==========  ==================================================
 0x00      ``CONTROL``          rw      0x0003      [0] refractory enable, [1] activity enable
-0x01      ``REFRACTORY``       rw      0x0078      [3:0] ``period`` (a write of 15 stores 14), [7:4] ``coarse_shift``
+0x01      ``REFRACTORY``       rw      0x0078      [3:0] ``period`` (a write of 15 stores 14), [7:4] ``coarse_shift`` (0 to 12)
 0x02      ``ACTIVITY_WINDOW``  rw      0x07D0      [15:0] ``window`` in ticks (2,000)
 0x03      ``SCRUB_INTERVAL``   rw      0x0200      [15:0] cycles, values below 512 act as 512
 0x10      ``STATUS_STROBES``   ro      0           unsolicited strobe transitions, saturating
@@ -497,15 +553,18 @@ acknowledge with held data.
 The outcomes are:
 
 - a write acts in the core at most 10 ``ring_clk`` cycles after the addressed
-  node samples its last byte, when neither side is in reset,
+  node samples its last byte, when neither side is in reset (the design takes
+  2, back-to-back writes included),
 - every register of a node changes at the same core edge,
 - writes that arrive while a crossing is in progress go with the next one, so
   the core sees only the last value written to a register in that time,
 - a write made while the core is in reset is applied after the reset ends.
 
-The core side has a ready flop, low in a core reset and high from the first
-active edge after it. Its synchronized rise marks the shadow dirty, so the ring
-side resends every register after each core reset.
+The core side has a flag, low in a core reset and high from its first load
+after it. The ring side starts a crossing whenever it is idle and the
+synchronized flag is low, as well as when the shadow is dirty. A core reset of
+any length is therefore followed by a resend of all registers. A ring reset
+alone sends nothing.
 
 Status crossing
 ~~~~~~~~~~~~~~~
@@ -514,8 +573,9 @@ The core side copies its status counters into a held snapshot and raises a statu
 request. The ring side loads its status shadow on the synchronized request and
 acknowledges, and the core side starts a new snapshot once the acknowledge has
 fallen again. A status read returns the ring-side shadow, which is at most 10
-``ring_clk`` cycles old. A read is exact when the counters have not changed for
-10 ``ring_clk`` cycles.
+``ring_clk`` cycles old (the design takes up to 7). A read is exact when the
+counters have not changed for 10 ``ring_clk`` cycles. A read samples the whole
+16-bit value when byte 1 passes the node.
 
 Resets
 ------
@@ -553,15 +613,24 @@ In a slice:
   ``STATUS_STATE`` reads 0 once the status crossing has run.
 - The ring side runs on: packets pass, and reads return the shadow.
 
-At the first active edge the slice takes the synchronized strobe level as its
-baseline. It then grants nothing until the strobe has been quiet for 4,096
-cycles, counted again from every transition. The quiet time covers the pixel
-die's longest answer time of 3,500 cycles, so every answer to a grant made before
-or during the reset arrives inside it. In parallel the ring side resends the
-configuration, the slice runs its initialization pass, and the first grant can
-follow at the first active edge plus 4,096 cycles. Every strobe transition
-between the first active edge and the first grant is dropped and counted in
-``STATUS_STROBES``.
+After the reset the slice grants nothing until the strobe has been quiet for
+4,096 cycles. The quiet time covers the pixel die's longest answer time of 3,500
+cycles, so every answer to a grant made before or during the reset arrives inside
+it. With ``A`` the first active edge:
+
+- The baseline is the synchronized strobe level after edge ``A - 2`` (``s2``).
+  A transition whose ``s2`` change falls at edge ``A - 1`` or later is dropped,
+  counted in ``STATUS_STROBES`` and restarts the quiet time. At the pins, a strobe
+  toggled before edge ``A - 3`` is part of the baseline and one toggled after it
+  is counted. A toggle close to that edge may go either way.
+- With no transition the first grant toggles at edge ``A + 4096`` at the
+  earliest. After a transition whose ``s2`` changed at edge ``c``, it toggles at
+  ``c + 4098`` at the earliest.
+- Once the quiet time has ended it does not restart. Later transitions with no
+  grant outstanding are dropped and counted.
+
+In parallel the ring side resends the configuration and the slice runs its
+initialization pass, both far shorter than the quiet time.
 
 In the top, a core reset also resets every slice. The merge buffers and the
 output buffer empty, ``evt_valid`` is low, ``time_now`` restarts at 0, and the
@@ -578,16 +647,43 @@ Ring reset alone
 - After the reset, reads of rw registers return their reset values while the core
   keeps what it last loaded. The first write after the reset sends every register
   of that node to the core, so the other registers take their reset values then.
-  Software rewrites every register after a ring reset.
+  Software must rewrite every register, as the next section gives.
 - Status shadows refill from the core within 10 ``ring_clk`` cycles, with the
   counts not cleared.
+
+Writing the settings
+~~~~~~~~~~~~~~~~~~~~
+
+- At start-up, software releases ``ring_rst_n``, writes every register while
+  ``rst_n`` is still low, then releases ``rst_n``. The resend after the core reset
+  loads the values, and the initialization pass runs with them.
+  ``STATUS_STATE`` of a slice reads 0x0003 when it is ready.
+- ``CONTROL`` and ``SCRUB_INTERVAL`` can be written at any time. A new value acts
+  on the half-rows issued after it lands.
+- ``REFRACTORY`` and ``ACTIVITY_WINDOW`` written in RUN act at once but do not
+  initialize the maps again. Ages stored under the old ``period`` or
+  ``coarse_shift`` keep their old meaning until traffic and the scrubber
+  rewrite them, which takes up to 16 coarse ticks. Under a larger window, words
+  written as expired under the old one count as active until the difference of
+  the two windows has passed. The filters are not exact in that time. A smaller
+  window or a shorter period is exact at once.
+- The safe way to change the filter settings is to write them inside a core
+  reset: assert ``rst_n``, write, release ``rst_n``. A change that lands during the
+  initialization pass restarts the pass.
+- After a ring reset alone, software rewrites all registers of all nodes inside a
+  core reset in the same way. Without the core reset, the first write to a node
+  sends the reset values of the registers not yet rewritten, and the scrubber
+  rewrites ages and tile words under them.
 
 Test mode
 ~~~~~~~~~
 
 With ``test_mode`` high the reset synchronizers are bypassed and every
 ``row_grant`` output is held low. ``scan_en`` is the test enable of every clock
-gate. Test mode is not part of functional operation.
+gate. Test mode is not part of functional operation. ``test_mode`` changes only
+while the clocks are stopped. Functional operation after it starts with a core
+reset that is taken at a clock edge before ``test_mode`` falls, so that every
+``row_grant`` line is 0 when ``test_mode`` releases it.
 
 Where requests meet
 -------------------
@@ -606,6 +702,9 @@ SRAMs of a slice         scrub and a captured row      the row wins and always i
                                                        abandoned, with no write and no pointer moved
 SRAMs of a slice         scrub steal                   it withholds a grant and never delays a captured
                                                        row
+initialization pass      ``REFRACTORY`` or             the pass restarts from entry 0, and the first
+                         ``ACTIVITY_WINDOW`` written   grant waits for its end
+                         during it
 capture register         strobe with no grant          dropped and counted in ``STATUS_STROBES``
                          outstanding, or in the quiet
                          time
@@ -614,7 +713,9 @@ activity tiles           tile 0 or 15 and the strip    the missing neighbor coun
 merge node               two heads                     the older leaves first. Equal timestamps leave in
                                                        any order, and each slice's own order is kept
 merge node               a lone head                   it leaves only when its ``ts`` is not later than
-                                                       the other input's watermark
+                                                       the other input's watermark, equal included
+merge input buffer       push and pop at one edge      both act, and ready follows the count after the
+                                                       edge
 event port               ``evt_ready`` low             events wait, none is dropped, order kept up to the
                                                        stall limit
 configuration crossing   write during a crossing       sent by the next crossing

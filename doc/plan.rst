@@ -27,7 +27,10 @@ A slice runs one row at a time through a short pipeline:
 
 The top registers the time base out to every consumer with the same number of
 stages, joins the slices through seven two-input merge nodes in three levels, and
-drives the event port from a two-entry output buffer. The ring enters at the
+drives the event port from a two-entry output buffer. A node has a two-entry
+buffer on each input and an output register, so every hop runs from flop to flop
+and an event that meets empty buffers takes two cycles a level. From a slice's
+``sev_*`` port to ``evt_valid`` that is 7 cycles. The ring enters at the
 lower-left corner, passes the top's node and slices 0 to 7, and returns to the
 corner.
 
@@ -56,8 +59,12 @@ asynchronously and released synchronously by two-stage synchronizers at each
 level. Every flop except the reset synchronizers and the signal synchronizers
 uses a synchronous reset, because no ASAP7 scan flop has an asynchronous one. The
 reset is ORed into every clock gate's enable, so a gated register still takes its
-reset. ``test_mode`` bypasses the reset synchronizers. What each reset alone does
-is given in the interface specification, section Resets.
+reset. ``test_mode`` bypasses the reset synchronizers. The bypass is an inverter
+and an OA22 of the kit, instantiated in the synchronizer's wrapper. A mux in the
+RTL became a glitch-free cell with a consensus term that a held ``test_mode`` does
+not cut, and the raw reset then reached 2,577 pins in ``func`` (run record Raw
+reset past the test-mode bypass). What each reset alone does is given in the
+interface specification, section Resets.
 
 Slice pipeline
 --------------
@@ -80,9 +87,13 @@ answers within a cycle the next row is captured at ``c0+4``, while the second
 half is in its slot. The second half's event lands at ``c6``, one cycle inside
 the specification's bound of seven.
 
-The read-to-write path is the slice's critical path. It has 1,176 - 35 - 218 -
-50 = 873 ps for the compare, the new ages and tile words and the wires between
-the macros, after the SRAM clock-to-output (218 ps) and setup (50 ps).
+The read-to-write path was planned as the slice's critical path. It has 1,176 -
+35 - 218 - 50 = 873 ps for the compare, the new ages and tile words and the wires
+between the macros, after the SRAM clock-to-output (218 ps) and setup (50 ps).
+Those SRAM figures come from the kit's abstract, typical-only model, so every
+slack through a macro is an estimate. At synthesis the path has 220 ps of slack
+(run record First synthesis), and after placement the row arbiter's reservation
+loop is the path to watch instead (section Timing after placement).
 
 Memories
 --------
@@ -100,42 +111,47 @@ Slice outline
 -------------
 
 The slice's area is its macros plus its standard cells at 53% utilization,
-counted as cells and macros over the core.
+counted as cells and macros over the core. The plan started from estimated cells
+and a 62 x 315 um outline. The outline is now sized from the measured cells of
+the synthesized slice (run record Slice through global placement).
 
-============================================  =================================
-item                                          area
-============================================  =================================
-8 x ``fakeram_256x64``, 8 x 16.72 x 42.0 um   5,618 um2
-4 x ``fakeram7_128x64``, 4 x 16.72 x 21.6 um  1,445 um2
-macros                                        7,063 um2
-about 2,800 scan flops at 0.36 um2            1,000 um2 (estimate)
-about 17,000 other cells at 0.08 to 0.14 um2  1,400 to 2,400 um2 (estimate)
-core at 53%: (7,063 + 2,400 to 3,400) / 0.53  17,900 to 19,700 um2
-============================================  =================================
+=============================================  ============================
+item                                           area
+=============================================  ============================
+8 x ``fakeram_256x64``, 8 x 16.72 x 42.0 um    5,618 um2
+4 x ``fakeram7_128x64``, 4 x 16.72 x 21.6 um   1,445 um2
+macros                                         7,063 um2
+cells, every flop counted as its scan flop     2,328 um2 (measured)
+allowance for placement buffers, 5%            116 um2
+core at 53%: (7,063 + 2,444) / 0.53            17,938 um2
+=============================================  ============================
 
-We plan 62 x 315 um = 19,530 um2, which holds 3,290 um2 of cells at 53%. The
-cell figures are estimates and will be replaced by the measured figure after
-synthesis. The width is set by the macros, so a smaller cell area shortens the
-slice and the die.
+The first placement without the allowance added 4.7% of cell area in buffers
+and landed at 53.50%, so the outline carries 5%.
 
 - Width: two macro columns on the left and right edges, the left one mirrored so
-  that every macro pin faces the channel. 62 - 2 x 16.72 = 28.56 um, a 28 um
-  channel and 0.28 um at each outer edge.
-- Height: each column holds four 256x64 and two 128x64 macros, 4 x 42 + 2 x 21.6
-  = 211.2 um.
+  that every macro pin faces the channel. The core is 2 x 16.72 + 28.012 =
+  61.452 um wide, so the channel is 28.012 um.
+- Height: 17,938 / 61.452 = 291.9 um, rounded up to the 2.16 um macro grid,
+  gives 293.76 um.
+- Outline: core 61.452 x 293.76 um = 18,052 um2 with a 1.08 um margin, so the
+  slice is 63.612 x 295.92 um. With taps and end caps the floorplan counts
+  53.06%, and placement ends at 53.10%.
 
 =====================================================  ===========
 column, from the top edge                              height, um
 =====================================================  ===========
-row interface band (synchronizers, arbiter, capture)   35
-four refractory pairs, 4 x 42                          168
+row interface band (synchronizers, arbiter, capture)   19.44
+four refractory pairs, 4 x (42.0 + 1.2)                172.8
 two activity pairs, 2 x 21.6                           43.2
-seven macro halos of 2 um (estimate)                   14
-decision, FIFO, ring node and event port band          54.8
-total                                                  315
+decision, FIFO, ring node and event port band          58.32
+total                                                  293.76
 =====================================================  ===========
 
-Each refractory pair sits at one height, its low macro in the left column and its
+The two bands share the 77.76 um left by the macros. The row band gets 25% of it
+(19.44 um), a floor that the row interface's share of the registers stays
+below. Macro halos are 2.0 um on the pin side and 1.08 um above and below. Each
+refractory pair sits at one height, its low macro in the left column and its
 high macro in the right, with its read-modify-write logic in the channel between
 them.
 
@@ -143,22 +159,28 @@ Floorplan
 ---------
 
 The die is a wide rectangle with the slices in one row and the top's logic along
-the bottom edge.
+the bottom edge (run record Top through global placement).
 
-- Width: 7 + 8 x 62 + 7 x 5 + 7 = 545 um, with 5 um channels between slices
-  (the limit is 10 um) and 7 um at each side.
-- Height: 2.5 + 25 + 5 + 315 + 2.5 = 350 um, for the bottom margin, the top's
-  strip, the channel above it, the slices and the top margin.
-- The top's strip is 25 x 531 um = 13,275 um2. About 3,500 flops and 13,500 other
-  cells come to 2,300 to 3,200 um2 (estimate), 17 to 24% of the strip, which
-  leaves room for the clock trunk and the merge hops.
-- Merge tree: leaf ``i`` under slices ``2i`` and ``2i+1``, the level-two nodes
-  under the boundaries of slices 1-2 and 5-6 (x of about 139 and 407 um), the
-  root at about x = 205 um, the output buffer at the lower-left corner. The
-  longest hop, root to level-two node 1 or to the corner, is about 205 um, below
-  the 300 um at which a hop gets an extra buffered stage.
+- Width: the slice pitch is 63.612 + 5 um rounded up to the 0.216 um grid, 68.688
+  um, so the channels are 5.076 um (the limit is 10 um). With 1.296 um margins
+  the die is 2 x 1.296 + 7 x 68.688 + 63.612 = 547.02 um wide.
+- Height: the top's strip ends at 25.92 um (25 um rounded to the 2.16 um grid),
+  the slices stand on it, and one 2.16 um grid step lies above them: 25.92 +
+  295.92 + 2.16 = 324.0 um. The strip's rows are 24.84 um tall above the 1.08 um
+  margin.
+- The strip holds 24.84 x 544.4 um, about 13,520 um2. The top's cells came to
+  2,076 um2 at first synthesis, 15% of the strip, which leaves room for the
+  clock trunk and the merge hops.
+- Merge tree: the strip has three bands of 8.64, 8.64 and 7.56 um from the top.
+  Leaf ``i`` sits in the top band under slices ``2i`` and ``2i+1``, the level-two
+  nodes in the middle band under slices 1-2 (x 70.0 to 202.3 um) and 5-6 (x 344.7
+  to 477.0 um), the root in the bottom band at x 170.5 to 239.2 um, and the event
+  port at the lower-left corner (x 1.3 to 41.3 um). The longest hop, root to
+  level-two node 1, is about 205 um, below the 300 um at which a hop gets an
+  extra buffered stage.
 
-Slices route on M1 to M5, the top on M1 to M7, and M8 and M9 carry power.
+Slices route signals on M2 to M5, the top on M2 to M7, and M8 and M9 carry
+power.
 
 Pins
 ~~~~
@@ -170,25 +192,26 @@ slice row interface (64 + 64 + 3 +      260     slice top edge, in the pixel die
 128 + 1)                                        order from the pin-order file
 slice other pins                        166     slice bottom edge
 top row buses, 8 x 260                  2,080   die top edge, above each slice
-top event port, clocks, resets, ring,   140     lower-left corner
-scan (98 + 4 + 18 + 20)
+top event port, clocks, resets, ring,   140     lower-left corner, along the bottom
+scan (98 + 4 + 18 + 20)                         edge from x = 1.9 to 42.2 um
 ======================================  ======  =================================
 
-The slice's top edge carries 260 pins in 62 um, one every 0.24 um, which is about
-one pin every five M5 tracks (48 nm pitch). The slice's bottom edge carries
-clocks and resets (4), ``time_now`` (16), the event port (108), the ring (18) and
-scan (20).
+The slice's top edge carries 260 pins on M3 in 61.5 um, one every 0.24 um, which
+is about one pin every six M3 tracks (36 nm pitch). The slice's bottom edge
+carries clocks and resets (4), ``time_now`` (16), the event port (108), the ring
+(18) and scan (20). ``clk`` sits at the middle of it. At the top the corner pins
+are on M5 with ``clk`` first.
 
 Clock
 -----
 
 ``clk`` enters at the lower-left corner. A trunk on M6 (horizontal) with a
-double-width rule runs along the bottom strip to the die's center at x = 272 um,
+double-width rule runs along the bottom strip to the die's center at x = 274 um,
 and a balanced binary tree fans out from there, with vertical drops on M7 and M5,
-to the eight slice clock pins at the middle of each slice's bottom edge. The
-tree splits at x of about 139 and 407 um, then 72, 206, 340 and 474 um, then
-reaches the pins at 38 + 67k um. Every slice pin is about 272 + 235 + 20 = 527
-um of wire from the clock pin.
+to the eight slice clock pins at the middle of each slice's bottom edge. On the
+placed floorplan the tree splits at x of about 136 and 411 um, then 67, 205, 342
+and 480 um, and reaches the pins at 33.1 + 68.7k um. Every slice pin is about
+274 + 240 + 26 = 540 um of wire from the clock pin.
 
 The top's flops are clocked at the depth of the slices' flops. Their local trees
 hang from taps at the slice-pin level and are matched to a slice's internal
@@ -206,9 +229,10 @@ limit                                         595 ps     100 ps
 margin                                        75 ps      10 ps
 ============================================  =========  =========
 
-The stage figures are estimates for about 527 um of buffered trunk and for a
-slice's 31 + 315 = 346 um from its pin to the farthest corner. The ring clock has
-its own small tree along the same path. Clock gates (``ICGx1_ASAP7_75t_R`` behind
+The stage figures are estimates for about 540 um of buffered trunk and for a
+slice's 32 + 296 = 328 um from its pin to the farthest corner. No clock tree has
+been built yet, so none of them is measured. The ring clock has its own small
+tree along the same path. Clock gates (``ICGx1_ASAP7_75t_R`` behind
 ``evr_clock_gate``) gate the FIFO entries, the capture register, the merge
 buffers and the configuration registers, with ``scan_en`` as their test enable.
 
@@ -234,13 +258,23 @@ The slice's ports towards the top (``sev_*``, ``time_now``) are registered at
 both ends and timed flat across the levels.
 
 Row data is a bundled-data crossing. The pixel die holds ``row_sel`` and
-``row_data`` for 3 x 1,176 = 3,528 ps after the strobe transition, and the capture
-edge falls 1 to 2 cycles (1,176 to 2,352 ps) after the strobe reaches the first
-synchronizer flop. That is one cycle of margin at each end before path delays.
-The constraints hold the data paths to the capture flops and the strobe path to
-its first synchronizer flop under 300 ps each (``set_max_delay``), which leaves at
-least 1,176 - 300 - setup, about 850 ps, at the front and 3,528 - 2,352 - 300 =
-876 ps at the back.
+``row_data`` for 3T (T = 1,176 ps) after the strobe transition at the pin. The
+strobe reaches its first synchronizer flop after ``d_strobe``, and the capture
+edge falls 1 to 2 cycles after that, so the capture flops sample between
+``d_strobe + T`` and ``d_strobe + 2T``. The data reach them after ``d_data``.
+The first synchronizer flop and the capture flops take the same slice clock, so
+clock insertion cancels and the margins are:
+
+- front: ``T + d_strobe - d_data_max``,
+- back: ``3T + d_data_min - (d_strobe_max + 2T) = T + d_data_min - d_strobe_max``.
+
+The slice's constraints bound every path from ``row_strobe``, ``row_req``,
+``row_sel`` and ``row_data`` to its first flop at 800 ps (``set_max_delay``
+without clock latency), so both margins are at least 1,176 - 800 = 376 ps before
+setup, hold and settling. From the top's ports the bound is 780 ps, against the
+slice's timing view, which counts a pin up to its first flop less the slice's
+own clock insertion. The wire from a top port down to the slice pin is 2.16 um
+long.
 
 The configuration and status crossings between ``ring_clk`` and ``clk`` are
 four-phase handshakes with held data through two-flop synchronizers.
@@ -253,11 +287,17 @@ discarded. At full rate a row is captured every 4 cycles and its last event land
 6 cycles after capture, so at each grant the previous row still holds two
 reservations and the one before it one. Against an always-ready sink the next
 grant needs ``0 + 3 + 2 = 5`` entries, or 6 with one cycle of lag in the
-registered counts. We planned 16: the ten entries above that minimum hold 20
-cycles of a slice's output while the merge tree serves other slices. Each entry
-costs 90 scan flops, about 33 um2 (estimate), so 16 entries are about 525 um2.
-The depth is a parameter and is set within 8 to 20 after trial synthesis, from
-area and the storm figure.
+registered counts. We planned 16, so that the entries above that minimum hold
+a slice's output while the merge tree serves other slices, and allowed 8 to 20
+after trial synthesis.
+
+Trial synthesis at 8, 12, 16 and 20 entries (run record First synthesis) gives
+about 136 cells and 90 registers an entry, 1,088 cells over the eight slices. We
+set 20, the depth nearest to the cell estimate. The block then has 8 x 14,106 +
+12,020 = 124,868 cells. Reaching 177,000 would take 52,132 more, about 48 more
+entries a slice, so no depth in 8 to 20 reaches the estimate. At 20 entries a
+slice holds at most 21 events, and the storm run gives one event a cycle with no
+loss.
 
 Scan
 ----
@@ -265,19 +305,32 @@ Scan
 Each level has eight core chains and one ring chain, and no chain mixes clocks.
 At the top, core chain ``i`` runs from ``scan_in[i]`` through the top's own
 segment and then chain ``i`` of slices 0 to 7 in order, to ``scan_out[i]``. The
-ring chain runs the same way. With about 2,600 core flops a slice and 3,400 in the
-top (estimates), a top chain holds about 425 + 8 x 325 = 3,025 flops and loads in
-30 us at 100 MHz. The chains are stitched in the layout.
+ring chain runs the same way. The chains are stitched after placement, and the
+placement runs report their lengths:
+
+=====================  ========================  ===================
+chain                  slice                     top's own segment
+=====================  ========================  ===================
+core, each of eight    390 to 391 flops          512 to 513 flops
+ring                   224 flops                 127 flops
+=====================  ========================  ===================
+
+A full top core chain is then about 513 + 8 x 391 = 3,641 flops and loads in
+36.4 us at 100 MHz. The ring chain is 127 + 8 x 224 = 1,919 flops, 19.2 us. No
+chain ends on a synchronizer's first stage.
 
 Power
 -----
 
-- Slice: M1 and M2 rails and M5 straps. The M5 straps are the slice's power pins.
-- Top: M6 and M7 straps over the slices, landing on the slices' M5 straps, and M8
-  and M9 over the whole die.
-- Bumps sit at most 50 um apart on each rail, 11 x 7 = 77 per rail on 545 x 350
-  um. For IR analysis each bump is a set of feed points spread over its pad on
-  the M9 straps.
+- Slice: M1 and M2 rails and M5 straps (0.12 um at a 5.4 um pitch). The M5
+  straps are the slice's power pins.
+- Top: M5 straps in the strip as in a slice, M6 (0.288 um) and M7 (0.544 um)
+  straps at a 10.8 um pitch over the whole die, landing on the slices' M5 straps,
+  and M8 and M9 straps 1.6 um wide at a 25 um pitch on each rail. The M9 straps
+  are the top's power pins.
+- Bumps sit at the M9 and M8 crossings, 50 um apart on each rail, 11 x 7 = 77 per
+  rail on 547 x 324 um. For IR analysis each bump is a set of feed points spread
+  over its pad on the M9 straps.
 - Every SRAM is taken at 1.5 mW.
 
 =========================================  ===========================================
@@ -285,7 +338,7 @@ item                                       figure
 =========================================  ===========================================
 slice                                      12 x 1.5 = 18 mW SRAM + about 15 mW logic
                                            = 33 mW (estimate)
-slice density                              33 mW / (62 x 315 um) = 1.7 W/mm2
+slice density                              33 mW / (63.6 x 295.9 um) = 1.75 W/mm2
 top                                        about 20 mW (estimate)
 die                                        8 x 33 + 20 = 284 mW, 0.45 A at 0.63 V,
                                            about 6 mA a bump (estimate)
@@ -302,7 +355,33 @@ Threshold voltages
 Synthesis maps to regular-threshold cells with low-threshold cells allowed.
 Super-low-threshold cells come in only through timing repair and stay at no more
 than 25% of the cells at each level. The expected users are the slice's
-read-to-write path and the merge nodes' compare-and-pop loop.
+read-to-write path and the merge nodes' compare-and-pop loop. Up to placement
+both levels use no super-low-threshold cell.
+
+Timing after placement
+----------------------
+
+Both levels were placed and timed at SS with ideal clocks, the constraints' 5%
+derate and 35 ps of setup uncertainty.
+
+=======  ===========  ===============================
+level    worst slack  run record
+=======  ===========  ===============================
+slice    +116.8 ps    Slice through global placement
+top      +83.6 ps     Top through global placement
+=======  ===========  ===============================
+
+In the slice the path to watch is the row arbiter's reservation loop through the
+grant logic at the top edge, which closes only with timing repair. The top's
+worst path is leaf 0's timestamp compare. Paths through the SRAMs rest on their
+typical-only model, so their slacks are estimates.
+
+The top's figure holds with ``test_mode`` bounded at 10 ns, as the constraints
+now have it. With ``test_mode``, ``scan_en`` and the resets timed as one core
+cycle across the die, the top had -279.6 ps. The top was placed with the slice's
+placed abstract and its slow timing view, which has ideal clocks, so the paths
+between the levels are estimates until the slice has a clock tree. Hold, the
+``shift`` mode, the fast corner, clock trees and routing are not yet run.
 
 Budgets and margins
 -------------------
@@ -311,6 +390,7 @@ Budgets and margins
 item                                 slice       top         limit
 ===================================  ==========  ==========  ============
 cells (estimate)                     20,000      17,000      177,000 total
+cells at synthesis                   14,106      12,020      124,868 total
 SRAMs                                12          0           96 total
 static IR drop                       0.5%        2.0%        2.5% per rail
 SLVT share                           25% max     25% max     25%
@@ -330,11 +410,17 @@ Verification
 - A transaction-level reference model drives the scoreboards of a slice bench and
   a top bench, both written from the interface specification.
 - Slice bench runs: ``smoke``, ``full_rate``, ``latency``, ``reservation``,
-  ``reset_core``, ``reset_ring``, ``unsolicited``, ``scrub``, ``ring``.
+  ``reset_core``, ``reset_ring``, ``unsolicited``, ``scrub``, ``ring``,
+  ``filters``.
 - Top bench runs: ``workload`` (the storm), ``order``, ``stall``,
-  ``strip_edge``, ``reset_core``, ``reset_ring``, ``ring``.
-- A Murphi model of the merge protocol (``make model``) checks order, loss,
-  duplication and deadlock.
-- Our own scripts cover the scan flush, the four-state reset run, flat timing and
-  flat clock insertion and skew across the levels, and the floorplan rules
-  (utilization, channel width, pin sides, routing layers, SLVT share).
+  ``strip_edge``, ``filters``, ``scrub``, ``reset_core``, ``reset_ring``,
+  ``ring``, ``backpressure``.
+- Every run of both benches passes in the sign-off command's bench check on the
+  RTL. The figures are ``decision_latency_cycles`` 6, ``half_rows_per_kcycle``
+  500, ``storm_events_per_kcycle`` 1000 and ``lost_events`` 0.
+- Two Murphi models of the merge protocol (``make model``) check order, loss,
+  duplication and drain. Both pass, and each of their ten faulty variants fails
+  with its named error.
+- Our own floorplan and scan rule check passes on both placed levels. The scan
+  flush, the four-state reset run, flat timing and flat clock insertion and skew
+  across the levels are not yet run.
