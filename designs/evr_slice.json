@@ -49,7 +49,9 @@
       "+test=unsolicited",
       "+test=scrub",
       "+test=ring",
-      "+test=filters"
+      "+test=filters",
+      "+test=test_mode",
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

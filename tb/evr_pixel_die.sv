@@ -45,7 +45,7 @@ module evr_pixel_die (
   int         answer_cycles = 0;   // whole cycles from grant to answer
   int         answer_spread = 0;   // extra cycles drawn from 0 to this
   bit         hold_requests = 1'b1;
-  bit         garbage = 1'b1;      // random pins outside the data window
+  bit         ignore_grants = 1'b0;
   bit         generate_rows = 1'b0;
   bit         full_rate_order = 1'b0;
   logic [ARRAY_ROWS-1:0] generated_rows = '1;
@@ -68,7 +68,6 @@ module evr_pixel_die (
   realtime    last_toggle_time = 0;
   longint     request_fall_edge [ROW_GROUPS];
   logic [63:0] grant_seen = '0;
-  int         grants_made = 0;
   int         errors = 0;
 
   initial begin
@@ -187,7 +186,7 @@ module evr_pixel_die (
   // GRANT WATCH
   always @(row_grant) begin
     logic [63:0] changed;
-    changed = row_grant ^ grant_seen;
+    changed = ignore_grants ? '0 : row_grant ^ grant_seen;
     grant_seen = row_grant;
     for (int group = 0; group < ROW_GROUPS; group++) begin
       if (changed[group]) begin
@@ -201,7 +200,6 @@ module evr_pixel_die (
           errors++;
         end
         if (rst_n) begin
-          grants_made++;
           if (!row_req[group] && edge_index - request_fall_edge[group] > 2) begin
             $display("ERROR die: grant %0d at edge %0d with no request", group, edge_index);
             errors++;
@@ -284,7 +282,7 @@ module evr_pixel_die (
         #(offset_ns);
       end
 
-      // drive the row, then the request, then the strobe
+      // request first, then the row, then the strobe
       void'(grants.pop_front());
       answer.group = grant.group;
       answer.grant_edge = grant.grant_edge;
@@ -312,6 +310,7 @@ module evr_pixel_die (
   end
 
   // DATA WINDOW
+  // Outside the three cycles after a strobe transition the pins carry noise.
   realtime edge_time = 0;
   realtime clock_period = 0;
 
@@ -320,7 +319,7 @@ module evr_pixel_die (
     clock_period = $realtime - edge_time;
     edge_time = $realtime;
     #(offset_ns);
-    if (garbage && $realtime - last_toggle_time >= HOLD_CYCLES * clock_period) begin
+    if ($realtime - last_toggle_time >= HOLD_CYCLES * clock_period) begin
       row_sel = 3'(random.below(8));
       row_data = {random.next(), random.next()};
     end

@@ -11,7 +11,8 @@ package evr_ref_pkg;
 
   // TIMING RULES
   localparam int FIFO_DEPTH = 20;       // behind the output register
-  localparam int QUIET_CYCLES = 4096;
+  localparam int QUIET_CYCLES = 4096;            // first active edge to the first grant
+  localparam int QUIET_AFTER_TRANSITION = 4098;  // s2 change of a dropped transition to the first grant
   localparam int ANSWER_CYCLES_MAX = 3500;
   localparam int INIT_CYCLES = 256;
   localparam int LATENCY_BOUND = 7;

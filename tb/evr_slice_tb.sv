@@ -5,9 +5,11 @@ module evr_slice_tb;
 
   localparam real RING_PERIOD_NS = 20.0;
   localparam real RING_OFFSET_NS = 5.001;
+  localparam real RING_DRIVE_NS = 2.501;
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
   localparam int STALL_LIMIT = 3000;
   localparam int ERROR_LIMIT = 20;
+  localparam int PROMPT_GRANT_CYCLES = 8;
 
   // CLOCKS
   // A process that wakes exactly at a clock edge can hide that edge from other processes in some
@@ -53,6 +55,8 @@ module evr_slice_tb;
   logic         ring_next_frame = 1'b0;
   bit           core_reset_request = 1'b1;
   bit           ring_reset_request = 1'b1;
+  logic         test_mode = 1'b0;
+  bit           test_mode_request = 1'b0;
   logic [7:0]   ring_out_data;
   logic         ring_out_frame;
   logic [7:0]   scan_out;
@@ -78,7 +82,7 @@ module evr_slice_tb;
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (8'd0),
     .scan_out       (scan_out),
     .scan_ring_in   (1'b0),
@@ -147,6 +151,7 @@ module evr_slice_tb;
 
   // resets and grants
   longint           core_first_reset_edge = 2;
+  longint           test_mode_edge = NEVER;     // row_grant is held low after this edge
   longint           core_active_edge = NEVER;
   longint           first_grant_allowed = NEVER;
   bit               quiet_phase = 1'b1;
@@ -215,6 +220,13 @@ module evr_slice_tb;
       longint grant_edge;
 
       grant_edge = edge_index - 1;
+      if (grant_edge >= test_mode_edge) begin
+        if (grant_edge > test_mode_edge && row_grant !== '0) begin
+          fail($sformatf("row_grant %h not held low in test mode", row_grant));
+        end
+        grant_previous = row_grant;
+        return;
+      end
       if (core_in_reset(grant_edge) || grant_edge < core_first_reset_edge) begin
         if (grant_edge >= core_first_reset_edge && row_grant !== '0) begin
           fail($sformatf("row_grant %h not 0 in a core reset", row_grant));
@@ -241,6 +253,7 @@ module evr_slice_tb;
         if (grant_edge < first_grant_allowed) begin
           fail($sformatf("grant at edge %0d before the quiet time ends at %0d", grant_edge, first_grant_allowed));
         end
+        note($sformatf("first grant, %0d cycles after the quiet time", grant_edge - first_grant_allowed));
         quiet_phase = 1'b0;
       end
     endfunction
@@ -255,7 +268,7 @@ module evr_slice_tb;
       entry.last = last;
       entry.timed = timed;
       entry.seen = 1'b0;
-    entry.late_wm = 1'b0;
+      entry.late_wm = 1'b0;
       expected.push_back(entry);
     endfunction
 
@@ -277,6 +290,7 @@ module evr_slice_tb;
       end
       if (row / 4 == SILENT_TILE_ROW) begin
         silent_results.push_back(made != 2'b00);
+        note($sformatf("row %0d of the silent tile row at ts %0d", row, ts));
       end
 
       write_edge = c0 + LATENCY_FIRST_HALF;
@@ -305,8 +319,8 @@ module evr_slice_tb;
       if (c0 + 1 >= core_active_edge) begin
         strobes_expected++;
       end
-      if (quiet_phase && c0 + QUIET_CYCLES > first_grant_allowed) begin
-        first_grant_allowed = c0 + QUIET_CYCLES;
+      if (quiet_phase && c0 < first_grant_allowed && c0 + QUIET_AFTER_TRANSITION > first_grant_allowed) begin
+        first_grant_allowed = c0 + QUIET_AFTER_TRANSITION;
       end
     endfunction
 
@@ -456,7 +470,6 @@ module evr_slice_tb;
     endfunction
 
     // EDGE PROCESS
-    // Every rising edge: sample the ports as the slice left them, then move the time base.
     function void clock_edge();
       edge_index = edge_index + 1;
       time_at_edge[edge_index % 1024] = time_abs;
@@ -498,13 +511,11 @@ module evr_slice_tb;
       sample = ring_edge + 1;
       if (ring_in_reset(ring_edge) || ring_edge < ring_first_reset_edge) begin
         if (ring_in_reset(ring_edge) && ring_out_frame !== 1'b0) begin
-          $display("ERROR ring edge %0d: ring_out_frame not low in a ring reset", ring_edge);
-          errors++;
+          fail($sformatf("ring_out_frame not low in a ring reset (ring edge %0d)", ring_edge));
         end
         frame_count = 0;
       end else if ($isunknown(ring_out_frame)) begin
-        $display("ERROR ring edge %0d: ring_out_frame unknown", ring_edge);
-        errors++;
+        fail($sformatf("ring_out_frame unknown (ring edge %0d)", ring_edge));
       end else if (ring_out_frame) begin
         if (frame_count == 0) begin
           frame_edge = sample;
@@ -574,7 +585,7 @@ module evr_slice_tb;
     endtask
 
     task ring_access(logic [7:0] hop, logic write, logic [6:0] address, logic [15:0] data,
-                               output logic [15:0] result);
+                     output logic [15:0] result);
       logic [31:0] packet;
       logic [63:0] reply;
       packet = ring_packet(hop, write, address, data);
@@ -589,6 +600,31 @@ module evr_slice_tb;
       if ((write || hop != 8'd0) && reply[15:0] !== data) begin
         fail($sformatf("ring data %h of a forwarded or written packet came back as %h", data, reply[15:0]));
       end
+    endtask
+
+    // Writes with one idle cycle between them, so that later ones meet the crossing of earlier ones.
+    task ring_write_burst(logic [6:0] address, logic [15:0] values [$]);
+      longint first_edge;
+      int waited;
+      foreach (values[i]) begin
+        ring_drive({32'd0, ring_packet(8'd0, 1'b1, address, values[i])}, 4, first_edge);
+        shadow = slice_register_write(shadow, address, values[i]);
+      end
+      waited = 0;
+      while (ring_frames.size() < values.size() && waited < 20) begin
+        ring_cycles(1);
+        waited++;
+      end
+      if (ring_frames.size() != values.size()) begin
+        fail($sformatf("%0d ring replies to %0d writes", ring_frames.size(), values.size()));
+      end
+      foreach (ring_frames[i]) begin
+        if (i < values.size() && ring_frames[i].bytes[31:0] !== ring_packet(8'hFF, 1'b1, address, values[i])) begin
+          fail($sformatf("reply %h to a write of %h", ring_frames[i].bytes[31:0], values[i]));
+        end
+      end
+      ring_frames.delete();
+      ring_cycles(1);
     endtask
 
     task ring_write(logic [6:0] address, logic [15:0] data);
@@ -607,6 +643,13 @@ module evr_slice_tb;
       if (data !== value) begin
         fail($sformatf("register %h reads %h, expected %h", address, data, value));
       end
+    endtask
+
+    task expect_reset_values();
+      expect_register(REG_CONTROL, SLICE_REGISTERS_RESET.control);
+      expect_register(REG_REFRACTORY, SLICE_REGISTERS_RESET.refractory);
+      expect_register(REG_ACTIVITY_WINDOW, SLICE_REGISTERS_RESET.activity_window);
+      expect_register(REG_SCRUB_INTERVAL, SLICE_REGISTERS_RESET.scrub_interval);
     endtask
 
     task write_all(slice_registers_t registers);
@@ -646,7 +689,7 @@ module evr_slice_tb;
       @(posedge clk);
       #(offset_ns);
       note("core reset ends");
-      core_active_edge = edge_index + ACTIVE_EDGE;
+      core_active_edge = edge_index + (test_mode_request ? 1 : ACTIVE_EDGE);
       first_grant_allowed = core_active_edge + QUIET_CYCLES;
       quiet_phase = 1'b1;
       strobes_expected = 0;
@@ -672,7 +715,7 @@ module evr_slice_tb;
       ring_reset_request = 1'b0;
       ring_cycles(1);
       note("ring reset ends");
-      ring_active_edge = ring_edge + ACTIVE_EDGE;
+      ring_active_edge = ring_edge + (test_mode_request ? 1 : ACTIVE_EDGE);
       ring_frames.delete();
     endtask
 
@@ -704,8 +747,6 @@ module evr_slice_tb;
       ring_cycles(4);
       write_all(registers);
       ring_cycles(2);
-      @(posedge clk);
-      #(offset_ns);
       core_reset_end();
       model.clear();
       wait_state_ready();
@@ -745,6 +786,17 @@ module evr_slice_tb;
     task run_traffic(int length);
       die.set_hold(1'b0);
       cycles(length);
+    endtask
+
+    // With rows waiting, the first grant after a core reset follows the end of the quiet time.
+    task expect_prompt_grant();
+      while (quiet_phase && edge_index <= first_grant_allowed + PROMPT_GRANT_CYCLES) begin
+        cycles(1);
+      end
+      if (quiet_phase) begin
+        fail($sformatf("no grant within %0d cycles of the end of the quiet time at edge %0d",
+                       PROMPT_GRANT_CYCLES, first_grant_allowed));
+      end
     endtask
 
     task wait_grants(longint count, int limit);
@@ -790,7 +842,7 @@ module evr_slice_tb;
     endfunction
 
     function slice_registers_t registers_of(logic [15:0] control, logic [15:0] refractory,
-                                                      logic [15:0] window, logic [15:0] interval);
+                                            logic [15:0] window, logic [15:0] interval);
       slice_registers_t registers;
       registers.control = control;
       registers.refractory = refractory;
@@ -842,7 +894,7 @@ module evr_slice_tb;
       die.generate_rows = 1'b1;
       die.generated_rows = '1;
       die.set_hold(1'b0);
-      wait_grants(1, 8000);
+      expect_prompt_grant();
       window_start = last_grant_edge + 1000;
       window_end = window_start + 8000;
       cycles(9200);
@@ -957,19 +1009,20 @@ module evr_slice_tb;
       // mid-traffic, short: the grant lines that fall are answered after the reset ends
       run_traffic(2500 + random.below(500));
       core_reset_pulse(8);
-      wait_grants(grants_seen + 1, 9000);
+      expect_prompt_grant();
       run_traffic(1500);
 
       // mid-traffic, long enough for every answer to land inside it, then a strobe and a request
       // in the first cycle after the reset ends
       core_reset_begin();
+      expect_register(REG_REFRACTORY, shadow.refractory);
       cycles(400);
       core_reset_end();
       while (edge_index < core_active_edge) begin
         cycles(1);
       end
       die.stray_now({random.next(), random.next()});
-      wait_grants(grants_seen + 1, 9000);
+      expect_prompt_grant();
       run_traffic(1500);
       die.generate_rows = 1'b0;
       ready_random = 1'b0;
@@ -998,8 +1051,7 @@ module evr_slice_tb;
       ready_random = 1'b1;
       run_traffic(2000);
 
-      // after an odd number of writes, with a packet in flight; byte 0 of the next packet
-      // arrives at the first active edge
+      // odd number of writes, a packet in flight, then a packet at the first active edge
       ring_write(REG_REFRACTORY, registers.refractory);
       ring_cycles(CROSSING_RING_CYCLES + 2);
       @(posedge ring_clk);
@@ -1046,8 +1098,7 @@ module evr_slice_tb;
       die.generate_rows = 1'b0;
       quiesce();
       check_status();
-      expect_register(REG_CONTROL, 16'h0003);
-      expect_register(REG_ACTIVITY_WINDOW, 16'h07D0);
+      expect_reset_values();
 
       // a write made during a core reset acts after it
       core_reset_begin();
@@ -1100,7 +1151,7 @@ module evr_slice_tb;
       watchdog_cycles = 40000;
       start_up(SLICE_REGISTERS_RESET);
 
-      // reset values, unknown addresses
+      // reset values and unknown addresses
       expect_register(REG_CONTROL, 16'h0003);
       expect_register(REG_REFRACTORY, 16'h0078);
       expect_register(REG_ACTIVITY_WINDOW, 16'h07D0);
@@ -1123,8 +1174,12 @@ module evr_slice_tb;
         ring_write(address, data);
         expect_register(address, slice_register_read(shadow, address));
       end
+      for (int address = 0; address < 4; address++) begin
+        ring_write(7'(address), 16'hF5AF ^ 16'(address << 8));
+        expect_register(7'(address), slice_register_read(shadow, 7'(address)));
+      end
 
-      // read-only and unknown addresses ignore writes; other hops pass through
+      // ignored writes, packets for other hops
       ring_access(8'd0, 1'b1, REG_STATUS_STROBES, 16'h1234, value);
       ring_access(8'd0, 1'b1, 7'h05, 16'h5678, value);
       ring_access(8'd3, 1'b1, REG_CONTROL, 16'h0000, value);
@@ -1136,7 +1191,7 @@ module evr_slice_tb;
       expect_register(7'h05, 16'h0000);
       expect_register(REG_CONTROL, shadow.control);
 
-      // a short frame changes nothing; bytes past the fourth are forwarded and ignored
+      // short and long frames
       ring_exchange({40'd0, 8'd0, 1'b1, REG_CONTROL, 8'h00}, 3, reply);
       if (reply[23:0] !== {8'hFF, 1'b1, REG_CONTROL, 8'h00}) begin
         fail($sformatf("short frame came back as %h", reply[23:0]));
@@ -1148,7 +1203,7 @@ module evr_slice_tb;
       expect_register(REG_CONTROL, shadow.control);
 
       // the last of quick writes is the one in force; traffic shows it
-      registers = registers_of(16'h0003, 16'h0063, 16'd300, 16'h0200);
+      registers = registers_of(16'h0003, 16'h0063, 16'd300, 16'h0280);
       write_all(registers);
       ring_cycles(CROSSING_RING_CYCLES + 2);
       core_reset_pulse(6);
@@ -1164,16 +1219,31 @@ module evr_slice_tb;
       end
       run_traffic(600);
       quiesce();
+
+      // bursts of two to five writes that end on a new refractory enable, each shown by a repeat
+      for (int length = 2; length <= 5; length++) begin
+        logic [15:0] values [$];
+        values.delete();
+        for (int i = 0; i < length; i++) begin
+          values.push_back(16'((2 * length - 1 - i) % 2));
+        end
+        ring_write_burst(REG_CONTROL, values);
+        ring_cycles(CROSSING_RING_CYCLES + 2);
+        model.registers = shadow;
+        push_pixel_row(70, pixel(9, 1, 0));
+        push_pixel_row(70, pixel(9, 1, 0));
+        run_traffic(40);
+        quiesce();
+      end
       check_status();
 
-      // counters, ring reset leaves them
+      // ring reset keeps the counters
       ring_reset_begin();
       ring_cycles(3);
       ring_reset_end();
       ring_cycles(4);
       check_status();
-      expect_register(REG_CONTROL, 16'h0003);
-      expect_register(REG_REFRACTORY, 16'h0078);
+      expect_reset_values();
     endtask
 
     task filters_phase(slice_registers_t registers, int rows, int spread);
@@ -1214,15 +1284,18 @@ module evr_slice_tb;
       check_status();
     endtask
 
+    // The time base starts close to its wrap, so that every comparison meets it.
     task test_filters();
       tick_cycles = 4;
-      watchdog_cycles = 150000;
+      watchdog_cycles = 180000;
+      time_abs = 65536 - 6000;
       start_up(registers_of(16'h0003, 16'h00A2, 16'd150, 16'h0200));
       ready_percent = 80;
       ready_random = 1'b1;
-      filters_phase(registers_of(16'h0003, 16'h00A2, 16'd150, 16'h0200), 1500, 6);
+      filters_phase(registers_of(16'h0003, 16'h00A2, 16'(100 + random.below(200)), 16'h0200), 1500, 6);
       filters_phase(registers_of(16'h0001, 16'h0096, 16'd150, 16'h0200), 700, 3);
-      filters_phase(registers_of(16'h0002, 16'h0096, 16'd40, 16'h0200), 700, 3);
+      filters_phase(registers_of(16'h0002, 16'h0096, 16'(16 + random.below(64)), 16'h0200), 700, 3);
+      filters_phase(registers_of(16'h0003, 16'h00B1, 16'(2000 + random.below(20000)), 16'h0200), 400, 3);
       filters_phase(registers_of(16'h0000, 16'h00A3, 16'd40, 16'h0200), 300, 3);
       if (model.refractory_fails == 0 || model.activity_fails == 0 || model.edge_fails == 0) begin
         fail($sformatf("weak stimulus: %0d refractory, %0d activity, %0d strip-edge fails",
@@ -1230,6 +1303,78 @@ module evr_slice_tb;
       end
       $display("filters: %0d refractory fails, %0d activity fails (%0d at the strip edges), %0d pixels kept",
                model.refractory_fails, model.activity_fails, model.edge_fails, model.pixels_kept);
+    endtask
+
+    // In each tile row two neighbors of a tile get an event a few ticks apart, and then the tile
+    // itself at an age that sweeps across the window, for windows of 8, 10 and 12 set bits.
+    task window_round(logic [15:0] window);
+      longint start;
+      quiesce();
+      core_reset_begin();
+      ring_write(REG_ACTIVITY_WINDOW, window);
+      core_reset_end();
+      wait_quiet();
+      die.set_hold(1'b0);
+      start = edge_index;
+      for (int group = 0; group < ROW_GROUPS; group++) begin
+        int tile;
+        tile = 1 + group % 14;
+        while (edge_index < start + 8 * group) begin
+          cycles(1);
+        end
+        die.push_row(group, 3'd0, pixel(4 * tile - 3, 1, 0));
+        cycles(1 + group % 6);
+        die.push_row(group, 3'd2, pixel(4 * tile + 5, 0, 1));
+      end
+      for (int group = 0; group < ROW_GROUPS; group++) begin
+        while (edge_index < start + window - 40 + 9 * group) begin
+          cycles(1);
+        end
+        die.push_row(group, 3'd1, pixel(4 * (1 + group % 14) + 2, 0, 1));
+      end
+      quiesce();
+      check_status();
+    endtask
+
+    task test_window();
+      tick_cycles = 1;
+      watchdog_cycles = 40000;
+      start_up(registers_of(16'h0002, 16'h0078, 16'h00FF, 16'h0200));
+      die.answer_spread = 0;
+      window_round(16'h00FF);
+      window_round(16'h03FF);
+      window_round(16'h0FFF);
+      $display("window: %0d activity fails of %0d rows", model.activity_fails, rows_captured);
+    endtask
+
+    // Test mode holds every grant low and takes the resets straight from the pins. The pixel die
+    // ignores the grant lines there, because no answer to them is defined.
+    task test_test_mode();
+      tick_cycles = 2;
+      watchdog_cycles = 20000;
+      start_up(SLICE_REGISTERS_RESET);
+      for (int i = 0; i < 60; i++) begin
+        push_pixel_row(random.below(512), sparse_row(1 + random.below(6)));
+      end
+      run_traffic(100);
+      quiesce();
+
+      die.ignore_grants = 1'b1;
+      test_mode_request = 1'b1;
+      cycles(1);
+      test_mode_edge = edge_index;
+      note("test mode");
+      cycles(300);
+      expect_register(REG_CONTROL, shadow.control);
+
+      core_reset_pulse(4);
+      cycles(300);
+      ring_reset_begin();
+      ring_cycles(2);
+      ring_reset_end();
+      ring_cycles(2);
+      expect_reset_values();
+      cycles(300);
     endtask
 
     // One probe pixel against the refractory scrub and one silent tile row against the activity
@@ -1263,10 +1408,14 @@ module evr_slice_tb;
       start_up(registers);
       wait_quiet();
 
-      // storm rows avoid pair 0 and the silent tile row, and keep tile 9 active everywhere
+      // Storm rows avoid pair 0 and keep tile 9 active. Each group keeps to one of its two tile
+      // rows, so half of the tile rows are never visited and the activity scrubber has to steal
+      // slots for them. The silent tile row is one of those.
       die.generated_rows = '0;
       for (int row = 0; row < ARRAY_ROWS; row++) begin
-        die.generated_rows[row] = (row % 4 != 0) && (row / 4 != SILENT_TILE_ROW);
+        int tile_row;
+        tile_row = row / 4;
+        die.generated_rows[row] = (row % 4 != 0) && (tile_row % 2 == ((tile_row / 2 == SILENT_TILE_ROW / 2 || tile_row / 2 == PROBE_ROW / 8) ? 0 : 1));
       end
       die.forced_bits = pixel(PROBE_COLUMN, 1, 0);
       die.density = 8;
@@ -1325,31 +1474,28 @@ module evr_slice_tb;
     bench.clock_edge();
   end
 
-  always @(posedge clk) begin
-    bench.tick();
-    time_now <= time_abs[15:0];
-    sev_ready <= ready_random ? random.chance(ready_percent) : ready_level;
-  end
-
+  // PIN DRIVERS
   // Some simulators pass a variable written by a class task on to continuous logic only at the
-  // next clock edge, so every pin of the slice is driven from a module process.
+  // next clock edge, so every pin of the slice is driven from a module process. The pins move a
+  // little after the rising edge, as the outputs of the top's flops do, which keeps them clear of
+  // the slice's gated clocks.
   always begin
     @(posedge clk);
+    bench.tick();
     #(offset_ns / 2.0);
     rst_n = !core_reset_request;
+    test_mode = test_mode_request;
+    time_now = time_abs[15:0];
+    sev_ready = ready_random ? random.chance(ready_percent) : ready_level;
   end
 
   always begin
     @(posedge ring_clk);
-    #(RING_OFFSET_NS / 2.0);
-    ring_rst_n = !ring_reset_request;
-  end
-
-  // The ring inputs come from flops, as they do from the neighboring node.
-  always @(posedge ring_clk) begin
     ring_edge = ring_edge + 1;
-    ring_in_frame <= ring_next_frame;
-    ring_in_data <= ring_next_data;
+    #(RING_DRIVE_NS);
+    ring_rst_n = !ring_reset_request;
+    ring_in_frame = ring_next_frame;
+    ring_in_data = ring_next_data;
   end
 
   always @(negedge ring_clk) begin
@@ -1376,6 +1522,8 @@ module evr_slice_tb;
       "scrub": bench.test_scrub();
       "ring": bench.test_ring();
       "filters": bench.test_filters();
+      "test_mode": bench.test_test_mode();
+      "window": bench.test_window();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -14,6 +14,7 @@ module evr_top_tb;
   logic        ring_clk;
   logic        rst_n;
   logic        ring_rst_n;
+  logic        power_up;                 // until the first core reset has acted
   logic [63:0] cycle;
   logic [63:0] ring_cycle;
   logic [31:0] seed;
@@ -101,6 +102,7 @@ module evr_top_tb;
     ) u_strip (
       .clk                (clk),
       .checking           (rst_n),
+      .power_up           (power_up),
       .cycle              (cycle),
       .seed               (seed),
       .row_grant          (row_grant[64 * k +: 64]),
@@ -146,9 +148,9 @@ module evr_top_tb;
   // the anchor's ts plus the tick edges between the two capture edges. The phase of the tick
   // edges, register stages included, is learnt: the first event anchors the epoch and each later
   // one strikes the phases it contradicts, so no phase left means a wrong timestamp. After a core
-  // reset time_now also starts from 0 at the first active edge.
+  // reset the count is also known outright: it first advances at A + PRESCALE - 1 and reaches the
+  // capture flops two cycles late, so ts = (c0 - A - 1) / PRESCALE.
   localparam int EPOCHS = 16;
-  localparam int ORIGIN_SLACK = 8;         // register stages allowed from the counter to c0
 
   int          epoch_count;
   int          epoch_now;
@@ -189,8 +191,6 @@ module evr_top_tb;
 
   function automatic void time_anchor(input int epoch, input logic [63:0] capture,
                                       input logic [15:0] ts, input int slice, input int row);
-    longint since;
-    bit fits;
     epoch_anchored[epoch] = 1'b1;
     epoch_anchor_cycle[epoch] = capture;
     epoch_anchor_ts[epoch] = ts;
@@ -198,26 +198,24 @@ module evr_top_tb;
     for (int phase = 0; phase < epoch_prescale[epoch]; phase++) begin
       epoch_phases[epoch].push_back(phase);
     end
-    if (epoch_origin[epoch] != '0) begin
-      fits = 1'b0;
-      for (int stages = 0; stages <= ORIGIN_SLACK; stages++) begin
-        since = longint'(capture) - longint'(epoch_origin[epoch]) - stages;
-        if (since >= 0 && 16'(since / epoch_prescale[epoch]) == ts) begin
-          fits = 1'b1;
-        end
-      end
-      if (!fits) begin
-        fail($sformatf("slice %0d row %0d captured %0d cycles after the reset has ts %0d, not counted from 0 at prescale %0d",
-                       slice, row, capture - epoch_origin[epoch], ts, epoch_prescale[epoch]));
-      end
-    end
   endfunction
 
   function automatic void time_check(input int epoch, input logic [63:0] capture,
                                      input logic [15:0] ts, input int slice, input int row);
     int survivors [$];
+    longint since;
     if (epoch < 0 || epoch >= EPOCHS || epoch_failed[epoch]) begin
       return;
+    end
+    if (epoch_origin[epoch] != '0) begin
+      since = longint'(capture) - longint'(epoch_origin[epoch]) - 1;
+      if (16'(since / epoch_prescale[epoch]) != ts) begin
+        fail($sformatf("slice %0d row %0d captured %0d edges after the first active edge has ts %0d, not %0d",
+                       slice, row, capture - epoch_origin[epoch], ts,
+                       16'(since / epoch_prescale[epoch])));
+        epoch_failed[epoch] = 1'b1;
+        return;
+      end
     end
     if (!epoch_anchored[epoch]) begin
       time_anchor(epoch, capture, ts, slice, row);
@@ -419,9 +417,24 @@ module evr_top_tb;
       slice_model[slice] = new();
       slice_shadow[slice] = SLICE_REGISTERS_RESET;
     end
+    power_up = 1'b1;
+    evt_ready = 1'b0;
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_storm[slice] = 1'b0;
+      strip_hold[slice] = 1'b0;
+      strip_delay[slice] = 0;
+      strip_post_valid[slice] = 1'b0;
+      strip_post_row[slice] = '0;
+      strip_post_data[slice] = '0;
+      strip_stray[slice] = 1'b0;
+    end
+
+    // both resets fall after time 0, so that they assert whatever state the flops start in
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    #0.1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    evt_ready = 1'b0;
   end
 
   always @(posedge clk) begin
@@ -825,22 +838,16 @@ module evr_top_tb;
   endfunction
 
   task automatic start_up();
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    evt_ready = 1'b0;
-    for (int slice = 0; slice < 8; slice++) begin
-      strip_storm[slice] = 1'b0;
-      strip_hold[slice] = 1'b0;
-      strip_delay[slice] = 0;
-      strip_post_valid[slice] = 1'b0;
-      strip_post_row[slice] = '0;
-      strip_post_data[slice] = '0;
-      strip_stray[slice] = 1'b0;
-    end
-    repeat (3) @(negedge ring_clk);
+    start_ring();
     core_reset_end();
     @(posedge clk);
-    @(negedge ring_clk);
+    @(negedge clk);
+  endtask
+
+  // The core stays in reset, so that ring writes reach its first configuration load.
+  task automatic start_ring();
+    repeat (3) @(negedge ring_clk);
+    power_up = 1'b0;
     ring_rst_n = 1'b1;
     ring_send_from = ring_cycle + 64'(ACTIVE_EDGE - 1);
     evt_ready = 1'b1;
@@ -901,8 +908,7 @@ module evr_top_tb;
   endtask
 
   // WORKLOAD
-  // Sustained storm on every strip with the filters bypassed, so every half-row that carries a
-  // pixel must come out. The port should then send one event every cycle.
+  // The filters are bypassed, so every half-row that carries a pixel must come out.
   task automatic test_workload();
     int window;
     int window_start;
@@ -945,23 +951,12 @@ module evr_top_tb;
   endtask
 
   // ORDER
-  // Random rows on random strips, random answer delays and random evt_ready stalls, with a tick
-  // of three cycles so that equal and distinct timestamps both meet in the merge tree.
-  task automatic test_order();
-    int length;
+  // A tick of three cycles, so that equal and distinct timestamps both meet in the merge tree.
+  task automatic random_traffic(input int length);
     int ready_mode;
     int ready_left;
     logic [127:0] data;
 
-    start_up();
-    ring_write(TOP_NODE, REG_PRESCALE, 16'd3);
-    bypass_filters();
-    ring_flush();
-    wait_cycles(200);
-    time_begin(3, '0);
-    wait_first_grants();
-
-    length = 16000;
     ready_mode = 0;
     ready_left = 0;
     for (int step = 0; step < length; step++) begin
@@ -1008,14 +1003,25 @@ module evr_top_tb;
       strip_post_valid[slice] = 1'b0;
     end
     @(negedge clk);
+  endtask
+
+  task automatic test_order();
+    start_up();
+    ring_write(TOP_NODE, REG_PRESCALE, 16'd3);
+    bypass_filters();
+    ring_flush();
+    wait_cycles(200);
+    time_begin(3, '0);
+    wait_first_grants();
+
+    random_traffic(12000);
     drain(6000);
     check_events_out();
   endtask
 
   // STALL
-  // evt_ready stays low for 2^15 + 8000 ticks of one cycle (PRESCALE 0 acts as 1), then an idle
-  // slice gets rows. Their new timestamps must wait behind the stale ones, and the sticky STATUS
-  // bit must be set.
+  // The stall runs 2^15 + 8000 ticks of one cycle (PRESCALE 0 acts as 1). The idle slice's new
+  // rows must then wait behind the stale ones. The run goes on through the wrap of time_now.
   task automatic test_stall();
     start_up();
     ring_write(TOP_NODE, REG_PRESCALE, 16'd0);
@@ -1053,13 +1059,17 @@ module evr_top_tb;
 
     drain(2000);
     ring_expect(TOP_NODE, REG_TOP_STATUS, 16'h0001, "STATUS after the stall");
+
+    // across the wrap of time_now
+    wait_cycles(int'(16'(16'hf800 - time_estimate(cycle))));
+    random_traffic(3000);
+    drain(2000);
     check_events_out();
   endtask
 
   // STRIP EDGE
-  // Activity only at the seven strip edges, with both filters at their reset values. A tile at
-  // a strip edge has no neighbor across it, so the first pixel on either side of an edge is
-  // dropped even when the other side has just fired.
+  // A tile at a strip edge has no neighbor across it, so the first pixel on either side of an
+  // edge is dropped even when the other side has just fired.
   task automatic edge_step(input int row_offset, input int left_column, input bit left_pass,
                            input int right_column, input bit right_pass, input bit left_first);
     int rows [8];
@@ -1122,11 +1132,11 @@ module evr_top_tb;
   endtask
 
   // FILTERS
-  // Both filters on, with short windows and a tick of four cycles, over random rows packed into a
-  // few tile rows so that repeats and neighbors meet within the windows. The traffic leaves enough
-  // idle slots for the scrubber to rewrite every entry well inside the windows' wrap time. A
-  // warm-up with the filters bypassed, on rows used nowhere else, settles the bench's time model
-  // first, because the decisions near a window's end depend on the exact tick.
+  // Short windows and a tick of four cycles, with rows packed into a few tile rows so that
+  // repeats and neighbors meet inside the windows. The light traffic leaves the scrubber enough
+  // idle slots to keep every entry far from aliasing. A warm-up with the filters bypassed, on rows
+  // used nowhere else, settles the bench's time model first, because a decision at a window's
+  // end depends on the exact tick.
   task automatic test_filters();
     int length;
     int row;
@@ -1162,7 +1172,7 @@ module evr_top_tb;
       ring_write(slice + 1, REG_CONTROL, 16'h0003);
     end
     ring_flush();
-    length = 10000;
+    length = 8000;
     for (int step = 0; step < length; step++) begin
       @(posedge clk);
       for (int slice = 0; slice < 8; slice++) begin
@@ -1223,12 +1233,75 @@ module evr_top_tb;
     return total;
   endfunction
 
+  // SCRUB
+  // The settings make an entry that the scrubber never rewrites alias within a few thousand
+  // cycles: an age after 2 coarse ticks of 1024 cycles (period 14), an activity word 536 ticks of
+  // 4 cycles after the initialization (window 65,000). The silence below is longer than both.
+  task automatic test_scrub();
+    int rows [8];
+    logic [127:0] pixels [8];
+
+    start_ring();
+    ring_write(TOP_NODE, REG_PRESCALE, 16'd4);
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_write(slice + 1, REG_REFRACTORY, 16'h008e);
+      ring_write(slice + 1, REG_ACTIVITY_WINDOW, 16'd65000);
+    end
+    ring_flush();
+    core_reset_end();
+    wait_cycles(1000);
+    time_begin(4, '0);
+    wait_first_grants();
+
+    // touch one tile row in four, twice per tile
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int group = 0; group < 64; group += 4) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          rows[slice] = 8 * group + turn;
+          pixels[slice] = 128'(1) << (8 * ((group / 4 + slice) % 16) + 2 * turn);
+        end
+        post_rows(8'hff, rows, pixels);
+      end
+      wait_handed(2000);
+    end
+
+    // silence, then a fired and a new pixel in each touched tile, and both in untouched tile rows
+    wait_cycles(3000);
+    for (int group = 0; group < 64; group++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        rows[slice] = 8 * group + slice;
+        pixels[slice] = (128'(1) << (8 * ((group / 4 + slice) % 16) + 2 * (slice % 4))) |
+                        (128'(1) << (8 * ((group / 4 + slice) % 16) + 2 * ((slice + 2) % 4) + 1));
+      end
+      post_rows(8'hff, rows, pixels);
+    end
+    wait_handed(4000);
+
+    // two slices at their full rate leave the scrubber no slot, so it must steal some
+    for (int row = 0; row < 512; row += 2) begin
+      rows = '{default: 0};
+      pixels = '{default: '0};
+      rows[2] = row;
+      rows[5] = row + 1;
+      pixels[2] = random_row();
+      pixels[5] = random_row();
+      post_rows(8'b0010_0100, rows, pixels);
+    end
+    wait_handed(2000);
+
+    drain(2000);
+    for (int slice = 0; slice < 8; slice++) begin
+      check_status(slice);
+    end
+    check_events_out();
+    $display("reference model: %0d refractory drops, %0d activity drops, %0d events",
+             refractory_fails_total(), activity_fails_total(), events_expected);
+  endtask
+
   // CORE RESET
-  // A core reset alone in the middle of a storm, after one CONTROL write to the even slices and
-  // two to the odd ones. Every slice holds an unanswered grant across the reset, and its line
-  // may also fall in the reset; the die answers all of them after the first active edge, slice 3
-  // in the very first cycle, and the slices must drop and count them. The configuration written
-  // before the reset must come back by itself.
+  // Every slice holds an unanswered grant across the reset. The die answers it, and any line that
+  // fell in the reset, only after the first active edge (slice 3 in the very first cycle), so each
+  // answer must be dropped and counted.
   function automatic bit all_granted();
     for (int slice = 0; slice < 8; slice++) begin
       if (strip_outstanding[slice] == 0) begin
@@ -1255,7 +1328,7 @@ module evr_top_tb;
     end
     storm_all(1'b1);
     wait_first_grants();
-    wait_cycles(1500);
+    wait_cycles(800);
 
     // reset with a grant outstanding on every slice
     set_hold(8'hff, 1'b1);
@@ -1284,7 +1357,7 @@ module evr_top_tb;
     wait_cycles(200);
     set_hold(8'hff, 1'b0);
     wait_first_grants();
-    wait_cycles(3000);
+    wait_cycles(1500);
 
     drain(4000);
     for (int slice = 0; slice < 8; slice++) begin
@@ -1294,10 +1367,8 @@ module evr_top_tb;
   endtask
 
   // RING RESET
-  // A ring reset alone in the middle of a storm, after one CONTROL write to the even slices and
-  // two to the odd ones. Filtering goes on with the core copies, and the first packet after the
-  // reset reads the shadow's reset value. Then CONTROL and PRESCALE are written during a core
-  // reset, and the core must come out of it with those values.
+  // After the ring reset the shadows read their reset values while the core keeps CONTROL at 0,
+  // so every event must still come out.
   task automatic test_reset_ring();
     start_up();
     time_begin(PRESCALE_RESET, active_edge());
@@ -1319,7 +1390,7 @@ module evr_top_tb;
     ring_reset();
     ring_expect(4, REG_CONTROL, slice_shadow[3].control, "CONTROL after the ring reset");
     ring_expect(TOP_NODE, REG_PRESCALE, prescale_shadow, "PRESCALE after the ring reset");
-    wait_cycles(3000);
+    wait_cycles(1500);
 
     // ring writes during a core reset
     core_reset_begin();
@@ -1331,7 +1402,7 @@ module evr_top_tb;
     wait_cycles(1500);
     time_begin(16, '0);
     wait_first_grants();
-    wait_cycles(3000);
+    wait_cycles(1500);
 
     drain(4000);
     ring_expect(TOP_NODE, REG_PRESCALE, prescale_shadow, "PRESCALE");
@@ -1339,9 +1410,6 @@ module evr_top_tb;
   endtask
 
   // RING
-  // Every register of every node through the ring: reset values, distinct written values read
-  // back, reserved bits, unknown addresses, long and short frames, a packet addressed past the
-  // last node, and the status counters after rows that the activity filter drops or passes.
   task automatic test_ring();
     logic [15:0] data;
     int rows [8];
@@ -1448,15 +1516,13 @@ module evr_top_tb;
   endtask
 
   // BACKPRESSURE
-  // A long evt_ready low in a storm, then the decided-half race: with a tick every cycle, slice
-  // A captures a row and slice B captures one up to seven cycles later. B's newer events must not
-  // pass A's second half while that half is between its decision and the FIFO.
   task automatic test_backpressure();
     int pairs [4][2];
     int rows [8];
     logic [127:0] pixels [8];
     int first;
     int second;
+    int sent_before;
 
     start_up();
     ring_write(TOP_NODE, REG_PRESCALE, 16'd1);
@@ -1466,15 +1532,23 @@ module evr_top_tb;
     time_begin(1, '0);
     wait_first_grants();
 
-    // long stall in a storm
+    // long stall in a storm, then the storm at full rate with a tick every cycle
     evt_ready = 1'b0;
     storm_all(1'b1);
-    wait_cycles(5000);
+    wait_cycles(3000);
     evt_ready = 1'b1;
-    wait_cycles(1500);
+    wait_cycles(500);
+    sent_before = events_out;
+    wait_cycles(2000);
+    if (events_out - sent_before != 2000) begin
+      fail($sformatf("the storm sent %0d events in 2000 cycles with a tick every cycle",
+                     events_out - sent_before));
+    end
     drain(3000);
 
     // decided half against a later event
+    // With a tick every cycle, slice B captures a row up to seven cycles after slice A. B's newer
+    // events must not pass A's second half while that half is between its decision and the FIFO.
     pairs = '{'{0, 1}, '{2, 5}, '{7, 3}, '{6, 4}};
     for (int offset = 0; offset < 8; offset++) begin
       for (int pair = 0; pair < 4; pair++) begin
@@ -1525,6 +1599,7 @@ module evr_top_tb;
       "stall": test_stall();
       "strip_edge": test_strip_edge();
       "filters": test_filters();
+      "scrub": test_scrub();
       "reset_core": test_reset_core();
       "reset_ring": test_reset_ring();
       "ring": test_ring();

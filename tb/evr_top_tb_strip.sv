@@ -4,6 +4,7 @@ module evr_top_tb_strip #(
 ) (
   input  logic         clk,
   input  logic         checking,           // low while the slices are in core reset
+  input  logic         power_up,           // grant lines not yet reset, nothing to answer
   input  logic [63:0]  cycle,
   input  logic [31:0]  seed,
 
@@ -77,14 +78,17 @@ module evr_top_tb_strip #(
   logic [63:0] grant_cycle [$];
   logic [63:0] grant_due [$];
   logic [63:0] grant_last;
-  logic [63:0] request_low_since [64];
+  logic [63:0] request_fell [64];          // all ones while the request is high
+  logic        storm_last;
   logic [63:0] answer_last;
   logic [63:0] scramble_at;
 
   initial begin
     pending = '0;
     storm_select = '{default: '0};
-    request_low_since = '{default: '0};
+    request_fell = '{default: '0};
+    storm_last = 1'b0;
+    pending_rows = 0;
     grant_last = '0;
     answer_last = '0;
     scramble_at = '1;
@@ -111,13 +115,6 @@ module evr_top_tb_strip #(
     end
   end
 
-  always_comb begin
-    pending_rows = 0;
-    for (int row = 0; row < 512; row++) begin
-      pending_rows += int'(pending[row]);
-    end
-  end
-
   // DIE BEHAVIOUR
   // Everything changes at the falling edge, so the grant flops have settled and the strobe
   // lands between two rising edges.
@@ -139,26 +136,38 @@ module evr_top_tb_strip #(
 
     // posted rows
     if (post_valid) begin
+      pending_rows += int'(!pending[post_row]);
       pending[post_row] = 1'b1;
       stored[post_row] = stored[post_row] | post_data;
+      request_fell[post_row / 8] = '1;
     end
+    if (storm && !storm_last) begin
+      request_fell = '{default: '1};
+    end else if (!storm && storm_last) begin
+      for (int index = 0; index < 64; index++) begin
+        if (pending[8 * index +: 8] == '0) begin
+          request_fell[index] = cycle;
+        end
+      end
+    end
+    storm_last = storm;
 
     // grant toggles
-    toggled = row_grant ^ grant_last;
+    toggled = power_up ? '0 : row_grant ^ grant_last;
     grant_last = row_grant;
     if (checking && $countones(toggled) > 1) begin
       $display("ERROR: strip %0d: %0d grants toggled in one cycle at cycle %0d", STRIP,
                $countones(toggled), cycle);
       errors++;
     end
-    for (int index = 0; index < 64; index++) begin
+    for (int index = 0; index < 64 && toggled != '0; index++) begin
       if (toggled[index]) begin
         if (checking && grant_group.size() > 0) begin
           $display("ERROR: strip %0d: grant of group %0d at cycle %0d while group %0d waits", STRIP,
                    index, cycle, grant_group[0]);
           errors++;
         end
-        if (checking && request_low_since[index] != '1 && cycle > request_low_since[index] + 6) begin
+        if (checking && request_fell[index] != '1 && cycle > request_fell[index] + 6) begin
           $display("ERROR: strip %0d: grant of group %0d at cycle %0d with no request", STRIP, index,
                    cycle);
           errors++;
@@ -193,8 +202,12 @@ module evr_top_tb_strip #(
           data = '0;
         end
       end
+      pending_rows -= int'(pending[row]);
       pending[row] = 1'b0;
       stored[row] = '0;
+      if (!storm && pending[8 * group +: 8] == '0 && request_fell[group] == '1) begin
+        request_fell[group] = cycle;
+      end
       row_sel <= 3'(row % 8);
       row_data <= data;
       row_strobe <= !row_strobe;
@@ -210,15 +223,6 @@ module evr_top_tb_strip #(
     end
 
     outstanding = grant_group.size();
-
-    // request history
-    for (int index = 0; index < 64; index++) begin
-      if (storm || (|pending[8 * index +: 8])) begin
-        request_low_since[index] = '1;
-      end else if (request_low_since[index] == '1) begin
-        request_low_since[index] = cycle;
-      end
-    end
   end
 
 endmodule
