@@ -184,9 +184,10 @@ module evr_pixel_die (
   endfunction
 
   // GRANT WATCH
+  // The grant flops hold no defined value until the power-on reset has acted at edge 2.
   always @(row_grant) begin
     logic [63:0] changed;
-    changed = ignore_grants ? '0 : row_grant ^ grant_seen;
+    changed = (ignore_grants || edge_index < 2) ? '0 : row_grant ^ grant_seen;
     grant_seen = row_grant;
     for (int group = 0; group < ROW_GROUPS; group++) begin
       if (changed[group]) begin

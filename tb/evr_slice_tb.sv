@@ -1401,10 +1401,10 @@ module evr_slice_tb;
       longint origin;
       longint silent_from;
       int shift;
-      tick_cycles = 3;
-      watchdog_cycles = 260000;
-      shift = 9;
-      registers = registers_of(16'h0003, 16'h009E, 16'd1000, 16'h0200);
+      tick_cycles = 2;
+      watchdog_cycles = 180000;
+      shift = 10;
+      registers = registers_of(16'h0003, 16'h00AE, 16'd1000, 16'h0200);
       start_up(registers);
       wait_quiet();
 
@@ -1427,6 +1427,9 @@ module evr_slice_tb;
       push_pixel_row(4 * SILENT_TILE_ROW + 2, pixel(22, 1, 0));
       push_pixel_row(4 * SILENT_TILE_ROW + 3, pixel(23, 0, 1));
       run_traffic(200);
+      while (silent_results.size() < 2) begin
+        cycles(16);
+      end
       silent_from = time_abs;
 
       // probe at period 14
@@ -1438,9 +1441,9 @@ module evr_slice_tb;
       probe_at(origin + 31, shift);
 
       // a write of 15 stores 14, so nothing changes
-      registers.refractory = 16'h009F;
+      registers.refractory = 16'h00AF;
       ring_write(REG_REFRACTORY, registers.refractory);
-      expect_register(REG_REFRACTORY, 16'h009E);
+      expect_register(REG_REFRACTORY, 16'h00AE);
       probe_at(origin + 44, shift);
       probe_at(origin + 48, shift);
 
