@@ -61,3 +61,13 @@ endef
 # TARGETS NAMED AFTER THE CHECKER
 eqcheck-slice: equivalence-slice
 .PHONY: eqcheck-slice
+
+# FOUR-STATE SIMULATION
+# $(call simulate_gates,TOP,FILES,DEFINES,PLUSARGS,LOG) runs a bench on RTL or on a netlist with
+# the kit's cell models, whose specify blocks are left out, and fails on any $error.
+SIMULATOR = poppy
+SIMULATION_THREADS = 4
+define simulate_gates
+	$(SIMULATOR) sim --top $(1) -nospecify --threads $(SIMULATION_THREADS) --seed 1 \
+	  $(addprefix -D,$(3)) $(2) $(4) > $(5) 2>&1
+endef
