@@ -1,0 +1,217 @@
+# OWN CHECKS
+# What sign-off doesn't measure, on the final files of both levels. The targets read what is
+# there and build nothing of the flow, so a missing file fails its check.
+CHECKS_BUILD = build/own-checks
+CHECK_THREADS = 4
+SLICE_FINAL ?= build/flow/evr_slice
+TOP_FINAL ?= build/flow/evr_top
+PLATFORM_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+
+CHECKS = check-floorplan-final check-top-pins check-slvt check-flat-timing check-flat-clock check-ir-total \
+  check-scan-flush check-reset-x
+CHECK_FAILURES = check-floorplan-final-fail check-top-pins-fail check-slvt-fail check-flat-timing-fail check-flat-clock-fail \
+  check-ir-total-fail check-scan-flush-fail check-reset-x-fail
+
+.PHONY: own-checks own-checks-fail $(CHECKS) $(CHECK_FAILURES) check-parasitics check-floorplan-slice \
+  check-floorplan-top
+
+# Every check runs, and the target fails if any of them did.
+own-checks:
+	$(MAKE) -k $(CHECKS)
+
+own-checks-fail:
+	$(MAKE) -k $(CHECK_FAILURES)
+
+# $(call run_check,SCRIPT,LOG,ENVIRONMENT) runs a script in place and route, and passes on a
+# clean exit with PASS as the verdict of its last line.
+define run_check
+@mkdir -p $(dir $(2))
+@env $(3) $(PNR) -exit -no_init -threads $(CHECK_THREADS) $(1) > $(2) 2>&1; status=$$?; \
+  grep -E "^(PASS|FAIL)|^Error|^flat clock:" $(2); \
+  if [ $$status -ne 0 ] || [ "$$(grep -E '^(PASS|FAIL)' $(2) | tail -1 | cut -d' ' -f1)" != "PASS:" ]; then \
+    echo "$(1): failed, see $(2)"; exit 1; fi
+endef
+
+# $(call expect_failure,TARGET AND SETTINGS,LOG,PATTERN) passes when the target fails and its
+# log holds a line that matches the pattern.
+define expect_failure
+@mkdir -p $(dir $(2))
+@if $(MAKE) --no-print-directory $(1) > $(2) 2>&1; then \
+  echo "$(firstword $(1)) passed a bad input, see $(2)"; exit 1; \
+elif grep -E "$(3)" $(2); then \
+  echo "$(firstword $(1)) rejected its bad input"; \
+else tail -20 $(2); echo "$(firstword $(1)) failed without its verdict, see $(2)"; exit 1; fi
+endef
+
+# FLOORPLAN RULES ON THE FINAL LAYOUTS
+# The placement's rule check, read again on the routed layouts: utilization, SRAM channel and
+# halo, channels between slices, pin sides and order, layers and chains.
+FINAL_PIN_ORDER ?= flow/evr_slice_pins.txt
+
+check-floorplan-final: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice:
+	$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/evr_slice/floorplan.log,\
+		LEVEL=evr_slice DEF=$(SLICE_FINAL)/6_final.def PIN_ORDER=$(FINAL_PIN_ORDER))
+
+check-floorplan-top:
+	$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/evr_top/floorplan.log,\
+		LEVEL=evr_top DEF=$(TOP_FINAL)/6_final.def SLICE_LEF=$(SLICE_FINAL)/evr_slice.lef)
+
+check-floorplan-final-fail:
+	$(call expect_failure,check-floorplan-slice FINAL_PIN_ORDER=tests/cases/evr_slice_pins_swapped.txt,\
+		$(CHECKS_BUILD)/bad/floorplan.log,^FAIL pin_order)
+
+# ROW PINS OF THE TOP
+# Each slice's row pins on the die's top edge, over the slice and in the slice's own order.
+check-top-pins:
+	$(call run_check,scripts/top_pin_order.tcl,$(CHECKS_BUILD)/evr_top/pin_order.log,\
+		DEF=$(TOP_FINAL)/6_final.def SLICE_LEF=$(SLICE_FINAL)/evr_slice.lef PIN_ORDER=$(FINAL_PIN_ORDER))
+
+check-top-pins-fail:
+	$(call expect_failure,check-top-pins FINAL_PIN_ORDER=tests/cases/evr_slice_pins_swapped.txt,\
+		$(CHECKS_BUILD)/bad/pin_order.log,^FAIL top_pin_order)
+
+# SLVT SHARE
+SLVT_SLICE_DEF ?= $(SLICE_FINAL)/6_final.def
+
+check-slvt:
+	$(call run_check,scripts/slvt_share.tcl,$(CHECKS_BUILD)/slvt.log,\
+		SLICE_LEF=$(SLICE_FINAL)/evr_slice.lef SLICE_DEF=$(SLVT_SLICE_DEF) TOP_DEF=$(TOP_FINAL)/6_final.def)
+
+# A copy of the slice with every RVT cell turned SLVT.
+check-slvt-fail:
+	@mkdir -p $(CHECKS_BUILD)/bad
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(SLICE_FINAL)/6_final.def > $(CHECKS_BUILD)/bad/slice_slvt.def
+	$(call expect_failure,check-slvt SLVT_SLICE_DEF=$(CHECKS_BUILD)/bad/slice_slvt.def,\
+		$(CHECKS_BUILD)/bad/slvt.log,^FAIL slvt_evr_slice)
+
+# FLAT PARASITICS
+# Each level is extracted from its own final layout, and the flat session reads the slice's
+# extraction under every slice instance.
+check-parasitics:
+	@mkdir -p $(CHECKS_BUILD)/evr_slice $(CHECKS_BUILD)/evr_top
+	@rm -f $(CHECKS_BUILD)/evr_slice/final.spef $(CHECKS_BUILD)/evr_top/final.spef
+	@DEF=$(SLICE_FINAL)/6_final.def SPEF=$(CHECKS_BUILD)/evr_slice/final.spef \
+	  $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/flat_parasitics.tcl > $(CHECKS_BUILD)/evr_slice/parasitics.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/evr_slice/parasitics.log; exit 1; }
+	@DEF=$(TOP_FINAL)/6_final.def SLICE_LEF=$(SLICE_FINAL)/evr_slice.lef SPEF=$(CHECKS_BUILD)/evr_top/final.spef \
+	  $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/flat_parasitics.tcl > $(CHECKS_BUILD)/evr_top/parasitics.log 2>&1 \
+	  || { tail -20 $(CHECKS_BUILD)/evr_top/parasitics.log; exit 1; }
+	@grep -h "^parasitics:" $(CHECKS_BUILD)/evr_slice/parasitics.log $(CHECKS_BUILD)/evr_top/parasitics.log
+
+# FLAT TIMING
+FLAT_SDC ?= constraints/evr_top.sdc
+FLAT_TOP_SPEF ?= $(CHECKS_BUILD)/evr_top/final.spef
+FLAT_ENVIRONMENT = SLICE_NETLIST=$(SLICE_FINAL)/6_final.v TOP_NETLIST=$(TOP_FINAL)/6_final.v \
+  SLICE_SPEF=$(CHECKS_BUILD)/evr_slice/final.spef TOP_SPEF=$(FLAT_TOP_SPEF)
+
+check-flat-timing: check-parasitics
+	$(call run_check,scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat_timing_func.log,\
+		$(FLAT_ENVIRONMENT) SDC=$(FLAT_SDC) SIGNOFF_MODE=func)
+	$(call run_check,scripts/flat_timing.tcl,$(CHECKS_BUILD)/flat_timing_shift.log,\
+		$(FLAT_ENVIRONMENT) SDC=$(FLAT_SDC) SIGNOFF_MODE=shift)
+
+check-flat-timing-fail:
+	$(call expect_failure,check-flat-timing FLAT_SDC=tests/cases/flat_hold_uncertainty.sdc,\
+		$(CHECKS_BUILD)/bad/flat_timing.log,^FAIL hold_top_to_slice)
+
+# FLAT CLOCK TREE
+check-flat-clock: check-parasitics
+	$(call run_check,scripts/flat_clock.tcl,$(CHECKS_BUILD)/flat_clock_slow.log,\
+		$(FLAT_ENVIRONMENT) SDC=constraints/evr_top.sdc SIGNOFF_MODE=func CORNERS=slow)
+	$(call run_check,scripts/flat_clock.tcl,$(CHECKS_BUILD)/flat_clock_fast.log,\
+		$(FLAT_ENVIRONMENT) SDC=constraints/evr_top.sdc SIGNOFF_MODE=func CORNERS=fast)
+
+# A copy of the top's extraction with ten times the capacitance, which slows the trunk and the
+# top's own taps against the slices.
+check-flat-clock-fail: check-parasitics
+	@mkdir -p $(CHECKS_BUILD)/bad
+	perl -pe 'if (/^\*CAP/) { $$cap = 1 } elsif (/^\*/) { $$cap = 0 } s/(\S+)$$/$$1 * 10/e if $$cap && /^\d+ /' \
+	  $(CHECKS_BUILD)/evr_top/final.spef > $(CHECKS_BUILD)/bad/top_heavy.spef
+	$(call expect_failure,check-flat-clock FLAT_TOP_SPEF=$(CHECKS_BUILD)/bad/top_heavy.spef,\
+		$(CHECKS_BUILD)/bad/flat_clock.log,^FAIL (insertion|skew)_clk)
+
+# STATIC DROP OF BOTH LEVELS
+# The slice's share and the top's add up on each rail. Both figures come from the sign-off
+# reports, which must be of the final layouts.
+SLICE_REPORT ?= build/signoff/evr_slice/report.json
+TOP_REPORT ?= build/signoff/evr_top/report.json
+
+check-ir-total:
+	python3 scripts/ir_total.py $(SLICE_REPORT) $(SLICE_FINAL)/6_final.def $(TOP_REPORT) $(TOP_FINAL)/6_final.def
+
+check-ir-total-fail:
+	$(call expect_failure,check-ir-total SLICE_REPORT=tests/cases/ir_total/slice_report.json \
+		TOP_REPORT=tests/cases/ir_total/top_report.json SLICE_FINAL=tests/cases/ir_total TOP_FINAL=tests/cases/ir_total,\
+		$(CHECKS_BUILD)/bad/ir_total.log,^FAIL ir_VDD)
+
+# CELL MODELS
+# The kit models RVT cells alone. LVT and SLVT cells behave alike and get the same models under
+# their own names. Flop outputs change 10 ps after the clock, so that a tree of zero-delay buffers
+# can't let a flop take its neighbour's new value.
+CELL_MODELS = $(CHECKS_BUILD)/cells/asap7_cells.v
+SRAM_MODELS = models/fakeram_256x64.sv models/fakeram7_128x64.sv
+
+$(CELL_MODELS): $(wildcard $(PLATFORM_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(PLATFORM_MODELS)/empty.v
+	@mkdir -p $(@D)
+	for flavor in R L SL; do \
+	  sed -e "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavor/g" \
+	    -e 's/^\(\s*\)buf (\(QN\?\), \(int_fwire_IQN\?\));/\1buf #0.01 (\2, \3);/' $^; \
+	done > $@.new
+	mv $@.new $@
+
+# $(call run_bench,TOP,FILES,DEFINES,PLUSARGS,LOG,VERDICT) runs a bench in four states and passes on
+# a clean exit with the bench's verdict line.
+define run_bench
+@mkdir -p $(dir $(5))
+@$(call simulate_gates,$(1),$(2),$(3),$(4),$(5)); status=$$?; \
+  grep -E "^(PASS|FAIL)|$(6)" $(5); \
+  if [ $$status -ne 0 ] || ! grep -q "^$(6) PASS$$" $(5); then \
+    tail -5 $(5); echo "$(1): failed, see $(5)"; exit 1; fi
+endef
+
+# SCAN FLUSH
+# Every scan flop of a level counts, so that the chains must hold them all. At the top that is
+# its own and eight slices' worth.
+SCAN_SLICE_NETLIST ?= $(SLICE_FINAL)/6_final.v
+scan_flops = $$(grep -cE '^\s*SDF\w+_ASAP7_75t_\w+ ' $(1))
+
+check-scan-flush: $(CELL_MODELS)
+	$(call run_bench,evr_scan_flush_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_SLICE_NETLIST) tb/evr_scan_flush_tb.sv,,\
+		+scan_flops=$(call scan_flops,$(SCAN_SLICE_NETLIST)),$(CHECKS_BUILD)/evr_slice/scan_flush.log,SCAN FLUSH)
+	$(call run_bench,evr_scan_flush_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SLICE_FINAL)/6_final.v $(TOP_FINAL)/6_final.v \
+		tb/evr_scan_flush_tb.sv,TOP_LEVEL,\
+		+scan_flops=$$(( $(call scan_flops,$(TOP_FINAL)/6_final.v) + 8 * $(call scan_flops,$(SLICE_FINAL)/6_final.v) )),\
+		$(CHECKS_BUILD)/evr_top/scan_flush.log,SCAN FLUSH)
+
+# A copy of the slice in which the first scan flop takes a constant for its scan input.
+check-scan-flush-fail: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)/bad
+	perl -pe '$$done = 1 if !$$done && s/\.SI\([^)]*\)/.SI(1'"'"'b0)/' $(SLICE_FINAL)/6_final.v > $(CHECKS_BUILD)/bad/slice_broken_chain.v
+	@! cmp -s $(SLICE_FINAL)/6_final.v $(CHECKS_BUILD)/bad/slice_broken_chain.v || { echo "no scan input to break"; exit 1; }
+	$(call expect_failure,check-scan-flush SCAN_SLICE_NETLIST=$(CHECKS_BUILD)/bad/slice_broken_chain.v,\
+		$(CHECKS_BUILD)/bad/scan_flush.log,^FAIL chain)
+
+# FOUR-STATE RESET
+# No ring write: the settings come from the ring nodes' own resend after the core reset.
+RESET_SLICE_RTL ?= $(SLICE_RTL)
+
+check-reset-x: $(CELL_MODELS)
+	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RESET_SLICE_RTL) tb/evr_reset_x_tb.sv,,,\
+		$(CHECKS_BUILD)/evr_slice/reset_x_rtl.log,RESET X)
+	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) tb/evr_reset_x_tb.sv,TOP_LEVEL,,\
+		$(CHECKS_BUILD)/evr_top/reset_x_rtl.log,RESET X)
+	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SLICE_FINAL)/6_final.v tb/evr_reset_x_tb.sv,,,\
+		$(CHECKS_BUILD)/evr_slice/reset_x.log,RESET X)
+	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SLICE_FINAL)/6_final.v $(TOP_FINAL)/6_final.v \
+		tb/evr_reset_x_tb.sv,TOP_LEVEL,,$(CHECKS_BUILD)/evr_top/reset_x.log,RESET X)
+
+# A copy of the slice's row arbiter whose grant lines are left out of the reset.
+check-reset-x-fail: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)/bad
+	perl -0pe 's/\n\s*grant_state <= .0;//' rtl/slice/evr_row_arbiter.sv > $(CHECKS_BUILD)/bad/evr_row_arbiter.sv
+	@! cmp -s rtl/slice/evr_row_arbiter.sv $(CHECKS_BUILD)/bad/evr_row_arbiter.sv || { echo "no grant reset to remove"; exit 1; }
+	$(call expect_failure,check-reset-x \
+		RESET_SLICE_RTL="$(filter-out rtl/slice/evr_row_arbiter.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_row_arbiter.sv",\
+		$(CHECKS_BUILD)/bad/reset_x.log,^FAIL controls)
