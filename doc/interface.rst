@@ -681,7 +681,11 @@ Test mode
 With ``test_mode`` high the reset synchronizers are bypassed and every
 ``row_grant`` output is held low. ``scan_en`` is the test enable of every clock
 gate. Test mode is not part of functional operation. ``test_mode`` changes only
-while the clocks are stopped. Functional operation after it starts with a core
+while the clocks are stopped, and they stay stopped for at least one shift period
+(10 ns) after it changes. In test the core clock runs at the shift period
+(100 MHz) for shift and capture alike, and ``scan_en`` changes only then. In
+functional operation ``scan_en`` is low. The layout constraints rely on both rules
+to bound the scan ports by the shift period. Functional operation after it starts with a core
 reset that is taken at a clock edge before ``test_mode`` falls, so that every
 ``row_grant`` line is 0 when ``test_mode`` releases it.
 
