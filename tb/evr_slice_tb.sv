@@ -130,6 +130,8 @@ module evr_slice_tb;
   expected_t        expected [$];
   bit               probe_results [$];   // decisions on the scrub run's probe rows
   bit               silent_results [$];
+  int               late_silent_rows = 0;   // the other silent tile rows, probed after the silence
+  int               late_silent_kept = 0;
   longint           busy_until = 0;
   longint           idle_since = 0;
   longint           last_transfer_edge = -1;
@@ -179,7 +181,7 @@ module evr_slice_tb;
   // Kept in a class so that each procedure is compiled once and not copied into every caller.
   class slice_bench;
 
-    localparam int PROBE_ROW = 200;      // pair 0, which the scrub run's storm never uses
+    localparam int PROBE_ROW = 192;      // pair 0, which the scrub run's storm never uses
     localparam int PROBE_COLUMN = 37;
     localparam int SILENT_TILE_ROW = 25;
 
@@ -196,6 +198,12 @@ module evr_slice_tb;
         $display("BENCH FAIL");
         $finish;
       end
+    endfunction
+
+    // The scrub run leaves silent every tile row with an odd count of ones, so each group keeps
+    // one of its two tile rows busy and every silent tile row differs from busy ones in one bit.
+    function bit silent_tile_row(int tile_row);
+      return ^7'(tile_row);
     endfunction
 
     function bit core_in_reset(longint at_edge);
@@ -291,6 +299,9 @@ module evr_slice_tb;
       if (row / 4 == SILENT_TILE_ROW) begin
         silent_results.push_back(made != 2'b00);
         note($sformatf("row %0d of the silent tile row at ts %0d", row, ts));
+      end else if (row % 4 == 0 && silent_tile_row(row / 4) && data != '0) begin
+        late_silent_rows++;
+        late_silent_kept += int'(made != 2'b00);
       end
 
       write_edge = c0 + LATENCY_FIRST_HALF;
@@ -652,6 +663,28 @@ module evr_slice_tb;
       expect_register(REG_SCRUB_INTERVAL, SLICE_REGISTERS_RESET.scrub_interval);
     endtask
 
+    // Ends a core reset so that the first active edge falls about half a ring cycle before the
+    // edge that samples the packet's last byte.
+    task write_at_release(logic [6:0] address, logic [15:0] data);
+      longint first_edge;
+      logic [31:0] packet;
+      int waited;
+      packet = ring_packet(8'd0, 1'b1, address, data);
+      ring_drive({32'd0, packet}, 4, first_edge);
+      shadow = slice_register_write(shadow, address, data);
+      core_reset_end();
+      waited = 0;
+      while (ring_frames.size() == 0 && waited < 20) begin
+        ring_cycles(1);
+        waited++;
+      end
+      if (ring_frames.size() == 0 || ring_frames[0].bytes[31:0] !== ring_packet(8'hFF, 1'b1, address, data)) begin
+        fail($sformatf("no reply to the write of %h at the end of a core reset", data));
+      end
+      ring_frames.delete();
+      note($sformatf("write of %h sampled at ring edge %0d, first active edge %0d", data, first_edge + 3, core_active_edge));
+    endtask
+
     task write_all(slice_registers_t registers);
       note($sformatf("configuration %h", registers));
       ring_write(REG_CONTROL, registers.control);
@@ -932,7 +965,9 @@ module evr_slice_tb;
       watchdog_cycles = 60000;
       start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'h0200));
 
-      // a stalled port takes exactly FIFO_DEPTH / 2 rows of two surviving halves
+      // A stalled port takes exactly FIFO_DEPTH / 2 rows of two surviving halves. The last one is
+      // granted with FIFO_DEPTH - 3 events stored, and no grant may follow while its second half
+      // waits in the decision register (model variant RESERVE_DECISION).
       ready_level = 1'b0;
       die.answer_cycles = 0;
       die.answer_spread = 2;
@@ -1237,6 +1272,25 @@ module evr_slice_tb;
       end
       check_status();
 
+      // A write that lands just after the first load that follows a core reset must be sent
+      // again once that crossing is over. Lone pixels in idle tiles show the new CONTROL.
+      core_reset_begin();
+      ring_write(REG_CONTROL, 16'h0003);
+      cycles(20);
+      write_at_release(REG_CONTROL, 16'h0000);
+      wait_state_ready();
+      wait_quiet();
+      for (int i = 0; i < 16; i++) begin
+        push_pixel_row(8 * i + 3, pixel(4 * i + 2, 1, 0));
+      end
+      run_traffic(200);
+      quiesce();
+      if (model.events_written != 16) begin
+        fail($sformatf("%0d lone pixels kept by the model after the write at the reset's end, expected 16",
+                       model.events_written));
+      end
+      check_status();
+
       // ring reset keeps the counters
       ring_reset_begin();
       ring_cycles(3);
@@ -1345,6 +1399,31 @@ module evr_slice_tb;
       window_round(16'h03FF);
       window_round(16'h0FFF);
       $display("window: %0d activity fails of %0d rows", model.activity_fails, rows_captured);
+      floor_round();
+    endtask
+
+    // Watermark floor over the filter pipeline (model variants FLOOR_HOLDS_PIPELINE and
+    // FLOOR_HOLDS_DECISION). With a tick every cycle, a row whose first half is dropped leaves its
+    // second half alone in the slot and then in the decision register, and the port check holds
+    // sev_wm to its ts. A primer row in the same tile row keeps that half.
+    task floor_round();
+      longint events_before;
+      longint dropped_before;
+      quiesce();
+      events_before = model.events_written;
+      dropped_before = model.half_rows_dropped;
+      die.set_hold(1'b0);
+      for (int group = 0; group < 8; group++) begin
+        die.push_row(8 * group, 3'd5, pixel(49, 1, 0));
+        die.push_row(8 * group, 3'd6, pixel(9, 0, 1) | pixel(50, 1, 0));
+        die.push_row(8 * group, 3'd7, pixel(10, 1, 0) | pixel(53, 0, 1));
+      end
+      quiesce();
+      if (model.events_written - events_before != 24 || model.half_rows_dropped - dropped_before != 16) begin
+        fail($sformatf("floor rows made %0d events and dropped %0d halves, expected 24 and 16",
+                       model.events_written - events_before, model.half_rows_dropped - dropped_before));
+      end
+      check_status();
     endtask
 
     // Test mode holds every grant low and takes the resets straight from the pins. The pixel die
@@ -1408,14 +1487,12 @@ module evr_slice_tb;
       start_up(registers);
       wait_quiet();
 
-      // Storm rows avoid pair 0 and keep tile 9 active. Each group keeps to one of its two tile
-      // rows, so half of the tile rows are never visited and the activity scrubber has to steal
-      // slots for them. The silent tile row is one of those.
+      // Storm rows avoid pair 0 and keep tile 9 active. Half of the tile rows are never visited,
+      // and the activity scrubber has to steal slots for them. A visited flag set by a busy tile
+      // row in place of its own leaves one of them unscrubbed.
       die.generated_rows = '0;
       for (int row = 0; row < ARRAY_ROWS; row++) begin
-        int tile_row;
-        tile_row = row / 4;
-        die.generated_rows[row] = (row % 4 != 0) && (tile_row % 2 == ((tile_row / 2 == SILENT_TILE_ROW / 2 || tile_row / 2 == PROBE_ROW / 8) ? 0 : 1));
+        die.generated_rows[row] = (row % 4 != 0) && !silent_tile_row(row / 4);
       end
       die.forced_bits = pixel(PROBE_COLUMN, 1, 0);
       die.density = 8;
@@ -1423,11 +1500,16 @@ module evr_slice_tb;
       die.answer_spread = 0;
       die.generate_rows = 1'b1;
 
-      // the silent tile row gets its last input here
+      // every silent tile row gets its last input here
+      for (int tile_row = 0; tile_row < TILE_ROWS; tile_row++) begin
+        if (silent_tile_row(tile_row) && tile_row != SILENT_TILE_ROW) begin
+          push_pixel_row(4 * tile_row + 2, pixel(4 * (tile_row % 16) + 1, 0, 1));
+        end
+      end
       push_pixel_row(4 * SILENT_TILE_ROW + 2, pixel(22, 1, 0));
       push_pixel_row(4 * SILENT_TILE_ROW + 3, pixel(23, 0, 1));
       run_traffic(200);
-      while (silent_results.size() < 2) begin
+      while (silent_results.size() < 2 || die.pending_rows() != 0) begin
         cycles(16);
       end
       silent_from = time_abs;
@@ -1453,7 +1535,15 @@ module evr_slice_tb;
       end
       push_pixel_row(4 * SILENT_TILE_ROW, pixel(20, 1, 0));
       push_pixel_row(4 * SILENT_TILE_ROW + 1, pixel(21, 1, 0));
+      for (int tile_row = 0; tile_row < TILE_ROWS; tile_row++) begin
+        if (silent_tile_row(tile_row) && tile_row != SILENT_TILE_ROW) begin
+          push_pixel_row(4 * tile_row, pixel(4 * (tile_row % 16) + 2, 1, 0));
+        end
+      end
       cycles(400);
+      while (die.pending_rows() != 0) begin
+        cycles(16);
+      end
       die.generate_rows = 1'b0;
       quiesce();
       check_status();
@@ -1464,6 +1554,10 @@ module evr_slice_tb;
       end
       if (decisions(silent_results) != "0101") begin
         fail($sformatf("silent tile row decisions %s, expected 0101", decisions(silent_results)));
+      end
+      if (late_silent_rows != TILE_ROWS / 2 - 1 || late_silent_kept != 0) begin
+        fail($sformatf("%0d of %0d other silent tile rows kept a pixel after the silence, expected 0 of %0d",
+                       late_silent_kept, late_silent_rows, TILE_ROWS / 2 - 1));
       end
     endtask
 

@@ -270,6 +270,8 @@ module evr_top_tb;
   logic [2:0]  departed_slice [$];
   logic [15:0] last_ts;
   bit          last_ts_valid;
+  logic [63:0] captured_at [int];        // key slice * 1024 + row * 2 + half, since the last core reset
+  logic [63:0] departed_at [int];
 
   int          events_out;               // since the last core reset
   int          events_out_total;
@@ -295,6 +297,7 @@ module evr_top_tb;
                        made[half], slice, row, half, scenario_pass[key]));
       end
       if (made[half]) begin
+        captured_at[key] = capture;
         entry.capture = capture;
         entry.epoch = (epoch_now < 0) ? 8'hff : 8'(epoch_now);
         entry.row = row;
@@ -376,6 +379,7 @@ module evr_top_tb;
         break;
       end
     end
+    departed_at[int'(slice) * 1024 + int'(row) * 2 + int'(half)] = cycle;
     departed_cycle.push_back(cycle);
     departed_ts.push_back(ts);
     departed_slice.push_back(slice);
@@ -386,6 +390,32 @@ module evr_top_tb;
     end
     events_out++;
     events_out_total++;
+  endfunction
+
+  // DIRECTED ORDER CHECKS
+  function automatic int event_key(input int slice, input int row, input int half);
+    return slice * 1024 + row * 2 + half;
+  endfunction
+
+  function automatic void expect_first(input int first, input int second, input string name);
+    if (!departed_at.exists(first) || !departed_at.exists(second)) begin
+      fail($sformatf("%s: event %0d or %0d never left", name, first, second));
+    end else if (departed_at[first] >= departed_at[second]) begin
+      fail($sformatf("%s: slice %0d row %0d half %0d left at cycle %0d, not before slice %0d row %0d half %0d at cycle %0d",
+                     name, first / 1024, (first % 1024) / 2, first % 2, departed_at[first],
+                     second / 1024, (second % 1024) / 2, second % 2, departed_at[second]));
+    end
+  endfunction
+
+  function automatic void expect_within(input int key, input logic [63:0] from, input int cycles,
+                                        input string name);
+    if (!departed_at.exists(key)) begin
+      fail($sformatf("%s: slice %0d row %0d half %0d never left", name, key / 1024, (key % 1024) / 2,
+                     key % 2));
+    end else if (departed_at[key] > from + 64'(cycles)) begin
+      fail($sformatf("%s: slice %0d row %0d half %0d left %0d cycles after cycle %0d, more than %0d",
+                     name, key / 1024, (key % 1024) / 2, key % 2, departed_at[key] - from, from, cycles));
+    end
   endfunction
 
   // MONITOR
@@ -479,6 +509,8 @@ module evr_top_tb;
       departed_cycle.delete();
       departed_ts.delete();
       departed_slice.delete();
+      captured_at.delete();
+      departed_at.delete();
       last_ts_valid = 1'b0;
       events_out = 0;
       hold_valid = 1'b0;
@@ -1062,9 +1094,51 @@ module evr_top_tb;
 
     // across the wrap of time_now
     wait_cycles(int'(16'(16'hf800 - time_estimate(cycle))));
-    random_traffic(3000);
+    random_traffic(1500);
+    held_across_wrap();
+    random_traffic(1500);
     drain(2000);
     check_events_out();
+  endtask
+
+  // Held events across the wrap (model variant COMPARE_AGES)
+  // With evt_ready low, slice 2 sends twelve events stamped just before time_now wraps, so the
+  // last ones wait in its leaf's input buffer and its output register while the count wraps.
+  // Newer events of slices 3 and 5 follow after the wrap. Once evt_ready rises, slice 2's events
+  // must leave first and promptly, with no node taking a stamp before the wrap as the newer one.
+  localparam int WRAP_RELEASE_CYCLES = 40;
+
+  task automatic held_across_wrap();
+    logic [63:0] release_cycle;
+    evt_ready = 1'b1;
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_delay[slice] = 0;
+    end
+    wait_cycles(200);
+    wait_handed(400);
+    departed_at.delete();
+    evt_ready = 1'b0;
+    for (int index = 0; index < 12; index++) begin
+      post_row(2, 96 + index, 128'h1 << (2 * index));
+    end
+    wait_handed(400);
+    if (16'(16'h0000 - time_estimate(cycle)) > 16'h0800) begin
+      fail($sformatf("the events held across the wrap were stamped at %0d, not just before the wrap",
+                     time_estimate(cycle)));
+    end
+    wait_cycles(int'(16'(16'h0040 - time_estimate(cycle))));
+    post_row(3, 300, random_row() | 128'h1 | (128'h1 << 64));
+    post_row(5, 301, random_row() | 128'h1 | (128'h1 << 64));
+    wait_handed(200);
+    wait_cycles(30);
+    release_cycle = cycle;
+    evt_ready = 1'b1;
+    wait_cycles(400);
+    for (int index = 0; index < 12; index++) begin
+      expect_first(event_key(2, 96 + index, 0), event_key(3, 300, 0), "held across the wrap");
+      expect_first(event_key(2, 96 + index, 0), event_key(5, 301, 0), "held across the wrap");
+      expect_within(event_key(2, 96 + index, 0), release_cycle, WRAP_RELEASE_CYCLES, "held across the wrap");
+    end
   endtask
 
   // STRIP EDGE
@@ -1107,6 +1181,9 @@ module evr_top_tb;
   endtask
 
   task automatic test_strip_edge();
+    int rows [8];
+    logic [127:0] pixels [8];
+
     start_up();
     time_begin(PRESCALE_RESET, active_edge());
     wait_first_grants();
@@ -1123,6 +1200,36 @@ module evr_top_tb;
     // neighbors inside a strip still count
     edge_step(32, 60, 1'b0, 3, 1'b0, 1'b1);
     edge_step(33, 56, 1'b1, 7, 1'b1, 1'b1);
+
+    // scrub slots given up for a row
+    // The rows of each pair in tile row 60 are captured four or five cycles apart, so the second
+    // capture often falls on the read edge of an activity scrub slot that starts as the first
+    // row's write-back ends. That slot is given up and must write nothing, so a later pixel next to
+    // every fourth tile of every other tile row still finds them idle.
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_delay[slice] = 1;
+    end
+    for (int pair = 0; pair < 24; pair++) begin
+      for (int second = 0; second < 2; second++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          rows[slice] = 240 + second;
+          pixels[slice] = {32'h1, 32'h1, 32'h1, 32'h1};
+        end
+        post_rows(8'hff, rows, pixels);
+      end
+      wait_handed(100);
+      wait_cycles(3);
+    end
+    for (int tile_row = 0; tile_row < 128; tile_row++) begin
+      if (tile_row != 60) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          rows[slice] = 4 * tile_row + 3;
+          pixels[slice] = {32'h4, 32'h4, 32'h4, 32'h4};
+        end
+        post_rows(8'hff, rows, pixels);
+      end
+    end
+    wait_handed(2000);
 
     drain(2000);
     for (int slice = 0; slice < 8; slice++) begin
@@ -1141,6 +1248,8 @@ module evr_top_tb;
     int length;
     int row;
     logic [127:0] data;
+    int rows [8];
+    logic [127:0] pixels [8];
 
     start_up();
     ring_write(TOP_NODE, REG_PRESCALE, 16'd4);
@@ -1198,6 +1307,30 @@ module evr_top_tb;
     end
     @(negedge clk);
     drain(4000);
+
+    // tiles a tick apart
+    // In every tile row one pixel is followed by another in the same tile, captured four cycles
+    // later on the only requesting group, so each tile's word is compared one tick old at both
+    // parities of ts.
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_delay[slice] = 0;
+    end
+    for (int tile_row = 0; tile_row < 128; tile_row++) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        rows[slice] = 4 * tile_row;
+        pixels[slice] = 128'h1 << (8 * (tile_row % 16));
+      end
+      post_rows(8'hff, rows, pixels);
+      for (int slice = 0; slice < 8; slice++) begin
+        rows[slice] = 4 * tile_row + 1;
+        pixels[slice] = 128'h1 << (8 * (tile_row % 16) + 3);
+      end
+      post_rows(8'hff, rows, pixels);
+      wait_handed(100);
+      wait_cycles(4);
+    end
+    drain(1000);
+
     for (int slice = 0; slice < 8; slice++) begin
       check_status(slice);
     end
@@ -1311,6 +1444,11 @@ module evr_top_tb;
     return 1'b1;
   endfunction
 
+  // From the capture edge: a half issued alone is written after 4 cycles, three levels and the
+  // port take 7, and the transfer 1.
+  localparam int LONE_EVENT_CYCLES = 12;
+  localparam int LONE_SLICES [4] = '{1, 2, 4, 7};
+
   task automatic test_reset_core();
     int waited;
 
@@ -1358,6 +1496,27 @@ module evr_top_tb;
     set_hold(8'hff, 1'b0);
     wait_first_grants();
     wait_cycles(1500);
+    drain(4000);
+
+    // lone events on an idle tree (model variants WATERMARK_EVERY_CYCLE, LONE_HEAD_ON_TIE)
+    // Every input that a lone event meets is idle, and its watermark holds the event's own ts.
+    // The event must not wait for the next tick, which is 850 cycles away at the default PRESCALE.
+    // The spacing of 300 cycles lets a tick fall near at most one of the four.
+    departed_at.delete();
+    wait_cycles(2000);
+    for (int index = 0; index < 4; index++) begin
+      post_row(LONE_SLICES[index], 200 + index, 128'h1 << (2 * (8 + index)));
+      wait_cycles(300);
+    end
+    for (int index = 0; index < 4; index++) begin
+      if (!captured_at.exists(event_key(LONE_SLICES[index], 200 + index, 0))) begin
+        fail($sformatf("lone event of slice %0d was not captured", LONE_SLICES[index]));
+      end else begin
+        expect_within(event_key(LONE_SLICES[index], 200 + index, 0),
+                      captured_at[event_key(LONE_SLICES[index], 200 + index, 0)], LONE_EVENT_CYCLES,
+                      "lone event on an idle tree");
+      end
+    end
 
     drain(4000);
     for (int slice = 0; slice < 8; slice++) begin
@@ -1523,6 +1682,8 @@ module evr_top_tb;
     int first;
     int second;
     int sent_before;
+    int index;
+    int short_misses;
 
     start_up();
     ring_write(TOP_NODE, REG_PRESCALE, 16'd1);
@@ -1544,12 +1705,32 @@ module evr_top_tb;
       fail($sformatf("the storm sent %0d events in 2000 cycles with a tick every cycle",
                      events_out - sent_before));
     end
+
+    // short stalls in the storm (model variant READY_FROM_NEXT_COUNT)
+    // evt_ready falls for one to three cycles at a time. Every buffer fills and empties at once,
+    // and the port must still send an event in every cycle with evt_ready high.
+    short_misses = 0;
+    for (int low = 1; low <= 3; low++) begin
+      for (int round = 0; round < 60; round++) begin
+        evt_ready = 1'b0;
+        wait_cycles(low);
+        evt_ready = 1'b1;
+        sent_before = events_out;
+        wait_cycles(2 + round % 5);
+        short_misses += 2 + round % 5 - (events_out - sent_before);
+      end
+    end
+    if (short_misses != 0) begin
+      fail($sformatf("%0d cycles with evt_ready high and no event between short stalls of a storm",
+                     short_misses));
+    end
     drain(3000);
 
-    // decided half against a later event
+    // decided half against a later event (model variants FLOOR_HOLDS_PIPELINE, FLOOR_HOLDS_DECISION)
     // With a tick every cycle, slice B captures a row up to seven cycles after slice A. B's newer
     // events must not pass A's second half while that half is between its decision and the FIFO.
     pairs = '{'{0, 1}, '{2, 5}, '{7, 3}, '{6, 4}};
+    departed_at.delete();
     for (int offset = 0; offset < 8; offset++) begin
       for (int pair = 0; pair < 4; pair++) begin
         first = pairs[pair][0];
@@ -1571,6 +1752,82 @@ module evr_top_tb;
         wait_cycles(40);
       end
     end
+    drain(2000);
+    for (int offset = 1; offset < 8; offset++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        expect_first(event_key(pairs[pair][0], 8 * offset + pair, 1),
+                     event_key(pairs[pair][1], 256 + 8 * offset + pair, 0), "second half against a later slice");
+      end
+    end
+
+    // The first half is dropped by the activity filter, so the second half is alone in the slot
+    // and then in the decision register. A primer row in the same tile row keeps that half.
+    for (int pair = 0; pair < 4; pair++) begin
+      ring_write(pairs[pair][0] + 1, REG_ACTIVITY_WINDOW, 16'd100);
+      ring_write(pairs[pair][0] + 1, REG_CONTROL, 16'h0002);
+    end
+    ring_flush();
+    departed_at.delete();
+    for (int offset = 1; offset < 8; offset++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        first = pairs[pair][0];
+        second = pairs[pair][1];
+        index = 4 * offset + pair;
+        post_row(first, 8 * index + 4, 128'h1 << 98);
+        wait_handed(200);
+        set_hold((8'h1 << first) | (8'h1 << second), 1'b1);
+        rows = '{default: 0};
+        pixels = '{default: '0};
+        rows[first] = 8 * index + 5;
+        rows[second] = 256 + 8 * index + 5;
+        pixels[first] = (128'h1 << 18) | (128'h1 << 100);
+        pixels[second] = random_row() | 128'h1 | (128'h1 << 64);
+        post_rows((8'h1 << first) | (8'h1 << second), rows, pixels);
+        wait_cycles(20);
+        @(posedge clk);
+        strip_hold[first] = 1'b0;
+        repeat (offset) @(posedge clk);
+        strip_hold[second] = 1'b0;
+        wait_handed(200);
+        wait_cycles(40);
+      end
+    end
+    drain(2000);
+    for (int offset = 1; offset < 8; offset++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        index = 4 * offset + pair;
+        expect_first(event_key(pairs[pair][0], 8 * index + 5, 1),
+                     event_key(pairs[pair][1], 256 + 8 * index + 5, 0), "second half after a dropped first half");
+      end
+    end
+    for (int pair = 0; pair < 4; pair++) begin
+      ring_write(pairs[pair][0] + 1, REG_CONTROL, 16'h0000);
+    end
+    ring_flush();
+
+    // held events against a newer one (model variants FLOOR_HOLDS_OUTPUT, BOUND_HOLDS_HEADS)
+    // With evt_ready low, slice 0 sends nine to twelve events. Eleven fill its path to the port,
+    // so the last ones wait in the leaf's input buffer or in the slice's output register. Slice 5,
+    // under the other level-two node, then sends a newer event.
+    for (int count = 9; count <= 12; count++) begin
+      departed_at.delete();
+      evt_ready = 1'b0;
+      for (int event_index = 0; event_index < count; event_index++) begin
+        post_row(0, 128 + 16 * (count - 9) + event_index, 128'h1 << (2 * event_index));
+      end
+      wait_handed(400);
+      wait_cycles(30);
+      post_row(5, 320 + count, random_row() | 128'h1 | (128'h1 << 64));
+      wait_handed(200);
+      wait_cycles(30);
+      evt_ready = 1'b1;
+      wait_cycles(100);
+      for (int event_index = 0; event_index < count; event_index++) begin
+        expect_first(event_key(0, 128 + 16 * (count - 9) + event_index, 0), event_key(5, 320 + count, 0),
+                     "held event against a newer slice");
+      end
+    end
+
     drain(2000);
     check_events_out();
   endtask
