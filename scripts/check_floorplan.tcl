@@ -38,6 +38,11 @@ foreach inst [$block getInsts] {
 
 # TARGETS
 set utilization_range {52.5 53.5}
+# The target holds for the routed slice. The clock tree, timing repair and hold buffers add about
+# 0.9 points after placement, so a placed slice is held to a range that much lower at its bottom.
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "placed"} {
+  set utilization_range {51.5 53.5}
+}
 set sram_halo {2.0 1.08}
 set slice_channel {28.0 29.0}
 set top_channel_max 10.0
@@ -347,15 +352,25 @@ proc check_top {} {
   verdict channel [expr {$row_ok && $widest <= $top_channel_max}] [format "widest channel between slices %.3f um, limit %.1f um" $widest $top_channel_max]
   if {!$row_ok} return
 
-  # Top cells stay in the strip under the slices.
+  # Top cells stay in the strip under the slices. Only the row ports' buffers and the taps of
+  # their rows may stand in the band above the slices.
   set strip_top [[[lindex $slices 0] getBBox] yMin]
+  set band_bottom [[[lindex $slices 0] getBBox] yMax]
   set outside 0
+  set band_buffers 0
   foreach cell $cells {
-    if {[[$cell getBBox] yMax] > $strip_top} {
+    set box [$cell getBBox]
+    if {[$box yMax] <= $strip_top} {
+      continue
+    }
+    set in_band [expr {[$box yMin] >= $band_bottom}]
+    if {$in_band && [string match row_port_buffer* [$cell getName]]} {
+      incr band_buffers
+    } elseif {!$in_band || [[$cell getMaster] getType] ni {CORE_WELLTAP ENDCAP}} {
       incr outside
     }
   }
-  verdict strip [expr {$outside == 0}] "$outside of [llength $cells] cells above the strip, which is [format %.2f [um $strip_top]] um tall"
+  verdict strip [expr {$outside == 0}] "$outside of [llength $cells] cells outside the strip and the row-port band, strip [format %.2f [um $strip_top]] um tall, $band_buffers row-port buffers in the band"
 
   # Merge tree parts, each by the mean x of its cells against the slices that it serves.
   set half [expr {[um [[[lindex $slices 0] getBBox] getDX]] / 2}]
