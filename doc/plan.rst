@@ -205,8 +205,8 @@ are on M5 with ``clk`` first.
 Clock
 -----
 
-``clk`` enters at the lower-left corner. A trunk on M6 (horizontal) with a
-double-width rule runs along the bottom strip to the die's center at x = 274 um,
+``clk`` enters at the lower-left corner. A trunk on M6 (horizontal) with twice the
+minimum spacing runs along the bottom strip to the die's center at x = 274 um,
 and a balanced binary tree fans out from there, with vertical drops on M7 and M5,
 to the eight slice clock pins at the middle of each slice's bottom edge. On the
 placed floorplan the tree splits at x of about 136 and 411 um, then 67, 205, 342
@@ -229,9 +229,29 @@ limit                                         595 ps     100 ps
 margin                                        75 ps      10 ps
 ============================================  =========  =========
 
-The stage figures are estimates for about 540 um of buffered trunk and for a
-slice's 32 + 296 = 328 um from its pin to the farthest corner. No clock tree has
-been built yet, so none of them is measured. The ring clock has its own small
+The trunk keeps the minimum width. M6 takes no width between 0.032 and 0.16 um, a
+0.064 um rule was written at the minimum width by the router, and a 0.16 um rule
+gained only 3 to 5 ps while the global route's estimate misjudged it by about
+50 ps (run record "Top clock tree and routing").
+
+The stage figures above were estimates for about 540 um of buffered trunk and for a
+slice's 32 + 296 = 328 um from its pin to the farthest corner. The built tree
+gives the following at SS and FF with extracted wires. The slices' registers are
+taken from the slice's timing view, so the whole-domain figures at the top are
+estimates. The flat check across both levels (run record "Own checks") measures
+453 ps and 49 ps at SS, and 306 ps and 38 ps at FF, for insertion and skew.
+
+===========================================  ===========  ===========  ==========
+figure (run record "Top clock tree and       SS           FF           budget
+routing")
+===========================================  ===========  ===========  ==========
+clock pin to slice pins and taps             259 to 286   160 to 179   300 ps
+spread over slice pins and taps              27           19           30 ps
+core domain insertion                        484          311          520 ps
+core domain skew                             55           56           90 ps
+===========================================  ===========  ===========  ==========
+
+The ring clock has its own small
 tree along the same path. Clock gates (``ICGx1_ASAP7_75t_R`` behind
 ``evr_clock_gate``) gate the FIFO entries, the capture register, the merge
 buffers and the configuration registers, with ``scan_en`` as their test enable.
