@@ -8,6 +8,7 @@ $(shell [ -d build ] || { rm -f build; mkdir build; })
 include tools/tools.mk
 -include flow/flow.mk
 -include formal/model.mk
+-include scripts/checks.mk
 
 # SOURCES
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
@@ -85,19 +86,32 @@ signoff:
 	$(MAKE) synth-slice synth-top slice-final top-final
 	signoff run signoff/evr_slice.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/evr_top.toml -j $(SIGNOFF_CORES)
+	$(MAKE) own-checks
 
 # CI
-# Mutants join a level's checks once its bench passes.
-SLICE_CI_CHECKS = lock,design,bench
-TOP_CI_CHECKS = lock,design,bench,mutants
+# Mutants join a level's checks once its bench passes, and coverage from the RTL freeze on.
+# Three jobs share the machine's 15 cores:
+# the top's checks, whose mutants take longest, the slice's checks, and the slice's flow with
+# its equivalence check and the early runs of both levels.
+SLICE_CI_CHECKS = lock,design,bench,mutants,coverage
+TOP_CI_CHECKS = lock,design,bench,mutants,coverage
+CI_TOP_CORES = 9
+CI_SLICE_CORES = 3
+CI_FLOW_CORES = 3
 
-ci-bench:
-	signoff run signoff/evr_slice.toml --only $(SLICE_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/evr_slice.ci
-	signoff run signoff/evr_top.toml --only $(TOP_CI_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/evr_top.ci
+ci-slice-checks:
+	signoff run signoff/evr_slice.toml --only $(SLICE_CI_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice.ci
 
-ci: ci-bench place-slice flow-check equivalence-slice early
+ci-top-checks:
+	signoff run signoff/evr_top.toml --only $(TOP_CI_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top.ci
+
+ci-flow: flow-check equivalence-slice
+	$(MAKE) early SIGNOFF_CORES=$(CI_FLOW_CORES)
+
+ci:
+	$(MAKE) -k -j 3 --output-sync=target ci-top-checks ci-slice-checks ci-flow
 
 FORCE:
 
 .PHONY: all synth-slice synth-top place-slice place-top equivalence-slice bench early early-slice \
-  early-top signoff ci-bench ci FORCE
+  early-top signoff ci-slice-checks ci-top-checks ci-flow ci FORCE

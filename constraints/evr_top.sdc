@@ -36,6 +36,13 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
+if {$mode eq "flow"} {
+  # The layout flow leaves both free, so that shift paths get hold repair. test_mode changes
+  # only while the clocks are stopped, for at least one shift period, so that period bounds its
+  # paths and it needs no hold check.
+  set_max_delay 10000 -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
+}
 
 # DRIVERS AND LOADS
 set data_inputs [get_ports {row_req[*] row_sel[*] row_data[*] row_strobe[*] evt_ready
@@ -96,10 +103,12 @@ set_output_delay {*}$ring_clock -min 0 [get_ports {ring_out_data[*] ring_out_fra
 
 # RESETS
 # Both resets assert without a clock and release through reset synchronizers at each level.
+# A slice's timing view counts the raw reset on to its farthest register, for which the slice
+# has its own bound of one core period, so the top's bound adds one period for its wires.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set resets [get_ports {rst_n ring_rst_n}]
-set_max_delay -ignore_clock_latency -from $resets 1176
+set_max_delay -ignore_clock_latency -from $resets 2352
 set_false_path -hold -from $resets
 
 # SCAN
@@ -113,3 +122,17 @@ set_input_delay {*}$ring_clock -max 200 [get_ports scan_ring_in]
 set_input_delay {*}$ring_clock -min 0 [get_ports scan_ring_in]
 set_output_delay {*}$ring_clock -max 200 [get_ports scan_ring_out]
 set_output_delay {*}$ring_clock -min 0 [get_ports scan_ring_out]
+
+# The chains carry data only in test, where the core clock runs at the 10 ns shift period for
+# capture too. Outside the shift mode that period bounds the chain ends, which keep their hold
+# checks, and in the flow, which leaves scan_en free, it bounds scan_en as well.
+if {$mode ne "shift"} {
+  # chain inputs at the shift period
+  set_max_delay 10000 -from [get_ports {scan_in[*]}]
+  # chain outputs at the shift period
+  set_max_delay 10000 -to [get_ports {scan_out[*]}]
+}
+if {$mode eq "flow"} {
+  # scan enable at the shift period
+  set_max_delay 10000 -from [get_ports scan_en]
+}
