@@ -2,6 +2,7 @@
 PNR ?= openroad
 OPENROAD ?= openroad
 FLOW_THREADS ?= 8
+STEP_THREADS ?= 4
 FLOW_BUILD ?= build/flow
 FLOW_VTS ?= R L SL
 SLICE_NETLIST ?= build/synth/evr_slice/evr_slice.v
@@ -12,6 +13,7 @@ TOP_SDC ?= constraints/evr_top.sdc
 SLICE_DIR := $(FLOW_BUILD)/evr_slice
 TOP_DIR := $(FLOW_BUILD)/evr_top
 FLOW_COMMON := flow/libraries.tcl flow/checks.tcl
+BACK_END_COMMON := flow/corners.tcl flow/checks.tcl
 
 export FLOW_HOME FLOW_VTS
 
@@ -23,15 +25,17 @@ define flow_sum
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# $(1) script, $(2) log, then the environment
+# $(1) script, $(2) log, then the environment, and the thread count if not the router's
 define flow_run
 @echo "flow: $(1)"
-@env $(3) $(PNR) -exit -no_init -threads $(FLOW_THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
-@grep -E "^(floorplan|pins|scan|macros|place|timing|utilization):" $(2) || true
+@env $(3) $(PNR) -exit -no_init -threads $(or $(4),$(FLOW_THREADS)) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+@grep -E "^(floorplan|pins|scan|macros|place|timing|utilization|clock|route|eco|fill|gds|views):" $(2) || true
 endef
 
 .PHONY: flow slice-floorplan slice-place slice-abstract slice-picture \
-	top-floorplan top-place top-picture flow-check flow-check-top flow-check-fail flow-clean FORCE
+	slice-cts slice-route slice-eco slice-final slice-views slice-routed-picture \
+	top-floorplan top-place top-picture top-cts top-route top-eco top-final top-routed-picture \
+	flow-check flow-check-top flow-check-fail flow-clean FORCE
 .DELETE_ON_ERROR:
 
 flow: slice-place top-place
@@ -69,6 +73,60 @@ $(SLICE_DIR)/evr_slice_placed.png: $(SLICE_DIR)/2_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ timeout 900 $(OPENROAD) -no_init -no_splash -gui flow/picture.tcl \
 		> $(SLICE_DIR)/picture.log 2>&1
 
+# SLICE BACK END
+slice-cts: $(SLICE_DIR)/3_cts.odb
+slice-route: $(SLICE_DIR)/5_route.odb
+slice-eco: $(SLICE_DIR)/5_eco.odb
+slice-final: $(SLICE_DIR)/6_final.gds slice-views
+slice-views: $(SLICE_DIR)/evr_slice.lef $(SLICE_DIR)/evr_slice_slow.lib $(SLICE_DIR)/evr_slice_typical.lib \
+	$(SLICE_DIR)/evr_slice_fast.lib $(SLICE_DIR)/evr_slice.spef
+slice-routed-picture: $(SLICE_DIR)/evr_slice_routed.png
+
+$(SLICE_DIR)/cts.sum: $(SLICE_DIR)/2_place.def $(SLICE_SDC) flow/slice_cts.tcl $(BACK_END_COMMON) FORCE
+	$(flow_sum)
+
+$(SLICE_DIR)/3_cts.odb $(SLICE_DIR)/3_cts.def &: $(SLICE_DIR)/cts.sum
+	$(call flow_run,flow/slice_cts.tcl,$(SLICE_DIR)/3_cts.log,\
+		SDC=$(SLICE_SDC) RESULTS=$(SLICE_DIR),$(STEP_THREADS))
+
+$(SLICE_DIR)/route.sum: $(SLICE_DIR)/3_cts.def $(SLICE_SDC) flow/slice_route.tcl $(BACK_END_COMMON) FORCE
+	$(flow_sum)
+
+$(SLICE_DIR)/4_groute.odb $(SLICE_DIR)/5_route.odb $(SLICE_DIR)/5_route.def &: $(SLICE_DIR)/route.sum
+	$(call flow_run,flow/slice_route.tcl,$(SLICE_DIR)/5_route.log,\
+		SDC=$(SLICE_SDC) RESULTS=$(SLICE_DIR))
+
+$(SLICE_DIR)/eco.sum: $(SLICE_DIR)/5_route.def $(SLICE_SDC) flow/slice_eco.tcl $(BACK_END_COMMON) FORCE
+	$(flow_sum)
+
+$(SLICE_DIR)/5_eco.odb $(SLICE_DIR)/5_eco.def &: $(SLICE_DIR)/eco.sum
+	$(call flow_run,flow/slice_eco.tcl,$(SLICE_DIR)/5_eco.log,\
+		SDC=$(SLICE_SDC) RESULTS=$(SLICE_DIR))
+
+$(SLICE_DIR)/finish.sum: $(SLICE_DIR)/5_eco.def flow/slice_finish.tcl flow/gds_merge.py $(BACK_END_COMMON) FORCE
+	$(flow_sum)
+
+$(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.gds &: $(SLICE_DIR)/finish.sum
+	$(call flow_run,flow/slice_finish.tcl,$(SLICE_DIR)/6_final.log,\
+		RESULTS=$(SLICE_DIR),$(STEP_THREADS))
+
+# Each corner's view comes from a session that holds that corner alone.
+$(SLICE_DIR)/views.sum: $(SLICE_DIR)/6_final.def $(SLICE_SDC) flow/slice_views.tcl $(BACK_END_COMMON) FORCE
+	$(flow_sum)
+
+$(SLICE_DIR)/evr_slice.lef $(SLICE_DIR)/evr_slice.v $(SLICE_DIR)/evr_slice.spef $(SLICE_DIR)/evr_slice_slow.lib &: \
+		$(SLICE_DIR)/views.sum
+	$(call flow_run,flow/slice_views.tcl,$(SLICE_DIR)/views_slow.log,\
+		CORNERS=slow SDC=$(SLICE_SDC) SDC_WITHOUT_DRIVERS=1 RESULTS=$(SLICE_DIR),$(STEP_THREADS))
+
+$(SLICE_DIR)/evr_slice_typical.lib $(SLICE_DIR)/evr_slice_fast.lib: $(SLICE_DIR)/evr_slice_%.lib: $(SLICE_DIR)/views.sum
+	$(call flow_run,flow/slice_views.tcl,$(SLICE_DIR)/views_$*.log,\
+		CORNERS=$* SDC=$(SLICE_SDC) SDC_WITHOUT_DRIVERS=1 RESULTS=$(SLICE_DIR),$(STEP_THREADS))
+
+$(SLICE_DIR)/evr_slice_routed.png: $(SLICE_DIR)/6_final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ timeout 900 $(OPENROAD) -no_init -no_splash -gui flow/picture.tcl \
+		> $(SLICE_DIR)/routed_picture.log 2>&1
+
 # TOP
 top-floorplan: $(TOP_DIR)/1_floorplan.odb
 top-place: $(TOP_DIR)/2_place.odb
@@ -96,9 +154,55 @@ $(TOP_DIR)/evr_top_placed.png: $(TOP_DIR)/2_place.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ SLICE_LEF=$(SLICE_DIR)/evr_slice_placed.lef \
 		timeout 900 $(OPENROAD) -no_init -no_splash -gui flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
+# TOP BACK END
+# From the tree on, the top reads the routed slice's abstract and its timing view of each corner.
+top-cts: $(TOP_DIR)/3_cts.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_eco.odb
+top-final: $(TOP_DIR)/6_final.gds
+top-routed-picture: $(TOP_DIR)/evr_top_routed.png
+
+TOP_SLICE_VIEWS := $(SLICE_DIR)/evr_slice.lef $(SLICE_DIR)/evr_slice_slow.lib $(SLICE_DIR)/evr_slice_fast.lib
+TOP_SLICE_ENV := SLICE_LEF=$(SLICE_DIR)/evr_slice.lef SLICE_VIEWS=$(SLICE_DIR)
+
+$(TOP_DIR)/cts.sum: $(TOP_DIR)/2_place.def $(TOP_SDC) $(TOP_SLICE_VIEWS) flow/top_cts.tcl flow/top_clock.tcl \
+		$(BACK_END_COMMON) FORCE
+	$(flow_sum)
+
+$(TOP_DIR)/3_cts.odb $(TOP_DIR)/3_cts.def &: $(TOP_DIR)/cts.sum
+	$(call flow_run,flow/top_cts.tcl,$(TOP_DIR)/3_cts.log,\
+		SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) $(TOP_SLICE_ENV),$(STEP_THREADS))
+
+$(TOP_DIR)/route.sum: $(TOP_DIR)/3_cts.def $(TOP_SDC) $(TOP_SLICE_VIEWS) flow/top_route.tcl flow/top_clock.tcl \
+		$(BACK_END_COMMON) FORCE
+	$(flow_sum)
+
+$(TOP_DIR)/4_groute.odb $(TOP_DIR)/5_route.odb $(TOP_DIR)/5_route.def &: $(TOP_DIR)/route.sum
+	$(call flow_run,flow/top_route.tcl,$(TOP_DIR)/5_route.log,\
+		SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) $(TOP_SLICE_ENV))
+
+$(TOP_DIR)/eco.sum: $(TOP_DIR)/5_route.def $(TOP_SDC) $(TOP_SLICE_VIEWS) flow/top_eco.tcl $(BACK_END_COMMON) FORCE
+	$(flow_sum)
+
+$(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/eco.sum
+	$(call flow_run,flow/top_eco.tcl,$(TOP_DIR)/5_eco.log,\
+		SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) $(TOP_SLICE_ENV))
+
+$(TOP_DIR)/finish.sum: $(TOP_DIR)/5_eco.def $(SLICE_DIR)/evr_slice.lef $(SLICE_DIR)/6_final.gds \
+		flow/top_finish.tcl flow/gds_merge.py $(BACK_END_COMMON) FORCE
+	$(flow_sum)
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/finish.sum
+	$(call flow_run,flow/top_finish.tcl,$(TOP_DIR)/6_final.log,\
+		RESULTS=$(TOP_DIR) SLICE_LEF=$(SLICE_DIR)/evr_slice.lef SLICE_GDS=$(SLICE_DIR)/6_final.gds,$(STEP_THREADS))
+
+$(TOP_DIR)/evr_top_routed.png: $(TOP_DIR)/6_final.def flow/top_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ SLICE_LEF=$(SLICE_DIR)/evr_slice.lef \
+		timeout 900 $(OPENROAD) -no_init -no_splash -gui flow/top_picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1
+
 # FLOORPLAN AND SCAN RULES
 flow-check: $(SLICE_DIR)/2_place.def
-	LEVEL=evr_slice DEF=$(SLICE_DIR)/2_place.def PIN_ORDER=flow/evr_slice_pins.txt \
+	STAGE=placed LEVEL=evr_slice DEF=$(SLICE_DIR)/2_place.def PIN_ORDER=flow/evr_slice_pins.txt \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 flow-check-top: $(TOP_DIR)/2_place.def $(SLICE_DIR)/evr_slice_placed.lef
@@ -107,7 +211,7 @@ flow-check-top: $(TOP_DIR)/2_place.def $(SLICE_DIR)/evr_slice_placed.lef
 
 # The rule check must reject a pin order with two row pins swapped.
 flow-check-fail: $(SLICE_DIR)/2_place.def
-	@if LEVEL=evr_slice DEF=$(SLICE_DIR)/2_place.def PIN_ORDER=tests/cases/evr_slice_pins_swapped.txt \
+	@if STAGE=placed LEVEL=evr_slice DEF=$(SLICE_DIR)/2_place.def PIN_ORDER=tests/cases/evr_slice_pins_swapped.txt \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
 		> $(SLICE_DIR)/check_fail.log 2>&1; then \
 		echo "flow-check-fail: the rule check passed a swapped pin order"; exit 1; \

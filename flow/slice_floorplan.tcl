@@ -96,9 +96,13 @@ set core_width [expr {ceil((2 * $sram_width + $channel) / $site_width) * $site_w
 
 # Heights snap to 2.16 um, a whole number of rows and of M4 tracks, so that the SRAM pins stay on
 # track. A refractory SRAM then takes 43.2 um of its column, 1.2 um more than its height.
+# An SRAM's lowest pin (rd_out[0]) lies 48 nm above its edge, within spacing of an SRAM that
+# abuts it below, so every SRAM keeps at least 1 um free beneath it: an activity SRAM, 21.6 um
+# tall, takes 23.76 um.
 set step 2.16
-set pair_pitch [expr {ceil($pair_height / $step) * $step}]
-set bank_pitch [expr {ceil($bank_height / $step) * $step}]
+set gap 1.0
+set pair_pitch [expr {ceil(($pair_height + $gap) / $step) * $step}]
+set bank_pitch [expr {ceil(($bank_height + $gap) / $step) * $step}]
 set stack_height [expr {4 * $pair_pitch + 2 * $bank_pitch}]
 set row_share [expr {$row_area + $event_area > 0 ? max(0.25, min(0.6, $row_area / ($row_area + $event_area))) : 0.35}]
 puts [format "floorplan: row interface takes %.0f%% of the logic outside the channel" [expr {100 * $row_share}]]
@@ -149,9 +153,11 @@ proc tap_area {} {
   return $area
 }
 
-# Timing-driven placement buffers the wide fanouts that synthesis leaves to the layout, about 5% of
-# the cell area in the first runs, so the outline is sized for the placed design.
-set cell_area [expr {1.05 * $cell_area}]
+# The routed slice holds 12% more cell area than the scanned netlist: placement buffers for the
+# wide fanouts that synthesis leaves to the layout, port buffers, the clock tree with its copied
+# gates, and hold buffers (2,328 to 2,611 um2 in the first routed run). The outline is sized for
+# the routed design.
+set cell_area [expr {1.12 * $cell_area}]
 
 # Taps grow with the height, so a first outline measures them per micron and the second one is final.
 set core_height [expr {ceil(($cell_area + $macro_area) / ($utilization * $core_width) / $step) * $step}]
@@ -169,7 +175,7 @@ if {$core_height < $stack_height + 20.0} {
   error "floorplan: a core of $core_height um leaves no room above and below the SRAM columns"
 }
 build_outline $core_height
-puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%% with placement buffers" $core_width $core_height \
+puts [format "floorplan: core %.3f x %.3f um, utilization %.2f%% with the routed allowance" $core_width $core_height \
   [expr {100 * ($cell_area + $macro_area + [tap_area]) / ($core_width * $core_height)}]]
 check_macros
 

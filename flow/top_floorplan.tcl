@@ -30,9 +30,10 @@ if {$slice_count != 8} {
 }
 
 # OUTLINE
-# Eight slices in one row with 5 um channels, and a strip of about 25 um along the bottom for the
-# top's own logic: 2 x 1.296 + 7 x 68.688 + 63.612 = 547 um wide. A slice's origin stays on a
-# 0.432 um grid in x, common to the sites and the M3 and M5 tracks, and on 2.16 um in y.
+# Eight slices in one row with 5 um channels, a strip of about 25 um along the bottom for the
+# top's own logic, and a band of 2.16 um above the slices for the row ports' buffers:
+# 2 x 1.296 + 7 x 68.688 + 63.612 = 547 um wide. A slice's origin stays on a 0.432 um grid in x,
+# common to the sites and the M3 and M5 tracks, and on 2.16 um in y.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -51,7 +52,8 @@ set margin_y 1.08
 set pitch [expr {ceil(($slice_width + $channel) / $grid_x) * $grid_x}]
 set strip_top [expr {round(25.0 / $grid_y) * $grid_y}]
 set die_width [expr {2 * $margin_x + 7 * $pitch + $slice_width}]
-set die_height [expr {$strip_top + $slice_height + $grid_y}]
+set port_band $grid_y
+set die_height [expr {$strip_top + $slice_height + $grid_y + $port_band}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]] \
   -site asap7sc7p5t
@@ -67,8 +69,8 @@ foreach slice $slices {
 }
 check_macros
 
-# Rows between and above the slices are narrower than 14 um, too narrow for taps, so the halo
-# takes them out and only the strip keeps rows.
+# Rows between the slices are narrower than 14 um, too narrow for taps, so the halo takes them
+# out. The strip and the band above the slices keep theirs.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
@@ -151,6 +153,30 @@ foreach slice $slices {
 }
 puts "pins: $row_pins row pins above their slices"
 
+# ROW PORT BUFFERS
+# Every row port meets a buffer of its own straight below its pin, in the band above the slices.
+# A fence keeps the buffers in the band through placement.
+set band_bottom [expr {$strip_top + $slice_height + $margin_y}]
+set band_top [expr {$die_height - $margin_y}]
+set region [odb::dbRegion_create $block row_ports]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [ord::microns_to_dbu $margin_x] [ord::microns_to_dbu $band_bottom] \
+  [ord::microns_to_dbu [expr {$die_width - $margin_x}]] [ord::microns_to_dbu $band_top]
+set group [odb::dbGroup_create $region row_ports]
+set port_buffers 0
+foreach port [$block getBTerms] {
+  set box [$port getBBox]
+  if {[um [$box yMax]] < $die_top} continue
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$port getNet] getName] \
+    -location [list $x $band_bottom] -buffer_name row_port_buffer -net_name row_port]]
+  $group addInst $buffer
+  $buffer setDoNotTouch 1
+  incr port_buffers
+}
+puts "pins: $port_buffers row ports buffered in the band above the slices"
+
+
 # The clock enters at the lower-left corner, next to the PLL, and the rest follows along the bottom edge.
 set corner_pins {clk ring_clk rst_n ring_rst_n test_mode scan_en scan_ring_in}
 foreach pattern {scan_in* ring_in* evt_ready evt_valid evt_data* ring_out* scan_out* scan_ring_out} {
@@ -167,6 +193,16 @@ foreach name $corner_pins {
   set x [expr {$x + 0.288}]
 }
 puts [format "pins: %d pins within %.1f um of the lower-left corner" [llength $corner_pins] $x]
+
+# The ring's data inputs reach the ring node's registers alone, so each gets a buffer beside its pin.
+foreach port [$block getBTerms] {
+  if {![string match ring_in_data* [$port getName]]} continue
+  set box [$port getBBox]
+  set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$port getNet] getName] \
+    -location [list [um [$box xMin]] [expr {$margin_y + 4 * [um [[[lindex [$block getRows] 0] getSite] getHeight]]}]] \
+    -buffer_name ring_port_buffer -net_name ring_port]]
+  $buffer setDoNotTouch 1
+}
 
 # POWER GRID
 # The strip's cells take rails on M1 and M2 and straps on M5 like a slice. M6 and M7 cross the

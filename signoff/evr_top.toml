@@ -100,3 +100,145 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# POWER
+# Bumps stand on the M9 straps, 50 um apart on each rail in both directions, with the VSS
+# bumps halfway between the VDD bumps. Each bump is a 16 um pad, fed at three points along
+# the strap under it.
+[power]
+sources.VDD = [
+  ["M9", 9.896, 28.68], ["M9", 9.896, 34.68], ["M9", 9.896, 40.68],
+  ["M9", 59.896, 28.68], ["M9", 59.896, 34.68], ["M9", 59.896, 40.68],
+  ["M9", 109.896, 28.68], ["M9", 109.896, 34.68], ["M9", 109.896, 40.68],
+  ["M9", 159.896, 28.68], ["M9", 159.896, 34.68], ["M9", 159.896, 40.68],
+  ["M9", 209.896, 28.68], ["M9", 209.896, 34.68], ["M9", 209.896, 40.68],
+  ["M9", 259.896, 28.68], ["M9", 259.896, 34.68], ["M9", 259.896, 40.68],
+  ["M9", 309.896, 28.68], ["M9", 309.896, 34.68], ["M9", 309.896, 40.68],
+  ["M9", 359.896, 28.68], ["M9", 359.896, 34.68], ["M9", 359.896, 40.68],
+  ["M9", 409.896, 28.68], ["M9", 409.896, 34.68], ["M9", 409.896, 40.68],
+  ["M9", 459.896, 28.68], ["M9", 459.896, 34.68], ["M9", 459.896, 40.68],
+  ["M9", 509.896, 28.68], ["M9", 509.896, 34.68], ["M9", 509.896, 40.68],
+  ["M9", 9.896, 78.68], ["M9", 9.896, 84.68], ["M9", 9.896, 90.68],
+  ["M9", 59.896, 78.68], ["M9", 59.896, 84.68], ["M9", 59.896, 90.68],
+  ["M9", 109.896, 78.68], ["M9", 109.896, 84.68], ["M9", 109.896, 90.68],
+  ["M9", 159.896, 78.68], ["M9", 159.896, 84.68], ["M9", 159.896, 90.68],
+  ["M9", 209.896, 78.68], ["M9", 209.896, 84.68], ["M9", 209.896, 90.68],
+  ["M9", 259.896, 78.68], ["M9", 259.896, 84.68], ["M9", 259.896, 90.68],
+  ["M9", 309.896, 78.68], ["M9", 309.896, 84.68], ["M9", 309.896, 90.68],
+  ["M9", 359.896, 78.68], ["M9", 359.896, 84.68], ["M9", 359.896, 90.68],
+  ["M9", 409.896, 78.68], ["M9", 409.896, 84.68], ["M9", 409.896, 90.68],
+  ["M9", 459.896, 78.68], ["M9", 459.896, 84.68], ["M9", 459.896, 90.68],
+  ["M9", 509.896, 78.68], ["M9", 509.896, 84.68], ["M9", 509.896, 90.68],
+  ["M9", 9.896, 128.68], ["M9", 9.896, 134.68], ["M9", 9.896, 140.68],
+  ["M9", 59.896, 128.68], ["M9", 59.896, 134.68], ["M9", 59.896, 140.68],
+  ["M9", 109.896, 128.68], ["M9", 109.896, 134.68], ["M9", 109.896, 140.68],
+  ["M9", 159.896, 128.68], ["M9", 159.896, 134.68], ["M9", 159.896, 140.68],
+  ["M9", 209.896, 128.68], ["M9", 209.896, 134.68], ["M9", 209.896, 140.68],
+  ["M9", 259.896, 128.68], ["M9", 259.896, 134.68], ["M9", 259.896, 140.68],
+  ["M9", 309.896, 128.68], ["M9", 309.896, 134.68], ["M9", 309.896, 140.68],
+  ["M9", 359.896, 128.68], ["M9", 359.896, 134.68], ["M9", 359.896, 140.68],
+  ["M9", 409.896, 128.68], ["M9", 409.896, 134.68], ["M9", 409.896, 140.68],
+  ["M9", 459.896, 128.68], ["M9", 459.896, 134.68], ["M9", 459.896, 140.68],
+  ["M9", 509.896, 128.68], ["M9", 509.896, 134.68], ["M9", 509.896, 140.68],
+  ["M9", 9.896, 178.68], ["M9", 9.896, 184.68], ["M9", 9.896, 190.68],
+  ["M9", 59.896, 178.68], ["M9", 59.896, 184.68], ["M9", 59.896, 190.68],
+  ["M9", 109.896, 178.68], ["M9", 109.896, 184.68], ["M9", 109.896, 190.68],
+  ["M9", 159.896, 178.68], ["M9", 159.896, 184.68], ["M9", 159.896, 190.68],
+  ["M9", 209.896, 178.68], ["M9", 209.896, 184.68], ["M9", 209.896, 190.68],
+  ["M9", 259.896, 178.68], ["M9", 259.896, 184.68], ["M9", 259.896, 190.68],
+  ["M9", 309.896, 178.68], ["M9", 309.896, 184.68], ["M9", 309.896, 190.68],
+  ["M9", 359.896, 178.68], ["M9", 359.896, 184.68], ["M9", 359.896, 190.68],
+  ["M9", 409.896, 178.68], ["M9", 409.896, 184.68], ["M9", 409.896, 190.68],
+  ["M9", 459.896, 178.68], ["M9", 459.896, 184.68], ["M9", 459.896, 190.68],
+  ["M9", 509.896, 178.68], ["M9", 509.896, 184.68], ["M9", 509.896, 190.68],
+  ["M9", 9.896, 228.68], ["M9", 9.896, 234.68], ["M9", 9.896, 240.68],
+  ["M9", 59.896, 228.68], ["M9", 59.896, 234.68], ["M9", 59.896, 240.68],
+  ["M9", 109.896, 228.68], ["M9", 109.896, 234.68], ["M9", 109.896, 240.68],
+  ["M9", 159.896, 228.68], ["M9", 159.896, 234.68], ["M9", 159.896, 240.68],
+  ["M9", 209.896, 228.68], ["M9", 209.896, 234.68], ["M9", 209.896, 240.68],
+  ["M9", 259.896, 228.68], ["M9", 259.896, 234.68], ["M9", 259.896, 240.68],
+  ["M9", 309.896, 228.68], ["M9", 309.896, 234.68], ["M9", 309.896, 240.68],
+  ["M9", 359.896, 228.68], ["M9", 359.896, 234.68], ["M9", 359.896, 240.68],
+  ["M9", 409.896, 228.68], ["M9", 409.896, 234.68], ["M9", 409.896, 240.68],
+  ["M9", 459.896, 228.68], ["M9", 459.896, 234.68], ["M9", 459.896, 240.68],
+  ["M9", 509.896, 228.68], ["M9", 509.896, 234.68], ["M9", 509.896, 240.68],
+  ["M9", 9.896, 278.68], ["M9", 9.896, 284.68], ["M9", 9.896, 290.68],
+  ["M9", 59.896, 278.68], ["M9", 59.896, 284.68], ["M9", 59.896, 290.68],
+  ["M9", 109.896, 278.68], ["M9", 109.896, 284.68], ["M9", 109.896, 290.68],
+  ["M9", 159.896, 278.68], ["M9", 159.896, 284.68], ["M9", 159.896, 290.68],
+  ["M9", 209.896, 278.68], ["M9", 209.896, 284.68], ["M9", 209.896, 290.68],
+  ["M9", 259.896, 278.68], ["M9", 259.896, 284.68], ["M9", 259.896, 290.68],
+  ["M9", 309.896, 278.68], ["M9", 309.896, 284.68], ["M9", 309.896, 290.68],
+  ["M9", 359.896, 278.68], ["M9", 359.896, 284.68], ["M9", 359.896, 290.68],
+  ["M9", 409.896, 278.68], ["M9", 409.896, 284.68], ["M9", 409.896, 290.68],
+  ["M9", 459.896, 278.68], ["M9", 459.896, 284.68], ["M9", 459.896, 290.68],
+  ["M9", 509.896, 278.68], ["M9", 509.896, 284.68], ["M9", 509.896, 290.68],
+]
+sources.VSS = [
+  ["M9", 31.296, 50.08], ["M9", 31.296, 56.08], ["M9", 31.296, 62.08],
+  ["M9", 81.296, 50.08], ["M9", 81.296, 56.08], ["M9", 81.296, 62.08],
+  ["M9", 131.296, 50.08], ["M9", 131.296, 56.08], ["M9", 131.296, 62.08],
+  ["M9", 181.296, 50.08], ["M9", 181.296, 56.08], ["M9", 181.296, 62.08],
+  ["M9", 231.296, 50.08], ["M9", 231.296, 56.08], ["M9", 231.296, 62.08],
+  ["M9", 281.296, 50.08], ["M9", 281.296, 56.08], ["M9", 281.296, 62.08],
+  ["M9", 331.296, 50.08], ["M9", 331.296, 56.08], ["M9", 331.296, 62.08],
+  ["M9", 381.296, 50.08], ["M9", 381.296, 56.08], ["M9", 381.296, 62.08],
+  ["M9", 431.296, 50.08], ["M9", 431.296, 56.08], ["M9", 431.296, 62.08],
+  ["M9", 481.296, 50.08], ["M9", 481.296, 56.08], ["M9", 481.296, 62.08],
+  ["M9", 531.296, 50.08], ["M9", 531.296, 56.08], ["M9", 531.296, 62.08],
+  ["M9", 31.296, 100.08], ["M9", 31.296, 106.08], ["M9", 31.296, 112.08],
+  ["M9", 81.296, 100.08], ["M9", 81.296, 106.08], ["M9", 81.296, 112.08],
+  ["M9", 131.296, 100.08], ["M9", 131.296, 106.08], ["M9", 131.296, 112.08],
+  ["M9", 181.296, 100.08], ["M9", 181.296, 106.08], ["M9", 181.296, 112.08],
+  ["M9", 231.296, 100.08], ["M9", 231.296, 106.08], ["M9", 231.296, 112.08],
+  ["M9", 281.296, 100.08], ["M9", 281.296, 106.08], ["M9", 281.296, 112.08],
+  ["M9", 331.296, 100.08], ["M9", 331.296, 106.08], ["M9", 331.296, 112.08],
+  ["M9", 381.296, 100.08], ["M9", 381.296, 106.08], ["M9", 381.296, 112.08],
+  ["M9", 431.296, 100.08], ["M9", 431.296, 106.08], ["M9", 431.296, 112.08],
+  ["M9", 481.296, 100.08], ["M9", 481.296, 106.08], ["M9", 481.296, 112.08],
+  ["M9", 531.296, 100.08], ["M9", 531.296, 106.08], ["M9", 531.296, 112.08],
+  ["M9", 31.296, 150.08], ["M9", 31.296, 156.08], ["M9", 31.296, 162.08],
+  ["M9", 81.296, 150.08], ["M9", 81.296, 156.08], ["M9", 81.296, 162.08],
+  ["M9", 131.296, 150.08], ["M9", 131.296, 156.08], ["M9", 131.296, 162.08],
+  ["M9", 181.296, 150.08], ["M9", 181.296, 156.08], ["M9", 181.296, 162.08],
+  ["M9", 231.296, 150.08], ["M9", 231.296, 156.08], ["M9", 231.296, 162.08],
+  ["M9", 281.296, 150.08], ["M9", 281.296, 156.08], ["M9", 281.296, 162.08],
+  ["M9", 331.296, 150.08], ["M9", 331.296, 156.08], ["M9", 331.296, 162.08],
+  ["M9", 381.296, 150.08], ["M9", 381.296, 156.08], ["M9", 381.296, 162.08],
+  ["M9", 431.296, 150.08], ["M9", 431.296, 156.08], ["M9", 431.296, 162.08],
+  ["M9", 481.296, 150.08], ["M9", 481.296, 156.08], ["M9", 481.296, 162.08],
+  ["M9", 531.296, 150.08], ["M9", 531.296, 156.08], ["M9", 531.296, 162.08],
+  ["M9", 31.296, 200.08], ["M9", 31.296, 206.08], ["M9", 31.296, 212.08],
+  ["M9", 81.296, 200.08], ["M9", 81.296, 206.08], ["M9", 81.296, 212.08],
+  ["M9", 131.296, 200.08], ["M9", 131.296, 206.08], ["M9", 131.296, 212.08],
+  ["M9", 181.296, 200.08], ["M9", 181.296, 206.08], ["M9", 181.296, 212.08],
+  ["M9", 231.296, 200.08], ["M9", 231.296, 206.08], ["M9", 231.296, 212.08],
+  ["M9", 281.296, 200.08], ["M9", 281.296, 206.08], ["M9", 281.296, 212.08],
+  ["M9", 331.296, 200.08], ["M9", 331.296, 206.08], ["M9", 331.296, 212.08],
+  ["M9", 381.296, 200.08], ["M9", 381.296, 206.08], ["M9", 381.296, 212.08],
+  ["M9", 431.296, 200.08], ["M9", 431.296, 206.08], ["M9", 431.296, 212.08],
+  ["M9", 481.296, 200.08], ["M9", 481.296, 206.08], ["M9", 481.296, 212.08],
+  ["M9", 531.296, 200.08], ["M9", 531.296, 206.08], ["M9", 531.296, 212.08],
+  ["M9", 31.296, 250.08], ["M9", 31.296, 256.08], ["M9", 31.296, 262.08],
+  ["M9", 81.296, 250.08], ["M9", 81.296, 256.08], ["M9", 81.296, 262.08],
+  ["M9", 131.296, 250.08], ["M9", 131.296, 256.08], ["M9", 131.296, 262.08],
+  ["M9", 181.296, 250.08], ["M9", 181.296, 256.08], ["M9", 181.296, 262.08],
+  ["M9", 231.296, 250.08], ["M9", 231.296, 256.08], ["M9", 231.296, 262.08],
+  ["M9", 281.296, 250.08], ["M9", 281.296, 256.08], ["M9", 281.296, 262.08],
+  ["M9", 331.296, 250.08], ["M9", 331.296, 256.08], ["M9", 331.296, 262.08],
+  ["M9", 381.296, 250.08], ["M9", 381.296, 256.08], ["M9", 381.296, 262.08],
+  ["M9", 431.296, 250.08], ["M9", 431.296, 256.08], ["M9", 431.296, 262.08],
+  ["M9", 481.296, 250.08], ["M9", 481.296, 256.08], ["M9", 481.296, 262.08],
+  ["M9", 531.296, 250.08], ["M9", 531.296, 256.08], ["M9", 531.296, 262.08],
+  ["M9", 31.296, 300.08], ["M9", 31.296, 306.08], ["M9", 31.296, 312.08],
+  ["M9", 81.296, 300.08], ["M9", 81.296, 306.08], ["M9", 81.296, 312.08],
+  ["M9", 131.296, 300.08], ["M9", 131.296, 306.08], ["M9", 131.296, 312.08],
+  ["M9", 181.296, 300.08], ["M9", 181.296, 306.08], ["M9", 181.296, 312.08],
+  ["M9", 231.296, 300.08], ["M9", 231.296, 306.08], ["M9", 231.296, 312.08],
+  ["M9", 281.296, 300.08], ["M9", 281.296, 306.08], ["M9", 281.296, 312.08],
+  ["M9", 331.296, 300.08], ["M9", 331.296, 306.08], ["M9", 331.296, 312.08],
+  ["M9", 381.296, 300.08], ["M9", 381.296, 306.08], ["M9", 381.296, 312.08],
+  ["M9", 431.296, 300.08], ["M9", 431.296, 306.08], ["M9", 431.296, 312.08],
+  ["M9", 481.296, 300.08], ["M9", 481.296, 306.08], ["M9", 481.296, 312.08],
+  ["M9", 531.296, 300.08], ["M9", 531.296, 306.08], ["M9", 531.296, 312.08],
+]

@@ -1,0 +1,48 @@
+source flow/corners.tcl
+source flow/checks.tcl
+
+# DESIGN
+read_db $::env(RESULTS)/5_eco.odb
+
+# FILL
+# Fillers carry no metal but their rails, so they fill every gap in the strip's rows after
+# routing without meeting a wire.
+set fillers {}
+foreach flavor $vt_flavors {
+  lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
+}
+filler_placement $fillers
+global_connect
+check_placement
+check_supplies
+set filled 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match FILLER* [[$inst getMaster] getName]]} {
+    incr filled
+  }
+}
+puts "fill: $filled filler cells"
+
+# SAVE
+write_db $::env(RESULTS)/6_final.odb
+write_def $::env(RESULTS)/6_final.def
+write_verilog $::env(RESULTS)/6_final.v
+
+# GDS
+# The slices come in as their own final GDS, which holds their cells and wires.
+set lef_files [list $platform/lef/asap7_tech_1x_201209.lef]
+set gds_files {}
+foreach flavor $vt_flavors {
+  lappend lef_files $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  lappend gds_files $platform/gds/asap7sc7p5t_28_${flavor}_220121a.gds
+}
+lappend lef_files $platform/lef/fakeram_256x64.lef $platform/lef/fakeram7_128x64.lef $::env(SLICE_LEF)
+lappend gds_files $::env(SLICE_GDS)
+exec klayout -zz -r flow/gds_merge.py \
+  -rd tech_file=$platform/KLayout/asap7.lyt \
+  -rd lef_files=$lef_files \
+  -rd gds_files=$gds_files \
+  -rd def_file=$::env(RESULTS)/6_final.def \
+  -rd design=evr_top \
+  -rd black_boxes=fakeram.* \
+  -rd out_file=$::env(RESULTS)/6_final.gds >@ stdout 2>@ stderr
