@@ -53,8 +53,9 @@ error. Layout and sign-off runs that have not been made are marked *not yet run*
      - The top's flops are clocked at slice depth from taps at the slice-pin
        level with matched local trees, and the corner buffer gets a matched
        branch. The clock budget has a row for them.
-     - own script for flat insertion and skew at SS and FF, and sign-off hold on
-       top-to-slice paths, *not yet run* (no clock tree yet)
+     - own flat clock check on the final layouts: 458 ps insertion and 58 ps
+       skew at SS, 312 ps and 45 ps at FF. Own flat timing: top-to-slice hold
+       +64.2 ps at FF. Passing (run record Own checks)
    * - R4
      - Toggle crossing for configuration. After one ring write the toggle is 1,
        a ring reset clears it and the core reloads defaults. After two writes,
@@ -111,8 +112,9 @@ error. Layout and sign-off runs that have not been made are marked *not yet run*
      - Reset ORed into every gate's enable, test enable on ``scan_en`` alone.
        The flow's constraints leave ``scan_en`` and ``test_mode`` free, and only
        the sign-off modes fix them.
-     - own four-state reset run with no ring write, and sign-off hold in
-       ``shift`` at the fast corner, both *not yet run*
+     - own four-state reset run with no ring write, passing on RTL and
+       netlists of both levels. Sign-off hold in ``shift`` at the fast corner
+       passes in the slice's whole run and in the top's timing run
    * - R9
      - At full rate the activity banks are busy every edge, so the scrubber
        never gets a slot. An entry rewritten to exactly expired wraps after
@@ -132,29 +134,31 @@ error. Layout and sign-off runs that have not been made are marked *not yet run*
      - minor
      - Static IR split as 0.5% slice and 2.0% top. Each bump is modelled as
        feed points spread over its pad, bumps at most 50 um apart on each rail.
-     - top sign-off static IR per rail, *not yet run* (the top's grid is
-       placed, its drop not yet analysed)
+     - top sign-off static IR per rail with pad-area feed points: 8.95% VDD
+       and 8.58% VSS against 2.0%, open. The command injects each slice's
+       power at one height of its supply pins (run record Top clock tree and
+       routing, and the pending list)
    * - R11
      - M7 is vertical in the technology LEF, so a horizontal trunk there runs
        the wrong way.
      - minor
      - Trunk on M6, vertical drops on M7 and M5.
-     - layers of the routed trunk in the clock tree report, *not yet run*
-       (no clock tree yet)
+     - routed trunk on M6 with drops on M5 and M7, passing (run record Top
+       clock tree and routing)
    * - R12
      - Claim: insertion delay consumes the 590 ps and 470 ps port budgets.
      - rejected
      - Sign-off counts port budgets from the mean clock arrival at the port
        registers, which must sit within 5% of the period of their mean.
-     - top timing of ``evt_*`` and ``row_grant*`` at SS from the mean clock
-       arrival, *not yet run*. With ideal clocks after placement these ports
-       meet their budgets
+     - top sign-off timing of ``evt_*`` and ``row_grant*`` at SS from the mean
+       clock arrival, passing in the top's timing run
    * - R13
      - Claim: the 10 ns ring budget fails in ``shift``.
      - rejected
      - The ring budget binds in ``func``. In ``shift`` the ring data ports reach
        only scan muxes held by case analysis, and the team sets those delays.
-     - sign-off timing in ``shift`` at both levels, *not yet run*
+     - sign-off timing in ``shift`` at both levels, passing (slice whole run,
+       top timing run)
    * - R14
      - Crossings check on the placed slice in ``func``, ``test_mode`` held at 0.
        The raw ``ring_rst_n`` reaches a clock gate's enable in the ring node
@@ -166,8 +170,8 @@ error. Layout and sign-off runs that have not been made are marked *not yet run*
      - The bypass is built from an inverter and an OA22 of the kit in the
        synchronizer's wrapper, which synthesis keeps. The timer then finds the
        raw reset only at the two synchronizer flops and at the cut bypass input.
-     - sign-off crossings check on the placed slice, *not yet run* since the fix
-       (run record Raw reset past the test-mode bypass)
+     - sign-off crossings check, passing in the slice's whole run (run record
+       Raw reset past the test-mode bypass)
    * - R15
      - ``REFRACTORY`` 0x009E (period 14, shift 9) written during a core reset.
        The first load after the reset carries the values held from before it,

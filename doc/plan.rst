@@ -111,9 +111,10 @@ Slice outline
 -------------
 
 The slice's area is its macros plus its standard cells at 53% utilization,
-counted as cells and macros over the core. The plan started from estimated cells
-and a 62 x 315 um outline. The outline is now sized from the measured cells of
-the synthesized slice (run record Slice through global placement).
+counted as cells, taps and macros over the core of the routed slice. The plan
+started from estimated cells and a 62 x 315 um outline. The outline is now sized
+from the measured cells of the synthesized slice and the growth that the layout
+adds to them (run records Slice through global placement and Slice back end).
 
 =============================================  ============================
 item                                           area
@@ -122,33 +123,37 @@ item                                           area
 4 x ``fakeram7_128x64``, 4 x 16.72 x 21.6 um   1,445 um2
 macros                                         7,063 um2
 cells, every flop counted as its scan flop     2,328 um2 (measured)
-allowance for placement buffers, 5%            116 um2
-core at 53%: (7,063 + 2,444) / 0.53            17,938 um2
+layout allowance, 12%                          279 um2
+core at 53% with taps                          18,318 um2
 =============================================  ============================
 
-The first placement without the allowance added 4.7% of cell area in buffers
-and landed at 53.50%, so the outline carries 5%.
+Placement buffers, port buffers, the clock tree with its copied gates and hold
+buffers took the cells from 2,328 to 2,611 um2 in the first routed run, so the
+outline carries 12%. The taps grow with the height, so the floorplan measures
+them on a first outline and sizes the final one from them.
 
 - Width: two macro columns on the left and right edges, the left one mirrored so
   that every macro pin faces the channel. The core is 2 x 16.72 + 28.012 =
   61.452 um wide, so the channel is 28.012 um.
-- Height: 17,938 / 61.452 = 291.9 um, rounded up to the 2.16 um macro grid,
-  gives 293.76 um.
-- Outline: core 61.452 x 293.76 um = 18,052 um2 with a 1.08 um margin, so the
-  slice is 63.612 x 295.92 um. With taps and end caps the floorplan counts
-  53.06%, and placement ends at 53.10%.
+- Height: (7,063 + 2,607 + taps) / 0.53 over 61.452 um, on the 2.16 um macro
+  grid, gives 298.08 um.
+- Outline: core 61.452 x 298.08 um = 18,318 um2 with a 1.08 um margin, so the
+  slice is 63.612 x 300.24 um, 19,099 um2 (the sign-off figure
+  ``die_area_um2``). Placement ends at 52.29% and the routed slice at 53.37%.
 
 =====================================================  ===========
 column, from the top edge                              height, um
 =====================================================  ===========
 row interface band (synchronizers, arbiter, capture)   19.44
 four refractory pairs, 4 x (42.0 + 1.2)                172.8
-two activity pairs, 2 x 21.6                           43.2
+two activity pairs, 2 x (21.6 + 2.16)                  47.52
 decision, FIFO, ring node and event port band          58.32
-total                                                  293.76
+total                                                  298.08
 =====================================================  ===========
 
-The two bands share the 77.76 um left by the macros. The row band gets 25% of it
+Every SRAM keeps at least 1 um to the next one below it, because a pin 0.048 um
+above an abutting macro's edge cannot be reached without a spacing fault. The two
+bands share the 77.76 um left by the macros. The row band gets 25% of it
 (19.44 um), a floor that the row interface's share of the registers stays
 below. Macro halos are 2.0 um on the pin side and 1.08 um above and below. Each
 refractory pair sits at one height, its low macro in the left column and its
@@ -165,9 +170,10 @@ the bottom edge (run record Top through global placement).
   um, so the channels are 5.076 um (the limit is 10 um). With 1.296 um margins
   the die is 2 x 1.296 + 7 x 68.688 + 63.612 = 547.02 um wide.
 - Height: the top's strip ends at 25.92 um (25 um rounded to the 2.16 um grid),
-  the slices stand on it, and one 2.16 um grid step lies above them: 25.92 +
-  295.92 + 2.16 = 324.0 um. The strip's rows are 24.84 um tall above the 1.08 um
-  margin.
+  the slices stand on it, and a 4.32 um band above them holds the buffers of the
+  2,080 row ports: 25.92 + 300.24 + 4.32 = 330.48 um. The die is 547.02 x
+  330.48 um, 180,780 um2 (run record Top clock tree and routing). The strip's
+  rows are 24.84 um tall above the 1.08 um margin.
 - The strip holds 24.84 x 544.4 um, about 13,520 um2. The top's cells came to
   2,076 um2 at first synthesis, 15% of the strip, which leaves room for the
   clock trunk and the merge hops.
@@ -239,7 +245,7 @@ slice's 32 + 296 = 328 um from its pin to the farthest corner. The built tree
 gives the following at SS and FF with extracted wires. The slices' registers are
 taken from the slice's timing view, so the whole-domain figures at the top are
 estimates. The flat check across both levels (run record "Own checks") measures
-453 ps and 49 ps at SS, and 306 ps and 38 ps at FF, for insertion and skew.
+458 ps and 58 ps at SS, and 312 ps and 45 ps at FF, for insertion and skew, on the final layouts.
 
 ===========================================  ===========  ===========  ==========
 figure (run record "Top clock tree and       SS           FF           budget
