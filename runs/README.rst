@@ -7,29 +7,30 @@ have ideal clocks, so hold is not measured there. Overflow is from a trial globa
 was made. Area is the cells' and macros' area from the Liberty files, or the utilization of the
 core.
 
-==================================  =====  ==============  ======  =======  =====  ========  ===  ================  ========================
-run                                 level  stage reached   WNS ps  TNS ps   hold   overflow  DRC  area              record
-==================================  =====  ==============  ======  =======  =====  ========  ===  ================  ========================
-first synthesis, FIFO depth 16      slice  synthesis       +164    0        n/a    n/a       n/a  8,803 um2         synthesis.rst
-first synthesis                     top    synthesis       +144    0        n/a    n/a       n/a  2,076 um2         synthesis.rst
-synthesis, FIFO depth 20            slice  synthesis       met     0        n/a    n/a       n/a  8,957 um2         synthesis.rst
-placement without timing repair     slice  global place    -75.5   -98.2    n/a    n/a       n/a  53.10%            flow_slice_placement.rst
-placement with timing repair        slice  global place    +149.6  0        n/a    n/a       n/a  53.10%            flow_slice_placement.rst
-placement, 14,083-cell netlist      slice  global place    +116.8  0        n/a    0         n/a  53.06%            flow_slice_placement.rst
-placement, first top constraints    top    global place    -279.6  -17,214  n/a    n/a       n/a  547.0 x 324.0 um  flow_top_placement.rst
-placement, test ports bounded       top    global place    +99.0   0        n/a    0         n/a  547.0 x 324.0 um  top_flow_constraints.rst
-clock tree, SLVT tree, gate copies  slice  clock tree      +84.9   0        +9.8   n/a       n/a  54.1%             flow_slice_backend.rst
-route, abutting activity SRAMs      slice  detailed route  +135.6  0        +10.6  0         4    53.9%             flow_slice_backend.rst
-route, 1 um under every SRAM        slice  detailed route  +116.5  0        +8.1   0         0    53.9%             flow_slice_backend.rst
-sign-off, abutting activity SRAMs   slice  sign-off        +136.9  0        +9.4   0         4    53.9%             flow_slice_backend.rst
-sign-off, SRAM gaps, hold 15 ps     slice  sign-off        +141.8  0        +7.3   0         0    54.0%             flow_slice_backend.rst
-sign-off, routed outline, ECO       slice  sign-off        +110.8  0        +14.1  0         0    53.37%            flow_slice_backend.rst
-clock tree, one builder call        top    clock tree      +47.9   0        +10.0  n/a       n/a  547.0 x 324.0 um  top_clock_and_route.rst
-clock tree, gated nets first        top    global route    +120.8  0        +11.2  0         n/a  547.0 x 324.0 um  top_clock_and_route.rst
-route, taps matched on routes       top    GDS             +131.4  0        +10.8  0         0    547.0 x 324.0 um  top_clock_and_route.rst
-sign-off, no row port buffers       top    sign-off        +145.1  0        +10.4  0         0    547.0 x 324.0 um  top_clock_and_route.rst
-route, row and ring port buffers    top    GDS             +124.6  0        +10.9  0         0    547.0 x 330.5 um  top_clock_and_route.rst
-==================================  =====  ==============  ======  =======  =====  ========  ===  ================  ========================
+==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
+run                                 level  stage reached   WNS ps  TNS ps   hold   overflow  DRC   area              record
+==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
+first synthesis, FIFO depth 16      slice  synthesis       +164    0        n/a    n/a       n/a   8,803 um2         synthesis.rst
+first synthesis                     top    synthesis       +144    0        n/a    n/a       n/a   2,076 um2         synthesis.rst
+synthesis, FIFO depth 20            slice  synthesis       met     0        n/a    n/a       n/a   8,957 um2         synthesis.rst
+placement without timing repair     slice  global place    -75.5   -98.2    n/a    n/a       n/a   53.10%            flow_slice_placement.rst
+placement with timing repair        slice  global place    +149.6  0        n/a    n/a       n/a   53.10%            flow_slice_placement.rst
+placement, 14,083-cell netlist      slice  global place    +116.8  0        n/a    0         n/a   53.06%            flow_slice_placement.rst
+placement, first top constraints    top    global place    -279.6  -17,214  n/a    n/a       n/a   547.0 x 324.0 um  flow_top_placement.rst
+placement, test ports bounded       top    global place    +99.0   0        n/a    0         n/a   547.0 x 324.0 um  top_flow_constraints.rst
+clock tree, SLVT tree, gate copies  slice  clock tree      +84.9   0        +9.8   n/a       n/a   54.1%             flow_slice_backend.rst
+route, abutting activity SRAMs      slice  detailed route  +135.6  0        +10.6  0         4     53.9%             flow_slice_backend.rst
+route, 1 um under every SRAM        slice  detailed route  +116.5  0        +8.1   0         0     53.9%             flow_slice_backend.rst
+sign-off, abutting activity SRAMs   slice  sign-off        +136.9  0        +9.4   0         4     53.9%             flow_slice_backend.rst
+sign-off, SRAM gaps, hold 15 ps     slice  sign-off        +141.8  0        +7.3   0         0     54.0%             flow_slice_backend.rst
+sign-off, routed outline, ECO       slice  sign-off        +110.8  0        +14.1  0         0     53.37%            flow_slice_backend.rst
+clock tree, one builder call        top    clock tree      +47.9   0        +10.0  n/a       n/a   547.0 x 324.0 um  top_clock_and_route.rst
+clock tree, gated nets first        top    global route    +120.8  0        +11.2  0         n/a   547.0 x 324.0 um  top_clock_and_route.rst
+route, taps matched on routes       top    GDS             +131.4  0        +10.8  0         0     547.0 x 324.0 um  top_clock_and_route.rst
+sign-off, no row port buffers       top    sign-off        +145.1  0        +10.4  0         0     547.0 x 324.0 um  top_clock_and_route.rst
+route, row and ring port buffers    top    GDS             +124.6  0        +10.9  0         0     547.0 x 330.5 um  top_clock_and_route.rst
+whole sign-off, DRC unfinished      top    sign-off        +142.0  0        +9.7   0         open  547.0 x 330.5 um  top_clock_and_route.rst
+==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The
 reset synchronizer's bypass was rebuilt after a crossings run on the placed slice
@@ -38,3 +39,7 @@ reset synchronizer's bypass was rebuilt after a crossings run on the placed slic
 From the clock tree on, clocks are propagated and hold is taken at FF. The clock tree row is
 timed on placement estimates, the route rows on extracted wires. Their DRC column counts the
 router's markers, and sign-off's KLayout deck found none in the slice.
+
+The top's whole sign-off run was still in its DRC check (79 of 374 windows done) when these
+records were landed. Its other checks are listed in the run record; its timing row above is read
+from its reports (func, SS setup and FF hold).

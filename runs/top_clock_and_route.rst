@@ -147,7 +147,7 @@ TNS is 0 at every stage.
 Sign-off
 --------
 
-Four runs of ``--only timing,layout`` judged the top as it changed:
+Three runs of ``--only timing,layout`` judged the top as it changed:
 
 ==============================  ========  ========  =============================================
 layout                          setup     hold      failed or open
@@ -156,14 +156,31 @@ no port buffers, slices 0 mW    +84.6     +9.5      electrical: 2,080 row ports
 no port buffers, slices 50 mW   +145.1    +10.4     electrical: 2,080 row ports; ir: 8.95%
 row port buffers                +136.5    +9.4      electrical: 8 ring_in_data ports; ir: 8.06%;
                                                     placement: no verdict
-row and ring port buffers       RUN4S     RUN4H     RUN4F
 ==============================  ========  ========  =============================================
 
 Setup is the worst at SS in ``func``, hold at FF. Clocks, constrained, exceptions, sdc, slack,
 corners, parasitics, routing, macros, grid and power passed in every run, and antenna has nothing
-to judge on ASAP7. Sign-off reads the top's own registers at 434 to 446 ps of clock latency with
-33 to 44 ps of skew, a clock slew of 27 ps at TT against the 60 ps limit, and 10 to 14 ps of skew
-at the port registers.
+to judge on ASAP7. The first two runs read the top's own registers at 426 and 434 ps of clock
+latency with 33 and 44 ps of skew, a clock slew of 27 ps at TT against the 60 ps limit, and 10
+and 14 ps of skew at the port registers. The final layout, with the ring port buffers too, goes
+to a whole sign-off run.
+
+The whole sign-off run on the final layout, with the ring port buffers too, confirmed the
+figures above where it had finished when this record was written. Its open and failed items:
+
+- electrical: ``evt_ready`` and ``ring_in_frame`` now meet logic with no buffer. The place
+  stage's repair had buffered them in earlier builds; each corner port needs a buffer of its own,
+  kept from repair, as the ring data inputs have.
+- placement: no verdict, as below.
+- crossings: the reset crossings from ``rst_n`` and ``ring_rst_n`` end at the slices' reset pins,
+  which the check does not take as flip-flops (16 ends).
+- equiv and rtl: 9 of 1,896 slice inputs differ from the synthesized netlist and the RTL, the
+  slices' ``scan_in`` pins that the scan stitching feeds. rtl also leaves 6 of 4,233 registers
+  undecided, the event port's parity registers.
+- ir: 8.06% on VDD and 7.61% on VSS, as below.
+- LVS, bench, coverage, routing, macros, power, grid, slack, corners, clocks, sdc, exceptions and
+  constrained passed, and the pending rows under which nothing failed (structure, gatesim, lvs)
+  were taken out. DRC, mutants and levels were still running.
 
 With the band above the slices, the check's ``check_placement`` stops with no verdict:
 
@@ -197,8 +214,14 @@ Open points
   power entering its M5 pins at one height.
 - The check's ``check_placement`` gives no verdict on a die whose rows stop under the slices.
 - The spread over slice pins and taps is 30.4 ps at SS against 30 ps.
-- DRC and LVS have not run on the top's GDS. The merged GDS holds the slice's cell and the 127
-  kit cells that both use exactly as their own GDS files do.
-- Not run: the whole sign-off and flat timing with the slices' netlists.
+- ``evt_ready`` and ``ring_in_frame`` need buffers of their own, like the other corner ports.
+- DRC had not finished on the top's GDS when this record was written; LVS passes. The whole
+  run's deck splits the die into 374 windows and had finished 79 of them in 23 minutes. Those
+  windows hold 61,458 markers, most of them on via rules of the grid and the routing
+  (``V7.M8.AUX.2`` 15,523, ``V5.M6.AUX.2`` 12,365, ``V4.M5.AUX.2`` 12,175, ``V2.M3.AUX.2`` 6,098,
+  ``V6.M7.AUX.2`` 4,584), then ``LIG.S.4-5`` 3,542 and ``M4.S.5`` 2,408. Whether these classes
+  lie beyond a stock block's is decided only at the end of the check, which was not reached. The merged GDS
+  holds the slice's cell and the 127 kit cells that both use exactly as their own GDS files do.
+- Flat timing with the slices' netlists was not run here.
 - The own floorplan rule that every top cell lies in the strip does not yet know the band of
   row port buffers.

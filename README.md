@@ -12,8 +12,9 @@ four 128x64 SRAMs), so the block has 96 SRAMs.
 
 The block is **not signed off**. Both levels are synthesized at full size, placed, clocked and
 routed, with GDS and the slice's hand-off views. The slice passes its whole sign-off run
-(SIGNOFF PASS). The top's whole run is recorded in `runs/` with its misses in `signoff/pending`;
-its static IR figure is the main open item (below).
+(SIGNOFF PASS). The top's whole run passed its timing, bench, coverage, LVS and routing checks,
+but its DRC had not finished when this commit was made; its misses stand in `signoff/pending`,
+and its static IR figure is the main open item (below).
 
 RTL freeze: commit `d243943`. Later RTL changes need a reason from a report, a review finding
 or a failing test.
@@ -36,11 +37,11 @@ The run that gave each figure is named; runs/README.rst has the table of runs.
 | slice utilization | 53% | 53.37% routed | slice sign-off, own floorplan check |
 | channels between slices | at most 10 um | 5.08 um | own floorplan check |
 | static IR drop, slice | 0.5% | 0.31% (estimate: typical-only SRAM views) | slice sign-off |
-| static IR drop, top | 2.0% | 8.95% VDD, 8.58% VSS, as the sign-off command models the slices (see below) | top sign-off |
+| static IR drop, top | 2.0% | 8.06% VDD, 7.61% VSS, as the sign-off command models the slices (see below) | top whole run |
 | SLVT share of cells | at most 25% | 1.20% over both levels | own SLVT check |
 | mutants caught | 85% of 30, 70% of 20 | slice 26/30 and 19/20, top 30/30 and 17/20 | sign-off mutants |
 | coverage, lines and branches | 90% | slice 99.6% and 99.5%, top 99.7% and 99.6% | sign-off coverage |
-| sign-off | SIGNOFF PASS at both levels | slice PASS; top open | whole runs, runs/README.rst |
+| sign-off | SIGNOFF PASS at both levels | slice PASS; top open, its whole run unfinished (DRC) at this commit | whole runs, runs/README.rst |
 
 Open items stand in `signoff/pending` with their figures. The top's static IR check injects each
 slice's power at its M5 supply pins at one height, so the whole slice current enters the top's
