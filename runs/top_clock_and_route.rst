@@ -220,7 +220,11 @@ Open points
   windows hold 61,458 markers, most of them on via rules of the grid and the routing
   (``V7.M8.AUX.2`` 15,523, ``V5.M6.AUX.2`` 12,365, ``V4.M5.AUX.2`` 12,175, ``V2.M3.AUX.2`` 6,098,
   ``V6.M7.AUX.2`` 4,584), then ``LIG.S.4-5`` 3,542 and ``M4.S.5`` 2,408. Whether these classes
-  lie beyond a stock block's is decided only at the end of the check, which was not reached. The merged GDS
+  lie beyond a stock block's is decided only at the end of the check, which was not reached.
+- Mutants, levels and goals were run apart from the whole run while its DRC went on
+  (``--only mutants,levels,goals,faults``): mutants pass with 30 of 30 and 17 of 20 caught, and
+  levels passes on the slice's whole run. Goals need the bench's figures, which that partial run
+  does not have; the whole run's bench measured 1,000 events per 1,000 cycles and 0 lost. The merged GDS
   holds the slice's cell and the 127 kit cells that both use exactly as their own GDS files do.
 - Flat timing with the slices' netlists was not run here.
 - The own floorplan rule that every top cell lies in the strip does not yet know the band of
