@@ -176,8 +176,10 @@ Filter pipeline
 
 The column token arbiter issues the captured row's two halves in order, first
 half (columns 0 to 31 of the strip) then second half (columns 32 to 63), and
-skips a half whose 64 data bits are all 0. An issued half holds all twelve SRAMs
-of the slice for a two-cycle slot, a read and then a write.
+skips a half whose 64 data bits are all 0. An issued half holds its refractory
+pair for a two-cycle slot, a read and then a write. The activity banks are read
+and written once per row, in the slot of the row's first issued half, so the slot
+of a second half leaves them free.
 
 =========  ==================================================================
 edge       step
@@ -198,7 +200,9 @@ edge       step
   right after that edge. The decision latency, from ``c0`` to the edge at which
   the row's last event is written, is 6 cycles against the specification's
   bound of 7.
-- A half-row uses the configuration in force at its issue edge.
+- A half-row uses the configuration in force at its issue edge. The filter
+  settings (``period``, ``coarse_shift``, ``window``) in force are those of the
+  last initialization pass (section Writing the settings).
 
 Refractory filter
 ~~~~~~~~~~~~~~~~~
@@ -237,23 +241,28 @@ event in it. ``window`` is ``ACTIVITY_WINDOW``.
   this half-row (ON or OFF, before filtering) gets ``ts``. Every other word with
   ``(ts - word) mod 2^16 >= window`` gets ``ts - window``, which is exactly
   expired. All other words are kept.
-- The second half of a row reads after the first half's write-back, so it sees
-  the tiles that the first half updated.
+- The second half of a row sees the tiles that the first half updated. The
+  first half's slot writes the write-back of the whole row (the input events of
+  both halves), and the second half takes its window results from the first
+  half's write-back held in registers. Both give the same words and decisions as
+  a second read after the first half's write-back.
 
 Decision
 ~~~~~~~~
 
+- Both filters check every captured pixel event in parallel, each against its
+  own stored state, and neither waits for the other's result.
 - A pixel event survives when it passes both enabled filters. A disabled
   filter (``CONTROL``) passes every event, and its write-back still runs.
 - A half-row with at least one surviving pixel becomes one event. A half-row
   with none writes nothing into the FIFO, releases its reservation and counts in
   ``STATUS_DROPPED``.
 
-While the scrub bound below holds and the filter settings change only inside a
-core reset (section Writing the settings), both filters decide as they would
-with unbounded timestamps:
-refractory on coarse ticks, activity on ticks, starting from a state with no
-earlier event after each core reset. The reference model uses this form.
+While the scrub bound below holds, both filters decide as they would with
+unbounded timestamps: refractory on coarse ticks, activity on ticks, starting
+from a state with no earlier event after each initialization pass. A pass runs
+after every core reset and after every change of the filter settings (section
+Writing the settings). The reference model uses this form.
 
 Scrub and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -266,18 +275,21 @@ scrubber takes every slot that no half-row uses (an idle slot).
 
 - Refractory: every pair of macros has its own pointer. In a slot whose
   half-row uses pair ``p``, the other three pairs scrub their pointer's entry.
-  In an idle slot all four do.
+  In an idle slot all four do. The two halves of a row use different pairs
+  (pair ``{row[0], half}``, as the memory mapping note gives), so every pair scrubs at least once in every row.
 - Activity: one pointer and a visited flag for each of the 128 entries. A
-  half-row write-back marks its entry visited. The pointer skips a visited entry
-  in one cycle and scrubs an unvisited one in an idle slot, at most every other
-  idle slot. The flags clear one cycle after the pointer wraps, while the
-  pointer waits, and a half-row written in that cycle keeps its flag.
+  row's write-back marks its entry visited. The pointer skips a visited entry
+  in one cycle and scrubs an unvisited one in an idle slot or in the slot of a
+  row's second half, at most every other such slot. The flags clear one cycle
+  after the pointer wraps, while the pointer waits, and a row written in that
+  cycle keeps its flag.
 - Steal: the scrubber keeps a progress flag for each pair and one for the
   activity pointer, and a cycle counter that restarts when all five have moved.
   When the counter reaches ``max(SCRUB_INTERVAL, 512)``, the arbiter withholds
-  grants until all five flags are set again. The first idle slot scrubs all four
-  pairs and moves the activity pointer, so a steal normally costs one slot, and
-  at full rate about one slot in 256 goes to steals.
+  grants until all five flags are set again. Every row leaves each pair and the
+  activity banks a free slot, so in RUN all five move within a few rows and no
+  steal happens at any row order. The steal stays as a bound on the time
+  between rewrites.
 - Initialization: the pass starts at the edge after the first configuration
   load that follows a core reset. It writes all entries of the four pairs (ages
   ``coarse - period``) and of the activity banks (words ``ts - window``) in 256
@@ -660,20 +672,20 @@ Writing the settings
   ``STATUS_STATE`` of a slice reads 0x0003 when it is ready.
 - ``CONTROL`` and ``SCRUB_INTERVAL`` can be written at any time. A new value acts
   on the half-rows issued after it lands.
-- ``REFRACTORY`` and ``ACTIVITY_WINDOW`` written in RUN act at once but do not
-  initialize the maps again. Ages stored under the old ``period`` or
-  ``coarse_shift`` keep their old meaning until traffic and the scrubber
-  rewrite them, which takes up to 16 coarse ticks. Under a larger window, words
-  written as expired under the old one count as active until the difference of
-  the two windows has passed. The filters are not exact in that time. A smaller
-  window or a shorter period is exact at once.
-- The safe way to change the filter settings is to write them inside a core
-  reset: assert ``rst_n``, write, release ``rst_n``. A change that lands during the
+- The filter settings (``period``, ``coarse_shift`` and ``window``) in force are
+  those of the last initialization pass. When a load in RUN brings a value of
+  ``REFRACTORY`` or ``ACTIVITY_WINDOW`` that differs from the one in force, the
+  slice withholds new grants and waits until no grant is outstanding and every
+  captured row has issued. Those rows are filtered under the old settings. It
+  then takes the new settings and runs the initialization pass again
+  (``STATUS_STATE[1]`` low), and grants again when the pass ends. The filters then
+  start with no earlier event, as after a core reset, because ages and words
+  stored under the old settings would have no meaning under the new ones.
+- Writing the same value again changes nothing. A change that lands during the
   initialization pass restarts the pass.
-- After a ring reset alone, software rewrites all registers of all nodes inside a
-  core reset in the same way. Without the core reset, the first write to a node
-  sends the reset values of the registers not yet rewritten, and the scrubber
-  rewrites ages and tile words under them.
+- After a ring reset alone, software rewrites all registers of all nodes. The
+  first write to a node sends the reset values of the registers not yet
+  rewritten, and any filter setting that this changes starts a new pass.
 
 Test mode
 ~~~~~~~~~
@@ -698,8 +710,9 @@ resource                 requests                      outcome
 row arbiter              several groups requesting     token-ring order, first requesting group after
                                                        the last granted one
 slice FIFO               full, or reservation short    the next grant is withheld, and nothing is dropped
-SRAMs of a slice         two half-rows                 never together: each half-row holds every bank for
-                                                       its two-cycle slot, and the next reads after the
+SRAMs of a slice         two half-rows                 never together: each half-row holds its pair, and a
+                                                       row's first half the activity banks, for its
+                                                       two-cycle slot, and the next reads after the
                                                        previous write
 SRAMs of a slice         scrub and a captured row      the row wins and always issues at ``c1``. A scrub
                                                        slot started at the row's capture edge is
@@ -709,6 +722,9 @@ SRAMs of a slice         scrub steal                   it withholds a grant and 
 initialization pass      ``REFRACTORY`` or             the pass restarts from entry 0, and the first
                          ``ACTIVITY_WINDOW`` written   grant waits for its end
                          during it
+filter settings          a changed value loaded in     grants are withheld, granted rows finish under
+                         RUN                           the old settings, then the pass runs under the
+                                                       new ones
 capture register         strobe with no grant          dropped and counted in ``STATUS_STROBES``
                          outstanding, or in the quiet
                          time
@@ -740,6 +756,9 @@ figure                           run                     goal      measured as
                                                                    last event is on ``sev_*``
 ``half_rows_per_kcycle``         slice ``full_rate``     >= 500    ``floor(1000 x transfers / 8,000)`` on
                                                                    ``sev_*`` over an 8,000-cycle window
+``half_rows_per_kcycle_worst``   slice ``full_rate``     >= 500    ``floor(1000 x transfers / 20,000)`` on
+                                                                   ``sev_*`` over a 20,000-cycle window with
+                                                                   the worst row order
 ``storm_events_per_kcycle``      top ``workload``        >= 1000   ``floor(1000 x transfers / window)`` at
                                                                    the event port over a steady window
 ``lost_events``                  top ``workload``        0         expected events not seen at the port
@@ -756,8 +775,13 @@ figure                           run                     goal      measured as
   ``row_sel = {L mod 2, (g + L) mod 4}``, so every tile row is visited every 512
   cycles and consecutive rows use different pairs, and the scrubber never needs
   to steal. The window starts 1,000 cycles after the first grant. The expected
-  figure is 500. Under a row order that starves the scrubber, steals can take one
-  slot in 256, and the long-run rate falls to 498.
+  figure is 500.
+- Full rate, worst order: as full rate, with ``SCRUB_INTERVAL`` = 512 and every
+  grant answered with ``row_sel`` = 0, so every row has ``row[0]`` = 0 and only
+  even tile rows are visited. Two pairs and half the activity entries then
+  depend on the free slots inside the rows. The window is 20,000 cycles, longer
+  than 30 steal intervals, and starts 1,000 cycles after the first grant. The
+  figure ``half_rows_per_kcycle_worst`` is expected at 500.
 - Storm: a sustained storm on every slice with the hit profile of
   "Virtual Prototyping Framework for Pixel Detector Electronics in High Energy
   Physics", section IV.A (hits peak at the center of the array's columns and
