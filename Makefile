@@ -83,7 +83,7 @@ early-top: $(TOP_NETLIST)
 # Every level is rebuilt from the sources, then judged whole.
 signoff:
 	rm -rf build/synth build/flow build/equivalence build/signoff
-	$(MAKE) synth-slice synth-top slice-final top-final
+	$(MAKE) synth-slice synth-top slice-final top-final top-views
 	signoff run signoff/evr_slice.toml -j $(SIGNOFF_CORES)
 	signoff run signoff/evr_top.toml -j $(SIGNOFF_CORES)
 	$(MAKE) own-checks

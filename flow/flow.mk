@@ -34,7 +34,7 @@ endef
 
 .PHONY: flow slice-floorplan slice-place slice-abstract slice-picture \
 	slice-cts slice-route slice-eco slice-final slice-views slice-routed-picture \
-	top-floorplan top-place top-picture top-cts top-route top-eco top-final top-routed-picture \
+	top-floorplan top-place top-picture top-cts top-route top-eco top-final top-views top-routed-picture \
 	flow-check flow-check-top flow-check-fail flow-clean FORCE
 .DELETE_ON_ERROR:
 
@@ -195,6 +195,21 @@ $(TOP_DIR)/finish.sum: $(TOP_DIR)/5_eco.def $(SLICE_DIR)/evr_slice.lef $(SLICE_D
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/finish.sum
 	$(call flow_run,flow/top_finish.tcl,$(TOP_DIR)/6_final.log,\
 		RESULTS=$(TOP_DIR) SLICE_LEF=$(SLICE_DIR)/evr_slice.lef SLICE_GDS=$(SLICE_DIR)/6_final.gds,$(STEP_THREADS))
+
+# The top's own views for the chip, one corner a session, each with the slices' view of its corner.
+top-views: $(TOP_DIR)/evr_top.lef $(TOP_DIR)/evr_top_slow.lib $(TOP_DIR)/evr_top_typical.lib $(TOP_DIR)/evr_top_fast.lib
+
+$(TOP_DIR)/views.sum: $(TOP_DIR)/6_final.def $(TOP_SDC) $(SLICE_DIR)/evr_slice_slow.lib $(SLICE_DIR)/evr_slice_typical.lib \
+		$(SLICE_DIR)/evr_slice_fast.lib flow/top_views.tcl $(BACK_END_COMMON) FORCE
+	$(flow_sum)
+
+$(TOP_DIR)/evr_top.lef $(TOP_DIR)/evr_top.v $(TOP_DIR)/evr_top.spef $(TOP_DIR)/evr_top_slow.lib &: $(TOP_DIR)/views.sum
+	$(call flow_run,flow/top_views.tcl,$(TOP_DIR)/views_slow.log,\
+		CORNERS=slow SDC=$(TOP_SDC) SDC_WITHOUT_DRIVERS=1 RESULTS=$(TOP_DIR) SLICE_VIEWS=$(SLICE_DIR),$(STEP_THREADS))
+
+$(TOP_DIR)/evr_top_typical.lib $(TOP_DIR)/evr_top_fast.lib: $(TOP_DIR)/evr_top_%.lib: $(TOP_DIR)/views.sum
+	$(call flow_run,flow/top_views.tcl,$(TOP_DIR)/views_$*.log,\
+		CORNERS=$* SDC=$(TOP_SDC) SDC_WITHOUT_DRIVERS=1 RESULTS=$(TOP_DIR) SLICE_VIEWS=$(SLICE_DIR),$(STEP_THREADS))
 
 $(TOP_DIR)/evr_top_routed.png: $(TOP_DIR)/6_final.def flow/top_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ SLICE_LEF=$(SLICE_DIR)/evr_slice.lef \
