@@ -16,6 +16,10 @@ module evr_pixel_die (
   localparam int STROBE_SPACING = 4;
   localparam int HOLD_CYCLES = 3;
 
+  // A grant up to c0 + 2 of the answer that lowered a request, with c0 one edge late in the
+  // synchronizer, can still come from that request. It is answered with an empty row.
+  localparam int REQUEST_LAG = 5;
+
   typedef struct {
     int          group;       // -1 for a transition that answers no grant
     longint      grant_edge;
@@ -48,6 +52,7 @@ module evr_pixel_die (
   bit         ignore_grants = 1'b0;
   bit         generate_rows = 1'b0;
   bit         full_rate_order = 1'b0;
+  bit         worst_order = 1'b0;      // every generated row has row_sel 0
   logic [ARRAY_ROWS-1:0] generated_rows = '1;
   int         density = 20;        // percent of pixels set in a generated row
   int         empty_half_percent = 0;
@@ -69,6 +74,8 @@ module evr_pixel_die (
   longint     request_fall_edge [ROW_GROUPS];
   logic [63:0] grant_seen = '0;
   int         errors = 0;
+  int         empty_answers = 0;       // grants that found no row to send
+  int         reset_falls_answered = 0;
 
   initial begin
     if (random == null) begin
@@ -167,7 +174,9 @@ module evr_pixel_die (
       row = pending[group].pop_front();
       pending_count[group] = pending[group].size();
     end else if (group_generated(group)) begin
-      if (full_rate_order) begin
+      if (worst_order) begin
+        row.sel = 3'd0;
+      end else if (full_rate_order) begin
         row.sel = {laps[group][0], 2'(group + laps[group])};
       end else begin
         do begin
@@ -201,7 +210,7 @@ module evr_pixel_die (
           errors++;
         end
         if (rst_n) begin
-          if (!row_req[group] && edge_index - request_fall_edge[group] > 2) begin
+          if (!row_req[group] && edge_index - request_fall_edge[group] > REQUEST_LAG) begin
             $display("ERROR die: grant %0d at edge %0d with no request", group, edge_index);
             errors++;
           end
@@ -293,9 +302,15 @@ module evr_pixel_die (
         answer.sel = grant.sel;
         answer.data = grant.data;
       end else begin
+        if (!grant.reset_fall && pending[grant.group].size() == 0 && !group_generated(grant.group)) begin
+          empty_answers++;
+        end
         row = next_row(grant.group);
         answer.sel = row.sel;
         answer.data = row.data;
+      end
+      if (grant.reset_fall) begin
+        reset_falls_answered++;
       end
       answer.toggle_edge = edge_index;
       row_sel = answer.sel;

@@ -213,6 +213,13 @@ package evr_ref_pkg;
 
     // State after a core reset and its initialization pass.
     function void clear();
+      clear_history();
+      events_written = 0;
+      half_rows_dropped = 0;
+    endfunction
+
+    // No earlier event anywhere, as after an initialization pass.
+    function void clear_history();
       for (int row = 0; row < ARRAY_ROWS; row++) begin
         for (int column = 0; column < STRIP_COLUMNS; column++) begin
           pixel_passed[row][column] = NEVER;
@@ -223,8 +230,19 @@ package evr_ref_pkg;
           tile_active[tile_row][tile] = NEVER;
         end
       end
-      events_written = 0;
-      half_rows_dropped = 0;
+    endfunction
+
+    // A load in RUN. A changed period, coarse_shift or window starts an initialization pass, so
+    // the rows after it start from an empty history; returns 1 when that happens. Call it between
+    // the last row granted before the load and the first row granted after the pass.
+    function bit load(slice_registers_t next);
+      bit changed;
+      changed = next.refractory != registers.refractory || next.activity_window != registers.activity_window;
+      registers = next;
+      if (changed) begin
+        clear_history();
+      end
+      return changed;
     endfunction
 
     function bit tile_recent(int tile_row, int tile, longint ts);

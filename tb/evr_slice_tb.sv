@@ -130,6 +130,11 @@ module evr_slice_tb;
   expected_t        expected [$];
   bit               probe_results [$];   // decisions on the scrub run's probe rows
   bit               silent_results [$];
+  int               watch_first = -1;    // rows whose decisions a directed round records
+  int               watch_last = -1;
+  bit               watch_results [$];
+  longint           watch_ts = 0;
+  logic [63:0]      watch_kept = '0;      // columns of the last watched row that survived
   int               late_silent_rows = 0;   // the other silent tile rows, probed after the silence
   int               late_silent_kept = 0;
   longint           busy_until = 0;
@@ -162,6 +167,16 @@ module evr_slice_tb;
   longint           last_grant_edge = -1;
   int               strobes_expected = 0;
 
+  // short core reset, timed in ns
+  bit               core_pulse_request = 1'b0;
+  bit               core_pulse_low = 1'b0;
+  real              core_pulse_ns = 10.0;
+
+  // filter settings written in RUN
+  slice_registers_t settings_next;
+  bit               settings_pending = 1'b0;
+  longint           settings_edge = NEVER;
+
   // ring
   typedef struct {
     logic [63:0] bytes;
@@ -184,6 +199,8 @@ module evr_slice_tb;
     localparam int PROBE_ROW = 192;      // pair 0, which the scrub run's storm never uses
     localparam int PROBE_COLUMN = 37;
     localparam int SILENT_TILE_ROW = 25;
+    localparam int EDGE_PROBE_ROW = 194;    // pair 0, next to the row_sel 0 storm rows
+    localparam int SETTINGS_GROUP = 50;     // tile rows 100 and 101, kept silent for the settings probes
 
     // CHECK HELPERS
     function void note(string text);
@@ -296,6 +313,16 @@ module evr_slice_tb;
       if (row == PROBE_ROW) begin
         probe_results.push_back(made != 2'b00);
       end
+      if (row >= watch_first && row <= watch_last) begin
+        watch_results.push_back(made != 2'b00);
+        watch_ts = ts;
+        watch_kept = '0;
+        for (int half = 0; half < 2; half++) begin
+          if (made[half]) begin
+            watch_kept[32 * half +: 32] = model.produced[half].on | model.produced[half].off;
+          end
+        end
+      end
       if (row / 4 == SILENT_TILE_ROW) begin
         silent_results.push_back(made != 2'b00);
         note($sformatf("row %0d of the silent tile row at ts %0d", row, ts));
@@ -323,6 +350,19 @@ module evr_slice_tb;
       end
     endfunction
 
+    // A changed filter setting lands at most CROSSING_RING_CYCLES after its last byte, well inside
+    // INIT_CYCLES, and the pass that it starts holds every grant for INIT_CYCLES. Rows granted up to
+    // the last byte plus INIT_CYCLES are therefore filtered under the old settings and later ones
+    // under the new settings.
+    function void apply_settings(longint grant_edge);
+      if (settings_pending && grant_edge >= settings_edge + INIT_CYCLES) begin
+        if (model.load(settings_next)) begin
+          note("filter settings changed, history cleared");
+        end
+        settings_pending = 1'b0;
+      end
+    endfunction
+
     // A strobe transition that the slice sees but must not capture.
     function void drop_strobe(longint toggle_edge);
       longint c0;
@@ -345,6 +385,7 @@ module evr_slice_tb;
                    && die.answers[0].grant_edge >= core_active_edge
                    && !core_in_reset(c0);
         if (captured) begin
+          apply_settings(die.answers[0].grant_edge);
           capture_row(c0, die.answers[0].group, die.answers[0].sel, die.answers[0].data);
         end else begin
           drop_strobe(die.answers[0].toggle_edge);
@@ -735,6 +776,30 @@ module evr_slice_tb;
       core_reset_end();
     endtask
 
+    // A pulse of rst_n timed in ns. It falls after a rising edge, and the first active edge is the
+    // third rising edge after it rises. Returns the grant lines that were high, which the reset
+    // clears at its first edge.
+    task core_reset_short(real length_ns, output int lines);
+      core_pulse_ns = length_ns;
+      core_pulse_request = 1'b1;
+      @(posedge clk);
+      #(offset_ns);
+      note($sformatf("core reset of %0.1f ns", length_ns));
+      core_first_reset_edge = edge_index + 1;
+      core_active_edge = NEVER;
+      lines = $countones(row_grant);
+      expected.delete();
+      busy_until = 0;
+      model.clear();
+      wait (!core_pulse_request);
+      core_active_edge = die.edge_index + ACTIVE_EDGE;
+      first_grant_allowed = core_active_edge + QUIET_CYCLES;
+      quiet_phase = 1'b1;
+      strobes_expected = 0;
+      model.registers = shadow;
+      cycles(1);
+    endtask
+
     task ring_reset_begin();
       ring_reset_request = 1'b1;
       ring_cycles(1);
@@ -783,6 +848,46 @@ module evr_slice_tb;
       core_reset_end();
       model.clear();
       wait_state_ready();
+    endtask
+
+    // A filter setting written in RUN, which the model takes with the first row granted after the
+    // pass. Returns once the model has it.
+    task write_setting(logic [6:0] address, logic [15:0] data);
+      longint first_edge;
+      int waited;
+      if (settings_pending) begin
+        fail("a setting written before the previous one was taken");
+      end
+      // taken just before the node samples the last byte
+      ring_drive({32'd0, ring_packet(8'd0, 1'b1, address, data)}, 4, first_edge);
+      settings_edge = edge_index;
+      shadow = slice_register_write(shadow, address, data);
+      settings_next = shadow;
+      settings_pending = 1'b1;
+      note($sformatf("register %h written with %h in RUN", address, data));
+      waited = 0;
+      while (ring_frames.size() == 0 && waited < 20) begin
+        ring_cycles(1);
+        waited++;
+      end
+      if (ring_frames.size() == 0 || ring_frames[0].bytes[31:0] !== ring_packet(8'hFF, 1'b1, address, data)) begin
+        fail($sformatf("no reply to the write of %h in RUN", data));
+      end
+      ring_frames.delete();
+
+      // with no row granted since, the pass is over once the grants could have resumed
+      waited = 0;
+      while (settings_pending && waited < 20000) begin
+        if (edge_index >= settings_edge + 2 * INIT_CYCLES && die.grants.size() == 0 && die.answers.size() == 0) begin
+          apply_settings(edge_index);
+        end
+        cycles(1);
+        waited++;
+      end
+      if (settings_pending) begin
+        fail("setting written in RUN never taken");
+        settings_pending = 1'b0;
+      end
     endtask
 
     // TRAFFIC CONTROL
@@ -842,6 +947,41 @@ module evr_slice_tb;
       if (grants_seen < count) begin
         fail($sformatf("only %0d of %0d grants within %0d cycles", grants_seen, count, limit));
       end
+    endtask
+
+    task wait_coarse(longint coarse_tick, int shift);
+      while ((time_abs >> shift) < coarse_tick) begin
+        cycles(16);
+      end
+    endtask
+
+    task wait_time(longint ticks);
+      while (time_abs < ticks) begin
+        cycles(16);
+      end
+    endtask
+
+    // One row of a watched group, returning once the slice has captured it.
+    task fire(int row, logic [127:0] data);
+      int count;
+      int waited;
+      count = watch_results.size();
+      push_pixel_row(row, data);
+      waited = 0;
+      while (watch_results.size() == count && waited < 8000) begin
+        cycles(1);
+        waited++;
+      end
+      if (watch_results.size() == count) begin
+        fail($sformatf("row %0d not captured", row));
+      end
+    endtask
+
+    task expect_decisions(string name, string wanted);
+      if (decisions(watch_results) != wanted) begin
+        fail($sformatf("%s decisions %s, expected %s", name, decisions(watch_results), wanted));
+      end
+      watch_results.delete();
     endtask
 
     function logic [127:0] pixel(int column, bit on, bit off);
@@ -917,8 +1057,9 @@ module evr_slice_tb;
     endtask
 
     task test_full_rate();
+      int figure;
       tick_cycles = 4;
-      watchdog_cycles = 30000;
+      watchdog_cycles = 60000;
       start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'd1024));
       die.answer_cycles = 0;
       die.answer_spread = 0;
@@ -931,8 +1072,41 @@ module evr_slice_tb;
       window_start = last_grant_edge + 1000;
       window_end = window_start + 8000;
       cycles(9200);
-      $display("FIGURE half_rows_per_kcycle %0d", (1000 * window_transfers) / 8000);
+      figure = int'((1000 * window_transfers) / 8000);
+      $display("FIGURE half_rows_per_kcycle %0d", figure);
+      if (figure < 500) begin
+        fail($sformatf("full rate %0d half-rows per kcycle, below 500", figure));
+      end
       die.generate_rows = 1'b0;
+      quiesce();
+      check_status();
+      full_rate_worst_round();
+    endtask
+
+    // With row_sel 0 in every row, only even tile rows are visited and only pairs 0 and 1 are used,
+    // so the other pairs and half of the activity entries rely on the free slots inside the rows.
+    task full_rate_worst_round();
+      int figure;
+      core_reset_begin();
+      ring_write(REG_SCRUB_INTERVAL, 16'd512);
+      core_reset_end();
+      wait_state_ready();
+      die.full_rate_order = 1'b0;
+      die.worst_order = 1'b1;
+      die.generate_rows = 1'b1;
+      die.set_hold(1'b0);
+      expect_prompt_grant();
+      window_start = last_grant_edge + 1000;
+      window_end = window_start + 20000;
+      window_transfers = 0;
+      cycles(21200);
+      figure = int'((1000 * window_transfers) / 20000);
+      $display("FIGURE half_rows_per_kcycle_worst %0d", figure);
+      if (figure < 500) begin
+        fail($sformatf("full rate in the worst row order %0d half-rows per kcycle, below 500", figure));
+      end
+      die.generate_rows = 1'b0;
+      die.worst_order = 1'b0;
       quiesce();
       check_status();
     endtask
@@ -1067,6 +1241,61 @@ module evr_slice_tb;
       late_answer_case(20);
       late_answer_case(100);
       late_answer_case(3000);
+      short_reset_round();
+    endtask
+
+    // Pulses of rst_n of 10 ns, shorter than a ring cycle, in mid-traffic at three phases of
+    // ring_clk. Each must be followed by the resend of the configuration, and the grant lines that
+    // the reset clears must be answered. The written window (800, not the reset value 2,000) then
+    // shows in a neighbor tile 1,000 ticks after an event.
+    task short_reset_round();
+      int lines;
+      int falls;
+      int answered_before;
+      longint silent_from;
+      watchdog_cycles = edge_index + 40000;
+      quiesce();
+      die.answer_cycles = 0;
+      die.answer_spread = 3;
+      die.generate_rows = 1'b1;
+      die.generated_rows = '1;
+      die.generated_rows[8 * SETTINGS_GROUP +: 8] = '0;
+      ready_random = 1'b1;
+      falls = 0;
+      for (int phase = 0; phase < 3; phase++) begin
+        run_traffic(1200 + random.below(400));
+        @(posedge ring_clk);
+        #(1.0 + 6.5 * phase);
+        answered_before = die.reset_falls_answered;
+        core_reset_short(10.0, lines);
+        expect_prompt_grant();
+        expect_register(REG_STATUS_STATE, 16'h0003);
+        if (die.reset_falls_answered - answered_before != lines) begin
+          fail($sformatf("%0d grant lines fell in a short core reset, %0d answered",
+                         lines, die.reset_falls_answered - answered_before));
+        end
+        falls += lines;
+        run_traffic(800);
+      end
+      $display("short core resets: %0d grant lines fell and were answered", falls);
+      if (falls == 0) begin
+        fail("no grant line was high at any short core reset");
+      end
+      die.generate_rows = 1'b0;
+      ready_random = 1'b0;
+      quiesce();
+
+      watch_first = 8 * SETTINGS_GROUP;
+      watch_last = watch_first + 7;
+      watch_results.delete();
+      die.set_hold(1'b0);
+      fire(8 * SETTINGS_GROUP, pixel(20, 1, 0));
+      silent_from = watch_ts;
+      wait_time(silent_from + 1000);
+      fire(8 * SETTINGS_GROUP + 1, pixel(24, 0, 1));
+      expect_decisions("resent window", "00");
+      quiesce();
+      check_status();
     endtask
 
     task test_reset_ring();
@@ -1150,6 +1379,47 @@ module evr_slice_tb;
       quiesce();
       check_status();
       expect_register(REG_REFRACTORY, 16'h0083);
+      ring_reset_keeps_round();
+    endtask
+
+    // A ring reset alone in mid-traffic. The core keeps REFRACTORY 0x0083 (period 3) and its ages,
+    // so the probe pixel repeats across the reset as period 3 gives, where the reset value 0x0078
+    // or a new initialization pass would decide otherwise.
+    task ring_reset_keeps_round();
+      longint origin;
+      watchdog_cycles = edge_index + 30000;
+      ring_write(REG_CONTROL, 16'h0001);
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      model.registers = shadow;
+      watch_first = PROBE_ROW;
+      watch_last = PROBE_ROW;
+      watch_results.delete();
+      die.generated_rows = '1;
+      die.generated_rows[PROBE_ROW] = 1'b0;
+      die.generate_rows = 1'b1;
+      ready_random = 1'b1;
+      die.set_hold(1'b0);
+
+      origin = (time_abs >> 8) + 1;
+      probe_at(origin, 8);
+      probe_at(origin + 1, 8);
+      cycles(400);
+      ring_reset_begin();
+      ring_cycles(1);
+      ring_reset_end();
+      ring_cycles(CROSSING_RING_CYCLES + 4);
+      expect_register(REG_STATUS_STATE, 16'h0003);
+      expect_register(REG_REFRACTORY, 16'h0078);
+      probe_at(origin + 2, 8);
+      probe_at(origin + 3, 8);
+      probe_at(origin + 5, 8);
+      probe_at(origin + 6, 8);
+      cycles(400);
+      die.generate_rows = 1'b0;
+      ready_random = 1'b0;
+      quiesce();
+      expect_decisions("probe across a ring reset", "100101");
+      check_status();
     endtask
 
     task test_unsolicited();
@@ -1176,6 +1446,52 @@ module evr_slice_tb;
       if (strobes_expected < 7) begin
         fail($sformatf("only %0d unsolicited strobes were made", strobes_expected));
       end
+      lone_row_round();
+    endtask
+
+    // One group with one row at a time. Its request falls with the strobe that answers it, so a
+    // grant of that group that still meets the old request finds no row and gets an empty answer,
+    // which must make no event. A row of another group must then be granted and filtered. Every
+    // other time the group sends an empty row second, which the slice sees just as such a grant.
+    task lone_row_round();
+      longint grants_before;
+      int empty_before;
+      int extra;
+      int regrants;
+      int rows;
+      regrants = 0;
+      watchdog_cycles = edge_index + 30000;
+      for (int i = 0; i < 48; i++) begin
+        int group;
+        int other;
+        quiesce();
+        group = random.below(ROW_GROUPS);
+        other = (group + 1 + random.below(ROW_GROUPS - 1)) % ROW_GROUPS;
+        die.answer_cycles = i % 4;
+        die.answer_spread = 0;
+        grants_before = grants_seen;
+        empty_before = die.empty_answers;
+        die.push_row(group, 3'(random.below(8)), sparse_row(1 + random.below(6)));
+        rows = 2;
+        if (i % 2 == 1) begin
+          die.push_row(group, 3'(random.below(8)), '0);
+          rows++;
+        end
+        die.set_hold(1'b0);
+        cycles(40);
+        die.push_row(other, 3'(random.below(8)), sparse_row(1 + random.below(6)));
+        cycles(40);
+        quiesce();
+        extra = int'(grants_seen - grants_before) - rows;
+        if (extra < 0) begin
+          fail($sformatf("%0d grants for %0d rows", grants_seen - grants_before, rows));
+        end else if (extra != die.empty_answers - empty_before) begin
+          fail($sformatf("%0d grants beyond the rows, %0d answered empty", extra, die.empty_answers - empty_before));
+        end
+        regrants += extra;
+      end
+      $display("lone rows: %0d grants found no row", regrants);
+      check_status();
     endtask
 
     task test_ring();
@@ -1357,6 +1673,114 @@ module evr_slice_tb;
       end
       $display("filters: %0d refractory fails, %0d activity fails (%0d at the strip edges), %0d pixels kept",
                model.refractory_fails, model.activity_fails, model.edge_fails, model.pixels_kept);
+      age_round();
+      settings_round();
+    endtask
+
+    task set_control(logic [15:0] control);
+      quiesce();
+      ring_write(REG_CONTROL, control);
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      model.registers.control = shadow.control;
+      die.set_hold(1'b0);
+    endtask
+
+    // Filter settings changed in RUN while the other groups carry light traffic. Group 50 (tile
+    // rows 100 and 101) is left to the probes. A raised period, a raised window and a new
+    // coarse_shift each start a pass, after which the probes see no earlier event; the same value
+    // written again keeps the history. A tick of 64 cycles keeps the scrub far ahead of the coarse
+    // time, so a silent age stays within one tick of exactly expired.
+    task settings_round();
+      longint base;
+      quiesce();
+      watchdog_cycles = edge_index + 150000;
+      tick_cycles = 64;
+      core_reset_begin();
+      write_all(registers_of(16'h0001, 16'h0044, 16'd50, 16'h0200));
+      core_reset_end();
+      wait_state_ready();
+      wait_quiet();
+      ready_random = 1'b0;
+      watch_first = 8 * SETTINGS_GROUP;
+      watch_last = watch_first + 7;
+      watch_results.delete();
+      die.generated_rows = '1;
+      die.generated_rows[8 * SETTINGS_GROUP +: 8] = '0;
+      die.density = 4;
+      die.answer_cycles = 0;
+      die.answer_spread = 6;
+      die.generate_rows = 1'b1;
+      die.set_hold(1'b0);
+
+      // period 4 to 10 after a silence of 20 coarse ticks
+      fire(406, pixel(12, 1, 0));
+      wait_coarse((watch_ts >> 4) + 20, 4);
+      write_setting(REG_REFRACTORY, 16'h004A);
+      fire(406, pixel(12, 1, 0));
+      base = watch_ts >> 4;
+      wait_coarse(base + 5, 4);
+      fire(406, pixel(12, 0, 1));
+      write_setting(REG_REFRACTORY, 16'h004A);
+      wait_coarse(base + 7, 4);
+      fire(406, pixel(12, 1, 0));
+      wait_coarse(base + 10, 4);
+      fire(406, pixel(12, 1, 1));
+      expect_decisions("period raised", "11001");
+
+      // window 50 to 1,000 ticks: tiles silent since the last pass stay inactive
+      set_control(16'h0002);
+      fire(404, pixel(40, 1, 0));
+      wait_time(watch_ts + 60);
+      fire(405, pixel(44, 0, 1));
+      write_setting(REG_ACTIVITY_WINDOW, 16'd1000);
+      fire(400, pixel(20, 1, 0));
+      wait_time(watch_ts + 100);
+      write_setting(REG_ACTIVITY_WINDOW, 16'd1000);
+      fire(401, pixel(24, 1, 0));
+      expect_decisions("window raised", "0001");
+
+      // coarse_shift 4 to 8 at a time when (coarse_new - coarse_old) mod 16 is 10, so an age kept
+      // from before would be 4 or 5 ticks old and inside period 10
+      set_control(16'h0001);
+      while (4'((time_abs >> 8) - (time_abs >> 4)) != 4'd10) begin
+        cycles(16);
+      end
+      write_setting(REG_REFRACTORY, 16'h008A);
+      fire(403, pixel(56, 1, 0));
+      expect_decisions("coarse_shift changed", "1");
+
+      die.generate_rows = 1'b0;
+      quiesce();
+      check_status();
+    endtask
+
+    // An event that fails the activity filter still sets its pixel's age: with period 10, a lone
+    // pixel is dropped by the activity filter at coarse tick 0 and by the refractory filter at
+    // tick 1, and passes at tick 10, ten ticks after the first and not after the second.
+    task age_round();
+      longint base;
+      quiesce();
+      watchdog_cycles = edge_index + 150000;
+      tick_cycles = 64;
+      core_reset_begin();
+      write_all(registers_of(16'h0003, 16'h004A, 16'd400, 16'h0200));
+      core_reset_end();
+      wait_state_ready();
+      wait_quiet();
+      watch_first = 8 * SETTINGS_GROUP;
+      watch_last = watch_first + 7;
+      watch_results.delete();
+      die.set_hold(1'b0);
+      wait_coarse((time_abs >> 4) + 1, 4);
+      fire(407, pixel(40, 1, 0));
+      base = watch_ts >> 4;
+      wait_coarse(base + 1, 4);
+      fire(407, pixel(40, 1, 0));
+      wait_coarse(base + 10, 4);
+      fire(407, pixel(40, 0, 1));
+      expect_decisions("refractory age of an activity fail", "001");
+      quiesce();
+      check_status();
     endtask
 
     // In each tile row two neighbors of a tile get an event a few ticks apart, and then the tile
@@ -1559,6 +1983,110 @@ module evr_slice_tb;
         fail($sformatf("%0d of %0d other silent tile rows kept a pixel after the silence, expected 0 of %0d",
                        late_silent_kept, late_silent_rows, TILE_ROWS / 2 - 1));
       end
+      scrub_edge_round();
+    endtask
+
+    // The refractory scrub bound met with no margin: period 4, coarse_shift 4 and the smallest
+    // tick for which 256 I <= 11 x 16 x tick holds with I = 512. The storm gives every row
+    // row_sel 0, so pair 0 serves the first half of every row, and four probe pixels of pair 0 stay
+    // silent long enough to alias into the period if their ages were left unscrubbed. Period 14
+    // would need a coarse tick of 131,072 cycles and 16 of them, too long for a bench run.
+    task scrub_edge_round();
+      slice_registers_t registers;
+      int edge_tick;
+      longint origin;
+      quiesce();
+      watchdog_cycles = edge_index + 300000;
+      registers = registers_of(16'h0001, 16'h0044, 16'd2000, 16'h0200);
+      edge_tick = 745;
+      if (!scrub_bound_met(registers, edge_tick) || scrub_bound_met(registers, edge_tick - 1)) begin
+        fail($sformatf("a tick of %0d cycles is not the edge of the scrub bound", edge_tick));
+      end
+      core_reset_begin();
+      write_all(registers);
+      tick_cycles = edge_tick;
+      core_reset_end();
+      wait_state_ready();
+      wait_quiet();
+
+      watch_first = EDGE_PROBE_ROW;
+      watch_last = EDGE_PROBE_ROW;
+      watch_results.delete();
+      die.forced_bits = '0;
+      die.generated_rows = '1;
+      die.worst_order = 1'b1;
+      die.density = 8;
+      die.generate_rows = 1'b1;
+      die.set_hold(1'b0);
+
+      // each probe first passes one coarse tick after the previous, then all four 16 to 19 ticks on
+      origin = (time_abs >> 4) + 1;
+      for (int i = 0; i < 4; i++) begin
+        wait_coarse(origin + i, 4);
+        fire(EDGE_PROBE_ROW, pixel(8 + i, 1, 0));
+      end
+      fire(EDGE_PROBE_ROW, pixel(8, 0, 1));
+      wait_coarse(origin + 19, 4);
+      fire(EDGE_PROBE_ROW, pixel(8, 1, 0) | pixel(9, 0, 1) | pixel(10, 1, 1) | pixel(11, 1, 0));
+      die.generate_rows = 1'b0;
+      die.worst_order = 1'b0;
+      quiesce();
+      if (watch_kept != 64'h0F00) begin
+        fail($sformatf("model kept columns %h of the probes after the silence, expected 0f00", watch_kept));
+      end
+      expect_decisions("probes at the edge of the scrub bound", "111101");
+      check_status();
+    endtask
+
+    // SINGLE ROUNDS
+    // Each round of a run above can also run alone.
+    task test_full_rate_worst();
+      tick_cycles = 4;
+      watchdog_cycles = 40000;
+      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'd1024));
+      die.density = 30;
+      full_rate_worst_round();
+    endtask
+
+    task test_short_reset();
+      tick_cycles = 4;
+      watchdog_cycles = 40000;
+      start_up(registers_of(16'h0003, 16'h0085, 16'd800, 16'h0200));
+      wait_quiet();
+      die.density = 6;
+      ready_percent = 85;
+      short_reset_round();
+    endtask
+
+    task test_ring_reset_keeps();
+      tick_cycles = 4;
+      watchdog_cycles = 40000;
+      start_up(registers_of(16'h0003, 16'h0083, 16'd800, 16'h0300));
+      wait_quiet();
+      die.answer_spread = 3;
+      die.density = 6;
+      ready_percent = 85;
+      ring_reset_keeps_round();
+    endtask
+
+    task test_lone_row();
+      tick_cycles = 4;
+      watchdog_cycles = 40000;
+      start_up(SLICE_REGISTERS_RESET);
+      lone_row_round();
+    endtask
+
+    task test_scrub_edge();
+      tick_cycles = 2;
+      start_up(SLICE_REGISTERS_RESET);
+      scrub_edge_round();
+    endtask
+
+    task test_settings();
+      tick_cycles = 4;
+      start_up(SLICE_REGISTERS_RESET);
+      age_round();
+      settings_round();
     endtask
 
   endclass
@@ -1580,10 +2108,24 @@ module evr_slice_tb;
     @(posedge clk);
     bench.tick();
     #(offset_ns / 2.0);
-    rst_n = !core_reset_request;
+    rst_n = !core_reset_request && !core_pulse_low;
     test_mode = test_mode_request;
     time_now = time_abs[15:0];
     sev_ready = ready_random ? random.chance(ready_percent) : ready_level;
+  end
+
+  // A core reset pulse shorter than a ring cycle starts just after a rising edge of clk and is
+  // timed in ns.
+  always begin
+    wait (core_pulse_request);
+    @(posedge clk);
+    #(offset_ns / 2.0);
+    core_pulse_low = 1'b1;
+    rst_n = 1'b0;
+    #(core_pulse_ns);
+    core_pulse_low = 1'b0;
+    rst_n = !core_reset_request;
+    core_pulse_request = 1'b0;
   end
 
   always begin
@@ -1621,6 +2163,12 @@ module evr_slice_tb;
       "filters": bench.test_filters();
       "test_mode": bench.test_test_mode();
       "window": bench.test_window();
+      "full_rate_worst": bench.test_full_rate_worst();
+      "short_reset": bench.test_short_reset();
+      "ring_reset_keeps": bench.test_ring_reset_keeps();
+      "lone_row": bench.test_lone_row();
+      "scrub_edge": bench.test_scrub_edge();
+      "settings": bench.test_settings();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
