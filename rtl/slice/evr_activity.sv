@@ -12,8 +12,9 @@ module evr_activity (
   input  logic [6:0]  init_address,
   input  logic        slot_start,
   input  logic        start_half,
+  input  logic        second_issue,
   input  logic [6:0]  start_tile_row,
-  input  logic        scrub_start,      // an idle slot that also scrubs this filter
+  input  logic        scrub_start,      // a free slot that also scrubs this filter
   input  logic [6:0]  scrub_address,
 
   // SLOT
@@ -23,24 +24,34 @@ module evr_activity (
   input  logic [15:0] slot_ts,
   input  logic        slot_half,
   input  logic [31:0] slot_events,
+  input  logic [7:0]  second_tiles,
 
   output logic [7:0]  tile_pass
 );
 
   // ADDRESS REGISTER
+  // A row reads and writes its tile row in its first slot only. The slot of a second half takes
+  // its window results from registers and leaves the banks to the scrubber.
+  logic       row_start;
   logic [6:0] address;
   logic       active;
+  logic       forwarded;
+
+  assign row_start = start_half && !second_issue;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       address <= '0;
       active <= 1'b0;
+      forwarded <= 1'b0;
     end else if (init_active) begin
       address <= init_address;
       active <= 1'b1;
+      forwarded <= 1'b0;
     end else if (slot_start) begin
-      address <= start_half ? start_tile_row : scrub_address;
-      active <= start_half || scrub_start;
+      address <= row_start ? start_tile_row : scrub_address;
+      active <= row_start || scrub_start;
+      forwarded <= second_issue;
     end
   end
 
@@ -181,9 +192,9 @@ module evr_activity (
     end
   end
 
-  assign tile_pass = (slot_half ? near[15:8] : near[7:0]) | {8{!filter_enable}};
-
   // WRITE-BACK
+  // The first slot of a row writes the events of both halves. A second half's slot writes only
+  // when it scrubs, and then with no events.
   logic [7:0]  half_tile_events;
   logic [15:0] tile_events;
   logic [15:0] keep;
@@ -194,7 +205,16 @@ module evr_activity (
     end
   end
 
-  assign tile_events = slot_half ? {half_tile_events, 8'd0} : {8'd0, half_tile_events};
+  always_comb begin
+    if (forwarded) begin
+      tile_events = '0;
+    end else if (slot_half) begin
+      tile_events = {half_tile_events, 8'd0};
+    end else begin
+      tile_events = {second_tiles, half_tile_events};
+    end
+  end
+
   assign keep = recent & {16{!stage_init}};
 
   always_comb begin
@@ -206,6 +226,40 @@ module evr_activity (
       end else begin
         write_data[t % 4][16*(t / 4) +: 16] = expired_word;
       end
+    end
+  end
+
+  // FORWARDED WINDOW
+  // These are the flags that a second read after the first half's write-back would give for
+  // tiles 7 to 15. Tiles 8 to 15 get no first-half event, and tile 16 lies beyond the strip edge.
+  logic [8:0]  forward;
+  logic [9:0]  forward_padded;
+  logic [7:0]  forward_near;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      forward <= '0;
+    end else if (stage_write && !forwarded) begin
+      forward <= {recent[15:8], recent[7] || (tile_events[7] && window_open)};
+    end
+  end
+
+  assign forward_padded = {1'b0, forward};
+
+  always_comb begin
+    for (int t = 0; t < 8; t++) begin
+      forward_near[t] = forward_padded[t] || forward_padded[t + 1] || forward_padded[t + 2];
+    end
+  end
+
+  // TILE DECISION
+  always_comb begin
+    if (forwarded) begin
+      tile_pass = forward_near | {8{!filter_enable}};
+    end else if (slot_half) begin
+      tile_pass = near[15:8] | {8{!filter_enable}};
+    end else begin
+      tile_pass = near[7:0] | {8{!filter_enable}};
     end
   end
 

@@ -21,6 +21,8 @@ module evr_col_arbiter (
   output logic         start_half,
   output logic [8:0]   start_row,
   output logic         start_half_index,
+  output logic         second_issue,
+  output logic         second_pending,
 
   // SLOT
   output logic         stage_read,
@@ -32,6 +34,7 @@ module evr_col_arbiter (
   output logic [15:0]  slot_ts,
   output logic [31:0]  slot_on,
   output logic [31:0]  slot_off,
+  output logic [7:0]   second_tiles,      // tile events of the second half, in the first slot
 
   // WATERMARK FLOOR
   input  logic         decision_valid,
@@ -43,8 +46,6 @@ module evr_col_arbiter (
   logic        low_empty;
   logic        high_empty;
   logic        first_issue;
-  logic        second_issue;
-  logic        second_pending;
   logic [8:0]  row_number;
   logic [15:0] row_ts;
   logic        idle_start;
@@ -117,6 +118,14 @@ module evr_col_arbiter (
   // SLOT REGISTERS
   // Outside a slot the timestamp follows the time base, which the scrub and the
   // initialization pass use.
+  logic [7:0] high_tiles;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      high_tiles[k] = |capture_data[64 + 8*k +: 8];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       slot_half_valid <= 1'b0;
@@ -125,6 +134,7 @@ module evr_col_arbiter (
       slot_ts <= '0;
       slot_on <= '0;
       slot_off <= '0;
+      second_tiles <= '0;
     end else if (slot_start) begin
       slot_half_valid <= start_half;
       slot_row <= start_row;
@@ -134,11 +144,13 @@ module evr_col_arbiter (
         slot_on[i] <= start_half && start_data[2*i];
         slot_off[i] <= start_half && start_data[2*i + 1];
       end
+      second_tiles <= (first_issue && !low_empty) ? high_tiles : 8'd0;
     end else if (!stage_read) begin
       slot_half_valid <= 1'b0;
       slot_ts <= time_local;
       slot_on <= '0;
       slot_off <= '0;
+      second_tiles <= '0;
     end
   end
 

@@ -66,11 +66,12 @@ module evr_refractory (
   logic [3:0]       serve_start;
   logic [3:0][31:0] blocked;
 
-  assign half_address = {start_row[8:2], start_half_index};
+  // The two halves of a row go to different pairs, so every pair has a free slot in every row.
+  assign half_address = start_row[8:1];
 
   always_comb begin
     for (int p = 0; p < 4; p++) begin
-      serve_start[p] = start_half && (start_row[1:0] == 2'(p));
+      serve_start[p] = start_half && ({start_row[0], start_half_index} == 2'(p));
     end
   end
 

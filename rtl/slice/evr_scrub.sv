@@ -1,4 +1,4 @@
-// Scrub pointers, activity visited flags, slot steal and the initialization pass.
+// Scrub pointers, visited flags, slot steal, filter settings in force and the initialization pass.
 module evr_scrub (
   input  logic            clk,
   input  logic            reset_n,
@@ -10,9 +10,19 @@ module evr_scrub (
   input  logic [15:0]     activity_window,
   input  logic [15:0]     scrub_interval,
 
+  // SETTINGS IN FORCE
+  output logic [3:0]      applied_period,
+  output logic [3:0]      applied_shift,
+  output logic [15:0]     applied_window,
+
+  // ROWS IN FLIGHT
+  input  logic            grant_outstanding,
+  input  logic            second_pending,
+
   // SLOT
   input  logic            slot_start,
   input  logic            start_half,
+  input  logic            second_issue,
   input  logic            stage_write,
   input  logic            stage_init,
   input  logic [3:0]      pair_serving,
@@ -29,31 +39,55 @@ module evr_scrub (
   output logic [3:0][7:0] pair_address,
   output logic            activity_ready,
   output logic [6:0]      activity_address,
-  output logic            steal_request
+  output logic            steal_request,
+  output logic            settings_hold
 );
+
+  // SETTINGS IN FORCE
+  // The filters keep the settings of the last initialization pass. Outside RUN they follow the
+  // loaded copy one cycle late, which also flags a change under a running pass.
+  logic [23:0] filter_settings;
+  logic [23:0] applied_settings;
+  logic        settings_changed;
+
+  assign filter_settings = {refractory_period, coarse_shift, activity_window};
+  assign settings_changed = (filter_settings != applied_settings);
+  assign {applied_period, applied_shift, applied_window} = applied_settings;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      applied_settings <= '0;
+    end else if (!initialized) begin
+      applied_settings <= filter_settings;
+    end
+  end
+
+  // SETTINGS CHANGE IN RUN
+  // Grants stop while a change is pending. RUN ends once the rows already granted have left the
+  // filters, so they are decided under the old settings and the pass runs with the new ones.
+  logic rows_idle;
+  logic settings_restart;
+
+  assign rows_idle = !grant_outstanding && !second_pending && !slot_half_valid;
+  assign settings_restart = settings_hold && settings_changed && rows_idle;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settings_hold <= 1'b0;
+    end else begin
+      settings_hold <= initialized && settings_changed;
+    end
+  end
 
   // INITIALIZATION PASS
   // The first load after a core reset carries the values held before it, and a write made
   // during the reset follows a few ring cycles later. The pass restarts when the filter
   // settings change under it, so every entry ends up expired under the settings in force.
-  logic [7:0]  init_count;
-  logic [23:0] filter_settings;
-  logic [23:0] settings_before;
-  logic        settings_changed;
+  logic [7:0] init_count;
 
   assign init_active = config_loaded && !initialized;
   assign run = initialized;
   assign init_address = init_count;
-  assign filter_settings = {refractory_period, coarse_shift, activity_window};
-  assign settings_changed = (filter_settings != settings_before);
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      settings_before <= '0;
-    end else begin
-      settings_before <= filter_settings;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -66,6 +100,8 @@ module evr_scrub (
         init_count <= init_count + 8'd1;
         initialized <= (init_count == 8'd255);
       end
+    end else if (settings_restart) begin
+      initialized <= 1'b0;
     end
   end
 
@@ -113,7 +149,7 @@ module evr_scrub (
     if (!reset_n) begin
       activity_busy <= 1'b0;
     end else if (slot_start) begin
-      activity_busy <= !start_half && activity_ready;
+      activity_busy <= (!start_half || second_issue) && activity_ready;
     end else if (stage_write) begin
       activity_busy <= 1'b0;
     end
@@ -132,7 +168,8 @@ module evr_scrub (
   end
 
   // A half-row written as the flags clear keeps its flag, because its entry is fresh for the
-  // next pass.
+  // next pass. The flags also clear outside RUN, where the initialization pass rewrites every
+  // entry.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       visited <= '0;
@@ -140,7 +177,7 @@ module evr_scrub (
       for (int e = 0; e < 128; e++) begin
         if (row_written && (slot_tile_row == 7'(e))) begin
           visited[e] <= 1'b1;
-        end else if (visited_clear) begin
+        end else if (visited_clear || !run) begin
           visited[e] <= 1'b0;
         end
       end

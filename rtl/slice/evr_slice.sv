@@ -117,8 +117,12 @@ module evr_slice (
   logic [1:0]             empty_halves;
   logic                   run;
   logic                   steal_request;
+  logic                   settings_hold;
+  logic                   grant_hold;
   logic [COUNT_WIDTH-1:0] stored_count;
   logic                   decision_valid;
+
+  assign grant_hold = steal_request || settings_hold;
 
   evr_row_sync u_row_sync (
     .clk     (clk),
@@ -138,7 +142,7 @@ module evr_slice (
     .grant_group       (grant_group),
     .run               (run),
     .quiet_done        (quiet_done),
-    .steal_request     (steal_request),
+    .steal_request     (grant_hold),
     .capture_now       (capture_now),
     .stored_count      (stored_count),
     .empty_halves      (empty_halves),
@@ -168,6 +172,8 @@ module evr_slice (
   logic        start_half;
   logic [8:0]  start_row;
   logic        start_half_index;
+  logic        second_issue;
+  logic        second_pending;
   logic        stage_read;
   logic        stage_write;
   logic        stage_init;
@@ -177,6 +183,7 @@ module evr_slice (
   logic [15:0] slot_ts;
   logic [31:0] slot_on;
   logic [31:0] slot_off;
+  logic [7:0]  second_tiles;
   logic [15:0] decision_ts;
   logic [15:0] floor_ts;
 
@@ -196,6 +203,8 @@ module evr_slice (
     .start_half       (start_half),
     .start_row        (start_row),
     .start_half_index (start_half_index),
+    .second_issue     (second_issue),
+    .second_pending   (second_pending),
     .stage_read       (stage_read),
     .stage_write      (stage_write),
     .stage_init       (stage_init),
@@ -205,12 +214,16 @@ module evr_slice (
     .slot_ts          (slot_ts),
     .slot_on          (slot_on),
     .slot_off         (slot_off),
+    .second_tiles     (second_tiles),
     .decision_valid   (decision_valid),
     .decision_ts      (decision_ts),
     .floor_ts         (floor_ts)
   );
 
   // SCRUB
+  logic [3:0]      applied_period;
+  logic [3:0]      applied_shift;
+  logic [15:0]     applied_window;
   logic [3:0]      pair_serving;
   logic [3:0][7:0] pair_address;
   logic            activity_ready;
@@ -224,8 +237,14 @@ module evr_slice (
     .coarse_shift      (coarse_shift),
     .activity_window   (activity_window),
     .scrub_interval    (scrub_interval),
+    .applied_period    (applied_period),
+    .applied_shift     (applied_shift),
+    .applied_window    (applied_window),
+    .grant_outstanding (grant_outstanding),
+    .second_pending    (second_pending),
     .slot_start        (slot_start),
     .start_half        (start_half),
+    .second_issue      (second_issue),
     .stage_write       (stage_write),
     .stage_init        (stage_init),
     .pair_serving      (pair_serving),
@@ -238,7 +257,8 @@ module evr_slice (
     .pair_address      (pair_address),
     .activity_ready    (activity_ready),
     .activity_address  (activity_address),
-    .steal_request     (steal_request)
+    .steal_request     (steal_request),
+    .settings_hold     (settings_hold)
   );
 
   // FILTERS
@@ -252,8 +272,8 @@ module evr_slice (
     .clk               (clk),
     .reset_n           (reset_n),
     .refractory_enable (refractory_enable),
-    .refractory_period (refractory_period),
-    .coarse_shift      (coarse_shift),
+    .refractory_period (applied_period),
+    .coarse_shift      (applied_shift),
     .init_active       (init_active),
     .init_address      (init_address),
     .slot_start        (slot_start),
@@ -274,11 +294,12 @@ module evr_slice (
     .clk             (clk),
     .reset_n         (reset_n),
     .activity_enable (activity_enable),
-    .activity_window (activity_window),
+    .activity_window (applied_window),
     .init_active     (init_active),
     .init_address    (init_address[6:0]),
     .slot_start      (slot_start),
     .start_half      (start_half),
+    .second_issue    (second_issue),
     .start_tile_row  (start_row[8:2]),
     .scrub_start     (activity_ready),
     .scrub_address   (activity_address),
@@ -288,6 +309,7 @@ module evr_slice (
     .slot_ts         (slot_ts),
     .slot_half       (slot_half),
     .slot_events     (slot_events),
+    .second_tiles    (second_tiles),
     .tile_pass       (tile_pass)
   );
 
