@@ -194,9 +194,9 @@ foreach name $corner_pins {
 }
 puts [format "pins: %d pins within %.1f um of the lower-left corner" [llength $corner_pins] $x]
 
-# The ring's data inputs reach the ring node's registers alone, so each gets a buffer beside its pin.
+# The ring's inputs and evt_ready reach registers alone, so each gets a kept buffer beside its pin.
 foreach port [$block getBTerms] {
-  if {![string match ring_in_data* [$port getName]]} continue
+  if {![regexp {^(ring_in_data|ring_in_frame|evt_ready)} [$port getName]]} continue
   set box [$port getBBox]
   set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [[$port getNet] getName] \
     -location [list [um [$box xMin]] [expr {$margin_y + 4 * [um [[[lindex [$block getRows] 0] getSite] getHeight]]}]] \
@@ -207,7 +207,9 @@ foreach port [$block getBTerms] {
 # POWER GRID
 # The strip's cells take rails on M1 and M2 and straps on M5 like a slice. M6 and M7 cross the
 # whole die and pick up every slice's M5 straps, and M8 and M9 carry the supply to the bumps. Each
-# rail has an M8 and an M9 strap every 25 um, so its bumps can stand 50 um apart at the crossings.
+# rail has an M8 and an M9 strap every 12.5 um, so its bumps can stand 50 um apart at the crossings.
+# The straps are 2 um wide, the layers' widest, at half the first pitch of 25 um, because at about
+# 2.5 W/mm2 the spread from a bump along 1.6 um straps every 25 um gave most of the drop.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -218,8 +220,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.5 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.0 -pitch 25.0 -offset 5.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -67,6 +67,14 @@ name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
 # CROSSINGS
+# A slice's reset pins lead to its own reset synchronizers, which the slice's own run checks.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+to = ["u_slice_*.rst_n", "u_slice_*.ring_rst_n"]
+modes = ["func"]
+reason = "each slice releases both resets through its own two-flop reset synchronizers, behind its reset pins"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
@@ -96,149 +104,150 @@ reason = "held configuration and status words, loaded on the far side only while
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice_*/scan_in*" = 0, "u_slice_*/scan_ring_in" = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched after the floorplan"
+reason = "scan flops are swapped in and the chains stitched after the floorplan, and the stitching feeds the slices' scan inputs, which a slice reads only while scan_en is high"
 
 # POWER
 # Bumps stand on the M9 straps, 50 um apart on each rail in both directions, with the VSS
 # bumps halfway between the VDD bumps. Each bump is a 16 um pad, fed at three points along
-# the strap under it.
+# the strap under it. The points sit on the centre lines of the 2 um M9 straps and over the
+# M8 straps of the same rail.
 [power]
 sources.VDD = [
-  ["M9", 9.896, 28.68], ["M9", 9.896, 34.68], ["M9", 9.896, 40.68],
-  ["M9", 59.896, 28.68], ["M9", 59.896, 34.68], ["M9", 59.896, 40.68],
-  ["M9", 109.896, 28.68], ["M9", 109.896, 34.68], ["M9", 109.896, 40.68],
-  ["M9", 159.896, 28.68], ["M9", 159.896, 34.68], ["M9", 159.896, 40.68],
-  ["M9", 209.896, 28.68], ["M9", 209.896, 34.68], ["M9", 209.896, 40.68],
-  ["M9", 259.896, 28.68], ["M9", 259.896, 34.68], ["M9", 259.896, 40.68],
-  ["M9", 309.896, 28.68], ["M9", 309.896, 34.68], ["M9", 309.896, 40.68],
-  ["M9", 359.896, 28.68], ["M9", 359.896, 34.68], ["M9", 359.896, 40.68],
-  ["M9", 409.896, 28.68], ["M9", 409.896, 34.68], ["M9", 409.896, 40.68],
-  ["M9", 459.896, 28.68], ["M9", 459.896, 34.68], ["M9", 459.896, 40.68],
-  ["M9", 509.896, 28.68], ["M9", 509.896, 34.68], ["M9", 509.896, 40.68],
-  ["M9", 9.896, 78.68], ["M9", 9.896, 84.68], ["M9", 9.896, 90.68],
-  ["M9", 59.896, 78.68], ["M9", 59.896, 84.68], ["M9", 59.896, 90.68],
-  ["M9", 109.896, 78.68], ["M9", 109.896, 84.68], ["M9", 109.896, 90.68],
-  ["M9", 159.896, 78.68], ["M9", 159.896, 84.68], ["M9", 159.896, 90.68],
-  ["M9", 209.896, 78.68], ["M9", 209.896, 84.68], ["M9", 209.896, 90.68],
-  ["M9", 259.896, 78.68], ["M9", 259.896, 84.68], ["M9", 259.896, 90.68],
-  ["M9", 309.896, 78.68], ["M9", 309.896, 84.68], ["M9", 309.896, 90.68],
-  ["M9", 359.896, 78.68], ["M9", 359.896, 84.68], ["M9", 359.896, 90.68],
-  ["M9", 409.896, 78.68], ["M9", 409.896, 84.68], ["M9", 409.896, 90.68],
-  ["M9", 459.896, 78.68], ["M9", 459.896, 84.68], ["M9", 459.896, 90.68],
-  ["M9", 509.896, 78.68], ["M9", 509.896, 84.68], ["M9", 509.896, 90.68],
-  ["M9", 9.896, 128.68], ["M9", 9.896, 134.68], ["M9", 9.896, 140.68],
-  ["M9", 59.896, 128.68], ["M9", 59.896, 134.68], ["M9", 59.896, 140.68],
-  ["M9", 109.896, 128.68], ["M9", 109.896, 134.68], ["M9", 109.896, 140.68],
-  ["M9", 159.896, 128.68], ["M9", 159.896, 134.68], ["M9", 159.896, 140.68],
-  ["M9", 209.896, 128.68], ["M9", 209.896, 134.68], ["M9", 209.896, 140.68],
-  ["M9", 259.896, 128.68], ["M9", 259.896, 134.68], ["M9", 259.896, 140.68],
-  ["M9", 309.896, 128.68], ["M9", 309.896, 134.68], ["M9", 309.896, 140.68],
-  ["M9", 359.896, 128.68], ["M9", 359.896, 134.68], ["M9", 359.896, 140.68],
-  ["M9", 409.896, 128.68], ["M9", 409.896, 134.68], ["M9", 409.896, 140.68],
-  ["M9", 459.896, 128.68], ["M9", 459.896, 134.68], ["M9", 459.896, 140.68],
-  ["M9", 509.896, 128.68], ["M9", 509.896, 134.68], ["M9", 509.896, 140.68],
-  ["M9", 9.896, 178.68], ["M9", 9.896, 184.68], ["M9", 9.896, 190.68],
-  ["M9", 59.896, 178.68], ["M9", 59.896, 184.68], ["M9", 59.896, 190.68],
-  ["M9", 109.896, 178.68], ["M9", 109.896, 184.68], ["M9", 109.896, 190.68],
-  ["M9", 159.896, 178.68], ["M9", 159.896, 184.68], ["M9", 159.896, 190.68],
-  ["M9", 209.896, 178.68], ["M9", 209.896, 184.68], ["M9", 209.896, 190.68],
-  ["M9", 259.896, 178.68], ["M9", 259.896, 184.68], ["M9", 259.896, 190.68],
-  ["M9", 309.896, 178.68], ["M9", 309.896, 184.68], ["M9", 309.896, 190.68],
-  ["M9", 359.896, 178.68], ["M9", 359.896, 184.68], ["M9", 359.896, 190.68],
-  ["M9", 409.896, 178.68], ["M9", 409.896, 184.68], ["M9", 409.896, 190.68],
-  ["M9", 459.896, 178.68], ["M9", 459.896, 184.68], ["M9", 459.896, 190.68],
-  ["M9", 509.896, 178.68], ["M9", 509.896, 184.68], ["M9", 509.896, 190.68],
-  ["M9", 9.896, 228.68], ["M9", 9.896, 234.68], ["M9", 9.896, 240.68],
-  ["M9", 59.896, 228.68], ["M9", 59.896, 234.68], ["M9", 59.896, 240.68],
-  ["M9", 109.896, 228.68], ["M9", 109.896, 234.68], ["M9", 109.896, 240.68],
-  ["M9", 159.896, 228.68], ["M9", 159.896, 234.68], ["M9", 159.896, 240.68],
-  ["M9", 209.896, 228.68], ["M9", 209.896, 234.68], ["M9", 209.896, 240.68],
-  ["M9", 259.896, 228.68], ["M9", 259.896, 234.68], ["M9", 259.896, 240.68],
-  ["M9", 309.896, 228.68], ["M9", 309.896, 234.68], ["M9", 309.896, 240.68],
-  ["M9", 359.896, 228.68], ["M9", 359.896, 234.68], ["M9", 359.896, 240.68],
-  ["M9", 409.896, 228.68], ["M9", 409.896, 234.68], ["M9", 409.896, 240.68],
-  ["M9", 459.896, 228.68], ["M9", 459.896, 234.68], ["M9", 459.896, 240.68],
-  ["M9", 509.896, 228.68], ["M9", 509.896, 234.68], ["M9", 509.896, 240.68],
-  ["M9", 9.896, 278.68], ["M9", 9.896, 284.68], ["M9", 9.896, 290.68],
-  ["M9", 59.896, 278.68], ["M9", 59.896, 284.68], ["M9", 59.896, 290.68],
-  ["M9", 109.896, 278.68], ["M9", 109.896, 284.68], ["M9", 109.896, 290.68],
-  ["M9", 159.896, 278.68], ["M9", 159.896, 284.68], ["M9", 159.896, 290.68],
-  ["M9", 209.896, 278.68], ["M9", 209.896, 284.68], ["M9", 209.896, 290.68],
-  ["M9", 259.896, 278.68], ["M9", 259.896, 284.68], ["M9", 259.896, 290.68],
-  ["M9", 309.896, 278.68], ["M9", 309.896, 284.68], ["M9", 309.896, 290.68],
-  ["M9", 359.896, 278.68], ["M9", 359.896, 284.68], ["M9", 359.896, 290.68],
-  ["M9", 409.896, 278.68], ["M9", 409.896, 284.68], ["M9", 409.896, 290.68],
-  ["M9", 459.896, 278.68], ["M9", 459.896, 284.68], ["M9", 459.896, 290.68],
-  ["M9", 509.896, 278.68], ["M9", 509.896, 284.68], ["M9", 509.896, 290.68],
+  ["M9", 10.496, 29.28], ["M9", 10.496, 35.28], ["M9", 10.496, 41.28],
+  ["M9", 60.496, 29.28], ["M9", 60.496, 35.28], ["M9", 60.496, 41.28],
+  ["M9", 110.496, 29.28], ["M9", 110.496, 35.28], ["M9", 110.496, 41.28],
+  ["M9", 160.496, 29.28], ["M9", 160.496, 35.28], ["M9", 160.496, 41.28],
+  ["M9", 210.496, 29.28], ["M9", 210.496, 35.28], ["M9", 210.496, 41.28],
+  ["M9", 260.496, 29.28], ["M9", 260.496, 35.28], ["M9", 260.496, 41.28],
+  ["M9", 310.496, 29.28], ["M9", 310.496, 35.28], ["M9", 310.496, 41.28],
+  ["M9", 360.496, 29.28], ["M9", 360.496, 35.28], ["M9", 360.496, 41.28],
+  ["M9", 410.496, 29.28], ["M9", 410.496, 35.28], ["M9", 410.496, 41.28],
+  ["M9", 460.496, 29.28], ["M9", 460.496, 35.28], ["M9", 460.496, 41.28],
+  ["M9", 510.496, 29.28], ["M9", 510.496, 35.28], ["M9", 510.496, 41.28],
+  ["M9", 10.496, 79.28], ["M9", 10.496, 85.28], ["M9", 10.496, 91.28],
+  ["M9", 60.496, 79.28], ["M9", 60.496, 85.28], ["M9", 60.496, 91.28],
+  ["M9", 110.496, 79.28], ["M9", 110.496, 85.28], ["M9", 110.496, 91.28],
+  ["M9", 160.496, 79.28], ["M9", 160.496, 85.28], ["M9", 160.496, 91.28],
+  ["M9", 210.496, 79.28], ["M9", 210.496, 85.28], ["M9", 210.496, 91.28],
+  ["M9", 260.496, 79.28], ["M9", 260.496, 85.28], ["M9", 260.496, 91.28],
+  ["M9", 310.496, 79.28], ["M9", 310.496, 85.28], ["M9", 310.496, 91.28],
+  ["M9", 360.496, 79.28], ["M9", 360.496, 85.28], ["M9", 360.496, 91.28],
+  ["M9", 410.496, 79.28], ["M9", 410.496, 85.28], ["M9", 410.496, 91.28],
+  ["M9", 460.496, 79.28], ["M9", 460.496, 85.28], ["M9", 460.496, 91.28],
+  ["M9", 510.496, 79.28], ["M9", 510.496, 85.28], ["M9", 510.496, 91.28],
+  ["M9", 10.496, 129.28], ["M9", 10.496, 135.28], ["M9", 10.496, 141.28],
+  ["M9", 60.496, 129.28], ["M9", 60.496, 135.28], ["M9", 60.496, 141.28],
+  ["M9", 110.496, 129.28], ["M9", 110.496, 135.28], ["M9", 110.496, 141.28],
+  ["M9", 160.496, 129.28], ["M9", 160.496, 135.28], ["M9", 160.496, 141.28],
+  ["M9", 210.496, 129.28], ["M9", 210.496, 135.28], ["M9", 210.496, 141.28],
+  ["M9", 260.496, 129.28], ["M9", 260.496, 135.28], ["M9", 260.496, 141.28],
+  ["M9", 310.496, 129.28], ["M9", 310.496, 135.28], ["M9", 310.496, 141.28],
+  ["M9", 360.496, 129.28], ["M9", 360.496, 135.28], ["M9", 360.496, 141.28],
+  ["M9", 410.496, 129.28], ["M9", 410.496, 135.28], ["M9", 410.496, 141.28],
+  ["M9", 460.496, 129.28], ["M9", 460.496, 135.28], ["M9", 460.496, 141.28],
+  ["M9", 510.496, 129.28], ["M9", 510.496, 135.28], ["M9", 510.496, 141.28],
+  ["M9", 10.496, 179.28], ["M9", 10.496, 185.28], ["M9", 10.496, 191.28],
+  ["M9", 60.496, 179.28], ["M9", 60.496, 185.28], ["M9", 60.496, 191.28],
+  ["M9", 110.496, 179.28], ["M9", 110.496, 185.28], ["M9", 110.496, 191.28],
+  ["M9", 160.496, 179.28], ["M9", 160.496, 185.28], ["M9", 160.496, 191.28],
+  ["M9", 210.496, 179.28], ["M9", 210.496, 185.28], ["M9", 210.496, 191.28],
+  ["M9", 260.496, 179.28], ["M9", 260.496, 185.28], ["M9", 260.496, 191.28],
+  ["M9", 310.496, 179.28], ["M9", 310.496, 185.28], ["M9", 310.496, 191.28],
+  ["M9", 360.496, 179.28], ["M9", 360.496, 185.28], ["M9", 360.496, 191.28],
+  ["M9", 410.496, 179.28], ["M9", 410.496, 185.28], ["M9", 410.496, 191.28],
+  ["M9", 460.496, 179.28], ["M9", 460.496, 185.28], ["M9", 460.496, 191.28],
+  ["M9", 510.496, 179.28], ["M9", 510.496, 185.28], ["M9", 510.496, 191.28],
+  ["M9", 10.496, 229.28], ["M9", 10.496, 235.28], ["M9", 10.496, 241.28],
+  ["M9", 60.496, 229.28], ["M9", 60.496, 235.28], ["M9", 60.496, 241.28],
+  ["M9", 110.496, 229.28], ["M9", 110.496, 235.28], ["M9", 110.496, 241.28],
+  ["M9", 160.496, 229.28], ["M9", 160.496, 235.28], ["M9", 160.496, 241.28],
+  ["M9", 210.496, 229.28], ["M9", 210.496, 235.28], ["M9", 210.496, 241.28],
+  ["M9", 260.496, 229.28], ["M9", 260.496, 235.28], ["M9", 260.496, 241.28],
+  ["M9", 310.496, 229.28], ["M9", 310.496, 235.28], ["M9", 310.496, 241.28],
+  ["M9", 360.496, 229.28], ["M9", 360.496, 235.28], ["M9", 360.496, 241.28],
+  ["M9", 410.496, 229.28], ["M9", 410.496, 235.28], ["M9", 410.496, 241.28],
+  ["M9", 460.496, 229.28], ["M9", 460.496, 235.28], ["M9", 460.496, 241.28],
+  ["M9", 510.496, 229.28], ["M9", 510.496, 235.28], ["M9", 510.496, 241.28],
+  ["M9", 10.496, 279.28], ["M9", 10.496, 285.28], ["M9", 10.496, 291.28],
+  ["M9", 60.496, 279.28], ["M9", 60.496, 285.28], ["M9", 60.496, 291.28],
+  ["M9", 110.496, 279.28], ["M9", 110.496, 285.28], ["M9", 110.496, 291.28],
+  ["M9", 160.496, 279.28], ["M9", 160.496, 285.28], ["M9", 160.496, 291.28],
+  ["M9", 210.496, 279.28], ["M9", 210.496, 285.28], ["M9", 210.496, 291.28],
+  ["M9", 260.496, 279.28], ["M9", 260.496, 285.28], ["M9", 260.496, 291.28],
+  ["M9", 310.496, 279.28], ["M9", 310.496, 285.28], ["M9", 310.496, 291.28],
+  ["M9", 360.496, 279.28], ["M9", 360.496, 285.28], ["M9", 360.496, 291.28],
+  ["M9", 410.496, 279.28], ["M9", 410.496, 285.28], ["M9", 410.496, 291.28],
+  ["M9", 460.496, 279.28], ["M9", 460.496, 285.28], ["M9", 460.496, 291.28],
+  ["M9", 510.496, 279.28], ["M9", 510.496, 285.28], ["M9", 510.496, 291.28],
 ]
 sources.VSS = [
-  ["M9", 31.296, 50.08], ["M9", 31.296, 56.08], ["M9", 31.296, 62.08],
-  ["M9", 81.296, 50.08], ["M9", 81.296, 56.08], ["M9", 81.296, 62.08],
-  ["M9", 131.296, 50.08], ["M9", 131.296, 56.08], ["M9", 131.296, 62.08],
-  ["M9", 181.296, 50.08], ["M9", 181.296, 56.08], ["M9", 181.296, 62.08],
-  ["M9", 231.296, 50.08], ["M9", 231.296, 56.08], ["M9", 231.296, 62.08],
-  ["M9", 281.296, 50.08], ["M9", 281.296, 56.08], ["M9", 281.296, 62.08],
-  ["M9", 331.296, 50.08], ["M9", 331.296, 56.08], ["M9", 331.296, 62.08],
-  ["M9", 381.296, 50.08], ["M9", 381.296, 56.08], ["M9", 381.296, 62.08],
-  ["M9", 431.296, 50.08], ["M9", 431.296, 56.08], ["M9", 431.296, 62.08],
-  ["M9", 481.296, 50.08], ["M9", 481.296, 56.08], ["M9", 481.296, 62.08],
-  ["M9", 531.296, 50.08], ["M9", 531.296, 56.08], ["M9", 531.296, 62.08],
-  ["M9", 31.296, 100.08], ["M9", 31.296, 106.08], ["M9", 31.296, 112.08],
-  ["M9", 81.296, 100.08], ["M9", 81.296, 106.08], ["M9", 81.296, 112.08],
-  ["M9", 131.296, 100.08], ["M9", 131.296, 106.08], ["M9", 131.296, 112.08],
-  ["M9", 181.296, 100.08], ["M9", 181.296, 106.08], ["M9", 181.296, 112.08],
-  ["M9", 231.296, 100.08], ["M9", 231.296, 106.08], ["M9", 231.296, 112.08],
-  ["M9", 281.296, 100.08], ["M9", 281.296, 106.08], ["M9", 281.296, 112.08],
-  ["M9", 331.296, 100.08], ["M9", 331.296, 106.08], ["M9", 331.296, 112.08],
-  ["M9", 381.296, 100.08], ["M9", 381.296, 106.08], ["M9", 381.296, 112.08],
-  ["M9", 431.296, 100.08], ["M9", 431.296, 106.08], ["M9", 431.296, 112.08],
-  ["M9", 481.296, 100.08], ["M9", 481.296, 106.08], ["M9", 481.296, 112.08],
-  ["M9", 531.296, 100.08], ["M9", 531.296, 106.08], ["M9", 531.296, 112.08],
-  ["M9", 31.296, 150.08], ["M9", 31.296, 156.08], ["M9", 31.296, 162.08],
-  ["M9", 81.296, 150.08], ["M9", 81.296, 156.08], ["M9", 81.296, 162.08],
-  ["M9", 131.296, 150.08], ["M9", 131.296, 156.08], ["M9", 131.296, 162.08],
-  ["M9", 181.296, 150.08], ["M9", 181.296, 156.08], ["M9", 181.296, 162.08],
-  ["M9", 231.296, 150.08], ["M9", 231.296, 156.08], ["M9", 231.296, 162.08],
-  ["M9", 281.296, 150.08], ["M9", 281.296, 156.08], ["M9", 281.296, 162.08],
-  ["M9", 331.296, 150.08], ["M9", 331.296, 156.08], ["M9", 331.296, 162.08],
-  ["M9", 381.296, 150.08], ["M9", 381.296, 156.08], ["M9", 381.296, 162.08],
-  ["M9", 431.296, 150.08], ["M9", 431.296, 156.08], ["M9", 431.296, 162.08],
-  ["M9", 481.296, 150.08], ["M9", 481.296, 156.08], ["M9", 481.296, 162.08],
-  ["M9", 531.296, 150.08], ["M9", 531.296, 156.08], ["M9", 531.296, 162.08],
-  ["M9", 31.296, 200.08], ["M9", 31.296, 206.08], ["M9", 31.296, 212.08],
-  ["M9", 81.296, 200.08], ["M9", 81.296, 206.08], ["M9", 81.296, 212.08],
-  ["M9", 131.296, 200.08], ["M9", 131.296, 206.08], ["M9", 131.296, 212.08],
-  ["M9", 181.296, 200.08], ["M9", 181.296, 206.08], ["M9", 181.296, 212.08],
-  ["M9", 231.296, 200.08], ["M9", 231.296, 206.08], ["M9", 231.296, 212.08],
-  ["M9", 281.296, 200.08], ["M9", 281.296, 206.08], ["M9", 281.296, 212.08],
-  ["M9", 331.296, 200.08], ["M9", 331.296, 206.08], ["M9", 331.296, 212.08],
-  ["M9", 381.296, 200.08], ["M9", 381.296, 206.08], ["M9", 381.296, 212.08],
-  ["M9", 431.296, 200.08], ["M9", 431.296, 206.08], ["M9", 431.296, 212.08],
-  ["M9", 481.296, 200.08], ["M9", 481.296, 206.08], ["M9", 481.296, 212.08],
-  ["M9", 531.296, 200.08], ["M9", 531.296, 206.08], ["M9", 531.296, 212.08],
-  ["M9", 31.296, 250.08], ["M9", 31.296, 256.08], ["M9", 31.296, 262.08],
-  ["M9", 81.296, 250.08], ["M9", 81.296, 256.08], ["M9", 81.296, 262.08],
-  ["M9", 131.296, 250.08], ["M9", 131.296, 256.08], ["M9", 131.296, 262.08],
-  ["M9", 181.296, 250.08], ["M9", 181.296, 256.08], ["M9", 181.296, 262.08],
-  ["M9", 231.296, 250.08], ["M9", 231.296, 256.08], ["M9", 231.296, 262.08],
-  ["M9", 281.296, 250.08], ["M9", 281.296, 256.08], ["M9", 281.296, 262.08],
-  ["M9", 331.296, 250.08], ["M9", 331.296, 256.08], ["M9", 331.296, 262.08],
-  ["M9", 381.296, 250.08], ["M9", 381.296, 256.08], ["M9", 381.296, 262.08],
-  ["M9", 431.296, 250.08], ["M9", 431.296, 256.08], ["M9", 431.296, 262.08],
-  ["M9", 481.296, 250.08], ["M9", 481.296, 256.08], ["M9", 481.296, 262.08],
-  ["M9", 531.296, 250.08], ["M9", 531.296, 256.08], ["M9", 531.296, 262.08],
-  ["M9", 31.296, 300.08], ["M9", 31.296, 306.08], ["M9", 31.296, 312.08],
-  ["M9", 81.296, 300.08], ["M9", 81.296, 306.08], ["M9", 81.296, 312.08],
-  ["M9", 131.296, 300.08], ["M9", 131.296, 306.08], ["M9", 131.296, 312.08],
-  ["M9", 181.296, 300.08], ["M9", 181.296, 306.08], ["M9", 181.296, 312.08],
-  ["M9", 231.296, 300.08], ["M9", 231.296, 306.08], ["M9", 231.296, 312.08],
-  ["M9", 281.296, 300.08], ["M9", 281.296, 306.08], ["M9", 281.296, 312.08],
-  ["M9", 331.296, 300.08], ["M9", 331.296, 306.08], ["M9", 331.296, 312.08],
-  ["M9", 381.296, 300.08], ["M9", 381.296, 306.08], ["M9", 381.296, 312.08],
-  ["M9", 431.296, 300.08], ["M9", 431.296, 306.08], ["M9", 431.296, 312.08],
-  ["M9", 481.296, 300.08], ["M9", 481.296, 306.08], ["M9", 481.296, 312.08],
-  ["M9", 531.296, 300.08], ["M9", 531.296, 306.08], ["M9", 531.296, 312.08],
+  ["M9", 31.496, 50.28], ["M9", 31.496, 56.28], ["M9", 31.496, 62.28],
+  ["M9", 81.496, 50.28], ["M9", 81.496, 56.28], ["M9", 81.496, 62.28],
+  ["M9", 131.496, 50.28], ["M9", 131.496, 56.28], ["M9", 131.496, 62.28],
+  ["M9", 181.496, 50.28], ["M9", 181.496, 56.28], ["M9", 181.496, 62.28],
+  ["M9", 231.496, 50.28], ["M9", 231.496, 56.28], ["M9", 231.496, 62.28],
+  ["M9", 281.496, 50.28], ["M9", 281.496, 56.28], ["M9", 281.496, 62.28],
+  ["M9", 331.496, 50.28], ["M9", 331.496, 56.28], ["M9", 331.496, 62.28],
+  ["M9", 381.496, 50.28], ["M9", 381.496, 56.28], ["M9", 381.496, 62.28],
+  ["M9", 431.496, 50.28], ["M9", 431.496, 56.28], ["M9", 431.496, 62.28],
+  ["M9", 481.496, 50.28], ["M9", 481.496, 56.28], ["M9", 481.496, 62.28],
+  ["M9", 531.496, 50.28], ["M9", 531.496, 56.28], ["M9", 531.496, 62.28],
+  ["M9", 31.496, 100.28], ["M9", 31.496, 106.28], ["M9", 31.496, 112.28],
+  ["M9", 81.496, 100.28], ["M9", 81.496, 106.28], ["M9", 81.496, 112.28],
+  ["M9", 131.496, 100.28], ["M9", 131.496, 106.28], ["M9", 131.496, 112.28],
+  ["M9", 181.496, 100.28], ["M9", 181.496, 106.28], ["M9", 181.496, 112.28],
+  ["M9", 231.496, 100.28], ["M9", 231.496, 106.28], ["M9", 231.496, 112.28],
+  ["M9", 281.496, 100.28], ["M9", 281.496, 106.28], ["M9", 281.496, 112.28],
+  ["M9", 331.496, 100.28], ["M9", 331.496, 106.28], ["M9", 331.496, 112.28],
+  ["M9", 381.496, 100.28], ["M9", 381.496, 106.28], ["M9", 381.496, 112.28],
+  ["M9", 431.496, 100.28], ["M9", 431.496, 106.28], ["M9", 431.496, 112.28],
+  ["M9", 481.496, 100.28], ["M9", 481.496, 106.28], ["M9", 481.496, 112.28],
+  ["M9", 531.496, 100.28], ["M9", 531.496, 106.28], ["M9", 531.496, 112.28],
+  ["M9", 31.496, 150.28], ["M9", 31.496, 156.28], ["M9", 31.496, 162.28],
+  ["M9", 81.496, 150.28], ["M9", 81.496, 156.28], ["M9", 81.496, 162.28],
+  ["M9", 131.496, 150.28], ["M9", 131.496, 156.28], ["M9", 131.496, 162.28],
+  ["M9", 181.496, 150.28], ["M9", 181.496, 156.28], ["M9", 181.496, 162.28],
+  ["M9", 231.496, 150.28], ["M9", 231.496, 156.28], ["M9", 231.496, 162.28],
+  ["M9", 281.496, 150.28], ["M9", 281.496, 156.28], ["M9", 281.496, 162.28],
+  ["M9", 331.496, 150.28], ["M9", 331.496, 156.28], ["M9", 331.496, 162.28],
+  ["M9", 381.496, 150.28], ["M9", 381.496, 156.28], ["M9", 381.496, 162.28],
+  ["M9", 431.496, 150.28], ["M9", 431.496, 156.28], ["M9", 431.496, 162.28],
+  ["M9", 481.496, 150.28], ["M9", 481.496, 156.28], ["M9", 481.496, 162.28],
+  ["M9", 531.496, 150.28], ["M9", 531.496, 156.28], ["M9", 531.496, 162.28],
+  ["M9", 31.496, 200.28], ["M9", 31.496, 206.28], ["M9", 31.496, 212.28],
+  ["M9", 81.496, 200.28], ["M9", 81.496, 206.28], ["M9", 81.496, 212.28],
+  ["M9", 131.496, 200.28], ["M9", 131.496, 206.28], ["M9", 131.496, 212.28],
+  ["M9", 181.496, 200.28], ["M9", 181.496, 206.28], ["M9", 181.496, 212.28],
+  ["M9", 231.496, 200.28], ["M9", 231.496, 206.28], ["M9", 231.496, 212.28],
+  ["M9", 281.496, 200.28], ["M9", 281.496, 206.28], ["M9", 281.496, 212.28],
+  ["M9", 331.496, 200.28], ["M9", 331.496, 206.28], ["M9", 331.496, 212.28],
+  ["M9", 381.496, 200.28], ["M9", 381.496, 206.28], ["M9", 381.496, 212.28],
+  ["M9", 431.496, 200.28], ["M9", 431.496, 206.28], ["M9", 431.496, 212.28],
+  ["M9", 481.496, 200.28], ["M9", 481.496, 206.28], ["M9", 481.496, 212.28],
+  ["M9", 531.496, 200.28], ["M9", 531.496, 206.28], ["M9", 531.496, 212.28],
+  ["M9", 31.496, 250.28], ["M9", 31.496, 256.28], ["M9", 31.496, 262.28],
+  ["M9", 81.496, 250.28], ["M9", 81.496, 256.28], ["M9", 81.496, 262.28],
+  ["M9", 131.496, 250.28], ["M9", 131.496, 256.28], ["M9", 131.496, 262.28],
+  ["M9", 181.496, 250.28], ["M9", 181.496, 256.28], ["M9", 181.496, 262.28],
+  ["M9", 231.496, 250.28], ["M9", 231.496, 256.28], ["M9", 231.496, 262.28],
+  ["M9", 281.496, 250.28], ["M9", 281.496, 256.28], ["M9", 281.496, 262.28],
+  ["M9", 331.496, 250.28], ["M9", 331.496, 256.28], ["M9", 331.496, 262.28],
+  ["M9", 381.496, 250.28], ["M9", 381.496, 256.28], ["M9", 381.496, 262.28],
+  ["M9", 431.496, 250.28], ["M9", 431.496, 256.28], ["M9", 431.496, 262.28],
+  ["M9", 481.496, 250.28], ["M9", 481.496, 256.28], ["M9", 481.496, 262.28],
+  ["M9", 531.496, 250.28], ["M9", 531.496, 256.28], ["M9", 531.496, 262.28],
+  ["M9", 31.496, 300.28], ["M9", 31.496, 306.28], ["M9", 31.496, 312.28],
+  ["M9", 81.496, 300.28], ["M9", 81.496, 306.28], ["M9", 81.496, 312.28],
+  ["M9", 131.496, 300.28], ["M9", 131.496, 306.28], ["M9", 131.496, 312.28],
+  ["M9", 181.496, 300.28], ["M9", 181.496, 306.28], ["M9", 181.496, 312.28],
+  ["M9", 231.496, 300.28], ["M9", 231.496, 306.28], ["M9", 231.496, 312.28],
+  ["M9", 281.496, 300.28], ["M9", 281.496, 306.28], ["M9", 281.496, 312.28],
+  ["M9", 331.496, 300.28], ["M9", 331.496, 306.28], ["M9", 331.496, 312.28],
+  ["M9", 381.496, 300.28], ["M9", 381.496, 306.28], ["M9", 381.496, 312.28],
+  ["M9", 431.496, 300.28], ["M9", 431.496, 306.28], ["M9", 431.496, 312.28],
+  ["M9", 481.496, 300.28], ["M9", 481.496, 306.28], ["M9", 481.496, 312.28],
+  ["M9", 531.496, 300.28], ["M9", 531.496, 306.28], ["M9", 531.496, 312.28],
 ]
