@@ -10,9 +10,9 @@ PLATFORM_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECKS = check-floorplan-final check-top-pins check-slvt check-flat-timing check-flat-clock check-ir-total \
   check-scan-flush check-reset-x
 CHECK_FAILURES = check-floorplan-final-fail check-top-pins-fail check-slvt-fail check-flat-timing-fail check-flat-clock-fail \
-  check-ir-total-fail check-scan-flush-fail check-reset-x-fail
+  check-ir-top-fail check-ir-total-fail check-scan-flush-fail check-reset-x-fail
 
-.PHONY: own-checks own-checks-fail $(CHECKS) $(CHECK_FAILURES) check-parasitics check-floorplan-slice \
+.PHONY: own-checks own-checks-fail $(CHECKS) $(CHECK_FAILURES) check-parasitics check-floorplan-slice check-ir-top check-ir-total-sum \
   check-floorplan-top
 
 # Every check runs, and the target fails if any of them did.
@@ -132,19 +132,38 @@ check-flat-clock-fail: check-parasitics
 	$(call expect_failure,check-flat-clock FLAT_TOP_SPEF=$(CHECKS_BUILD)/bad/top_heavy.spef,\
 		$(CHECKS_BUILD)/bad/flat_clock.log,^FAIL (insertion|skew)_clk)
 
-# STATIC DROP OF BOTH LEVELS
-# The slice's share and the top's add up on each rail. Both figures come from the sign-off
-# reports, which must be of the final layouts.
+# STATIC DROP OF THE TOP
+# The sign-off check feeds a slice's whole current into its straps at one height. This analysis
+# of the same grid, bumps and powers spreads it along the straps, as the slice's own grid draws it.
 SLICE_REPORT ?= build/signoff/evr_slice/report.json
 TOP_REPORT ?= build/signoff/evr_top/report.json
+IR_CONFIG ?= signoff/evr_top.toml
+IR_TOP_OUT ?= $(CHECKS_BUILD)/ir_top
 
-check-ir-total:
-	python3 scripts/ir_total.py $(SLICE_REPORT) $(SLICE_FINAL)/6_final.def $(TOP_REPORT) $(TOP_FINAL)/6_final.def
+check-ir-top:
+	@rm -rf $(IR_TOP_OUT)
+	PNR=$(PNR) CHECK_THREADS=$(CHECK_THREADS) python3 scripts/ir_top.py $(IR_CONFIG) $(SLICE_REPORT) $(TOP_REPORT) \
+		$(TOP_FINAL)/6_final.def $(SLICE_FINAL)/evr_slice.lef $(IR_TOP_OUT)
+
+# The same grid fed from one bump a rail.
+check-ir-top-fail:
+	$(call expect_failure,check-ir-top IR_CONFIG=tests/cases/ir_top/one_bump.toml IR_TOP_OUT=$(CHECKS_BUILD)/bad/ir_top,\
+		$(CHECKS_BUILD)/bad/ir_top.log,^FAIL ir_VDD)
+
+# STATIC DROP OF BOTH LEVELS
+# The slice's share and the top's add up on each rail: the slice's from its sign-off report, the
+# top's from the spread analysis, both of the final layouts.
+check-ir-total: check-ir-top
+	python3 scripts/ir_total.py $(SLICE_REPORT) $(SLICE_FINAL)/6_final.def $(IR_TOP_OUT)/ir_top.json $(TOP_FINAL)/6_final.def
 
 check-ir-total-fail:
-	$(call expect_failure,check-ir-total SLICE_REPORT=tests/cases/ir_total/slice_report.json \
-		TOP_REPORT=tests/cases/ir_total/top_report.json SLICE_FINAL=tests/cases/ir_total TOP_FINAL=tests/cases/ir_total,\
+	$(call expect_failure,check-ir-total-sum SLICE_REPORT=tests/cases/ir_total/slice_report.json \
+		IR_TOP_RESULT=tests/cases/ir_total/top_spread.json SLICE_FINAL=tests/cases/ir_total TOP_FINAL=tests/cases/ir_total,\
 		$(CHECKS_BUILD)/bad/ir_total.log,^FAIL ir_VDD)
+
+# The sum alone, on a given result of the top.
+check-ir-total-sum:
+	python3 scripts/ir_total.py $(SLICE_REPORT) $(SLICE_FINAL)/6_final.def $(IR_TOP_RESULT) $(TOP_FINAL)/6_final.def
 
 # CELL MODELS
 # The kit models RVT cells alone. LVT and SLVT cells behave alike and get the same models under

@@ -44,10 +44,22 @@ def level_drops(report_path, layout_path):
     return drops
 
 
-def main(slice_report, slice_layout, top_report, top_layout):
+# The top's drop from the own analysis that spreads each slice's current along its straps.
+def spread_drops(result_path, layout_path):
+    with open(result_path) as stream:
+        result = json.load(stream)
+    if result.get("def_sha256") != sha256(layout_path):
+        raise ValueError(f"{result_path} was not run on the {layout_path} at hand")
+    missing = [rail for rail in RAILS if not isinstance(result.get(rail), (int, float))]
+    if missing:
+        raise ValueError(f"{result_path} gives no drop for {', '.join(missing)}")
+    return {rail: float(result[rail]) for rail in RAILS}
+
+
+def main(slice_report, slice_layout, top_result, top_layout):
     try:
         slice_drops = level_drops(slice_report, slice_layout)
-        top_drops = level_drops(top_report, top_layout)
+        top_drops = spread_drops(top_result, top_layout)
     except (OSError, ValueError) as error:
         print(f"FAIL ir_total: {error}")
         return 1
@@ -60,7 +72,7 @@ def main(slice_report, slice_layout, top_report, top_layout):
         verdict = "PASS" if total <= LIMIT_PERCENT else "FAIL"
         failures += verdict == "FAIL"
         print(f"{verdict} ir_{rail}: slice {slice_drops[rail]:.3f}% + top {top_drops[rail]:.3f}% "
-              f"= {total:.3f}%, limit {LIMIT_PERCENT}% (from the sign-off reports of both levels)")
+              f"= {total:.3f}%, limit {LIMIT_PERCENT}% (slice from its sign-off report, top from the spread analysis)")
     if failures:
         print(f"FAIL: {failures} rails over the static drop limit")
         return 1
@@ -70,6 +82,6 @@ def main(slice_report, slice_layout, top_report, top_layout):
 
 if __name__ == "__main__":
     if len(sys.argv) != 5:
-        print("FAIL ir_total: give the slice's report and layout, then the top's")
+        print("FAIL ir_total: give the slice's report and layout, then the top's spread result and layout")
         sys.exit(1)
     sys.exit(main(*sys.argv[1:]))
