@@ -84,9 +84,11 @@ early-top: $(TOP_NETLIST)
 signoff:
 	rm -rf build/synth build/flow build/equivalence build/signoff
 	$(MAKE) synth-slice synth-top slice-final top-final top-views
-	signoff run signoff/evr_slice.toml -j $(SIGNOFF_CORES)
-	signoff run signoff/evr_top.toml -j $(SIGNOFF_CORES)
-	$(MAKE) own-checks
+	status=0; \
+	signoff run signoff/evr_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/evr_slice.full --record || status=1; \
+	signoff run signoff/evr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/evr_top.full --record || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # CI
 # Mutants join a level's checks once its bench passes, and coverage from the RTL freeze on.

@@ -5,7 +5,8 @@ The plan was reviewed before any design work, from the requirements and the plan
 alone, by working concrete cases through it. Every finding below came with a
 failing case, and the plan was fixed before the RTL was written. Findings made
 later, while the design was built, that changed the architecture or its rules
-follow as R14 to R16. The table keeps the result.
+follow as R14 to R16, and the cases of a second reading of the plan as R17 to
+R22. The table keeps the result.
 
 Bench runs are named by level and run (for example slice ``reset_core``) and
 were run in the sign-off command's bench check on the RTL. The merge models run
@@ -199,8 +200,74 @@ error. Layout and sign-off runs that have not been made are marked *not yet run*
        sequence. The interface specification has software write the filter
        settings inside a core reset, after a ring reset and for every filter
        change, and states the transient of a change made in RUN.
-     - slice ``reset_ring`` (rewrites inside a core reset), passing. No run
-       measures the transient of a change in RUN
+     - slice ``reset_ring`` (rewrites inside a core reset), passing. The
+       change in RUN is now handled by R21
+   * - R17
+     - Core reset pulsed for 10 ns, shorter than a ring clock period, with every
+       ready level high. If the ring node resent only on seeing a level fall, it
+       could miss the pulse and the core would wait for its registers forever.
+     - serious
+     - None needed. The core side's loaded flag is low from the reset until the
+       first load after it, and the ring side starts a crossing whenever that
+       flag is low, so a reset of any length is followed by a resend. A ring
+       reset alone leaves the flag high and sends nothing.
+     - slice ``reset_core`` (three 10 ns pulses at different ring clock phases)
+       and slice ``reset_ring`` (loaded settings kept), passing
+   * - R18
+     - One group with one row. The die lowers ``row_req`` with the strobe, the
+       request is still seen high two edges later, and the group is granted
+       again with no row to send. Without an answer every group stops.
+     - serious
+     - The die answers every grant transition, including the falls in a core
+       reset, with an empty row when it has none. The interface specification
+       now states how long after a request falls a grant can still come.
+     - slice ``unsolicited`` (48 lone-row rounds with the request dropped at
+       the answer, then a row of another group), passing
+   * - R19
+     - Every group requesting at full rate with every ``row_sel`` 0. Both halves
+       of a row used one refractory pair and every half-row held the activity
+       banks, so the scrubber had no free slot and its steal took one slot in
+       256.
+     - serious
+     - The halves of a row use pairs ``{row[0], half}`` at ``row[8:1]``, and a
+       row reads and writes the activity banks once, its second half taking
+       forwarded window flags. Every row leaves each bank a free slot, so the
+       steal never fires.
+     - slice ``full_rate``: ``half_rows_per_kcycle_worst`` 494 on the RTL
+       before the fix, 500 after it over a 20,000-cycle window
+   * - R20
+     - Refractory period 14 with a coarse tick that lets a scrub pass take 1.2
+       ticks. A rewrite just before a tick boundary lets the age wrap before the
+       next rewrite, and a valid event is dropped.
+     - serious
+     - Already in the interface specification: the bound counts ``15 - period``
+       whole ticks (see the note on R9 below).
+     - slice ``scrub`` (period 4 at the bound's smallest tick, the busy pair's
+       pixels silent for 16 to 19 coarse ticks), passing. Period 14 at its
+       bound needs over 2 million cycles and is not run
+   * - R21
+     - ``REFRACTORY`` raised from 4 to 10 in RUN. Ages kept at exactly expired
+       under 4 now look recent, and valid events of silent pixels are dropped
+       for up to six coarse ticks. A larger window and a new coarse shift fail
+       in the same way.
+     - serious
+     - A changed filter setting holds the grants, lets the granted rows finish
+       under the old settings, and runs the initialization pass under the new
+       ones. The filters then start with no earlier event.
+     - slice ``filters`` (period, window and shift changed in RUN, and the same
+       values written again), failing on the RTL before the fix and passing
+       after it
+   * - R22
+     - Period 10 and an isolated pixel that passes the refractory check and
+       fails the activity check, then fires again one coarse tick later. The
+       RTL, the model and the specification could each decide whether its age
+       was updated.
+     - minor
+     - None in the design. The specification states that both filters check in
+       parallel and that an age is updated when its event passes the
+       refractory check alone.
+     - slice ``filters`` (the second event is dropped by the refractory
+       filter), passing
 
 Writing the interface specification refined two of the fixes without changing
 the architecture:

@@ -127,8 +127,15 @@ data hold              stable for 3 core cycles after the strobe transition
 strobe spacing         at least 4 core cycles between strobe transitions
 request update         ``row_req[g]`` updated no later than the strobe transition
                        that answers group ``g``
-empty row              allowed (all 128 data bits 0)
+empty row              allowed (all 128 data bits 0), and the answer to a grant
+                       of a group with no row to send
 =====================  =========================================================
+
+``row_req`` passes a two-flop synchronizer of its own, so a group whose request
+fell with the strobe that answered it can still be granted once more, up to 5
+cycles after that strobe transition. The pixel die answers such a grant like any
+other, with an empty row when it has none, so the slice never waits for an answer
+that does not come.
 
 Capture timing
 ~~~~~~~~~~~~~~

@@ -352,11 +352,13 @@ Power
   straps are the slice's power pins.
 - Top: M5 straps in the strip as in a slice, M6 (0.288 um) and M7 (0.544 um)
   straps at a 10.8 um pitch over the whole die, landing on the slices' M5 straps,
-  and M8 and M9 straps 1.6 um wide at a 25 um pitch on each rail. The M9 straps
-  are the top's power pins.
-- Bumps sit at the M9 and M8 crossings, 50 um apart on each rail, 11 x 7 = 77 per
-  rail on 547 x 324 um. For IR analysis each bump is a set of feed points spread
-  over its pad on the M9 straps.
+  and M8 and M9 straps 2 um wide (the layers' widest) at a 12.5 um pitch on each
+  rail. The M9 straps are the top's power pins. The first grid had 1.6 um straps
+  at 25 um, and the spread of each bump's current along them gave most of the
+  top's drop (run record "Top grid and static drop").
+- Bumps sit at the M9 and M8 crossings, 50 um apart on each rail, 11 x 6 = 66 per
+  rail on 547 x 330 um. For IR analysis each bump is three feed points along the
+  M9 strap under its pad.
 - Every SRAM is taken at 1.5 mW.
 
 =========================================  ===========================================

@@ -1911,9 +1911,10 @@ module evr_slice_tb;
       start_up(registers);
       wait_quiet();
 
-      // Storm rows avoid pair 0 and keep tile 9 active. Half of the tile rows are never visited,
-      // and the activity scrubber has to steal slots for them. A visited flag set by a busy tile
-      // row in place of its own leaves one of them unscrubbed.
+      // Storm rows skip every row with row mod 4 = 0 and keep tile 9 active. Half of the tile rows
+      // are never visited, and the activity scrubber must reach them in the free slots that the
+      // rows leave. A visited flag set by a busy tile row in place of its own leaves one of them
+      // unscrubbed.
       die.generated_rows = '0;
       for (int row = 0; row < ARRAY_ROWS; row++) begin
         die.generated_rows[row] = (row % 4 != 0) && !silent_tile_row(row / 4);
