@@ -196,11 +196,12 @@ module evr_slice_tb;
   // Kept in a class so that each procedure is compiled once and not copied into every caller.
   class slice_bench;
 
-    localparam int PROBE_ROW = 192;      // pair 0, which the scrub run's storm never uses
+    localparam int PROBE_ROW = 192;      // pair 1, as column 37 is in the second half
     localparam int PROBE_COLUMN = 37;
     localparam int SILENT_TILE_ROW = 25;
     localparam int EDGE_PROBE_ROW = 194;    // pair 0, next to the row_sel 0 storm rows
     localparam int SETTINGS_GROUP = 50;     // tile rows 100 and 101, kept silent for the settings probes
+    localparam int PHASE_SPACING = 17;      // cycles between the scrub phase round's rows
 
     // CHECK HELPERS
     function void note(string text);
@@ -1985,6 +1986,7 @@ module evr_slice_tb;
                        late_silent_kept, late_silent_rows, TILE_ROWS / 2 - 1));
       end
       scrub_edge_round();
+      scrub_phase_round();
     endtask
 
     // The refractory scrub bound met with no margin: period 4, coarse_shift 4 and the smallest
@@ -2039,6 +2041,67 @@ module evr_slice_tb;
       check_status();
     endtask
 
+    // Lone first halves of pair 0 captured 17 cycles apart each abandon the idle slot started at
+    // their capture edge, so the scrub slots shift by one cycle at every row. Pair 3 still scrubs
+    // in the eight slots between rows, every entry within 544 cycles, and within 1,024 while the
+    // probes use it, so period 14 with a coarse tick of 2,048 cycles meets the bound. Three ticks
+    // on, one probe pixel in each of the 256 entries of pair 3 must pass.
+    task scrub_phase_round();
+      slice_registers_t registers;
+      int shift;
+      longint start_tick;
+      longint previous_answer;
+      int rows;
+      int steady;
+      int events_before;
+      int dropped_before;
+      quiesce();
+      watchdog_cycles = edge_index + 40000;
+      registers = registers_of(16'h0001, 16'h009E, 16'd2000, 16'h0200);
+      shift = coarse_shift(registers);
+      core_reset_begin();
+      write_all(registers);
+      tick_cycles = 4;
+      core_reset_end();
+      wait_state_ready();
+      wait_quiet();
+      die.generate_rows = 1'b0;
+      die.answer_cycles = 0;
+      die.answer_spread = 0;
+      ready_random = 1'b0;
+      die.set_hold(1'b0);
+
+      // pair 0 rows at a steady odd spacing
+      start_tick = time_abs >> shift;
+      previous_answer = die.last_answer_edge;
+      rows = 0;
+      steady = 0;
+      while ((time_abs >> shift) < start_tick + 3) begin
+        push_pixel_row(2 * random.below(ARRAY_ROWS / 2), pixel(random.below(32), 1, random.chance(50)));
+        cycles(PHASE_SPACING);
+        rows++;
+        if (die.last_answer_edge - previous_answer == PHASE_SPACING) begin
+          steady++;
+        end
+        previous_answer = die.last_answer_edge;
+      end
+      if (steady < rows - 1) begin
+        fail($sformatf("only %0d of %0d scrub phase rows captured %0d cycles apart", steady, rows, PHASE_SPACING));
+      end
+
+      // one probe in every entry of pair 3
+      events_before = model.events_written;
+      dropped_before = model.half_rows_dropped;
+      for (int entry = 0; entry < ARRAY_ROWS / 2; entry++) begin
+        push_pixel_row(2 * entry + 1, pixel(32 + entry % 32, entry % 3 != 1, entry % 3 != 0));
+      end
+      quiesce();
+      if (model.events_written - events_before != ARRAY_ROWS / 2 || model.half_rows_dropped != dropped_before) begin
+        fail($sformatf("model kept %0d of %0d pair 3 probes", model.events_written - events_before, ARRAY_ROWS / 2));
+      end
+      check_status();
+    endtask
+
     // SINGLE ROUNDS
     // Each round of a run above can also run alone.
     task test_full_rate_worst();
@@ -2081,6 +2144,12 @@ module evr_slice_tb;
       tick_cycles = 2;
       start_up(SLICE_REGISTERS_RESET);
       scrub_edge_round();
+    endtask
+
+    task test_scrub_phase();
+      tick_cycles = 4;
+      start_up(SLICE_REGISTERS_RESET);
+      scrub_phase_round();
     endtask
 
     task test_settings();
@@ -2169,6 +2238,7 @@ module evr_slice_tb;
       "ring_reset_keeps": bench.test_ring_reset_keeps();
       "lone_row": bench.test_lone_row();
       "scrub_edge": bench.test_scrub_edge();
+      "scrub_phase": bench.test_scrub_phase();
       "settings": bench.test_settings();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
