@@ -101,7 +101,8 @@ Memories
 Each slice holds 12 SRAMs, 96 in all:
 
 - the refractory map in eight ``fakeram_256x64``, as four pairs indexed by
-  ``row[1:0]``, each pair read and written as one 128-bit word,
+  ``{row[0], half}`` at address ``row[8:1]``, each pair read and written as one
+  128-bit word,
 - the activity map in four ``fakeram7_128x64`` banks, interleaved by tile column.
 
 The memory-mapping note gives the addressing and the move from the withdrawn
@@ -122,24 +123,26 @@ item                                           area
 8 x ``fakeram_256x64``, 8 x 16.72 x 42.0 um    5,618 um2
 4 x ``fakeram7_128x64``, 4 x 16.72 x 21.6 um   1,445 um2
 macros                                         7,063 um2
-cells, every flop counted as its scan flop     2,328 um2 (measured)
-layout allowance, 12%                          279 um2
-core at 53% with taps                          18,318 um2
+cells, every flop counted as its scan flop     2,381 um2 (measured)
+layout allowance, 12%                          286 um2
+taps and end caps                              73 um2
+core at 53%                                    18,450 um2
 =============================================  ============================
 
 Placement buffers, port buffers, the clock tree with its copied gates and hold
 buffers took the cells from 2,328 to 2,611 um2 in the first routed run, so the
 outline carries 12%. The taps grow with the height, so the floorplan measures
-them on a first outline and sizes the final one from them.
+them on a first outline and sizes the final one from them. The figures are those
+of the 14,858-cell netlist (run record Second review cases).
 
 - Width: two macro columns on the left and right edges, the left one mirrored so
   that every macro pin faces the channel. The core is 2 x 16.72 + 28.012 =
   61.452 um wide, so the channel is 28.012 um.
-- Height: (7,063 + 2,607 + taps) / 0.53 over 61.452 um, on the 2.16 um macro
-  grid, gives 298.08 um.
-- Outline: core 61.452 x 298.08 um = 18,318 um2 with a 1.08 um margin, so the
-  slice is 63.612 x 300.24 um, 19,099 um2 (the sign-off figure
-  ``die_area_um2``). Placement ends at 52.29% and the routed slice at 53.37%.
+- Height: (7,063 + 2,667 + 73) / 0.53 over 61.452 um is 301.0 um, which
+  rounds to 300.24 um on the 2.16 um macro grid.
+- Outline: core 61.452 x 300.24 um = 18,450 um2 (53.13% used) with a 1.08 um
+  margin, so the slice is 63.612 x 302.4 um, 19,236 um2 (the sign-off figure
+  ``die_area_um2``).
 
 =====================================================  ===========
 column, from the top edge                              height, um
@@ -147,13 +150,13 @@ column, from the top edge                              height, um
 row interface band (synchronizers, arbiter, capture)   19.44
 four refractory pairs, 4 x (42.0 + 1.2)                172.8
 two activity pairs, 2 x (21.6 + 2.16)                  47.52
-decision, FIFO, ring node and event port band          58.32
-total                                                  298.08
+decision, FIFO, ring node and event port band          60.48
+total                                                  300.24
 =====================================================  ===========
 
 Every SRAM keeps at least 1 um to the next one below it, because a pin 0.048 um
 above an abutting macro's edge cannot be reached without a spacing fault. The two
-bands share the 77.76 um left by the macros. The row band gets 25% of it
+bands share the 79.92 um left by the macros. The row band gets 25% of it
 (19.44 um), a floor that the row interface's share of the registers stays
 below. Macro halos are 2.0 um on the pin side and 1.08 um above and below. Each
 refractory pair sits at one height, its low macro in the left column and its
@@ -171,8 +174,8 @@ the bottom edge (run record Top through global placement).
   the die is 2 x 1.296 + 7 x 68.688 + 63.612 = 547.02 um wide.
 - Height: the top's strip ends at 25.92 um (25 um rounded to the 2.16 um grid),
   the slices stand on it, and a 4.32 um band above them holds the buffers of the
-  2,080 row ports: 25.92 + 300.24 + 4.32 = 330.48 um. The die is 547.02 x
-  330.48 um, 180,780 um2 (run record Top clock tree and routing). The strip's
+  2,080 row ports: 25.92 + 302.4 + 4.32 = 332.64 um. The die is 547.02 x
+  332.64 um, 181,961 um2 (the top's ``die_area_um2``). The strip's
   rows are 24.84 um tall above the 1.08 um margin.
 - The strip holds 24.84 x 544.4 um, about 13,520 um2. The top's cells came to
   2,076 um2 at first synthesis, 15% of the strip, which leaves room for the
