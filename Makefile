@@ -80,13 +80,14 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/evr_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/evr_top.early
 
 # SIGN-OFF
-# Every level is rebuilt from the sources, then judged whole.
+# Every level is rebuilt from the sources, then judged whole. The whole runs keep the command's
+# own folders, since the top's power and static drop take each slice's power from the slice's run.
 signoff:
 	rm -rf build/synth build/flow build/equivalence build/signoff
 	$(MAKE) synth-slice synth-top slice-final top-final top-views
 	status=0; \
-	signoff run signoff/evr_slice.toml -j $(SIGNOFF_CORES) --out build/signoff/evr_slice.full --record || status=1; \
-	signoff run signoff/evr_top.toml -j $(SIGNOFF_CORES) --out build/signoff/evr_top.full --record || status=1; \
+	signoff run signoff/evr_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/evr_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -135,8 +135,8 @@ check-flat-clock-fail: check-parasitics
 # STATIC DROP OF THE TOP
 # The sign-off check feeds a slice's whole current into its straps at one height. This analysis
 # of the same grid, bumps and powers spreads it along the straps, as the slice's own grid draws it.
-SLICE_REPORT ?= build/signoff/evr_slice.full/report.json
-TOP_REPORT ?= build/signoff/evr_top.full/report.json
+SLICE_REPORT ?= build/signoff/evr_slice/report.json
+TOP_REPORT ?= build/signoff/evr_top/report.json
 IR_CONFIG ?= signoff/evr_top.toml
 IR_TOP_OUT ?= $(CHECKS_BUILD)/ir_top
 
