@@ -135,10 +135,12 @@ error. Layout and sign-off runs that have not been made are marked *not yet run*
      - minor
      - Static IR split as 0.5% slice and 2.0% top. Each bump is modelled as
        feed points spread over its pad, bumps at most 50 um apart on each rail.
-     - top sign-off static IR per rail with pad-area feed points: 8.95% VDD
-       and 8.58% VSS against 2.0%, open. The command injects each slice's
-       power at one height of its supply pins (run record Top clock tree and
-       routing, and the pending list)
+     - top static IR per rail with pad-area feed points, M8 and M9 straps
+       2 um wide every 12.5 um: own analysis with the slice current spread
+       along its pins 1.89% VDD and 1.76% VSS, 2.16% and 2.02% with the
+       slice's share; sign-off 5.16% and 5.50%, open, as the command injects
+       each slice's power at one point of its supply pins (run record Top
+       grid and static drop, and the pending list)
    * - R11
      - M7 is vertical in the technology LEF, so a horizontal trunk there runs
        the wrong way.

@@ -380,6 +380,13 @@ The drops of the two levels add, so the 2.5% limit is split: 0.5% from a slice's
 M5 pins down to its cells and macros, and 2.0% from the bumps down to the slice
 pins and the top's own cells.
 
+The routed slice draws 50.4 mW in the sign-off run's workload (2.6 W/mm2 over its
+outline), half again the estimate. Its twelve SRAMs draw 47.2 mW of it by their
+Liberty views, which are typical only, so the figure is an estimate. On the grid
+above, the top's drop is 1.89% on VDD and 1.76% on VSS with each slice's current
+drawn along its pins, and the slice adds 0.27% (run record Top grid and static
+drop).
+
 Threshold voltages
 ------------------
 

@@ -30,6 +30,9 @@ route, taps matched on routes       top    GDS             +131.4  0        +10.
 sign-off, no row port buffers       top    sign-off        +145.1  0        +10.4  0         0     547.0 x 324.0 um  top_clock_and_route.rst
 route, row and ring port buffers    top    GDS             +124.6  0        +10.9  0         0     547.0 x 330.5 um  top_clock_and_route.rst
 whole sign-off, DRC unfinished      top    sign-off        +142.0  0        +9.7   0         open  547.0 x 330.5 um  top_clock_and_route.rst
+whole sign-off, review-case RTL     slice  sign-off        +109.9  0        +13.0  0         0     53.07%            review_cases.rst
+whole sign-off, slices at 0 mW      top    sign-off        +144.4  0        +7.5   0         0     547.0 x 332.6 um  top_grid_and_drop.rst
+whole sign-off, 2 um M8 and M9      top    sign-off        +144.4  0        +7.5   0         0     547.0 x 332.6 um  top_grid_and_drop.rst
 ==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The
@@ -40,6 +43,7 @@ From the clock tree on, clocks are propagated and hold is taken at FF. The clock
 timed on placement estimates, the route rows on extracted wires. Their DRC column counts the
 router's markers, and sign-off's KLayout deck found none in the slice.
 
-The top's whole sign-off run was still in its DRC check (79 of 374 windows done) when these
-records were landed. Its other checks are listed in the run record; its timing row above is read
-from its reports (func, SS setup and FF hold).
+The first whole run of the top (DRC unfinished) is described in its record. The last three rows
+come from a rebuild of both levels from a clean checkout. Their DRC column is the sign-off deck's
+count outside the rule classes that stock blocks break too. The top's run with the slices at
+0 mW had no slice run to read its power from, so its power and drop figures do not count.

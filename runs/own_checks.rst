@@ -90,3 +90,34 @@ stay unknown.
 The flat session refuses a design in which any loaded net lacks parasitics. In one run the
 slice's database was rewritten between the extraction and the shift run, and the check stopped
 on 4,126 nets without parasitics instead of timing them as ideal wires.
+
+Rebuild after the review cases
+------------------------------
+
+Both levels were rebuilt from a clean checkout (slice RTL of ``6b1523c``, the top's grid with
+2 um M8 and M9 straps), and ``make own-checks`` and ``make own-checks-fail`` ran on the final
+layouts after both whole sign-off runs. Every check passed, and each rejected its bad input.
+
+=====================================  =================================================  =======
+check                                  figure                                             verdict
+=====================================  =================================================  =======
+flat setup, func, SS                   +126.1 ps whole design, +152.3 ps top to slice     pass
+flat hold, func, FF                    +11.2 ps whole design, +55.7 ps top to slice,      pass
+                                       +57.9 ps slice to top, +92.8 ps slice to slice
+flat setup and hold, shift             +514.0 ps setup at SS, +11.2 ps hold at FF         pass
+insertion, clk, SS / FF                464.0 ps / 317.1 ps (limit 595)                    pass
+skew, clk, top and slices, SS / FF     45.1 ps / 40.5 ps (limit 100)                      pass
+insertion, ring_clk, SS                423.4 ps                                           pass
+SLVT share                             0.69% slice, 3.04% top, 0.94% of 156,542 flat      pass
+slice utilization, routed              53.07% (rule 52.5 to 53.5%)                        pass
+channels between slices                5.076 um (limit 10)                                pass
+scan flush, slice and top              8 chains of 393 to 394 flops and ring 224 in the   pass
+                                       slice, all 31,189 flops at the top
+reset with no ring write               controls known for 4,505 cycles after release      pass
+static drop, top, spread model         1.89% VDD, 1.76% VSS (limit 2.0)                   pass
+static drop, slice and top added       2.16% VDD, 2.02% VSS (limit 2.5)                   pass
+=====================================  =================================================  =======
+
+The bad input of the top's spread analysis is the same grid fed from one bump a rail, which
+gives 174% on VDD. That figure is far past any real drop, because the analysis is linear and
+does not limit a node at 0 V. It serves only to show that the check fails.

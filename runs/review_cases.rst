@@ -17,8 +17,8 @@ R17    three 10 ns core resets, and a       pass                                
 R18    48 lone-row rounds with the request  pass, no second grant was ever      pass
        dropped at the answer                made
        (``unsolicited``)
-R19    worst row order at full rate         fail, ``half_rows_per_kcycle_worst``  pass, 500
-       (``full_rate``)                      494
+R19    worst row order at full rate         fail, 494 half-rows per kcycle      pass, 500
+       (``full_rate``)                      (``half_rows_per_kcycle_worst``)
 R20    refractory scrub at its bound        pass                                pass
        (``scrub``)
 R21    period, window and shift changed in  fail at the first ``REFRACTORY``     pass
@@ -69,6 +69,44 @@ hold at FF, routed slice          +14.1 ps       +13.5 ps        slice flow, ECO
 
 The cells include 19 more registers (the settings in force, the second half's tile events and
 the forwarded flags) and the grant hold.
+
+Whole run after the change
+--------------------------
+
+Both levels were then rebuilt from a clean checkout, and the slice's whole sign-off run passed
+(SIGNOFF PASS, 28 checks). Its figures, from ``runs/signoff.csv``:
+
+===================================  ======================
+figure                               value
+===================================  ======================
+synthesized cells                    14,846
+setup, SS / hold, FF                 +109.9 ps / +13.0 ps
+half-rows per kcycle, worst order    500
+slice outline                        63.612 x 302.4 um
+routed utilization                   53.07%
+static drop                          0.27%
+power                                50.4 mW
+mutants                              27 of 30, 19 of 20
+===================================  ======================
+
+A round added to the scrub run after the first mutant draw (rows 17 cycles apart, which shift
+the scrub slots, then a probe in each of pair 3's entries) catches a wrong bit of pair 3's scrub
+pointer that had survived. Four mutants survive:
+
+- the ring reset synchronizer's test inverter stuck at 1, and an event FIFO entry's clock gate
+  enabled in reset: neither changes a port. The output reset and the FIFO's read data are the
+  same with and without them. A formal comparison of each against the original, made outside the
+  repository, found no difference, and is not part of the project's checks;
+- the scrub's progress flags kept outside RUN: they feed only the scrub steal, which never fires
+  in RUN at any row order, so no bench can reach them;
+- the status snapshot loaded for as long as the request is high: reads are fresher, and still
+  within the specification's bound of 10 ``ring_clk`` cycles. The specification bounds only the
+  age of a read, so no port check separates the two.
+
+The top's draw keeps three survivors of the same kinds (the status snapshot in a slice and at
+the top, and an activity scrub pointer bit that only reorders visits within a pass) and one that
+makes the scrub visit every entry in each pass. The specification gives no scrub rate or pointer
+start, so none of them has a port check.
 
 What was not run
 ----------------
