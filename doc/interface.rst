@@ -287,7 +287,7 @@ scrubber takes every slot that no half-row uses (an idle slot).
 - Activity: one pointer and a visited flag for each of the 128 entries. A
   row's write-back marks its entry visited. The pointer skips a visited entry
   in one cycle and scrubs an unvisited one in an idle slot or in the slot of a
-  row's second half, at most every other such slot. The flags clear one cycle
+  row's second half, never in two slots in a row. The flags clear one cycle
   after the pointer wraps, while the pointer waits, and a row written in that
   cycle keeps its flag.
 - Steal: the scrubber keeps a progress flag for each pair and one for the
