@@ -33,6 +33,7 @@ whole sign-off, DRC unfinished      top    sign-off        +142.0  0        +9.7
 whole sign-off, review-case RTL     slice  sign-off        +109.9  0        +13.0  0         0     53.07%            review_cases.rst
 whole sign-off, slices at 0 mW      top    sign-off        +144.4  0        +7.5   0         0     547.0 x 332.6 um  top_grid_and_drop.rst
 whole sign-off, 2 um M8 and M9      top    sign-off        +144.4  0        +7.5   0         0     547.0 x 332.6 um  top_grid_and_drop.rst
+make signoff, fresh clone           both   sign-off        +109.9  0        +13.0  0         0     53.07%            top_grid_and_drop.rst
 ==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The
@@ -43,7 +44,9 @@ From the clock tree on, clocks are propagated and hold is taken at FF. The clock
 timed on placement estimates, the route rows on extracted wires. Their DRC column counts the
 router's markers, and sign-off's KLayout deck found none in the slice.
 
-The first whole run of the top (DRC unfinished) is described in its record. The last three rows
+The first whole run of the top (DRC unfinished) is described in its record. The last four rows
 come from a rebuild of both levels from a clean checkout. Their DRC column is the sign-off deck's
 count outside the rule classes that stock blocks break too. The top's run with the slices at
-0 mW had no slice run to read its power from, so its power and drop figures do not count.
+0 mW had no slice run to read its power from, so its power and drop figures do not count. The
+``make signoff`` row gives the slice's timing; the top's in the same run is +144.4 ps and +7.5 ps,
+and its figures equal those of the runs above it.

@@ -63,6 +63,17 @@ so it counted the slices at 0 mW (``power/instances.tsv``) and its power was 3.3
 runs now keep the command's own folders (``build/signoff/evr_slice`` and ``evr_top``), where
 the top's run finds the slice's.
 
+``make signoff`` then ran in a fresh clone with an empty build folder (62 minutes, 14 cores for
+sign-off). It gave the same figures in ``runs/signoff.csv``, and its verdicts were:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_slice: 27 passed
+   OPEN  placement    3 of 4 items passed
+   OPEN  ir           0 of 2 items passed
+   SIGNOFF OPEN evr_top (not signed off): 26 passed; open: placement, ir
+   PASS: static drop within its limit on every rail
+
 Open points
 -----------
 
