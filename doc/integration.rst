@@ -159,37 +159,44 @@ registers and Top registers. Software follows these sequences:
 Hand-off views
 --------------
 
-==========================  =======================================  ==================================
-view                        slice                                    top
-==========================  =======================================  ==================================
-GDS                         first full pass                          first full pass
-LEF                         placed abstract now, final with the      first full pass
-                            first full pass
-Liberty, slow, typical,     slow view of the placed slice now        first full pass
-fast                        (ideal clocks), all three with the
-                            first full pass
-netlist                     synthesized and placed (scan stitched)   synthesized now, final with the
-                            now, final with the first full pass      first full pass
-SPEF                        first full pass                          first full pass
-SDC                         now, by mode (``func``, ``shift``)       now, by mode (``func``, ``shift``)
-==========================  =======================================  ==================================
+Every view is built from the sources by ``make``. Timing views are written one
+corner per session, from the SDC without driving cells.
 
-``make slice-final`` builds the slice's GDS and ``make slice-views`` its LEF,
-Liberty per corner and SPEF. Neither target has completed yet. The views of the
-placed slice rest on ideal clocks and on the SRAMs' typical-only model, so their
-figures are estimates.
+==========================  ===========================================  ===========================================
+view                        slice                                        top
+==========================  ===========================================  ===========================================
+GDS                         ``6_final.gds`` (``make slice-final``)       ``6_final.gds``, slices merged
+                                                                         (``make top-final``)
+LEF                         ``evr_slice.lef`` (``make slice-final``)     ``evr_top.lef`` (``make top-views``)
+Liberty, slow, typical,     ``evr_slice_{slow,typical,fast}.lib``        ``evr_top_{slow,typical,fast}.lib``
+fast
+netlist                     ``evr_slice.v``, scan stitched               ``evr_top.v``, scan stitched
+SPEF                        ``evr_slice.spef``                           ``evr_top.spef``
+SDC                         ``constraints/evr_slice.sdc``, by mode       ``constraints/evr_top.sdc``, by mode
+                            (``func``, ``shift``)                        (``func``, ``shift``)
+==========================  ===========================================  ===========================================
+
+The views lie in ``build/flow/evr_slice`` and ``build/flow/evr_top``. Paths
+through the SRAMs rest on their typical-only model, so those figures are
+estimates.
 
 Power
 -----
 
-- The block's pins are its M9 straps, 1.6 um wide at a 25 um pitch on each rail,
-  VSS 3.6 um right of each VDD. Bumps sit at the M9 and M8 crossings, 50 um apart
-  on each rail, 77 a rail.
-- The static IR drop budget is 2.5% of 0.63 V on each rail from the bumps to the
-  cells, shared as 2.0% for the top's grid and 0.5% inside a slice. The drop
-  above the bumps is the chip's.
-- The block draws about 284 mW (estimate), 0.45 A, with every SRAM taken at
-  1.5 mW. The drop has not yet been analysed.
+- The block's pins are its M9 straps, 2 um wide at a 12.5 um pitch on each
+  rail, VSS 4 um right of each VDD. Bumps sit at the M9 and M8 crossings, 50 um
+  apart on each rail, 66 a rail.
+- The static IR drop budget is 2.5% on each rail from the bumps to the cells,
+  shared as 2.0% for the top's grid and 0.5% inside a slice. The drop above the
+  bumps is the chip's.
+- The block draws 407 mW in the sign-off runs' workload, 50.4 mW a slice, at the
+  typical corner, with the SRAMs' typical-only views, so the figure is an
+  estimate.
+- The drop is 0.27% inside a slice and 1.89% on VDD and 1.76% on VSS in the
+  top's grid, with each slice's current drawn along its supply pins, 2.16% and
+  2.02% in all (run record Top grid and static drop). The sign-off command's
+  own model, which feeds a slice's current in at one point, gives 5.16% and
+  5.50% for the top, and that item stays open.
 
 Known deviations
 ----------------
@@ -198,8 +205,9 @@ Known deviations
   an event in a tile at a strip edge does not see activity in the neighboring
   slice's tiles. At 14 of the 128 tile columns the block can drop events that an
   unsliced activity filter would pass (design review, R7).
-- Cell count: the block has 124,868 cells at synthesis against the estimate of
+- Cell count: the block has 130,578 cells at synthesis against the estimate of
   about 177,000. The FIFO depth was set to the largest accepted value, 20, and no
   logic was added to reach a size.
-- Not signed off: clock trees, routing, the GDS and the sign-off runs have not
-  been made.
+- Not signed off: the slice passes its whole sign-off run, and the top passes
+  all but two checks, static IR drop and placement legality, which stay open as
+  faults of the sign-off command.

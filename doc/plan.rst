@@ -322,9 +322,10 @@ after trial synthesis.
 
 Trial synthesis at 8, 12, 16 and 20 entries (run record First synthesis) gives
 about 136 cells and 90 registers an entry, 1,088 cells over the eight slices. We
-set 20, the depth nearest to the cell estimate. The block then has 8 x 14,106 +
-12,020 = 124,868 cells. Reaching 177,000 would take 52,132 more, about 48 more
-entries a slice, so no depth in 8 to 20 reaches the estimate. At 20 entries a
+set 20, the depth nearest to the cell estimate. The block then had 8 x 14,106 +
+12,020 = 124,868 cells, and has 8 x 14,846 + 11,810 = 130,578 after the second
+review's changes (whole sign-off runs). Reaching 177,000 would take about 46,000
+more, about 43 more entries a slice, so no depth in 8 to 20 reaches the estimate. At 20 entries a
 slice holds at most 21 events, and the storm run gives one event a cycle with no
 loss.
 
@@ -418,8 +419,23 @@ The top's figure holds with ``test_mode`` bounded at 10 ns, as the constraints
 now have it. With ``test_mode``, ``scan_en`` and the resets timed as one core
 cycle across the die, the top had -279.6 ps. The top was placed with the slice's
 placed abstract and its slow timing view, which has ideal clocks, so the paths
-between the levels are estimates until the slice has a clock tree. Hold, the
-``shift`` mode, the fast corner, clock trees and routing are not yet run.
+between the levels are estimates until the slice has a clock tree.
+
+Timing after routing
+--------------------
+
+The whole sign-off runs time each level in both modes at SS, TT and FF on its
+extracted final layout, the top with the slices' timing views. The own flat
+check times both netlists together, with each slice's extraction under every
+instance.
+
+==================  =============  ===========  ========================
+level               setup at SS    hold at FF   run
+==================  =============  ===========  ========================
+slice               +109.9 ps      +13.0 ps     slice whole run
+top                 +144.4 ps      +7.5 ps      top whole run
+both, flat          +126.1 ps      +11.2 ps     own flat timing
+==================  =============  ===========  ========================
 
 Budgets and margins
 -------------------
@@ -428,11 +444,12 @@ Budgets and margins
 item                                 slice       top         limit
 ===================================  ==========  ==========  ============
 cells (estimate)                     20,000      17,000      177,000 total
-cells at synthesis                   14,106      12,020      124,868 total
+cells at synthesis                   14,846      11,810      130,578 total
 SRAMs                                12          0           96 total
 static IR drop                       0.5%        2.0%        2.5% per rail
 SLVT share                           25% max     25% max     25%
 power (estimate)                     33 mW       20 mW
+power (whole runs)                   50.4 mW     3.4 mW      407 mW total
 clock insertion of its own stage     220 ps      300 ps      595 ps (520)
 clock skew of its own stage          60 ps       30 ps       100 ps (90)
 ===================================  ==========  ==========  ============

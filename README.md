@@ -17,7 +17,7 @@ both of them faults of the sign-off command that stand in `signoff/pending` with
 start with 'tool:' (below).
 
 RTL freeze: commit `d243943`. The slice RTL changed once since, in `6b1523c`, for the second
-review's cases R19 and R21 (doc/design_review.rst, run record runs/review_cases.rst). Later RTL
+review's cases R19 and R21 (design review, and the run record Second review cases). Later RTL
 changes need a reason from a report, a review finding or a failing test.
 
 ## Targets and results
@@ -55,8 +55,8 @@ Two items of the top stay open, each with a reason that starts with 'tool:':
   current into the slice's 0.12 um M5 supply pins at one point, mid-slice, so each pin's whole
   current passes the two M6 crossings nearest that point. The slice's own grid draws it along
   the whole pin. Our analysis of the same layout, bumps and powers spreads the current along the
-  pins (`make check-ir-top`) and stands in for the command's figure (run record
-  runs/top_grid_and_drop.rst).
+  pins (`make check-ir-top`) and stands in for the command's figure (run record Top
+  grid and static drop).
 - Placement legality. The command's `check_placement` stops on a vector range error where the
   rows stop under the slices and go on in the band above them. The flow's own `check_placement`
   passes on the same layout at every stage.
