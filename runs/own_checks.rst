@@ -121,3 +121,10 @@ static drop, slice and top added       2.16% VDD, 2.02% VSS (limit 2.5)         
 The bad input of the top's spread analysis is the same grid fed from one bump a rail, which
 gives 174% on VDD. That figure is far past any real drop, because the analysis is linear and
 does not limit a node at 0 V. It serves only to show that the check fails.
+
+The scan flush now enters test mode as the interface's test rules give it: the clocks stand
+still while ``test_mode`` and ``scan_en`` rise and start 15 ns later. A rule check in the bench
+fails any clock edge within a shift period of a change of either, which is what the layout
+constraints' bounds on them assume. With ``+switch_running`` the bench switches with the clocks
+running, and the check fails (``FAIL test_rule: a clock edge 5.0 ns after test_mode or scan_en
+changed``). Both levels' flushes pass with the rule check.

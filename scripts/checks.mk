@@ -194,23 +194,27 @@ endef
 # Every scan flop of a level counts, so that the chains must hold them all. At the top that is
 # its own and eight slices' worth.
 SCAN_SLICE_NETLIST ?= $(SLICE_FINAL)/6_final.v
+SCAN_FLUSH_ARGS ?=
 scan_flops = $$(grep -cE '^\s*SDF\w+_ASAP7_75t_\w+ ' $(1))
 
 check-scan-flush: $(CELL_MODELS)
 	$(call run_bench,evr_scan_flush_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_SLICE_NETLIST) tb/evr_scan_flush_tb.sv,,\
-		+scan_flops=$(call scan_flops,$(SCAN_SLICE_NETLIST)),$(CHECKS_BUILD)/evr_slice/scan_flush.log,SCAN FLUSH)
+		+scan_flops=$(call scan_flops,$(SCAN_SLICE_NETLIST)) $(SCAN_FLUSH_ARGS),$(CHECKS_BUILD)/evr_slice/scan_flush.log,SCAN FLUSH)
 	$(call run_bench,evr_scan_flush_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SLICE_FINAL)/6_final.v $(TOP_FINAL)/6_final.v \
 		tb/evr_scan_flush_tb.sv,TOP_LEVEL,\
-		+scan_flops=$$(( $(call scan_flops,$(TOP_FINAL)/6_final.v) + 8 * $(call scan_flops,$(SLICE_FINAL)/6_final.v) )),\
+		+scan_flops=$$(( $(call scan_flops,$(TOP_FINAL)/6_final.v) + 8 * $(call scan_flops,$(SLICE_FINAL)/6_final.v) )) $(SCAN_FLUSH_ARGS),\
 		$(CHECKS_BUILD)/evr_top/scan_flush.log,SCAN FLUSH)
 
-# A copy of the slice in which the first scan flop takes a constant for its scan input.
+# A copy of the slice in which the first scan flop takes a constant for its scan input, and a
+# switch into test mode with the clocks running.
 check-scan-flush-fail: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/bad
 	perl -pe '$$done = 1 if !$$done && s/\.SI\([^)]*\)/.SI(1'"'"'b0)/' $(SLICE_FINAL)/6_final.v > $(CHECKS_BUILD)/bad/slice_broken_chain.v
 	@! cmp -s $(SLICE_FINAL)/6_final.v $(CHECKS_BUILD)/bad/slice_broken_chain.v || { echo "no scan input to break"; exit 1; }
 	$(call expect_failure,check-scan-flush SCAN_SLICE_NETLIST=$(CHECKS_BUILD)/bad/slice_broken_chain.v,\
 		$(CHECKS_BUILD)/bad/scan_flush.log,^FAIL chain)
+	$(call expect_failure,check-scan-flush SCAN_FLUSH_ARGS=+switch_running,\
+		$(CHECKS_BUILD)/bad/scan_flush_switch.log,^FAIL test_rule)
 
 # FOUR-STATE RESET
 # No ring write: the settings come from the ring nodes' own resend after the core reset.

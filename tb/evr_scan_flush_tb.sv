@@ -7,11 +7,30 @@ module evr_scan_flush_tb;
   localparam realtime HALF = 5.0;    // 100 MHz shift clock
 
   // CLOCKS
-  // Both clocks run at the shift rate and in phase, so that one edge shifts every chain.
+  // Both clocks run at the shift rate and in phase, so that one edge shifts every chain. They
+  // start once the bench has entered test mode.
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
-  always #HALF clk = ~clk;
-  always #HALF ring_clk = ~ring_clk;
+  logic clocks_on = 1'b0;
+  always #HALF if (clocks_on) clk = ~clk;
+  always #HALF if (clocks_on) ring_clk = ~ring_clk;
+
+  // TEST RULES
+  // The layout constraints give test_mode no hold check and bound test_mode and scan_en by the
+  // shift period, so no clock edge may come within a shift period of a change of either.
+  logic      scan_enable = 1'b0;
+  logic      test_enable = 1'b0;
+  realtime   mode_change = -1.0e6;
+  int        rule_faults = 0;
+
+  always @(scan_enable or test_enable) mode_change = $realtime;
+
+  always @(posedge clk or posedge ring_clk) begin
+    if ($realtime - mode_change < 2 * HALF) begin
+      $display("FAIL test_rule: a clock edge %0.1f ns after test_mode or scan_en changed", $realtime - mode_change);
+      rule_faults++;
+    end
+  end
 
   // DESIGN
   logic [7:0] scan_in = 'x;         // unknown until the stream starts
@@ -43,8 +62,8 @@ module evr_scan_flush_tb;
     .ring_in_frame  (1'b0),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
-    .scan_en        (1'b1),
-    .test_mode      (1'b1),
+    .scan_en        (scan_enable),
+    .test_mode      (test_enable),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .scan_ring_in   (scan_ring_in),
@@ -77,8 +96,8 @@ module evr_scan_flush_tb;
     .ring_in_frame  (1'b0),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
-    .scan_en        (1'b1),
-    .test_mode      (1'b1),
+    .scan_en        (scan_enable),
+    .test_mode      (test_enable),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
     .scan_ring_in   (scan_ring_in),
@@ -112,6 +131,20 @@ module evr_scan_flush_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       length[chain] = -1;
     end
+
+    // ENTER TEST MODE
+    // With +switch_running the modes change with the clocks already running, which the rule
+    // check must reject.
+    if ($test$plusargs("switch_running")) begin
+      clocks_on = 1'b1;
+      #(4 * HALF);
+    end
+    #(2 * HALF);
+    test_enable = 1'b1;
+    scan_enable = 1'b1;
+    #(3 * HALF);
+    clocks_on = 1'b1;
+
     edges = 0;
     done = 0;
     while (done < CHAINS && edges <= scan_flops + WINDOW) begin
@@ -169,6 +202,9 @@ module evr_scan_flush_tb;
           end
           total += length[chain];
         end
+      end
+      if (rule_faults) begin
+        errors++;
       end
       if (total != scan_flops) begin
         $display("FAIL chain_cover: the chains hold %0d flops, the netlist %0d", total, scan_flops);
