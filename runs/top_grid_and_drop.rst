@@ -27,8 +27,16 @@ The slice's own grid draws its current from every M1 rail along the whole pin. O
 (``scripts/ir_top.py``, ``make check-ir-top``) reads the same final layout, the same bumps from
 the sign-off configuration and the powers of both whole runs, and cuts each slice pin of the
 abstract into pieces one M6 pitch (10.8 um) long, so that the slice current enters the top's
-grid along the whole pin. Layer resistances are the kit's, M8 and M9 as M7. The supply is
-0.7 V, as in the sign-off check.
+grid along the whole pin. Layer and via resistances are the kit's, M8 and M9 as M7, the same
+ohms a square as the sign-off check uses. The supply is 0.7 V, as in the sign-off check.
+
+The two current files show the difference. In the sign-off check's, the M5 pieces of slice 1's
+pins that end at y = 177.12 um carry up to 3.4 mA, and no other piece of those pins carries
+more than 0.45 mA. In a trial of our analysis with the current file written, no piece of
+the same pins carries more than 0.06 mA. The same trial with the pins left whole gave the same
+1.89% and 1.76%, so the layout tool's drop analysis already spreads a macro's current over every
+node of its pins, and the cut keeps the result independent of that. Both trials were made by
+hand on the final layout and are not part of the make targets.
 
 Results
 -------
