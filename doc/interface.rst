@@ -171,7 +171,6 @@ when all of the following hold:
 - the quiet time after a core reset is over (section Resets),
 - the slice has loaded its configuration and finished its initialization pass,
 - ``test_mode`` is low,
-- no scrub steal is pending (section Scrub and initialization),
 - the FIFO reservation allows it (section FIFO and reservation).
 
 With a pixel die that answers within one cycle, the next row is captured at
@@ -290,13 +289,15 @@ scrubber takes every slot that no half-row uses (an idle slot).
   row's second half, never in two slots in a row. The flags clear one cycle
   after the pointer wraps, while the pointer waits, and a row written in that
   cycle keeps its flag.
-- Steal: the scrubber keeps a progress flag for each pair and one for the
-  activity pointer, and a cycle counter that restarts when all five have moved.
-  When the counter reaches ``max(SCRUB_INTERVAL, 512)``, the arbiter withholds
-  grants until all five flags are set again. Every row leaves each pair and the
-  activity banks a free slot, so in RUN all five move within a few rows and no
-  steal happens at any row order. The steal stays as a bound on the time
-  between rewrites.
+- Order: each pointer starts at entry 0 after a core reset, moves up one entry
+  at a time, wraps from its last entry to 0, and keeps its place through an
+  initialization pass.
+- Rate: in RUN a new slot starts at every write edge. A slot takes two cycles,
+  or three where a captured row abandons an idle slot in its read cycle. Rows
+  are captured at least 4 cycles apart and the two halves of a row use different
+  pairs, so the pointer of every pair moves at least once in every 7 cycles, and
+  the activity pointer at least once in every 7 cycles apart from its wait after
+  a wrap. The scrubber never takes a slot from a row and never withholds a grant.
 - Initialization: the pass starts at the edge after the first configuration
   load that follows a core reset. It writes all entries of the four pairs (ages
   ``coarse - period``) and of the activity banks (words ``ts - window``) in 256
@@ -306,28 +307,29 @@ scrubber takes every slot that no half-row uses (an idle slot).
   pass completes.
 
 The configuration must keep each entry from wrapping between two rewrites. With
-``tick = PRESCALE`` core cycles and ``max(SCRUB_INTERVAL, 512)`` written ``I``,
-the longest times between rewrites and the bounds are:
+``tick = PRESCALE`` core cycles, the longest times between rewrites and the
+bounds are:
 
-==========  ==========================  ================================================
-filter      longest time between           bound
-            rewrites
-==========  ==========================  ================================================
-refractory  ``256 I`` cycles            ``256 I <= (15 - period) x 2^coarse_shift x tick``
-activity    ``2 x 128 I`` cycles        ``256 I <= (65,535 - window) x tick``
-==========  ==========================  ================================================
+==========  ===============================  ==============================================
+filter      longest time between rewrites    bound
+==========  ===============================  ==============================================
+refractory  256 x 7 = 1,792 cycles           ``1,792 <= (15 - period) x 2^coarse_shift x tick``
+activity    2 x (128 x 7 + 1) = 1,794 cycles ``1,794 <= (65,535 - window) x tick``
+==========  ===============================  ==============================================
 
 - At the defaults (``PRESCALE`` 850, ``coarse_shift`` 7, ``period`` 8,
-  ``window`` 2,000, ``I`` 512) a coarse tick is 2^7 x 850 = 108,800 cycles. The
-  refractory bound is 131,072 <= 7 x 108,800 = 761,600 cycles, a factor of 5.8,
-  and the activity bound is 131,072 <= 63,535 x 850 = 54,004,750 cycles.
+  ``window`` 2,000) a coarse tick is 2^7 x 850 = 108,800 cycles. The refractory
+  bound is 1,792 <= 7 x 108,800 = 761,600 cycles and the activity bound is
+  1,794 <= 63,535 x 850 = 54,004,750 cycles.
+- An activity entry written by a row just after the pointer has passed it keeps
+  its visited flag until the next wrap and is skipped once more, so it waits up
+  to two passes.
 - A refractory entry rewritten to exactly expired wraps when the coarse time has
   moved ``16 - period`` ticks, and the rewrite can fall just before a coarse
   tick, so the bound counts ``15 - period`` whole ticks.
-- With the slice idle the times are far shorter: 512 cycles between rewrites of
-  a refractory entry, and about 512 for an activity entry (one scrub every
-  other slot). Bench configurations with a short tick must meet the bound for
-  the traffic they run.
+- With the slice idle the times are shorter: 512 cycles between rewrites of a
+  refractory entry, and about 512 for an activity entry (one scrub every other
+  slot).
 
 Slice event port
 ----------------
@@ -531,7 +533,6 @@ address   name                 access  reset       bits
 0x00      ``CONTROL``          rw      0x0003      [0] refractory enable, [1] activity enable
 0x01      ``REFRACTORY``       rw      0x0078      [3:0] ``period`` (a write of 15 stores 14), [7:4] ``coarse_shift`` (0 to 12)
 0x02      ``ACTIVITY_WINDOW``  rw      0x07D0      [15:0] ``window`` in ticks (2,000)
-0x03      ``SCRUB_INTERVAL``   rw      0x0200      [15:0] cycles, values below 512 act as 512
 0x10      ``STATUS_STROBES``   ro      0           unsolicited strobe transitions, saturating
 0x11      ``STATUS_EVENTS``    ro      0           half-row events written into the FIFO, wrapping
 0x12      ``STATUS_DROPPED``   ro      0           issued half-rows with no surviving pixel, wrapping
@@ -595,6 +596,11 @@ fallen again. A status read returns the ring-side shadow, which is at most 10
 ``ring_clk`` cycles old (the design takes up to 7). A read is exact when the
 counters have not changed for 10 ``ring_clk`` cycles. A read samples the whole
 16-bit value when byte 1 passes the node.
+
+The snapshot is taken at one core edge in each round, the edge at which the
+core side raises its request, and it is held unchanged until the next round.
+Every value that a read returns is therefore the set of counters as it stood at
+one such edge, all status registers of one node from the same edge.
 
 Resets
 ------
@@ -677,8 +683,8 @@ Writing the settings
   ``rst_n`` is still low, then releases ``rst_n``. The resend after the core reset
   loads the values, and the initialization pass runs with them.
   ``STATUS_STATE`` of a slice reads 0x0003 when it is ready.
-- ``CONTROL`` and ``SCRUB_INTERVAL`` can be written at any time. A new value acts
-  on the half-rows issued after it lands.
+- ``CONTROL`` can be written at any time. A new value acts on the half-rows
+  issued after it lands.
 - The filter settings (``period``, ``coarse_shift`` and ``window``) in force are
   those of the last initialization pass. When a load in RUN brings a value of
   ``REFRACTORY`` or ``ACTIVITY_WINDOW`` that differs from the one in force, the
@@ -724,8 +730,6 @@ SRAMs of a slice         two half-rows                 never together: each half
 SRAMs of a slice         scrub and a captured row      the row wins and always issues at ``c1``. A scrub
                                                        slot started at the row's capture edge is
                                                        abandoned, with no write and no pointer moved
-SRAMs of a slice         scrub steal                   it withholds a grant and never delays a captured
-                                                       row
 initialization pass      ``REFRACTORY`` or             the pass restarts from entry 0, and the first
                          ``ACTIVITY_WINDOW`` written   grant waits for its end
                          during it
@@ -776,19 +780,18 @@ figure                           run                     goal      measured as
   captured, both halves of each row survive, and ``c0`` is the second rising edge
   after the strobe transition. The expected figure is 6.
 - Full rate: both filters disabled (``CONTROL`` = 0, the write-back still runs),
-  ``SCRUB_INTERVAL`` = 1024, every group requesting, both halves of every row
-  non-empty, ``sev_ready`` high and a pixel die that answers within one cycle.
-  The n-th grant (group ``g = n mod 64``, lap ``L = n div 64``) is answered with
+  every group requesting, both halves of every row non-empty, ``sev_ready``
+  high and a pixel die that answers within one cycle. The n-th grant (group
+  ``g = n mod 64``, lap ``L = n div 64``) is answered with
   ``row_sel = {L mod 2, (g + L) mod 4}``, so every tile row is visited every 512
-  cycles and consecutive rows use different pairs, and the scrubber never needs
-  to steal. The window starts 1,000 cycles after the first grant. The expected
-  figure is 500.
-- Full rate, worst order: as full rate, with ``SCRUB_INTERVAL`` = 512 and every
-  grant answered with ``row_sel`` = 0, so every row has ``row[0]`` = 0 and only
-  even tile rows are visited. Two pairs and half the activity entries then
-  depend on the free slots inside the rows. The window is 20,000 cycles, longer
-  than 30 steal intervals, and starts 1,000 cycles after the first grant. The
-  figure ``half_rows_per_kcycle_worst`` is expected at 500.
+  cycles and consecutive rows use different pairs. The window starts 1,000
+  cycles after the first grant. The expected figure is 500.
+- Full rate, worst order: as full rate, with every grant answered with
+  ``row_sel`` = 0, so every row has ``row[0]`` = 0 and only even tile rows are
+  visited. Two pairs and half the activity entries then depend on the free
+  slots inside the rows. The window is 20,000 cycles and starts 1,000 cycles
+  after the first grant. The figure ``half_rows_per_kcycle_worst`` is expected
+  at 500.
 - Storm: a sustained storm on every slice with the hit profile of
   "Virtual Prototyping Framework for Pixel Detector Electronics in High Energy
   Physics", section IV.A (hits peak at the center of the array's columns and

@@ -16,7 +16,7 @@ module evr_row_arbiter #(
   // GRANT CONDITIONS
   input  logic                   run,
   input  logic                   quiet_done,
-  input  logic                   steal_request,
+  input  logic                   settings_hold,
   input  logic                   capture_now,
 
   // RESERVATION
@@ -80,7 +80,7 @@ module evr_row_arbiter #(
   logic [63:0] grant_state;
   logic [63:0] last_winner;
 
-  assign grant_fire = !grant_outstanding && !capture_now && run && quiet_done && !steal_request && !test_mode && room && request_prefix[63];
+  assign grant_fire = !grant_outstanding && !capture_now && run && quiet_done && !settings_hold && !test_mode && room && request_prefix[63];
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin

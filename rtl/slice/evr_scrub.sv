@@ -1,4 +1,4 @@
-// Scrub pointers, visited flags, slot steal, filter settings in force and the initialization pass.
+// Scrub pointers, visited flags, filter settings in force and the initialization pass.
 module evr_scrub (
   input  logic            clk,
   input  logic            reset_n,
@@ -8,7 +8,6 @@ module evr_scrub (
   input  logic [3:0]      refractory_period,
   input  logic [3:0]      coarse_shift,
   input  logic [15:0]     activity_window,
-  input  logic [15:0]     scrub_interval,
 
   // SETTINGS IN FORCE
   output logic [3:0]      applied_period,
@@ -39,7 +38,6 @@ module evr_scrub (
   output logic [3:0][7:0] pair_address,
   output logic            activity_ready,
   output logic [6:0]      activity_address,
-  output logic            steal_request,
   output logic            settings_hold
 );
 
@@ -181,35 +179,6 @@ module evr_scrub (
           visited[e] <= 1'b0;
         end
       end
-    end
-  end
-
-  // SLOT STEAL
-  // Every pair and the activity pointer must move once per interval. A resource that has not
-  // moved by then gets a slot by withholding the next grant.
-  logic [15:0] steal_limit;
-  logic [15:0] steal_count;
-  logic [4:0]  progress;
-  logic [4:0]  progress_next;
-
-  assign steal_limit = (scrub_interval < 16'd512) ? 16'd512 : scrub_interval;
-  assign progress_next = progress | {activity_advance, pair_advance};
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      progress <= '0;
-      steal_count <= '0;
-      steal_request <= 1'b0;
-    end else if (!run || (&progress_next)) begin
-      progress <= '0;
-      steal_count <= '0;
-      steal_request <= 1'b0;
-    end else begin
-      progress <= progress_next;
-      if (steal_count < steal_limit) begin
-        steal_count <= steal_count + 16'd1;
-      end
-      steal_request <= (steal_count >= steal_limit);
     end
   end
 

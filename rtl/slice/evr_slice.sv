@@ -76,7 +76,6 @@ module evr_slice (
   logic [3:0]  refractory_period;
   logic [3:0]  coarse_shift;
   logic [15:0] activity_window;
-  logic [15:0] scrub_interval;
   logic [15:0] strobe_count;
   logic [15:0] event_count;
   logic [15:0] dropped_count;
@@ -98,7 +97,6 @@ module evr_slice (
     .refractory_period (refractory_period),
     .coarse_shift      (coarse_shift),
     .activity_window   (activity_window),
-    .scrub_interval    (scrub_interval),
     .strobe_count      (strobe_count),
     .event_count       (event_count),
     .dropped_count     (dropped_count),
@@ -116,13 +114,9 @@ module evr_slice (
   logic                   quiet_done;
   logic [1:0]             empty_halves;
   logic                   run;
-  logic                   steal_request;
   logic                   settings_hold;
-  logic                   grant_hold;
   logic [COUNT_WIDTH-1:0] stored_count;
   logic                   decision_valid;
-
-  assign grant_hold = steal_request || settings_hold;
 
   evr_row_sync u_row_sync (
     .clk     (clk),
@@ -142,7 +136,7 @@ module evr_slice (
     .grant_group       (grant_group),
     .run               (run),
     .quiet_done        (quiet_done),
-    .steal_request     (grant_hold),
+    .settings_hold     (settings_hold),
     .capture_now       (capture_now),
     .stored_count      (stored_count),
     .empty_halves      (empty_halves),
@@ -236,7 +230,6 @@ module evr_slice (
     .refractory_period (refractory_period),
     .coarse_shift      (coarse_shift),
     .activity_window   (activity_window),
-    .scrub_interval    (scrub_interval),
     .applied_period    (applied_period),
     .applied_shift     (applied_shift),
     .applied_window    (applied_window),
@@ -257,7 +250,6 @@ module evr_slice (
     .pair_address      (pair_address),
     .activity_ready    (activity_ready),
     .activity_address  (activity_address),
-    .steal_request     (steal_request),
     .settings_hold     (settings_hold)
   );
 

@@ -19,7 +19,6 @@ module evr_slice_ring_node (
   output logic [3:0]  refractory_period,
   output logic [3:0]  coarse_shift,
   output logic [15:0] activity_window,
-  output logic [15:0] scrub_interval,
 
   // STATUS
   input  logic [15:0] strobe_count,
@@ -31,8 +30,8 @@ module evr_slice_ring_node (
   // REGISTER MAP
   localparam logic [6:0] REFRACTORY_ADDRESS = 7'h01;
 
-  localparam logic [63:0] RW_RESET = {16'h0200, 16'h07D0, 16'h0078, 16'h0003};
-  localparam logic [63:0] RW_MASK = {16'hFFFF, 16'hFFFF, 16'h00FF, 16'h0003};
+  localparam logic [47:0] RW_RESET = {16'h07D0, 16'h0078, 16'h0003};
+  localparam logic [47:0] RW_MASK = {16'hFFFF, 16'h00FF, 16'h0003};
 
   // PERIOD LIMIT
   // A period of 15 would let a rewritten expired age wrap back inside it after one coarse
@@ -51,10 +50,10 @@ module evr_slice_ring_node (
   end
 
   // NODE
-  logic [63:0] config_value;
+  logic [47:0] config_value;
 
   evr_ring_node #(
-    .RW_COUNT     (4),
+    .RW_COUNT     (3),
     .STATUS_COUNT (4),
     .RW_RESET     (RW_RESET),
     .RW_MASK      (RW_MASK)
@@ -82,6 +81,5 @@ module evr_slice_ring_node (
   assign refractory_period = config_value[19:16];
   assign coarse_shift = config_value[23:20];
   assign activity_window = config_value[47:32];
-  assign scrub_interval = config_value[63:48];
 
 endmodule
