@@ -72,3 +72,10 @@ proc check_supplies {} {
     check_power_grid -net $net
   }
 }
+
+# Slew, capacitance and fanout limits missed on the current parasitics.
+proc limit_misses {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  return [regexp -all -line {\(VIOLATED\)} [utl::redirectStringEnd]]
+}

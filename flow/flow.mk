@@ -12,6 +12,10 @@ TOP_SDC ?= constraints/evr_top.sdc
 
 SLICE_DIR := $(FLOW_BUILD)/evr_slice
 TOP_DIR := $(FLOW_BUILD)/evr_top
+
+# The slice keeps M6 and up for the top, whose strip and channels route up to M7.
+SLICE_LAYERS = M2-M5
+TOP_LAYERS = M2-M7
 FLOW_COMMON := flow/libraries.tcl flow/checks.tcl
 BACK_END_COMMON := flow/corners.tcl flow/checks.tcl
 
@@ -55,12 +59,12 @@ $(SLICE_DIR)/1_floorplan.odb $(SLICE_DIR)/1_floorplan.def &: $(SLICE_DIR)/floorp
 		NETLIST=$(SLICE_NETLIST) SDC=$(SLICE_SDC) PIN_ORDER=flow/evr_slice_pins.txt RESULTS=$(SLICE_DIR))
 
 $(SLICE_DIR)/place.sum: $(SLICE_DIR)/1_floorplan.def $(SLICE_SDC) \
-		flow/slice_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+		flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(flow_sum)
 
 $(SLICE_DIR)/2_place.odb $(SLICE_DIR)/2_place.def &: $(SLICE_DIR)/place.sum
-	$(call flow_run,flow/slice_place.tcl,$(SLICE_DIR)/2_place.log,\
-		SDC=$(SLICE_SDC) RESULTS=$(SLICE_DIR))
+	$(call flow_run,flow/place.tcl,$(SLICE_DIR)/2_place.log,\
+		SDC=$(SLICE_SDC) RESULTS=$(SLICE_DIR) ROUTING_LAYERS=$(SLICE_LAYERS))
 
 $(SLICE_DIR)/abstract.sum: $(SLICE_DIR)/2_place.def $(SLICE_SDC) flow/slice_abstract.tcl $(FLOW_COMMON) FORCE
 	$(flow_sum)
@@ -103,12 +107,12 @@ $(SLICE_DIR)/5_eco.odb $(SLICE_DIR)/5_eco.def &: $(SLICE_DIR)/eco.sum
 	$(call flow_run,flow/slice_eco.tcl,$(SLICE_DIR)/5_eco.log,\
 		SDC=$(SLICE_SDC) RESULTS=$(SLICE_DIR))
 
-$(SLICE_DIR)/finish.sum: $(SLICE_DIR)/5_eco.def flow/slice_finish.tcl flow/gds_merge.py $(BACK_END_COMMON) FORCE
+$(SLICE_DIR)/finish.sum: $(SLICE_DIR)/5_eco.def flow/finish.tcl flow/gds_merge.py $(BACK_END_COMMON) FORCE
 	$(flow_sum)
 
 $(SLICE_DIR)/6_final.odb $(SLICE_DIR)/6_final.def $(SLICE_DIR)/6_final.v $(SLICE_DIR)/6_final.gds &: $(SLICE_DIR)/finish.sum
-	$(call flow_run,flow/slice_finish.tcl,$(SLICE_DIR)/6_final.log,\
-		RESULTS=$(SLICE_DIR),$(STEP_THREADS))
+	$(call flow_run,flow/finish.tcl,$(SLICE_DIR)/6_final.log,\
+		RESULTS=$(SLICE_DIR) DESIGN=evr_slice,$(STEP_THREADS))
 
 # Each corner's view comes from a session that holds that corner alone.
 $(SLICE_DIR)/views.sum: $(SLICE_DIR)/6_final.def $(SLICE_SDC) flow/slice_views.tcl $(BACK_END_COMMON) FORCE
@@ -142,12 +146,12 @@ $(TOP_DIR)/1_floorplan.odb $(TOP_DIR)/1_floorplan.def &: $(TOP_DIR)/floorplan.su
 		SLICE_LEF=$(SLICE_DIR)/evr_slice_placed.lef SLICE_LIB=$(SLICE_DIR)/evr_slice_placed_slow.lib)
 
 $(TOP_DIR)/place.sum: $(TOP_DIR)/1_floorplan.def $(TOP_SDC) \
-		flow/top_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+		flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(flow_sum)
 
 $(TOP_DIR)/2_place.odb $(TOP_DIR)/2_place.def &: $(TOP_DIR)/place.sum
-	$(call flow_run,flow/top_place.tcl,$(TOP_DIR)/2_place.log,\
-		SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) \
+	$(call flow_run,flow/place.tcl,$(TOP_DIR)/2_place.log,\
+		SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) ROUTING_LAYERS=$(TOP_LAYERS) \
 		SLICE_LEF=$(SLICE_DIR)/evr_slice_placed.lef SLICE_LIB=$(SLICE_DIR)/evr_slice_placed_slow.lib)
 
 $(TOP_DIR)/evr_top_placed.png: $(TOP_DIR)/2_place.def flow/picture.tcl
@@ -189,12 +193,12 @@ $(TOP_DIR)/5_eco.odb $(TOP_DIR)/5_eco.def &: $(TOP_DIR)/eco.sum
 		SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) $(TOP_SLICE_ENV))
 
 $(TOP_DIR)/finish.sum: $(TOP_DIR)/5_eco.def $(SLICE_DIR)/evr_slice.lef $(SLICE_DIR)/6_final.gds \
-		flow/top_finish.tcl flow/gds_merge.py $(BACK_END_COMMON) FORCE
+		flow/finish.tcl flow/gds_merge.py $(BACK_END_COMMON) FORCE
 	$(flow_sum)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/finish.sum
-	$(call flow_run,flow/top_finish.tcl,$(TOP_DIR)/6_final.log,\
-		RESULTS=$(TOP_DIR) SLICE_LEF=$(SLICE_DIR)/evr_slice.lef SLICE_GDS=$(SLICE_DIR)/6_final.gds,$(STEP_THREADS))
+	$(call flow_run,flow/finish.tcl,$(TOP_DIR)/6_final.log,\
+		RESULTS=$(TOP_DIR) DESIGN=evr_top SLICE_LEF=$(SLICE_DIR)/evr_slice.lef SLICE_GDS=$(SLICE_DIR)/6_final.gds,$(STEP_THREADS))
 
 # The top's own views for the chip, one corner a session, each with the slices' view of its corner.
 top-views: $(TOP_DIR)/evr_top.lef $(TOP_DIR)/evr_top_slow.lib $(TOP_DIR)/evr_top_typical.lib $(TOP_DIR)/evr_top_fast.lib
@@ -217,16 +221,16 @@ $(TOP_DIR)/evr_top_routed.png: $(TOP_DIR)/6_final.def flow/top_picture.tcl
 
 # FLOORPLAN AND SCAN RULES
 flow-check: $(SLICE_DIR)/2_place.def
-	STAGE=placed LEVEL=evr_slice DEF=$(SLICE_DIR)/2_place.def PIN_ORDER=flow/evr_slice_pins.txt \
+	STAGE=placed LEVEL=evr_slice DEF=$(SLICE_DIR)/2_place.def PIN_ORDER=flow/evr_slice_pins.txt ROUTING_LAYERS=$(SLICE_LAYERS) \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 flow-check-top: $(TOP_DIR)/2_place.def $(SLICE_DIR)/evr_slice_placed.lef
-	LEVEL=evr_top DEF=$(TOP_DIR)/2_place.def SLICE_LEF=$(SLICE_DIR)/evr_slice_placed.lef \
+	LEVEL=evr_top DEF=$(TOP_DIR)/2_place.def SLICE_LEF=$(SLICE_DIR)/evr_slice_placed.lef ROUTING_LAYERS=$(TOP_LAYERS) \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl
 
 # The rule check must reject a pin order with two row pins swapped.
 flow-check-fail: $(SLICE_DIR)/2_place.def
-	@if STAGE=placed LEVEL=evr_slice DEF=$(SLICE_DIR)/2_place.def PIN_ORDER=tests/cases/evr_slice_pins_swapped.txt \
+	@if STAGE=placed LEVEL=evr_slice DEF=$(SLICE_DIR)/2_place.def PIN_ORDER=tests/cases/evr_slice_pins_swapped.txt ROUTING_LAYERS=$(SLICE_LAYERS) \
 		$(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) scripts/check_floorplan.tcl \
 		> $(SLICE_DIR)/check_fail.log 2>&1; then \
 		echo "flow-check-fail: the rule check passed a swapped pin order"; exit 1; \

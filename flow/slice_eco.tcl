@@ -13,15 +13,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* *_SL}
 
 # VIOLATIONS ON EXTRACTED WIRES
 extract_parasitics -for_timing
-proc limit_violations {} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set text [utl::redirectStringEnd]
-  return [regexp -all -line {\(VIOLATED\)} $text]
-}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
-set limits [limit_violations]
+set limits [limit_misses]
 puts [format "eco: before, setup %.1f hold %.1f, %d limit violations" $setup $hold $limits]
 
 # REPAIR
@@ -82,7 +76,7 @@ if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
 foreach corner $corners {
   puts [format "eco: after, %s setup %.1f hold %.1f" $corner [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
 }
-puts "eco: [limit_violations] limit violations"
+puts "eco: [limit_misses] limit violations"
 report_tns
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout

@@ -16,11 +16,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF* ICG* *_SL}
 
 # MISSES ON EXTRACTED WIRES
 extract_parasitics -for_timing
-proc limit_misses {} {
-  utl::redirectStringBegin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  return [regexp -all -line {\(VIOLATED\)} [utl::redirectStringEnd]]
-}
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 set limits [limit_misses]

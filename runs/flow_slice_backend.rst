@@ -26,7 +26,7 @@ Each stage reads the last one's database and writes its own database and DEF.
   on the global routes, and routes in detail.
 - ``slice_eco.tcl`` times the routed slice on extracted wires and changes it only where setup,
   slew or capacitance fail or hold is under 10 ps, routing again only the nets it touched.
-- ``slice_finish.tcl`` fills the rows, writes the final database, DEF and netlist, and merges the
+- ``finish.tcl`` (shared with the top) fills the rows, writes the final database, DEF and netlist, and merges the
   GDS with the kit's cell layouts. The SRAMs stay black boxes, as the kit has no layout for them.
 - ``slice_views.tcl`` writes the abstract, the netlist, the SPEF and one Liberty view per corner,
   each corner in a session of its own and from the constraints without their driving cells.

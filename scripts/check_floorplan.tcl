@@ -163,18 +163,12 @@ proc check_chains {targets} {
 }
 
 # Layer rules read the grid from the layout and the routing layers from the flow's placement script.
-proc check_layers {script top_signal power_layers} {
+proc check_layers {top_signal power_layers} {
   global block
-  set file [open $script]
-  set text [read $file]
-  close $file
-  set layers {}
-  foreach {all low high} [regexp -all -inline {set_routing_layers -signal M([0-9])-M([0-9])} $text] {
-    lappend layers $low $high
-  }
-  set highest [expr {[llength $layers] ? [tcl::mathfunc::max {*}$layers] : 99}]
-  verdict routing_layers [expr {[llength $layers] > 0 && $highest <= $top_signal}] \
-    "$script routes signals up to M$highest, the level's limit is M$top_signal"
+  set highest 99
+  regexp {^M[0-9]-M([0-9])$} [expr {[info exists ::env(ROUTING_LAYERS)] ? $::env(ROUTING_LAYERS) : ""}] all highest
+  verdict routing_layers [expr {$highest <= $top_signal}] \
+    "the flow routes signals up to M$highest, the level's limit is M$top_signal"
   set drawn {}
   foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
@@ -316,7 +310,7 @@ proc check_slice {} {
   }
   lappend targets scan_ring_in ring_clk scan_ring_out
   check_chains $targets
-  check_layers flow/slice_place.tcl 5 {M1 M2 M5}
+  check_layers 5 {M1 M2 M5}
 }
 
 # TOP
@@ -464,7 +458,7 @@ proc check_top {} {
     }
   }
   verdict slice_chain [expr {[llength $broken] == 0}] "[llength $broken] slice scan outputs off their next stop[expr {[llength $broken] ? ": [join [lrange $broken 0 3] {, }]" : ""}]"
-  check_layers flow/top_place.tcl 7 {M1 M2 M5 M6 M7 M8 M9}
+  check_layers 7 {M1 M2 M5 M6 M7 M8 M9}
 }
 
 if {$::env(LEVEL) eq "evr_slice"} {

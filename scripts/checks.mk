@@ -52,11 +52,11 @@ check-floorplan-final: check-floorplan-slice check-floorplan-top
 
 check-floorplan-slice:
 	$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/evr_slice/floorplan.log,\
-		LEVEL=evr_slice DEF=$(SLICE_FINAL)/6_final.def PIN_ORDER=$(FINAL_PIN_ORDER))
+		LEVEL=evr_slice DEF=$(SLICE_FINAL)/6_final.def PIN_ORDER=$(FINAL_PIN_ORDER) ROUTING_LAYERS=$(SLICE_LAYERS))
 
 check-floorplan-top:
 	$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/evr_top/floorplan.log,\
-		LEVEL=evr_top DEF=$(TOP_FINAL)/6_final.def SLICE_LEF=$(SLICE_FINAL)/evr_slice.lef)
+		LEVEL=evr_top DEF=$(TOP_FINAL)/6_final.def SLICE_LEF=$(SLICE_FINAL)/evr_slice.lef ROUTING_LAYERS=$(TOP_LAYERS))
 
 check-floorplan-final-fail:
 	$(call expect_failure,check-floorplan-slice FINAL_PIN_ORDER=tests/cases/evr_slice_pins_swapped.txt,\

@@ -5,7 +5,7 @@ source flow/checks.tcl
 read_db $::env(RESULTS)/1_floorplan.odb
 read_constraints $::env(SDC)
 source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal $::env(ROUTING_LAYERS) -clock $::env(ROUTING_LAYERS)
 
 # Repairs use neither scan flops, clock gates nor the kit's weak cells, and leave SLVT to synthesis.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_SL}
