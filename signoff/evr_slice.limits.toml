@@ -38,3 +38,7 @@ max = 7
 [[goal]]
 figure = "bench_half_rows_per_kcycle"
 min = 500
+
+[[goal]]
+figure = "die_area_um2"
+max = 19237                        # 63.612 x 302.4 um, the outline that 53% utilization gives

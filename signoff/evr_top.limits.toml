@@ -55,3 +55,7 @@ min = 1000
 [[goal]]
 figure = "bench_lost_events"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 181961                       # 547.02 x 332.64 um: slices, channels, strip and port band
