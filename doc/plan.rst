@@ -363,30 +363,41 @@ Power
 - Bumps sit at the M9 and M8 crossings, 50 um apart on each rail, 11 x 6 = 66 per
   rail on 547 x 330 um. For IR analysis each bump is three feed points along the
   M9 strap under its pad.
-- Every SRAM is taken at 1.5 mW.
+
+The grid was first sized for an estimate of 33 mW a slice. The storm workload of
+the whole sign-off runs measures more, and the table derives the grid's load from
+those figures. Power is at the typical corner and 0.7 V, as the sign-off power
+check reads it.
 
 =========================================  ===========================================
 item                                       figure
 =========================================  ===========================================
-slice                                      12 x 1.5 = 18 mW SRAM + about 15 mW logic
-                                           = 33 mW (estimate)
-slice density                              33 mW / (63.6 x 295.9 um) = 1.75 W/mm2
-top                                        about 20 mW (estimate)
-die                                        8 x 33 + 20 = 284 mW, 0.45 A at 0.63 V,
-                                           about 6 mA a bump (estimate)
+slice                                      12 SRAMs 47.2 mW + cells 3.2 mW = 50.4 mW
+                                           (72 mA)
+slice density                              50.4 mW / (63.612 x 302.4 um) = 2.6 W/mm2
+top's own cells                            3.4 mW
+die                                        8 x 50.4 + 3.4 = 406.7 mW, 0.58 A,
+                                           2.2 W/mm2 over 547.02 x 332.64 um
+bump                                       0.58 A / 66 = 8.8 mA a rail
 static IR drop                             0.5% slice + 2.0% top = 2.5% per rail
 =========================================  ===========================================
 
-The drops of the two levels add, so the 2.5% limit is split: 0.5% from a slice's
-M5 pins down to its cells and macros, and 2.0% from the bumps down to the slice
-pins and the top's own cells.
+The drops of the two levels add, so the 2.5% limit is split: 0.5% (3.5 mV) from a
+slice's M5 pins down to its cells and macros, and 2.0% (14 mV) from the bumps down
+to the slice pins and the top's own cells.
 
-The routed slice draws 50.4 mW in the sign-off run's workload (2.6 W/mm2 over its
-outline), half again the estimate. Its twelve SRAMs draw 47.2 mW of it by their
-Liberty views, which are typical only, so the figure is an estimate. On the grid
-above, the top's drop is 1.89% on VDD and 1.76% on VSS with each slice's current
-drawn along its pins, and the slice adds 0.27% (run record Top grid and static
-drop).
+- Slice: almost all of its current goes to the SRAMs, which take it from every M5
+  strap that crosses their M4 pins. The cells' 3.2 mW along the rails is small.
+  The straps sized for 33 mW hold the slice at 0.27% of its 0.5% share in its
+  whole run, so they stay.
+- Top: 8.8 mA a bump spread along 1.6 um straps every 25 um gave most of the
+  drop, so the M8 and M9 straps are 2 um wide every 12.5 um. The top's own
+  analysis of that grid gives 1.89% on VDD and 1.76% on VSS with each slice's
+  current drawn along its pins, and 2.16% and 2.02% with the slice's share
+  (run record Top grid and static drop).
+- The SRAMs have typical views only, so the slice's power and both drops are
+  estimates. The top keeps 0.11% of its 2.0% on VDD, which a 6% rise in the die's
+  current would use up.
 
 Threshold voltages
 ------------------
@@ -454,10 +465,10 @@ clock insertion of its own stage     220 ps      300 ps      595 ps (520)
 clock skew of its own stage          60 ps       30 ps       100 ps (90)
 ===================================  ==========  ==========  ============
 
-The scrub keeps a margin of 5.8 at the default configuration: a refractory pass of
-256 x 512 = 131,072 cycles against 7 coarse ticks of 2^7 x 850 cycles, 761,600
-cycles. The bound itself is in the interface specification, section Scrub and
-initialization.
+The scrub keeps a wide margin at the default configuration: a refractory pass
+takes at most 256 x 7 = 1,792 cycles, against 7 coarse ticks of 2^7 x 850 cycles,
+761,600 cycles. The bound itself is in the interface specification, section Scrub
+and initialization.
 
 Verification
 ------------

@@ -227,9 +227,10 @@ spread [lrange $bottom [expr {$clock_index + 1}] end] [expr {$middle + $track_pi
 
 # POWER GRID
 # M1 and M2 follow the rails, and M5 straps every 5.4 um carry the supply and are the block's
-# power pins. Nothing is drawn above M5, which belongs to the top. At 33 mW a rail between two
-# straps drops about 0.2 mV and a via stack from M2 to M5 about 0.6 mV, within the slice's 0.5%
-# (3.2 mV).
+# power pins. Nothing is drawn above M5, which belongs to the top. Of the slice's 50 mW (72 mA
+# at 0.7 V), 47 mW goes to the twelve SRAMs through their own M4 pins, which join every M5 strap
+# that crosses them, and only 3 mW to the cells along the rails. The straps sized for the first
+# estimate of 33 mW therefore stay: the slice drops about 0.3% of its 0.5% share (3.5 mV).
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect

@@ -208,8 +208,9 @@ foreach port [$block getBTerms] {
 # The strip's cells take rails on M1 and M2 and straps on M5 like a slice. M6 and M7 cross the
 # whole die and pick up every slice's M5 straps, and M8 and M9 carry the supply to the bumps. Each
 # rail has an M8 and an M9 strap every 12.5 um, so its bumps can stand 50 um apart at the crossings.
-# The straps are 2 um wide, the layers' widest, at half the first pitch of 25 um, because at about
-# 2.5 W/mm2 the spread from a bump along 1.6 um straps every 25 um gave most of the drop.
+# The die draws 407 mW (0.58 A at 0.7 V, 2.2 W/mm2, 8.8 mA a bump), 403 mW of it in the slices.
+# The straps are 2 um wide, the layers' widest, at half the first pitch of 25 um, because the
+# spread from a bump along 1.6 um straps every 25 um gave most of the drop at that current.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
