@@ -82,6 +82,28 @@ sign-off). It gave the same figures in ``runs/signoff.csv``, and its verdicts we
    SIGNOFF OPEN evr_top (not signed off): 26 passed; open: placement, ir
    PASS: static drop within its limit on every rail
 
+What the own analysis models
+----------------------------
+
+The stand-in has 0.11% of margin on VDD against the top's 2.0%, so an integrator should know
+what it covers.
+
+- Modelled: the top's final grid from M1 to M9 with the kit's layer and via resistances (M8
+  and M9 at M7's ohms a square, as the sign-off check takes them), the top's own cells at the
+  powers of its whole run, each slice as one current source spread evenly over its M5 pins at
+  the power of the slice's whole run, and each bump as three ideal feed points, 6 um apart, on
+  the M9 strap under its pad.
+- Left out: the spread of current inside a slice, where the twelve SRAMs draw 47.2 of the
+  50.4 mW at their own M4 pins rather than evenly along the M5 straps; the SRAMs' power at any
+  corner but typical, since their views are typical only; the bump, package and board
+  resistance above the pad, which the chip's own analysis must add; dynamic drop; and current
+  density, for which the kit gives no limit.
+- The slice's own drop (0.27% in its whole run) is added to the top's worst node, not solved
+  together with it. The two worst nodes need not lie at the same place, so the sum can overstate
+  the drop at any one cell.
+- Drop scales with current. The die's current would have to rise by 6% (0.11 / 1.89) to use up
+  the VDD margin, which is within the uncertainty of typical-only SRAM views.
+
 Open points
 -----------
 
