@@ -593,7 +593,7 @@ The core side copies its status counters into a held snapshot and raises a statu
 request. The ring side loads its status shadow on the synchronized request and
 acknowledges, and the core side starts a new snapshot once the acknowledge has
 fallen again. A status read returns the ring-side shadow, which is at most 10
-``ring_clk`` cycles old (the design takes up to 7). A read is exact when the
+``ring_clk`` cycles old (up to 9 in the top bench's ``workload`` run). A read is exact when the
 counters have not changed for 10 ``ring_clk`` cycles. A read samples the whole
 16-bit value when byte 1 passes the node.
 

@@ -51,6 +51,8 @@ module evr_top_tb;
   logic          ring_in_frame;
   logic [7:0]    ring_out_data;
   logic          ring_out_frame;
+  logic          scan_en = 1'b0;
+  logic          test_mode = 1'b0;
   logic [7:0]    scan_out;
   logic          scan_ring_out;
 
@@ -71,13 +73,21 @@ module evr_top_tb;
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
-    .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .scan_in        (8'h00),
     .scan_out       (scan_out),
     .scan_ring_in   (1'b0),
     .scan_ring_out  (scan_ring_out)
   );
+
+  // TEST PINS
+  // Every run of this bench is functional, so both pins must be low at every edge of either clock
+  // and after every change, from time 0 to the end.
+  always @(posedge clk or posedge ring_clk or scan_en or test_mode) begin
+    assert (scan_en === 1'b0 && test_mode === 1'b0)
+    else fail($sformatf("scan_en %b and test_mode %b in a functional run", scan_en, test_mode));
+  end
 
   // PIXEL DIE
   logic         strip_storm [8];
@@ -275,6 +285,8 @@ module evr_top_tb;
 
   int          events_out;               // since the last core reset
   int          events_out_total;
+  realtime     count_time [$];           // when events_out took each value, the oldest first
+  logic [15:0] count_value [$];
   int          events_expected;
   int          events_lost;
   int          events_flushed;
@@ -433,6 +445,8 @@ module evr_top_tb;
     last_ts_valid = 1'b0;
     events_out = 0;
     events_out_total = 0;
+    count_time = '{0.0};
+    count_value = '{16'd0};
     events_expected = 0;
     events_lost = 0;
     events_flushed = 0;
@@ -551,6 +565,16 @@ module evr_top_tb;
       end
     end
     grant_previous = row_grant;
+
+    // port count history, kept for twice the status age bound
+    if (16'(events_out) != count_value[$]) begin
+      count_time.push_back($realtime);
+      count_value.push_back(16'(events_out));
+    end
+    while (count_time.size() > 1 && count_time[1] <= $realtime - 4.0 * CROSSING_RING_CYCLES * RING_HALF_NS) begin
+      void'(count_time.pop_front());
+      void'(count_value.pop_front());
+    end
   end
 
   // REGISTER RING
@@ -574,8 +598,62 @@ module evr_top_tb;
   int          ring_byte;
   int          ring_length;
   packet_t     ring_current;
+  int          ring_current_sequence;
   logic [7:0]  ring_frame_bytes [$];
   int          ring_reset_edges;
+
+  // LIVE STATUS READS
+  // A read of EVENTS_OUT taken while events flow must return a count that the port had at some
+  // instant within the status age bound before byte 1 reached the top's node, never a later one.
+  localparam realtime STATUS_AGE_NS = 2.0 * CROSSING_RING_CYCLES * RING_HALF_NS;
+
+  bit          live_read [int];          // by ring sequence number
+  logic [15:0] live_oldest [int];        // the port's count at the start of the bound
+  logic [15:0] live_newest [int];        // the port's count as byte 1 was sampled
+  int          live_armed;
+  int          live_checked;
+  int          live_moving;
+
+  function automatic logic [15:0] count_at(input realtime at);
+    logic [15:0] value;
+    if (count_time[0] > at) begin
+      fail($sformatf("the port count history starts at %0.3f ns, after %0.3f ns", count_time[0], at));
+    end
+    value = count_value[0];
+    for (int index = 1; index < count_time.size() && count_time[index] <= at; index++) begin
+      value = count_value[index];
+    end
+    return value;
+  endfunction
+
+  function automatic void live_check(input int sequence_number, input logic [15:0] value);
+    logic [15:0] oldest;
+    logic [15:0] newest;
+    if (!live_oldest.exists(sequence_number)) begin
+      fail("a live EVENTS_OUT read came back without its byte 1 being seen");
+      return;
+    end
+    oldest = live_oldest[sequence_number];
+    newest = live_newest[sequence_number];
+    live_checked++;
+    live_moving += int'(newest != oldest);
+    if (16'(value - oldest) > 16'(newest - oldest)) begin
+      if (16'(value - newest) < 16'h8000) begin
+        fail($sformatf("EVENTS_OUT read %0d while events flow, ahead of the port's count %0d",
+                       value, newest));
+      end else begin
+        fail($sformatf("EVENTS_OUT read %0d while events flow, older than %0d ring_clk cycles (the port counted %0d then and %0d at the read)",
+                       value, CROSSING_RING_CYCLES, oldest, newest));
+      end
+    end
+  endfunction
+
+  initial begin
+    live_armed = -1;
+    live_checked = 0;
+    live_moving = 0;
+    ring_current_sequence = -1;
+  end
 
   initial begin
     ring_cycle = '0;
@@ -595,8 +673,10 @@ module evr_top_tb;
       if (ring_length > 0) begin
         ring_sent.push_back(ring_current);
         ring_sent_length.push_back(ring_length);
+        ring_current_sequence = ring_sent.size() - 1;
       end else begin
         ring_length = -ring_length;
+        ring_current_sequence = -1;
       end
       ring_byte = 1;
     end
@@ -610,6 +690,9 @@ module evr_top_tb;
         5: ring_in_data <= EXTRA_BYTES[15:8];
         default: ring_in_data <= EXTRA_BYTES[7:0];
       endcase
+      if (ring_byte == 2 && live_read.exists(ring_current_sequence)) begin
+        live_armed = ring_current_sequence;
+      end
       ring_byte = (ring_byte == ring_length) ? 0 : ring_byte + 1;
     end else begin
       ring_in_frame <= 1'b0;
@@ -655,11 +738,19 @@ module evr_top_tb;
       fail($sformatf("%s reads %h, expected %h", ring_check_name[ring_back.size()], back.data,
                      ring_check_value[ring_back.size()]));
     end
+    if (live_read.exists(ring_back.size())) begin
+      live_check(ring_back.size(), back.data);
+    end
     ring_back.push_back(back);
   endfunction
 
   always @(posedge ring_clk) begin
     ring_cycle = ring_cycle + 64'd1;
+    if (live_armed >= 0) begin
+      live_oldest[live_armed] = count_at($realtime - STATUS_AGE_NS);
+      live_newest[live_armed] = 16'(events_out);
+      live_armed = -1;
+    end
     if (!ring_rst_n) begin
       if (ring_reset_edges > 0 && ring_out_frame) begin
         fail("ring_out_frame high in ring reset");
@@ -740,6 +831,13 @@ module evr_top_tb;
     ring_frame(node, 1'b0, address, 16'hdead, 4);
     ring_check_value[sequence_number] = value;
     ring_check_name[sequence_number] = $sformatf("%s of node %0d", name, node);
+  endtask
+
+  task automatic events_out_live_read();
+    int sequence_number;
+    sequence_number = ring_sent.size() + ring_outbox.size();
+    ring_frame(TOP_NODE, 1'b0, REG_EVENTS_OUT, 16'hdead, 4);
+    live_read[sequence_number] = 1'b1;
   endtask
 
   // A PRESCALE write sent while the ring is in reset must be ignored and must not come back.
@@ -941,6 +1039,8 @@ module evr_top_tb;
 
   // WORKLOAD
   // The filters are bypassed, so every half-row that carries a pixel must come out.
+  localparam int LIVE_READS = 10;
+
   task automatic test_workload();
     int window;
     int window_start;
@@ -968,16 +1068,26 @@ module evr_top_tb;
     end
     wait_cycles(200);
 
+    // the window, with reads of EVENTS_OUT spread over it
     window = 10000;
     window_begin = $realtime;
     window_start = events_out;
-    wait_cycles(window);
+    for (int read = 0; read < LIVE_READS; read++) begin
+      events_out_live_read();
+      wait_cycles(window / LIVE_READS);
+    end
     window_count = events_out - window_start;
     $display("FIGURE storm_window_start_ns %0d", int'(window_begin));
     $display("FIGURE storm_window_end_ns %0d", int'($realtime));
 
     drain(4000);
     check_events_out();
+    ring_flush();
+    if (live_checked != LIVE_READS || live_moving != LIVE_READS) begin
+      fail($sformatf("%0d of %0d live EVENTS_OUT reads checked, %0d of them with the count moving",
+                     live_checked, LIVE_READS, live_moving));
+    end
+    $display("EVENTS_OUT read %0d times while events flowed", live_checked);
     $display("FIGURE storm_events_per_kcycle %0d", window_count * 1000 / window);
     $display("FIGURE lost_events %0d", events_lost + expected_inside());
   endtask
@@ -1256,7 +1366,6 @@ module evr_top_tb;
     for (int slice = 0; slice < 8; slice++) begin
       ring_write(slice + 1, REG_REFRACTORY, 16'h0063);
       ring_write(slice + 1, REG_ACTIVITY_WINDOW, 16'd50);
-      ring_write(slice + 1, REG_SCRUB_INTERVAL, 16'd600);
     end
     bypass_filters();
     ring_flush();
@@ -1410,7 +1519,10 @@ module evr_top_tb;
     end
     wait_handed(4000);
 
-    // two slices at their full rate leave the scrubber no slot, so it must steal some
+    // two slices at full rate
+    // The scrubber keeps to the slots that the rows leave free and never withholds a grant. Each
+    // half-row leaves the other three pairs a scrub, and a row's second half the activity pointer.
+    // Slice 2 gets only even rows and slice 5 only odd ones, so two pairs of each see no row.
     for (int row = 0; row < 512; row += 2) begin
       rows = '{default: 0};
       pixels = '{default: '0};
@@ -1587,8 +1699,7 @@ module evr_top_tb;
       ring_expect(slice + 1, REG_REFRACTORY, SLICE_REGISTERS_RESET.refractory, "REFRACTORY");
       ring_expect(slice + 1, REG_ACTIVITY_WINDOW, SLICE_REGISTERS_RESET.activity_window,
                   "ACTIVITY_WINDOW");
-      ring_expect(slice + 1, REG_SCRUB_INTERVAL, SLICE_REGISTERS_RESET.scrub_interval,
-                  "SCRUB_INTERVAL");
+      ring_expect(slice + 1, REG_RESERVED, 16'h0000, "unknown address 03");
       ring_expect(slice + 1, REG_STATUS_STROBES, 16'h0000, "STATUS_STROBES");
       ring_expect(slice + 1, REG_STATUS_EVENTS, 16'h0000, "STATUS_EVENTS");
       ring_expect(slice + 1, REG_STATUS_DROPPED, 16'h0000, "STATUS_DROPPED");
@@ -1637,7 +1748,7 @@ module evr_top_tb;
       ring_write(slice + 1, REG_CONTROL, 16'hfff0 | 16'(slice % 4));
       ring_write(slice + 1, REG_REFRACTORY, 16'hab0f ^ 16'(slice << 4));
       ring_write(slice + 1, REG_ACTIVITY_WINDOW, 16'h1122 * 16'(slice + 1));
-      ring_write(slice + 1, REG_SCRUB_INTERVAL, 16'h0905 + 16'h1010 * 16'(slice));
+      ring_write(slice + 1, REG_RESERVED, 16'h0905 + 16'h1010 * 16'(slice));
       ring_write(slice + 1, 7'h05, 16'hffff);
       ring_write(slice + 1, REG_STATUS_EVENTS, 16'h5a5a);
     end
@@ -1651,8 +1762,7 @@ module evr_top_tb;
                   slice_register_read(slice_shadow[slice], REG_REFRACTORY), "REFRACTORY");
       ring_expect(slice + 1, REG_ACTIVITY_WINDOW,
                   slice_register_read(slice_shadow[slice], REG_ACTIVITY_WINDOW), "ACTIVITY_WINDOW");
-      ring_expect(slice + 1, REG_SCRUB_INTERVAL,
-                  slice_register_read(slice_shadow[slice], REG_SCRUB_INTERVAL), "SCRUB_INTERVAL");
+      ring_expect(slice + 1, REG_RESERVED, 16'h0000, "unknown address 03 after a write");
       ring_expect(slice + 1, 7'h05, 16'h0000, "unknown address 05");
       ring_expect(slice + 1, REG_STATUS_EVENTS, 16'(slice_model[slice].events_written),
                   "STATUS_EVENTS after a write");
