@@ -288,7 +288,8 @@ scrubber takes every slot that no half-row uses (an idle slot).
   in one cycle and scrubs an unvisited one in an idle slot or in the slot of a
   row's second half, never in two slots in a row. The flags clear one cycle
   after the pointer wraps, while the pointer waits, and a row written in that
-  cycle keeps its flag.
+  cycle keeps its flag. A scrub slot that starts at the edge of a row's
+  write-back may still scrub that row's entry, after the row's own write.
 - Order: each pointer starts at entry 0 after a core reset, moves up one entry
   at a time, wraps from its last entry to 0, and keeps its place through an
   initialization pass.

@@ -8,9 +8,10 @@ TOP_FINAL ?= build/flow/evr_top
 PLATFORM_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 CHECKS = check-floorplan-final check-top-pins check-slvt check-flat-timing check-flat-clock check-ir-total \
-  check-scan-flush check-reset-x
+  check-scan-flush check-reset-x check-monitors
 CHECK_FAILURES = check-floorplan-final-fail check-top-pins-fail check-slvt-fail check-flat-timing-fail check-flat-clock-fail \
-  check-ir-top-fail check-ir-total-fail check-scan-flush-fail check-reset-x-fail
+  check-ir-top-fail check-ir-total-fail check-scan-flush-fail check-reset-x-fail check-scrub-monitor-fail \
+  check-status-monitor-fail
 
 .PHONY: own-checks own-checks-fail $(CHECKS) $(CHECK_FAILURES) check-parasitics check-floorplan-slice check-ir-top check-ir-total-sum \
   check-floorplan-top
@@ -238,3 +239,70 @@ check-reset-x-fail: $(CELL_MODELS)
 	$(call expect_failure,check-reset-x \
 		RESET_SLICE_RTL="$(filter-out rtl/slice/evr_row_arbiter.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_row_arbiter.sv",\
 		$(CHECKS_BUILD)/bad/reset_x.log,^FAIL controls)
+
+# BOUND MONITORS
+# The scrub and status monitors watch the scrubber and every status crossing from inside, which a
+# bench that sign-off runs may not do and a netlist would not allow. They run here on the RTL, in
+# every round of both benches, with each bench's own file list and the monitors after the model.
+MONITORS = tb/evr_scrub_monitor.sv tb/evr_status_monitor.sv
+MONITOR_SLICE_RTL ?= $(SLICE_RTL)
+bench_key = $(shell python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
+  print(" ".join(bench["files"]) if sys.argv[2] == "files" else " ".join(entry.split()[0].split("=", 1)[1] for entry in bench["plusargs"]))' $(1) $(2))
+with_monitors = $(firstword $(1)) $(MONITORS) $(wordlist 2,$(words $(1)),$(1))
+MONITOR_SLICE_BENCH = $(call with_monitors,$(call bench_key,designs/evr_slice.json,files))
+MONITOR_TOP_BENCH = $(call with_monitors,$(call bench_key,designs/evr_top.json,files))
+MONITOR_SLICE_ROUNDS := $(call bench_key,designs/evr_slice.json,plusargs)
+MONITOR_TOP_ROUNDS := $(call bench_key,designs/evr_top.json,plusargs)
+
+check-monitors: $(addprefix check-monitors-slice-,$(MONITOR_SLICE_ROUNDS)) $(addprefix check-monitors-top-,$(MONITOR_TOP_ROUNDS))
+
+# $(call run_monitored,TOP,FILES,ROUND,LOG) runs one round as run_bench does, and shows the
+# monitors' first messages and figures.
+define run_monitored
+@mkdir -p $(dir $(4))
+@$(call simulate_gates,$(1),$(2),,+test=$(3),$(4)); status=$$?; \
+  grep -m 10 -E "(scrub|status): " $(4); grep -E "^BENCH|^FIGURE scrub" $(4); \
+  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS$$" $(4); then \
+    tail -5 $(4); echo "$(1) +test=$(3): failed, see $(4)"; exit 1; fi
+endef
+
+check-monitors-slice-%: $(CELL_MODELS)
+	$(call run_monitored,evr_slice_tb,$(CELL_MODELS) $(SRAM_MODELS) $(MONITOR_SLICE_RTL) $(MONITOR_SLICE_BENCH),$*,\
+		$(CHECKS_BUILD)/monitors/evr_slice_$*.log)
+
+check-monitors-top-%: $(CELL_MODELS)
+	$(call run_monitored,evr_top_tb,$(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) $(MONITOR_TOP_BENCH),$*,\
+		$(CHECKS_BUILD)/monitors/evr_top_$*.log)
+
+# Copies of the scrubber whose pair pointers move on only at every other write, whose activity
+# pointer steps by five, and whose visited flags clear in RUN.
+check-scrub-monitor-fail: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)/bad/order $(CHECKS_BUILD)/bad/visited
+	perl -pe 's/^(\s*)logic \[3:0\]\s+pair_advance;/$$&\n$$1logic pair_turn;\n$$1always_ff \@(posedge clk) pair_turn <= reset_n && (pair_turn ^ stage_write);/; \
+	  s/(pair_advance\[p\] = run && stage_write)/$$1 && pair_turn/' rtl/slice/evr_scrub.sv > $(CHECKS_BUILD)/bad/evr_scrub.sv
+	@[ $$(diff rtl/slice/evr_scrub.sv $(CHECKS_BUILD)/bad/evr_scrub.sv | grep -c '^>') -eq 3 ] || { echo "no pair pointer to slow down"; exit 1; }
+	$(call expect_failure,check-monitors-slice-smoke \
+		MONITOR_SLICE_RTL="$(filter-out rtl/slice/evr_scrub.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_scrub.sv",\
+		$(CHECKS_BUILD)/bad/scrub_monitor.log,scrub: [^ ]*u_scrub_monitor)
+	perl -pe 's/activity_pointer <= activity_pointer \+ 7.d1;/activity_pointer <= activity_pointer + 7'"'"'d5;/' \
+	  rtl/slice/evr_scrub.sv > $(CHECKS_BUILD)/bad/order/evr_scrub.sv
+	@! cmp -s rtl/slice/evr_scrub.sv $(CHECKS_BUILD)/bad/order/evr_scrub.sv || { echo "no activity step to change"; exit 1; }
+	$(call expect_failure,check-monitors-slice-smoke \
+		MONITOR_SLICE_RTL="$(filter-out rtl/slice/evr_scrub.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/order/evr_scrub.sv",\
+		$(CHECKS_BUILD)/bad/scrub_monitor_order.log,scrub: [^ ]*u_scrub_monitor)
+	perl -pe 's/else if \(visited_clear \|\| !run\)/else if (visited_clear || run)/' \
+	  rtl/slice/evr_scrub.sv > $(CHECKS_BUILD)/bad/visited/evr_scrub.sv
+	@! cmp -s rtl/slice/evr_scrub.sv $(CHECKS_BUILD)/bad/visited/evr_scrub.sv || { echo "no visited clear to change"; exit 1; }
+	$(call expect_failure,check-monitors-slice-smoke \
+		MONITOR_SLICE_RTL="$(filter-out rtl/slice/evr_scrub.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/visited/evr_scrub.sv",\
+		$(CHECKS_BUILD)/bad/scrub_monitor_visited.log,scrub: [^ ]*u_scrub_monitor)
+
+# A copy of the status crossing whose snapshot loads for as long as the request is high.
+check-status-monitor-fail: $(CELL_MODELS)
+	@mkdir -p $(CHECKS_BUILD)/bad
+	perl -pe 's/assign capture = !status_req && !ack_seen;/assign capture = !ack_seen;/' \
+	  rtl/common/evr_status_crossing.sv > $(CHECKS_BUILD)/bad/evr_status_crossing.sv
+	@! cmp -s rtl/common/evr_status_crossing.sv $(CHECKS_BUILD)/bad/evr_status_crossing.sv || { echo "no snapshot capture to change"; exit 1; }
+	$(call expect_failure,check-monitors-slice-smoke \
+		MONITOR_SLICE_RTL="$(filter-out rtl/common/evr_status_crossing.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_status_crossing.sv",\
+		$(CHECKS_BUILD)/bad/status_monitor.log,status: [^ ]*u_status_monitor)

@@ -20,13 +20,14 @@ package evr_ref_pkg;
   localparam int LATENCY_SECOND_HALF = 6;
   localparam int CROSSING_RING_CYCLES = 10;
   localparam int ACTIVE_EDGE = 3;          // rising edges from a reset pin's rise to the first active edge
-  localparam int SCRUB_INTERVAL_MIN = 512;
+  localparam int SCRUB_PAIR_STEP_MAX = 7;       // cycles between two moves of a pair's scrub pointer in RUN
+  localparam int SCRUB_ACTIVITY_STEP_MAX = 7;   // the same for the activity pointer, the wrap's wait aside
 
   // SLICE REGISTERS
   localparam logic [6:0] REG_CONTROL = 7'h00;
   localparam logic [6:0] REG_REFRACTORY = 7'h01;
   localparam logic [6:0] REG_ACTIVITY_WINDOW = 7'h02;
-  localparam logic [6:0] REG_SCRUB_INTERVAL = 7'h03;
+  localparam logic [6:0] REG_RESERVED = 7'h03;    // first unused address
   localparam logic [6:0] REG_STATUS_STROBES = 7'h10;
   localparam logic [6:0] REG_STATUS_EVENTS = 7'h11;
   localparam logic [6:0] REG_STATUS_DROPPED = 7'h12;
@@ -42,18 +43,16 @@ package evr_ref_pkg;
     logic [15:0] control;
     logic [15:0] refractory;
     logic [15:0] activity_window;
-    logic [15:0] scrub_interval;
   } slice_registers_t;
 
   localparam slice_registers_t SLICE_REGISTERS_RESET = '{
     control: 16'h0003,
     refractory: 16'h0078,
-    activity_window: 16'h07D0,
-    scrub_interval: 16'h0200
+    activity_window: 16'h07D0
   };
 
   function automatic bit slice_register_writable(logic [6:0] address);
-    return address <= REG_SCRUB_INTERVAL;
+    return address < REG_RESERVED;
   endfunction
 
   // Reserved bits are dropped and a period of 15 is stored as 14.
@@ -66,7 +65,6 @@ package evr_ref_pkg;
       REG_CONTROL: result.control = {14'd0, data[1:0]};
       REG_REFRACTORY: result.refractory = {8'd0, data[7:4], (data[3:0] == 4'd15) ? 4'd14 : data[3:0]};
       REG_ACTIVITY_WINDOW: result.activity_window = data;
-      REG_SCRUB_INTERVAL: result.scrub_interval = data;
       default: result = registers;
     endcase
     return result;
@@ -77,7 +75,6 @@ package evr_ref_pkg;
       REG_CONTROL: return registers.control;
       REG_REFRACTORY: return registers.refractory;
       REG_ACTIVITY_WINDOW: return registers.activity_window;
-      REG_SCRUB_INTERVAL: return registers.scrub_interval;
       default: return 16'd0;
     endcase
   endfunction
@@ -92,13 +89,12 @@ package evr_ref_pkg;
 
   // Worst-case scrub bounds of the specification, for a tick of the given length in core cycles.
   function automatic bit scrub_bound_met(slice_registers_t registers, int tick_cycles);
-    longint interval;
     longint refractory_span;
     longint activity_span;
-    interval = (registers.scrub_interval < SCRUB_INTERVAL_MIN) ? SCRUB_INTERVAL_MIN : registers.scrub_interval;
     refractory_span = longint'(15 - refractory_period(registers)) * (longint'(1) << coarse_shift(registers)) * tick_cycles;
     activity_span = longint'(65535 - registers.activity_window) * tick_cycles;
-    return (256 * interval <= refractory_span) && (256 * interval <= activity_span);
+    return (longint'(256 * SCRUB_PAIR_STEP_MAX) <= refractory_span) &&
+           (longint'(2 * (128 * SCRUB_ACTIVITY_STEP_MAX + 1)) <= activity_span);
   endfunction
 
   // EVENT WORDS

@@ -57,6 +57,7 @@ module evr_slice_tb;
   bit           ring_reset_request = 1'b1;
   logic         test_mode = 1'b0;
   bit           test_mode_request = 1'b0;
+  logic         scan_en = 1'b0;
   logic [7:0]   ring_out_data;
   logic         ring_out_frame;
   logic [7:0]   scan_out;
@@ -81,7 +82,7 @@ module evr_slice_tb;
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (8'd0),
     .scan_out       (scan_out),
@@ -702,7 +703,16 @@ module evr_slice_tb;
       expect_register(REG_CONTROL, SLICE_REGISTERS_RESET.control);
       expect_register(REG_REFRACTORY, SLICE_REGISTERS_RESET.refractory);
       expect_register(REG_ACTIVITY_WINDOW, SLICE_REGISTERS_RESET.activity_window);
-      expect_register(REG_SCRUB_INTERVAL, SLICE_REGISTERS_RESET.scrub_interval);
+      expect_register(REG_RESERVED, 16'h0000);
+    endtask
+
+    // The first unused address reads 0 and keeps nothing of a write.
+    task expect_reserved_ignored();
+      ring_write(REG_RESERVED, 16'hFFFF);
+      expect_register(REG_RESERVED, 16'h0000);
+      expect_register(REG_CONTROL, shadow.control);
+      expect_register(REG_REFRACTORY, shadow.refractory);
+      expect_register(REG_ACTIVITY_WINDOW, shadow.activity_window);
     endtask
 
     // Ends a core reset so that the first active edge falls about half a ring cycle before the
@@ -732,7 +742,6 @@ module evr_slice_tb;
       ring_write(REG_CONTROL, registers.control);
       ring_write(REG_REFRACTORY, registers.refractory);
       ring_write(REG_ACTIVITY_WINDOW, registers.activity_window);
-      ring_write(REG_SCRUB_INTERVAL, registers.scrub_interval);
     endtask
 
     // Status reads are exact once the counters have been still for the crossing time.
@@ -1015,13 +1024,11 @@ module evr_slice_tb;
       return data;
     endfunction
 
-    function slice_registers_t registers_of(logic [15:0] control, logic [15:0] refractory,
-                                            logic [15:0] window, logic [15:0] interval);
+    function slice_registers_t registers_of(logic [15:0] control, logic [15:0] refractory, logic [15:0] window);
       slice_registers_t registers;
       registers.control = control;
       registers.refractory = refractory;
       registers.activity_window = window;
-      registers.scrub_interval = interval;
       return registers;
     endfunction
 
@@ -1035,7 +1042,7 @@ module evr_slice_tb;
       expect_register(REG_CONTROL, 16'h0003);
       expect_register(REG_REFRACTORY, 16'h0078);
       expect_register(REG_ACTIVITY_WINDOW, 16'h07D0);
-      expect_register(REG_SCRUB_INTERVAL, 16'h0200);
+      expect_reserved_ignored();
       expect_register(REG_STATUS_STROBES, 16'h0000);
 
       // a lone pixel, its neighbor, a second row of the tile, a repeat, both halves, an empty row
@@ -1061,7 +1068,7 @@ module evr_slice_tb;
       int figure;
       tick_cycles = 4;
       watchdog_cycles = 60000;
-      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'd1024));
+      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0));
       die.answer_cycles = 0;
       die.answer_spread = 0;
       die.density = 30;
@@ -1089,7 +1096,7 @@ module evr_slice_tb;
     task full_rate_worst_round();
       int figure;
       core_reset_begin();
-      ring_write(REG_SCRUB_INTERVAL, 16'd512);
+      cycles(8);
       core_reset_end();
       wait_state_ready();
       die.full_rate_order = 1'b0;
@@ -1115,7 +1122,7 @@ module evr_slice_tb;
     task test_latency();
       tick_cycles = 2;
       watchdog_cycles = 30000;
-      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'h0200));
+      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0));
       wait_quiet();
       die.answer_cycles = 4;
       die.answer_spread = 12;
@@ -1138,7 +1145,7 @@ module evr_slice_tb;
     task test_reservation();
       tick_cycles = 2;
       watchdog_cycles = 60000;
-      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'h0200));
+      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0));
 
       // A stalled port takes exactly FIFO_DEPTH / 2 rows of two surviving halves. The last one is
       // granted with FIFO_DEPTH - 3 events stored, and no grant may follow while its second half
@@ -1205,7 +1212,7 @@ module evr_slice_tb;
       slice_registers_t registers;
       tick_cycles = 4;
       watchdog_cycles = 80000;
-      registers = registers_of(16'h0003, 16'h0085, 16'd800, 16'h0200);
+      registers = registers_of(16'h0003, 16'h0085, 16'd800);
       start_up(registers);
       wait_quiet();
       die.answer_cycles = 0;
@@ -1304,7 +1311,7 @@ module evr_slice_tb;
       logic [63:0] reply;
       tick_cycles = 4;
       watchdog_cycles = 60000;
-      registers = registers_of(16'h0003, 16'h0085, 16'd800, 16'h0300);
+      registers = registers_of(16'h0003, 16'h0085, 16'd800);
       start_up(registers);
       wait_quiet();
       die.answer_cycles = 0;
@@ -1381,6 +1388,7 @@ module evr_slice_tb;
       check_status();
       expect_register(REG_REFRACTORY, 16'h0083);
       ring_reset_keeps_round();
+      reset_alone_round();
     endtask
 
     // A ring reset alone in mid-traffic. The core keeps REFRACTORY 0x0083 (period 3) and its ages,
@@ -1421,6 +1429,121 @@ module evr_slice_tb;
       quiesce();
       expect_decisions("probe across a ring reset", "100101");
       check_status();
+    endtask
+
+    // Each reset alone in mid-traffic, and an access at the first active edge after it. CONTROL
+    // 0x0001 differs from its reset value, and the filter settings keep theirs, so the first
+    // write after the ring reset resends the same settings and starts no pass.
+    task reset_alone_round();
+      logic [63:0] reply;
+      logic [15:0] value;
+      int lines;
+      watchdog_cycles = edge_index + 60000;
+      quiesce();
+      core_reset_begin();
+      write_all(registers_of(16'h0001, 16'h0078, 16'h07D0));
+      core_reset_end();
+      wait_state_ready();
+      wait_quiet();
+      die.answer_cycles = 0;
+      die.answer_spread = 3;
+      die.density = 6;
+      die.generated_rows = '1;
+      die.generate_rows = 1'b1;
+      ready_percent = 85;
+      ready_random = 1'b1;
+      die.set_hold(1'b0);
+      run_traffic(1000);
+
+      // RING RESET ALONE
+      // Reads and writes run while the rows flow. A write of CONTROL is cut by the reset after
+      // its second byte and is lost, so the core keeps 0x0001 and the activity filter stays off.
+      for (int i = 0; i < 6; i++) begin
+        ring_write(REG_CONTROL, 16'h0001);
+        ring_read(REG_STATUS_EVENTS, value);
+        expect_register(REG_STATUS_STATE, 16'h0003);
+      end
+      @(posedge ring_clk);
+      #(RING_OFFSET_NS);
+      ring_next_frame = 1'b1;
+      ring_next_data = 8'd0;
+      ring_cycles(1);
+      ring_next_data = {1'b1, REG_CONTROL};
+      ring_cycles(1);
+      ring_reset_begin();
+      ring_next_data = 8'd0;
+      ring_cycles(1);
+      ring_next_data = 8'h03;
+      ring_cycles(1);
+      ring_next_frame = 1'b0;
+      ring_cycles(8);
+      ring_reset_end();
+
+      // a read at the first active edge returns the reset value
+      while (ring_edge + 3 < ring_active_edge) begin
+        ring_cycles(1);
+      end
+      ring_exchange({32'd0, ring_packet(8'd0, 1'b0, REG_CONTROL, 16'd0)}, 4, reply);
+      if (reply[15:0] !== SLICE_REGISTERS_RESET.control) begin
+        fail($sformatf("CONTROL reads %h at the first active ring edge, expected the reset value", reply[15:0]));
+      end
+      ring_cycles(CROSSING_RING_CYCLES);
+      expect_register(REG_STATUS_STATE, 16'h0003);
+      expect_register(REG_REFRACTORY, SLICE_REGISTERS_RESET.refractory);
+      run_traffic(1500);
+      ring_write(REG_CONTROL, 16'h0001);
+      run_traffic(1000);
+      quiesce();
+      check_status();
+
+      // CORE RESET ALONE
+      // A write of CONTROL is on the ring as the core reset starts. It passes, and it acts after
+      // the reset. At the first active edge a strobe arrives with no grant, a group raises its
+      // request and sev_ready changes at every edge.
+      die.set_hold(1'b0);
+      run_traffic(1200 + random.below(400));
+      fork
+        ring_write(REG_CONTROL, 16'h0003);
+      join_none
+      ring_cycles(2);
+      lines = $countones(row_grant);
+      core_reset_begin();
+      die.generate_rows = 1'b0;
+      die.set_hold(1'b1);
+      ready_random = 1'b0;
+      wait fork;
+      if (shadow.control !== 16'h0003) begin
+        fail("the write of CONTROL made during the core reset was not taken");
+      end
+      // the grant lines that fell are answered inside the reset, clear of the strobe below
+      cycles(8);
+      while (die.grants.size() != 0) begin
+        cycles(1);
+      end
+      cycles(8);
+      push_pixel_row(8 * 37 + 5, pixel(17, 1, 0) | pixel(47, 0, 1));
+      core_reset_end();
+      while (edge_index < core_active_edge) begin
+        ready_level = !ready_level;
+        cycles(1);
+      end
+      die.stray_now({random.next(), random.next()});
+      die.set_hold(1'b0);
+      for (int i = 0; i < 6; i++) begin
+        ready_level = !ready_level;
+        cycles(1);
+      end
+      ready_level = 1'b1;
+      note($sformatf("core reset alone with %0d grant lines high", lines));
+      expect_prompt_grant();
+      die.generate_rows = 1'b1;
+      ready_random = 1'b1;
+      run_traffic(1500);
+      die.generate_rows = 1'b0;
+      ready_random = 1'b0;
+      quiesce();
+      check_status();
+      expect_register(REG_CONTROL, 16'h0003);
     endtask
 
     task test_unsolicited();
@@ -1507,7 +1630,7 @@ module evr_slice_tb;
       expect_register(REG_CONTROL, 16'h0003);
       expect_register(REG_REFRACTORY, 16'h0078);
       expect_register(REG_ACTIVITY_WINDOW, 16'h07D0);
-      expect_register(REG_SCRUB_INTERVAL, 16'h0200);
+      expect_register(REG_RESERVED, 16'h0000);
       expect_register(REG_STATUS_STATE, 16'h0003);
       expect_register(7'h04, 16'h0000);
       expect_register(7'h14, 16'h0000);
@@ -1517,7 +1640,7 @@ module evr_slice_tb;
       for (int i = 0; i < 12; i++) begin
         logic [6:0] address;
         logic [15:0] data;
-        address = 7'(random.below(4));
+        address = 7'(random.below(int'(REG_RESERVED) + 1));
         data = 16'(random.next());
         if (i < 2) begin
           address = REG_REFRACTORY;
@@ -1526,7 +1649,7 @@ module evr_slice_tb;
         ring_write(address, data);
         expect_register(address, slice_register_read(shadow, address));
       end
-      for (int address = 0; address < 4; address++) begin
+      for (int address = 0; address <= int'(REG_RESERVED); address++) begin
         ring_write(7'(address), 16'hF5AF ^ 16'(address << 8));
         expect_register(7'(address), slice_register_read(shadow, 7'(address)));
       end
@@ -1555,7 +1678,7 @@ module evr_slice_tb;
       expect_register(REG_CONTROL, shadow.control);
 
       // the last of quick writes is the one in force; traffic shows it
-      registers = registers_of(16'h0003, 16'h0063, 16'd300, 16'h0280);
+      registers = registers_of(16'h0003, 16'h0063, 16'd300);
       write_all(registers);
       ring_cycles(CROSSING_RING_CYCLES + 2);
       core_reset_pulse(6);
@@ -1660,14 +1783,14 @@ module evr_slice_tb;
       tick_cycles = 4;
       watchdog_cycles = 180000;
       time_abs = 65536 - 6000;
-      start_up(registers_of(16'h0003, 16'h00A2, 16'd150, 16'h0200));
+      start_up(registers_of(16'h0003, 16'h00A2, 16'd150));
       ready_percent = 80;
       ready_random = 1'b1;
-      filters_phase(registers_of(16'h0003, 16'h00A2, 16'(100 + random.below(200)), 16'h0200), 1500, 6);
-      filters_phase(registers_of(16'h0001, 16'h0096, 16'd150, 16'h0200), 700, 3);
-      filters_phase(registers_of(16'h0002, 16'h0096, 16'(16 + random.below(64)), 16'h0200), 700, 3);
-      filters_phase(registers_of(16'h0003, 16'h00B1, 16'(2000 + random.below(20000)), 16'h0200), 400, 3);
-      filters_phase(registers_of(16'h0000, 16'h00A3, 16'd40, 16'h0200), 300, 3);
+      filters_phase(registers_of(16'h0003, 16'h00A2, 16'(100 + random.below(200))), 1500, 6);
+      filters_phase(registers_of(16'h0001, 16'h0096, 16'd150), 700, 3);
+      filters_phase(registers_of(16'h0002, 16'h0096, 16'(16 + random.below(64))), 700, 3);
+      filters_phase(registers_of(16'h0003, 16'h00B1, 16'(2000 + random.below(20000))), 400, 3);
+      filters_phase(registers_of(16'h0000, 16'h00A3, 16'd40), 300, 3);
       if (model.refractory_fails == 0 || model.activity_fails == 0 || model.edge_fails == 0) begin
         fail($sformatf("weak stimulus: %0d refractory, %0d activity, %0d strip-edge fails",
                        model.refractory_fails, model.activity_fails, model.edge_fails));
@@ -1697,7 +1820,7 @@ module evr_slice_tb;
       watchdog_cycles = edge_index + 150000;
       tick_cycles = 64;
       core_reset_begin();
-      write_all(registers_of(16'h0001, 16'h0044, 16'd50, 16'h0200));
+      write_all(registers_of(16'h0001, 16'h0044, 16'd50));
       core_reset_end();
       wait_state_ready();
       wait_quiet();
@@ -1764,7 +1887,7 @@ module evr_slice_tb;
       watchdog_cycles = edge_index + 150000;
       tick_cycles = 64;
       core_reset_begin();
-      write_all(registers_of(16'h0003, 16'h004A, 16'd400, 16'h0200));
+      write_all(registers_of(16'h0003, 16'h004A, 16'd400));
       core_reset_end();
       wait_state_ready();
       wait_quiet();
@@ -1818,7 +1941,7 @@ module evr_slice_tb;
     task test_window();
       tick_cycles = 1;
       watchdog_cycles = 40000;
-      start_up(registers_of(16'h0002, 16'h0078, 16'h00FF, 16'h0200));
+      start_up(registers_of(16'h0002, 16'h0078, 16'h00FF));
       die.answer_spread = 0;
       window_round(16'h00FF);
       window_round(16'h03FF);
@@ -1871,6 +1994,11 @@ module evr_slice_tb;
       cycles(300);
       expect_register(REG_CONTROL, shadow.control);
 
+      // the ring reset below must bring these back to their reset values
+      ring_write(REG_CONTROL, 16'h0001);
+      ring_write(REG_REFRACTORY, 16'h0083);
+      ring_write(REG_ACTIVITY_WINDOW, 16'd300);
+      expect_register(REG_REFRACTORY, 16'h0083);
       core_reset_pulse(4);
       cycles(300);
       ring_reset_begin();
@@ -1908,7 +2036,7 @@ module evr_slice_tb;
       tick_cycles = 2;
       watchdog_cycles = 180000;
       shift = 10;
-      registers = registers_of(16'h0003, 16'h00AE, 16'd1000, 16'h0200);
+      registers = registers_of(16'h0003, 16'h00AE, 16'd1000);
       start_up(registers);
       wait_quiet();
 
@@ -1987,21 +2115,21 @@ module evr_slice_tb;
       end
       scrub_edge_round();
       scrub_phase_round();
+      scrub_period14_round();
     endtask
 
     // The refractory scrub bound met with no margin: period 4, coarse_shift 4 and the smallest
-    // tick for which 256 I <= 11 x 16 x tick holds with I = 512. The storm gives every row
-    // row_sel 0, so pair 0 serves the first half of every row, and four probe pixels of pair 0 stay
-    // silent long enough to alias into the period if their ages were left unscrubbed. Period 14
-    // would need a coarse tick of 131,072 cycles and 16 of them, too long for a bench run.
+    // tick for which 1,792 <= 11 x 16 x tick holds. The storm gives every row row_sel 0, so pair 0
+    // serves the first half of every row, and four probe pixels of pair 0 stay silent long enough
+    // to alias into the period if their ages were left unscrubbed.
     task scrub_edge_round();
       slice_registers_t registers;
       int edge_tick;
       longint origin;
       quiesce();
-      watchdog_cycles = edge_index + 300000;
-      registers = registers_of(16'h0001, 16'h0044, 16'd2000, 16'h0200);
-      edge_tick = 745;
+      watchdog_cycles = edge_index + 40000;
+      registers = registers_of(16'h0001, 16'h0044, 16'd2000);
+      edge_tick = 11;
       if (!scrub_bound_met(registers, edge_tick) || scrub_bound_met(registers, edge_tick - 1)) begin
         fail($sformatf("a tick of %0d cycles is not the edge of the scrub bound", edge_tick));
       end
@@ -2022,13 +2150,17 @@ module evr_slice_tb;
       die.generate_rows = 1'b1;
       die.set_hold(1'b0);
 
-      // each probe first passes one coarse tick after the previous, then all four 16 to 19 ticks on
+      // Each probe first passes one coarse tick after the previous, then all four 16 to 19 ticks
+      // on. A coarse tick is only 176 cycles, so the repeat inside the period follows the first
+      // probe at once, while a row of the storm takes up to a few hundred cycles to be granted.
       origin = (time_abs >> 4) + 1;
-      for (int i = 0; i < 4; i++) begin
+      wait_coarse(origin, 4);
+      fire(EDGE_PROBE_ROW, pixel(8, 1, 0));
+      fire(EDGE_PROBE_ROW, pixel(8, 0, 1));
+      for (int i = 1; i < 4; i++) begin
         wait_coarse(origin + i, 4);
         fire(EDGE_PROBE_ROW, pixel(8 + i, 1, 0));
       end
-      fire(EDGE_PROBE_ROW, pixel(8, 0, 1));
       wait_coarse(origin + 19, 4);
       fire(EDGE_PROBE_ROW, pixel(8, 1, 0) | pixel(9, 0, 1) | pixel(10, 1, 1) | pixel(11, 1, 0));
       die.generate_rows = 1'b0;
@@ -2037,7 +2169,7 @@ module evr_slice_tb;
       if (watch_kept != 64'h0F00) begin
         fail($sformatf("model kept columns %h of the probes after the silence, expected 0f00", watch_kept));
       end
-      expect_decisions("probes at the edge of the scrub bound", "111101");
+      expect_decisions("probes at the edge of the scrub bound", "101111");
       check_status();
     endtask
 
@@ -2057,7 +2189,7 @@ module evr_slice_tb;
       int dropped_before;
       quiesce();
       watchdog_cycles = edge_index + 40000;
-      registers = registers_of(16'h0001, 16'h009E, 16'd2000, 16'h0200);
+      registers = registers_of(16'h0001, 16'h009E, 16'd2000);
       shift = coarse_shift(registers);
       core_reset_begin();
       write_all(registers);
@@ -2102,12 +2234,62 @@ module evr_slice_tb;
       check_status();
     endtask
 
+    // Review case R20 at period 14: coarse_shift 0 and the shortest tick that the scrub bound
+    // allows, 1,792 cycles, so one coarse tick is one tick. The storm gives every row row_sel 0, so
+    // pairs 0 and 1 serve both halves of every row at full rate. The probe pixel of pair 0 is then
+    // silent for 16 coarse ticks, after which an age left unscrubbed would read as inside the
+    // period again.
+    task scrub_period14_round();
+      slice_registers_t registers;
+      int edge_tick;
+      longint silent_from;
+      quiesce();
+      registers = registers_of(16'h0001, 16'h000E, 16'd2000);
+      edge_tick = 1792;
+      if (!scrub_bound_met(registers, edge_tick) || scrub_bound_met(registers, edge_tick - 1)) begin
+        fail($sformatf("a tick of %0d cycles is not the edge of the scrub bound at period 14", edge_tick));
+      end
+      watchdog_cycles = edge_index + 50000;
+      core_reset_begin();
+      write_all(registers);
+      tick_cycles = edge_tick;
+      core_reset_end();
+      wait_state_ready();
+      wait_quiet();
+
+      watch_first = EDGE_PROBE_ROW;
+      watch_last = EDGE_PROBE_ROW;
+      watch_results.delete();
+      ready_random = 1'b0;
+      die.forced_bits = '0;
+      die.generated_rows = '1;
+      die.worst_order = 1'b1;
+      die.density = 30;
+      die.answer_cycles = 0;
+      die.answer_spread = 0;
+      die.generate_rows = 1'b1;
+      die.set_hold(1'b0);
+
+      // passes, then fails inside the period, then passes after the silence
+      fire(EDGE_PROBE_ROW, pixel(12, 1, 0));
+      silent_from = watch_ts;
+      fire(EDGE_PROBE_ROW, pixel(12, 0, 1));
+      wait_time(silent_from + 16);
+      fire(EDGE_PROBE_ROW, pixel(12, 1, 0));
+      note($sformatf("period 14 probe silent from tick %0d to tick %0d", silent_from, watch_ts));
+      die.generate_rows = 1'b0;
+      die.worst_order = 1'b0;
+      quiesce();
+      expect_decisions("period 14 probe at the edge of the scrub bound", "101");
+      check_status();
+    endtask
+
     // SINGLE ROUNDS
     // Each round of a run above can also run alone.
     task test_full_rate_worst();
       tick_cycles = 4;
       watchdog_cycles = 40000;
-      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0, 16'd1024));
+      start_up(registers_of(16'h0000, 16'h0078, 16'h07D0));
       die.density = 30;
       full_rate_worst_round();
     endtask
@@ -2115,7 +2297,7 @@ module evr_slice_tb;
     task test_short_reset();
       tick_cycles = 4;
       watchdog_cycles = 40000;
-      start_up(registers_of(16'h0003, 16'h0085, 16'd800, 16'h0200));
+      start_up(registers_of(16'h0003, 16'h0085, 16'd800));
       wait_quiet();
       die.density = 6;
       ready_percent = 85;
@@ -2125,7 +2307,7 @@ module evr_slice_tb;
     task test_ring_reset_keeps();
       tick_cycles = 4;
       watchdog_cycles = 40000;
-      start_up(registers_of(16'h0003, 16'h0083, 16'd800, 16'h0300));
+      start_up(registers_of(16'h0003, 16'h0083, 16'd800));
       wait_quiet();
       die.answer_spread = 3;
       die.density = 6;
@@ -2157,6 +2339,18 @@ module evr_slice_tb;
       start_up(SLICE_REGISTERS_RESET);
       age_round();
       settings_round();
+    endtask
+
+    task test_scrub_period14();
+      tick_cycles = 2;
+      start_up(SLICE_REGISTERS_RESET);
+      scrub_period14_round();
+    endtask
+
+    task test_reset_alone();
+      tick_cycles = 4;
+      start_up(registers_of(16'h0001, 16'h0078, 16'h07D0));
+      reset_alone_round();
     endtask
 
   endclass
@@ -2211,6 +2405,15 @@ module evr_slice_tb;
     bench.ring_sample();
   end
 
+  // FUNCTIONAL MODE
+  // Every round but test_mode runs with both scan controls low from start to end.
+  always @(negedge clk or scan_en or test_mode) begin
+    if (test_name != "test_mode") begin
+      assert (scan_en === 1'b0 && test_mode === 1'b0)
+        else $error("scan_en %b or test_mode %b not low in the functional round %s", scan_en, test_mode, test_name);
+    end
+  end
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2240,6 +2443,8 @@ module evr_slice_tb;
       "scrub_edge": bench.test_scrub_edge();
       "scrub_phase": bench.test_scrub_phase();
       "settings": bench.test_settings();
+      "scrub_period14": bench.test_scrub_period14();
+      "reset_alone": bench.test_reset_alone();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
