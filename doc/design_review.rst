@@ -5,13 +5,15 @@ The plan was reviewed before any design work, from the requirements and the plan
 alone, by working concrete cases through it. Every finding below came with a
 failing case, and the plan was fixed before the RTL was written. Findings made
 later, while the design was built, that changed the architecture or its rules
-follow as R14 to R16, and the cases of a second reading of the plan as R17 to
-R22. The table keeps the result.
+follow as R14 to R16, the cases of a second reading of the plan as R17 to R22,
+and the findings of the closure work on the scrubber and the status crossing as
+R23 to R25. The table keeps the result.
 
 Bench runs are named by level and run (for example slice ``reset_core``) and
-were run in the sign-off command's bench check on the RTL. The merge models run
-with ``make model``, in which each named faulty variant must fail with its own
-error. Layout and sign-off runs that have not been made are marked *not yet run*.
+were run in the sign-off command's bench check on the RTL. The scrub and status
+monitors run in every round of both benches in the own check
+``make check-monitors``. The merge models run with ``make model``, in which each
+named faulty variant must fail with its own error.
 
 .. list-table::
    :header-rows: 1
@@ -122,13 +124,14 @@ error. Layout and sign-off runs that have not been made are marked *not yet run*
        ``16 - period`` coarse ticks, one tick at period 15.
      - serious
      - Period capped at 14. Refractory scrub on the three pairs a row leaves
-       free, activity write-back rewrites expired words, one stolen slot in 256
-       after an interval without progress, and the configuration bounds the
-       pass against the coarse tick. Initialization writes every entry.
+       free, activity write-back rewrites expired words, and the configuration
+       bounds the pass against the coarse tick. Initialization writes every
+       entry. The first fix also stole one slot in 256 after an interval
+       without progress, which R19 made unnecessary and R23 removed.
      - slice ``scrub`` (period 14 and a write of 15 under traffic on other
        rows, one pixel at t and t + 17 ticks, a tile row silent for over 2^16
-       ticks with a short tick), top ``scrub`` (two slices at full rate force
-       steals), passing
+       ticks with a short tick), top ``scrub`` (two slices at full rate), and
+       the scrub monitor in every round, passing
    * - R10
      - 33 mW a slice over 62 x 315 um is 1.7 W/mm2. With one feed point a bump
        the top alone drops about 2.7%, against 2.5% for both levels.
@@ -244,9 +247,11 @@ error. Layout and sign-off runs that have not been made are marked *not yet run*
      - serious
      - Already in the interface specification: the bound counts ``15 - period``
        whole ticks (see the note on R9 below).
-     - slice ``scrub`` (period 4 at the bound's smallest tick, the busy pair's
-       pixels silent for 16 to 19 coarse ticks), passing. Period 14 at its
-       bound needs over 2 million cycles and is not run
+     - slice ``scrub``: period 4 at the bound's smallest tick, the busy pair's
+       pixels silent for 16 to 19 coarse ticks, then period 14 at the smallest
+       tick of the bound after R23 (1,792 cycles, coarse shift 0; 1,791 is
+       refused), rows at full rate on the probe's pair and the probe silent
+       for 16 coarse ticks (34,724 cycles), passing
    * - R21
      - ``REFRACTORY`` raised from 4 to 10 in RUN. Ages kept at exactly expired
        under 4 now look recent, and valid events of silent pixels are dropped
@@ -270,6 +275,44 @@ error. Layout and sign-off runs that have not been made are marked *not yet run*
        refractory check alone.
      - slice ``filters`` (the second event is dropped by the refractory
        filter), passing
+
+   * - R23
+     - Since R19 every row leaves each refractory pair and the activity banks a
+       write slot, and rows are captured at least 4 cycles apart. No legal
+       traffic then leaves a scrub pointer still for 512 cycles, so the slot
+       steal never fires, and its mutants survive every bench.
+     - minor
+     - The steal and the ``SCRUB_INTERVAL`` register that set it were removed
+       as dead logic (0x03 is now an unknown address). The interface
+       specification states the pointers' order and their step bound of 7
+       cycles in RUN, and the bounds on the tick follow from 256 x 7 = 1,792
+       and 2 x (128 x 7 + 1) = 1,794 cycles.
+     - scrub monitor in every round of both benches (``make check-monitors``):
+       worst steps 7 and 7 cycles, passes within the bound; slice ``smoke``,
+       ``ring`` and top ``ring`` read 0x03 as 0, passing
+   * - R24
+     - A mutant that loads the status snapshot for as long as the request is
+       high survives at both levels. The specification bounded only the age of
+       a read, so a fresher snapshot is as legal as the planned one.
+     - minor
+     - None in the design. The interface specification now states that the
+       snapshot is taken at the core edge at which the request rises and held
+       for the round, so that all status registers of a node come from one
+       edge. That edge is not visible at the ports.
+     - status monitor in every round of both benches (``make
+       check-monitors``), passing, and rejecting a crossing whose snapshot
+       loads while requested; top ``workload`` reads ``EVENTS_OUT`` ten times
+       while it counts, each within the 10-cycle age bound
+   * - R25
+     - No check measured a scrub pass, so a slowed scrubber would pass every
+       bench until an entry aliased, which needs a long run at the bound.
+     - minor
+     - The scrub monitor checks in RUN every pointer step against its bound,
+       the order of the pointers, the skip of visited entries, and every full
+       pass against the bound for the settings in force.
+     - ``make check-monitors`` passing, and ``make check-scrub-monitor-fail``
+       rejecting pair pointers that move at every other write, an activity
+       pointer that steps by five and visited flags that clear in RUN
 
 Writing the interface specification refined two of the fixes without changing
 the architecture:

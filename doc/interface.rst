@@ -311,12 +311,12 @@ The configuration must keep each entry from wrapping between two rewrites. With
 ``tick = PRESCALE`` core cycles, the longest times between rewrites and the
 bounds are:
 
-==========  ===============================  ==============================================
-filter      longest time between rewrites    bound
-==========  ===============================  ==============================================
-refractory  256 x 7 = 1,792 cycles           ``1,792 <= (15 - period) x 2^coarse_shift x tick``
-activity    2 x (128 x 7 + 1) = 1,794 cycles ``1,794 <= (65,535 - window) x tick``
-==========  ===============================  ==============================================
+==========  =================================  ==================================================
+filter      longest time between rewrites      bound
+==========  =================================  ==================================================
+refractory  256 x 7 = 1,792 cycles             ``1,792 <= (15 - period) x 2^coarse_shift x tick``
+activity    2 x (128 x 7 + 1) = 1,794 cycles   ``1,794 <= (65,535 - window) x tick``
+==========  =================================  ==================================================
 
 - At the defaults (``PRESCALE`` 850, ``coarse_shift`` 7, ``period`` 8,
   ``window`` 2,000) a coarse tick is 2^7 x 850 = 108,800 cycles. The refractory
