@@ -989,6 +989,14 @@ module evr_top_tb;
     end
   endtask
 
+  // With a tick every cycle the default coarse_shift of 7 breaks the scrub bound while rows flow.
+  // coarse_shift 8 at period 8 meets it exactly: 7 x 2^8 x 1 = 1,792 cycles.
+  task automatic scrub_bound_at_full_rate();
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_write(slice + 1, REG_REFRACTORY, 16'h0088);
+    end
+  endtask
+
   task automatic wait_first_grants();
     wait_cycles(QUIET_CYCLES + INIT_CYCLES + 400 - int'(cycle - last_release_cycle));
   endtask
@@ -1167,6 +1175,7 @@ module evr_top_tb;
   task automatic test_stall();
     start_up();
     ring_write(TOP_NODE, REG_PRESCALE, 16'd0);
+    scrub_bound_at_full_rate();
     bypass_filters();
     ring_flush();
     wait_cycles(200);
@@ -1477,14 +1486,15 @@ module evr_top_tb;
 
   // SCRUB
   // The settings make an entry that the scrubber never rewrites alias within a few thousand
-  // cycles: an age after 2 coarse ticks of 1024 cycles (period 14), an activity word 536 ticks of
-  // 4 cycles after the initialization (window 65,000). The silence below is longer than both.
+  // cycles: an age after 2 coarse ticks of 1,792 cycles (period 14), an activity word 536 ticks of
+  // 7 cycles after the initialization (window 65,000). The silence below is longer than both.
+  // That coarse tick is the shortest that the scrub bound allows while rows flow.
   task automatic test_scrub();
     int rows [8];
     logic [127:0] pixels [8];
 
     start_ring();
-    ring_write(TOP_NODE, REG_PRESCALE, 16'd4);
+    ring_write(TOP_NODE, REG_PRESCALE, 16'd7);
     for (int slice = 0; slice < 8; slice++) begin
       ring_write(slice + 1, REG_REFRACTORY, 16'h008e);
       ring_write(slice + 1, REG_ACTIVITY_WINDOW, 16'd65000);
@@ -1492,7 +1502,7 @@ module evr_top_tb;
     ring_flush();
     core_reset_end();
     wait_cycles(1000);
-    time_begin(4, '0);
+    time_begin(7, '0);
     wait_first_grants();
 
     // touch one tile row in four, twice per tile
@@ -1508,7 +1518,7 @@ module evr_top_tb;
     end
 
     // silence, then a fired and a new pixel in each touched tile, and both in untouched tile rows
-    wait_cycles(3000);
+    wait_cycles(4000);
     for (int group = 0; group < 64; group++) begin
       for (int slice = 0; slice < 8; slice++) begin
         rows[slice] = 8 * group + slice;
@@ -1741,7 +1751,8 @@ module evr_top_tb;
 
     // written values, reserved bits, read-only and unknown addresses
     // Every node gets its own high and low bytes, so a write that lands on a node it only passes
-    // through shows.
+    // through shows. These settings put slices 0 to 2 outside the scrub bound, slice 0 even at the
+    // idle rate, which is harmless only because no row follows them.
     ring_write(TOP_NODE, REG_PRESCALE, 16'h0123);
     ring_write(TOP_NODE, REG_EVENTS_OUT, 16'h7777);
     for (int slice = 0; slice < 8; slice++) begin
@@ -1797,6 +1808,7 @@ module evr_top_tb;
 
     start_up();
     ring_write(TOP_NODE, REG_PRESCALE, 16'd1);
+    scrub_bound_at_full_rate();
     bypass_filters();
     ring_flush();
     wait_cycles(200);
