@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include formal/model.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 # SOURCES
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
