@@ -219,7 +219,14 @@ define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.2
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.5 -pitch 10.8 -offset 2.0
+# A slice strap beyond its last M6 crossing is fed from one end only, so the M6 offset is set to
+# put a pair of straps 1.08 um below the slices' top edge.
+set m6_pitch 10.8
+set m6_offset [expr {round(fmod($strip_top + $slice_height - 1.08 - $margin_y, $m6_pitch) * 1000) / 1000.0}]
+if {$m6_offset >= $m6_pitch} {
+  set m6_offset 0.0
+}
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.5 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
 add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 5.0
