@@ -93,7 +93,8 @@ signoff:
 	exit $$status
 
 # CI
-# Mutants join a level's checks once its bench passes, and coverage from the RTL freeze on.
+# Mutants join a level's checks once its bench passes, and coverage from the RTL freeze on. The
+# scrub and status monitors follow the slice's checks, with their bad inputs.
 # Three jobs share the machine's 15 cores:
 # the top's checks, whose mutants take longest, the slice's checks, and the slice's flow with
 # its equivalence check and the early runs of both levels.
@@ -105,6 +106,7 @@ CI_FLOW_CORES = 3
 
 ci-slice-checks:
 	signoff run signoff/evr_slice.toml --only $(SLICE_CI_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice.ci
+	$(MAKE) -k check-monitors check-scrub-monitor-fail check-status-monitor-fail
 
 ci-top-checks:
 	signoff run signoff/evr_top.toml --only $(TOP_CI_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top.ci

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The event readout is one hard block of the logic die, about 547 x 324 um, under
+The event readout is one hard block of the logic die, 547.02 x 330.48 um, under
 the pixel array. Eight slices stand in one row, each under its 64-column strip,
 with its row interface pins on the block's top edge. The top's logic runs in a
 strip along the bottom edge. Every other pin sits at the lower-left corner, where
@@ -9,18 +9,35 @@ the PLL is. The block needs two clocks, two resets, the pixel die's row
 interface, the chip's event formatter and a register ring master.
 
 The port behaviour is given in full in the interface specification. These notes
-give what the chip must provide and what it receives. Figures named as placed
-come from the run records Slice through global placement and Top through global
-placement. The block is not signed off, and its outline can still move by a few
-micrometres with the first full pass.
+give what the chip must provide and what it receives. Figures come from the
+release run, ``make signoff`` in a fresh clone (runs/README.rst and
+``runs/signoff.csv``), unless another run is named. The views that ``make
+handoff`` builds are listed at the end.
+
+Instancing and placement
+------------------------
+
+- The block is one macro, ``evr_top``, with its own abstract (``evr_top.lef``)
+  and Liberty views. It is placed unrotated (R0), with its top edge facing the
+  pixel die's bond field, so that slice ``k`` lies under columns ``64k`` to
+  ``64k + 63``.
+- Inside, the slices are instances ``u_slice_0`` to ``u_slice_7`` of the
+  hardened ``evr_slice``, 63.612 x 300.24 um at a pitch of 68.688 um with
+  5.076 um channels. The chip sees only the top's pins.
+- Signals route inside the block up to M7. The block's power pins are its M9
+  straps, and M8 and M9 are the block's own over its whole outline. The chip
+  routes no signal over the block.
+- ``clk`` enters at x = 1.884 um on the bottom edge, the first pin of the
+  corner group, and ``ring_clk`` at x = 2.172 um, both on M5. The block builds
+  its own trees from there.
 
 Outline and pins
 ----------------
 
 =================  ===========================================================
-item               as placed
+item               final layout
 =================  ===========================================================
-outline            547.02 x 324.0 um, slices 63.612 x 295.92 um at a pitch of
+outline            547.02 x 330.48 um, slices 63.612 x 300.24 um at a pitch of
                    68.688 um, channels 5.076 um
 row pins           on the top edge above each slice, on M3, 260 a slice
 corner pins        140 on the bottom edge from x = 1.9 to 42.2 um, on M5,
@@ -30,7 +47,9 @@ power              M8 and M9 over the whole block, M9 straps as the pins
 =================  ===========================================================
 
 The row pins follow the pin-order file ``flow/evr_slice_pins.txt``, which is the
-pixel die's order and is the same for every slice. Within a slice, column ``c``
+pixel die's order and is the same for every slice. The hand-off set holds that
+file and the top's 2,080 row pins with their edge, layer and position, written
+from the final layout. Within a slice, column ``c``
 and row group ``c`` share a site of four pins: ``row_req[c]``, ``row_grant[c]``,
 ``row_data[2c]`` and ``row_data[2c+1]``. ``row_sel`` and ``row_strobe`` sit
 together at the middle of the edge, between sites 31 and 32. Slice ``k`` takes bits ``64k`` to
@@ -49,41 +68,82 @@ clock           ``func``      ``shift``    notes
 ``ring_clk``    50 MHz        100 MHz      asynchronous to ``clk``
 ==============  ============  ===========  ===================================
 
-- The block builds its own trees. Insertion delay from the ``clk`` pin is at
-  most 595 ps to any flop, with at most 100 ps of skew.
+- The block builds its own trees. Insertion delay from the ``clk`` pin to any
+  flop is 457.9 ps at SS and 310.8 ps at FF, against at most 595 ps, with
+  52.4 ps and 38.2 ps of skew over the top and all slices, against at most
+  100 ps (own flat clock check, ``make check-flat-clock``).
 - The block's constraints count 35 ps of setup and 10 ps of hold uncertainty
   on both clocks.
-- The event port and grant budgets count from the mean clock arrival at the
-  block's port registers, not from the ``clk`` pin.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the block's own port
+registers, not from the ``clk`` pin. The chip's path to or from a port must fit
+in the rest of the cycle, measured from the same reference, which the SDC of
+each mode gives with ``-reference_pin``. The registers of each port lie within
+30 ps of their mean at every corner.
+
+===========================  ==========  ==========  =====================================
+port                         direction   budget      clock
+===========================  ==========  ==========  =====================================
+``evt_valid``, ``evt_data``  out         590 ps      ``clk``
+``evt_ready``                in          530 ps      ``clk``
+``row_grant``                out         470 ps      ``clk``
+``ring_in_*``                in          10 ns       ``ring_clk`` (``func``), 2 ns (``shift``)
+``ring_out_*``               out         10 ns       ``ring_clk`` (``func``), 2 ns (``shift``)
+``scan_*``                   in and out  200 ps      the clock of each chain
+``test_mode``                in          static      changes with the clocks stopped
+===========================  ==========  ==========  =====================================
+
+``row_req``, ``row_strobe``, ``rst_n`` and ``ring_rst_n`` are asynchronous, and
+``row_sel`` and ``row_data`` are bundled data behind the strobe. The budgets are
+met with the layout's own timing: in the release run's sign-off timing the top
+has +99.3 ps of setup at SS and +9.7 ps of hold at FF over every path, and flat
+timing of both levels together (``make check-flat-timing``) has +87.5 ps and
++10.4 ps.
 
 Resets
 ------
 
-- ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. They may assert and
-  release at any time, because each level synchronizes its own release.
-- Every register takes its reset at a clock edge, so the clock of each reset
-  must run while it is low. The benches hold ``rst_n`` low for at least five
-  core cycles and ``ring_rst_n`` for at least three ring cycles, and no shorter
-  reset is tested.
-- A level leaves reset at the third rising edge of its clock after the pin
-  rises. After a core reset the block grants no row for 4,096 cycles and sends
-  no event before the slices' first rows.
-- A core reset discards every event held in the block. A ring reset alone leaves
-  filtering and merging running.
+Each reset is active low and may assert and release at any time, because each
+level synchronizes its own release. Every register takes its reset at a clock
+edge, so the clock of a reset must run while it is low. The benches hold
+``rst_n`` low for at least five core cycles and ``ring_rst_n`` for at least three
+ring cycles. A level leaves reset at the third rising edge of its clock after the
+pin rises. The slice bench's ``reset_alone`` round tests each reset alone in
+mid-traffic with an access at the first active edge after it.
+
+- Core reset alone (``rst_n``): every event held in the block is discarded, the
+  status counters and ``STATUS[0]`` clear, and every grant line returns to 0. The
+  ring nodes resend their registers by themselves, and the block grants no row
+  for 4,096 cycles, then runs each slice's initialization pass (256 cycles). A
+  ring access in flight completes, and a write made during the reset acts after
+  it. Software writes nothing.
+- Ring reset alone (``ring_rst_n``): the ring nodes' registers return to their
+  reset values on the ring side, and a packet cut by the reset is lost.
+  Filtering and merging run on with the settings last loaded into the core.
+  Software then asserts ``rst_n``, writes all registers of all nodes and
+  releases ``rst_n``, so that core and ring agree again.
+- Both together, at start-up: hold both, release ``ring_rst_n``, write every
+  register of every node, then release ``rst_n``.
 
 Test
 ----
 
 - ``test_mode`` bypasses every reset synchronizer, so the raw resets reach the
   registers, and holds every ``row_grant`` line low. It changes only while the
-  clocks are stopped.
+  clocks are stopped, as do ``scan_en`` changes into and out of shift (own scan
+  flush check).
 - ``scan_en`` is the shift enable and the test enable of every clock gate. It is
-  low in functional operation and has a 200 ps input budget, as have
-  ``scan_in`` and ``scan_out``.
+  low in functional operation, which both benches assert in every functional
+  run, and has a 200 ps input budget, as have ``scan_in`` and ``scan_out``.
 - Eight core chains run from ``scan_in[i]`` through the top's own segment and
-  then slices 0 to 7 to ``scan_out[i]``, 3,632 to 3,641 flops each (up to 36.4
-  us at 100 MHz). One ring chain runs the same way on ``ring_clk``, 1,919 flops
-  (19.2 us).
+  then slices 0 to 7 to ``scan_out[i]``, 3,616 to 3,625 flops each (up to 36.3
+  us at 100 MHz). One ring chain runs the same way on ``ring_clk``, 1,663 flops
+  (16.6 us). Chains of SDFH flops invert at every flop with QN, so a chain's
+  polarity depends on its length (own scan flush check, ``make
+  check-scan-flush``).
 - Functional operation after test starts with ``rst_n`` low and clocked while
   ``test_mode`` is still high, so that every grant register is 0 when
   ``test_mode`` releases the lines and the pixel die sees no grant transition.
@@ -156,47 +216,59 @@ registers and Top registers. Software follows these sequences:
   to 16 coarse ticks, or for as many ticks as a window grows.
 - ``coarse_shift`` must be 12 or less.
 
-Hand-off views
---------------
-
-Every view is built from the sources by ``make``. Timing views are written one
-corner per session, from the SDC without driving cells.
-
-==========================  ===========================================  ===========================================
-view                        slice                                        top
-==========================  ===========================================  ===========================================
-GDS                         ``6_final.gds`` (``make slice-final``)       ``6_final.gds``, slices merged
-                                                                         (``make top-final``)
-LEF                         ``evr_slice.lef`` (``make slice-final``)     ``evr_top.lef`` (``make top-views``)
-Liberty, slow, typical,     ``evr_slice_{slow,typical,fast}.lib``        ``evr_top_{slow,typical,fast}.lib``
-fast
-netlist                     ``evr_slice.v``, scan stitched               ``evr_top.v``, scan stitched
-SPEF                        ``evr_slice.spef``                           ``evr_top.spef``
-SDC                         ``constraints/evr_slice.sdc``, by mode       ``constraints/evr_top.sdc``, by mode
-                            (``func``, ``shift``)                        (``func``, ``shift``)
-==========================  ===========================================  ===========================================
-
-The views lie in ``build/flow/evr_slice`` and ``build/flow/evr_top``. Paths
-through the SRAMs rest on their typical-only model, so those figures are
-estimates.
-
 Power
 -----
 
-- The block's pins are its M9 straps, 2 um wide at a 12.5 um pitch on each
-  rail, VSS 4 um right of each VDD. Bumps sit at the M9 and M8 crossings, 50 um
-  apart on each rail, 66 a rail.
+- The block's power pins are its M9 straps, 2 um wide at a 12.5 um pitch on
+  each rail, VSS 4 um right of each VDD. The plan puts the bumps at the M9 and
+  M8 crossings, 50 um apart on each rail, 66 a rail, and the drop analyses feed
+  each bump at three points along the M9 strap under its pad.
 - The static IR drop budget is 2.5% on each rail from the bumps to the cells,
   shared as 2.0% for the top's grid and 0.5% inside a slice. The drop above the
-  bumps is the chip's.
-- The block draws 407 mW in the sign-off runs' workload, 50.4 mW a slice, at the
-  typical corner, with the SRAMs' typical-only views, so the figure is an
-  estimate.
-- The drop is 0.27% inside a slice and 1.89% on VDD and 1.76% on VSS in the
-  top's grid, with each slice's current drawn along its supply pins, 2.16% and
-  2.02% in all (run record Top grid and static drop). The sign-off command's
-  own model, which feeds a slice's current in at one point, gives 5.16% and
-  5.50% for the top, and that item stays open.
+  bumps, in the bumps, package and board, is the chip's.
+- The block draws 405.7 mW in the sign-off runs' storm workload, 50.3 mW a
+  slice, at the typical corner and 0.7 V.
+- The drop inside a slice is 0.43% on both rails (slice whole run). The top's
+  grid drops 1.80% on VDD and 1.52% on VSS with each slice's current drawn
+  along its supply pins (``make check-ir-top``), 2.23% and 1.93% in all
+  (``make check-ir-total``). The sign-off command's own model, which feeds a
+  slice's current in at one point, gives more for the top, and that item stays
+  open (see Open items). The run record Top grid and static drop says what the
+  own analysis models and leaves out.
+- The SRAMs have typical-only views, so every power and drop figure is an
+  estimate. An 11% rise in the die's current would use up the top's margin on
+  VDD.
+
+Hand-off views
+--------------
+
+``make handoff`` builds one folder for each level under ``build/handoff`` from
+the finished layouts (run record Hand-off views and their read-back):
+
+=======================  =============================================  =============================================
+view                     slice (``evr_slice``)                          top (``evr_top``)
+=======================  =============================================  =============================================
+layout                   ``6_final.gds``                                ``6_final.gds``, slices merged
+abstract                 ``evr_slice.lef``                              ``evr_top.lef``
+timing, SS, TT, FF       ``evr_slice_{slow,typical,fast}.lib``          ``evr_top_{slow,typical,fast}.lib``
+netlist                  ``evr_slice.v``, scan stitched                 ``evr_top.v``, scan stitched
+parasitics               ``evr_slice_{max,min}_rc.spef``                ``evr_top_{max,min}_rc.spef``
+constraints by mode      ``evr_slice_{func,shift}.sdc``                 ``evr_top_{func,shift}.sdc``
+pin order                ``evr_slice_pins.txt``                         ``evr_top_row_pins.txt``
+notes                    ``memory_map.rst``, ``MANIFEST.txt``           ``memory_map.rst``, ``MANIFEST.txt``
+=======================  =============================================  =============================================
+
+- Each Liberty view is written in a session that holds its corner alone, from
+  constraints without driving cells, so that a fast view never carries slow
+  delays.
+- The SDC of each mode stands alone: every port delay is a number against its
+  ``-reference_pin``, and nothing is sourced or read from the environment. The
+  SDCs in ``constraints/`` remain their source.
+- ASAP7 has one set of extraction rules, so the max-RC and min-RC SPEF files
+  hold the same values.
+- Every timing path through an SRAM, and with it the slice's Liberty views and
+  every slack of the block, rests on the SRAMs' typical-only models, derated by
+  10% at the slow and fast corners. Those figures are estimates.
 
 Known deviations
 ----------------
@@ -205,9 +277,21 @@ Known deviations
   an event in a tile at a strip edge does not see activity in the neighboring
   slice's tiles. At 14 of the 128 tile columns the block can drop events that an
   unsliced activity filter would pass (design review, R7).
-- Cell count: the block has 130,578 cells at synthesis against the estimate of
-  about 177,000. The FIFO depth was set to the largest accepted value, 20, and no
-  logic was added to reach a size.
-- Not signed off: the slice passes its whole sign-off run, and the top passes
-  all but two checks, static IR drop and placement legality, which stay open as
-  faults of the sign-off command.
+- Cell count: the block has 123,418 cells at synthesis (8 x 13,951 + 11,810)
+  against the estimate of about 177,000. The FIFO depth was set to the largest
+  accepted value, 20, and no logic was added to reach a size.
+
+Open items
+----------
+
+The slice is signed off. The top passes every check of its whole run but two,
+which stay open in ``signoff/pending`` under reasons that start with 'tool:',
+because the sign-off command itself fails on them. Each has a stand-in.
+
+- ``evr_top:ir``: the command feeds each slice's whole current into its
+  0.12 um M5 supply pins at one point, mid-slice. The stand-in is the spread
+  analysis of the same layout, bumps and powers above.
+- ``evr_top:placement:legal``: the command's ``check_placement`` stops on a
+  vector range error where the rows stop under the slices, and gives no
+  verdict. The stand-in is the flow's own ``check_placement`` on the same
+  database, which passes at the finish stage and at every stage before it.

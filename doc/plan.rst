@@ -123,26 +123,27 @@ item                                           area
 8 x ``fakeram_256x64``, 8 x 16.72 x 42.0 um    5,618 um2
 4 x ``fakeram7_128x64``, 4 x 16.72 x 21.6 um   1,445 um2
 macros                                         7,063 um2
-cells, every flop counted as its scan flop     2,381 um2 (measured)
-layout allowance, 12%                          286 um2
+cells, every flop counted as its scan flop     2,303 um2 (measured)
+layout allowance, 12%                          276 um2
 taps and end caps                              73 um2
-core at 53%                                    18,450 um2
+core at 53%                                    18,318 um2
 =============================================  ============================
 
 Placement buffers, port buffers, the clock tree with its copied gates and hold
 buffers took the cells from 2,328 to 2,611 um2 in the first routed run, so the
 outline carries 12%. The taps grow with the height, so the floorplan measures
 them on a first outline and sizes the final one from them. The figures are those
-of the 14,858-cell netlist (run record Second review cases).
+of the 13,951-cell netlist without the scrub steal (run record Scrub steal, scrub
+bounds and status snapshot).
 
 - Width: two macro columns on the left and right edges, the left one mirrored so
   that every macro pin faces the channel. The core is 2 x 16.72 + 28.012 =
   61.452 um wide, so the channel is 28.012 um.
-- Height: (7,063 + 2,667 + 73) / 0.53 over 61.452 um is 301.0 um, which
-  rounds to 300.24 um on the 2.16 um macro grid.
-- Outline: core 61.452 x 300.24 um = 18,450 um2 (53.13% used) with a 1.08 um
-  margin, so the slice is 63.612 x 302.4 um, 19,236 um2 (the sign-off figure
-  ``die_area_um2``).
+- Height: (7,063 + 2,579 + 73) / 0.53 over 61.452 um is 298.3 um, which
+  rounds to 298.08 um on the 2.16 um macro grid.
+- Outline: core 61.452 x 298.08 um = 18,318 um2 (53.03% used) with a 1.08 um
+  margin, so the slice is 63.612 x 300.24 um, 19,099 um2 (the sign-off figure
+  ``die_area_um2``, against the specification's goal of at most 19,237 um2).
 
 =====================================================  ===========
 column, from the top edge                              height, um
@@ -150,13 +151,13 @@ column, from the top edge                              height, um
 row interface band (synchronizers, arbiter, capture)   19.44
 four refractory pairs, 4 x (42.0 + 1.2)                172.8
 two activity pairs, 2 x (21.6 + 2.16)                  47.52
-decision, FIFO, ring node and event port band          60.48
-total                                                  300.24
+decision, FIFO, ring node and event port band          58.32
+total                                                  298.08
 =====================================================  ===========
 
 Every SRAM keeps at least 1 um to the next one below it, because a pin 0.048 um
 above an abutting macro's edge cannot be reached without a spacing fault. The two
-bands share the 79.92 um left by the macros. The row band gets 25% of it
+bands share the 77.76 um left by the macros. The row band gets 25% of it
 (19.44 um), a floor that the row interface's share of the registers stays
 below. Macro halos are 2.0 um on the pin side and 1.08 um above and below. Each
 refractory pair sits at one height, its low macro in the left column and its
@@ -174,8 +175,9 @@ the bottom edge (run record Top through global placement).
   the die is 2 x 1.296 + 7 x 68.688 + 63.612 = 547.02 um wide.
 - Height: the top's strip ends at 25.92 um (25 um rounded to the 2.16 um grid),
   the slices stand on it, and a 4.32 um band above them holds the buffers of the
-  2,080 row ports: 25.92 + 302.4 + 4.32 = 332.64 um. The die is 547.02 x
-  332.64 um, 181,961 um2 (the top's ``die_area_um2``). The strip's
+  2,080 row ports: 25.92 + 300.24 + 4.32 = 330.48 um. The die is 547.02 x
+  330.48 um, 180,779 um2 (the top's ``die_area_um2``, against the
+  specification's goal of at most 181,961 um2). The strip's
   rows are 24.84 um tall above the 1.08 um margin.
 - The strip holds 24.84 x 544.4 um, about 13,520 um2. The top's cells came to
   2,076 um2 at first synthesis, 15% of the strip, which leaves room for the
@@ -341,12 +343,12 @@ placement runs report their lengths:
 =====================  ========================  ===================
 chain                  slice                     top's own segment
 =====================  ========================  ===================
-core, each of eight    390 to 391 flops          512 to 513 flops
-ring                   224 flops                 127 flops
+core, each of eight    388 to 389 flops          512 to 513 flops
+ring                   192 flops                 127 flops
 =====================  ========================  ===================
 
-A full top core chain is then about 513 + 8 x 391 = 3,641 flops and loads in
-36.4 us at 100 MHz. The ring chain is 127 + 8 x 224 = 1,919 flops, 19.2 us. No
+A full top core chain is then at most 513 + 8 x 389 = 3,625 flops and loads in
+36.3 us at 100 MHz. The ring chain is 127 + 8 x 192 = 1,663 flops, 16.6 us. No
 chain ends on a synchronizer's first stage.
 
 Power
@@ -372,12 +374,12 @@ check reads it.
 =========================================  ===========================================
 item                                       figure
 =========================================  ===========================================
-slice                                      12 SRAMs 47.2 mW + cells 3.2 mW = 50.4 mW
-                                           (72 mA)
-slice density                              50.4 mW / (63.612 x 302.4 um) = 2.6 W/mm2
-top's own cells                            3.4 mW
-die                                        8 x 50.4 + 3.4 = 406.7 mW, 0.58 A,
-                                           2.2 W/mm2 over 547.02 x 332.64 um
+slice                                      50.3 mW (72 mA), most of it in the twelve
+                                           SRAMs
+slice density                              50.3 mW / (63.612 x 300.24 um) = 2.6 W/mm2
+top's own cells                            3.5 mW
+die                                        8 x 50.3 + 3.5 = 405.7 mW, 0.58 A,
+                                           2.2 W/mm2 over 547.02 x 330.48 um
 bump                                       0.58 A / 66 = 8.8 mA a rail
 static IR drop                             0.5% slice + 2.0% top = 2.5% per rail
 =========================================  ===========================================
@@ -387,17 +389,19 @@ slice's M5 pins down to its cells and macros, and 2.0% (14 mV) from the bumps do
 to the slice pins and the top's own cells.
 
 - Slice: almost all of its current goes to the SRAMs, which take it from every M5
-  strap that crosses their M4 pins. The cells' 3.2 mW along the rails is small.
-  The straps sized for 33 mW hold the slice at 0.27% of its 0.5% share in its
+  strap that crosses their M4 pins. The cells' share along the rails is small.
+  The straps sized for 33 mW hold the slice at 0.43% of its 0.5% share in its
   whole run, so they stay.
 - Top: 8.8 mA a bump spread along 1.6 um straps every 25 um gave most of the
-  drop, so the M8 and M9 straps are 2 um wide every 12.5 um. The top's own
-  analysis of that grid gives 1.89% on VDD and 1.76% on VSS with each slice's
-  current drawn along its pins, and 2.16% and 2.02% with the slice's share
-  (run record Top grid and static drop).
+  drop, so the M8 and M9 straps are 2 um wide every 12.5 um. The M6 offset
+  puts a pair of straps 1.08 um below the slices' top edge, so that no stretch
+  of a slice strap is fed from one end only. The top's own analysis of that
+  grid gives 1.80% on VDD and 1.52% on VSS with each slice's current drawn
+  along its pins, and 2.23% and 1.93% with the slice's share (run record Top
+  grid and static drop).
 - The SRAMs have typical views only, so the slice's power and both drops are
-  estimates. The top keeps 0.11% of its 2.0% on VDD, which a 6% rise in the die's
-  current would use up.
+  estimates. The top keeps 0.20% of its 2.0% on VDD, which an 11% rise in the
+  die's current would use up.
 
 Threshold voltages
 ------------------
@@ -455,12 +459,12 @@ Budgets and margins
 item                                 slice       top         limit
 ===================================  ==========  ==========  ============
 cells (estimate)                     20,000      17,000      177,000 total
-cells at synthesis                   14,846      11,810      130,578 total
+cells at synthesis                   13,951      11,810      123,418 total
 SRAMs                                12          0           96 total
 static IR drop                       0.5%        2.0%        2.5% per rail
 SLVT share                           25% max     25% max     25%
 power (estimate)                     33 mW       20 mW
-power (whole runs)                   50.4 mW     3.4 mW      407 mW total
+power (whole runs)                   50.3 mW     3.5 mW      405.7 mW total
 clock insertion of its own stage     220 ps      300 ps      595 ps (520)
 clock skew of its own stage          60 ps       30 ps       100 ps (90)
 ===================================  ==========  ==========  ============

@@ -82,6 +82,32 @@ sign-off). It gave the same figures in ``runs/signoff.csv``, and its verdicts we
    SIGNOFF OPEN evr_top (not signed off): 26 passed; open: placement, ir
    PASS: static drop within its limit on every rail
 
+Shorter slices and the M6 offset
+--------------------------------
+
+The removal of the scrub steal (run record Scrub steal, scrub bounds and status snapshot) made
+the slice one 2.16 um step shorter, 300.24 um, and the die 330.48 um tall. On that layout the own
+analysis read 2.20% on VDD, over the top's 2.0%, and the sign-off check 6.33% and 5.86%. We
+isolated the cause with trials by hand on copies of the analysis, outside the make targets.
+The trials on the earlier layout take the new runs' powers, for the top's own cells those whose
+names still match:
+
+===================================================================  ==========
+trial                                                                VDD
+===================================================================  ==========
+earlier layout, earlier slice abstract                               1.88%
+earlier layout, its top M8 strap removed                             1.88%
+earlier layout, new (shorter) slice abstract                         2.19%
+new layout, slice pins cut in 5.4 um or 1.08 um pieces               2.20%
+new floorplan, M6 pair 1.08 um below the slices' top (slices only)   1.80%
+===================================================================  ==========
+
+The M6 straps sit at a fixed pitch from the core's bottom edge. On the earlier layout a pair
+crossed the slice straps 1.2 um below their top end. On the shorter slices the last crossing lay
+9.9 um below it, so that stretch of every strap was fed from one end only. The grid script now
+derives the M6 offset from the slices' top edge, which puts a pair 1.08 um below it. The rest of
+the grid is unchanged.
+
 What the own analysis models
 ----------------------------
 
