@@ -139,11 +139,12 @@ named faulty variant must fail with its own error.
      - Static IR split as 0.5% slice and 2.0% top. Each bump is modelled as
        feed points spread over its pad, bumps at most 50 um apart on each rail.
      - top static IR per rail with pad-area feed points, M8 and M9 straps
-       2 um wide every 12.5 um: own analysis with the slice current spread
-       along its pins 1.89% VDD and 1.76% VSS, 2.16% and 2.02% with the
-       slice's share; sign-off 5.16% and 5.50%, open, as the command injects
-       each slice's power at one point of its supply pins (run record Top
-       grid and static drop, and the pending list)
+       2 um wide every 12.5 um and an M6 pair below the slices' top edge: own
+       analysis with the slice current spread along its pins 1.80% VDD and
+       1.52% VSS, 2.23% and 1.93% with the slice's share, passing; the sign-off
+       check stays open, as the command injects each slice's power at one
+       point of its supply pins (run record Top grid and static drop, and the
+       pending list)
    * - R11
      - M7 is vertical in the technology LEF, so a horizontal trunk there runs
        the wrong way.

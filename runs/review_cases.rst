@@ -44,7 +44,8 @@ reads and writes the activity banks once a row. The first slot writes the write-
 halves, and the second half takes its window flags for tiles 7 to 15 from registers. Both give
 the decisions of a second read after the first write-back, so the reference model did not
 change. Every row now leaves each pair and the activity banks a free slot. The steal counter
-stays as a bound and did not fire in any run.
+stayed as a bound and did not fire in any run. It was later removed as dead logic (design review
+R23).
 
 R21, settings in RUN
 --------------------
@@ -106,11 +107,15 @@ pointer that had survived. Four mutants survive:
 The top's draw keeps three survivors of the same kinds (the status snapshot in a slice and at
 the top, and an activity scrub pointer bit that only reorders visits within a pass) and one that
 makes the scrub visit every entry in each pass. The specification gives no scrub rate or pointer
-start, so none of them has a port check.
+start, so none of them has a port check. The steal and its flags have since been removed, and
+the survivors of the present RTL are listed in the run record Scrub steal, scrub bounds and
+status snapshot.
 
 What was not run
 ----------------
 
-- R20 at period 14: its bound needs a coarse tick of 131,072 cycles and 16 silent ticks, over
-  two million cycles, past the bench's time limit. The round runs period 4 at its bound.
+- R20 at period 14: its bound then needed a coarse tick of 131,072 cycles and 16 silent ticks,
+  over two million cycles, past the bench's time limit, so the round ran period 4 at its bound.
+  Once the scrub steal was removed the bound allows a tick of 1,792 cycles, and the round now
+  runs period 14 too (run record Scrub steal, scrub bounds and status snapshot).
 - No round changes ``CONTROL`` with rows in flight.
