@@ -34,6 +34,9 @@ whole sign-off, review-case RTL     slice  sign-off        +109.9  0        +13.
 whole sign-off, slices at 0 mW      top    sign-off        +144.4  0        +7.5   0         0     547.0 x 332.6 um  top_grid_and_drop.rst
 whole sign-off, 2 um M8 and M9      top    sign-off        +144.4  0        +7.5   0         0     547.0 x 332.6 um  top_grid_and_drop.rst
 make signoff, fresh clone           both   sign-off        +109.9  0        +13.0  0         0     53.07%            top_grid_and_drop.rst
+whole sign-off, no scrub steal      slice  sign-off        +131.5  0        +10.2  0         0     52.90%            scrub_and_status.rst
+drop analysis, shorter slices       top    sign-off        +99.3   0        +9.7   0         n/a   547.0 x 330.5 um  top_grid_and_drop.rst
+make signoff, release 1.0           both   sign-off        +100.4  0        +9.2   0         0     547.0 x 330.5 um  release.rst
 ==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The
@@ -50,3 +53,9 @@ count outside the rule classes that stock blocks break too. The top's run with t
 0 mW had no slice run to read its power from, so its power and drop figures do not count. The
 ``make signoff`` row gives the slice's timing; the top's in the same run is +144.4 ps and +7.5 ps,
 and its figures equal those of the runs above it.
+
+The last three rows come from the RTL without the scrub steal. The slice's whole run there
+failed only its record check, as its figures had moved from the recorded ones. The top's row is a
+run of every check but DRC, bench, mutants and coverage, and the drop analyses that followed it
+led to the new M6 offset. The release row gives the top's timing; the slice's in the same run is
++131.5 ps and +10.2 ps.

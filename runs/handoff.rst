@@ -3,11 +3,10 @@ Hand-off views and their read-back
 
 Chip integration takes the block as a hard macro. ``make handoff`` assembles one folder for each
 level, ``build/handoff/evr_slice`` and ``build/handoff/evr_top``, from the finished layouts in
-``build/flow``, which it reads and does not rebuild. We ran it on the layouts of a rebuild from
-commit 4f001a9 (``make synth-slice synth-top slice-final top-final top-views``). It took about
-2 minutes with three sessions side by side. The manifests give the commit at the time of the
-hand-off, d6ec785 with changes in the tree. Between the two commits the placement and finish
-scripts of both levels were merged into one each, and the layouts were not rebuilt after that.
+``build/flow``, which it reads and does not rebuild. It was first written and tried on the
+layouts of commit 4f001a9, and then run for release 1.0 in the fresh clone of commit 49caed4,
+right after that clone's ``make signoff`` (run record Release 1.0). It takes about 2 minutes with
+three sessions side by side, and the manifests give the commit 49caed4.
 
 Each folder holds the merged GDS, the LEF abstract, Liberty at SS, TT and FF, the netlist of the
 views step, a SPEF for each extraction corner, an SDC for each mode, the pin order, the memory
@@ -44,21 +43,30 @@ also serves both corners with this one rule set.
 Read-back against sign-off
 --------------------------
 
-Each SDC was read back in a fresh timer session with the hand-off netlist, the SPEF of the
-corner and the kit's Liberty of that corner with the SRAM views; the top also reads the slice's
-hand-off Liberty. Sign-off's figures come from ``signoff run ... --only timing -j 3 --out
-build/signoff/evr_slice.handoff`` and ``evr_top.handoff`` on the same layouts (report.json). To
-find the cause of each difference we also read the hand-off SDC with sign-off's own extraction
-(``parasitics/SS.spef`` and ``FF.spef`` of those runs), by hand and outside the make targets.
+Each SDC is read back in a fresh timer session with the hand-off netlist, the SPEF of the corner
+and the kit's Liberty of that corner with the SRAM views; the top also reads the slice's
+hand-off Liberty. Sign-off's figures are those of the whole runs of the same ``make signoff``
+(``report.json``, items ``setup/MODE/SS`` and ``hold/MODE/FF``).
 
-Both sign-off runs passed every timing check (slice 12 minutes, top 32 minutes, with -j 3):
+=====  =====  ==========  ========  =========
+level  mode   check       sign-off  read-back
+=====  =====  ==========  ========  =========
+slice  func   setup, SS   +131.5    +125.6
+slice  func   hold, FF    +10.2     +11.5
+slice  shift  setup, SS   +339.4    +322.7
+slice  shift  hold, FF    +10.2     +15.6
+top    func   setup, SS   +100.4    +90.4
+top    func   hold, FF    +9.2      +9.3
+top    shift  setup, SS   +365.6    +346.3
+top    shift  hold, FF    +9.2      +15.6
+=====  =====  ==========  ========  =========
 
-.. code-block:: text
+Slacks are in ps. Setup is at SS with max RC, hold at FF with min RC. The read-back is 6 to 19 ps
+more pessimistic on setup and up to 6 ps more optimistic on hold.
 
-   figures: period_ns=1.176 setup_slack_ns=0.10992 hold_slack_ns=0.012993 timed_endpoints=15958 ...
-   SIGNOFF PARTIAL evr_slice (not signed off): 8 passed; not run: lock, design, bench, ...
-   figures: period_ns=1.176 setup_slack_ns=0.14435 hold_slack_ns=0.007541 timed_endpoints=21966 ...
-   SIGNOFF PARTIAL evr_top (not signed off): 8 passed; not run: lock, design, bench, ...
+On the layouts of 4f001a9 we found the causes by reading the hand-off SDC by hand with sign-off's
+own extraction (``parasitics/SS.spef`` and ``FF.spef`` of ``--only timing`` runs on the same
+layouts), outside the make targets:
 
 =====  =====  ==========  ========  =========  ========================
 level  mode   check       sign-off  read-back  read-back, sign-off SPEF
@@ -73,26 +81,22 @@ top    shift  setup, SS   +693.2    +676.0     +693.2
 top    shift  hold, FF    +7.5      +12.9      +12.2
 =====  =====  ==========  ========  =========  ========================
 
-Slacks are in ps. Setup is at SS with max RC, hold at FF with min RC.
-
 The differences have three causes:
 
 - Parasitics. The router's extraction, which writes the hand-off SPEF, gives 7% more wire
   capacitance than sign-off's extraction of the exported DEF with the same rules file (slice
-  26.47 against 24.65 pF over 18,465 nets, top 58.73 against 54.91 pF over 20,151 nets). The
-  worst setup paths run over long wires (the slice's shift path from ``rst_n`` under its
-  1176 ps bound, the top's merge tree in func), so the read-back is 4.8 ps and 11.6 ps more
-  pessimistic there. With sign-off's SPEF the setup figures agree to within 0.3 ps.
+  26.47 against 24.65 pF over 18,465 nets, top 58.73 against 54.91 pF over 20,151 nets on those
+  layouts). Paths over long wires read worse in setup. With sign-off's SPEF the setup figures
+  agreed to within 0.3 ps.
 - Reference pins. A sign-off session holds one corner and picks the register nearest the mean
   arrival at that corner. The hand-off session holds both and picks the one nearest at both, so
-  the two SDCs name different registers. That accounts for the 0.3 ps left on the slice's func
+  the two SDCs name different registers. That accounted for the 0.3 ps left on the slice's func
   setup, whose worst path starts at ``time_now``.
 - Clock-gate views. Sign-off reads a copy of the kit's sequential Liberty without the ``when``
   conditions of the clock-gate cells. The read-back takes the kit's files as they are, and with
   ``test_mode`` held at 1 in shift the timer takes the gates' clock arcs differently. With
-  sign-off's copies and SPEF the shift hold is +13.0 ps on the slice and +7.5 ps on the top,
-  equal to sign-off's. An integrator who times the block with the kit's Liberty will see the
-  shift hold 2 to 5 ps better than sign-off's.
+  sign-off's copies and SPEF the shift hold equalled sign-off's. An integrator who times the
+  block with the kit's Liberty will see the shift hold a few ps better than sign-off's.
 
 Not checked
 -----------
