@@ -69,8 +69,8 @@ clock           ``func``      ``shift``    notes
 ==============  ============  ===========  ===================================
 
 - The block builds its own trees. Insertion delay from the ``clk`` pin to any
-  flop is 457.9 ps at SS and 310.8 ps at FF, against at most 595 ps, with
-  52.4 ps and 38.2 ps of skew over the top and all slices, against at most
+  flop is 470.3 ps at SS and 322.1 ps at FF, against at most 595 ps, with
+  51.9 ps and 43.9 ps of skew over the top and all slices, against at most
   100 ps (own flat clock check, ``make check-flat-clock``).
 - The block's constraints count 35 ps of setup and 10 ps of hold uncertainty
   on both clocks.
@@ -81,8 +81,8 @@ Port budgets
 Every budget counts from the mean clock arrival at the block's own port
 registers, not from the ``clk`` pin. The chip's path to or from a port must fit
 in the rest of the cycle, measured from the same reference, which the SDC of
-each mode gives with ``-reference_pin``. The registers of each port lie within
-30 ps of their mean at every corner.
+each mode gives with ``-reference_pin``. The registers of each port lie close to
+their mean at every corner, within the sign-off clock check's limit.
 
 ===========================  ==========  ==========  =====================================
 port                         direction   budget      clock
@@ -99,9 +99,9 @@ port                         direction   budget      clock
 ``row_req``, ``row_strobe``, ``rst_n`` and ``ring_rst_n`` are asynchronous, and
 ``row_sel`` and ``row_data`` are bundled data behind the strobe. The budgets are
 met with the layout's own timing: in the release run's sign-off timing the top
-has +99.3 ps of setup at SS and +9.7 ps of hold at FF over every path, and flat
-timing of both levels together (``make check-flat-timing``) has +87.5 ps and
-+10.4 ps.
+has +100.4 ps of setup at SS and +9.2 ps of hold at FF over every path, and
+flat timing of both levels together (``make check-flat-timing``) has +87.8 ps
+and +10.4 ps.
 
 Resets
 ------
@@ -226,8 +226,9 @@ Power
 - The static IR drop budget is 2.5% on each rail from the bumps to the cells,
   shared as 2.0% for the top's grid and 0.5% inside a slice. The drop above the
   bumps, in the bumps, package and board, is the chip's.
-- The block draws 405.7 mW in the sign-off runs' storm workload, 50.3 mW a
-  slice, at the typical corner and 0.7 V.
+- The block draws 405.8 mW in the sign-off power checks at the typical corner
+  and 0.7 V: the top's own cells on its storm workload, and each slice at the
+  50.3 mW of its own run.
 - The drop inside a slice is 0.43% on both rails (slice whole run). The top's
   grid drops 1.80% on VDD and 1.52% on VSS with each slice's current drawn
   along its supply pins (``make check-ir-top``), 2.23% and 1.93% in all

@@ -366,8 +366,9 @@ Power
   rail on 547 x 330 um. For IR analysis each bump is three feed points along the
   M9 strap under its pad.
 
-The grid was first sized for an estimate of 33 mW a slice. The storm workload of
-the whole sign-off runs measures more, and the table derives the grid's load from
+The grid was first sized for an estimate of 33 mW a slice. The power checks of
+the whole sign-off runs measure more (each slice on its bench's first run, the
+top's cells on the storm workload), and the table derives the grid's load from
 those figures. Power is at the typical corner and 0.7 V, as the sign-off power
 check reads it.
 
@@ -377,8 +378,8 @@ item                                       figure
 slice                                      50.3 mW (72 mA), most of it in the twelve
                                            SRAMs
 slice density                              50.3 mW / (63.612 x 300.24 um) = 2.6 W/mm2
-top's own cells                            3.5 mW
-die                                        8 x 50.3 + 3.5 = 405.7 mW, 0.58 A,
+top's own cells                            3.5 mW (storm workload)
+die                                        8 x 50.3 + 3.5 = 405.8 mW, 0.58 A,
                                            2.2 W/mm2 over 547.02 x 330.48 um
 bump                                       0.58 A / 66 = 8.8 mA a rail
 static IR drop                             0.5% slice + 2.0% top = 2.5% per rail
@@ -464,7 +465,7 @@ SRAMs                                12          0           96 total
 static IR drop                       0.5%        2.0%        2.5% per rail
 SLVT share                           25% max     25% max     25%
 power (estimate)                     33 mW       20 mW
-power (whole runs)                   50.3 mW     3.5 mW      405.7 mW total
+power (whole runs)                   50.3 mW     3.5 mW      405.8 mW total
 clock insertion of its own stage     220 ps      300 ps      595 ps (520)
 clock skew of its own stage          60 ps       30 ps       100 ps (90)
 ===================================  ==========  ==========  ============

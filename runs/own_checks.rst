@@ -128,3 +128,36 @@ fails any clock edge within a shift period of a change of either, which is what 
 constraints' bounds on them assume. With ``+switch_running`` the bench switches with the clocks
 running, and the check fails (``FAIL test_rule: a clock edge 5.0 ns after test_mode or scan_en
 changed``). Both levels' flushes pass with the rule check.
+
+Release run
+-----------
+
+``make signoff`` in the fresh clone of release 1.0 ran ``make own-checks`` on its final layouts
+after both whole runs, and every check passed. ``make own-checks-fail`` then ran on the same
+layouts on the development machine, whose rebuild gave identical DEF files.
+
+=====================================  =================================================  =======
+check                                  figure                                             verdict
+=====================================  =================================================  =======
+flat setup, func, SS                   +87.8 ps whole design, +163.3 ps top to slice      pass
+flat hold, func, FF                    +10.4 ps whole design, +65.4 ps top to slice,      pass
+                                       +44.8 ps slice to top, +89.6 ps slice to slice
+flat setup and hold, shift             +199.1 ps setup at SS, +10.4 ps hold at FF         pass
+insertion, clk, SS / FF                470.3 ps / 322.1 ps (limit 595)                    pass
+skew, clk, top and slices, SS / FF     51.9 ps / 43.9 ps (limit 100)                      pass
+insertion, ring_clk, SS                421.1 ps                                           pass
+SLVT share                             0.96% slice, 2.95% top, 1.20% of 149,616 flat      pass
+slice utilization, routed              52.90% (rule 52.5 to 53.5%)                        pass
+channels between slices                5.076 um (limit 10)                                pass
+scan flush, slice and top              8 chains of 388 to 389 flops and ring 192 in the   pass
+                                       slice, all 30,629 flops at the top
+reset with no ring write               controls known for 4,505 cycles after release      pass
+static drop, top, spread model         1.80% VDD, 1.52% VSS (limit 2.0)                   pass
+static drop, slice and top added       2.23% VDD, 1.93% VSS (limit 2.5)                   pass
+scrub and status monitors              22 rounds of both benches (``make ci``)            pass
+=====================================  =================================================  =======
+
+The flat setup in func fell from +126.1 ps to +87.8 ps. The paths between the levels keep
+163 ps or more, so the worst path lies inside one level. The top's whole run reads +100.4 ps on
+its worst path, in the merge tree (from ``u_merge_tree.u_middle_0.u_buffer_a.wm[2]``), and the
+slice's +131.5 ps. The check prints no path, so which one it is was not read.

@@ -49,14 +49,31 @@ own analysis, first grid                      3.63%                 2.66%
 sign-off, 2 um straps every 12.5 um           5.16%                 5.50%
 own analysis, 2 um straps every 12.5 um       1.89%                 1.76%
 own sum with the slice's 0.27%                2.16%                 2.02%
+sign-off, M6 pair below the slices' top       5.29%                 5.90%
+own analysis, M6 pair below the slices' top   1.80%                 1.52%
+own sum with the slice's 0.43% and 0.41%      2.23%                 1.93%
 ============================================  ====================  ====================
 
-The own figures on the present grid come from ``make check-ir-top`` and ``make check-ir-total``
+The last three rows are those of the release run (run record Release 1.0), on the shorter
+slices and the M6 offset of the section below. Its sign-off lines:
+
+.. code-block:: text
+
+   fail drop/VDD: 5.2939 % (at most 2), 37.1 mV at u_slice_7 (514.284, 176.04) [open: tool: ...]
+   fail drop/VSS: 5.8994 % (at most 2), 41.3 mV at u_slice_2 (170.652, 176.04) [open: tool: ...]
+   PASS ir_VDD: 1.80 % (at most 2.0), 12.6 mV at u_slice_7 (514.2840, 176.0400)
+   PASS ir_VSS: 1.52 % (at most 2.0), 10.6 mV at u_slice_0 (33.2760, 176.0400)
+   PASS ir_VDD: slice 0.431% + top 1.802% = 2.233%, limit 2.5%
+   PASS ir_VSS: slice 0.415% + top 1.517% = 1.932%, limit 2.5%
+
+The rows above them come from the rebuild before the scrub steal was removed.
+
+The own figures on the grid of that rebuild came from ``make check-ir-top`` and ``make check-ir-total``
 on the layouts of the clean rebuild. The worst nodes lie at the middle of the end slices
 (``u_slice_7`` at 514.28, 177.12 on VDD, ``u_slice_0`` at 33.28, 177.12 on VSS), furthest from
 the bumps of the middle columns.
 
-Sign-off's lines on the present grid:
+Sign-off's lines on that grid:
 
 .. code-block:: text
 
@@ -111,23 +128,23 @@ the grid is unchanged.
 What the own analysis models
 ----------------------------
 
-The stand-in has 0.11% of margin on VDD against the top's 2.0%, so an integrator should know
-what it covers.
+The stand-in has 0.20% of margin on VDD against the top's 2.0% in the release run, so an
+integrator should know what it covers.
 
 - Modelled: the top's final grid from M1 to M9 with the kit's layer and via resistances (M8
   and M9 at M7's ohms a square, as the sign-off check takes them), the top's own cells at the
   powers of its whole run, each slice as one current source spread evenly over its M5 pins at
   the power of the slice's whole run, and each bump as three ideal feed points, 6 um apart, on
   the M9 strap under its pad.
-- Left out: the spread of current inside a slice, where the twelve SRAMs draw 47.2 of the
-  50.4 mW at their own M4 pins rather than evenly along the M5 straps; the SRAMs' power at any
+- Left out: the spread of current inside a slice, where the twelve SRAMs draw most of its
+  power at their own M4 pins rather than evenly along the M5 straps; the SRAMs' power at any
   corner but typical, since their views are typical only; the bump, package and board
   resistance above the pad, which the chip's own analysis must add; dynamic drop; and current
   density, for which the kit gives no limit.
-- The slice's own drop (0.27% in its whole run) is added to the top's worst node, not solved
+- The slice's own drop (0.43% in the release run's slice run) is added to the top's worst node, not solved
   together with it. The two worst nodes need not lie at the same place, so the sum can overstate
   the drop at any one cell.
-- Drop scales with current. The die's current would have to rise by 6% (0.11 / 1.89) to use up
+- Drop scales with current. The die's current would have to rise by 11% (0.20 / 1.80) to use up
   the VDD margin, which is within the uncertainty of typical-only SRAM views.
 
 Open points
@@ -137,4 +154,4 @@ Open points
   The own analysis stands in for it, and the README says so.
 - Current density is not judged. ASAP7's LEF gives no limit.
 - The own analysis takes each slice's current as uniform along its pins. The slice's own
-  drop, 0.27% by its sign-off run, is added on top and not combined node by node.
+  drop, 0.43% by its sign-off run, is added on top and not combined node by node.
