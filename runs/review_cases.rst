@@ -96,8 +96,8 @@ pointer that had survived. Four mutants survive:
 
 - the ring reset synchronizer's test inverter stuck at 1, and an event FIFO entry's clock gate
   enabled in reset: neither changes a port. The output reset and the FIFO's read data are the
-  same with and without them. A formal comparison of each against the original, made outside the
-  repository, found no difference, and is not part of the project's checks;
+  same with and without them, for the reasons given in the run record Scrub steal, scrub bounds
+  and status snapshot;
 - the scrub's progress flags kept outside RUN: they feed only the scrub steal, which never fires
   in RUN at any row order, so no bench can reach them;
 - the status snapshot loaded for as long as the request is high: reads are fresher, and still
