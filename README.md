@@ -45,8 +45,10 @@ rebuild on the development machine.
 
 Release 1.0 is commit `49caed4`, the commit of the `make signoff` run above. Later commits
 change only documents, run records, the wording of the two pending rows (which now quote that
-run's lines) and the packages that CI installs; no source, script or constraint of the build. After that run, `make handoff` built both hand-off sets
-and `signoff run --release` was run on both levels (run record Release 1.0).
+run's lines) and the packages that CI installs; no source, script or constraint of the build.
+After that run, `make handoff` built both hand-off sets, and `signoff run --release` gave
+SIGNOFF PASS for the slice (28 checks) and SIGNOFF FAIL for the top on its two 'tool:' items,
+which a release run does not accept as open (run record Release 1.0).
 
 Signed off: the slice, `evr_slice` (SIGNOFF PASS, 27 checks).
 
