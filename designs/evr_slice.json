@@ -16,6 +16,8 @@
     "rtl/slice/evr_col_arbiter.sv",
     "rtl/slice/evr_refractory_pair.sv",
     "rtl/slice/evr_refractory.sv",
+    "rtl/slice/evr_edge_mirror.sv",
+    "rtl/slice/evr_edge_forward.sv",
     "rtl/slice/evr_activity.sv",
     "rtl/slice/evr_scrub.sv",
     "rtl/slice/evr_decision.sv",

@@ -10,6 +10,8 @@
     "rtl/common/evr_sram_256x64.sv",
     "rtl/common/evr_status_crossing.sv",
     "rtl/common/evr_sync.sv",
+    "rtl/slice/evr_edge_mirror.sv",
+    "rtl/slice/evr_edge_forward.sv",
     "rtl/slice/evr_activity.sv",
     "rtl/slice/evr_col_arbiter.sv",
     "rtl/slice/evr_decision.sv",

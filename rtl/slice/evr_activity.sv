@@ -26,6 +26,20 @@ module evr_activity (
   input  logic [31:0] slot_events,
   input  logic [7:0]  second_tiles,
 
+  // EDGE MIRRORS
+  output logic        mirror_read,
+  output logic [6:0]  mirror_address,
+  input  logic        west_live,
+  input  logic [15:0] west_word,
+  input  logic        east_live,
+  input  logic [15:0] east_word,
+
+  // EDGE LINKS
+  output logic        bank_write,
+  output logic [6:0]  bank_address,
+  output logic [15:0] west_edge_word,
+  output logic [15:0] east_edge_word,
+
   output logic [7:0]  tile_pass
 );
 
@@ -97,6 +111,14 @@ module evr_activity (
 
   assign chip_enable = active && (stage_read || stage_write);
   assign write_enable = active && stage_write;
+
+  // The mirrors are read at the banks' read edge, and every bank write goes out on the links.
+  assign mirror_read = active && stage_read;
+  assign mirror_address = address;
+  assign bank_write = write_enable;
+  assign bank_address = address;
+  assign west_edge_word = write_data[0][15:0];
+  assign east_edge_word = write_data[3][63:48];
 
   evr_sram_128x64 u_bank_0 (
     .clk          (clk),
@@ -179,12 +201,33 @@ module evr_activity (
     end
   end
 
+  // NEIGHBOR TILES
+  // Tiles -1 and 16 are the neighboring slices' edge tiles, read from the mirrors. A mirror that
+  // has not yet received its neighbor's pass counts as inactive.
+  logic [1:0]  edge_words_valid;
+  logic [1:0]  edge_above_oldest;
+  logic [1:0]  edge_below_newest;
+  logic [1:0]  edge_recent;
+
+  assign edge_words_valid = {east_live, west_live};
+  assign edge_above_oldest = {not_below(east_word, oldest), not_below(west_word, oldest)};
+  assign edge_below_newest = {not_below(newest, east_word), not_below(newest, west_word)};
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      if (range_wraps) begin
+        edge_recent[side] = edge_words_valid[side] && window_open && (edge_above_oldest[side] || edge_below_newest[side]);
+      end else begin
+        edge_recent[side] = edge_words_valid[side] && window_open && edge_above_oldest[side] && edge_below_newest[side];
+      end
+    end
+  end
+
   // NEIGHBOR CHECK
-  // Tiles beyond the strip edges are held by the neighboring slices and count as inactive.
   logic [17:0] recent_padded;
   logic [15:0] near;
 
-  assign recent_padded = {1'b0, recent, 1'b0};
+  assign recent_padded = {edge_recent[1], recent, edge_recent[0]};
 
   always_comb begin
     for (int t = 0; t < 16; t++) begin
@@ -231,24 +274,22 @@ module evr_activity (
 
   // FORWARDED WINDOW
   // These are the flags that a second read after the first half's write-back would give for
-  // tiles 7 to 15. Tiles 8 to 15 get no first-half event, and tile 16 lies beyond the strip edge.
-  logic [8:0]  forward;
-  logic [9:0]  forward_padded;
+  // tiles 7 to 16. Tiles 8 to 15 get no first-half event, and tile 16 keeps the word that the
+  // east mirror gave at the row's read edge.
+  logic [9:0]  forward;
   logic [7:0]  forward_near;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       forward <= '0;
     end else if (stage_write && !forwarded) begin
-      forward <= {recent[15:8], recent[7] || (tile_events[7] && window_open)};
+      forward <= {edge_recent[1], recent[15:8], recent[7] || (tile_events[7] && window_open)};
     end
   end
 
-  assign forward_padded = {1'b0, forward};
-
   always_comb begin
     for (int t = 0; t < 8; t++) begin
-      forward_near[t] = forward_padded[t] || forward_padded[t + 1] || forward_padded[t + 2];
+      forward_near[t] = forward[t] || forward[t + 1] || forward[t + 2];
     end
   end
 

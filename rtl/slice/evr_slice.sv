@@ -28,6 +28,20 @@ module evr_slice (
   output logic [7:0]   ring_out_data,
   output logic         ring_out_frame,
 
+  // EDGE LINKS
+  output logic         edge_west_out_valid,
+  output logic [6:0]   edge_west_out_row,
+  output logic [15:0]  edge_west_out_word,
+  output logic         edge_east_out_valid,
+  output logic [6:0]   edge_east_out_row,
+  output logic [15:0]  edge_east_out_word,
+  input  logic         edge_west_in_valid,
+  input  logic [6:0]   edge_west_in_row,
+  input  logic [15:0]  edge_west_in_word,
+  input  logic         edge_east_in_valid,
+  input  logic [6:0]   edge_east_in_row,
+  input  logic [15:0]  edge_east_in_word,
+
   // TEST
   input  logic         scan_en,
   input  logic         test_mode,
@@ -253,6 +267,70 @@ module evr_slice (
     .settings_hold     (settings_hold)
   );
 
+  // EDGE MIRRORS
+  logic        mirror_read;
+  logic [6:0]  mirror_address;
+  logic        west_live;
+  logic [15:0] west_word;
+  logic        east_live;
+  logic [15:0] east_word;
+
+  evr_edge_mirror u_west_mirror (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .link_valid   (edge_west_in_valid),
+    .link_row     (edge_west_in_row),
+    .link_word    (edge_west_in_word),
+    .read_enable  (mirror_read),
+    .read_address (mirror_address),
+    .read_live    (west_live),
+    .read_word    (west_word)
+  );
+
+  evr_edge_mirror u_east_mirror (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .link_valid   (edge_east_in_valid),
+    .link_row     (edge_east_in_row),
+    .link_word    (edge_east_in_word),
+    .read_enable  (mirror_read),
+    .read_address (mirror_address),
+    .read_live    (east_live),
+    .read_word    (east_word)
+  );
+
+  // EDGE LINKS
+  logic        bank_write;
+  logic [6:0]  bank_address;
+  logic [15:0] west_edge_word;
+  logic [15:0] east_edge_word;
+
+  evr_edge_forward u_west_forward (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .bank_write   (bank_write),
+    .bank_address (bank_address),
+    .edge_word    (west_edge_word),
+    .link_valid   (edge_west_out_valid),
+    .link_row     (edge_west_out_row),
+    .link_word    (edge_west_out_word)
+  );
+
+  evr_edge_forward u_east_forward (
+    .clk          (clk),
+    .reset_n      (reset_n),
+    .scan_en      (scan_en),
+    .bank_write   (bank_write),
+    .bank_address (bank_address),
+    .edge_word    (east_edge_word),
+    .link_valid   (edge_east_out_valid),
+    .link_row     (edge_east_out_row),
+    .link_word    (edge_east_out_word)
+  );
+
   // FILTERS
   logic [31:0] slot_events;
   logic [31:0] fresh;
@@ -302,6 +380,16 @@ module evr_slice (
     .slot_half       (slot_half),
     .slot_events     (slot_events),
     .second_tiles    (second_tiles),
+    .mirror_read     (mirror_read),
+    .mirror_address  (mirror_address),
+    .west_live       (west_live),
+    .west_word       (west_word),
+    .east_live       (east_live),
+    .east_word       (east_word),
+    .bank_write      (bank_write),
+    .bank_address    (bank_address),
+    .west_edge_word  (west_edge_word),
+    .east_edge_word  (east_edge_word),
     .tile_pass       (tile_pass)
   );
 
