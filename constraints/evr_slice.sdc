@@ -39,7 +39,8 @@ if {$mode eq "shift"} {
 
 # DRIVERS AND LOADS
 set data_inputs [get_ports {row_req[*] row_sel[*] row_data[*] row_strobe time_now[*] sev_ready
-  ring_in_data[*] ring_in_frame rst_n ring_rst_n scan_en test_mode scan_in[*] scan_ring_in}]
+  ring_in_data[*] ring_in_frame rst_n ring_rst_n scan_en test_mode scan_in[*] scan_ring_in
+  edge_west_in_* edge_east_in_*}]
 # Timing views are written without drivers, which would otherwise be counted into every arc.
 if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
@@ -99,6 +100,19 @@ set_input_delay {*}$core_clock -min 0 [get_ports sev_ready]
 set sev_outputs [get_ports {sev_valid sev_data[*] sev_wm[*]}]
 set_output_delay {*}$core_clock -max 700 $sev_outputs
 set_output_delay {*}$core_clock -min 0 $sev_outputs
+
+# EDGE LINKS
+# Each link runs register to register between two slices in one cycle, across a 5 um channel.
+# Every side keeps 376 ps of the period, which leaves 424 ps for the channel, the 30 ps skew
+# between slice clock pins and the on-chip variation of their unshared clock paths. The hold
+# budget at the receiving register is that skew, plus 24 ps for the variation that the slice's
+# own run does not already derate (5% of about 335 ps a side at SS, less the 10 ps counted here).
+set link_inputs [get_ports {edge_west_in_* edge_east_in_*}]
+set link_outputs [get_ports {edge_west_out_* edge_east_out_*}]
+set_input_delay {*}$core_clock -max 800 $link_inputs
+set_input_delay {*}$core_clock -min -54 $link_inputs
+set_output_delay {*}$core_clock -max 800 $link_outputs
+set_output_delay {*}$core_clock -min 0 $link_outputs
 
 # REGISTER RING
 set ring_delay [expr {$mode eq "shift" ? 2000 : 10000}]

@@ -46,6 +46,15 @@ set groups [list \
 for {set index 0} {$index < 7} {incr index} {
   lappend groups slice_to_slice [list -from [dict get $by_slice $index] -to [dict get $by_slice [expr {$index + 1}]]]
 }
+
+# EDGE LINKS
+# Each pair of neighbors and each direction on its own, through the sending slice's link pins.
+# Shift mode selects the scan inputs of the link registers, so the links are timed in func only.
+for {set index 0} {$index < 7 && $::env(SIGNOFF_MODE) eq "func"} {incr index} {
+  set next [expr {$index + 1}]
+  lappend groups link_${index}_to_${next} [list -through [get_pins u_slice_$index/edge_east_out_*]]
+  lappend groups link_${next}_to_${index} [list -through [get_pins u_slice_$next/edge_west_out_*]]
+}
 foreach corner $corners {
   foreach {side label} {max setup min hold} {
     set results [dict create]

@@ -31,6 +31,14 @@ name = "sev_*"
 output_ns = [0.0, 0.700]
 
 [[timing.port]]
+name = "edge_*_in_*"
+input_ns = [-0.054, 0.800]
+
+[[timing.port]]
+name = "edge_*_out_*"
+output_ns = [0.0, 0.800]
+
+[[timing.port]]
 name = "ring_in*"
 modes = ["func"]
 input_ns = [0.0, 10.0]
@@ -116,3 +124,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_ring_in", "scan_ring_out"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after the floorplan"
+
+# POWER
+# The full-rate run keeps every row slot busy, so its activity stands for sustained operation.
+[power]
+workload = "test=full_rate"
