@@ -7,7 +7,9 @@ failing case, and the plan was fixed before the RTL was written. Findings made
 later, while the design was built, that changed the architecture or its rules
 follow as R14 to R16, the cases of a second reading of the plan as R17 to R22,
 and the findings of the closure work on the scrubber and the status crossing as
-R23 to R25. The table keeps the result.
+R23 to R25. Release 1.1 adds neighbor tiles across strip edges, which is the fix
+that R7 lacked, and R26 to R30 are the findings of the review of its plan. The
+table keeps the result.
 
 Bench runs are named by level and run (for example slice ``reset_core``) and
 were run in the sign-off command's bench check on the RTL. The scrub and status
@@ -99,13 +101,16 @@ named faulty variant must fail with its own error.
        tile 15) with its own tiles idle. An unsliced filter passes it and the
        slices drop it. This affects 14 of 128 tile columns.
      - serious
-     - None in the given storage. A slice holds only its own 2,048 tile words,
-       and mirroring both neighbors' edge columns costs 4,096 bits a slice,
-       outside the planned cell count. The strip-edge rule is specified, the
-       reference model follows it, and the integration notes list it as a
-       known deviation.
-     - top ``strip_edge`` (activity only across each of the seven strip edges)
-       and slice ``filters``, passing
+     - Release 1.0 had none, because a copy of both neighbors' edge columns
+       seemed outside the planned cell count, and listed the strip-edge rule as
+       a known deviation. The built slice has about 14,000 cells against 20,000
+       planned, so release 1.1 keeps two mirrors of the neighbors' edge tile
+       columns in flip-flops (128 words of 16 bits each), written over four
+       links from every write of tile 0 and tile 15. Tiles beyond slices 0 and
+       7 stay inactive.
+     - top ``strip_edge`` (activity across each of the seven strip edges lets
+       the event pass, and activity beyond slices 0 and 7 is never seen) and
+       slice ``edge_links``, result pending the 1.1 runs
    * - R8
      - A gated register's enable is 0 in reset, so its synchronous reset never
        acts and the first decision is X in a four-state run. With the gates'
@@ -314,8 +319,78 @@ named faulty variant must fail with its own error.
      - ``make check-monitors`` passing, and ``make check-scrub-monitor-fail``
        rejecting pair pointers that move at every other write, an activity
        pointer that steps by five and visited flags that clear in RUN
+   * - R26
+     - Slice 2 runs ``ACTIVITY_WINDOW`` 100 beside slice 3 at 2,000. Slice 2
+       scrubs its silent tile-15 words to ``ts - 100`` at least every 1,794
+       cycles, so slice 3 sees them about 103 ticks old or less, inside its own
+       window, and passes every isolated tile-0 event. With a window of 0 in
+       slice 2 its whole edge column looks active to both neighbors.
+     - serious
+     - The interface specification requires the same filter settings in every
+       slice and leaves an edge decision between slices with different windows
+       free. The integration notes tell software so.
+     - top ``edge_windows_differ`` (two adjacent slices with different windows,
+       whose edge decisions are not judged, and the same round with equal
+       windows judged exactly), result pending the 1.1 runs
+   * - R27
+     - A window raised from 1,000 to 2,000 in RUN. The last slice to load it
+       can finish granted rows under the old settings for up to 3,500 cycles
+       before its 256-cycle pass, while its neighbor on the new window reads
+       the old words. Silent tiles then read active for about 3,760 cycles
+       after the ring write has landed, and a bench that judges edge decisions
+       from that point fails.
+     - minor
+     - The free interval runs from the earlier of the two slices' loads to
+       three edges after the later of their passes has ended, and
+       ``STATUS_STATE[1]`` shows software when every pass has ended.
+     - top ``edge_settings`` (a settings change under edge traffic, judged
+       outside the free interval only, its end read from
+       ``STATUS_STATE[1]``), result pending the 1.1 runs
+   * - R28
+     - The mirrors' flops, 256 clock gates, the read multiplexers and their
+       decode add about 2,050 um2 of cells to the slice's 2,303 um2. At 53%
+       the slice needs about 23,600 um2 and the die about 220,000 um2, against
+       outline goals of 19,237 and 181,961 um2 derived from release 1.0's
+       netlist. The 28 um channel between the activity banks holds 1,331 um2
+       against about 3,900 um2 needed. The plan also gave the block 175,000 to
+       190,000 cells, where its own figures add up to 171,000 to 188,000.
+     - serious
+     - Utilization (53%) and channels (at most 10 um) stay. The outline goals
+       are derived again by the same rule from the 1.1 netlist at its RTL
+       freeze and replace those of 1.0. The mirrors get a floorplan region of
+       their own next to the bottom logic band, and one flag a side stands in
+       for a valid bit an entry.
+     - own floorplan check on 1.1 (utilization, channels), and
+       ``die_area_um2`` of the whole sign-off runs against the new goals,
+       which are derived at the RTL freeze and pending until then,
+       result pending the 1.1 runs
+   * - R29
+     - Slices 3 and 4 split at the clock tree's root, with about 135 ps of top
+       tree and 200 ps of slice tree a side at SS. The 5% OCV on both is about
+       34 ps, of which the slice's own run derates about 10 ps. A hold fix
+       against the 30 ps pin skew alone leaves about -24 ps flat at SS and
+       -15 ps at FF on the link.
+     - minor
+     - The hold budget at a link's input register is the pin skew, the hold
+       uncertainty and the OCV on the unshared clock paths, less what the
+       slice's own run already derates. The worst pair is checked flat at FF
+       and SS.
+     - own flat timing, worst link path at FF and SS reported by slice pair,
+       result pending the 1.1 runs
+   * - R30
+     - At the activity banks' height both slice edges are SRAM (x 1.08 to
+       17.80 um and 45.81 to 62.53 um), which blocks M1 to M4, and M5 carries
+       vertical power. The pin script placed M3 pins on the top and bottom
+       edges only, and the pin-side check in CI rejected any other side.
+     - minor
+     - The link pins sit on the left and right edges at the ends of the bottom
+       logic band, on M4, each level with its partner across the channel. The
+       pin script and the floorplan rule check take those edges for the link
+       ports alone.
+     - floorplan rule check on 1.1, with a link pin moved off its side as the
+       bad input, result pending the 1.1 runs
 
-Writing the interface specification refined two of the fixes without changing
+Writing the interface specification refined three of the fixes without changing
 the architecture:
 
 - R9: the rewrite of an entry can fall just before a coarse tick, so the scrub
@@ -323,3 +398,6 @@ the architecture:
 - R5: a core reset returns every grant line to 0, and a line that was 1 falls.
   The pixel die answers that fall like any grant, and the quiet time drops the
   answer and counts it.
+- R27: ``STATUS_STATE[1]`` falls when a slice's pass starts, not when the new
+  value loads, so the specification states when a read of 1 marks the end of
+  the free interval.

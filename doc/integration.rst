@@ -12,7 +12,9 @@ The port behaviour is given in full in the interface specification. These notes
 give what the chip must provide and what it receives. Figures come from the
 release run, ``make signoff`` in a fresh clone (runs/README.rst and
 ``runs/signoff.csv``), unless another run is named. The views that ``make
-handoff`` builds are listed at the end.
+handoff`` builds are listed at the end. Release 1.1 adds links and mirrors
+between neighboring slices, which make the slices larger, and the layout
+figures here are those of release 1.0 until the 1.1 runs replace them.
 
 Instancing and placement
 ------------------------
@@ -24,6 +26,10 @@ Instancing and placement
 - Inside, the slices are instances ``u_slice_0`` to ``u_slice_7`` of the
   hardened ``evr_slice``, 63.612 x 300.24 um at a pitch of 68.688 um with
   5.076 um channels. The chip sees only the top's pins.
+- Neighboring slices are joined by four links across each channel, wired
+  inside the top (interface specification, section Neighbor tiles across strip
+  edges). They add no pins to the block, and the chip connects nothing for
+  them.
 - Signals route inside the block up to M7. The block's power pins are its M9
   straps, and M8 and M9 are the block's own over its whole outline. The chip
   routes no signal over the block.
@@ -211,9 +217,16 @@ registers and Top registers. Software follows these sequences:
   registers. Status counters and ``STATUS[0]`` are cleared.
 - After a ring reset alone: assert ``rst_n``, write all registers of all nodes,
   release ``rst_n``.
-- A change of ``REFRACTORY`` or ``ACTIVITY_WINDOW``: write it inside a core reset
-  in the same way. Written while filtering, it leaves the filters inexact for up
-  to 16 coarse ticks, or for as many ticks as a window grows.
+- Filter settings: every slice must get the same ``REFRACTORY`` and
+  ``ACTIVITY_WINDOW``. A tile at a strip edge is judged against the neighbor
+  slice's tile words, and an edge decision between two slices whose windows
+  differ is free.
+- A change of ``REFRACTORY`` or ``ACTIVITY_WINDOW``: write the new value to
+  every slice, either inside a core reset as at start-up or while filtering.
+  Written while filtering, each slice finishes the rows it has granted under the old settings
+  and then runs its initialization pass under the new ones. Edge decisions stay
+  free until every slice's pass has ended, which ``STATUS_STATE[1]`` shows as
+  the interface specification, section Equal settings, gives.
 - ``coarse_shift`` must be 12 or less.
 
 Power
@@ -274,10 +287,13 @@ notes                    ``memory_map.rst``, ``MANIFEST.txt``           ``memory
 Known deviations
 ----------------
 
-- Strip-edge activity rule: a slice holds only its own strip's tile words, so
-  an event in a tile at a strip edge does not see activity in the neighboring
-  slice's tiles. At 14 of the 128 tile columns the block can drop events that an
-  unsliced activity filter would pass (design review, R7).
+- Strip-edge activity: since release 1.1 an event in a tile at a strip edge is
+  checked against the neighboring slice's edge tile, as an unsliced filter
+  checks it (design review, R7). Its decision differs from an unsliced filter's
+  only where the interface specification leaves it free: for two edges after
+  the neighbor's write, between slices with different windows, and after a
+  change of the filter settings until every pass has ended. The tiles beyond
+  slices 0 and 7 lie outside the array and count as inactive.
 - Cell count: the block has 123,418 cells at synthesis (8 x 13,951 + 11,810)
   against the estimate of about 177,000. The FIFO depth was set to the largest
   accepted value, 20, and no logic was added to reach a size.

@@ -5,11 +5,12 @@ The event readout sits on the logic die under the 512 x 512 pixel array. Eight
 identical slices (``evr_slice``) each read one 64-column strip, and slice ``k``
 serves columns ``64k`` to ``64k+63``. A slice arbitrates row requests from the
 pixel die, captures the granted row, filters its two 32-column halves and queues
-one 90-bit vector event for every half-row that keeps at least one pixel. The top
-(``evr_top``) holds the time base, merges the eight slice streams in timestamp
-order and sends them on a 96-bit valid/ready port to the chip's event formatter.
-A byte-wide register ring on its own clock configures the slices and the top and
-reads their status.
+one 90-bit vector event for every half-row that keeps at least one pixel.
+Neighboring slices exchange the activity of their edge tiles over short links,
+so the filter sees across strip edges. The top (``evr_top``) holds the time
+base, merges the eight slice streams in timestamp order and sends them on a
+96-bit valid/ready port to the chip's event formatter. A byte-wide register
+ring on its own clock configures the slices and the top and reads their status.
 
 This document gives what is seen at the ports and registers of both levels. The
 slice and top testbenches check the design against it.
@@ -32,34 +33,46 @@ such as ``c3`` names a rising edge of ``clk``.
 Slice ports
 -----------
 
-==================  ===  =====  ============  ===============================================
-port                dir  width  timing        description
-==================  ===  =====  ============  ===============================================
-``clk``             in   1                    core clock
-``rst_n``           in   1      async         core reset, active low
-``ring_clk``        in   1                    ring clock
-``ring_rst_n``      in   1      async         ring reset, active low
-``row_req``         in   64     async         one level per row group
-``row_grant``       out  64     ``clk``       one toggle per grant, from flops
-``row_sel``         in   3      bundled       row within the granted group
-``row_data``        in   128    bundled       bit ``2c`` column ``c`` ON, bit ``2c+1`` OFF
-``row_strobe``      in   1      async         one toggle per answered grant
-``time_now``        in   16     ``clk``       time base, registered at the input
-``sev_valid``       out  1      ``clk``       from a flop
-``sev_ready``       in   1      ``clk``
-``sev_data``        out  90     ``clk``       event word, from flops
-``sev_wm``          out  16     ``clk``       watermark, from flops
-``ring_in_data``    in   8      ``ring_clk``
-``ring_in_frame``   in   1      ``ring_clk``
-``ring_out_data``   out  8      ``ring_clk``  from flops
-``ring_out_frame``  out  1      ``ring_clk``  from flops
-``scan_en``         in   1                    scan shift enable, test enable of every clock gate
-``test_mode``       in   1                    bypasses the reset synchronizers, holds ``row_grant`` low
-``scan_in``         in   8                    core chains
-``scan_out``        out  8                    core chains
-``scan_ring_in``    in   1                    ring chain
-``scan_ring_out``   out  1                    ring chain
-==================  ===  =====  ============  ===============================================
+=======================  ===  =====  ============  =========================================================
+port                     dir  width  timing        description
+=======================  ===  =====  ============  =========================================================
+``clk``                  in   1                    core clock
+``rst_n``                in   1      async         core reset, active low
+``ring_clk``             in   1                    ring clock
+``ring_rst_n``           in   1      async         ring reset, active low
+``row_req``              in   64     async         one level per row group
+``row_grant``            out  64     ``clk``       one toggle per grant, from flops
+``row_sel``              in   3      bundled       row within the granted group
+``row_data``             in   128    bundled       bit ``2c`` column ``c`` ON, bit ``2c+1`` OFF
+``row_strobe``           in   1      async         one toggle per answered grant
+``time_now``             in   16     ``clk``       time base, registered at the input
+``sev_valid``            out  1      ``clk``       from a flop
+``sev_ready``            in   1      ``clk``
+``sev_data``             out  90     ``clk``       event word, from flops
+``sev_wm``               out  16     ``clk``       watermark, from flops
+``edge_west_out_valid``  out  1      ``clk``       transfer to slice ``k - 1``, from a flop
+``edge_west_out_row``    out  7      ``clk``       tile row of the transfer, from flops
+``edge_west_out_word``   out  16     ``clk``       tile-0 word written, from flops
+``edge_east_out_valid``  out  1      ``clk``       transfer to slice ``k + 1``, from a flop
+``edge_east_out_row``    out  7      ``clk``       tile row of the transfer, from flops
+``edge_east_out_word``   out  16     ``clk``       tile-15 word written, from flops
+``edge_west_in_valid``   in   1      ``clk``       transfer from slice ``k - 1``, registered at the input
+``edge_west_in_row``     in   7      ``clk``       tile row of the transfer
+``edge_west_in_word``    in   16     ``clk``       tile-15 word of slice ``k - 1``, into mirror ``west``
+``edge_east_in_valid``   in   1      ``clk``       transfer from slice ``k + 1``, registered at the input
+``edge_east_in_row``     in   7      ``clk``       tile row of the transfer
+``edge_east_in_word``    in   16     ``clk``       tile-0 word of slice ``k + 1``, into mirror ``east``
+``ring_in_data``         in   8      ``ring_clk``
+``ring_in_frame``        in   1      ``ring_clk``
+``ring_out_data``        out  8      ``ring_clk``  from flops
+``ring_out_frame``       out  1      ``ring_clk``  from flops
+``scan_en``              in   1                    scan shift enable, test enable of every clock gate
+``test_mode``            in   1                    bypasses the reset synchronizers, holds ``row_grant`` low
+``scan_in``              in   8                    core chains
+``scan_out``             out  8                    core chains
+``scan_ring_in``         in   1                    ring chain
+``scan_ring_out``        out  1                    ring chain
+=======================  ===  =====  ============  =========================================================
 
 The scan chains are stitched in the layout, so in the RTL ``scan_out`` and
 ``scan_ring_out`` are 0 and ``scan_in`` and ``scan_ring_in`` are unused.
@@ -96,7 +109,8 @@ port                dir  width  timing        description
 
 The row buses go straight from the top's ports to the slice pins with no logic
 of the top on them. The port budgets bind in ``func`` and count from the mean
-clock arrival at the port registers.
+clock arrival at the port registers. The edge links join the slices inside the
+top and have no top ports (section Neighbor tiles across strip edges).
 
 Row interface
 -------------
@@ -205,7 +219,8 @@ edge       step
 - An event written into an empty FIFO is on ``sev_valid`` and ``sev_data``
   right after that edge. The decision latency, from ``c0`` to the edge at which
   the row's last event is written, is 6 cycles against the specification's
-  bound of 7.
+  bound of 7. The edge mirrors are read beside the activity banks and do not
+  change it.
 - A half-row uses the configuration in force at its issue edge. The filter
   settings (``period``, ``coarse_shift``, ``window``) in force are those of the
   last initialization pass (section Writing the settings).
@@ -240,9 +255,10 @@ event in it. ``window`` is ``ACTIVITY_WINDOW``.
 - A pixel event in tile ``t`` passes when one of the tiles ``t - 1``, ``t`` and
   ``t + 1`` has ``(ts - word) mod 2^16 < window``. The words are read before this
   half-row's own update.
-- Strip-edge rule: tiles ``-1`` and ``16`` do not exist in a slice and count as
-  inactive. A slice holds only its own strip's 2,048 tile words, so activity on
-  the other side of a strip boundary is never seen.
+- Strip edges: tile ``-1`` is tile 15 of slice ``k - 1`` and tile ``16`` is
+  tile 0 of slice ``k + 1``. Their words come from the edge mirrors (section
+  Neighbor tiles across strip edges). Tile ``-1`` of slice 0 and tile ``16`` of
+  slice 7 lie outside the array and are always inactive.
 - Write-back of the whole tile row (16 words): a tile with an input event in
   this half-row (ON or OFF, before filtering) gets ``ts``. Every other word with
   ``(ts - word) mod 2^16 >= window`` gets ``ts - window``, which is exactly
@@ -268,7 +284,8 @@ While the scrub bound below holds, both filters decide as they would with
 unbounded timestamps: refractory on coarse ticks, activity on ticks, starting
 from a state with no earlier event after each initialization pass. A pass runs
 after every core reset and after every change of the filter settings (section
-Writing the settings). The reference model uses this form.
+Writing the settings). The reference model uses this form, with the neighbors'
+edge tiles as the mirrors present them (section Link timing).
 
 Scrub and initialization
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,6 +348,131 @@ activity    2 x (128 x 7 + 1) = 1,794 cycles   ``1,794 <= (65,535 - window) x ti
 - With the slice idle the times are shorter: 512 cycles between rewrites of a
   refractory entry, and about 512 for an activity entry (one scrub every other
   slot).
+
+Neighbor tiles across strip edges
+---------------------------------
+
+Each slice keeps a copy of its neighbors' edge tile columns, so that an event in
+tile 0 or 15 is checked against the tile across the strip edge as an unsliced
+filter would check it. A slice sends each write of its tile-0 and tile-15 words
+on two outgoing links, and writes what arrives on its two incoming links into
+the copies, which we call mirrors.
+
+Mirrors
+~~~~~~~
+
+- Mirror ``west`` holds tile 15 of slice ``k - 1`` and mirror ``east`` holds
+  tile 0 of slice ``k + 1``. Each has 128 entries of 16 bits in flip-flops,
+  indexed by tile row.
+- A row reads the ``west`` and ``east`` entries of its tile row at the edge at
+  which it reads the activity banks, ``c2`` of its first issued half. Both
+  halves use the words read there, and a second half does not read again.
+- A mirror word ``w`` counts as active when the flag of its side is set and
+  ``(ts - w) mod 2^16 < window``, with the ``ts`` of the reading row and the
+  ``window`` of the reading slice.
+- Mirror writes follow the order of the neighbor's writes, so a mirror whose
+  flag is set is an exact, delayed copy of the neighbor's edge tile column.
+
+Links
+~~~~~
+
+Each slice has four links of 24 bits (valid, tile row and word), named by their
+direction of travel. The top joins them across the channel with no logic on
+them.
+
+=====================  ==================================  ======================================
+link                   carries                             joined to
+=====================  ==================================  ======================================
+``edge_west_out_*``    tile-0 writes of slice ``k``        ``edge_east_in_*`` of slice ``k - 1``
+``edge_east_out_*``    tile-15 writes of slice ``k``       ``edge_west_in_*`` of slice ``k + 1``
+``edge_west_in_*``     tile-15 writes of slice ``k - 1``,  ``edge_east_out_*`` of slice ``k - 1``
+                       into ``west``
+``edge_east_in_*``     tile-0 writes of slice ``k + 1``,   ``edge_west_out_*`` of slice ``k + 1``
+                       into ``east``
+=====================  ==================================  ======================================
+
+Slice 0's ``edge_west_in_*`` and slice 7's ``edge_east_in_*`` are tied to 0 at
+the top, and slice 0's ``edge_west_out_*`` and slice 7's ``edge_east_out_*`` are
+left open.
+
+- Every write of an activity entry sends one transfer on each outgoing link.
+  That covers a row's write-back (``c3`` of its first issued half), a scrub
+  rewrite and every write of an initialization pass.
+- At that write edge ``W`` the outgoing registers load valid 1, the tile row of
+  the entry and the word written (tile 0 to the west, tile 15 to the east). The
+  ports carry the transfer in the cycle after ``W``, and valid is 0 after an
+  edge with no activity write.
+- A slice writes at most one activity entry a cycle, so a link carries at most
+  one transfer a cycle and has no flow control. Transfers can come on
+  consecutive edges, and an initialization pass sends 256 of them in a row, tile
+  rows 0 to 127 and then 0 to 127 again.
+- With the activity filter disabled the write-back still runs, and so do the
+  links.
+- The incoming register samples its link at every edge ``P``. A transfer with
+  valid 1 sampled at ``P`` writes mirror entry ``row`` at ``P + 1``.
+
+Link timing
+~~~~~~~~~~~
+
+A read registered at edge ``R`` sees the mirror writes made at ``R - 1`` and
+earlier. At a slice's own ports a transfer sampled at ``P`` is therefore seen by
+reads registered at ``P + 2`` or later. Between two slices the top gives
+``P = W + 1``, so a neighbor's write at ``W`` is sampled at ``W + 1``, written
+into the mirror at ``W + 2`` and seen as follows.
+
+=======================  ===========================================================
+read registered at       word seen
+=======================  ===========================================================
+``W`` or earlier         the older word
+``W + 1`` or ``W + 2``   free (the design gives the older word, and the benches
+                         must not rely on it)
+``W + 3`` or later       the new word
+=======================  ===========================================================
+
+At the ports of a slice alone the free reads are those registered at ``P`` and
+``P + 1``. Rows in adjacent strips are not ordered against each other at the
+scale of a few cycles, so the specification leaves these two edges free.
+
+Start-up and end slices
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Each mirror has one flag, which a core reset clears. It sets when a transfer
+  for tile row 127 is written into that mirror, and until then the whole side
+  reads as inactive. The entries themselves are not reset.
+- A neighbor's initialization pass sends tile rows 0 to 127 in order, so its
+  first transfer for row 127 completes a copy of every entry. Until then the
+  neighbor's own words mean no earlier event, which matches a side read as
+  inactive.
+- Slice 0's ``west`` flag and slice 7's ``east`` flag never set, because their
+  links are tied to 0. That keeps tile ``-1`` of slice 0 and tile ``16`` of
+  slice 7 inactive.
+
+Equal settings
+~~~~~~~~~~~~~~
+
+A mirrored word carries its writer's expiry rewrites (``ts - window``), which
+mean inactive only under the writer's own window. An edge decision, a tile-0
+event judged against ``west`` or a tile-15 event judged against ``east``, is
+therefore exact only while the two slices have the same settings. An edge
+decision is taken at the read edge of its row.
+
+- Software must write the same filter settings (``REFRACTORY`` and
+  ``ACTIVITY_WINDOW``) to every slice.
+- An edge decision between two adjacent slices whose ``ACTIVITY_WINDOW`` values
+  differ is free.
+- After a change of the filter settings, the edge decisions between two
+  adjacent slices are free from the earlier of their two loads of the new value
+  to three edges after the last write of the later of their two initialization
+  passes under it. A slice finishes the rows granted before its load under the old
+  settings before its pass starts (section Writing the settings), which can
+  take up to the pixel die's answer time, so the interval can last thousands of
+  cycles.
+- ``STATUS_STATE[1]`` of a slice is low while its pass runs, and software
+  takes the end of the passes from it. The bit stays 1 from the load until the
+  pass starts, so a read of 1 marks the end of the slice's pass only when it
+  follows a read of 0 from that slice, or when it is made at least 4,096 core
+  cycles after the slice's last load of the change. By then the pass has
+  started and the status shadow (section Status crossing) shows it.
 
 Slice event port
 ----------------
@@ -615,10 +757,10 @@ they are taken. No port accepts a transfer while the logic behind it is in reset
 ==========  =================================  ===========================================
 reset       taken at the first active edge     not taken
 ==========  =================================  ===========================================
-core        ``time_now`` and ``sev_ready`` in  no grant before the quiet time, the
-(slice)     a slice, the strobe level as       configuration load and the initialization
-            its baseline                       pass end. A strobe transition is dropped and
-                                               counted
+core        ``time_now``, ``sev_ready`` and    no grant before the quiet time, the
+(slice)     the ``edge_*_in`` links in a       configuration load and the initialization
+            slice, the strobe level as its     pass end. A strobe transition is dropped and
+            baseline                           counted
 core (top)  ``evt_ready``, and the time base   no event before the slices' first rows
             starts from 0
 ring        a packet whose byte 0 arrives at   bytes that arrived before that edge
@@ -637,6 +779,9 @@ In a slice:
   and the quiet time absorbs that answer.
 - The core copies return to their reset values, the status counters clear and
   ``STATUS_STATE`` reads 0 once the status crossing has run.
+- The valid registers of all four links clear, so no transfer is sent or taken
+  in the reset, and both mirror flags clear. The mirror entries keep their
+  content but read as inactive until their flag sets again.
 - The ring side runs on: packets pass, and reads return the shadow.
 
 After the reset the slice grants nothing until the strobe has been quiet for
@@ -661,15 +806,18 @@ initialization pass, both far shorter than the quiet time.
 In the top, a core reset also resets every slice. The merge buffers and the
 output buffer empty, ``evt_valid`` is low, ``time_now`` restarts at 0, and the
 time base uses ``PRESCALE`` at its reset value until the resend loads the ring's
-value. No event held at the reset appears after it.
+value. No event held at the reset appears after it. Every slice runs its
+initialization pass again and sends every entry to its neighbors, so each
+mirror is refilled and its flag set again. A slice relies on its neighbors being
+reset with it, and the slice bench's neighbor model restarts with the slice.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~
 
 - The ring nodes, shadows, held copies and status shadows clear, the frame
   outputs are low, and a packet in flight is lost.
-- The core side runs on with its loaded copies. Filtering, merging and the time
-  base are not disturbed.
+- The core side runs on with its loaded copies. Filtering, merging, the time
+  base, the edge links and the mirrors are not disturbed.
 - After the reset, reads of rw registers return their reset values while the core
   keeps what it last loaded. The first write after the reset sends every register
   of that node to the core, so the other registers take their reset values then.
@@ -697,6 +845,9 @@ Writing the settings
   stored under the old settings would have no meaning under the new ones.
 - Writing the same value again changes nothing. A change that lands during the
   initialization pass restarts the pass.
+- Adjacent slices share their edge tiles, so every slice gets the same filter
+  settings, and a change in RUN leaves the edge decisions free for a while
+  (section Equal settings).
 - After a ring reset alone, software rewrites all registers of all nodes. The
   first write to a node sends the reset values of the registers not yet
   rewritten, and any filter setting that this changes starts a new pass.
@@ -740,8 +891,13 @@ filter settings          a changed value loaded in     grants are withheld, gran
 capture register         strobe with no grant          dropped and counted in ``STATUS_STROBES``
                          outstanding, or in the quiet
                          time
-activity tiles           tile 0 or 15 and the strip    the missing neighbor counts as inactive
-                         edge
+activity tiles           tile 0 or 15 and the strip    the neighbor's edge tile is read from a mirror,
+                         edge                          and beyond slices 0 and 7 it is inactive
+edge mirror entry        a neighbor's write and a      by the read's edge against the write's, free
+                         read of the same tile row     at two edges (section Link timing)
+edge decisions           adjacent slices with          free, after a change only within its interval
+                         different windows, or a       (section Equal settings)
+                         settings change in RUN
 merge node               two heads                     the older leaves first. Equal timestamps leave in
                                                        any order, and each slice's own order is kept
 merge node               a lone head                   it leaves only when its ``ts`` is not later than
