@@ -53,7 +53,8 @@
       "+test=ring",
       "+test=filters",
       "+test=test_mode",
-      "+test=window"
+      "+test=window",
+      "+test=edge_links"
     ]
   },
   "spec": "doc/interface.rst",

@@ -22,6 +22,10 @@ package evr_ref_pkg;
   localparam int ACTIVE_EDGE = 3;          // rising edges from a reset pin's rise to the first active edge
   localparam int SCRUB_PAIR_STEP_MAX = 7;       // cycles between two moves of a pair's scrub pointer in RUN
   localparam int SCRUB_ACTIVITY_STEP_MAX = 7;   // the same for the activity pointer, the wrap's wait aside
+  localparam int READ_EDGE = 2;            // c0 to the activity and mirror read of a row (c2)
+  localparam int WRITE_EDGE = 3;           // c0 to the row's activity write and link load (c3)
+  localparam int MIRROR_SEEN = 2;          // a transfer sampled at P is seen by reads registered at P + 2 on
+  localparam int NEIGHBOR_SEEN = 3;        // a neighbor's write at W is seen by reads registered at W + 3 on
 
   // SLICE REGISTERS
   localparam logic [6:0] REG_CONTROL = 7'h00;
@@ -142,6 +146,28 @@ package evr_ref_pkg;
     return {hop, write, address, data};
   endfunction
 
+  // EDGE LINKS
+  localparam int MIRROR_WEST = 0;   // mirror of slice s - 1's tile 15, read as tile -1
+  localparam int MIRROR_EAST = 1;   // mirror of slice s + 1's tile 0, read as tile 16
+  localparam longint LATEST_READ = longint'(1) << 60;   // a read that sees every transfer sent
+
+  typedef struct {
+    longint      sample_edge;   // edge at which the receiving port samples it
+    logic [6:0]  row;
+    logic [15:0] word;
+  } edge_transfer_t;
+
+  function automatic string side_name(int side);
+    return (side == MIRROR_WEST) ? "west" : "east";
+  endfunction
+
+  // Activity of a 16-bit word at a reader's ts, as the activity banks and the mirrors compare it.
+  function automatic bit word_recent(logic [15:0] word, longint ts, logic [15:0] window);
+    logic [15:0] age;
+    age = 16'(ts) - word;
+    return age < window;
+  endfunction
+
   // RANDOM NUMBERS
   // The same sequence in every simulator, so a failing seed repeats anywhere.
   class evr_random;
@@ -202,8 +228,33 @@ package evr_ref_pkg;
     int unsigned edge_fails;
     int unsigned pixels_kept;
 
+    // edge mirrors, as the in-ports have sampled them
+    logic [15:0]    mirror [2][TILE_ROWS];
+    bit             mirror_flag [2];
+    edge_transfer_t mirror_queue [2][$];    // sent, not yet seen by every later read
+    longint         read_edge;              // read edge of the row being filtered
+    longint         edge_free_from;         // reads in this interval take edge decisions as free
+    longint         edge_free_to;
+
+    // A half whose edge decision is free can make either event; the one not chosen is kept here.
+    bit             free_half [2];
+    slice_event_t   produced_alternative [2];
+    bit             made_alternative [2];
+
+    int unsigned mirror_passes;     // pixel events that only a mirror let pass
+    int unsigned free_decisions;
+
     function new();
       registers = SLICE_REGISTERS_RESET;
+      read_edge = LATEST_READ;
+      edge_free_from = LATEST_READ;
+      edge_free_to = -1;
+      for (int side = 0; side < 2; side++) begin
+        mirror_flag[side] = 1'b0;
+        for (int tile_row = 0; tile_row < TILE_ROWS; tile_row++) begin
+          mirror[side][tile_row] = '0;
+        end
+      end
       clear();
     endfunction
 
@@ -248,6 +299,101 @@ package evr_ref_pkg;
       return ts - tile_active[tile_row][tile] < longint'(registers.activity_window);
     endfunction
 
+    // MIRRORS
+    // A transfer as the in-port samples it. Transfers of one side are sent in sample order.
+    function void mirror_send(int side, longint sample_edge, logic [6:0] row, logic [15:0] word);
+      edge_transfer_t transfer;
+      int place;
+      transfer.sample_edge = sample_edge;
+      transfer.row = row;
+      transfer.word = word;
+      place = mirror_queue[side].size();
+      while (place > 0 && mirror_queue[side][place - 1].sample_edge > sample_edge) begin
+        place--;
+      end
+      mirror_queue[side].insert(place, transfer);
+    endfunction
+
+    // Writes every transfer that reads registered at the given edge and later all see.
+    function void mirror_settle(int side, longint read);
+      while (mirror_queue[side].size() != 0 && mirror_queue[side][0].sample_edge <= read - MIRROR_SEEN) begin
+        mirror[side][mirror_queue[side][0].row] = mirror_queue[side][0].word;
+        if (mirror_queue[side][0].row == 7'(TILE_ROWS - 1)) begin
+          mirror_flag[side] = 1'b1;
+        end
+        void'(mirror_queue[side].pop_front());
+      end
+    endfunction
+
+    // A core reset clears both flags and drops what the in-ports hold. The entries keep the
+    // transfers sampled before its first edge.
+    function void mirror_reset(longint first_reset_edge);
+      for (int side = 0; side < 2; side++) begin
+        mirror_settle(side, first_reset_edge - 1 + MIRROR_SEEN);
+        mirror_queue[side].delete();
+        mirror_flag[side] = 1'b0;
+      end
+    endfunction
+
+    // Edge decisions of rows read from one edge to another are free (a settings change).
+    function void set_edge_free(longint from, longint to);
+      edge_free_from = from;
+      edge_free_to = to;
+    endfunction
+
+    // Tile -1 (west) or 16 (east) at the current read edge. The result is the older word's; free is
+    // set when a transfer sampled one or no edge before the read would judge otherwise.
+    function bit mirror_active(int side, int tile_row, longint ts, output bit free);
+      bit active;
+      bit flag_later;
+      logic [15:0] window;
+      window = registers.activity_window;
+      mirror_settle(side, read_edge);
+      active = mirror_flag[side] && word_recent(mirror[side][tile_row], ts, window);
+      free = read_edge >= edge_free_from && read_edge <= edge_free_to;
+      flag_later = mirror_flag[side];
+      for (int i = 0; i < mirror_queue[side].size(); i++) begin
+        if (mirror_queue[side][i].sample_edge > read_edge) begin
+          break;
+        end
+        if (mirror_queue[side][i].row == 7'(TILE_ROWS - 1)) begin
+          flag_later = 1'b1;
+        end
+      end
+      if (flag_later && word_recent(mirror[side][tile_row], ts, window) != active) begin
+        free = 1'b1;
+      end
+      for (int i = 0; i < mirror_queue[side].size(); i++) begin
+        if (mirror_queue[side][i].sample_edge > read_edge) begin
+          break;
+        end
+        if (mirror_queue[side][i].row == 7'(tile_row)) begin
+          bit recent;
+          recent = word_recent(mirror_queue[side][i].word, ts, window);
+          if ((mirror_flag[side] && recent) != active || (flag_later && recent) != active) begin
+            free = 1'b1;
+          end
+        end
+      end
+      return active;
+    endfunction
+
+    // Tile-0 and tile-15 words that a row's write-back at ts leaves, after filter_row has taken
+    // the row. They go out on the west and east links.
+    function void edge_words(int tile_row, longint ts, output logic [15:0] west, output logic [15:0] east);
+      west = written_word(tile_active[tile_row][0], ts);
+      east = written_word(tile_active[tile_row][TILE_COLUMNS - 1], ts);
+    endfunction
+
+    // A word keeps the ts of its last input event while it is inside the window, and is rewritten to
+    // exactly expired by the first write after that.
+    function logic [15:0] written_word(longint last_event, longint ts);
+      if (ts - last_event < longint'(registers.activity_window)) begin
+        return 16'(last_event);
+      end
+      return 16'(ts - longint'(registers.activity_window));
+    endfunction
+
     // One half-row as the slice issues it; returns 1 when it makes an event.
     function bit filter_half(logic [8:0] row, bit half, logic [63:0] bits, longint ts, output slice_event_t result);
       int tile_row;
@@ -255,6 +401,8 @@ package evr_ref_pkg;
       bit refractory_on;
       bit activity_on;
       logic [31:0] kept;
+      logic [31:0] free_columns;
+      logic [31:0] other_kept;
       logic [TILE_COLUMNS-1:0] tile_hit;
 
       tile_row = int'(row[8:2]);
@@ -262,6 +410,7 @@ package evr_ref_pkg;
       refractory_on = registers.control[0];
       activity_on = registers.control[1];
       kept = '0;
+      free_columns = '0;
       tile_hit = '0;
 
       // decisions on the words as read
@@ -270,6 +419,7 @@ package evr_ref_pkg;
         int tile;
         bit refractory_pass;
         bit activity_pass;
+        bit edge_free;
         if (bits[2 * i +: 2] == 2'b00) begin
           continue;
         end
@@ -277,10 +427,18 @@ package evr_ref_pkg;
         tile = column / 4;
         tile_hit[tile] = 1'b1;
         refractory_pass = !refractory_on || (coarse - pixel_passed[row][column] >= refractory_period(registers));
-        activity_pass = !activity_on
-                        || tile_recent(tile_row, tile - 1, ts)
+        activity_pass = tile_recent(tile_row, tile - 1, ts)
                         || tile_recent(tile_row, tile, ts)
                         || tile_recent(tile_row, tile + 1, ts);
+        edge_free = 1'b0;
+        if (activity_on && !activity_pass && (tile == 0 || tile == TILE_COLUMNS - 1)) begin
+          activity_pass = mirror_active((tile == 0) ? MIRROR_WEST : MIRROR_EAST, tile_row, ts, edge_free);
+          if (activity_pass) begin
+            mirror_passes++;
+          end
+        end
+        activity_pass = !activity_on || activity_pass;
+        free_columns[i] = edge_free && refractory_pass;
         if (!refractory_pass) begin
           refractory_fails++;
         end
@@ -311,6 +469,19 @@ package evr_ref_pkg;
         result.off[i] = kept[i] && bits[2 * i + 1];
       end
 
+      // the other outcome of a free edge decision, which flips every pixel of that edge tile
+      free_half[half] = free_columns != '0;
+      other_kept = kept ^ free_columns;
+      produced_alternative[half] = result;
+      for (int i = 0; i < 32; i++) begin
+        produced_alternative[half].on[i] = other_kept[i] && bits[2 * i];
+        produced_alternative[half].off[i] = other_kept[i] && bits[2 * i + 1];
+      end
+      made_alternative[half] = other_kept != '0;
+      if (free_half[half]) begin
+        free_decisions++;
+      end
+
       if (kept != '0) begin
         events_written++;
         pixels_kept += $countones(kept);
@@ -326,10 +497,20 @@ package evr_ref_pkg;
       made = '0;
       for (int half = 0; half < 2; half++) begin
         issued[half] = data[64 * half +: 64] != '0;
+        free_half[half] = 1'b0;
         if (issued[half]) begin
           made[half] = filter_half(row, half[0], data[64 * half +: 64], ts, produced[half]);
         end
       end
+      return made;
+    endfunction
+
+    // A captured row whose mirrors are read at the given edge (c0 + READ_EDGE).
+    function logic [1:0] filter_row_at(logic [8:0] row, logic [127:0] data, longint ts, longint read);
+      logic [1:0] made;
+      read_edge = read;
+      made = filter_row(row, data, ts);
+      read_edge = LATEST_READ;
       return made;
     endfunction
   endclass

@@ -10,6 +10,8 @@ module evr_slice_tb;
   localparam int STALL_LIMIT = 3000;
   localparam int ERROR_LIMIT = 20;
   localparam int PROMPT_GRANT_CYCLES = 8;
+  localparam int LINK_LEAD = 4;          // neighbors plan each transfer this many edges ahead
+  localparam int LINK_PLAN = 1024;
 
   // CLOCKS
   // A process that wakes exactly at a clock edge can hide that edge from other processes in some
@@ -62,6 +64,18 @@ module evr_slice_tb;
   logic         ring_out_frame;
   logic [7:0]   scan_out;
   logic         scan_ring_out;
+  logic         edge_west_out_valid;
+  logic [6:0]   edge_west_out_row;
+  logic [15:0]  edge_west_out_word;
+  logic         edge_east_out_valid;
+  logic [6:0]   edge_east_out_row;
+  logic [15:0]  edge_east_out_word;
+  logic         edge_west_in_valid = 1'b0;
+  logic [6:0]   edge_west_in_row = '0;
+  logic [15:0]  edge_west_in_word = '0;
+  logic         edge_east_in_valid = 1'b0;
+  logic [6:0]   edge_east_in_row = '0;
+  logic [15:0]  edge_east_in_word = '0;
 
   evr_slice dut (
     .clk            (clk),
@@ -82,6 +96,18 @@ module evr_slice_tb;
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
+    .edge_west_out_valid (edge_west_out_valid),
+    .edge_west_out_row   (edge_west_out_row),
+    .edge_west_out_word  (edge_west_out_word),
+    .edge_east_out_valid (edge_east_out_valid),
+    .edge_east_out_row   (edge_east_out_row),
+    .edge_east_out_word  (edge_east_out_word),
+    .edge_west_in_valid  (edge_west_in_valid),
+    .edge_west_in_row    (edge_west_in_row),
+    .edge_west_in_word   (edge_west_in_word),
+    .edge_east_in_valid  (edge_east_in_valid),
+    .edge_east_in_row    (edge_east_in_row),
+    .edge_east_in_word   (edge_east_in_word),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
     .scan_in        (8'd0),
@@ -110,7 +136,17 @@ module evr_slice_tb;
     bit           timed;      // captured with nothing held, so its latency counts
     bit           seen;
     bit           late_wm;
+    slice_event_t alternative;      // the other outcome of a free edge decision
+    bit           has_alternative;
+    bit           may_vanish;       // a free edge decision may leave the half with no event
+    bit           counted;          // the model counted the half as an event
   } expected_t;
+
+  typedef struct {
+    longint      write_edge;
+    logic [6:0]  row;
+    logic [15:0] word [2];
+  } row_write_t;
 
   string            test_name = "smoke";
   longint           seed = 1;
@@ -192,6 +228,54 @@ module evr_slice_tb;
   int               frame_count = 0;
   longint           frame_edge = 0;
   ring_frame_t      ring_frames [$];
+
+  // neighbor slices, their transfers kept by the edge that samples them
+  evr_random        link_random;
+  longint           plan_edge [2][LINK_PLAN];
+  logic [6:0]       plan_row [2][LINK_PLAN];
+  logic [15:0]      plan_word [2][LINK_PLAN];
+  bit               plan_ignored [2][LINK_PLAN];   // sent in a core reset, which the slice must not take
+  longint           link_planned = 0;        // both sides planned up to this sample edge
+  longint           link_sent = 0;           // and handed to the model up to this one
+  bit               link_running = 1'b0;     // neighbors out of reset
+  bit               link_restart = 1'b1;     // neighbors run their pass at the first active edge
+  int               link_percent = 30;       // cycles with a write, bursts aside
+  int               link_event_percent = 40; // writes of a row with an event in the edge tile
+  int               link_burst_percent = 1;  // cycles that start a burst of one write a cycle
+  int               link_burst_left [2];
+  logic [TILE_ROWS-1:0] link_event_rows = '1;
+  longint           link_last_event [2][TILE_ROWS];
+  int               link_sweep [2];
+  logic [15:0]      link_window = SLICE_REGISTERS_RESET.activity_window;
+  longint           link_pass_end = -1;      // sample edge of the neighbors' last pass transfer
+  bit               link_aimed = 1'b0;       // neighbors write the tile rows the slice is about to read
+  bit               link_flag_aim = 1'b0;    // the next row answered gets a row-127 write on each side
+  int               link_aims [5];           // aimed writes by sample edge, read edge - 2 to + 2
+  longint           link_transfers = 0;
+  longint           link_ignored = 0;
+
+  // edge links of the slice
+  row_write_t       row_writes [$];          // row write-backs that the model expects
+  logic [15:0]      own_word [2][TILE_ROWS]; // tile-0 and tile-15 words as last written
+  bit               own_known [TILE_ROWS];
+  slice_registers_t core_settings = SLICE_REGISTERS_RESET;   // as the core has them or will
+  longint           last_change_edge = -1;   // a change of the filter settings sent in RUN
+  longint           last_write_edge = -10;
+  bit               pass_expected = 1'b0;
+  int               pass_count = 0;          // writes of the pass running, 0 when none runs
+  longint           pass_start = -1;
+  logic [15:0]      pass_window;
+  logic [15:0]      pass_windows [$];        // windows that the next pass may run under
+  longint           pass_window_edges [$];   // and the edges at which they were sent
+  bit               pass_first_fits;         // a first pass write that may also be a scrub
+  bit               pass_first_scrub;
+  logic [15:0]      scrub_window = SLICE_REGISTERS_RESET.activity_window;
+  int               last_scrub_row = TILE_ROWS - 1;
+  longint           last_scrub_edge = 0;
+  longint           out_row_writes = 0;
+  longint           out_scrubs = 0;
+  longint           out_pass_writes = 0;
+  int               passes_seen = 0;
 
   // BENCH PROCEDURES
   // Kept in a class so that each procedure is compiled once and not copied into every caller.
@@ -296,7 +380,40 @@ module evr_slice_tb;
       entry.timed = timed;
       entry.seen = 1'b0;
       entry.late_wm = 1'b0;
+      entry.alternative = word;
+      entry.has_alternative = 1'b0;
+      entry.may_vanish = 1'b0;
+      entry.counted = 1'b1;
       expected.push_back(entry);
+    endfunction
+
+    // A half whose edge decision is free. Both outcomes may make an event, or one of them none.
+    function void push_free(int half, bit made, longint c0, longint write_edge, bit timed);
+      if (made) begin
+        push_expected(model.produced[half], c0, write_edge, 1'b0, timed);
+        expected[expected.size() - 1].alternative = model.produced_alternative[half];
+        expected[expected.size() - 1].has_alternative = model.made_alternative[half];
+        expected[expected.size() - 1].may_vanish = !model.made_alternative[half];
+      end else begin
+        push_expected(model.produced_alternative[half], c0, write_edge, 1'b0, timed);
+        expected[expected.size() - 1].may_vanish = 1'b1;
+        expected[expected.size() - 1].counted = 1'b0;
+      end
+    endfunction
+
+    function bit event_matches(expected_t entry, logic [89:0] data);
+      return data === 90'(entry.word) || (entry.has_alternative && data === 90'(entry.alternative));
+    endfunction
+
+    // The design's choice on a free half, which the status counters follow.
+    function void settle_free(bit made, bit counted);
+      if (made && !counted) begin
+        model.events_written++;
+        model.half_rows_dropped--;
+      end else if (!made && counted) begin
+        model.events_written--;
+        model.half_rows_dropped++;
+      end
     endfunction
 
     function void capture_row(longint c0, int group, logic [2:0] sel, logic [127:0] data);
@@ -306,12 +423,21 @@ module evr_slice_tb;
       bit timed;
       longint write_edge;
       longint finish;
+      int pushed;
 
       row = {6'(group), sel};
       ts = time_at_edge[c0 % 1024];
       timed = held_after(c0) == 0 && expected.size() == 0 && sev_ready === 1'b1;
-      made = model.filter_row(row, data, ts);
+      link_flush(c0 + READ_EDGE);
+      made = model.filter_row_at(row, data, ts, c0 + READ_EDGE);
       rows_captured++;
+      if (model.issued != 2'b00) begin
+        row_write_t write;
+        write.write_edge = c0 + WRITE_EDGE;
+        write.row = row[8:2];
+        model.edge_words(int'(row[8:2]), ts, write.word[MIRROR_WEST], write.word[MIRROR_EAST]);
+        row_writes.push_back(write);
+      end
       if (row == PROBE_ROW) begin
         probe_results.push_back(made != 2'b00);
       end
@@ -335,16 +461,19 @@ module evr_slice_tb;
 
       write_edge = c0 + LATENCY_FIRST_HALF;
       finish = c0;
+      pushed = expected.size();
       for (int half = 0; half < 2; half++) begin
         if (model.issued[half]) begin
           finish = write_edge;
-          if (made[half]) begin
+          if (model.free_half[half]) begin
+            push_free(half, made[half], c0, write_edge, timed);
+          end else if (made[half]) begin
             push_expected(model.produced[half], c0, write_edge, 1'b0, timed);
           end
           write_edge = write_edge + (LATENCY_SECOND_HALF - LATENCY_FIRST_HALF);
         end
       end
-      if (made != 2'b00) begin
+      if (expected.size() != pushed) begin
         expected[expected.size() - 1].last = 1'b1;
       end
       if (finish > busy_until) begin
@@ -428,9 +557,17 @@ module evr_slice_tb;
         return;
       end
 
+      // A free half with no event in one outcome is found missing once it would be on the port.
+      while (expected.size() != 0 && expected[0].may_vanish && expected[0].write_edge <= sample_edge
+             && (expected[0].write_edge < sample_edge || last_transfer_edge < sample_edge)
+             && !(sev_valid === 1'b1 && event_matches(expected[0], sev_data))) begin
+        settle_free(1'b0, expected[0].counted);
+        void'(expected.pop_front());
+      end
+
       // watermark
       wm = unwrap_time(sev_wm, time_at_edge[edge_index % 1024]);
-      if (expected.size() != 0 && wm > expected[0].ts && !expected[0].late_wm) begin
+      if (expected.size() != 0 && wm > expected[0].ts && !expected[0].late_wm && !expected[0].may_vanish) begin
         fail($sformatf("sev_wm %0d later than undelivered event ts %0d (%s)",
                        wm, expected[0].ts, event_text(expected[0].word)));
         expected[0].late_wm = 1'b1;
@@ -461,7 +598,7 @@ module evr_slice_tb;
 
       // an event reaching an empty port shows right after its write edge
       if (expected.size() != 0 && expected[0].write_edge == sample_edge && last_transfer_edge < sample_edge) begin
-        if (sev_valid !== 1'b1 || sev_data !== 90'(expected[0].word)) begin
+        if (sev_valid !== 1'b1 || !event_matches(expected[0], sev_data)) begin
           fail($sformatf("event not on sev_* after its write edge: %s", event_text(expected[0].word)));
         end
       end
@@ -478,7 +615,7 @@ module evr_slice_tb;
           fail($sformatf("event on sev_* before its write edge %0d: %s",
                          expected[0].write_edge, event_text(expected[0].word)));
         end
-        if (sev_data === 90'(expected[0].word) && !expected[0].seen) begin
+        if (event_matches(expected[0], sev_data) && !expected[0].seen) begin
           expected[0].seen = 1'b1;
           if (expected[0].last && expected[0].timed) begin
             int latency;
@@ -490,9 +627,11 @@ module evr_slice_tb;
           end
         end
         if (sev_ready === 1'b1) begin
-          if (sev_data !== 90'(expected[0].word)) begin
+          if (!event_matches(expected[0], sev_data)) begin
             fail($sformatf("event mismatch: seen %s, expected %s",
                            event_text(slice_event_t'(sev_data)), event_text(expected[0].word)));
+          end else if (expected[0].may_vanish) begin
+            settle_free(1'b1, expected[0].counted);
           end
           void'(expected.pop_front());
           transfers++;
@@ -530,6 +669,8 @@ module evr_slice_tb;
 
       check_grants();
       check_port();
+      check_links();
+      link_edge();
       take_answers();
       track_idle();
 
@@ -585,6 +726,439 @@ module evr_slice_tb;
         ring_frames.push_back(frame);
         frame_count = 0;
       end
+    endfunction
+
+    // NEIGHBOR SLICES
+    function void plan(int side, longint sample_edge, int tile_row, logic [15:0] word, bit ignored);
+      int slot;
+      slot = int'(sample_edge % LINK_PLAN);
+      plan_edge[side][slot] = sample_edge;
+      plan_row[side][slot] = 7'(tile_row);
+      plan_word[side][slot] = word;
+      plan_ignored[side][slot] = ignored;
+    endfunction
+
+    function bit planned(int side, longint sample_edge);
+      return plan_edge[side][int'(sample_edge % LINK_PLAN)] == sample_edge;
+    endfunction
+
+    // Drops every transfer planned for this sample edge or later.
+    function void unplan(longint from);
+      for (longint sample = from; sample <= link_planned + 2 * LINK_LEAD; sample++) begin
+        for (int side = 0; side < 2; side++) begin
+          if (planned(side, sample)) begin
+            plan_edge[side][int'(sample % LINK_PLAN)] = -1;
+          end
+        end
+      end
+    endfunction
+
+    // A neighbor's edge-tile word as its write-back or scrubber leaves it.
+    function logic [15:0] neighbor_word(int side, int tile_row, bit hit);
+      if (hit) begin
+        link_last_event[side][tile_row] = time_abs;
+      end
+      if (time_abs - link_last_event[side][tile_row] < longint'(link_window)) begin
+        return 16'(link_last_event[side][tile_row]);
+      end
+      return 16'(time_abs - longint'(link_window));
+    endfunction
+
+    // Both neighbors' initialization passes, from the given sample edge on.
+    function void neighbor_pass(longint from);
+      for (int side = 0; side < 2; side++) begin
+        for (int tile_row = 0; tile_row < TILE_ROWS; tile_row++) begin
+          link_last_event[side][tile_row] = -(longint'(1) << 48);
+        end
+        for (int i = 0; i < 2 * TILE_ROWS; i++) begin
+          plan(side, from + i, i % TILE_ROWS, 16'(time_abs - longint'(link_window)), 1'b0);
+        end
+        link_burst_left[side] = 0;
+      end
+      link_pass_end = from + 2 * TILE_ROWS - 1;
+      if (link_planned < link_pass_end) begin
+        link_planned = link_pass_end;
+      end
+    endfunction
+
+    // Writes of a running neighbor: rows with and without an event in the edge tile, its scrubber's
+    // sweep, and now and then a burst at one write a cycle.
+    function void neighbor_write(int side, longint sample_edge);
+      int tile_row;
+      bit hit;
+      if (planned(side, sample_edge)) begin
+        return;
+      end
+      if (link_burst_left[side] > 0) begin
+        link_burst_left[side]--;
+      end else if (link_random.chance(link_burst_percent)) begin
+        link_burst_left[side] = 3 + link_random.below(30);
+      end else if (!link_random.chance(link_percent)) begin
+        return;
+      end
+      if (link_random.chance(link_event_percent)) begin
+        tile_row = link_random.below(TILE_ROWS);
+        hit = link_event_rows[tile_row];
+      end else begin
+        tile_row = link_sweep[side];
+        link_sweep[side] = (link_sweep[side] + 1) % TILE_ROWS;
+        hit = 1'b0;
+      end
+      plan(side, sample_edge, tile_row, neighbor_word(side, tile_row, hit), 1'b0);
+    endfunction
+
+    // A row answered at the last edge gets, for each edge tile with a pixel, a neighbor event in its
+    // tile row sampled from two edges before its read (seen) to two after (not yet seen). The
+    // middle two are free.
+    function void aim_writes();
+      foreach (die.answers[i]) begin
+        longint read;
+        int tile_row;
+        if (die.answers[i].toggle_edge != edge_index - 1 || die.answers[i].stray || die.answers[i].reset_fall) begin
+          continue;
+        end
+        read = die.answers[i].toggle_edge + 2 + READ_EDGE;
+        tile_row = (8 * die.answers[i].group + int'(die.answers[i].sel)) / 4;
+        if (link_flag_aim) begin
+          // seen two edges before the read on the west, on the read edge itself (free) on the east
+          plan(MIRROR_WEST, read - 2, TILE_ROWS - 1, neighbor_word(MIRROR_WEST, TILE_ROWS - 1, 1'b1), 1'b0);
+          plan(MIRROR_EAST, read, TILE_ROWS - 1, neighbor_word(MIRROR_EAST, TILE_ROWS - 1, 1'b1), 1'b0);
+          link_flag_aim = 1'b0;
+          note($sformatf("row-127 writes sampled at edges %0d and %0d, tile row %0d read at %0d", read - 2, read, tile_row, read));
+          continue;
+        end
+        for (int side = 0; side < 2; side++) begin
+          bit edge_pixels;
+          int offset;
+          edge_pixels = (side == MIRROR_WEST) ? die.answers[i].data[7:0] != '0 : die.answers[i].data[127:120] != '0;
+          offset = link_random.below(5) - 2;
+          if (edge_pixels && link_random.chance(80) && read + offset > link_sent && read + offset > link_pass_end) begin
+            plan(side, read + offset, tile_row, neighbor_word(side, tile_row, 1'b1), 1'b0);
+            link_aims[offset + 2]++;
+          end
+        end
+      end
+    endfunction
+
+    // Hands the planned transfers up to a sample edge to the model, in order.
+    function void link_flush(longint upto);
+      if (upto > link_planned) begin
+        upto = link_planned;
+      end
+      for (longint sample = link_sent + 1; sample <= upto; sample++) begin
+        for (int side = 0; side < 2; side++) begin
+          int slot;
+          slot = int'(sample % LINK_PLAN);
+          if (plan_edge[side][slot] != sample) begin
+            continue;
+          end
+          if (plan_ignored[side][slot]) begin
+            link_ignored++;
+          end else begin
+            model.mirror_send(side, sample, plan_row[side][slot], plan_word[side][slot]);
+            link_transfers++;
+          end
+        end
+      end
+      if (upto > link_sent) begin
+        link_sent = upto;
+      end
+    endfunction
+
+    function void link_edge();
+      while (link_planned < edge_index + LINK_LEAD) begin
+        link_planned++;
+        if (link_running) begin
+          for (int side = 0; side < 2; side++) begin
+            neighbor_write(side, link_planned);
+          end
+        end
+      end
+      if (link_aimed || link_flag_aim) begin
+        aim_writes();
+      end
+      link_flush(edge_index + 1);
+    endfunction
+
+    // A core reset resets the neighbors with the slice. The transfer in flight at its first edge
+    // is the last one sent.
+    function void links_reset();
+      longint first;
+      first = core_first_reset_edge;
+      link_running = 1'b0;
+      unplan(first + 1);
+      model.mirror_reset(first);
+      if (link_sent < first) begin
+        link_sent = first;
+      end
+      model.set_edge_free(LATEST_READ, -1);
+      while (row_writes.size() != 0 && row_writes[row_writes.size() - 1].write_edge >= first - 1) begin
+        void'(row_writes.pop_back());
+      end
+      pass_count = 0;
+      pass_expected = 1'b1;
+      add_pass_window(SLICE_REGISTERS_RESET.activity_window);
+    endfunction
+
+    // After the reset the neighbors run their passes from the first active edge on. The slice's
+    // own pass can start under the reset values, or under a copy held from before the reset,
+    // before the resend loads the written ones and restarts it.
+    function void links_restart();
+      add_pass_window(shadow.activity_window);
+      core_settings = shadow;
+      link_window = shadow.activity_window;
+      last_scrub_row = TILE_ROWS - 1;
+      last_scrub_edge = core_active_edge - 2;
+      if (link_restart) begin
+        if (core_active_edge <= link_sent && !test_mode_request) begin
+          fail($sformatf("neighbor passes planned after the first active edge %0d", core_active_edge));
+        end
+        neighbor_pass((core_active_edge > link_sent) ? core_active_edge : link_sent + 1);
+        link_running = 1'b1;
+      end
+    endfunction
+
+    // A write of the filter settings in RUN starts a pass in the slice and in both neighbors, and
+    // the edge decisions are free until both passes have been seen.
+    function void settings_sent(slice_registers_t next);
+      bit changed;
+      changed = next.refractory != core_settings.refractory || next.activity_window != core_settings.activity_window;
+      core_settings = next;
+      if (!changed) begin
+        return;
+      end
+      add_pass_window(next.activity_window);
+      if (core_active_edge == NEVER || core_in_reset(edge_index)) begin
+        return;
+      end
+      last_change_edge = edge_index;
+      pass_expected = 1'b1;
+      link_window = next.activity_window;
+      if (link_running) begin
+        neighbor_pass(link_planned + 1);
+      end
+      if (model.edge_free_to != LATEST_READ) begin
+        model.set_edge_free(edge_index, LATEST_READ);
+      end
+    endfunction
+
+    // SLICE LINKS
+    function void add_pass_window(logic [15:0] window);
+      pass_windows.push_back(window);
+      pass_window_edges.push_back(edge_index);
+    endfunction
+
+    // Pass writes use the time of one of the few edges before them. Just after the first active
+    // edge that can still be the time register's reset value, 0.
+    function bit expired_fits(logic [15:0] word, longint write_edge, logic [15:0] window);
+      if (write_edge <= core_active_edge + 6 && word == 16'(-longint'(window))) begin
+        return 1'b1;
+      end
+      for (longint at = write_edge - 6; at <= write_edge + 1; at++) begin
+        if (at >= 0 && word == 16'(time_at_edge[at % 1024] - longint'(window))) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // A scrub keeps a word inside the window and rewrites any other to exactly expired, at the
+    // slice's time of a few edges before the write. In the slot of a row's second half that time
+    // is the row's ts, taken at c0, five edges before the write.
+    function bit scrub_fits(int side, int tile_row, logic [15:0] word, longint write_edge);
+      logic [15:0] stored;
+      if (!own_known[tile_row]) begin
+        return 1'b0;
+      end
+      stored = own_word[side][tile_row];
+      for (longint at = write_edge - 6; at <= write_edge + 1; at++) begin
+        longint now;
+        now = time_at_edge[at % 1024];
+        if (word_recent(stored, now, scrub_window) ? word == stored : word == 16'(now - longint'(scrub_window))) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function void store(logic [6:0] tile_row, logic [15:0] words [2], longint write_edge);
+      own_word[MIRROR_WEST][tile_row] = words[MIRROR_WEST];
+      own_word[MIRROR_EAST][tile_row] = words[MIRROR_EAST];
+      own_known[tile_row] = 1'b1;
+      last_write_edge = write_edge;
+    endfunction
+
+    // The pointer moves up by at most one entry a cycle.
+    function void scrub_order(logic [6:0] tile_row, longint write_edge);
+      int distance;
+      distance = (int'(tile_row) - last_scrub_row + TILE_ROWS) % TILE_ROWS;
+      if (distance == 0) begin
+        distance = TILE_ROWS;
+      end
+      if (longint'(distance) > write_edge - last_scrub_edge + 2) begin
+        fail($sformatf("scrub of tile row %0d at edge %0d, %0d entries on from tile row %0d scrubbed at edge %0d",
+                       tile_row, write_edge, distance, last_scrub_row, last_scrub_edge));
+      end
+      last_scrub_row = int'(tile_row);
+      last_scrub_edge = write_edge;
+      out_scrubs++;
+    endfunction
+
+    function void pass_done(longint write_edge);
+      longint last_free;
+      passes_seen++;
+      pass_count = 0;
+      scrub_window = pass_window;
+      // A window sent well before the pass began has landed.
+      for (int i = pass_windows.size() - 1; i >= 0; i--) begin
+        if (pass_window_edges[i] < pass_start - 300 && pass_windows[i] != pass_window) begin
+          pass_windows.delete(i);
+          pass_window_edges.delete(i);
+        end
+      end
+      pass_expected = last_change_edge > pass_start || pass_window != core_settings.activity_window;
+      if (!pass_expected && model.edge_free_to == LATEST_READ) begin
+        last_free = ((write_edge > link_pass_end - 1) ? write_edge : link_pass_end - 1) + NEIGHBOR_SEEN;
+        model.set_edge_free(model.edge_free_from, last_free);
+        note($sformatf("edge decisions free from edge %0d to %0d", model.edge_free_from, last_free));
+      end
+    endfunction
+
+    // A pass cut short. A lone write of entry 0 was its scrub, and a change landing can restart
+    // a pass after a gap.
+    function void pass_stopped();
+      if (pass_count == 1 && pass_first_scrub) begin
+        out_pass_writes--;
+        scrub_order(7'd0, pass_start);
+      end else if (last_change_edge > pass_start - 400) begin
+        note($sformatf("pass stopped after %0d writes at edge %0d, a settings change may have landed", pass_count, last_write_edge));
+      end else begin
+        fail($sformatf("initialization pass stopped after %0d writes at edge %0d", pass_count, last_write_edge));
+      end
+      pass_count = 0;
+    endfunction
+
+    // Both out-links after each edge W: the row write-backs that the model expects at W, and
+    // otherwise a pass write or a scrub rewrite of the slice's own words.
+    function void check_links();
+      longint write_edge;
+      logic valid;
+      logic [6:0] tile_row;
+      logic [15:0] words [2];
+
+      write_edge = edge_index - 1;
+      if (edge_index <= core_first_reset_edge || (core_in_reset(edge_index) && !core_in_reset(write_edge))) begin
+        return;
+      end
+      if (core_in_reset(write_edge)) begin
+        if (edge_west_out_valid !== 1'b0 || edge_east_out_valid !== 1'b0) begin
+          fail("link valid not low in a core reset");
+        end
+        return;
+      end
+      valid = edge_west_out_valid;
+      tile_row = edge_west_out_row;
+      words[MIRROR_WEST] = edge_west_out_word;
+      words[MIRROR_EAST] = edge_east_out_word;
+      if ($isunknown({edge_west_out_valid, edge_east_out_valid}) || edge_east_out_valid !== valid) begin
+        fail($sformatf("link valids west %b and east %b after edge %0d", edge_west_out_valid, edge_east_out_valid, write_edge));
+        return;
+      end
+      if (valid && ($isunknown({edge_west_out_row, edge_east_out_row, words[0], words[1]}) || edge_east_out_row !== tile_row)) begin
+        fail($sformatf("links carry tile rows %h and %h, words %h and %h after edge %0d",
+                       edge_west_out_row, edge_east_out_row, words[0], words[1], write_edge));
+        return;
+      end
+
+      // row write-backs
+      while (row_writes.size() != 0 && row_writes[0].write_edge < write_edge) begin
+        fail($sformatf("row write-back of tile row %0d at edge %0d was not checked", row_writes[0].row, row_writes[0].write_edge));
+        void'(row_writes.pop_front());
+      end
+      if (row_writes.size() != 0 && row_writes[0].write_edge == write_edge) begin
+        row_write_t expected_write;
+        expected_write = row_writes.pop_front();
+        if (pass_count != 0) begin
+          pass_stopped();
+        end
+        if (!valid) begin
+          fail($sformatf("row write-back of tile row %0d at edge %0d not on the links", expected_write.row, write_edge));
+        end else if (tile_row != expected_write.row || words[MIRROR_WEST] != expected_write.word[MIRROR_WEST]
+                     || words[MIRROR_EAST] != expected_write.word[MIRROR_EAST]) begin
+          fail($sformatf("row write-back at edge %0d: links carry tile row %0d, words %h west and %h east; expected tile row %0d, %h and %h",
+                         write_edge, tile_row, words[MIRROR_WEST], words[MIRROR_EAST], expected_write.row,
+                         expected_write.word[MIRROR_WEST], expected_write.word[MIRROR_EAST]));
+        end else begin
+          out_row_writes++;
+        end
+        store(expected_write.row, expected_write.word, write_edge);
+        return;
+      end
+      if (!valid) begin
+        if (pass_count != 0) begin
+          pass_stopped();
+        end
+        return;
+      end
+
+      // initialization pass
+      if (pass_count != 0 && write_edge == last_write_edge + 1 && tile_row == 7'(pass_count % TILE_ROWS)) begin
+        if (pass_count == 1 && !pass_first_fits) begin
+          fail($sformatf("pass from edge %0d began with words %h and %h, not expired", pass_start,
+                         own_word[MIRROR_WEST][0], own_word[MIRROR_EAST][0]));
+        end
+        if (!expired_fits(words[MIRROR_WEST], write_edge, pass_window) || !expired_fits(words[MIRROR_EAST], write_edge, pass_window)) begin
+          fail($sformatf("pass write of tile row %0d at edge %0d carries %h and %h, not %0d ticks before the time",
+                         tile_row, write_edge, words[MIRROR_WEST], words[MIRROR_EAST], pass_window));
+        end
+        pass_count++;
+        out_pass_writes++;
+        store(tile_row, words, write_edge);
+        if (pass_count == 2 * TILE_ROWS) begin
+          pass_done(write_edge);
+        end
+        return;
+      end
+      if (pass_count != 0 && !(pass_expected && tile_row == 7'd0 && write_edge == last_write_edge + 1)) begin
+        pass_stopped();
+      end
+      if (pass_expected && tile_row == 7'd0) begin
+        if (pass_count != 0) begin
+          note($sformatf("pass restarts at edge %0d after %0d writes", write_edge, pass_count));
+        end
+        pass_first_fits = 1'b0;
+        for (int i = pass_windows.size() - 1; i >= 0 && !pass_first_fits; i--) begin
+          if (expired_fits(words[MIRROR_WEST], write_edge, pass_windows[i]) && expired_fits(words[MIRROR_EAST], write_edge, pass_windows[i])) begin
+            pass_first_fits = 1'b1;
+            pass_window = pass_windows[i];
+          end
+        end
+        pass_first_scrub = pass_count == 0 && write_edge - last_write_edge >= 2
+                           && scrub_fits(MIRROR_WEST, 0, words[MIRROR_WEST], write_edge)
+                           && scrub_fits(MIRROR_EAST, 0, words[MIRROR_EAST], write_edge);
+        if (!pass_first_fits && !pass_first_scrub) begin
+          fail($sformatf("write of tile row 0 at edge %0d carries %h and %h, neither a pass write nor a scrub",
+                         write_edge, words[MIRROR_WEST], words[MIRROR_EAST]));
+        end
+        pass_count = 1;
+        pass_start = write_edge;
+        out_pass_writes++;
+        store(tile_row, words, write_edge);
+        return;
+      end
+
+      // scrub
+      if (write_edge - last_write_edge < 2) begin
+        fail($sformatf("scrub write at edge %0d follows the write at edge %0d", write_edge, last_write_edge));
+      end
+      for (int side = 0; side < 2; side++) begin
+        if (!scrub_fits(side, int'(tile_row), words[side], write_edge)) begin
+          fail($sformatf("%s link carries %h for tile row %0d at edge %0d: no row write-back, and no scrub of %h under window %0d",
+                         side_name(side), words[side], tile_row, write_edge, own_word[side][tile_row], scrub_window));
+        end
+      end
+      scrub_order(tile_row, write_edge);
+      store(tile_row, words, write_edge);
     endfunction
 
     // WAITS
@@ -661,6 +1235,7 @@ module evr_slice_tb;
       longint first_edge;
       int waited;
       foreach (values[i]) begin
+        settings_sent(slice_register_write(shadow, address, values[i]));
         ring_drive({32'd0, ring_packet(8'd0, 1'b1, address, values[i])}, 4, first_edge);
         shadow = slice_register_write(shadow, address, values[i]);
       end
@@ -683,6 +1258,7 @@ module evr_slice_tb;
 
     task ring_write(logic [6:0] address, logic [15:0] data);
       logic [15:0] result;
+      settings_sent(slice_register_write(shadow, address, data));
       ring_access(8'd0, 1'b1, address, data, result);
       shadow = slice_register_write(shadow, address, data);
     endtask
@@ -722,6 +1298,7 @@ module evr_slice_tb;
       logic [31:0] packet;
       int waited;
       packet = ring_packet(8'd0, 1'b1, address, data);
+      settings_sent(slice_register_write(shadow, address, data));
       ring_drive({32'd0, packet}, 4, first_edge);
       shadow = slice_register_write(shadow, address, data);
       core_reset_end();
@@ -766,6 +1343,7 @@ module evr_slice_tb;
       expected.delete();
       busy_until = 0;
       model.clear();
+      links_reset();
     endtask
 
     task core_reset_end();
@@ -778,6 +1356,7 @@ module evr_slice_tb;
       quiet_phase = 1'b1;
       strobes_expected = 0;
       model.registers = shadow;
+      links_restart();
     endtask
 
     task core_reset_pulse(int length);
@@ -801,12 +1380,14 @@ module evr_slice_tb;
       expected.delete();
       busy_until = 0;
       model.clear();
+      links_reset();
       wait (!core_pulse_request);
       core_active_edge = die.edge_index + ACTIVE_EDGE;
       first_grant_allowed = core_active_edge + QUIET_CYCLES;
       quiet_phase = 1'b1;
       strobes_expected = 0;
       model.registers = shadow;
+      links_restart();
       cycles(1);
     endtask
 
@@ -819,7 +1400,12 @@ module evr_slice_tb;
       shadow = SLICE_REGISTERS_RESET;
     endtask
 
+    // The neighbors send at every edge across the end of a ring reset, which the links ignore.
     task ring_reset_end();
+      if (link_running) begin
+        link_burst_left[MIRROR_WEST] = 150;
+        link_burst_left[MIRROR_EAST] = 150;
+      end
       ring_reset_request = 1'b0;
       ring_cycles(1);
       note("ring reset ends");
@@ -869,6 +1455,7 @@ module evr_slice_tb;
         fail("a setting written before the previous one was taken");
       end
       // taken just before the node samples the last byte
+      settings_sent(slice_register_write(shadow, address, data));
       ring_drive({32'd0, ring_packet(8'd0, 1'b1, address, data)}, 4, first_edge);
       settings_edge = edge_index;
       shadow = slice_register_write(shadow, address, data);
@@ -2037,6 +2624,9 @@ module evr_slice_tb;
       watchdog_cycles = 180000;
       shift = 10;
       registers = registers_of(16'h0003, 16'h00AE, 16'd1000);
+      for (int tile_row = 0; tile_row < TILE_ROWS; tile_row++) begin
+        link_event_rows[tile_row] = !silent_tile_row(tile_row);
+      end
       start_up(registers);
       wait_quiet();
 
@@ -2284,6 +2874,167 @@ module evr_slice_tb;
       check_status();
     endtask
 
+    // EDGE LINKS
+    // Pixels of both edge tiles with the tile next to them idle, so that the mirrors decide.
+    function logic [127:0] edge_row();
+      logic [127:0] data;
+      data = '0;
+      if (random.chance(70)) begin
+        data |= pixel(random.below(4), 1'(random.below(2)), 1'(random.below(2)));
+      end
+      if (random.chance(70)) begin
+        data |= pixel(60 + random.below(4), 1'(random.below(2)), 1'(random.below(2)));
+      end
+      if (data[7:0] == '0 && data[127:120] == '0) begin
+        data |= pixel(random.below(4), 1'b1, 1'b0);
+      end
+      if (random.chance(20)) begin
+        data |= pixel(8 + random.below(48), 1'b0, 1'b1);
+      end
+      return data;
+    endfunction
+
+    task test_edge_links();
+      int judged_before;
+      tick_cycles = 2;
+      watchdog_cycles = 60000;
+      start_up(registers_of(16'h0002, 16'h0070, 16'd64));
+      wait_quiet();
+
+      // neighbors write all tile rows, with bursts, while rows read them
+      link_percent = 40;
+      link_event_percent = 30;
+      link_burst_percent = 2;
+      die.answer_cycles = 0;
+      die.answer_spread = 4;
+      for (int i = 0; i < 400; i++) begin
+        push_pixel_row(random.below(ARRAY_ROWS), random.chance(75) ? edge_row() : sparse_row(1 + random.below(6)));
+      end
+      run_traffic(3000);
+      quiesce();
+      check_status();
+
+      // Each row's tile row is written by a neighbor around the row's read. A tile row comes back
+      // after 128 rows, long after its own words and the neighbors' have expired.
+      link_percent = 20;
+      link_event_percent = 5;
+      link_burst_percent = 1;
+      link_aimed = 1'b1;
+      die.answer_spread = 0;
+      die.set_hold(1'b0);
+      judged_before = model.mirror_passes;
+      for (int i = 0; i < 3 * TILE_ROWS; i++) begin
+        push_pixel_row(4 * ((37 * i) % TILE_ROWS) + random.below(4), edge_row());
+        cycles(12);
+      end
+      quiesce();
+      link_aimed = 1'b0;
+      check_status();
+      $display("aimed neighbor writes by sample edge, read edge - 2 to + 2: %0d %0d %0d %0d %0d",
+               link_aims[0], link_aims[1], link_aims[2], link_aims[3], link_aims[4]);
+      for (int i = 0; i < 5; i++) begin
+        if (link_aims[i] < 40) begin
+          fail($sformatf("only %0d aimed writes at read edge %0d", link_aims[i], i - 2));
+        end
+      end
+      if (model.mirror_passes - judged_before < 40) begin
+        fail($sformatf("only %0d pixel events passed through a mirror alone", model.mirror_passes - judged_before));
+      end
+      flag_round();
+    endtask
+
+    // Mirror flags across a core reset, with neighbors that are slow to send their passes. Before
+    // the reset both mirrors get recent words in tile rows 64 to 126. Inside it the neighbors
+    // send expired words to the same rows, up to a row-127 write sampled just before the first
+    // active edge, all of which the slice must ignore. After it they keep silent, so every edge
+    // decision in tile rows 64 to 93 finds its side inactive, until a row-127 write on each side
+    // sets the flags at the read of tile row 94. The entries kept from before the reset then
+    // decide tile rows 95 to 126.
+    task flag_round();
+      longint first;
+      int edge_fails_before;
+      int passes_before;
+      quiesce();
+      watchdog_cycles = edge_index + 40000;
+      link_percent = 0;
+      link_event_percent = 0;
+      link_burst_percent = 0;
+      link_burst_left[MIRROR_WEST] = 0;
+      link_burst_left[MIRROR_EAST] = 0;
+      cycles(2 * LINK_LEAD);
+      first = link_sent + 1;
+      for (int tile_row = 64; tile_row < TILE_ROWS - 1; tile_row++) begin
+        for (int side = 0; side < 2; side++) begin
+          plan(side, first + tile_row - 64, tile_row, neighbor_word(side, tile_row, 1'b1), 1'b0);
+        end
+      end
+      cycles(80);
+
+      // the window grows past the quiet time, so the words from before the reset stay recent
+      link_restart = 1'b0;
+      core_reset_begin();
+      ring_write(REG_ACTIVITY_WINDOW, 16'd8000);
+      first = link_sent + 1;
+      for (int i = 0; i < 40; i++) begin
+        for (int side = 0; side < 2; side++) begin
+          plan(side, first + i, 64 + (5 * i) % 63, 16'(time_abs - 20000), 1'b1);
+        end
+      end
+      cycles(48);
+      core_reset_end();
+      for (int side = 0; side < 2; side++) begin
+        plan(side, core_active_edge - 1, TILE_ROWS - 1, 16'(time_abs), 1'b1);
+      end
+      wait_state_ready();
+      wait_quiet();
+
+      // flags clear
+      edge_fails_before = model.edge_fails;
+      die.answer_cycles = 0;
+      die.answer_spread = 0;
+      die.set_hold(1'b0);
+      for (int tile_row = 64; tile_row < 94; tile_row++) begin
+        push_pixel_row(4 * tile_row + random.below(4), pixel(random.below(4), 1'b1, 1'b0) | pixel(60 + random.below(4), 1'b0, 1'b1));
+        cycles(12);
+      end
+      quiesce();
+      if (model.edge_fails - edge_fails_before < 50) begin
+        fail($sformatf("only %0d edge pixel events judged against a clear flag", model.edge_fails - edge_fails_before));
+      end
+
+      // flags set at the read of tile row 94
+      link_flag_aim = 1'b1;
+      die.set_hold(1'b0);
+      push_pixel_row(4 * 94, pixel(1, 1'b0, 1'b1) | pixel(62, 1'b1, 1'b0));
+      cycles(40);
+      if (link_flag_aim) begin
+        fail("no row answered for the row-127 writes");
+      end
+      passes_before = model.mirror_passes;
+      for (int tile_row = 95; tile_row < TILE_ROWS; tile_row++) begin
+        push_pixel_row(4 * tile_row + random.below(4), pixel(random.below(4), 1'b1, 1'b0) | pixel(60 + random.below(4), 1'b0, 1'b1));
+        cycles(12);
+      end
+      quiesce();
+      if (model.mirror_passes - passes_before < 50) begin
+        fail($sformatf("only %0d edge pixel events passed through a mirror after the flags set", model.mirror_passes - passes_before));
+      end
+
+      // the neighbors catch up with their passes and run on
+      link_restart = 1'b1;
+      link_percent = 30;
+      link_event_percent = 30;
+      link_burst_percent = 1;
+      neighbor_pass(link_planned + 1);
+      link_running = 1'b1;
+      for (int i = 0; i < 150; i++) begin
+        push_pixel_row(random.below(ARRAY_ROWS), edge_row());
+      end
+      run_traffic(1500);
+      quiesce();
+      check_status();
+    endtask
+
     // SINGLE ROUNDS
     // Each round of a run above can also run alone.
     task test_full_rate_worst();
@@ -2414,11 +3165,42 @@ module evr_slice_tb;
     end
   end
 
+  // The neighbors' transfers move a little after the rising edge before the edge that samples
+  // them. Between transfers the row and word carry noise.
+  always begin
+    longint sample;
+    int slot;
+    @(posedge clk);
+    #(offset_ns / 2.0);
+    sample = edge_index + 1;
+    slot = int'(sample % LINK_PLAN);
+    edge_west_in_valid = plan_edge[MIRROR_WEST][slot] == sample;
+    edge_west_in_row = edge_west_in_valid ? plan_row[MIRROR_WEST][slot] : 7'(link_random.next());
+    edge_west_in_word = edge_west_in_valid ? plan_word[MIRROR_WEST][slot] : 16'(link_random.next());
+    edge_east_in_valid = plan_edge[MIRROR_EAST][slot] == sample;
+    edge_east_in_row = edge_east_in_valid ? plan_row[MIRROR_EAST][slot] : 7'(link_random.next());
+    edge_east_in_word = edge_east_in_valid ? plan_word[MIRROR_EAST][slot] : 16'(link_random.next());
+  end
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
+    link_random = new(seed + 11);
+    for (int side = 0; side < 2; side++) begin
+      for (int slot = 0; slot < LINK_PLAN; slot++) begin
+        plan_edge[side][slot] = -1;
+      end
+      for (int tile_row = 0; tile_row < TILE_ROWS; tile_row++) begin
+        link_last_event[side][tile_row] = -(longint'(1) << 48);
+      end
+      link_sweep[side] = 0;
+      link_burst_left[side] = 0;
+    end
+    pass_expected = 1'b1;
+    pass_windows.push_back(SLICE_REGISTERS_RESET.activity_window);
+    pass_window_edges.push_back(0);
     model = new();
     die.reseed(seed + 7);
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
@@ -2445,6 +3227,7 @@ module evr_slice_tb;
       "settings": bench.test_settings();
       "scrub_period14": bench.test_scrub_period14();
       "reset_alone": bench.test_reset_alone();
+      "edge_links": bench.test_edge_links();
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -2454,6 +3237,13 @@ module evr_slice_tb;
     if (die.errors != 0) begin
       bench.fail($sformatf("%0d pixel-die protocol errors", die.errors));
     end
+    if (out_row_writes == 0 || passes_seen == 0) begin
+      bench.fail($sformatf("%0d row write-backs and %0d passes seen on the links", out_row_writes, passes_seen));
+    end
+    $display("links out: %0d row write-backs, %0d scrubs, %0d pass writes, %0d passes", out_row_writes, out_scrubs,
+             out_pass_writes, passes_seen);
+    $display("links in: %0d transfers taken, %0d sent in a core reset; %0d edge pixel events passed through a mirror alone, %0d free halves",
+             link_transfers, link_ignored, model.mirror_passes, model.free_decisions);
     $display("%0d rows captured, %0d events delivered, %0d cycles", rows_captured, transfers, edge_index);
     if (errors == 0) begin
       $display("BENCH PASS");
