@@ -265,32 +265,44 @@ proc check_slice {} {
   }
   verdict sram_halo [expr {$intruders == 0}] "$intruders cells within [lindex $sram_halo 0] x [lindex $sram_halo 1] um of an SRAM"
 
-  # Pin order file: each edge lists its pins from left to right, and clk sits at the middle.
+  # Pin order file: the top and bottom edges list their pins from left to right, the left and
+  # right edges from bottom to top, and clk sits at the middle.
   set file [open $::env(PIN_ORDER)]
   set lines [split [read $file] "\n"]
   close $file
-  set previous [dict create top -1 bottom -1]
+  set previous [dict create top -1 bottom -1 left -1 right -1]
   set misplaced {}
   set listed 0
+  set link_faults {}
   foreach line $lines {
     if {[regexp {^\s*(#|$)} $line]} continue
     lassign $line edge name
     incr listed
+    set link_side [expr {[regexp {^edge_(west|east)_} $name -> side] ? [dict get {west left east right} $side] : ""}]
+    if {($link_side ne "" || $edge in {left right}) && $edge ne $link_side} {
+      lappend link_faults "$name is listed on the $edge edge"
+    }
     set port [$block findBTerm $name]
-    if {$port eq "NULL"} {
-      lappend misplaced "$name is no port"
+    if {$port eq "NULL" || ![dict exists $previous $edge]} {
+      lappend misplaced [expr {$port eq "NULL" ? "$name is no port" : "$edge is no edge"}]
       continue
     }
     set box [$port getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set on_edge [expr {$edge eq "top" ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    switch $edge {
+      top { set on_edge [expr {[$box yMax] == [$die yMax]}]; set position $x }
+      bottom { set on_edge [expr {[$box yMin] == [$die yMin]}]; set position $x }
+      left { set on_edge [expr {[$box xMin] == [$die xMin]}]; set position $y }
+      right { set on_edge [expr {[$box xMax] == [$die xMax]}]; set position $y }
+    }
     if {!$on_edge} {
       lappend misplaced "$name is off the $edge edge"
     }
-    if {$x <= [dict get $previous $edge]} {
+    if {$position <= [dict get $previous $edge]} {
       lappend misplaced "$name is out of order on the $edge edge"
     }
-    dict set previous $edge $x
+    dict set previous $edge $position
   }
   set signal_ports 0
   foreach port [$block getBTerms] {
@@ -300,6 +312,47 @@ proc check_slice {} {
   }
   verdict pin_order [expr {[llength $misplaced] == 0 && $listed == $signal_ports}] \
     "$listed of $signal_ports signal ports listed, [llength $misplaced] misplaced[expr {[llength $misplaced] ? ": [join [lrange $misplaced 0 3] {, }]" : ""}]"
+
+  # Link pins: every edge_west port on the left edge and every edge_east port on the right, on an
+  # M4 track, level with its partner, and no other port on either edge.
+  set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+  set links 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    set name [$port getName]
+    set box [$port getBBox]
+    set side [expr {[$box xMin] == [$die xMin] ? "left" : [$box xMax] == [$die xMax] ? "right" : ""}]
+    if {![regexp {^edge_(west|east)_(in|out)(_.*)$} $name -> direction way field]} {
+      if {$side ne ""} {
+        lappend link_faults "$name stands on the $side edge"
+      }
+      continue
+    }
+    incr links
+    set layers [lsort -unique [lmap shape [concat {*}[lmap pin [$port getBPins] {$pin getBoxes}]] {[$shape getTechLayer] getName}]]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$side ne [dict get {west left east right} $direction]} {
+      lappend link_faults "$name is off the [dict get {west left east right} $direction] edge"
+    }
+    if {$layers ne "M4" || [lsearch -exact -integer $tracks $y] < 0} {
+      lappend link_faults "$name is on [join $layers ,], off the M4 tracks"
+    }
+    if {$direction eq "west"} {
+      set partner [$block findBTerm edge_east_[expr {$way eq "in" ? "out" : "in"}]$field]
+      if {$partner eq "NULL"} {
+        lappend link_faults "$name has no partner"
+        continue
+      }
+      set partner_box [$partner getBBox]
+      set offset [expr {abs(([$partner_box yMin] + [$partner_box yMax]) / 2 - $y)}]
+      if {$offset != 0} {
+        lappend link_faults [format "%s stands %.3f um from its partner %s" $name [um $offset] [$partner getName]]
+      }
+    }
+  }
+  verdict link_pins [expr {$links > 0 && [llength $link_faults] == 0}] \
+    "$links link pins, [llength $link_faults] misplaced[expr {[llength $link_faults] ? ": [join [lrange $link_faults 0 3] {, }]" : ""}]"
+
   set clock [[$block findBTerm clk] getBBox]
   set offset [um [expr {abs(([$clock xMin] + [$clock xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2)}]]
   verdict clock_pin [expr {$offset < 0.5 && [$clock yMin] == [$die yMin]}] [format "clk %.3f um from the middle of the bottom edge" $offset]

@@ -9,9 +9,9 @@ PLATFORM_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 CHECKS = check-floorplan-final check-top-pins check-slvt check-flat-timing check-flat-clock check-ir-total \
   check-scan-flush check-reset-x check-monitors
-CHECK_FAILURES = check-floorplan-final-fail check-top-pins-fail check-slvt-fail check-flat-timing-fail check-flat-clock-fail \
-  check-ir-top-fail check-ir-total-fail check-scan-flush-fail check-reset-x-fail check-scrub-monitor-fail \
-  check-status-monitor-fail
+CHECK_FAILURES = check-floorplan-final-fail check-floorplan-links-fail check-top-pins-fail check-slvt-fail \
+  check-flat-timing-fail check-flat-clock-fail check-ir-top-fail check-ir-total-fail check-scan-flush-fail \
+  check-reset-x-fail check-scrub-monitor-fail check-status-monitor-fail
 
 .PHONY: own-checks own-checks-fail $(CHECKS) $(CHECK_FAILURES) check-parasitics check-floorplan-slice check-ir-top check-ir-total-sum \
   check-floorplan-top
@@ -46,14 +46,18 @@ endef
 
 # FLOORPLAN RULES ON THE FINAL LAYOUTS
 # The placement's rule check, read again on the routed layouts: utilization, SRAM channel and
-# halo, channels between slices, pin sides and order, layers and chains.
+# halo, channels between slices, pin sides and order, link pins, layers and chains. The slice's
+# rules also run on its placed layout with FLOORPLAN_SLICE_DEF and FLOORPLAN_STAGE=placed.
 FINAL_PIN_ORDER ?= flow/evr_slice_pins.txt
+FLOORPLAN_SLICE_DEF ?= $(SLICE_FINAL)/6_final.def
+FLOORPLAN_STAGE ?= routed
 
 check-floorplan-final: check-floorplan-slice check-floorplan-top
 
 check-floorplan-slice:
 	$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/evr_slice/floorplan.log,\
-		LEVEL=evr_slice DEF=$(SLICE_FINAL)/6_final.def PIN_ORDER=$(FINAL_PIN_ORDER) ROUTING_LAYERS=$(SLICE_LAYERS))
+		STAGE=$(FLOORPLAN_STAGE) LEVEL=evr_slice DEF=$(FLOORPLAN_SLICE_DEF) PIN_ORDER=$(FINAL_PIN_ORDER) \
+		ROUTING_LAYERS=$(SLICE_LAYERS))
 
 check-floorplan-top:
 	$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/evr_top/floorplan.log,\
@@ -62,6 +66,11 @@ check-floorplan-top:
 check-floorplan-final-fail:
 	$(call expect_failure,check-floorplan-slice FINAL_PIN_ORDER=tests/cases/evr_slice_pins_swapped.txt,\
 		$(CHECKS_BUILD)/bad/floorplan.log,^FAIL pin_order)
+
+# A pin order with one west link pin moved from the left edge to the bottom.
+check-floorplan-links-fail:
+	$(call expect_failure,check-floorplan-slice FINAL_PIN_ORDER=tests/cases/evr_slice_pins_link_moved.txt,\
+		$(CHECKS_BUILD)/bad/floorplan_links.log,^FAIL link_pins)
 
 # ROW PINS OF THE TOP
 # Each slice's row pins on the die's top edge, over the slice and in the slice's own order.
