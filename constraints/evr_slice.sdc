@@ -103,15 +103,17 @@ set_output_delay {*}$core_clock -min 0 $sev_outputs
 
 # EDGE LINKS
 # Each link runs register to register between two slices in one cycle, across a 5 um channel.
-# Every side keeps 376 ps of the period, which leaves 424 ps for the channel, the 30 ps skew
+# Every side keeps 476 ps of the period, which leaves 224 ps for the channel, the 30 ps skew
 # between slice clock pins and the on-chip variation of their unshared clock paths. The hold
 # budget at the receiving register is that skew, plus 24 ps for the variation that the slice's
 # own run does not already derate (5% of about 335 ps a side at SS, less the 10 ps counted here).
+# The receiving side needs that much, because the delay that meets hold at FF costs about
+# three times as much at SS.
 set link_inputs [get_ports {edge_west_in_* edge_east_in_*}]
 set link_outputs [get_ports {edge_west_out_* edge_east_out_*}]
-set_input_delay {*}$core_clock -max 800 $link_inputs
+set_input_delay {*}$core_clock -max 700 $link_inputs
 set_input_delay {*}$core_clock -min -54 $link_inputs
-set_output_delay {*}$core_clock -max 800 $link_outputs
+set_output_delay {*}$core_clock -max 700 $link_outputs
 set_output_delay {*}$core_clock -min 0 $link_outputs
 
 # REGISTER RING

@@ -32,11 +32,11 @@ output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = "edge_*_in_*"
-input_ns = [-0.054, 0.800]
+input_ns = [-0.054, 0.700]
 
 [[timing.port]]
 name = "edge_*_out_*"
-output_ns = [0.0, 0.800]
+output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = "ring_in*"
