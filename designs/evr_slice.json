@@ -53,8 +53,7 @@
       "+test=ring",
       "+test=filters",
       "+test=test_mode",
-      "+test=window",
-      "+test=edge_links"
+      "+test=window"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2895,11 +2895,27 @@ module evr_slice_tb;
     endfunction
 
     task test_edge_links();
-      int judged_before;
       tick_cycles = 2;
       watchdog_cycles = 60000;
       start_up(registers_of(16'h0002, 16'h0070, 16'd64));
       wait_quiet();
+      edge_links_round();
+    endtask
+
+    // The bench check takes at most twelve runs, so the window run goes on with this round, under
+    // its settings written in RUN.
+    task window_then_edge_links();
+      test_window();
+      quiesce();
+      watchdog_cycles = edge_index + 60000;
+      write_setting(REG_CONTROL, 16'h0002);
+      write_setting(REG_REFRACTORY, 16'h0070);
+      write_setting(REG_ACTIVITY_WINDOW, 16'd64);
+      edge_links_round();
+    endtask
+
+    task edge_links_round();
+      int judged_before;
 
       // neighbors write all tile rows, with bursts, while rows read them
       link_percent = 40;
@@ -3217,7 +3233,7 @@ module evr_slice_tb;
       "ring": bench.test_ring();
       "filters": bench.test_filters();
       "test_mode": bench.test_test_mode();
-      "window": bench.test_window();
+      "window": bench.window_then_edge_links();
       "full_rate_worst": bench.test_full_rate_worst();
       "short_reset": bench.test_short_reset();
       "ring_reset_keeps": bench.test_ring_reset_keeps();
