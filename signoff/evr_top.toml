@@ -115,6 +115,7 @@ reason = "scan flops are swapped in and the chains stitched after the floorplan,
 # the strap under it. The points sit on the centre lines of the 2 um M9 straps and over the
 # M8 straps of the same rail.
 [power]
+# Written by scripts/bump_sources.py 547.02 397.44.
 sources.VDD = [
   ["M9", 10.496, 29.28], ["M9", 10.496, 35.28], ["M9", 10.496, 41.28],
   ["M9", 60.496, 29.28], ["M9", 60.496, 35.28], ["M9", 60.496, 41.28],
@@ -182,6 +183,28 @@ sources.VDD = [
   ["M9", 410.496, 279.28], ["M9", 410.496, 285.28], ["M9", 410.496, 291.28],
   ["M9", 460.496, 279.28], ["M9", 460.496, 285.28], ["M9", 460.496, 291.28],
   ["M9", 510.496, 279.28], ["M9", 510.496, 285.28], ["M9", 510.496, 291.28],
+  ["M9", 10.496, 329.28], ["M9", 10.496, 335.28], ["M9", 10.496, 341.28],
+  ["M9", 60.496, 329.28], ["M9", 60.496, 335.28], ["M9", 60.496, 341.28],
+  ["M9", 110.496, 329.28], ["M9", 110.496, 335.28], ["M9", 110.496, 341.28],
+  ["M9", 160.496, 329.28], ["M9", 160.496, 335.28], ["M9", 160.496, 341.28],
+  ["M9", 210.496, 329.28], ["M9", 210.496, 335.28], ["M9", 210.496, 341.28],
+  ["M9", 260.496, 329.28], ["M9", 260.496, 335.28], ["M9", 260.496, 341.28],
+  ["M9", 310.496, 329.28], ["M9", 310.496, 335.28], ["M9", 310.496, 341.28],
+  ["M9", 360.496, 329.28], ["M9", 360.496, 335.28], ["M9", 360.496, 341.28],
+  ["M9", 410.496, 329.28], ["M9", 410.496, 335.28], ["M9", 410.496, 341.28],
+  ["M9", 460.496, 329.28], ["M9", 460.496, 335.28], ["M9", 460.496, 341.28],
+  ["M9", 510.496, 329.28], ["M9", 510.496, 335.28], ["M9", 510.496, 341.28],
+  ["M9", 10.496, 379.28], ["M9", 10.496, 385.28], ["M9", 10.496, 391.28],
+  ["M9", 60.496, 379.28], ["M9", 60.496, 385.28], ["M9", 60.496, 391.28],
+  ["M9", 110.496, 379.28], ["M9", 110.496, 385.28], ["M9", 110.496, 391.28],
+  ["M9", 160.496, 379.28], ["M9", 160.496, 385.28], ["M9", 160.496, 391.28],
+  ["M9", 210.496, 379.28], ["M9", 210.496, 385.28], ["M9", 210.496, 391.28],
+  ["M9", 260.496, 379.28], ["M9", 260.496, 385.28], ["M9", 260.496, 391.28],
+  ["M9", 310.496, 379.28], ["M9", 310.496, 385.28], ["M9", 310.496, 391.28],
+  ["M9", 360.496, 379.28], ["M9", 360.496, 385.28], ["M9", 360.496, 391.28],
+  ["M9", 410.496, 379.28], ["M9", 410.496, 385.28], ["M9", 410.496, 391.28],
+  ["M9", 460.496, 379.28], ["M9", 460.496, 385.28], ["M9", 460.496, 391.28],
+  ["M9", 510.496, 379.28], ["M9", 510.496, 385.28], ["M9", 510.496, 391.28],
 ]
 sources.VSS = [
   ["M9", 31.496, 50.28], ["M9", 31.496, 56.28], ["M9", 31.496, 62.28],
@@ -250,4 +273,15 @@ sources.VSS = [
   ["M9", 431.496, 300.28], ["M9", 431.496, 306.28], ["M9", 431.496, 312.28],
   ["M9", 481.496, 300.28], ["M9", 481.496, 306.28], ["M9", 481.496, 312.28],
   ["M9", 531.496, 300.28], ["M9", 531.496, 306.28], ["M9", 531.496, 312.28],
+  ["M9", 31.496, 350.28], ["M9", 31.496, 356.28], ["M9", 31.496, 362.28],
+  ["M9", 81.496, 350.28], ["M9", 81.496, 356.28], ["M9", 81.496, 362.28],
+  ["M9", 131.496, 350.28], ["M9", 131.496, 356.28], ["M9", 131.496, 362.28],
+  ["M9", 181.496, 350.28], ["M9", 181.496, 356.28], ["M9", 181.496, 362.28],
+  ["M9", 231.496, 350.28], ["M9", 231.496, 356.28], ["M9", 231.496, 362.28],
+  ["M9", 281.496, 350.28], ["M9", 281.496, 356.28], ["M9", 281.496, 362.28],
+  ["M9", 331.496, 350.28], ["M9", 331.496, 356.28], ["M9", 331.496, 362.28],
+  ["M9", 381.496, 350.28], ["M9", 381.496, 356.28], ["M9", 381.496, 362.28],
+  ["M9", 431.496, 350.28], ["M9", 431.496, 356.28], ["M9", 431.496, 362.28],
+  ["M9", 481.496, 350.28], ["M9", 481.496, 356.28], ["M9", 481.496, 362.28],
+  ["M9", 531.496, 350.28], ["M9", 531.496, 356.28], ["M9", 531.496, 362.28],
 ]
