@@ -26,6 +26,16 @@ proc clock_root {net} {
   return ""
 }
 
+# A flop behind a clock gate of a few registers is known by its gated clock net, any other by its
+# own name.
+proc gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] <= 129} {
+    return [$net getName]
+  }
+  return [$flop getName]
+}
+
 proc location_order {flops count} {
   set points {}
   foreach flop $flops {
@@ -45,14 +55,27 @@ proc location_order {flops count} {
   set total [llength $points]
   for {set chain 0} {$chain < $count} {incr chain} {
     set group [lrange $points [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    # Serpentine over 5.4 um strips keeps every hop short.
-    set keyed {}
+    # Serpentine over 5.4 um strips keeps every hop short. The flops behind one clock gate follow
+    # each other, ordered at their centre, because a hop between two gated clocks needs hold
+    # buffers for their skew, and a hop within one does not.
+    set members [dict create]
     foreach point $group {
-      set strip [expr {int(floor([lindex $point $long] / 5.4))}]
-      set across [lindex $point $short]
-      lappend keyed [list [lindex $point 0] $strip [expr {$strip % 2 ? -$across : $across}]]
+      dict lappend members [gate_of [lindex $point 0]] $point
     }
-    set ordered [lmap point [lsort -integer -index 1 [lsort -real -index 2 $keyed]] {lindex $point 0}]
+    set keyed {}
+    dict for {gate points} $members {
+      set centre_long [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point $long}]] / [llength $points]}]
+      set centre_short [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point $short}]] / [llength $points]}]
+      set strip [expr {int(floor($centre_long / 5.4))}]
+      set sign [expr {$strip % 2 ? -1 : 1}]
+      foreach point $points {
+        lappend keyed [list [lindex $point 0] $strip [expr {$sign * $centre_short}] $gate [expr {$sign * [lindex $point $short]}]]
+      }
+    }
+    set keyed [lsort -real -index 4 $keyed]
+    set keyed [lsort -index 3 $keyed]
+    set keyed [lsort -real -index 2 $keyed]
+    set ordered [lmap point [lsort -integer -index 1 $keyed] {lindex $point 0}]
     # No chain ends on a synchronizer's first stage, whose output may be metastable.
     for {set index [expr {[llength $ordered] - 1}]} {$index >= 0} {incr index -1} {
       if {![string match *stage_first* [[lindex $ordered $index] getName]]} break
