@@ -17,31 +17,19 @@ module evr_edge_mirror (
 );
 
   // PORT REGISTER
+  // The register takes its link at every edge. A clock gate here would put the link's valid on a
+  // gate enable, whose early clock leaves the link too little of the cycle once its hold is met.
   logic        port_valid;
   logic [6:0]  port_row;
   logic [15:0] port_word;
-  logic        port_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       port_valid <= 1'b0;
-    end else begin
-      port_valid <= link_valid;
-    end
-  end
-
-  evr_clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (link_valid || !reset_n),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    if (!reset_n) begin
       port_row <= '0;
       port_word <= '0;
     end else begin
+      port_valid <= link_valid;
       port_row <= link_row;
       port_word <= link_word;
     end
