@@ -60,6 +60,7 @@
     "top": "evr_top_tb",
     "files": [
       "tb/evr_ref_pkg.sv",
+      "tb/evr_top_edge_pkg.sv",
       "tb/evr_top_tb_strip.sv",
       "tb/evr_top_tb.sv"
     ],
@@ -77,7 +78,9 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=ring",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=edge_settings",
+      "+test=edge_windows_differ"
     ]
   },
   "spec": "doc/interface.rst",

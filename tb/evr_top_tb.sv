@@ -2,6 +2,7 @@
 module evr_top_tb;
 
   import evr_ref_pkg::*;
+  import evr_top_edge_pkg::*;
 
   // RING NODES
   localparam int NODES = 9;
@@ -265,6 +266,8 @@ module evr_top_tb;
   bit               scenario_pass [int];   // key slice * 1024 + row * 2 + half
 
   // SCOREBOARD
+  // Pixels whose edge decision is free stand in may_on and may_off. A half-row with no other pixel
+  // is optional: it may come out or be dropped.
   typedef struct packed {
     logic [63:0] capture;
     logic [7:0]  epoch;
@@ -272,6 +275,9 @@ module evr_top_tb;
     logic        half;
     logic [31:0] on;
     logic [31:0] off;
+    logic [31:0] may_on;
+    logic [31:0] may_off;
+    logic        optional;
   } expected_t;
 
   expected_t   expected [8][$];
@@ -281,6 +287,7 @@ module evr_top_tb;
   logic [15:0] last_ts;
   bit          last_ts_valid;
   logic [63:0] captured_at [int];        // key slice * 1024 + row * 2 + half, since the last core reset
+  logic [63:0] handover_cycle [int];     // capture edge, key slice * 1024 + row
   logic [63:0] departed_at [int];
 
   int          events_out;               // since the last core reset
@@ -296,30 +303,247 @@ module evr_top_tb;
   logic        hold_valid;
   logic [95:0] hold_data;
 
-  function automatic void take_handover(input int slice, input logic [8:0] row,
-                                        input logic [127:0] data, input logic [63:0] capture);
-    logic [1:0] made;
-    expected_t  entry;
-    int         key;
-    made = slice_model[slice].filter_row(row, data, longint'(time_estimate(capture)));
-    for (int half = 0; half < 2; half++) begin
-      key = slice * 1024 + int'(row) * 2 + half;
-      if (scenario_pass.exists(key) && scenario_pass[key] != made[half]) begin
-        fail($sformatf("reference model says %0d for slice %0d row %0d half %0d, the strip-edge rule %0d",
-                       made[half], slice, row, half, scenario_pass[key]));
+  // EDGE DECISIONS
+  // A pixel event in tile 0 or 15 that the refractory filter lets through, with its own tile and
+  // the inner neighbor idle, is decided by the mirror of the slice across the edge. The die
+  // toggles the strobe half a cycle from any rising edge, so c0 is exact and so is every read edge
+  // (c2) and write edge (c3): the link window is taken as the specification gives it, not
+  // widened. The settings interval is widened instead (see wait_passes).
+  evr_edge_columns edge_columns;
+  longint          edge_free_from [SLICES - 1];    // by edge between slice s and s + 1
+  longint          edge_free_until [SLICES - 1];
+  int              edge_judged_passed;
+  int              edge_judged_dropped;
+  int              edge_free_link;
+  int              edge_free_windows;
+  int              edge_free_settings;
+  int              edge_free_kept;                 // free pixels that the design let through
+  longint          settings_returned = EDGE_FOREVER;   // the last settings write came back
+  int              edge_free_after_return = 0;
+
+  // SETTINGS LOADED IN RUN
+  // A row granted up to the latest edge at which its slice can load the new value is filtered
+  // under the old settings. One granted later follows the pass, which keeps grants back for at
+  // least 256 cycles after the load, and the latest edge lies less than that after the load.
+  slice_registers_t load_next [SLICES];
+  bit               load_waiting [SLICES];
+  logic [63:0]      load_latest [SLICES];
+  int               load_sequence [int];          // slice by ring sequence number
+
+  function automatic void edge_reset();
+    edge_columns.clear_all();
+    for (int boundary = 0; boundary < SLICES - 1; boundary++) begin
+      edge_free_from[boundary] = EDGE_FOREVER;
+      edge_free_until[boundary] = EDGE_FOREVER;
+    end
+    load_waiting = '{default: 1'b0};
+  endfunction
+
+  function automatic void apply_load(input int slice);
+    if (slice_model[slice].load(load_next[slice])) begin
+      edge_columns.clear(slice);
+    end
+    load_waiting[slice] = 1'b0;
+  endfunction
+
+  function automatic mirror_state_t edge_decision(input int slice, input int side,
+                                                  input int tile_row, input logic [63:0] capture,
+                                                  input longint ts, input int pixels);
+    int            neighbor;
+    int            boundary;
+    longint        read_edge;
+    mirror_state_t state;
+    neighbor = (side == 0) ? slice - 1 : slice + 1;
+    boundary = (side == 0) ? slice - 1 : slice;
+    read_edge = longint'(capture) + READ_EDGE;
+    if (read_edge >= edge_free_from[boundary] && read_edge <= edge_free_until[boundary]) begin
+      edge_free_settings += pixels;
+      if (read_edge > settings_returned) begin
+        edge_free_after_return += pixels;
       end
-      if (made[half]) begin
-        captured_at[key] = capture;
-        entry.capture = capture;
-        entry.epoch = (epoch_now < 0) ? 8'hff : 8'(epoch_now);
-        entry.row = row;
-        entry.half = 1'(half);
-        entry.on = slice_model[slice].produced[half].on;
-        entry.off = slice_model[slice].produced[half].off;
-        expected[slice].push_back(entry);
-        events_expected++;
+      return MIRROR_FREE;
+    end
+    if (slice_model[neighbor].registers.activity_window != slice_model[slice].registers.activity_window) begin
+      edge_free_windows += pixels;
+      return MIRROR_FREE;
+    end
+    state = edge_columns.read(neighbor, 1 - side, tile_row, read_edge, ts,
+                              longint'(slice_model[slice].registers.activity_window));
+    case (state)
+      MIRROR_ACTIVE: edge_judged_passed += pixels;
+      MIRROR_INACTIVE: edge_judged_dropped += pixels;
+      default: edge_free_link += pixels;
+    endcase
+    return state;
+  endfunction
+
+  // Bits of each half, in the row's format, that the mirrors let through (must) or may let
+  // through (may). The reference model drops all of them, as it sees no tile across an edge.
+  function automatic void edge_rule(input int slice, input logic [8:0] row, input logic [127:0] data,
+                                    input logic [63:0] capture, input longint ts,
+                                    output logic [63:0] must [2], output logic [63:0] may [2]);
+    slice_registers_t registers;
+    int               tile_row;
+    longint           coarse;
+    logic [63:0]      decided;
+    logic [1:0]       pixel;
+    int               column;
+    int               pixels;
+    mirror_state_t    state;
+
+    must = '{default: '0};
+    may = '{default: '0};
+    registers = slice_model[slice].registers;
+    if (!registers.control[1]) begin
+      return;
+    end
+    tile_row = int'(row[8:2]);
+    coarse = ts >>> coarse_shift(registers);
+    for (int side = 0; side < 2; side++) begin
+      if ((side == 0 && slice == 0) || (side == 1 && slice == SLICES - 1)) begin
+        continue;
+      end
+      if (slice_model[slice].tile_recent(tile_row, (side == 0) ? 0 : 15, ts) ||
+          slice_model[slice].tile_recent(tile_row, (side == 0) ? 1 : 14, ts)) begin
+        continue;
+      end
+      decided = '0;
+      pixels = 0;
+      for (int index = 0; index < 4; index++) begin
+        column = 60 * side + index;
+        pixel = data[2 * column +: 2];
+        if (pixel != 2'b00 && (!registers.control[0] ||
+            coarse - slice_model[slice].pixel_passed[row][column] >= refractory_period(registers))) begin
+          decided[2 * (column % 32) +: 2] = pixel;
+          pixels++;
+        end
+      end
+      if (pixels > 0) begin
+        state = edge_decision(slice, side, tile_row, capture, ts, pixels);
+        if (state == MIRROR_ACTIVE) begin
+          must[side] = decided;
+        end else if (state == MIRROR_FREE) begin
+          may[side] = decided;
+        end
       end
     end
+  endfunction
+
+  function automatic logic [31:0] even_bits(input logic [63:0] bits);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = bits[2 * i];
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] odd_bits(input logic [63:0] bits);
+    logic [31:0] result;
+    for (int i = 0; i < 32; i++) begin
+      result[i] = bits[2 * i + 1];
+    end
+    return result;
+  endfunction
+
+  function automatic void take_handover(input int slice, input logic [8:0] row,
+                                        input logic [127:0] data, input logic [63:0] capture,
+                                        input logic [63:0] grant_cycle);
+    logic [1:0]  made;
+    logic [63:0] must [2];
+    logic [63:0] may [2];
+    longint      ts;
+    expected_t   entry;
+    int          key;
+    int          kept_across;
+
+    if (load_waiting[slice] && grant_cycle > load_latest[slice]) begin
+      apply_load(slice);
+    end
+    handover_cycle[slice * 1024 + int'(row)] = capture;
+    ts = longint'(time_estimate(capture));
+    edge_rule(slice, row, data, capture, ts, must, may);
+    made = slice_model[slice].filter_row(row, data, ts);
+
+    // own edge words, as the neighbors will see them
+    if (data != '0) begin
+      if (data[7:0] != '0) begin
+        edge_columns.write(slice, 0, int'(row[8:2]), longint'(capture) + WRITE_EDGE, ts);
+      end
+      if (data[127:120] != '0) begin
+        edge_columns.write(slice, 1, int'(row[8:2]), longint'(capture) + WRITE_EDGE, ts);
+      end
+    end
+
+    for (int half = 0; half < 2; half++) begin
+      key = slice * 1024 + int'(row) * 2 + half;
+      entry.capture = capture;
+      entry.epoch = (epoch_now < 0) ? 8'hff : 8'(epoch_now);
+      entry.row = row;
+      entry.half = 1'(half);
+      entry.on = slice_model[slice].produced[half].on | even_bits(must[half]);
+      entry.off = slice_model[slice].produced[half].off | odd_bits(must[half]);
+      entry.may_on = even_bits(may[half]);
+      entry.may_off = odd_bits(may[half]);
+      kept_across = $countones(even_bits(must[half]) | odd_bits(must[half]));
+      slice_model[slice].activity_fails -= kept_across;
+      slice_model[slice].edge_fails -= kept_across;
+      if (!made[half] && must[half] != '0) begin
+        made[half] = 1'b1;
+        slice_model[slice].events_written++;
+        slice_model[slice].half_rows_dropped--;
+      end
+      entry.optional = !made[half] && may[half] != '0;
+      if (scenario_pass.exists(key) && (entry.optional || scenario_pass[key] != made[half])) begin
+        fail($sformatf("reference model says %0s for slice %0d row %0d half %0d, the scenario %0d",
+                       entry.optional ? "free" : $sformatf("%0d", made[half]), slice, row, half,
+                       scenario_pass[key]));
+      end
+      if (made[half] || entry.optional) begin
+        if (made[half]) begin
+          captured_at[key] = capture;
+          events_expected++;
+        end
+        expected[slice].push_back(entry);
+      end
+    end
+  endfunction
+
+  // Whether the time model allows ts for a row captured at the entry's edge.
+  function automatic bit ts_fits(input expected_t entry, input logic [15:0] ts);
+    int     epoch;
+    longint since;
+    epoch = (entry.epoch == 8'hff) ? -1 : int'(entry.epoch);
+    if (epoch < 0 || epoch >= EPOCHS || epoch_failed[epoch]) begin
+      return 1'b1;
+    end
+    if (epoch_origin[epoch] != '0) begin
+      since = longint'(entry.capture) - longint'(epoch_origin[epoch]) - 1;
+      return 16'(since / epoch_prescale[epoch]) == ts;
+    end
+    if (!epoch_anchored[epoch]) begin
+      return 1'b1;
+    end
+    for (int index = 0; index < epoch_phases[epoch].size(); index++) begin
+      if (tick_predict(epoch, epoch_phases[epoch][index], entry.capture) == ts) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Free pixels come out whole or not at all. An optional half-row also needs a fitting ts, so
+  // that a later capture of the same row is not taken for it.
+  function automatic bit entry_matches(input expected_t entry, input logic [8:0] row,
+                                       input logic half, input logic [15:0] ts,
+                                       input logic [31:0] on, input logic [31:0] off);
+    logic [31:0] free_pixels;
+    logic [31:0] kept;
+    free_pixels = entry.may_on | entry.may_off;
+    kept = (on | off) & free_pixels;
+    return entry.row == row && entry.half == half &&
+           (on & ~free_pixels) == entry.on && (off & ~free_pixels) == entry.off &&
+           (on & free_pixels) == (entry.may_on & kept) && (off & free_pixels) == (entry.may_off & kept) &&
+           (on | off) != '0 && (!entry.optional || ts_fits(entry, ts));
   endfunction
 
   function automatic bit older(input logic [15:0] first, input logic [15:0] second,
@@ -336,6 +560,8 @@ module evr_top_tb;
     logic [31:0] off;
     logic [15:0] now;
     int          found;
+    int          skipped;
+    int          first_skipped;
     expected_t   entry;
 
     // lanes and parity
@@ -345,10 +571,11 @@ module evr_top_tb;
     {slice, row, half, ts, on, off} = port_data(word);
 
     // slice order, loss and duplication
+    // An optional half-row passed over was dropped by the design, which its free pixels allow.
     found = -1;
+    skipped = 0;
     for (int index = 0; index < expected[slice].size(); index++) begin
-      if (found < 0 && expected[slice][index].row == row && expected[slice][index].half == half &&
-          expected[slice][index].on == on && expected[slice][index].off == off) begin
+      if (found < 0 && entry_matches(expected[slice][index], row, half, ts, on, off)) begin
         found = index;
       end
     end
@@ -357,15 +584,31 @@ module evr_top_tb;
                      half, ts, on, off));
       return;
     end
-    if (found > 0) begin
+    first_skipped = -1;
+    for (int index = 0; index < found; index++) begin
+      if (!expected[slice][index].optional) begin
+        skipped++;
+        if (first_skipped < 0) begin
+          first_skipped = index;
+        end
+      end
+    end
+    if (skipped > 0) begin
       fail($sformatf("slice %0d row %0d half %0d left ahead of %0d older events of its slice (first row %0d half %0d)",
-                     slice, row, half, found, expected[slice][0].row, expected[slice][0].half));
-      events_lost += found;
+                     slice, row, half, skipped, expected[slice][first_skipped].row,
+                     expected[slice][first_skipped].half));
+      events_lost += skipped;
     end
     for (int index = 0; index < found; index++) begin
       void'(expected[slice].pop_front());
     end
     entry = expected[slice].pop_front();
+    edge_free_kept += $countones((on | off) & (entry.may_on | entry.may_off));
+    if (entry.optional) begin
+      events_expected++;
+      slice_model[slice].events_written++;
+      slice_model[slice].half_rows_dropped--;
+    end
 
     // timestamp
     time_check((entry.epoch == 8'hff) ? -1 : int'(entry.epoch), entry.capture, ts, int'(slice),
@@ -461,6 +704,14 @@ module evr_top_tb;
       slice_model[slice] = new();
       slice_shadow[slice] = SLICE_REGISTERS_RESET;
     end
+    edge_columns = new();
+    edge_reset();
+    edge_judged_passed = 0;
+    edge_judged_dropped = 0;
+    edge_free_link = 0;
+    edge_free_windows = 0;
+    edge_free_settings = 0;
+    edge_free_kept = 0;
     power_up = 1'b1;
     evt_ready = 1'b0;
     for (int slice = 0; slice < 8; slice++) begin
@@ -509,12 +760,13 @@ module evr_top_tb;
         end
       end
       if (reset_edges == 0) begin
+        events_flushed += expected_inside();
         for (int slice = 0; slice < 8; slice++) begin
-          events_flushed += expected[slice].size();
           expected[slice].delete();
           slice_model[slice].clear();
           slice_model[slice].registers = slice_shadow[slice];
         end
+        edge_reset();
       end
       reset_edges++;
       for (int slice = 0; slice < 8; slice++) begin
@@ -524,6 +776,7 @@ module evr_top_tb;
       departed_ts.delete();
       departed_slice.delete();
       captured_at.delete();
+      handover_cycle.delete();
       departed_at.delete();
       last_ts_valid = 1'b0;
       events_out = 0;
@@ -543,7 +796,8 @@ module evr_top_tb;
     for (int slice = 0; slice < 8; slice++) begin
       if (handed[slice] && rst_n && reset_edges == 0 &&
           handed_grant_cycle[slice] > last_release_cycle) begin
-        take_handover(slice, handed_row[slice], handed_data[slice], cycle + 64'd1);
+        take_handover(slice, handed_row[slice], handed_data[slice], cycle + 64'd1,
+                      handed_grant_cycle[slice]);
       end else if ((handed[slice] || handed_stray[slice]) && rst_n && reset_edges == 0 &&
                    cycle >= last_release_cycle + 64'(ACTIVE_EDGE)) begin
         slice_strays[slice]++;
@@ -693,6 +947,9 @@ module evr_top_tb;
       if (ring_byte == 2 && live_read.exists(ring_current_sequence)) begin
         live_armed = ring_current_sequence;
       end
+      if (ring_byte == 4 && load_sequence.exists(ring_current_sequence)) begin
+        load_latest[load_sequence[ring_current_sequence]] = load_deadline(load_sequence[ring_current_sequence]);
+      end
       ring_byte = (ring_byte == ring_length) ? 0 : ring_byte + 1;
     end else begin
       ring_in_frame <= 1'b0;
@@ -780,16 +1037,26 @@ module evr_top_tb;
     ring_outbox_length.push_back(length);
   endtask
 
-  // The bench's copy of the core registers follows at once; tests write only while idle.
+  // The bench's copy of the core registers follows at once; tests write only while idle. A changed
+  // filter setting runs a pass, which also leaves the slice's edge words expired.
   task automatic ring_write(input int node, input logic [6:0] address, input logic [15:0] data);
     ring_frame(node, 1'b1, address, data, 4);
     if (node == TOP_NODE && address == REG_PRESCALE) begin
       prescale_shadow = data;
     end else if (node >= 1 && node <= 8) begin
       slice_shadow[node - 1] = slice_register_write(slice_shadow[node - 1], address, data);
-      slice_model[node - 1].registers = slice_shadow[node - 1];
+      load_next[node - 1] = slice_shadow[node - 1];
+      apply_load(node - 1);
     end
   endtask
+
+  // The top's node samples the last byte half a ring cycle after it is driven, and slice k's node
+  // k + 1 ring cycles later. The write then acts in the core within 10 ring cycles.
+  function automatic logic [63:0] load_deadline(input int slice);
+    real span_ns;
+    span_ns = RING_HALF_NS + 2.0 * RING_HALF_NS * real'(slice + 1 + CROSSING_RING_CYCLES);
+    return cycle + 64'(longint'($ceil(span_ns / period_ns))) + 64'd2;
+  endfunction
 
   task automatic ring_flush();
     int waited;
@@ -910,6 +1177,149 @@ module evr_top_tb;
     @(negedge clk);
   endtask
 
+  // EDGE TRAFFIC
+  // While edge_rate is above 0, each slice posts a row with that chance in a thousand at every
+  // cycle. The rows fall on a few tile rows, and most pixels on the edge tiles and the tiles next
+  // to them, so that neighbors' rows meet across every edge at all distances of their captures.
+  localparam int EDGE_TILE_ROWS [6] = '{3, 24, 45, 66, 87, 108};
+
+  int   edge_rate = 0;
+  logic edge_posting = 1'b0;
+
+  always @(posedge clk) begin
+    logic [127:0] data;
+    int           column;
+    int           pixels;
+    if (edge_rate > 0) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        strip_post_valid[slice] = 1'b0;
+        if (random_source.below(1000) < edge_rate) begin
+          data = '0;
+          pixels = 1 + random_source.below(2);
+          for (int pixel = 0; pixel < pixels; pixel++) begin
+            case (random_source.below(5))
+              0, 1: column = random_source.below(8);
+              2, 3: column = 56 + random_source.below(8);
+              default: column = random_source.below(64);
+            endcase
+            data[2 * column +: 2] = 2'(1 + random_source.below(3));
+          end
+          strip_post_valid[slice] = 1'b1;
+          strip_post_row[slice] = 9'(4 * EDGE_TILE_ROWS[random_source.below(6)] + random_source.below(4));
+          strip_post_data[slice] = data;
+        end
+      end
+      edge_posting = 1'b1;
+    end else if (edge_posting) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        strip_post_valid[slice] = 1'b0;
+      end
+      edge_posting = 1'b0;
+    end
+  end
+
+  // SETTINGS CHANGE WITH TRAFFIC
+  // The writes go out while rows flow. The edge decisions of every pair of neighbors with a
+  // changed slice are free from now until wait_passes has seen the passes end.
+  task automatic settings_change(input logic [7:0] slices, input logic [6:0] address,
+                                 input logic [15:0] data);
+    for (int boundary = 0; boundary < SLICES - 1; boundary++) begin
+      if (slices[boundary] || slices[boundary + 1]) begin
+        edge_free_from[boundary] = longint'(cycle);
+        edge_free_until[boundary] = EDGE_FOREVER;
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slices[slice]) begin
+        load_latest[slice] = '1;
+        load_sequence[ring_sent.size() + ring_outbox.size()] = slice;
+        ring_frame(slice + 1, 1'b1, address, data, 4);
+        slice_shadow[slice] = slice_register_write(slice_shadow[slice], address, data);
+        load_next[slice] = slice_shadow[slice];
+        load_waiting[slice] = 1'b1;
+      end
+    end
+  endtask
+
+  // STATUS_STATE[1] = 1 marks the end of a slice's pass once an earlier read of the change gave 0,
+  // or once the read goes out 4,096 cycles after the slice's latest load, when the pass has surely
+  // started. The bit is seen through the status shadow, so the end is taken as the edge at which
+  // the read came back. That widens the interval by the shadow's age and the ring's round trip, a
+  // few hundred cycles, and by up to 4,096 cycles when no read caught the pass running.
+  localparam int PASS_START_CYCLES = 4096;
+  localparam int PASS_WAIT_LIMIT = 40000;
+
+  task automatic wait_passes(input logic [7:0] slices);
+    logic [7:0]  waiting;
+    bit          low_seen [SLICES];
+    logic [63:0] ended [SLICES];
+    int          sequence_number [SLICES];
+    logic [63:0] sent_at [SLICES];
+    int          last;
+    int          waited;
+    logic [15:0] state;
+    longint      free_end;
+
+    waiting = slices;
+    low_seen = '{default: 1'b0};
+    ended = '{default: '0};
+    waited = 0;
+    while (waiting != '0 && waited < PASS_WAIT_LIMIT) begin
+      last = -1;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (waiting[slice]) begin
+          sequence_number[slice] = ring_sent.size() + ring_outbox.size();
+          sent_at[slice] = cycle;
+          last = sequence_number[slice];
+          ring_frame(slice + 1, 1'b0, REG_STATUS_STATE, 16'hdead, 4);
+        end
+      end
+      while (ring_back.size() <= last && waited < PASS_WAIT_LIMIT) begin
+        @(negedge clk);
+        waited++;
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (waiting[slice] && ring_back.size() > sequence_number[slice]) begin
+          state = ring_back[sequence_number[slice]].data;
+          if (!state[1]) begin
+            low_seen[slice] = 1'b1;
+          end else if (low_seen[slice] || (load_latest[slice] != '1 &&
+                       sent_at[slice] >= load_latest[slice] + 64'(PASS_START_CYCLES))) begin
+            ended[slice] = cycle;
+            waiting[slice] = 1'b0;
+          end
+        end
+      end
+    end
+    if (waiting != '0) begin
+      fail($sformatf("STATUS_STATE never showed the end of the pass in slices %b", waiting));
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slices[slice]) begin
+        $display("slice %0d: pass over by cycle %0d, %0s", slice, ended[slice],
+                 low_seen[slice] ? "seen running" : "by the start bound");
+      end
+    end
+
+    for (int boundary = 0; boundary < SLICES - 1; boundary++) begin
+      if (slices[boundary] || slices[boundary + 1]) begin
+        free_end = 0;
+        if (slices[boundary]) begin
+          free_end = longint'(ended[boundary]);
+        end
+        if (slices[boundary + 1] && longint'(ended[boundary + 1]) > free_end) begin
+          free_end = longint'(ended[boundary + 1]);
+        end
+        edge_free_until[boundary] = free_end + NEIGHBOR_SEEN;
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (slices[slice] && load_waiting[slice]) begin
+        apply_load(slice);
+      end
+    end
+  endtask
+
   function automatic bit die_idle();
     for (int slice = 0; slice < 8; slice++) begin
       if (strip_storm[slice] || strip_outstanding[slice] != 0 || strip_pending[slice] != 0) begin
@@ -923,9 +1333,25 @@ module evr_top_tb;
     int count;
     count = 0;
     for (int slice = 0; slice < 8; slice++) begin
-      count += expected[slice].size();
+      for (int index = 0; index < expected[slice].size(); index++) begin
+        count += int'(!expected[slice][index].optional);
+      end
     end
     return count;
+  endfunction
+
+  // Optional half-rows still waiting once everything else has left were dropped by the design.
+  function automatic void settle_optional();
+    expected_t kept [$];
+    for (int slice = 0; slice < 8; slice++) begin
+      kept.delete();
+      for (int index = 0; index < expected[slice].size(); index++) begin
+        if (!expected[slice][index].optional) begin
+          kept.push_back(expected[slice][index]);
+        end
+      end
+      expected[slice] = kept;
+    end
   endfunction
 
   task automatic wait_handed(input int limit);
@@ -950,6 +1376,7 @@ module evr_top_tb;
       waited++;
     end
     wait_cycles(400);
+    settle_optional();
   endtask
 
   task automatic core_reset_begin();
@@ -1014,9 +1441,28 @@ module evr_top_tb;
   endtask
 
   // FINAL REPORT
+  // Decisions are counted by pixel event. A round without the activity filter on has none and
+  // prints no figure.
+  function automatic void edge_report();
+    int judged;
+    int free;
+    judged = edge_judged_passed + edge_judged_dropped;
+    free = edge_free_link + edge_free_windows + edge_free_settings;
+    if (judged + free == 0) begin
+      $display("edge decisions: none");
+      return;
+    end
+    $display("edge decisions: %0d judged (%0d passed, %0d dropped), %0d free (%0d in the link window, %0d between unequal windows, %0d in a settings change), %0d free ones passed",
+             judged, edge_judged_passed, edge_judged_dropped, free, edge_free_link,
+             edge_free_windows, edge_free_settings, edge_free_kept);
+    $display("FIGURE edge_decisions_judged %0d", judged);
+    $display("FIGURE edge_decisions_free %0d", free);
+  endfunction
+
   task automatic finish_run();
     int remaining;
     ring_flush();
+    settle_optional();
     remaining = expected_inside();
     for (int slice = 0; slice < 8; slice++) begin
       errors += strip_errors[slice];
@@ -1036,6 +1482,7 @@ module evr_top_tb;
                epoch_prescale[epoch], epoch_anchored[epoch] ? "anchored" : "no event",
                epoch_anchored[epoch] ? epoch_phases[epoch].size() : 0);
     end
+    edge_report();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1261,10 +1708,12 @@ module evr_top_tb;
   endtask
 
   // STRIP EDGE
-  // A tile at a strip edge has no neighbor across it, so the first pixel on either side of an
-  // edge is dropped even when the other side has just fired.
-  task automatic edge_step(input int row_offset, input int left_column, input bit left_pass,
-                           input int right_column, input bit right_pass, input bit left_first);
+  // On each of the seven edges at once, a pixel on one side and then one on the other, in the
+  // same tile row or in two. Activity across an edge lets the first event of the other side pass,
+  // and stays in its own tile row. The turns are far apart, so every decision is judged.
+  task automatic edge_step(input int left_offset, input int left_column, input bit left_pass,
+                           input int right_offset, input int right_column, input bit right_pass,
+                           input bit left_first);
     int rows [8];
     logic [127:0] pixels [8];
     logic [7:0] slices;
@@ -1278,13 +1727,14 @@ module evr_top_tb;
       rows = '{default: 0};
       pixels = '{default: '0};
       for (int boundary = 0; boundary < 7; boundary++) begin
-        row = 64 * boundary + row_offset;
         if ((turn == 0) == left_first) begin
           slice = boundary;
+          row = 64 * boundary + left_offset;
           column = left_column;
           pass = left_pass;
         end else begin
           slice = boundary + 1;
+          row = 64 * boundary + right_offset;
           column = right_column;
           pass = right_pass;
         end
@@ -1299,6 +1749,119 @@ module evr_top_tb;
     end
   endtask
 
+  // Beyond the array's ends: tile 15 of slice 7 and tile 0 of slice 0 never see each other.
+  task automatic outer_step();
+    int rows [8];
+    logic [127:0] pixels [8];
+
+    for (int turn = 0; turn < 2; turn++) begin
+      rows = '{default: 0};
+      pixels = '{default: '0};
+      rows[7] = (turn == 0) ? 504 : 508 + 1;
+      rows[0] = (turn == 0) ? 508 : 504 + 1;
+      pixels[7] = 128'(1) << (2 * 63 + turn);
+      pixels[0] = 128'(1) << turn;
+      scenario_pass[7 * 1024 + rows[7] * 2 + 1] = 1'b0;
+      scenario_pass[rows[0] * 2] = 1'b0;
+      post_rows(8'h81, rows, pixels);
+      wait_handed(400);
+      wait_cycles(30);
+    end
+  endtask
+
+  // EDGE WINDOW
+  // Every slice gets a row with a pixel in tile 0 and one in tile 15 of a fresh tile row, and the
+  // captures follow from slice to slice at a fixed distance, rising from slice 0 to 7 or from 7 to
+  // 0. Each row reads its earlier neighbor's write at that distance, and its later neighbor's
+  // word from before that neighbor's write. A read at c0 + 2 sees the write at c0 + 3 of a row
+  // captured d cycles earlier from d = 4 on and the older word up to d = 1, so those are judged,
+  // and d = 2 and 3 are free.
+  localparam int EDGE_WINDOW_DISTANCE_MAX = 5;
+
+  function automatic void window_expect(input int slice, input int half, input int row,
+                                        input int distance);
+    if (distance <= WRITE_EDGE - READ_EDGE || distance >= WRITE_EDGE - READ_EDGE + NEIGHBOR_SEEN) begin
+      scenario_pass[slice * 1024 + row * 2 + half] = distance > WRITE_EDGE - READ_EDGE;
+    end
+  endfunction
+
+  task automatic edge_window_steps(input int first_tile_row);
+    int rows [8];
+    logic [127:0] pixels [8];
+    int trial;
+    int waited;
+    int order [8];
+    logic [63:0] first_capture;
+
+    for (int slice = 0; slice < 8; slice++) begin
+      strip_delay[slice] = 0;
+    end
+    trial = 0;
+    for (int rising = 0; rising < 2; rising++) begin
+      for (int distance = 0; distance <= EDGE_WINDOW_DISTANCE_MAX; distance++) begin
+        set_hold(8'hff, 1'b1);
+        for (int slice = 0; slice < 8; slice++) begin
+          order[slice] = rising ? slice : 7 - slice;
+          rows[slice] = 4 * (first_tile_row + trial) + slice % 3;
+          pixels[slice] = (128'(1) << 2) | (128'(1) << (2 * 62 + 1));
+
+          // the west neighbor is captured distance cycles earlier when rising, later otherwise
+          if (slice == 0) begin
+            scenario_pass[rows[slice] * 2] = 1'b0;
+          end else begin
+            window_expect(slice, 0, rows[slice], rising ? distance : -distance);
+          end
+          if (slice == 7) begin
+            scenario_pass[7 * 1024 + rows[slice] * 2 + 1] = 1'b0;
+          end else begin
+            window_expect(slice, 1, rows[slice], rising ? -distance : distance);
+          end
+        end
+        post_rows(8'hff, rows, pixels);
+        waited = 0;
+        while (!all_granted() && waited < 400) begin
+          wait_cycles(1);
+          waited++;
+        end
+
+        // release the answers at exact distances
+        @(posedge clk);
+        for (int step = 0; step < 8; step++) begin
+          if (step > 0) begin
+            repeat (distance) @(posedge clk);
+          end
+          strip_hold[rising ? step : 7 - step] = 1'b0;
+        end
+        wait_handed(400);
+        wait_cycles(30);
+
+        // the captures must stand at the intended distances
+        first_capture = handover_cycle[(rising ? 0 : 7) * 1024 + rows[rising ? 0 : 7]];
+        for (int slice = 0; slice < 8; slice++) begin
+          if (!handover_cycle.exists(slice * 1024 + rows[slice]) ||
+              handover_cycle[slice * 1024 + rows[slice]] != first_capture + 64'(order[slice] * distance)) begin
+            fail($sformatf("edge window: slice %0d row %0d not captured %0d cycles after the first",
+                           slice, rows[slice], order[slice] * distance));
+          end
+        end
+        trial++;
+      end
+    end
+    set_hold(8'hff, 1'b0);
+  endtask
+
+  task automatic test_edge_window();
+    start_up();
+    time_begin(PRESCALE_RESET, active_edge());
+    wait_first_grants();
+    edge_window_steps(112);
+    drain(2000);
+    for (int slice = 0; slice < 8; slice++) begin
+      check_status(slice);
+    end
+    check_events_out();
+  endtask
+
   task automatic test_strip_edge();
     int rows [8];
     logic [127:0] pixels [8];
@@ -1308,17 +1871,24 @@ module evr_top_tb;
     wait_first_grants();
 
     // right side first, then left
-    edge_step(4, 63, 1'b0, 0, 1'b0, 1'b0);
-    edge_step(5, 62, 1'b1, 1, 1'b1, 1'b0);
-    edge_step(6, 59, 1'b1, 4, 1'b1, 1'b1);
+    edge_step(4, 63, 1'b1, 4, 0, 1'b0, 1'b0);
+    edge_step(5, 62, 1'b1, 5, 1, 1'b1, 1'b0);
+    edge_step(6, 59, 1'b1, 6, 4, 1'b1, 1'b1);
 
     // left side first, then right
-    edge_step(16, 63, 1'b0, 0, 1'b0, 1'b1);
-    edge_step(17, 63, 1'b1, 0, 1'b1, 1'b1);
+    edge_step(16, 63, 1'b0, 16, 0, 1'b1, 1'b1);
+    edge_step(17, 63, 1'b1, 17, 0, 1'b1, 1'b1);
 
     // neighbors inside a strip still count
-    edge_step(32, 60, 1'b0, 3, 1'b0, 1'b1);
-    edge_step(33, 56, 1'b1, 7, 1'b1, 1'b1);
+    edge_step(32, 60, 1'b0, 32, 3, 1'b1, 1'b1);
+    edge_step(33, 56, 1'b1, 33, 7, 1'b1, 1'b1);
+
+    // adjacent tile rows across the edge
+    edge_step(48, 63, 1'b0, 52, 0, 1'b0, 1'b1);
+    edge_step(56, 63, 1'b0, 60, 0, 1'b0, 1'b0);
+
+    outer_step();
+    edge_window_steps(112);
 
     // scrub slots given up for a row
     // The rows of each pair in tile row 60 are captured four or five cycles apart, so the second
@@ -1351,6 +1921,134 @@ module evr_top_tb;
     wait_handed(2000);
 
     drain(2000);
+    for (int slice = 0; slice < 8; slice++) begin
+      check_status(slice);
+    end
+    check_events_out();
+  endtask
+
+  // EDGE ROUNDS
+  // A tick of one cycle, so that windows of a few hundred cycles run out inside the round and
+  // the bench's time is exact once the warm-up has anchored it. Only the activity filter is on.
+  localparam int EDGE_RATE = 40;                // rows per thousand cycles and slice
+  localparam int EDGE_PHASE_CYCLES = 2000;
+  localparam int EDGE_WINDOW_SHORT = 120;
+  localparam int EDGE_WINDOW_LONG = 300;
+
+  task automatic edge_start(input logic [15:0] windows [8]);
+    start_up();
+    ring_write(TOP_NODE, REG_PRESCALE, 16'd0);
+    scrub_bound_at_full_rate();
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_write(slice + 1, REG_ACTIVITY_WINDOW, windows[slice]);
+    end
+    bypass_filters();
+    ring_flush();
+    wait_cycles(200);
+    time_begin(1, '0);
+    wait_first_grants();
+
+    // warm-up on a tile row that the traffic leaves alone
+    for (int slice = 0; slice < 8; slice++) begin
+      post_row(slice, 4 * 127 + slice % 4, random_row());
+    end
+    drain(1000);
+    for (int slice = 0; slice < 8; slice++) begin
+      ring_write(slice + 1, REG_CONTROL, 16'h0002);
+      strip_delay[slice] = 3;
+    end
+    ring_flush();
+  endtask
+
+  task automatic edge_phase(input int length);
+    edge_rate = EDGE_RATE;
+    wait_cycles(length);
+    edge_rate = 0;
+    drain(4000);
+  endtask
+
+  function automatic string edge_counts();
+    return $sformatf("%0d judged, %0d free in the link window, %0d between unequal windows, %0d in a settings change",
+                     edge_judged_passed + edge_judged_dropped, edge_free_link, edge_free_windows,
+                     edge_free_settings);
+  endfunction
+
+  // Settings change in RUN (design review R27)
+  // The window rises from 150 to 400 while rows flow. Slice 4 keeps a granted row unanswered
+  // across the change, so it stays on the old window, rewriting its expired words to ts - 150,
+  // long after its neighbors judge them under 400.
+  localparam int SETTINGS_TAIL_CYCLES = 1200;
+
+  task automatic test_edge_settings();
+    logic [15:0] windows [8];
+    int          waited;
+
+    windows = '{default: 16'd150};
+    edge_start(windows);
+    edge_rate = EDGE_RATE;
+    wait_cycles(EDGE_PHASE_CYCLES);
+
+    set_hold(8'h10, 1'b1);
+    waited = 0;
+    while (strip_outstanding[4] == 0 && waited < 1000) begin
+      wait_cycles(1);
+      waited++;
+    end
+    if (strip_outstanding[4] == 0) begin
+      fail("slice 4 holds no grant across the settings change");
+    end
+    settings_change(8'hff, REG_ACTIVITY_WINDOW, 16'd400);
+    ring_flush();
+    settings_returned = longint'(cycle);
+    wait_cycles(SETTINGS_TAIL_CYCLES);
+    set_hold(8'h10, 1'b0);
+    wait_passes(8'hff);
+    wait_cycles(EDGE_PHASE_CYCLES);
+    edge_rate = 0;
+    drain(4000);
+
+    $display("edge decisions in the settings change after the writes came back (cycle %0d): %0d",
+             settings_returned, edge_free_after_return);
+    for (int slice = 0; slice < 8; slice++) begin
+      check_status(slice);
+      ring_expect(slice + 1, REG_STATUS_STATE, 16'h0003, "STATUS_STATE");
+    end
+    check_events_out();
+  endtask
+
+  // Unequal windows (design review R26)
+  // Slices 0 to 2 use a short window and slices 3 to 7 a long one, so only the edge between
+  // slices 2 and 3 joins unequal windows, and its decisions are free. The same traffic then runs
+  // again with every window equal, and that edge is judged like the others.
+  task automatic test_edge_windows_differ();
+    logic [15:0] windows [8];
+    logic [63:0] traffic_state;
+    int          unequal;
+    int          judged;
+
+    for (int slice = 0; slice < 8; slice++) begin
+      windows[slice] = (slice < 3) ? 16'(EDGE_WINDOW_SHORT) : 16'(EDGE_WINDOW_LONG);
+    end
+    edge_start(windows);
+    traffic_state = random_source.state;
+    edge_phase(EDGE_PHASE_CYCLES);
+    $display("edge decisions with unequal windows: %0s", edge_counts());
+    if (edge_free_windows == 0) begin
+      fail("no edge decision met unequal windows");
+    end
+    unequal = edge_free_windows;
+    judged = edge_judged_passed + edge_judged_dropped;
+
+    // equal windows, loaded while idle
+    settings_change(8'h07, REG_ACTIVITY_WINDOW, 16'(EDGE_WINDOW_LONG));
+    wait_passes(8'h07);
+    random_source.state = traffic_state;
+    edge_phase(EDGE_PHASE_CYCLES);
+    $display("edge decisions after both parts: %0s", edge_counts());
+    if (edge_free_windows != unequal || edge_judged_passed + edge_judged_dropped == judged) begin
+      fail("the traffic with equal windows was not judged");
+    end
+
     for (int slice = 0; slice < 8; slice++) begin
       check_status(slice);
     end
@@ -1554,17 +2252,32 @@ module evr_top_tb;
   endtask
 
   // CORE RESET
-  // Every slice holds an unanswered grant across the reset. The die answers it, and any line that
+  // Slices 2 to 7 hold an unanswered grant across the reset. The die answers it, and any line that
   // fell in the reset, only after the first active edge (slice 3 in the very first cycle), so each
-  // answer must be dropped and counted.
-  function automatic bit all_granted();
+  // answer must be dropped and counted. Slices 0 and 1 take rows up to the reset, so that their
+  // write-backs are on the links as it hits. The odd slices filter on activity, so that their edge
+  // decisions are judged before and after the reset, when every mirror must have been refilled.
+  function automatic bit all_granted(input logic [7:0] slices = 8'hff);
     for (int slice = 0; slice < 8; slice++) begin
-      if (strip_outstanding[slice] == 0) begin
+      if (slices[slice] && strip_outstanding[slice] == 0) begin
         return 1'b0;
       end
     end
     return 1'b1;
   endfunction
+
+  // CONTROL 2 in the odd slices and 0 in the even ones. The odd slices get a first value that the
+  // second one overtakes in the crossing.
+  task automatic activity_on_odd(input logic [15:0] overtaken);
+    for (int slice = 0; slice < 8; slice++) begin
+      if (slice % 2 == 1) begin
+        ring_write(slice + 1, REG_CONTROL, overtaken);
+        ring_write(slice + 1, REG_CONTROL, 16'h0002);
+      end else begin
+        ring_write(slice + 1, REG_CONTROL, 16'h0000);
+      end
+    end
+  endtask
 
   // From the capture edge: a half issued alone is written after 4 cycles, three levels and the
   // port take 7, and the transfer 1.
@@ -1576,12 +2289,7 @@ module evr_top_tb;
 
     start_up();
     time_begin(PRESCALE_RESET, active_edge());
-    for (int slice = 0; slice < 8; slice++) begin
-      if (slice % 2 == 1) begin
-        ring_write(slice + 1, REG_CONTROL, 16'h0001);
-      end
-      ring_write(slice + 1, REG_CONTROL, 16'h0000);
-    end
+    activity_on_odd(16'h0001);
     ring_flush();
     for (int slice = 0; slice < 8; slice++) begin
       strip_delay[slice] = 6;
@@ -1590,14 +2298,14 @@ module evr_top_tb;
     wait_first_grants();
     wait_cycles(800);
 
-    // reset with a grant outstanding on every slice
-    set_hold(8'hff, 1'b1);
+    // reset with a grant outstanding on slices 2 to 7 and rows flowing in 0 and 1
+    set_hold(8'hfc, 1'b1);
     waited = 0;
-    while (!all_granted() && waited < 2000) begin
+    while (!all_granted(8'hfc) && waited < 2000) begin
       wait_cycles(1);
       waited++;
     end
-    for (int slice = 0; slice < 8; slice++) begin
+    for (int slice = 2; slice < 8; slice++) begin
       if (strip_outstanding[slice] != 1) begin
         fail($sformatf("slice %0d has %0d grants outstanding before the reset", slice,
                        strip_outstanding[slice]));
@@ -1625,6 +2333,8 @@ module evr_top_tb;
     // The event must not wait for the next tick, which is 850 cycles away at the default PRESCALE.
     // The spacing of 300 cycles lets a tick fall near at most one of the four.
     departed_at.delete();
+    bypass_filters();
+    ring_flush();
     wait_cycles(2000);
     for (int index = 0; index < 4; index++) begin
       post_row(LONE_SLICES[index], 200 + index, 128'h1 << (2 * (8 + index)));
@@ -1648,17 +2358,13 @@ module evr_top_tb;
   endtask
 
   // RING RESET
-  // After the ring reset the shadows read their reset values while the core keeps CONTROL at 0,
-  // so every event must still come out.
+  // After the ring reset the shadows read their reset values while the core keeps the CONTROL it
+  // loaded, so filtering, the links and the mirrors go on undisturbed. The odd slices filter on
+  // activity across both resets, so that their edge decisions are judged throughout.
   task automatic test_reset_ring();
     start_up();
     time_begin(PRESCALE_RESET, active_edge());
-    for (int slice = 0; slice < 8; slice++) begin
-      if (slice % 2 == 1) begin
-        ring_write(slice + 1, REG_CONTROL, 16'h0002);
-      end
-      ring_write(slice + 1, REG_CONTROL, 16'h0000);
-    end
+    activity_on_odd(16'h0000);
     ring_flush();
     for (int slice = 0; slice < 8; slice++) begin
       strip_delay[slice] = 3;
@@ -1676,7 +2382,7 @@ module evr_top_tb;
     // ring writes during a core reset
     core_reset_begin();
     ring_write(TOP_NODE, REG_PRESCALE, 16'd16);
-    bypass_filters();
+    activity_on_odd(16'h0001);
     ring_flush();
     wait_cycles(20);
     core_reset_end();
@@ -1977,6 +2683,9 @@ module evr_top_tb;
       "order": test_order();
       "stall": test_stall();
       "strip_edge": test_strip_edge();
+      "edge_window": test_edge_window();
+      "edge_settings": test_edge_settings();
+      "edge_windows_differ": test_edge_windows_differ();
       "filters": test_filters();
       "scrub": test_scrub();
       "reset_core": test_reset_core();
