@@ -73,6 +73,11 @@ module evr_reset_x_tb;
   logic [63:0]  row_grant;
   logic [89:0]  sev_data;
   logic [15:0]  sev_wm;
+  logic [1:0]   link_valid;
+  logic [1:0][6:0]  link_row;
+  logic [1:0][15:0] link_word;
+
+  // A slice alone has no neighbors, so its incoming links stay idle as at the array's ends.
 
   evr_slice dut (
     .clk            (clk),
@@ -93,6 +98,18 @@ module evr_reset_x_tb;
     .ring_in_frame  (1'b0),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
+    .edge_west_out_valid (link_valid[0]),
+    .edge_west_out_row   (link_row[0]),
+    .edge_west_out_word  (link_word[0]),
+    .edge_east_out_valid (link_valid[1]),
+    .edge_east_out_row   (link_row[1]),
+    .edge_east_out_word  (link_word[1]),
+    .edge_west_in_valid  (1'b0),
+    .edge_west_in_row    (7'd0),
+    .edge_west_in_word   (16'd0),
+    .edge_east_in_valid  (1'b0),
+    .edge_east_in_row    (7'd0),
+    .edge_east_in_word   (16'd0),
     .scan_en        (1'b0),
     .test_mode      (1'b0),
     .scan_in        (8'b0),
@@ -103,9 +120,10 @@ module evr_reset_x_tb;
 
   assign grants = row_grant;
 
-  // The watermark steers every merge decision of the top, so it counts as a control.
+  // The watermark steers every merge decision of the top, and a link's valid every write of a
+  // neighbor's mirror, so both count as controls.
   function automatic int unknown_controls();
-    return $countbits({row_grant, sev_wm, event_valid, ring_out_frame}, 'x, 'z);
+    return $countbits({row_grant, sev_wm, event_valid, ring_out_frame, link_valid}, 'x, 'z);
   endfunction
 
   function automatic logic event_known();
