@@ -367,6 +367,37 @@ proc check_slice {} {
 }
 
 # TOP
+# A buffer on a row port's path: following single-fanout buffers from it in either direction
+# reaches a row port's own buffer.
+proc row_port_path {cell} {
+  if {![string match BUF* [[$cell getMaster] getName]]} {
+    return 0
+  }
+  foreach direction {output input} {
+    set current $cell
+    for {set step 0} {$step < 8} {incr step} {
+      set next ""
+      foreach iterm [$current getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        if {($direction eq "output") != [$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set others [lmap other [$net getITerms] {expr {[$other getInst] eq $current ? [continue] : [$other getInst]}}]
+        if {[llength $others] == 1} {
+          set next [lindex $others 0]
+        }
+      }
+      if {$next eq ""} break
+      if {[string match row_port_buffer* [$next getName]]} {
+        return 1
+      }
+      if {![string match BUF* [[$next getMaster] getName]]} break
+      set current $next
+    }
+  }
+  return 0
+}
+
 proc span {slices first last} {
   return [list [um [[[lindex $slices $first] getBBox] xMin]] [um [[[lindex $slices $last] getBBox] xMax]]]
 }
@@ -399,12 +430,14 @@ proc check_top {} {
   verdict channel [expr {$row_ok && $widest <= $top_channel_max}] [format "widest channel between slices %.3f um, limit %.1f um" $widest $top_channel_max]
   if {!$row_ok} return
 
-  # Top cells stay in the strip under the slices. Only the row ports' buffers and the taps of
-  # their rows may stand in the band above the slices.
+  # Top cells stay in the strip under the slices. Only the row ports' buffers, the repair buffers
+  # between a row port's buffer and its slice pin, and the taps of their rows may stand in the
+  # band above the slices.
   set strip_top [[[lindex $slices 0] getBBox] yMin]
   set band_bottom [[[lindex $slices 0] getBBox] yMax]
   set outside 0
   set band_buffers 0
+  set path_buffers 0
   foreach cell $cells {
     set box [$cell getBBox]
     if {[$box yMax] <= $strip_top} {
@@ -413,11 +446,13 @@ proc check_top {} {
     set in_band [expr {[$box yMin] >= $band_bottom}]
     if {$in_band && [string match row_port_buffer* [$cell getName]]} {
       incr band_buffers
+    } elseif {$in_band && [row_port_path $cell]} {
+      incr path_buffers
     } elseif {!$in_band || [[$cell getMaster] getType] ni {CORE_WELLTAP ENDCAP}} {
       incr outside
     }
   }
-  verdict strip [expr {$outside == 0}] "$outside of [llength $cells] cells outside the strip and the row-port band, strip [format %.2f [um $strip_top]] um tall, $band_buffers row-port buffers in the band"
+  verdict strip [expr {$outside == 0}] "$outside of [llength $cells] cells outside the strip and the row-port band, strip [format %.2f [um $strip_top]] um tall, $band_buffers row-port buffers and $path_buffers repair buffers on their paths in the band"
 
   # Merge tree parts, each by the mean x of its cells against the slices that it serves.
   set half [expr {[um [[[lindex $slices 0] getBBox] getDX]] / 2}]
