@@ -401,7 +401,8 @@ left open.
 - At that write edge ``W`` the outgoing registers load valid 1, the tile row of
   the entry and the word written (tile 0 to the west, tile 15 to the east). The
   ports carry the transfer in the cycle after ``W``, and valid is 0 after an
-  edge with no activity write.
+  edge with no activity write. Between transfers a link holds the tile row and
+  word of its last transfer, and 0 from a core reset until its first one.
 - A slice writes at most one activity entry a cycle, so a link carries at most
   one transfer a cycle and has no flow control. Transfers can come on
   consecutive edges, and an initialization pass sends 256 of them in a row, tile

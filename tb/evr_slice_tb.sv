@@ -238,6 +238,7 @@ module evr_slice_tb;
   longint           link_planned = 0;        // both sides planned up to this sample edge
   longint           link_sent = 0;           // and handed to the model up to this one
   bit               link_running = 1'b0;     // neighbors out of reset
+  logic [45:0]      link_held = '0;          // rows and words of the last outgoing transfers
   bit               link_restart = 1'b1;     // neighbors run their pass at the first active edge
   int               link_percent = 30;       // cycles with a write, bursts aside
   int               link_event_percent = 40; // writes of a row with an event in the edge tile
@@ -1054,6 +1055,11 @@ module evr_slice_tb;
         if (edge_west_out_valid !== 1'b0 || edge_east_out_valid !== 1'b0) begin
           fail("link valid not low in a core reset");
         end
+        if ({edge_west_out_row, edge_east_out_row, edge_west_out_word, edge_east_out_word} !== '0) begin
+          fail($sformatf("links carry tile rows %h and %h, words %h and %h in a core reset",
+                         edge_west_out_row, edge_east_out_row, edge_west_out_word, edge_east_out_word));
+        end
+        link_held = '0;
         return;
       end
       valid = edge_west_out_valid;
@@ -1069,6 +1075,13 @@ module evr_slice_tb;
                        edge_west_out_row, edge_east_out_row, words[0], words[1], write_edge));
         return;
       end
+
+      // between transfers each link holds its last one, or 0 from a core reset on
+      if (!valid && {edge_west_out_row, edge_east_out_row, edge_west_out_word, edge_east_out_word} !== link_held) begin
+        fail($sformatf("idle links carry tile rows %h and %h, words %h and %h after edge %0d, not their last transfer's %h",
+                       edge_west_out_row, edge_east_out_row, edge_west_out_word, edge_east_out_word, write_edge, link_held));
+      end
+      link_held = {edge_west_out_row, edge_east_out_row, edge_west_out_word, edge_east_out_word};
 
       // row write-backs
       while (row_writes.size() != 0 && row_writes[0].write_edge < write_edge) begin
