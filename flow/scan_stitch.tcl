@@ -63,12 +63,12 @@ proc location_order {flops count} {
       dict lappend members [gate_of [lindex $point 0]] $point
     }
     set keyed {}
-    dict for {gate points} $members {
-      set centre_long [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point $long}]] / [llength $points]}]
-      set centre_short [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point $short}]] / [llength $points]}]
+    dict for {gate cluster} $members {
+      set centre_long [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point $long}]] / [llength $cluster]}]
+      set centre_short [expr {[tcl::mathop::+ {*}[lmap point $cluster {lindex $point $short}]] / [llength $cluster]}]
       set strip [expr {int(floor($centre_long / 5.4))}]
       set sign [expr {$strip % 2 ? -1 : 1}]
-      foreach point $points {
+      foreach point $cluster {
         lappend keyed [list [lindex $point 0] $strip [expr {$sign * $centre_short}] $gate [expr {$sign * [lindex $point $short]}]]
       }
     }
