@@ -109,8 +109,10 @@ named faulty variant must fail with its own error.
        links from every write of tile 0 and tile 15. Tiles beyond slices 0 and
        7 stay inactive.
      - top ``strip_edge`` (activity across each of the seven strip edges lets
-       the event pass, and activity beyond slices 0 and 7 is never seen) and
-       slice ``edge_links``, result pending the 1.1 runs
+       the event pass, and activity beyond slices 0 and 7 is never seen; 987
+       edge decisions judged), and the slice run ``window``, whose second part
+       drives both incoming links as a neighbor and checks both outgoing links
+       against the model's writes. Both pass on the 1.1 RTL
    * - R8
      - A gated register's enable is 0 in reset, so its synchronous reset never
        acts and the first decision is X in a four-state run. With the gates'
@@ -329,9 +331,10 @@ named faulty variant must fail with its own error.
      - The interface specification requires the same filter settings in every
        slice and leaves an edge decision between slices with different windows
        free. The integration notes tell software so.
-     - top ``edge_windows_differ`` (two adjacent slices with different windows,
-       whose edge decisions are not judged, and the same round with equal
-       windows judged exactly), result pending the 1.1 runs
+     - top ``edge_windows_differ`` (slices 0 to 2 at 120 and 3 to 7 at 300,
+       whose edge 2-3 decisions are not judged, then the same rows with equal
+       windows judged exactly), passes with 273 decisions judged and 28 free.
+       A copy of the bench that judges the unequal edge fails in slice 3
    * - R27
      - A window raised from 1,000 to 2,000 in RUN. The last slice to load it
        can finish granted rows under the old settings for up to 3,500 cycles
@@ -343,9 +346,11 @@ named faulty variant must fail with its own error.
      - The free interval runs from the earlier of the two slices' loads to
        three edges after the later of their passes has ended, and
        ``STATUS_STATE[1]`` shows software when every pass has ended.
-     - top ``edge_settings`` (a settings change under edge traffic, judged
-       outside the free interval only, its end read from
-       ``STATUS_STATE[1]``), result pending the 1.1 runs
+     - top ``edge_settings`` (a window raised from 150 to 400 under edge
+       traffic while slice 4 holds a grant for 1,200 cycles, judged outside
+       the free interval only, its end read from ``STATUS_STATE[1]``), passes
+       with 291 decisions judged and 295 free. A copy of the bench that ends
+       the interval when the ring write returns fails in slices 3 and 5
    * - R28
      - The mirrors' flops, 256 clock gates, the read multiplexers and their
        decode add about 2,050 um2 of cells to the slice's 2,303 um2. At 53%
@@ -360,10 +365,10 @@ named faulty variant must fail with its own error.
        freeze and replace those of 1.0. The mirrors get a floorplan region of
        their own next to the bottom logic band, and one flag a side stands in
        for a valid bit an entry.
-     - own floorplan check on 1.1 (utilization, channels), and
-       ``die_area_um2`` of the whole sign-off runs against the new goals,
-       which are derived at the RTL freeze and pending until then,
-       result pending the 1.1 runs
+     - own floorplan check on 1.1: slice 53.43% used, channels 5.076 um,
+       passes. ``die_area_um2`` of the whole runs is 23,358 um2 (63.612 x
+       367.20 um) and 217,408 um2 (547.02 x 397.44 um). Both goals are
+       pending until they are derived again from the 1.1 netlist
    * - R29
      - Slices 3 and 4 split at the clock tree's root, with about 135 ps of top
        tree and 200 ps of slice tree a side at SS. The 5% OCV on both is about
@@ -375,8 +380,9 @@ named faulty variant must fail with its own error.
        uncertainty and the OCV on the unshared clock paths, less what the
        slice's own run already derates. The worst pair is checked flat at FF
        and SS.
-     - own flat timing, worst link path at FF and SS reported by slice pair,
-       result pending the 1.1 runs
+     - own flat timing, each pair and direction on its own: worst link hold
+       +127.32 ps at FF (slices 4 to 3) and +328.62 ps at SS (1 to 2), worst
+       link setup +459.49 ps at SS (3 to 4), all 28 pass
    * - R30
      - At the activity banks' height both slice edges are SRAM (x 1.08 to
        17.80 um and 45.81 to 62.53 um), which blocks M1 to M4, and M5 carries
@@ -387,8 +393,10 @@ named faulty variant must fail with its own error.
        logic band, on M4, each level with its partner across the channel. The
        pin script and the floorplan rule check take those edges for the link
        ports alone.
-     - floorplan rule check on 1.1, with a link pin moved off its side as the
-       bad input, result pending the 1.1 runs
+     - floorplan rule check on 1.1, passes with 96 link pins placed. Its bad
+       input, a link pin moved off its side (``make
+       check-floorplan-links-fail``), fails with ``FAIL link_pins: 96 link
+       pins, 1 misplaced``
 
 Writing the interface specification refined three of the fixes without changing
 the architecture:

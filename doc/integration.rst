@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The event readout is one hard block of the logic die, 547.02 x 330.48 um, under
+The event readout is one hard block of the logic die, 547.02 x 397.44 um, under
 the pixel array. Eight slices stand in one row, each under its 64-column strip,
 with its row interface pins on the block's top edge. The top's logic runs in a
 strip along the bottom edge. Every other pin sits at the lower-left corner, where
@@ -10,11 +10,10 @@ interface, the chip's event formatter and a register ring master.
 
 The port behaviour is given in full in the interface specification. These notes
 give what the chip must provide and what it receives. Figures come from the
-release run, ``make signoff`` in a fresh clone (runs/README.rst and
-``runs/signoff.csv``), unless another run is named. The views that ``make
-handoff`` builds are listed at the end. Release 1.1 adds links and mirrors
-between neighboring slices, which make the slices larger, and the layout
-figures here are those of release 1.0 until the 1.1 runs replace them.
+first full pass of release 1.1 (run record Release 1.1 first pass), unless
+another run is named. The views that ``make handoff`` builds are listed at the
+end. Release 1.1 adds links and mirrors between neighboring slices, which make
+the slices and the block taller than in release 1.0 (547.02 x 330.48 um).
 
 Instancing and placement
 ------------------------
@@ -24,7 +23,7 @@ Instancing and placement
   pixel die's bond field, so that slice ``k`` lies under columns ``64k`` to
   ``64k + 63``.
 - Inside, the slices are instances ``u_slice_0`` to ``u_slice_7`` of the
-  hardened ``evr_slice``, 63.612 x 300.24 um at a pitch of 68.688 um with
+  hardened ``evr_slice``, 63.612 x 367.20 um at a pitch of 68.688 um with
   5.076 um channels. The chip sees only the top's pins.
 - Neighboring slices are joined by four links across each channel, wired
   inside the top (interface specification, section Neighbor tiles across strip
@@ -43,7 +42,7 @@ Outline and pins
 =================  ===========================================================
 item               final layout
 =================  ===========================================================
-outline            547.02 x 330.48 um, slices 63.612 x 300.24 um at a pitch of
+outline            547.02 x 397.44 um, slices 63.612 x 367.20 um at a pitch of
                    68.688 um, channels 5.076 um
 row pins           on the top edge above each slice, on M3, 260 a slice
 corner pins        140 on the bottom edge from x = 1.9 to 42.2 um, on M5,
@@ -145,7 +144,7 @@ Test
   low in functional operation, which both benches assert in every functional
   run, and has a 200 ps input budget, as have ``scan_in`` and ``scan_out``.
 - Eight core chains run from ``scan_in[i]`` through the top's own segment and
-  then slices 0 to 7 to ``scan_out[i]``, 3,616 to 3,625 flops each (up to 36.3
+  then slices 0 to 7 to ``scan_out[i]``, 7,848 to 7,857 flops each (up to 78.6
   us at 100 MHz). One ring chain runs the same way on ``ring_clk``, 1,663 flops
   (16.6 us). Chains of SDFH flops invert at every flop with QN, so a chain's
   polarity depends on its length (own scan flush check, ``make
@@ -294,9 +293,9 @@ Known deviations
   the neighbor's write, between slices with different windows, and after a
   change of the filter settings until every pass has ended. The tiles beyond
   slices 0 and 7 lie outside the array and count as inactive.
-- Cell count: the block has 123,418 cells at synthesis (8 x 13,951 + 11,810)
-  against the estimate of about 177,000. The FIFO depth was set to the largest
-  accepted value, 20, and no logic was added to reach a size.
+- Cell count: the block has 180,843 cells at synthesis (8 x 21,129 + 11,811),
+  2.2% above the estimate of about 177,000 and inside the planned range. The
+  FIFO depth stays at 20.
 
 Open items
 ----------

@@ -6,9 +6,11 @@ it, filters them and sends them to the chip's event formatter in timestamp order
 We build it in ASAP7 at 850 MHz as eight identical hardened slices
 (``evr_slice``, instances ``u_slice_0`` to ``u_slice_7``) under one top
 (``evr_top``). Each slice serves one 64-column strip. The top holds the time
-base, the merge tree and the register ring. What is seen at the ports and
-registers of both levels is given in the interface specification, and the
-refractory map's new banking in the memory-mapping note.
+base, the merge tree and the register ring. Since release 1.1 every slice also
+keeps a copy of its neighbors' edge tile columns, so that the activity filter
+sees across strip edges. What is seen at the ports and registers of both levels
+is given in the interface specification, and the refractory map's new banking in
+the memory-mapping note.
 
 Design
 ------
@@ -23,6 +25,10 @@ A slice runs one row at a time through a short pipeline:
 - the refractory filter (4-bit age per pixel) and the activity filter (16-bit
   word per 4 x 4 tile), which read and write their SRAMs in a two-cycle slot,
 - a scrubber that keeps silent entries from aliasing back into their windows,
+- two edge mirrors of 128 x 16 bits in flip-flops, which hold the neighbors'
+  edge tile words and are read beside the activity banks, and two link
+  registers that send every write of the slice's own edge tile words to its
+  neighbors,
 - an event FIFO with a two-entry reservation per row, and the watermark.
 
 The top registers the time base out to every consumer with the same number of
@@ -74,9 +80,11 @@ edge        unit                   action
 ==========  =====================  ============================================
 ``c0``      ``evr_row_capture``    row held, timestamp taken
 ``c1``      ``evr_col_arbiter``    first half issued, SRAM addresses registered
-``c2``      filters                read edge of all twelve SRAMs
+``c2``      filters                read edge of all twelve SRAMs and of both
+                                   edge mirrors
 ``c3``      filters                write edge (ages, tile words), decision
-                                   registered, second half issued
+                                   registered, second half issued, link
+                                   registers loaded
 ``c4``      ``evr_event_fifo``     first-half event written
 ``c4-c5``   filters                second half read and written
 ``c6``      ``evr_event_fifo``     second-half event written
@@ -106,16 +114,21 @@ Each slice holds 12 SRAMs, 96 in all:
 - the activity map in four ``fakeram7_128x64`` banks, interleaved by tile column.
 
 The memory-mapping note gives the addressing and the move from the withdrawn
-256x128 shape.
+256x128 shape. The edge mirrors of release 1.1 are flip-flops, 2 x 128 x 16 =
+4,096 a slice, each entry behind its own clock gate. A single-port SRAM would not
+serve, because a mirror can be written from its link in the same cycle as a row
+reads it.
 
 Slice outline
 -------------
 
 The slice's area is its macros plus its standard cells at 53% utilization,
 counted as cells, taps and macros over the core of the routed slice. The plan
-started from estimated cells and a 62 x 315 um outline. The outline is now sized
+started from estimated cells and a 62 x 315 um outline. The outline is sized
 from the measured cells of the synthesized slice and the growth that the layout
 adds to them (run records Slice through global placement and Slice back end).
+The figures below are those of release 1.1's netlist, 21,115 cells with the edge
+mirrors (run record Release 1.1 first pass).
 
 =============================================  ============================
 item                                           area
@@ -123,43 +136,56 @@ item                                           area
 8 x ``fakeram_256x64``, 8 x 16.72 x 42.0 um    5,618 um2
 4 x ``fakeram7_128x64``, 4 x 16.72 x 21.6 um   1,445 um2
 macros                                         7,063 um2
-cells, every flop counted as its scan flop     2,303 um2 (measured)
-layout allowance, 12%                          276 um2
-taps and end caps                              73 um2
-core at 53%                                    18,318 um2
+cells, every flop counted as its scan flop     4,253 um2 (measured), of them
+                                               1,916 um2 in the edge mirrors
+layout allowance, 11%                          468 um2
+taps and end caps                              about 95 um2
+core at 53%                                    22,432 um2
 =============================================  ============================
 
-Placement buffers, port buffers, the clock tree with its copied gates and hold
-buffers took the cells from 2,328 to 2,611 um2 in the first routed run, so the
-outline carries 12%. The taps grow with the height, so the floorplan measures
-them on a first outline and sizes the final one from them. The figures are those
-of the 13,951-cell netlist without the scrub steal (run record Scrub steal, scrub
-bounds and status snapshot).
+The layout allowance is the growth from the scanned netlist to the routed slice:
+placement buffers, port buffers, the clock tree with its copied gates and hold
+buffers. Placement adds 5% with the edge mirrors (4,259 to 4,457 um2), and the
+stages after it added 6% in release 1.0 (2,409 to 2,554 um2), so the outline
+carries 1.05 x 1.06 = 1.11. Release 1.0 carried 12%, which would leave the placed
+1.1 slice below the utilization rule's range. The taps grow with the height, so
+the floorplan measures them on a first outline and sizes the final one from
+them.
 
 - Width: two macro columns on the left and right edges, the left one mirrored so
   that every macro pin faces the channel. The core is 2 x 16.72 + 28.012 =
   61.452 um wide, so the channel is 28.012 um.
-- Height: (7,063 + 2,579 + 73) / 0.53 over 61.452 um is 298.3 um, which
-  rounds to 298.08 um on the 2.16 um macro grid.
-- Outline: core 61.452 x 298.08 um = 18,318 um2 (53.03% used) with a 1.08 um
-  margin, so the slice is 63.612 x 300.24 um, 19,099 um2 (the sign-off figure
-  ``die_area_um2``, against the specification's goal of at most 19,237 um2).
+- Height: (7,063 + 4,721 + 95) / 0.53 over 61.452 um is 364.7 um, which rounds
+  to 365.04 um on the 2.16 um macro grid.
+- Outline: core 61.452 x 365.04 um = 22,432 um2 (52.95% used) with a 1.08 um
+  margin, so the slice is 63.612 x 367.20 um, 23,358 um2. The specification's
+  goal of at most 19,237 um2 was derived from release 1.0's netlist and is
+  derived again from this one, so it stands in the pending list until then.
+- Edge mirrors: a band under the activity banks, clear of their 1.08 um halo,
+  holds both mirrors, each in a fenced region on its own side with its link pins
+  below it. A free column of 4.32 um between the two regions, under the middle
+  of the SRAM channel, takes the buffers on the read select lines and the scan
+  enable, which serve both mirrors. The band is filled to the core's utilization
+  as well: 1.11 x 1,916 um2 at 53% over 61.452 - 4.32 um, less its taps, needs
+  71.28 um (33 steps of 2.16 um).
 
 =====================================================  ===========
 column, from the top edge                              height, um
 =====================================================  ===========
-row interface band (synchronizers, arbiter, capture)   19.44
+row interface band (synchronizers, arbiter, capture)   17.28
 four refractory pairs, 4 x (42.0 + 1.2)                172.8
 two activity pairs, 2 x (21.6 + 2.16)                  47.52
-decision, FIFO, ring node and event port band          58.32
-total                                                  298.08
+halo under the activity banks                          1.08
+edge mirror band                                       71.28
+decision, FIFO, ring node and event port band          55.08
+total                                                  365.04
 =====================================================  ===========
 
 Every SRAM keeps at least 1 um to the next one below it, because a pin 0.048 um
 above an abutting macro's edge cannot be reached without a spacing fault. The two
-bands share the 77.76 um left by the macros. The row band gets 25% of it
-(19.44 um), a floor that the row interface's share of the registers stays
-below. Macro halos are 2.0 um on the pin side and 1.08 um above and below. Each
+bands share the 72.36 um left by the macros and the mirror band. The row band
+gets 25% of it, rounded down to the macro grid (17.28 um), a floor that the row interface's share of the
+registers stays below. Macro halos are 2.0 um on the pin side and 1.08 um above and below. Each
 refractory pair sits at one height, its low macro in the left column and its
 high macro in the right, with its read-modify-write logic in the channel between
 them.
@@ -175,10 +201,14 @@ the bottom edge (run record Top through global placement).
   the die is 2 x 1.296 + 7 x 68.688 + 63.612 = 547.02 um wide.
 - Height: the top's strip ends at 25.92 um (25 um rounded to the 2.16 um grid),
   the slices stand on it, and a 4.32 um band above them holds the buffers of the
-  2,080 row ports: 25.92 + 300.24 + 4.32 = 330.48 um. The die is 547.02 x
-  330.48 um, 180,779 um2 (the top's ``die_area_um2``, against the
-  specification's goal of at most 181,961 um2). The strip's
-  rows are 24.84 um tall above the 1.08 um margin.
+  2,080 row ports: 25.92 + 367.20 + 4.32 = 397.44 um. The die is 547.02 x
+  397.44 um, 217,408 um2. The specification's goal of at most 181,961 um2 was
+  derived from release 1.0's netlist (330.48 um tall) and is derived again from
+  release 1.1's, so it stands in the pending list until then. The strip's rows
+  are 24.84 um tall above the 1.08 um margin.
+- Edge links: each link crosses its channel as a straight M4 wire between two
+  slice pins at the same height, 75.28 to 82.04 um above the die's bottom edge,
+  5.076 um long. No cell stands in a channel.
 - The strip holds 24.84 x 544.4 um, about 13,520 um2. The top's cells came to
   2,076 um2 at first synthesis, 15% of the strip, which leaves room for the
   clock trunk and the merge hops.
@@ -193,6 +223,13 @@ the bottom edge (run record Top through global placement).
 Slices route signals on M2 to M5, the top on M2 to M7, and M8 and M9 carry
 power.
 
+The channels have no rows, so the die has no row at the slices' heights. Rows in
+the channels under hard placement blockages were tried in release 1.1's first
+pass, because the sign-off placement check gives no verdict on a die without a
+row at every height. The check still gave none with them, and the repairs after
+global routing inserted 61,037 buffers instead of 41, so the rows were taken out
+again (run record Release 1.1 first pass).
+
 Pins
 ~~~~
 
@@ -202,6 +239,10 @@ pins                                    count   place
 slice row interface (64 + 64 + 3 +      260     slice top edge, in the pixel die's
 128 + 1)                                        order from the pin-order file
 slice other pins                        166     slice bottom edge
+slice edge links (4 x 24)               96      slice left and right edges, on
+                                                M4 at 49.36 to 56.12 um, each
+                                                west pin level with its east
+                                                partner
 top row buses, 8 x 260                  2,080   die top edge, above each slice
 top event port, clocks, resets, ring,   140     lower-left corner, along the bottom
 scan (98 + 4 + 18 + 20)                         edge from x = 1.9 to 42.2 um
@@ -212,6 +253,13 @@ is about one pin every six M3 tracks (36 nm pitch). The slice's bottom edge
 carries clocks and resets (4), ``time_now`` (16), the event port (108), the ring
 (18) and scan (20). ``clk`` sits at the middle of it. At the top the corner pins
 are on M5 with ``clk`` first.
+
+At the activity banks' height both side edges of a slice are SRAM, which blocks
+M1 to M4, and M5 carries the supply, so no pin can stand there. The link pins
+therefore sit at the top of the bottom band, just under the mirror regions, on
+every third M4 track (0.144 um). The two free tracks between pins let each wire
+step down to M3 beside its neighbor's. The side edges hold the link pins alone,
+and the floorplan rule check holds every other pin to the top and bottom edges.
 
 Clock
 -----
@@ -249,18 +297,26 @@ The stage figures above were estimates for about 540 um of buffered trunk and fo
 slice's 32 + 296 = 328 um from its pin to the farthest corner. The built tree
 gives the following at SS and FF with extracted wires. The slices' registers are
 taken from the slice's timing view, so the whole-domain figures at the top are
-estimates. The flat check across both levels (run record "Own checks") measures
-458 ps and 58 ps at SS, and 312 ps and 45 ps at FF, for insertion and skew, on the final layouts.
+estimates. The flat check across both levels measures the real figures on the
+final layouts: 458 ps and 58 ps at SS, and 312 ps and 45 ps at FF, for insertion
+and skew in release 1.0 (run record "Own checks"), and 494.9 ps and 62.8 ps at
+SS, and 343.8 ps and 55.2 ps at FF, in release 1.1, 37 ps more insertion at SS
+with the taller slices (run record Release 1.1 first pass).
 
-===========================================  ===========  ===========  ==========
-figure (run record "Top clock tree and       SS           FF           budget
-routing")
-===========================================  ===========  ===========  ==========
-clock pin to slice pins and taps             259 to 286   160 to 179   300 ps
-spread over slice pins and taps              27           19           30 ps
-core domain insertion                        484          311          520 ps
-core domain skew                             55           56           90 ps
-===========================================  ===========  ===========  ==========
+===========================================  ===========  ===========  ===========  ===========  ==========
+figure (run records "Top clock tree and      1.0, SS      1.0, FF      1.1, SS      1.1, FF      budget
+routing" and Release 1.1 first pass)
+===========================================  ===========  ===========  ===========  ===========  ==========
+clock pin to slice pins and taps             259 to 286   160 to 179   293 to 325   185 to 209   300 ps
+spread over slice pins and taps              27           19           32           24           30 ps
+core domain insertion                        484          311          569          380          520 ps
+core domain skew                             55           56           73           73           90 ps
+===========================================  ===========  ===========  ===========  ===========  ==========
+
+In release 1.1 the tree's own estimate misses two stage budgets, the 30 ps spread
+at the slice pins and the 520 ps insertion, which rest on the slices' timing
+views. The flat check, which times the real slice trees, stays within the
+block's limits of 595 ps and 100 ps with 100 ps and 37 ps to spare at SS.
 
 The ring clock has its own small
 tree along the same path. Clock gates (``ICGx1_ASAP7_75t_R`` behind
@@ -287,6 +343,37 @@ ring              10 ns in, out   20 - 10 - 0.035 = 9.965 ns each side
 
 The slice's ports towards the top (``sev_*``, ``time_now``) are registered at
 both ends and timed flat across the levels.
+
+Edge links
+~~~~~~~~~~
+
+A link runs from a register of one slice to a register of its neighbor in one
+cycle, through 5.076 um of M4 across the channel. Both ends are copies of one
+macro, so the budget is split evenly and the flat check times the real paths.
+
+==============================  ==============================================
+item                            figure
+==============================  ==============================================
+``edge_*_out_*``                700 ps output delay, so 1,176 - 700 = 476 ps
+                                for clock-to-output and the wire to the pin
+``edge_*_in_*``                 700 ps input delay, so 476 ps, less setup and
+                                uncertainty, from the pin to the register
+left for the channel            1,176 - 2 x 476 = 224 ps for the wire, the
+                                skew between slice clock pins and on-chip
+                                variation
+hold at the receiving register  -54 ps minimum input delay, with the 10 ps
+                                hold uncertainty of the constraints
+==============================  ==============================================
+
+The hold budget at the receiving register is the skew between the two slices'
+clock pins (30 ps), the hold uncertainty (10 ps) and the on-chip variation on the
+part of their clock paths that they do not share. Slices 3 and 4 split at the
+tree's root, with about 135 ps of top tree and 200 ps of slice tree a side at SS,
+so 5% on both sides is about 34 ps, of which the slice's own run already derates
+about 10 ps. The minimum input delay is therefore -(30 + 24) = -54 ps. Meeting
+it at FF takes about three times as much delay at SS, so the receiving side gets
+476 ps rather than the 376 ps that an 800 ps input delay would leave. The worst
+pair is checked flat at SS and FF.
 
 Row data is a bundled-data crossing. The pixel die holds ``row_sel`` and
 ``row_data`` for 3T (T = 1,176 ps) after the strobe transition at the pin. The
@@ -331,6 +418,14 @@ more, about 43 more entries a slice, so no depth in 8 to 20 reaches the estimate
 slice holds at most 21 events, and the storm run gives one event a cycle with no
 loss.
 
+Release 1.1's first synthesis gives 21,115 cells a slice and 11,811 in the top,
+8 x 21,115 + 11,811 = 180,731 for the block, inside the planned range of 171,000
+to 188,000 and 2.1% above the estimate of 177,000. The depth stays at 20. The
+count no longer calls for a change, since it lies inside the range, and a depth
+of 17 would come nearer the estimate only by taking away entries that the storm
+and reservation runs were measured with. The depth serves the merge tree's
+service pattern, not a cell count.
+
 Scan
 ----
 
@@ -362,26 +457,32 @@ Power
   rail. The M9 straps are the top's power pins. The first grid had 1.6 um straps
   at 25 um, and the spread of each bump's current along them gave most of the
   top's drop (run record "Top grid and static drop").
-- Bumps sit at the M9 and M8 crossings, 50 um apart on each rail, 11 x 6 = 66 per
-  rail on 547 x 330 um. For IR analysis each bump is three feed points along the
-  M9 strap under its pad.
+- Bumps sit at the M9 and M8 crossings, 50 um apart on each rail, with the VSS
+  bumps halfway between the VDD bumps. On release 1.1's 547 x 397 um that is 11 x
+  8 = 88 VDD and 11 x 7 = 77 VSS bumps (66 a rail on release 1.0's 330 um), as
+  ``scripts/bump_sources.py`` writes them into the top's sign-off configuration.
+  For IR analysis each bump is three feed points along the M9 strap under its
+  pad.
 
 The grid was first sized for an estimate of 33 mW a slice. The power checks of
-the whole sign-off runs measure more (each slice on its bench's first run, the
-top's cells on the storm workload), and the table derives the grid's load from
-those figures. Power is at the typical corner and 0.7 V, as the sign-off power
-check reads it.
+the whole sign-off runs measure more, and the table derives the grid's load from
+those figures. Since release 1.1 a slice's power is taken on its bench's
+full-rate run, which keeps every row slot busy, rather than on the first run
+(``smoke``), and the top counts each slice with that figure. The top's cells are
+measured on the storm workload. Power is at the typical corner and 0.7 V, as the
+sign-off power check reads it.
 
 =========================================  ===========================================
-item                                       figure
+item                                       release 1.1 (1.0 in brackets)
 =========================================  ===========================================
-slice                                      50.3 mW (72 mA), most of it in the twelve
-                                           SRAMs
-slice density                              50.3 mW / (63.612 x 300.24 um) = 2.6 W/mm2
-top's own cells                            3.5 mW (storm workload)
-die                                        8 x 50.3 + 3.5 = 405.8 mW, 0.58 A,
-                                           2.2 W/mm2 over 547.02 x 330.48 um
-bump                                       0.58 A / 66 = 8.8 mA a rail
+slice                                      54.7 mW, 78 mA (50.3 mW on ``smoke``), most
+                                           of it in the twelve SRAMs
+slice density                              54.7 mW / (63.612 x 367.20 um) = 2.3 W/mm2
+top's own cells                            3.4 mW (3.5 mW), storm workload
+die                                        8 x 54.7 + 3.4 = 441.3 mW, 0.63 A, 2.0 W/mm2
+                                           over 547.02 x 397.44 um (405.8 mW)
+bump                                       0.63 A / 88 = 7.2 mA a VDD bump, / 77 =
+                                           8.2 mA a VSS bump (8.8 mA)
 static IR drop                             0.5% slice + 2.0% top = 2.5% per rail
 =========================================  ===========================================
 
@@ -391,17 +492,19 @@ to the slice pins and the top's own cells.
 
 - Slice: almost all of its current goes to the SRAMs, which take it from every M5
   strap that crosses their M4 pins. The cells' share along the rails is small.
-  The straps sized for 33 mW hold the slice at 0.43% of its 0.5% share in its
-  whole run, so they stay.
+  The straps sized for 33 mW hold the slice at 0.38% on VDD and 0.27% on VSS
+  of its 0.5% share in its 1.1 whole run (0.43% in 1.0), so they stay.
 - Top: 8.8 mA a bump spread along 1.6 um straps every 25 um gave most of the
   drop, so the M8 and M9 straps are 2 um wide every 12.5 um. The M6 offset
   puts a pair of straps 1.08 um below the slices' top edge, so that no stretch
   of a slice strap is fed from one end only. The top's own analysis of that
-  grid gives 1.80% on VDD and 1.52% on VSS with each slice's current drawn
-  along its pins, and 2.23% and 1.93% with the slice's share (run record Top
-  grid and static drop).
+  grid gives 1.46% on VDD and 1.60% on VSS in release 1.1 with each slice's
+  current drawn along its pins, and 1.84% and 1.87% with the slice's share
+  (1.80%, 1.52%, 2.23% and 1.93% in release 1.0; run records Top grid and
+  static drop and Release 1.1 first pass). The taller die has more bumps for
+  each milliwatt.
 - The SRAMs have typical views only, so the slice's power and both drops are
-  estimates. The top keeps 0.20% of its 2.0% on VDD, which an 11% rise in the
+  estimates. The top keeps 0.40% of its 2.0% on VSS, which a 25% rise in the
   die's current would use up.
 
 Threshold voltages
@@ -419,12 +522,18 @@ Timing after placement
 Both levels were placed and timed at SS with ideal clocks, the constraints' 5%
 derate and 35 ps of setup uncertainty.
 
-=======  ===========  ===============================
-level    worst slack  run record
-=======  ===========  ===============================
-slice    +116.8 ps    Slice through global placement
-top      +83.6 ps     Top through global placement
-=======  ===========  ===============================
+=======  ==========================  ==========================  ===============================
+level    worst slack, release 1.0    worst slack, release 1.1    run record
+=======  ==========================  ==========================  ===============================
+slice    +116.8 ps                   +99.8 ps                    Slice through global placement,
+                                                                 Release 1.1 first pass
+top      +83.6 ps                    +81.5 ps                    Top through global placement,
+                                                                 Release 1.1 first pass
+=======  ==========================  ==========================  ===============================
+
+Both 1.1 figures are taken with the scan flops swapped in, the clock gates, the
+5% derate and the uncertainty, so both levels met the period at placement before
+routing started.
 
 In the slice the path to watch is the row arbiter's reservation loop through the
 grant logic at the top edge, which closes only with timing repair. The top's
@@ -445,13 +554,18 @@ extracted final layout, the top with the slices' timing views. The own flat
 check times both netlists together, with each slice's extraction under every
 instance.
 
-==================  =============  ===========  ========================
-level               setup at SS    hold at FF   run
-==================  =============  ===========  ========================
-slice               +109.9 ps      +13.0 ps     slice whole run
-top                 +144.4 ps      +7.5 ps      top whole run
-both, flat          +126.1 ps      +11.2 ps     own flat timing
-==================  =============  ===========  ========================
+==================  =============  ===========  =============  ===========  ========================
+level               1.0 setup      1.0 hold     1.1 setup      1.1 hold     run
+==================  =============  ===========  =============  ===========  ========================
+slice               +109.9 ps      +13.0 ps     +48.4 ps       +11.7 ps     slice whole run
+top                 +144.4 ps      +7.5 ps      +91.3 ps       +10.5 ps     top whole run
+both, flat          +126.1 ps      +11.2 ps     +55.3 ps       +9.7 ps      own flat timing
+==================  =============  ===========  =============  ===========  ========================
+
+Setup is at SS and hold at FF. In release 1.1 the slice's worst setup paths are
+its link inputs, whose hold delay at FF costs setup at SS (section Edge links),
+and the flat check's worst link paths keep +459.5 ps of setup at SS and
++127.3 ps of hold at FF (slices 3 to 4 and 4 to 3).
 
 Budgets and margins
 -------------------
@@ -460,12 +574,14 @@ Budgets and margins
 item                                 slice       top         limit
 ===================================  ==========  ==========  ============
 cells (estimate)                     20,000      17,000      177,000 total
-cells at synthesis                   13,951      11,810      123,418 total
+cells at synthesis, release 1.0      13,951      11,810      123,418 total
+cells at synthesis, release 1.1      21,129      11,811      180,843 total
 SRAMs                                12          0           96 total
 static IR drop                       0.5%        2.0%        2.5% per rail
 SLVT share                           25% max     25% max     25%
 power (estimate)                     33 mW       20 mW
-power (whole runs)                   50.3 mW     3.5 mW      405.8 mW total
+power (whole runs, 1.0)              50.3 mW     3.5 mW      405.8 mW total
+power (whole runs, 1.1)              54.7 mW     3.4 mW      441.3 mW total
 clock insertion of its own stage     220 ps      300 ps      595 ps (520)
 clock skew of its own stage          60 ps       30 ps       100 ps (90)
 ===================================  ==========  ==========  ============
@@ -482,16 +598,25 @@ Verification
   a top bench, both written from the interface specification.
 - Slice bench runs: ``smoke``, ``full_rate``, ``latency``, ``reservation``,
   ``reset_core``, ``reset_ring``, ``unsolicited``, ``scrub``, ``ring``,
-  ``filters``.
+  ``filters``, ``test_mode``, ``window``. In every run the bench drives both
+  incoming links as a neighbor would and checks both outgoing links against the
+  model's writes. ``window`` goes on with the edge-link round (writes spread
+  over all tile rows, bursts, writes around each row's visibility edge, and the
+  mirror flags across a core reset), since the sign-off bench check takes at
+  most twelve runs.
 - Top bench runs: ``workload`` (the storm), ``order``, ``stall``,
-  ``strip_edge``, ``filters``, ``scrub``, ``reset_core``, ``reset_ring``,
-  ``ring``, ``backpressure``.
+  ``strip_edge`` (followed by ``edge_window``, the visibility after a
+  neighbor's write), ``filters``, ``scrub``, ``reset_core``, ``reset_ring``,
+  ``ring``, ``backpressure``, ``edge_settings`` and ``edge_windows_differ``.
+  Edge decisions are judged only outside their free intervals, and each run
+  prints how many it judged and how many it left free.
 - Every run of both benches passes in the sign-off command's bench check on the
   RTL. The figures are ``decision_latency_cycles`` 6, ``half_rows_per_kcycle``
   500, ``storm_events_per_kcycle`` 1000 and ``lost_events`` 0.
 - Two Murphi models of the merge protocol (``make model``) check order, loss,
   duplication and drain. Both pass, and each of their ten faulty variants fails
   with its named error.
-- Our own floorplan and scan rule check passes on both placed levels. The scan
-  flush, the four-state reset run, flat timing and flat clock insertion and skew
-  across the levels are not yet run.
+- Our own floorplan and scan rule check passes on both placed and routed
+  levels, and the scan flush, the four-state reset run, flat timing with every
+  link path by slice pair, and flat clock insertion and skew pass on the routed
+  layouts of release 1.1 (run record Release 1.1 first pass).
