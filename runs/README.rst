@@ -37,6 +37,12 @@ make signoff, fresh clone           both   sign-off        +109.9  0        +13.
 whole sign-off, no scrub steal      slice  sign-off        +131.5  0        +10.2  0         0     52.90%            scrub_and_status.rst
 drop analysis, shorter slices       top    sign-off        +99.3   0        +9.7   0         n/a   547.0 x 330.5 um  top_grid_and_drop.rst
 make signoff, release 1.0           both   sign-off        +100.4  0        +9.2   0         0     547.0 x 330.5 um  release.rst
+1.1, link budgets 800 ps            slice  GDS             +7.3    0        -4.5   0         0     n/a               release_1_1_first_pass.rst
+1.1, link budgets 700 ps            slice  GDS             +46.6   0        +11.4  0         0     54.56%            release_1_1_first_pass.rst
+1.1, channel rows                   top    global route    -54.6   n/a      +3.8   0         n/a   547.0 x 397.4 um  release_1_1_first_pass.rst
+1.1, scan kept behind one gate      slice  GDS             +30.5   0        +12.1  0         0     53.29%            release_1_1_first_pass.rst
+1.1, link port register ungated     slice  GDS             +42.0   0        +12.1  0         0     53.43%            release_1_1_first_pass.rst
+1.1, no channel rows                top    GDS             +69.0   0        +11.0  0         0     547.0 x 397.4 um  release_1_1_first_pass.rst
 ==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The
