@@ -2019,7 +2019,8 @@ module evr_top_tb;
   // Unequal windows (design review R26)
   // Slices 0 to 2 use a short window and slices 3 to 7 a long one, so only the edge between
   // slices 2 and 3 joins unequal windows, and its decisions are free. The same traffic then runs
-  // again with every window equal, and that edge is judged like the others.
+  // again with every window equal, and that edge is judged like the others. The sweep of every
+  // mirror entry follows.
   task automatic test_edge_windows_differ();
     logic [15:0] windows [8];
     logic [63:0] traffic_state;
@@ -2049,6 +2050,305 @@ module evr_top_tb;
       fail("the traffic with equal windows was not judged");
     end
 
+    edge_sweep_steps();
+    drain(2000);
+    for (int slice = 0; slice < 8; slice++) begin
+      check_status(slice);
+    end
+    check_events_out();
+  endtask
+
+  // Mirror entries (edge_sweep)
+  // Every tile row of every inner mirror is read once while the neighbor's entry is idle and once
+  // at the first edge that must see a new write of it, by rows with a pixel in tile 0 and one in
+  // tile 15. The even and the odd slices read in turns, one tile row of every row group per wave
+  // at full rate, and each neighbor of a reader takes a row of the same group 4 cycles ahead. That
+  // row's write-back is then the last transfer that the read sees, because the neighbor writes
+  // again two edges later at the earliest. It is either a fresh row in the tile row read, with
+  // pixels in tile 0 and tile 15, or a decoy in the other tile row of the group with one pixel in
+  // tile 4 or 10, which sends that tile row's edge word.
+  //
+  // The window covers one wave and not two, so an entry is recent exactly when the neighbor read
+  // the same tile row one wave earlier. In a group the tile row read keeps the last wave's parity
+  // when (wave + group) mod 8 is 0 and flips otherwise, and the group is fresh when it is 1 or 2.
+  // A fresh write then always lands on an idle entry, and a decoy always carries a recent word
+  // when the entry read is idle and an idle one when it is recent. A mirror entry that takes the
+  // wrong transfers, or its own a cycle late, turns a decision.
+  localparam int SWEEP_WAVES = 16;
+  localparam int SWEEP_PERIOD = 272;          // cycles from a wave's release to the next one's
+  localparam int SWEEP_LEAD = 4;              // a neighbor's capture ahead of its reader's
+  localparam int SWEEP_CADENCE = 4;           // cycles between a slice's captures at full rate
+  localparam int SWEEP_CYCLE = 8;
+
+  int           sweep_queue_row [SLICES][$];
+  logic [127:0] sweep_queue_data [SLICES][$];
+  bit           sweep_posted [SLICES];
+  bit           sweep_running = 1'b0;
+  bit           sweep_hold_next = 1'b0;
+  int           sweep_expected;
+  bit [2:0]     sweep_seen [SLICES][2][TILE_ROWS];   // read idle, read recent, read at a fresh write
+
+  function automatic bit sweep_repeats(input int wave, input int group);
+    return wave > 0 && (wave + group) % SWEEP_CYCLE == 0;
+  endfunction
+
+  function automatic bit sweep_fresh(input int wave, input int group);
+    return (wave + group) % SWEEP_CYCLE == 1 || (wave + group) % SWEEP_CYCLE == 2;
+  endfunction
+
+  function automatic int sweep_parity(input int wave, input int group);
+    int parity;
+    parity = (group / SWEEP_CYCLE) % 2;
+    for (int step = 1; step <= wave; step++) begin
+      if (!sweep_repeats(step, group)) begin
+        parity = 1 - parity;
+      end
+    end
+    return parity;
+  endfunction
+
+  function automatic bit sweep_reader(input int wave, input int slice);
+    return slice % 2 == wave % 2;
+  endfunction
+
+  // Readers use rows 0 and 1 of a tile row and neighbors rows 2 and 3, so that the rows of a
+  // slice's consecutive waves never share a scenario key.
+  function automatic int sweep_row(input int wave, input int slice, input int group);
+    int tile_row;
+    tile_row = 2 * group + sweep_parity(wave, group);
+    if (sweep_reader(wave, slice)) begin
+      return 4 * tile_row + (wave / 2) % 2;
+    end
+    if (!sweep_fresh(wave, group)) begin
+      tile_row = tile_row ^ 1;
+    end
+    return 4 * tile_row + 2 + (wave / 2) % 2;
+  endfunction
+
+  function automatic bit sweep_decoy_high(input int wave);
+    return (wave / 2) % 2 == 1;
+  endfunction
+
+  function automatic logic [127:0] sweep_pixels(input int wave, input int slice, input int group);
+    logic [1:0] polarity;
+    polarity = 2'(1 + (wave + slice) % 3);
+    if (sweep_reader(wave, slice) || sweep_fresh(wave, group)) begin
+      return {polarity, 124'h0, polarity};
+    end
+    return 128'(polarity) << (sweep_decoy_high(wave) ? 2 * 42 : 2 * 17);
+  endfunction
+
+  // Rows of the next wave wait in a queue for each slice. Before the first wave the queue goes
+  // out one row a cycle. During a wave a slice takes the next wave's row of a group when it has
+  // answered that group, so that its arbiter reaches the new rows only after group 63, and the die
+  // then holds the answer of the first one until the release.
+  always @(posedge clk) begin
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (sweep_posted[slice]) begin
+        strip_post_valid[slice] = 1'b0;
+        sweep_posted[slice] = 1'b0;
+      end
+      if (sweep_running && sweep_hold_next && handed[slice] && handed_row[slice][8:3] == 6'd63) begin
+        strip_hold[slice] = 1'b1;
+      end
+      if (sweep_queue_row[slice].size() > 0 && (!sweep_running || handed[slice])) begin
+        strip_post_valid[slice] = 1'b1;
+        strip_post_row[slice] = 9'(sweep_queue_row[slice].pop_front());
+        strip_post_data[slice] = sweep_queue_data[slice].pop_front();
+        sweep_posted[slice] = 1'b1;
+      end
+    end
+  end
+
+  function automatic bit sweep_queued();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (sweep_queue_row[slice].size() > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Fresh rows of the neighbors are edge decisions too, against entries that their readers write
+  // only after the neighbors' read, so they drop.
+  function automatic void sweep_queue(input int wave);
+    int row;
+    int seen;
+    bit pass;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int group = 0; group < ROW_GROUPS; group++) begin
+        row = sweep_row(wave, slice, group);
+        if (sweep_reader(wave, slice) || sweep_fresh(wave, group)) begin
+          sweep_expected += 2 - int'(slice == 0 || slice == SLICES - 1);
+        end
+        sweep_queue_row[slice].push_back(row);
+        sweep_queue_data[slice].push_back(sweep_pixels(wave, slice, group));
+        if (sweep_reader(wave, slice)) begin
+          pass = sweep_repeats(wave, group) || sweep_fresh(wave, group);
+          scenario_pass[slice * 1024 + row * 2] = pass && slice > 0;
+          scenario_pass[slice * 1024 + row * 2 + 1] = pass && slice < SLICES - 1;
+          seen = sweep_fresh(wave, group) ? 2 : sweep_repeats(wave, group) ? 1 : (wave > 0) ? 0 : -1;
+          for (int side = 0; side < 2 && seen >= 0; side++) begin
+            sweep_seen[slice][side][row / 4][seen] = 1'b1;
+          end
+        end else if (sweep_fresh(wave, group)) begin
+          scenario_pass[slice * 1024 + row * 2] = 1'b0;
+          scenario_pass[slice * 1024 + row * 2 + 1] = 1'b0;
+        end else begin
+          scenario_pass[slice * 1024 + row * 2 + int'(sweep_decoy_high(wave))] = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // Captures of a wave against the schedule, which the ages of the words rely on.
+  function automatic void sweep_check(input int wave, input logic [63:0] first_capture);
+    int          row;
+    logic [63:0] due;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int group = 0; group < ROW_GROUPS; group++) begin
+        row = sweep_row(wave, slice, group);
+        due = first_capture + 64'(wave * SWEEP_PERIOD + group * SWEEP_CADENCE) +
+              (sweep_reader(wave, slice) ? 64'(SWEEP_LEAD) : 64'd0);
+        if (!handover_cycle.exists(slice * 1024 + row) || handover_cycle[slice * 1024 + row] != due) begin
+          fail($sformatf("edge sweep: wave %0d slice %0d row %0d captured at cycle %0d, not %0d",
+                         wave, slice, row,
+                         handover_cycle.exists(slice * 1024 + row) ? handover_cycle[slice * 1024 + row] : 0,
+                         due));
+          return;
+        end
+      end
+    end
+  endfunction
+
+  task automatic edge_sweep_steps();
+    int           rows [8];
+    logic [127:0] pixels [8];
+    longint       window;
+    logic [63:0]  release_cycle;
+    logic [63:0]  first_capture;
+    int           judged;
+    int           passed;
+    int           free;
+    int           waited;
+    int           missing;
+    int           repeated;
+
+    // equal windows that keep a write recent for one wave and not for two
+    window = longint'(slice_model[0].registers.activity_window);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (longint'(slice_model[slice].registers.activity_window) != window ||
+          slice_model[slice].registers.control[1:0] != 2'b10) begin
+        fail($sformatf("edge sweep: slice %0d is not filtering on activity alone with window %0d",
+                       slice, window));
+      end
+    end
+    if (window <= SWEEP_PERIOD || window > 2 * SWEEP_PERIOD) begin
+      fail($sformatf("edge sweep: window %0d does not lie between one and two waves", window));
+    end
+    judged = edge_judged_passed + edge_judged_dropped;
+    passed = edge_judged_passed;
+    free = edge_free_link + edge_free_windows + edge_free_settings;
+    sweep_expected = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int tile_row = 0; tile_row < TILE_ROWS; tile_row++) begin
+          sweep_seen[slice][side][tile_row] = '0;
+        end
+      end
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      strip_delay[slice] = 0;
+    end
+
+    // every arbiter's token on group 63, with an empty row
+    rows = '{default: 8 * 63};
+    pixels = '{default: '0};
+    post_rows(8'hff, rows, pixels);
+    wait_handed(400);
+    wait_cycles(20);
+
+    // first wave, held at its first grant
+    set_hold(8'hff, 1'b1);
+    sweep_queue(0);
+    waited = 0;
+    while ((sweep_queued() || !all_granted()) && waited < 400) begin
+      wait_cycles(1);
+      waited++;
+    end
+    sweep_running = 1'b1;
+    release_cycle = cycle + 64'd2;
+
+    // neighbors released SWEEP_LEAD cycles ahead of the readers
+    for (int wave = 0; wave < SWEEP_WAVES; wave++) begin
+      if (wave + 1 < SWEEP_WAVES) begin
+        sweep_queue(wave + 1);
+      end
+      while (cycle < release_cycle) begin
+        @(negedge clk);
+      end
+      if (!all_granted()) begin
+        fail($sformatf("edge sweep: a slice holds no grant at the release of wave %0d", wave));
+      end
+      if (wave == 1) begin
+        first_capture = handover_cycle[1024 + sweep_row(0, 1, 0)];
+      end
+      if (wave > 0) begin
+        sweep_check(wave - 1, first_capture);
+      end
+      @(posedge clk);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (!sweep_reader(wave, slice)) begin
+          strip_hold[slice] = 1'b0;
+        end
+      end
+      repeat (SWEEP_LEAD) @(posedge clk);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (sweep_reader(wave, slice)) begin
+          strip_hold[slice] = 1'b0;
+        end
+      end
+      sweep_hold_next = wave + 1 < SWEEP_WAVES;
+      release_cycle += 64'(SWEEP_PERIOD);
+    end
+    wait_handed(400);
+    wait_cycles(20);
+    sweep_running = 1'b0;
+    sweep_check(SWEEP_WAVES - 1, first_capture);
+
+    // coverage of the inner mirrors, and the counts
+    missing = 0;
+    repeated = 0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int side = 0; side < 2; side++) begin
+        for (int tile_row = 0; tile_row < TILE_ROWS; tile_row++) begin
+          if (!(side == 0 && slice == 0) && !(side == 1 && slice == SLICES - 1)) begin
+            missing += int'(sweep_seen[slice][side][tile_row][2] == 1'b0 ||
+                            sweep_seen[slice][side][tile_row][0] == 1'b0);
+            repeated += int'(sweep_seen[slice][side][tile_row][1]);
+          end
+        end
+      end
+    end
+    judged = edge_judged_passed + edge_judged_dropped - judged;
+    passed = edge_judged_passed - passed;
+    free = edge_free_link + edge_free_windows + edge_free_settings - free;
+    $display("edge sweep: %0d waves, %0d judged (%0d passed, %0d dropped), %0d free; of the %0d inner mirror entries, %0d not read both idle and at a fresh write, %0d also read recent a wave after the write",
+             SWEEP_WAVES, judged, passed, judged - passed, free, 2 * (SLICES - 1) * TILE_ROWS,
+             missing, repeated);
+    if (missing != 0 || free != 0 || judged != sweep_expected) begin
+      fail($sformatf("edge sweep: %0d judged decisions, not %0d, %0d free, %0d entries missed", judged,
+                     sweep_expected, free, missing));
+    end
+  endtask
+
+  task automatic test_edge_sweep();
+    logic [15:0] windows [8];
+
+    windows = '{default: 16'(EDGE_WINDOW_LONG)};
+    edge_start(windows);
+    edge_sweep_steps();
+    drain(2000);
     for (int slice = 0; slice < 8; slice++) begin
       check_status(slice);
     end
@@ -2686,6 +2986,7 @@ module evr_top_tb;
       "edge_window": test_edge_window();
       "edge_settings": test_edge_settings();
       "edge_windows_differ": test_edge_windows_differ();
+      "edge_sweep": test_edge_sweep();
       "filters": test_filters();
       "scrub": test_scrub();
       "reset_core": test_reset_core();
