@@ -74,8 +74,8 @@ clock           ``func``      ``shift``    notes
 ==============  ============  ===========  ===================================
 
 - The block builds its own trees. Insertion delay from the ``clk`` pin to any
-  flop is 470.3 ps at SS and 322.1 ps at FF, against at most 595 ps, with
-  51.9 ps and 43.9 ps of skew over the top and all slices, against at most
+  flop is 494.9 ps at SS and 343.8 ps at FF, against at most 595 ps, with
+  62.8 ps and 55.2 ps of skew over the top and all slices, against at most
   100 ps (own flat clock check, ``make check-flat-clock``).
 - The block's constraints count 35 ps of setup and 10 ps of hold uncertainty
   on both clocks.
@@ -103,10 +103,10 @@ port                         direction   budget      clock
 
 ``row_req``, ``row_strobe``, ``rst_n`` and ``ring_rst_n`` are asynchronous, and
 ``row_sel`` and ``row_data`` are bundled data behind the strobe. The budgets are
-met with the layout's own timing: in the release run's sign-off timing the top
-has +100.4 ps of setup at SS and +9.2 ps of hold at FF over every path, and
-flat timing of both levels together (``make check-flat-timing``) has +87.8 ps
-and +10.4 ps.
+met with the layout's own timing: in the top's first whole run of release 1.1
+the top has +91.3 ps of setup at SS and +10.5 ps of hold at FF over every path,
+and flat timing of both levels together (``make check-flat-timing``) has
++55.3 ps and +9.7 ps.
 
 Resets
 ------
@@ -233,24 +233,25 @@ Power
 
 - The block's power pins are its M9 straps, 2 um wide at a 12.5 um pitch on
   each rail, VSS 4 um right of each VDD. The plan puts the bumps at the M9 and
-  M8 crossings, 50 um apart on each rail, 66 a rail, and the drop analyses feed
-  each bump at three points along the M9 strap under its pad.
+  M8 crossings, 50 um apart on each rail, with the VSS bumps halfway between
+  the VDD bumps: 88 VDD and 77 VSS bumps on release 1.1's outline. The drop
+  analyses feed each bump at three points along the M9 strap under its pad.
 - The static IR drop budget is 2.5% on each rail from the bumps to the cells,
   shared as 2.0% for the top's grid and 0.5% inside a slice. The drop above the
   bumps, in the bumps, package and board, is the chip's.
-- The block draws 405.8 mW in the sign-off power checks at the typical corner
+- The block draws 441.3 mW in the sign-off power checks at the typical corner
   and 0.7 V: the top's own cells on its storm workload, and each slice at the
-  50.3 mW of its own run.
-- The drop inside a slice is 0.43% on both rails (slice whole run). The top's
-  grid drops 1.80% on VDD and 1.52% on VSS with each slice's current drawn
-  along its supply pins (``make check-ir-top``), 2.23% and 1.93% in all
+  54.7 mW of its own full-rate run.
+- The drop inside a slice is 0.38% on VDD and 0.27% on VSS (slice whole run).
+  The top's grid drops 1.46% on VDD and 1.60% on VSS with each slice's current
+  drawn along its supply pins (``make check-ir-top``), 1.84% and 1.87% in all
   (``make check-ir-total``). The sign-off command's own model, which feeds a
   slice's current in at one point, gives more for the top, and that item stays
   open (see Open items). The run record Top grid and static drop says what the
   own analysis models and leaves out.
 - The SRAMs have typical-only views, so every power and drop figure is an
-  estimate. An 11% rise in the die's current would use up the top's margin on
-  VDD.
+  estimate. A 25% rise in the die's current would use up the top's margin on
+  VSS.
 
 Hand-off views
 --------------
@@ -300,14 +301,18 @@ Known deviations
 Open items
 ----------
 
-The slice is signed off. The top passes every check of its whole run but two,
-which stay open in ``signoff/pending`` under reasons that start with 'tool:',
-because the sign-off command itself fails on them. Each has a stand-in.
+Release 1.0 signed off the slice. In the first full pass of release 1.1 the
+slice passes every check of its whole run and stays open only on its outline
+goal, which was derived from release 1.0's netlist and is to be derived again.
+The top is open on the same goal and on two items that stay open in
+``signoff/pending`` under reasons that start with 'tool:', because the sign-off
+command itself fails on them. Each has a stand-in.
 
 - ``evr_top:ir``: the command feeds each slice's whole current into its
   0.12 um M5 supply pins at one point, mid-slice. The stand-in is the spread
   analysis of the same layout, bumps and powers above.
 - ``evr_top:placement:legal``: the command's ``check_placement`` stops on a
   vector range error where the rows stop under the slices, and gives no
-  verdict. The stand-in is the flow's own ``check_placement`` on the same
-  database, which passes at the finish stage and at every stage before it.
+  verdict, also with rows added in every channel. The stand-in is the flow's own
+  ``check_placement`` on the same database, which passes at the finish stage
+  and at every stage before it.

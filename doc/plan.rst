@@ -607,9 +607,11 @@ Verification
 - Top bench runs: ``workload`` (the storm), ``order``, ``stall``,
   ``strip_edge`` (followed by ``edge_window``, the visibility after a
   neighbor's write), ``filters``, ``scrub``, ``reset_core``, ``reset_ring``,
-  ``ring``, ``backpressure``, ``edge_settings`` and ``edge_windows_differ``.
-  Edge decisions are judged only outside their free intervals, and each run
-  prints how many it judged and how many it left free.
+  ``ring``, ``backpressure``, ``edge_settings`` and ``edge_windows_differ``
+  (followed by ``edge_sweep``, which reads every entry of the fourteen inner
+  mirrors idle and at the first edge where a fresh write must be seen). Edge
+  decisions are judged only outside their free intervals, and each run prints
+  how many it judged and how many it left free.
 - Every run of both benches passes in the sign-off command's bench check on the
   RTL. The figures are ``decision_latency_cycles`` 6, ``half_rows_per_kcycle``
   500, ``storm_events_per_kcycle`` 1000 and ``lost_events`` 0.

@@ -158,8 +158,12 @@ Mutant survivors
   last transfer between transfers and 0 from a core reset, and the slice bench checks it after
   every edge. Both changes fail the bench.
 - Top 26, 28 and 108: the write decode of one mirror entry in one slice. The top bench's edge
-  decisions did not visit every tile row of every mirror. A sweep over every entry of every
-  inner mirror was added to the top bench for them.
+  decisions did not visit every tile row of every mirror. The round ``edge_sweep``, run after
+  ``edge_windows_differ``, now reads every entry of the fourteen inner mirrors idle and at the
+  first edge where a fresh write must be seen, with a decoy transfer of another tile row just
+  before each read (8,960 decisions judged, none free). Each of the three faults, planted in a
+  copy of the mirror for its one entry and slice, fails it: for 28,
+  ``unexpected event slice 2 row 229 half 0 ts 12814 on 00000000 off 00000001``.
 - Top 2: slice 3's west mirror flag stuck at 1. At the top every neighbor's initialization pass
   reaches the mirror within the reader's 4,096-cycle quiet time after a core reset, before its
   first row, so the flag cannot change a decision at the top's ports. The slice bench's flag
