@@ -43,6 +43,8 @@ make signoff, release 1.0           both   sign-off        +100.4  0        +9.2
 1.1, scan kept behind one gate      slice  GDS             +30.5   0        +12.1  0         0     53.29%            release_1_1_first_pass.rst
 1.1, link port register ungated     slice  GDS             +42.0   0        +12.1  0         0     53.43%            release_1_1_first_pass.rst
 1.1, no channel rows                top    GDS             +69.0   0        +11.0  0         0     547.0 x 397.4 um  release_1_1_first_pass.rst
+1.1, whole sign-off, --record       slice  sign-off        +48.4   0        +11.7  0         0     53.43%            release_1_1_first_pass.rst
+1.1, whole sign-off, mirror sweep   top    sign-off        +91.3   0        +10.5  0         0     547.0 x 397.4 um  release_1_1_first_pass.rst
 ==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The

@@ -119,10 +119,12 @@ Whole sign-off runs
 Both levels ran the whole sign-off command on these layouts. The slice's first run passed every
 check but ``record``, whose figures had moved with the mirrors. Its second run, with
 ``--record`` and with the link-hold check of the bench (below), gives SIGNOFF OPEN, open only
-on its outline goal, and its figures are in ``runs/signoff.csv``. The top's run failed
-``levels`` while the slice's report said FAIL, and is open on its outline goal and on its two
-'tool:' items. The table gives the slice's second run; its mutant figures are those of that
-run, 28/30 and 19/20 against 27/30 and 18/20 in the first.
+on its outline goal, and its figures are in ``runs/signoff.csv``. The top's first run failed
+``levels`` while the slice's report said FAIL. Its second run, with the top bench's mirror
+sweep, gives SIGNOFF OPEN with 25 checks passing, open on its outline goal, its two 'tool:'
+items and the slice's open goal (``levels``). The table gives the second run of each level, after the better tests below:
+the slice's mutants went from 27/30 and 18/20 to 28/30 and 19/20, and the top's from 27/30 and
+16/20 to 29/30 and 17/20.
 
 ===========================  =====================================  =====================================
 figure                       slice                                  top
@@ -134,7 +136,7 @@ cells                        21,117 synthesized, 25,322 placed      11,803 synth
 power                        54.7 mW on the full-rate run           441.3 mW, each slice at 54.7 mW
 static IR drop               0.38% VDD, 0.27% VSS                   4.79% VDD, 5.66% VSS by the
                                                                     command's model ('tool:' row)
-mutants, all and control     28/30, 19/20                           27/30, 16/20
+mutants, all and control     28/30, 19/20                           29/30, 17/20
 coverage, lines, branches    99.6%, 99.5%                           99.7%, 99.6%
 bench                        12 runs pass, 500 half-rows a          12 runs pass, 1,000 events a
                              kcycle, latency 6                      kcycle, none lost, 987 edge
