@@ -438,12 +438,17 @@ placement runs report their lengths:
 =====================  ========================  ===================
 chain                  slice                     top's own segment
 =====================  ========================  ===================
-core, each of eight    388 to 389 flops          512 to 513 flops
+core, each of eight    917 to 918 flops          512 to 513 flops
 ring                   192 flops                 127 flops
 =====================  ========================  ===================
 
-A full top core chain is then at most 513 + 8 x 389 = 3,625 flops and loads in
-36.3 us at 100 MHz. The ring chain is 127 + 8 x 192 = 1,663 flops, 16.6 us. No
+The slice's core chains hold 388 to 389 flops in release 1.0 and 917 to 918 with
+the edge mirrors of release 1.1. A full top core chain is then at most 513 + 8 x
+918 = 7,857 flops and loads in 78.6 us at 100 MHz (3,625 flops and 36.3 us in
+release 1.0). The ring chain is 127 + 8 x 192 = 1,663 flops, 16.6 us. The
+stitching keeps the flops behind one clock gate together, because a hop between
+two differently gated clocks needs hold buffers for their skew (run record
+Release 1.1 first pass). No
 chain ends on a synchronizer's first stage.
 
 Power
