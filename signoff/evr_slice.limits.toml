@@ -41,4 +41,4 @@ min = 500
 
 [[goal]]
 figure = "die_area_um2"
-max = 19237                        # 63.612 x 302.4 um, the outline that 53% utilization gives
+max = 23359                        # 63.612 x 367.20 um, the outline that 53% utilization gives with the edge mirrors

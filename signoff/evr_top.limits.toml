@@ -58,4 +58,4 @@ max = 0
 
 [[goal]]
 figure = "die_area_um2"
-max = 181961                       # 547.02 x 332.64 um: slices, channels, strip and port band
+max = 217408                       # 547.02 x 397.44 um: slices, channels, strip and port band
