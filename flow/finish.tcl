@@ -24,6 +24,98 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "fill: $filled filler cells"
 
+# ROWS BESIDE THE SLICES
+# A placement legality check whose grid keeps one entry per row height and a single entry for a
+# gap of any size, yet finds a cell's entry from its height above the lowest row, reads past its
+# grid at the port band. Rows under hard blockages in the channels and beside the slices give
+# every height a row. They come after the last repair and the fill, which never see them.
+set block [ord::get_db_block]
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "evr_slice"} {
+    lappend slices $inst
+  }
+}
+if {[llength $slices]} {
+  set rows [$block getRows]
+  set site [[lindex $rows 0] getSite]
+  set pitch [$site getHeight]
+  set step [$site getWidth]
+  set core [$block getCoreArea]
+  set heights {}
+  foreach row $rows {
+    dict set heights [lindex [$row getOrigin] 1] [$row getOrient]
+  }
+  set bottom [tcl::mathfunc::min {*}[dict keys $heights]]
+  set top [tcl::mathfunc::max {*}[dict keys $heights]]
+  set flipped [expr {[dict get $heights $bottom] eq "R0" ? "MX" : "R0"}]
+  set added 0
+  set spans_used {}
+  for {set y $bottom} {$y <= $top} {incr y $pitch} {
+    if {[dict exists $heights $y]} {
+      continue
+    }
+
+    # Free spans of the core at this height
+    set spans [list [list [$core xMin] [$core xMax]]]
+    foreach inst $slices {
+      set box [$inst getBBox]
+      if {[$box yMin] >= $y + $pitch || [$box yMax] <= $y} {
+        continue
+      }
+      set cut {}
+      foreach span $spans {
+        lassign $span x1 x2
+        if {[$box xMax] <= $x1 || [$box xMin] >= $x2} {
+          lappend cut $span
+          continue
+        }
+        if {[$box xMin] > $x1} {
+          lappend cut [list $x1 [$box xMin]]
+        }
+        if {[$box xMax] < $x2} {
+          lappend cut [list [$box xMax] $x2]
+        }
+      }
+      set spans $cut
+    }
+
+    set index [expr {($y - $bottom) / $pitch}]
+    set orient [expr {$index % 2 ? $flipped : [dict get $heights $bottom]}]
+    foreach span $spans {
+      lassign $span x1 x2
+      set x1 [expr {[$core xMin] + ($x1 - [$core xMin] + $step - 1) / $step * $step}]
+      set count [expr {($x2 - $x1) / $step}]
+      if {$count < 1} {
+        continue
+      }
+      set x2 [expr {$x1 + $count * $step}]
+      odb::dbRow_create $block ROW_${index}_$added $site $x1 $y $orient HORIZONTAL $count $step
+      incr added
+      set key [list $x1 $x2]
+      set ranges [expr {[dict exists $spans_used $key] ? [dict get $spans_used $key] : {}}]
+      if {[llength $ranges] && [lindex $ranges end 1] == $y} {
+        lset ranges end 1 [expr {$y + $pitch}]
+      } else {
+        lappend ranges [list $y [expr {$y + $pitch}]]
+      }
+      dict set spans_used $key $ranges
+    }
+  }
+  set blockages 0
+  dict for {key ranges} $spans_used {
+    lassign $key x1 x2
+    foreach range $ranges {
+      lassign $range y1 y2
+      odb::dbBlockage_create $block $x1 $y1 $x2 $y2
+      incr blockages
+    }
+  }
+  check_placement
+  puts "rows: $added rows under $blockages placement blockages beside the slices,\
+    [llength [$block getRows]] rows in all"
+}
+
 # SAVE
 write_db $::env(RESULTS)/6_final.odb
 write_def $::env(RESULTS)/6_final.def

@@ -33,7 +33,7 @@ endef
 define flow_run
 @echo "flow: $(1)"
 @env $(3) $(PNR) -exit -no_init -threads $(or $(4),$(FLOW_THREADS)) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
-@grep -E "^(floorplan|pins|scan|macros|place|timing|utilization|clock|route|eco|fill|gds|views):" $(2) || true
+@grep -E "^(floorplan|pins|scan|macros|place|timing|utilization|clock|route|eco|fill|rows|gds|views):" $(2) || true
 endef
 
 .PHONY: flow slice-floorplan slice-place slice-abstract slice-picture \
