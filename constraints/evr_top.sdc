@@ -68,10 +68,10 @@ set ring_clock [at_mean_arrival ring_clk]
 # The row buses run from the die's top edge straight to each slice's top edge, where the slices
 # synchronize the requests and strobe. 1000 ps keep the strobe within a cycle of the data bus.
 # The slices' timing views count each pin up to its first flop less the slice's own clock
-# insertion, which is at most 220 ps, so the bound here is 1000 - 220 = 780 ps.
+# insertion, which is at most 260 ps, so the bound here is 1000 - 260 = 740 ps.
 set row_async [get_ports {row_req[*] row_strobe[*]}]
 set_input_delay -clock clk 0 $row_async
-set_max_delay -ignore_clock_latency -from $row_async 780
+set_max_delay -ignore_clock_latency -from $row_async 740
 set_false_path -hold -from $row_async
 
 # ROW DATA
@@ -80,7 +80,7 @@ set_false_path -hold -from $row_async
 # check.
 set row_bundle [get_ports {row_data[*] row_sel[*]}]
 set_input_delay -clock clk 0 $row_bundle
-set_max_delay -ignore_clock_latency -from $row_bundle 780
+set_max_delay -ignore_clock_latency -from $row_bundle 740
 set_false_path -hold -from $row_bundle
 
 # ROW GRANT

@@ -127,7 +127,7 @@ counted as cells, taps and macros over the core of the routed slice. The plan
 started from estimated cells and a 62 x 315 um outline. The outline is sized
 from the measured cells of the synthesized slice and the growth that the layout
 adds to them (run records Slice through global placement and Slice back end).
-The figures below are those of release 1.1's netlist, 21,115 cells with the edge
+The figures below are those of release 1.1's netlist, 21,129 cells with the edge
 mirrors (run record Release 1.1 first pass).
 
 =============================================  ============================
@@ -277,16 +277,25 @@ hang from taps at the slice-pin level and are matched to a slice's internal
 delay, and the event-port buffer at the corner gets a matched branch. Paths
 between the top and the slices are then timed flat, hold included.
 
-============================================  =========  =========
-stage                                         insertion  skew
-============================================  =========  =========
-clock pin to slice pins and top taps          300 ps     30 ps
-slice pin to any flop or SRAM, top tap to     220 ps     60 ps
+============================================  =========  =========  =========
+stage                                         1.0        1.1        skew
+============================================  =========  =========  =========
+clock pin to slice pins and top taps          300 ps     300 ps     30 ps
+slice pin to any flop or SRAM, top tap to     220 ps     260 ps     60 ps
 any top flop
-whole core domain                             520 ps     90 ps
-limit                                         595 ps     100 ps
-margin                                        75 ps      10 ps
-============================================  =========  =========
+whole core domain                             520 ps     560 ps     90 ps
+limit                                         595 ps     595 ps     100 ps
+margin                                        75 ps      35 ps      10 ps
+============================================  =========  =========  =========
+
+The insertion budgets of release 1.1 are derived again from the measured tree.
+The slices grew from 302.4 to 367.2 um, and the slice's own tree reaches its
+registers 223 to 251 ps after its pin at SS (the slice's whole sign-off run of
+release 1.1), over the 220 ps that release 1.0's slice gave. The slice stage
+therefore takes 260 ps and the whole domain 300 + 260 = 560 ps, 35 ps inside
+the limit. The top's constraints bound the row buses from its ports at
+1000 - 260 = 740 ps against the slices' views, which count a pin up to its
+first flop less the slice's own clock insertion (section Ports and crossings).
 
 The trunk keeps the minimum width. M6 takes no width between 0.032 and 0.16 um, a
 0.064 um rule was written at the minimum width by the router, and a 0.16 um rule
@@ -303,20 +312,22 @@ and skew in release 1.0 (run record "Own checks"), and 494.9 ps and 62.8 ps at
 SS, and 343.8 ps and 55.2 ps at FF, in release 1.1, 37 ps more insertion at SS
 with the taller slices (run record Release 1.1 first pass).
 
-===========================================  ===========  ===========  ===========  ===========  ==========
-figure (run records "Top clock tree and      1.0, SS      1.0, FF      1.1, SS      1.1, FF      budget
-routing" and Release 1.1 first pass)
-===========================================  ===========  ===========  ===========  ===========  ==========
-clock pin to slice pins and taps             259 to 286   160 to 179   293 to 325   185 to 209   300 ps
-spread over slice pins and taps              27           19           32           24           30 ps
-core domain insertion                        484          311          569          380          520 ps
-core domain skew                             55           56           73           73           90 ps
-===========================================  ===========  ===========  ===========  ===========  ==========
+===========================================  ===========  ===========  ===========  ===========  ============
+figure (run records "Top clock tree and      1.0, SS      1.0, FF      1.1, SS      1.1, FF      budget, 1.1
+routing" and Release 1.1 closure)
+===========================================  ===========  ===========  ===========  ===========  ============
+clock pin to slice pins and taps             259 to 286   160 to 179   260 to 288   161 to 182   300 ps
+spread over slice pins and taps              27           19           28           21           30 ps
+core domain insertion                        484          311          532          353          560 ps
+core domain skew                             55           56           69           76           90 ps
+===========================================  ===========  ===========  ===========  ===========  ============
 
-In release 1.1 the tree's own estimate misses two stage budgets, the 30 ps spread
-at the slice pins and the 520 ps insertion, which rest on the slices' timing
-views. The flat check, which times the real slice trees, stays within the
-block's limits of 595 ps and 100 ps with 100 ps and 37 ps to spare at SS.
+Both columns are the route stage's figures, on extracted wires. The clock tree
+stage's own estimate of release 1.1, on placed wires before routing, read
+293 to 325 ps at the slice pins, 32 ps of spread and 569 ps of insertion at SS,
+and the first pass quoted those against the routed figures of 1.0. The flat
+check, which times the real slice trees, stays within the block's limits of
+595 ps and 100 ps with 100 ps and 37 ps to spare at SS.
 
 The ring clock has its own small
 tree along the same path. Clock gates (``ICGx1_ASAP7_75t_R`` behind
@@ -389,9 +400,9 @@ clock insertion cancels and the margins are:
 The slice's constraints bound every path from ``row_strobe``, ``row_req``,
 ``row_sel`` and ``row_data`` to its first flop at 800 ps (``set_max_delay``
 without clock latency), so both margins are at least 1,176 - 800 = 376 ps before
-setup, hold and settling. From the top's ports the bound is 780 ps, against the
-slice's timing view, which counts a pin up to its first flop less the slice's
-own clock insertion. The wire from a top port down to the slice pin is 2.16 um
+setup, hold and settling. From the top's ports the bound is 740 ps (780 ps in
+release 1.0), against the slice's timing view, which counts a pin up to its
+first flop less the slice's own clock insertion of at most 260 ps. The wire from a top port down to the slice pin is 2.16 um
 long.
 
 The configuration and status crossings between ``ring_clk`` and ``clk`` are
@@ -418,9 +429,9 @@ more, about 43 more entries a slice, so no depth in 8 to 20 reaches the estimate
 slice holds at most 21 events, and the storm run gives one event a cycle with no
 loss.
 
-Release 1.1's first synthesis gives 21,115 cells a slice and 11,811 in the top,
-8 x 21,115 + 11,811 = 180,731 for the block, inside the planned range of 171,000
-to 188,000 and 2.1% above the estimate of 177,000. The depth stays at 20. The
+Release 1.1's synthesis at the RTL freeze gives 21,129 cells a slice and 11,811 in the top,
+8 x 21,129 + 11,811 = 180,843 for the block, inside the planned range of 171,000
+to 188,000 and 2.2% above the estimate of 177,000. The depth stays at 20. The
 count no longer calls for a change, since it lies inside the range, and a depth
 of 17 would come nearer the estimate only by taking away entries that the storm
 and reservation runs were measured with. The depth serves the merge tree's
@@ -587,7 +598,7 @@ SLVT share                           25% max     25% max     25%
 power (estimate)                     33 mW       20 mW
 power (whole runs, 1.0)              50.3 mW     3.5 mW      405.8 mW total
 power (whole runs, 1.1)              54.7 mW     3.4 mW      441.3 mW total
-clock insertion of its own stage     220 ps      300 ps      595 ps (520)
+clock insertion of its own stage     260 ps      300 ps      595 ps (560)
 clock skew of its own stage          60 ps       30 ps       100 ps (90)
 ===================================  ==========  ==========  ============
 
