@@ -36,6 +36,40 @@ Instancing and placement
   corner group, and ``ring_clk`` at x = 2.172 um, both on M5. The block builds
   its own trees from there.
 
+Links between neighboring slices
+--------------------------------
+
+The slices talk to each other only through the edge links (interface
+specification, section Neighbor tiles across strip edges). The top wires them,
+so the chip connects nothing for them, but an integrator who places the slice
+macro in a design of its own must join them as the top does.
+
+- Slice ``k``'s ``edge_east_out_*`` drives slice ``k + 1``'s ``edge_west_in_*``,
+  and slice ``k + 1``'s ``edge_west_out_*`` drives slice ``k``'s
+  ``edge_east_in_*``, 24 bits each way (valid, tile row and word).
+- The link pins are on M4 at the slice's side edges, 49.36 to 56.12 um above
+  the slice's bottom edge, on every third M4 track. Each west pin stands level
+  with its east partner, so two slices placed side by side at the 68.688 um
+  pitch join across the 5.076 um channel with straight M4 wires and no cells.
+  The slice's LEF and the pin-order file (``evr_slice_pins.txt``, left and
+  right edges) give every pin.
+- Each link is a register-to-register path in one cycle of ``clk``. The
+  slice's constraints give it 700 ps of output delay and 700 ps of input delay,
+  which leaves 224 ps for the wire, the skew between the two slices' clock pins
+  and on-chip variation, and a minimum input delay of -54 ps for hold at the
+  receiving register. The clock pins of two neighbors must therefore lie within
+  30 ps of each other. The top's flat timing checks every pair and direction.
+- Slice 0's ``edge_west_in_*`` and slice 7's ``edge_east_in_*`` are tied to 0
+  (valid low), and slice 0's ``edge_west_out_*`` and slice 7's
+  ``edge_east_out_*`` are left open. The tiles beyond the array's ends then
+  count as inactive.
+- Every slice must get the same ``REFRACTORY`` and ``ACTIVITY_WINDOW``. After a
+  change, edge decisions between two neighbors are free from the earlier of
+  their two loads to three edges after the last write of the later of their two
+  initialization passes, which software takes from ``STATUS_STATE[1]`` (section
+  Register ring below, and the interface specification, section Equal
+  settings).
+
 Outline and pins
 ----------------
 

@@ -75,8 +75,10 @@ Totals
 - The rebank doubles the refractory macros from 32 to 64 and keeps their 131,072
   bits a slice.
 - Each SRAM is taken at 1.5 mW for IR analysis, 18 mW a slice and 144 mW in all.
-- The edge mirrors of release 1.1, two of 128 words of 16 bits in each slice,
-  are flip-flops and change none of these counts.
+- The edge mirrors of release 1.1, two of 128 words of 16 bits in each slice
+  (4,096 bits), are flip-flops behind clock gates, not SRAMs. The SRAM mapping
+  above is that of release 1.0, unchanged, and the mirrors change none of these
+  counts.
 - The SRAM timing used in the plan (218 ps clock to output, 50 ps setup) comes
   from the kit's abstract, typical-only model, so figures that rest on it are
   estimates.
