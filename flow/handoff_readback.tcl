@@ -34,5 +34,13 @@ set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 report_checks -path_delay max -format full_clock_expanded -digits 1
 report_checks -path_delay min -format full_clock_expanded -digits 1
-puts [format "readback: %s %s %s setup %.1f hold %.1f" $::env(LEVEL) $::env(MODE) $corner \
-  [worst_slack -max] [worst_slack -min]]
+
+# COMPARISON
+# Both figures are given in ps, whatever the time unit of the first library read.
+set side [dict get {setup max hold min} $::env(CHECK)]
+set slack [expr {[sta::time_ui_sta [worst_slack -$side]] * 1e12}]
+set signoff [expr {$::env(SIGNOFF_NS) * 1e3}]
+set difference [expr {round(($slack - $signoff) * 10) / 10.0}]
+puts [format "readback: %s %s %s %s %s RC %+.1f ps, sign-off %s %+.1f ps, difference %+.1f ps" \
+  $::env(LEVEL) $::env(MODE) $::env(CHECK) $process $::env(RC) $slack $::env(SIGNOFF_ITEM) $signoff \
+  $difference]
