@@ -312,8 +312,18 @@ notes                    ``memory_map.rst``, ``MANIFEST.txt``           ``memory
 - The SDC of each mode stands alone: every port delay is a number against its
   ``-reference_pin``, and nothing is sourced or read from the environment. The
   SDCs in ``constraints/`` remain their source.
-- ASAP7 has one set of extraction rules, so the max-RC and min-RC SPEF files
-  hold the same values.
+- The SPEF files come from the extraction that sign-off times with: the same
+  extractor, the exported DEF and the kit's rules and via resistances. ASAP7 has
+  one set of extraction rules, so the max-RC and min-RC files hold the same
+  values. ``make handoff`` fails if either differs from sign-off's.
+- Shift mode needs clock-gate views without conditions. The kit's Liberty puts a
+  ``when`` condition on the clock gates' (``ICGx*``) falling arc. With
+  ``test_mode`` holding their test enable at 1, a timer then passes only the
+  falling clock edge through the gates and leaves the flops behind them untimed:
+  the top's shift session timed 2,626 hold endpoints with the kit's files against
+  9,677 without the condition. Sign-off times with the condition removed from
+  those cells, and an integrator who times ``shift`` must do the same in a copy
+  of the kit's views.
 - Every timing path through an SRAM, and with it the slice's Liberty views and
   every slack of the block, rests on the SRAMs' typical-only models, derated by
   10% at the slow and fast corners. Those figures are estimates.
