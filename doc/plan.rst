@@ -321,10 +321,10 @@ with the taller slices (run record Release 1.1 first pass).
 figure (run records "Top clock tree and      1.0, SS      1.0, FF      1.1, SS      1.1, FF      budget, 1.1
 routing" and Release 1.1 closure)
 ===========================================  ===========  ===========  ===========  ===========  ============
-clock pin to slice pins and taps             259 to 286   160 to 179   260 to 288   161 to 182   300 ps
-spread over slice pins and taps              27           19           28           21           30 ps
-core domain insertion                        484          311          532          353          560 ps
-core domain skew                             55           56           69           76           90 ps
+clock pin to slice pins and taps             259 to 286   160 to 179   267 to 289   166 to 183   300 ps
+spread over slice pins and taps              27           19           22           16           30 ps
+core domain insertion                        484          311          533          354          560 ps
+core domain skew                             55           56           66           79           90 ps
 ===========================================  ===========  ===========  ===========  ===========  ============
 
 Both columns are the route stage's figures, on extracted wires. The clock tree
