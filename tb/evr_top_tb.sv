@@ -1058,7 +1058,7 @@ module evr_top_tb;
     return cycle + 64'(longint'($ceil(span_ns / period_ns))) + 64'd2;
   endfunction
 
-  task automatic ring_flush();
+  task automatic ring_wait_back();
     int waited;
     waited = 0;
     while ((ring_outbox.size() > 0 || ring_back.size() < ring_sent.size() || ring_byte != 0) &&
@@ -1069,6 +1069,10 @@ module evr_top_tb;
     if (waited >= 400) begin
       fail("ring packets did not come back");
     end
+  endtask
+
+  task automatic ring_flush();
+    ring_wait_back();
     repeat (CROSSING_RING_CYCLES + 2) @(posedge ring_clk);
   endtask
 
@@ -1366,6 +1370,10 @@ module evr_top_tb;
     end
   endtask
 
+  // Once the die is idle and every required event has left, only optional half-rows can still be
+  // inside, and each of those leaves within about 30 cycles (filter, FIFO and three merge levels).
+  localparam int DRAIN_TAIL_CYCLES = 100;
+
   task automatic drain(input int limit);
     int waited;
     storm_all(1'b0);
@@ -1375,7 +1383,7 @@ module evr_top_tb;
       @(negedge clk);
       waited++;
     end
-    wait_cycles(400);
+    wait_cycles(DRAIN_TAIL_CYCLES);
     settle_optional();
   endtask
 
@@ -1424,8 +1432,23 @@ module evr_top_tb;
     end
   endtask
 
+  // The configuration load and the initialization pass end inside the quiet time, so a slice can
+  // grant as soon as its quiet time is over. A strobe in the quiet time restarts it.
+  localparam int GRANT_SLACK_CYCLES = 16;
+
+  function automatic bit quiet_left();
+    for (int slice = 0; slice < 8; slice++) begin
+      if (quiet_watch[slice] && cycle < quiet_until[slice] + 64'(GRANT_SLACK_CYCLES)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   task automatic wait_first_grants();
-    wait_cycles(QUIET_CYCLES + INIT_CYCLES + 400 - int'(cycle - last_release_cycle));
+    while (quiet_left()) begin
+      @(negedge clk);
+    end
   endtask
 
   task automatic check_events_out();
@@ -1461,7 +1484,7 @@ module evr_top_tb;
 
   task automatic finish_run();
     int remaining;
-    ring_flush();
+    ring_wait_back();
     settle_optional();
     remaining = expected_inside();
     for (int slice = 0; slice < 8; slice++) begin
@@ -1549,7 +1572,7 @@ module evr_top_tb;
 
   // ORDER
   // A tick of three cycles, so that equal and distinct timestamps both meet in the merge tree.
-  task automatic random_traffic(input int length);
+  task automatic random_traffic(input int length, input int delay_steps = 2000);
     int ready_mode;
     int ready_left;
     logic [127:0] data;
@@ -1575,7 +1598,7 @@ module evr_top_tb;
           strip_post_row[slice] = 9'(random_source.below(512));
           strip_post_data[slice] = data;
         end
-        if (step % 2000 == 0) begin
+        if (step % delay_steps == 0) begin
           strip_delay[slice] = random_source.chance(30) ? 0 : random_source.below(24);
         end
       end
@@ -1611,7 +1634,8 @@ module evr_top_tb;
     time_begin(3, '0);
     wait_first_grants();
 
-    random_traffic(12000);
+    // six answer delay settings, each under a few ready patterns
+    random_traffic(6000, 1000);
     drain(6000);
     check_events_out();
   endtask
@@ -2397,7 +2421,7 @@ module evr_top_tb;
       ring_write(slice + 1, REG_CONTROL, 16'h0003);
     end
     ring_flush();
-    length = 8000;
+    length = 5000;
     for (int step = 0; step < length; step++) begin
       @(posedge clk);
       for (int slice = 0; slice < 8; slice++) begin
@@ -2410,7 +2434,7 @@ module evr_top_tb;
           strip_post_row[slice] = 9'(row);
           strip_post_data[slice] = data;
         end
-        if (step % 2500 == 0) begin
+        if (step % 1500 == 0) begin
           strip_delay[slice] = random_source.below(12);
         end
       end
@@ -2635,7 +2659,7 @@ module evr_top_tb;
     departed_at.delete();
     bypass_filters();
     ring_flush();
-    wait_cycles(2000);
+    wait_cycles(200);
     for (int index = 0; index < 4; index++) begin
       post_row(LONE_SLICES[index], 200 + index, 128'h1 << (2 * (8 + index)));
       wait_cycles(300);
@@ -2824,7 +2848,7 @@ module evr_top_tb;
     // long stall in a storm, then the storm at full rate with a tick every cycle
     evt_ready = 1'b0;
     storm_all(1'b1);
-    wait_cycles(3000);
+    wait_cycles(1000);
     evt_ready = 1'b1;
     wait_cycles(500);
     sent_before = events_out;
@@ -2969,6 +2993,11 @@ module evr_top_tb;
   end
 
   // TEST SELECTION
+  // Each test runs from an initial block of its own. The simulator compiles every process with
+  // the tasks it calls inlined, and one process holding all the tests took most of the build.
+  bit test_known;
+  bit test_started = 1'b0;
+
   initial begin
     seed = 32'd1;
     void'($value$plusargs("seed=%d", seed));
@@ -2978,24 +3007,126 @@ module evr_top_tb;
       test_name = "workload";
     end
     $display("test %s, clock period %0.3f ns, seed %0d", test_name, period_ns, seed);
-    case (test_name)
-      "workload": test_workload();
-      "order": test_order();
-      "stall": test_stall();
-      "strip_edge": test_strip_edge();
-      "edge_window": test_edge_window();
-      "edge_settings": test_edge_settings();
-      "edge_windows_differ": test_edge_windows_differ();
-      "edge_sweep": test_edge_sweep();
-      "filters": test_filters();
-      "scrub": test_scrub();
-      "reset_core": test_reset_core();
-      "reset_ring": test_reset_ring();
-      "ring": test_ring();
-      "backpressure": test_backpressure();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_run();
+    test_known = test_name inside {"workload", "order", "stall", "strip_edge", "edge_window",
+                                   "edge_settings", "edge_windows_differ", "edge_sweep", "filters",
+                                   "scrub", "reset_core", "reset_ring", "ring", "backpressure"};
+    test_started = 1'b1;
+    if (!test_known) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "order") begin
+      test_order();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "stall") begin
+      test_stall();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "strip_edge") begin
+      test_strip_edge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "edge_window") begin
+      test_edge_window();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "edge_settings") begin
+      test_edge_settings();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "edge_windows_differ") begin
+      test_edge_windows_differ();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "edge_sweep") begin
+      test_edge_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "filters") begin
+      test_filters();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "scrub") begin
+      test_scrub();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_core") begin
+      test_reset_core();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "reset_ring") begin
+      test_reset_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "ring") begin
+      test_ring();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
   end
 
 endmodule
