@@ -633,6 +633,13 @@ Verification
   mirrors idle and at the first edge where a fresh write must be seen). Edge
   decisions are judged only outside their free intervals, and each run prints
   how many it judged and how many it left free.
+- Bench time: the twelve top runs take about 65 s together, over the sign-off
+  command's guide of 40 s (run record Top bench run time). The simulator runs
+  about 3,500 core cycles a second, set by the design's 2,360 clock triggers,
+  2,048 of them the mirror entries' gated clocks. The stall run must reach the
+  wrap of ``time_now`` at a tick a cycle (68,358 cycles, about 18 s), and every
+  other run starts with the 4,096-cycle quiet time after a core reset, which
+  leaves no room for 40 s without dropping a round.
 - Every run of both benches passes in the sign-off command's bench check on the
   RTL. The figures are ``decision_latency_cycles`` 6, ``half_rows_per_kcycle``
   500, ``storm_events_per_kcycle`` 1000 and ``lost_events`` 0.
