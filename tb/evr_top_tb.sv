@@ -1372,6 +1372,7 @@ module evr_top_tb;
 
   // Once the die is idle and every required event has left, only optional half-rows can still be
   // inside, and each of those leaves within about 30 cycles (filter, FIFO and three merge levels).
+  // The counters must then stand still for the status age bound before a read is exact.
   localparam int DRAIN_TAIL_CYCLES = 100;
 
   task automatic drain(input int limit);
@@ -1384,6 +1385,7 @@ module evr_top_tb;
       waited++;
     end
     wait_cycles(DRAIN_TAIL_CYCLES);
+    repeat (CROSSING_RING_CYCLES + 1) @(posedge ring_clk);
     settle_optional();
   endtask
 
