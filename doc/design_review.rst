@@ -366,9 +366,10 @@ named faulty variant must fail with its own error.
        their own next to the bottom logic band, and one flag a side stands in
        for a valid bit an entry.
      - own floorplan check on 1.1: slice 53.43% used, channels 5.076 um,
-       passes. ``die_area_um2`` of the whole runs is 23,358 um2 (63.612 x
-       367.20 um) and 217,408 um2 (547.02 x 397.44 um). Both goals are
-       pending until they are derived again from the 1.1 netlist
+       passes. The goals derived again from the 1.1 netlist are 23,359 um2
+       and 217,408 um2, and the whole runs of release 1.1 pass them with
+       ``die_area_um2`` of 23,358 um2 (63.612 x 367.20 um) and 217,408 um2
+       (547.02 x 397.44 um) (run record Release 1.1 closure)
    * - R29
      - Slices 3 and 4 split at the clock tree's root, with about 135 ps of top
        tree and 200 ps of slice tree a side at SS. The 5% OCV on both is about

@@ -4,105 +4,247 @@ Hand-off views and their read-back
 Chip integration takes the block as a hard macro. ``make handoff`` assembles one folder for each
 level, ``build/handoff/evr_slice`` and ``build/handoff/evr_top``, from the finished layouts in
 ``build/flow``, which it reads and does not rebuild. It was first written and tried on the
-layouts of commit 4f001a9, and then run for release 1.0 in the fresh clone of commit 49caed4,
-right after that clone's ``make signoff`` (run record Release 1.0). It takes about 2 minutes with
-three sessions side by side, and the manifests give the commit 49caed4.
+layouts of commit 4f001a9, run for release 1.0 in the fresh clone of commit 49caed4 (run record
+Release 1.0). The changes below were made and tried on the first-pass layouts of release 1.1
+(the top as built from f487fdc), whose figures the sections below quote, before they were
+committed, so those manifests give the commit as ``dc2a15a...-dirty``. Section Release 1.1 gives
+the hand-off of the release run.
+It takes about 3 minutes with three sessions side by side.
 
 Each folder holds the merged GDS, the LEF abstract, Liberty at SS, TT and FF, the netlist of the
 views step, a SPEF for each extraction corner, an SDC for each mode, the pin order, the memory
 mapping note and ``MANIFEST.txt``. The manifest gives each file's size, SHA-256, the commit and
-the run that made it. The target fails if a file names a path of this machine or if an SDC
-sources a file or reads the environment. ``make handoff-check-fail`` shows the check passing a
-clean copy and rejecting one with the checkout's path planted in it and one with the source
-constraints, which source the sign-off helper and read ``SIGNOFF_MODE``.
+the run that made it.
 
-Constraints and parasitics
---------------------------
+The hand-off fails when:
+
+- a file names a path of this machine, or an SDC sources a file or reads the environment,
+- a SPEF differs from the extraction that sign-off timed,
+- sign-off's slack for a read-back cannot be found in the whole run's ``report.json``,
+- a link pin of the slice's abstract is off its side edge or missing from its side of the pin
+  order.
+
+``make handoff-check-fail`` shows the folder check passing a clean copy and rejecting one with
+the checkout's path planted in it, one with the source constraints, which source the sign-off
+helper and read ``SIGNOFF_MODE``, and one with a link pin moved off its edge. It also shows the
+parasitics comparison rejecting a slice SPEF with the first net's capacitance raised 1%:
+
+.. code-block:: text
+
+   handoff: build/handoff/bad/spef/evr_slice/evr_slice_max_rc.spef differs from sign-off's SS parasitics
+   handoff-check-fail: build/handoff/bad/spef rejected as expected
+
+Constraints
+-----------
 
 Each SDC is written in a session of its own from the final database. The session reads the
 constraints as the flow does after the clock tree, with ``SIGNOFF_MODE`` set as sign-off sets it
 and ``clock_tree_built`` set, and then writes them. Every port delay is then a number against
-the register nearest the mean clock arrival (``-reference_pin``), as at sign-off, and the modes'
-periods, case analysis and ring budgets are resolved.
+the register nearest the mean clock arrival (``-reference_pin``), and the modes' periods, case
+analysis and ring budgets are resolved. The script takes the library off each
+``set_driving_cell``, so the cell is found by name at any corner.
 
-The written driving cells named the slow corner's library. A read-back at FF of the file as
-first written stopped on them:
+Parasitics
+----------
+
+Until this run the SPEF came from the router's own extraction of ``6_final.odb``, which gave 7%
+more wire capacitance than sign-off's extraction. An integrator would have timed a block other
+than the one signed off. We ran the router's extraction on the same exported DEF, LEF, cut
+resistances and rules file as sign-off and got the same 74.811 pF at the top as from the
+database, so the gap lies in the extractor and not in its input.
+
+The hand-off now extracts in OpenROAD as sign-off does. ``flow/handoff_spef.tcl`` reads the
+flow's ``6_final.def`` with the tech LEF, the standard-cell LEFs of the three Vt flavors and the
+SRAM flavor, the two fakeram LEFs and, at the top, the slice's abstract. It sets the cut layers'
+resistance from the platform's ``setRC.tcl`` (given there in kohm), defines the process corner
+with model index 0 and extracts with the platform's ``rcx_patterns.rules``. ``setRC.tcl`` lists
+V1 to V8. V9 takes the value of V8 (6.3 ohm), as at sign-off, and only the power grid uses V8 and
+V9. The kit's rules file holds one model, so the max-RC and min-RC files carry the same values.
+Two comment lines below the header name the corner, the model and the rules file.
+
+Each file is then compared with sign-off's SPEF of its corner (``SS.spef`` for max RC,
+``FF.spef`` for min RC) with the ``*DATE`` line and the comments left out, and any other
+difference fails the hand-off. All four files were equal to sign-off's, byte for byte:
 
 .. code-block:: text
 
-   Error 115: slice_func.sdc line 1270, library 'asap7sc7p5t_INVBUF_RVT_SS_nldm_211120' not found.
+   parasitics: evr_slice max RC 26399 nets 41.270 pF, the same as sign-off's SS (26399 nets 41.270 pF)
+   parasitics: evr_top max RC 21105 nets 70.198 pF, the same as sign-off's SS (21105 nets 70.198 pF)
 
-The script now takes the library off each ``set_driving_cell``, so the cell is found by name as
-in the source constraints.
+=====  ======  =======================  ========  ========
+level  nets    router, before (pF)      now (pF)  sign-off
+=====  ======  =======================  ========  ========
+slice  26,399  44.547                   41.270    41.270
+top    21,105  74.811                   70.198    70.198
+=====  ======  =======================  ========  ========
 
-The extractor names a process corner by a model index of its rules file, and the kit's
-``rcx_patterns.rules`` holds one model. Both SPEF files come from that model, one session each,
-and are identical apart from a comment below the header line that names the corner. Sign-off
-also serves both corners with this one rule set.
+The totals are the sums of the nets' total capacitance (ground and coupling). They equal the
+``wire_capacitance_SS_pf`` figures of sign-off's reports (41.270 and 70.198). A few nets read the same in both
+files:
+
+=====  ======================  ==============
+level  net                     total (fF)
+=====  ======================  ==============
+slice  ``clk``                 0.137
+slice  ``edge_east_out_valid`` 0.205
+slice  ``ring_in_frame``       0.101
+top    ``ring_in_frame``       0.826
+top    ``row_data[243]``       0.132
+top    ``_05632_``             1.833
+=====  ======================  ==============
 
 Read-back against sign-off
 --------------------------
 
 Each SDC is read back in a fresh timer session with the hand-off netlist, the SPEF of the corner
-and the kit's Liberty of that corner with the SRAM views; the top also reads the slice's
-hand-off Liberty. Sign-off's figures are those of the whole runs of the same ``make signoff``
-(``report.json``, items ``setup/MODE/SS`` and ``hold/MODE/FF``).
+and the kit's Liberty of that corner with the SRAM views. The top also reads the slice's hand-off
+Liberty. Setup is read at SS with max RC, hold at FF with min RC. The session prints its worst
+slack beside sign-off's figure of the same check, which make takes from the whole run's
+``report.json`` (item ``setup/MODE/SS`` or ``hold/MODE/FF`` of the ``slack`` check, in ns):
 
-=====  =====  ==========  ========  =========
-level  mode   check       sign-off  read-back
-=====  =====  ==========  ========  =========
-slice  func   setup, SS   +131.5    +125.6
-slice  func   hold, FF    +10.2     +11.5
-slice  shift  setup, SS   +339.4    +322.7
-slice  shift  hold, FF    +10.2     +15.6
-top    func   setup, SS   +100.4    +90.4
-top    func   hold, FF    +9.2      +9.3
-top    shift  setup, SS   +365.6    +346.3
-top    shift  hold, FF    +9.2      +15.6
-=====  =====  ==========  ========  =========
+.. code-block:: text
 
-Slacks are in ps. Setup is at SS with max RC, hold at FF with min RC. The read-back is 6 to 19 ps
-more pessimistic on setup and up to 6 ps more optimistic on hold.
+   readback: evr_top shift hold FF min RC +13.5 ps, sign-off hold/shift/FF +10.5 ps, difference +3.0 ps
 
-On the layouts of 4f001a9 we found the causes by reading the hand-off SDC by hand with sign-off's
-own extraction (``parasitics/SS.spef`` and ``FF.spef`` of ``--only timing`` runs on the same
-layouts), outside the make targets:
+If the report or its item is missing, the read-back fails. The first run of this change did so,
+because the slice's whole run had not finished:
 
-=====  =====  ==========  ========  =========  ========================
-level  mode   check       sign-off  read-back  read-back, sign-off SPEF
-=====  =====  ==========  ========  =========  ========================
-slice  func   setup, SS   +109.9    +110.0     +110.2
-slice  func   hold, FF    +13.0     +13.5      +13.0
-slice  shift  setup, SS   +418.3    +413.5     +418.3
-slice  shift  hold, FF    +13.0     +15.3      +15.0
-top    func   setup, SS   +144.4    +132.8     +144.4
-top    func   hold, FF    +7.5      +8.2       +7.5
-top    shift  setup, SS   +693.2    +676.0     +693.2
-top    shift  hold, FF    +7.5      +12.9      +12.2
-=====  =====  ==========  ========  =========  ========================
+.. code-block:: text
 
-The differences have three causes:
+   FileNotFoundError: [Errno 2] No such file or directory: 'build/signoff/evr_slice/report.json'
+   handoff: no figure setup/func/SS in build/signoff/evr_slice/report.json
 
-- Parasitics. The router's extraction, which writes the hand-off SPEF, gives 7% more wire
-  capacitance than sign-off's extraction of the exported DEF with the same rules file (slice
-  26.47 against 24.65 pF over 18,465 nets, top 58.73 against 54.91 pF over 20,151 nets on those
-  layouts). Paths over long wires read worse in setup. With sign-off's SPEF the setup figures
-  agreed to within 0.3 ps.
-- Reference pins. A sign-off session holds one corner and picks the register nearest the mean
-  arrival at that corner. The hand-off session holds both and picks the one nearest at both, so
-  the two SDCs name different registers. That accounted for the 0.3 ps left on the slice's func
-  setup, whose worst path starts at ``time_now``.
-- Clock-gate views. Sign-off reads a copy of the kit's sequential Liberty without the ``when``
-  conditions of the clock-gate cells. The read-back takes the kit's files as they are, and with
-  ``test_mode`` held at 1 in shift the timer takes the gates' clock arcs differently. With
-  sign-off's copies and SPEF the shift hold equalled sign-off's. An integrator who times the
-  block with the kit's Liberty will see the shift hold a few ps better than sign-off's.
+=====  =====  ==========  ========  ===============  =========  ==========  ==================
+level  mode   check       sign-off  router's SPEF    read-back  difference  cause
+=====  =====  ==========  ========  ===============  =========  ==========  ==================
+slice  func   setup, SS   +48.4     +42.0            +46.3      -2.1        reference pins
+slice  func   hold, FF    +11.7     +12.1            +11.7      0.0
+slice  shift  setup, SS   +247.0    +234.3           +247.0     0.0
+slice  shift  hold, FF    +11.7     +15.7            +15.3      +3.7        clock-gate views
+top    func   setup, SS   +91.3     +76.3            +91.3      0.0
+top    func   hold, FF    +10.5     +11.0            +10.5      0.0
+top    shift  setup, SS   +603.9    +593.2           +604.0     0.0
+top    shift  hold, FF    +10.5     +15.0            +13.5      +3.0        clock-gate views
+=====  =====  ==========  ========  ===============  =========  ==========  ==================
+
+Slacks are in ps. Sign-off's figures are those of the whole runs of the 1.1 layouts, whose
+``report.json`` lists the same ``6_final.def`` (by SHA-256) as the hand-off read. The column
+"router's SPEF" is the read-back of the same SDCs with the router's extraction, as the hand-off
+was before this change. It was up to 15 ps more pessimistic on setup. With sign-off's extraction,
+six of the eight figures agree to within 0.1 ps, and the two causes below account for the rest.
+
+Reference pins
+~~~~~~~~~~~~~~
+
+A sign-off session holds one corner and picks the register nearest the mean clock arrival at that
+corner. The hand-off session holds both corners and picks the one nearest at both, so the two
+name different registers. In the slice's func SDC, 603 port delays refer to
+``u_event_fifo.g_entry[18].entry[0]$_SDFF_PP0_/CLK``, where sign-off's SS session uses
+``u_event_fifo.g_entry[2].entry[56]$_SDFF_PP0_/CLK``. The slice's worst func setup path starts at
+the link input ``edge_east_in_word[6]``, whose 700 ps input delay counts from that register's
+clock. With sign-off's SS reference pins put into a copy of the hand-off SDC, the read-back gave
++48.4 ps. Changing only the 40 ``ring_clk`` reference pins left it at +46.3 ps.
+
+Clock-gate views in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off reads copies of the kit's sequential Liberty in which the ten clock-gate cells'
+conditional falling arc (``when : "(ENA) + (!ENA * SE)"``) has no ``when``. The read-back reads the kit's
+files as they are. In shift, ``test_mode`` holds the gates' ``SE`` at 1, and the timer then
+carries only the falling clock edge through the gates. At the top, on the gate in front of the
+sign-off hold endpoint:
+
+.. code-block:: text
+
+   report_arrival u_merge_tree.u_leaf_3.u_out_gate.u_icg/GCLK
+   (clk v) r ---:--- f 5285.7:5327.1
+
+The flops behind the gates then have no rising edge, and their paths are not timed at all. With
+the kit's views the shift session times far fewer endpoints:
+
+=====  ======  ==========  ==============  ===================
+level  check   kit's SEQ   sign-off's SEQ  worst slack, kit's
+=====  ======  ==========  ==============  ===================
+slice  hold    3,330       16,243          +15.3 (against +11.7)
+top    hold    2,626       9,677           +13.5 (against +10.5)
+top    setup   8,465       15,516          +604.0 (against +603.9)
+=====  ======  ==========  ==============  ===================
+
+With sign-off's copies the shift hold of both levels equals sign-off's figure, and the worst
+top hold path (``u_merge_tree.u_leaf_3.out_data[83]`` to ``out_wm[6]/SI``, behind
+``u_out_gate``) comes back. At the top the func session times 9,725 hold endpoints with either
+view. This
+corrects the 1.0 record, which read the better shift hold as a real gain. An integrator who times
+shift with the kit's Liberty as it is leaves most of the block untimed. The hand-off does not yet
+carry sign-off's clock-gate views or a note on them, which stays open.
+
+Link pins
+---------
+
+The slice abstract has 96 link pins on M4, 48 ``edge_west_*`` pins with every shape at x = 0
+and 48 ``edge_east_*`` pins with every shape at x = 63.612 um, the macro's width. The pin order
+lists the west pins on its ``left`` side and the east pins on its ``right`` side. The folder check
+tests both and prints:
+
+.. code-block:: text
+
+   handoff: 96 link pins on their side edges and in the pin order
+
+``make handoff-check-fail`` moves ``edge_west_in_valid`` 1 um into the slice in a copy of the
+abstract, and the check rejects it:
+
+.. code-block:: text
+
+   handoff: link pin edge_west_in_valid is off the west edge at x = 0
+
+Before that we tried the test on a hand-made copy with an east pin moved, one pin taken out of
+the pin order and one west pin listed on the right. All three were reported.
+
+Release 1.1
+-----------
+
+``make handoff`` ran on the layouts of the release run of 1.1 (run record Release 1.1 closure),
+in the fresh clone right after its ``make signoff``, in 4 minutes with two sessions side by side.
+Every SPEF equals sign-off's, and the hand-off check passes with the 96 link pins:
+
+.. code-block:: text
+
+   parasitics: evr_slice max RC 26399 nets 41.270 pF, the same as sign-off's SS (26399 nets 41.270 pF)
+   parasitics: evr_top max RC 20498 nets 67.053 pF, the same as sign-off's SS (20498 nets 67.053 pF)
+   handoff: 96 link pins on their side edges and in the pin order
+
+=====  =====  ==========  ========  =========  ==========  ==================
+level  mode   check       sign-off  read-back  difference  cause
+=====  =====  ==========  ========  =========  ==========  ==================
+slice  func   setup, SS   +48.4     +46.3      -2.1        reference pins
+slice  func   hold, FF    +11.7     +11.7      0.0
+slice  shift  setup, SS   +247.0    +247.0     0.0
+slice  shift  hold, FF    +11.7     +15.3      +3.7        clock-gate views
+top    func   setup, SS   +119.2    +119.2     0.0
+top    func   hold, FF    +12.7     +12.7      0.0
+top    shift  setup, SS   +373.5    +373.5     0.0
+top    shift  hold, FF    +12.7     +13.2      +0.5
+=====  =====  ==========  ========  =========  ==========  ==================
+
+The slice is the layout of the first pass, so its rows repeat the table above. The top was
+rebuilt with the 740 ps row-bus bound and the finish stage's rows. Its read-back now agrees with
+sign-off to 0.5 ps or better in every mode and check. The two slice differences over 1 ps have
+the causes given above: the reference pins chosen with both corners loaded (-2.1 ps) and the
+kit's clock-gate views in shift (+3.7 ps, an untimed part of the slice rather than a gain).
 
 Not checked
 -----------
 
-- The memory mapping note has 80 lines and 685 words. It was not rendered to a page here, since
-  no document renderer is installed.
+- The memory mapping note was not rendered to a page here, since no document renderer is
+  installed.
 - The hand-off SDCs were read back in the project's timer only.
 - The read-back enables recovery, removal and clock gating checks as sign-off does. These are
   timer settings, which no SDC carries.
+- The read-back compares the worst slack of the whole session with sign-off's ``setup`` and
+  ``hold`` items, which leave out output ports and recovery. In every case here those other
+  items of sign-off were larger.
+- The link pin test covers the slice abstract only. The top's pins were not tested.
+- The reference pins of the hand-off SDCs still come from a session holding both corners, which
+  costs the slice's func setup read-back 2.1 ps against sign-off. It was not changed.
+- The hand-off does not carry clock-gate views without the kit's conditions. The integration
+  notes tell an integrator who times shift to remove them in a copy of the kit's views.

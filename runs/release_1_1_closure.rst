@@ -1,0 +1,102 @@
+Release 1.1 closure
+===================
+
+The first pass of release 1.1 left both levels open on their outline goals, which were release
+1.0's, and the top on two items that the sign-off command could not judge. The specification's
+goals are now derived from the 1.1 netlist by the same rule as in release 1.0: at most
+23,359 um2 for the slice and 217,408 um2 for the top. This record follows the runs that closed
+both levels before the release run (run record Release 1.0 gives the procedure, and section
+Release run below the result). Figures are at SS for setup and FF for hold.
+
+Slice
+-----
+
+The slice's layout is that of the first pass (RTL freeze ``cc1c4e4``, layouts from ``f487fdc``).
+Its whole run with the new limits passed every check, and failed only because the pending row of
+its outline goal was still listed:
+
+.. code-block:: text
+
+   FAIL  goals        3 of 4 items passed, 0 s
+           fail pending/die_area_um2: nothing fails under the pending row evr_slice:goals:die_area_um2: remove the row
+   SIGNOFF FAIL evr_slice (not signed off): 28 passed; failed: goals; ...
+
+``die_area_um2`` is 23,358 um2 against 23,359. Both goal rows left ``signoff/pending``. The other
+figures were those of the first pass: setup +48.4 ps, hold +11.7 ps, 54.7 mW.
+
+Top placement check
+-------------------
+
+Sign-off's placement legality item now gives its verdict and passes, with a row at every height
+from the strip to the port band (run record Top placement check: rows at every height). Its
+'tool:' row left ``signoff/pending``.
+
+Clock budgets and the row-bus bound
+-----------------------------------
+
+By its own estimate after the tree was built, the top's tree missed two stage budgets of the plan
+(spread 32 ps against 30 ps at the slice pins, insertion 569 ps against 520 ps). Those were
+figures of placed wires before routing, set against release 1.0's routed figures. At the route
+stage, on extracted wires, the spread was 28.4 ps and the insertion 531.8 ps, still over 520 ps.
+
+The 520 ps rested on 220 ps for a slice's own tree, which was release 1.0's slice. The taller
+slice of release 1.1 reaches its registers 223 to 251 ps after its pin (sink latencies of the
+slice's whole run at SS). We derived the budgets again from the measured tree instead of
+rebuilding it, since the flat figures stay inside the block's limits: 260 ps for the slice
+stage and 560 ps for the whole domain, 35 ps inside the 595 ps limit (plan, section Clock).
+
+The same 220 ps set the bound on the row buses at the top (1000 - 220 = 780 ps against the
+slices' views, which count a pin up to its first flop less the slice's own insertion). The row
+request synchronizers see 237 to 241 ps of slice insertion, so 780 ps let the port-to-flop
+delay reach about 1,020 ps. The bound is now 1000 - 260 = 740 ps. The row paths keep over
+800 ps of slack against it. The netlist of synthesis did not change, and the top's layout was
+rebuilt from the floorplan on.
+
+=================================  =====================  =====================  =======
+top, route stage (SS)              first pass (780 ps)    rebuilt (740 ps)       budget
+=================================  =====================  =====================  =======
+slice pins and taps                259.6 to 288.0 ps      266.8 to 289.0 ps      300 ps
+spread over pins and taps          28.4 ps                22.2 ps                30 ps
+core domain insertion              531.8 ps               532.9 ps               560 ps
+core domain skew                   69.3 ps                65.9 ps                90 ps
+sign-off setup, whole run          +91.3 ps               +119.2 ps              
+=================================  =====================  =====================  =======
+
+Top whole run before the release
+--------------------------------
+
+The rebuilt top was run whole in a second checkout of the same commit, whose build folder took
+copies of the slice's synthesis, layout and whole run. Every check passed but one, and two
+figures were wrong for the same reason:
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 134 s
+   PASS  drc          3 of 3 items passed, 4504 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail evr_slice: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL evr_top (not signed off): 28 passed; failed: levels; ...
+
+The finish stage's script had changed (the rows), so that checkout ran the slice's finish stage
+again. Its DEF came out the same, but its merged GDS carries the time it was written, so the
+copied slice run no longer matched the slice's GDS. The top's power check then took the slices
+at their Liberty views alone (3.43 mW in all, against 441.3 mW), and the static drop check
+passed on that current (0.42% and 0.50%), which says nothing about the block. The release run
+builds and judges both levels in one folder. Setup was +119.2 ps and hold +12.7 ps at the top,
+and DRC passed on 440 windows.
+
+Own checks on the rebuilt top, in the same checkout: flat setup +55.25 ps at SS and hold
++12.58 ps at FF, floorplan rules, pins, SLVT share and scan chains pass. The top's drop analysis
+failed there for want of the top's whole-run report, which did not exist yet:
+
+.. code-block:: text
+
+   FAIL ir_top: [Errno 2] No such file or directory: 'build/signoff/evr_top/report.json'
+
+Top bench and hand-off
+----------------------
+
+The top bench's twelve runs went from 75 s to 65 s (run record Top bench run time). The hand-off
+parasitics are now sign-off's own extraction, and the read-back sets each slack beside sign-off's
+(run record Hand-off views and their read-back).
