@@ -10,7 +10,7 @@ interface, the chip's event formatter and a register ring master.
 
 The port behaviour is given in full in the interface specification. These notes
 give what the chip must provide and what it receives. Figures come from the
-first full pass of release 1.1 (run record Release 1.1 first pass), unless
+release run of 1.1 (run record Release 1.1 closure), unless
 another run is named. The views that ``make handoff`` builds are listed at the
 end. Release 1.1 adds links and mirrors between neighboring slices, which make
 the slices and the block taller than in release 1.0 (547.02 x 330.48 um).
@@ -108,8 +108,8 @@ clock           ``func``      ``shift``    notes
 ==============  ============  ===========  ===================================
 
 - The block builds its own trees. Insertion delay from the ``clk`` pin to any
-  flop is 494.9 ps at SS and 343.8 ps at FF, against at most 595 ps, with
-  62.8 ps and 55.2 ps of skew over the top and all slices, against at most
+  flop is 496.6 ps at SS and 345.3 ps at FF, against at most 595 ps, with
+  63.7 ps and 55.5 ps of skew over the top and all slices, against at most
   100 ps (own flat clock check, ``make check-flat-clock``).
 - The block's constraints count 35 ps of setup and 10 ps of hold uncertainty
   on both clocks.
@@ -137,10 +137,10 @@ port                         direction   budget      clock
 
 ``row_req``, ``row_strobe``, ``rst_n`` and ``ring_rst_n`` are asynchronous, and
 ``row_sel`` and ``row_data`` are bundled data behind the strobe. The budgets are
-met with the layout's own timing: in the top's first whole run of release 1.1
-the top has +91.3 ps of setup at SS and +10.5 ps of hold at FF over every path,
+met with the layout's own timing: in the top's whole run of release 1.1 the
+top has +119.2 ps of setup at SS and +12.7 ps of hold at FF over every path,
 and flat timing of both levels together (``make check-flat-timing``) has
-+55.3 ps and +9.7 ps.
++55.3 ps and +12.6 ps.
 
 Resets
 ------
@@ -345,18 +345,14 @@ Known deviations
 Open items
 ----------
 
-Release 1.0 signed off the slice. In the first full pass of release 1.1 the
-slice passes every check of its whole run and stays open only on its outline
-goal, which was derived from release 1.0's netlist and is to be derived again.
-The top is open on the same goal and on two items that stay open in
-``signoff/pending`` under reasons that start with 'tool:', because the sign-off
-command itself fails on them. Each has a stand-in.
+Release 1.1 signs off the slice (SIGNOFF PASS). The top passes every check of
+its whole run but one, which stays open in ``signoff/pending`` under a reason
+that starts with 'tool:', because the sign-off command itself fails on it.
 
 - ``evr_top:ir``: the command feeds each slice's whole current into its
-  0.12 um M5 supply pins at one point, mid-slice. The stand-in is the spread
-  analysis of the same layout, bumps and powers above.
-- ``evr_top:placement:legal``: the command's ``check_placement`` stops on a
-  vector range error where the rows stop under the slices, and gives no
-  verdict, also with rows added in every channel. The stand-in is the flow's own
-  ``check_placement`` on the same database, which passes at the finish stage
-  and at every stage before it.
+  0.12 um M5 supply pins at one point, mid-slice, and reads 4.79% on VDD and
+  5.66% on VSS in the release run. The stand-in is the spread analysis of the
+  same layout, bumps and powers above (1.46% and 1.60%).
+
+Placement legality, open in release 1.0, passes since the top has a row at
+every height (run record Top placement check: rows at every height).

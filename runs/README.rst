@@ -45,6 +45,9 @@ make signoff, release 1.0           both   sign-off        +100.4  0        +9.2
 1.1, no channel rows                top    GDS             +69.0   0        +11.0  0         0     547.0 x 397.4 um  release_1_1_first_pass.rst
 1.1, whole sign-off, --record       slice  sign-off        +48.4   0        +11.7  0         0     53.43%            release_1_1_first_pass.rst
 1.1, whole sign-off, mirror sweep   top    sign-off        +91.3   0        +10.5  0         0     547.0 x 397.4 um  release_1_1_first_pass.rst
+1.1 closure, new limits             slice  sign-off        +48.4   0        +11.7  0         0     53.43%            release_1_1_closure.rst
+1.1 closure, rows and 740 ps bound  top    sign-off        +119.2  0        +12.7  0         0     547.0 x 397.4 um  release_1_1_closure.rst
+make signoff, release 1.1           both   sign-off        +119.2  0        +12.7  0         0     547.0 x 397.4 um  release_1_1_closure.rst
 ==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The
@@ -67,3 +70,8 @@ failed only its record check, as its figures had moved from the recorded ones. T
 run of every check but DRC, bench, mutants and coverage, and the drop analyses that followed it
 led to the new M6 offset. The release row gives the top's timing; the slice's in the same run is
 +131.5 ps and +10.2 ps.
+
+The three closure rows are described in their record. The top's closure run took the slice's
+run from another build, which did not match the slice's rewritten GDS, so its power, drop and
+levels figures do not count there. The release row gives the top's timing; the slice's in the
+same run is +48.4 ps and +11.7 ps.

@@ -100,3 +100,75 @@ Top bench and hand-off
 The top bench's twelve runs went from 75 s to 65 s (run record Top bench run time). The hand-off
 parasitics are now sign-off's own extraction, and the read-back sets each slack beside sign-off's
 (run record Hand-off views and their read-back).
+
+First release run
+-----------------
+
+``make signoff`` ran in a fresh clone of commit ``3a0754a`` with an empty build folder, in 84
+minutes with 14 cores for sign-off. Both whole runs gave the verdicts that the release needs:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   OPEN  ir           0 of 2 items passed, 1044 s
+           fail drop/VDD: 4.7916 % (at most 2), 33.5 mV at u_slice_1 (102.156, 209.52) [open: tool: ...]
+           fail drop/VSS: 5.6596 % (at most 2), 39.6 mV at u_slice_2 (170.652, 209.52) [open: tool: ...]
+   SIGNOFF OPEN evr_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The own checks then failed in two rounds of the top bench run with the scrub and status monitors:
+
+.. code-block:: text
+
+   ERROR: cycle 10568: EVENTS_OUT of node 0 reads 0c2e, expected 0c32
+   evr_top_tb +test=order: failed, see  build/own-checks/monitors/evr_top_order.log
+   ERROR: cycle 68347: EVENTS_OUT of node 0 reads 068e, expected 068f
+   evr_top_tb +test=stall: failed, see  build/own-checks/monitors/evr_top_stall.log
+
+The shorter drain of the top bench (run record Top bench run time) waited 100 cycles after the
+last required event and then read ``EVENTS_OUT``. The interface specification makes a status
+read exact only when the counters have stood still for 10 ``ring_clk`` cycles (section Status
+crossing), about 170 core cycles, and optional half-rows that left late in the tail had not yet
+reached the ring-side shadow. The sign-off command's bench runs passed by the timing of their
+seeds. The drain now waits 11 ``ring_clk`` cycles more (commit ``4b78b54``). Both monitored rounds
+then passed, and the release run was made again from that commit. Every other own check of the
+first run passed, with the figures of the release run below.
+
+Release run
+-----------
+
+``make signoff`` ran again in a fresh clone of commit ``4b78b54`` with an empty build folder, in
+88 minutes with 13 cores for sign-off. It rebuilt both levels from the sources, ran each level's
+whole sign-off with ``--record`` and then the own checks, all of which passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   OPEN  ir           0 of 2 items passed, 1110 s
+           fail drop/VDD: 4.7916 % (at most 2), 33.5 mV at u_slice_1 (102.156, 209.52) [open: tool: ...]
+           fail drop/VSS: 5.6596 % (at most 2), 39.6 mV at u_slice_2 (170.652, 209.52) [open: tool: ...]
+   SIGNOFF OPEN evr_top (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults, record
+   PASS: flat timing met in func at slow and fast
+   PASS: flat clock tree within its limits at slow
+   PASS ir_VDD: slice 0.376% + top 1.459% = 1.835%, limit 2.5% (slice from its sign-off report, top from the spread analysis)
+   PASS ir_VSS: slice 0.266% + top 1.601% = 1.867%, limit 2.5% (slice from its sign-off report, top from the spread analysis)
+
+The clone has no specification lock beside it, so the lock check did not apply. Its figures equal
+those of the first release run, the bench time aside (70 s against 64 s).
+
+=====================================  =========================  =========================
+figure                                 slice                      top
+=====================================  =========================  =========================
+setup at SS, hold at FF                +48.4 ps, +11.7 ps         +119.2 ps, +12.7 ps
+``die_area_um2`` (goal)                23,358 (23,359)            217,408 (217,408)
+power                                  54.7 mW                    441.3 mW
+static drop, VDD and VSS               0.38%, 0.27%               4.79%, 5.66% (open)
+mutants caught                         28/30, 19/20               29/30, 17/20
+coverage, lines and branches           99.6%, 99.5%               99.7%, 99.6%
+bench runs together                    n/a                        70 s
+=====================================  =========================  =========================
+
+Own checks on the same layouts: flat setup +55.25 ps at SS and hold +12.58 ps at FF, worst link
+setup +462.68 ps at SS (slices 2 to 1) and hold +130.51 ps at FF (4 to 3), flat insertion
+496.6 ps and skew 63.7 ps at SS (345.3 ps and 55.5 ps at FF), own drop 1.46% and 1.60% at the top
+and 1.84% and 1.87% in all, SLVT 1.75%, slice utilization 53.43%, channels 5.076 um, scan
+chains, the four-state reset run and the monitors in all 24 bench rounds.

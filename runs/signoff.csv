@@ -21,16 +21,16 @@ evr_top,bench_lost_events,0
 evr_top,bench_storm_events_per_kcycle,1000
 evr_top,bench_storm_window_end_ns,16887
 evr_top,bench_storm_window_start_ns,5127
-evr_top,cell_area_um2,2879.74
+evr_top,cell_area_um2,2817.7
 evr_top,core_area_um2,215201
 evr_top,die_area_um2,217408
 evr_top,excepted_endpoints,15076
 evr_top,exceptions,16
-evr_top,hold_slack_ns,0.010523
-evr_top,max_delays_ns,14.308
+evr_top,hold_slack_ns,0.012686
+evr_top,max_delays_ns,14.268
 evr_top,period_ns,1.176
-evr_top,power_mw,441.256
-evr_top,setup_slack_ns,0.091294
+evr_top,power_mw,441.282
+evr_top,setup_slack_ns,0.119228
 evr_top,synth_cells,11803
 evr_top,timed_endpoints,22638
-evr_top,wire_length_um,403483
+evr_top,wire_length_um,384904

@@ -12,52 +12,49 @@ slices, so that the activity filter sees across strip edges.
 
 ![Routed top of release 1.1: eight slices in one row over the top's strip, with the edge links crossing the channels](runs/evr_top_routed.png)
 
-## Release 1.1, in progress
+## Release 1.1
 
-Release 1.1 closes the strip-edge deviation of release 1.0 (design review R7): an event in a
-slice's edge tile is checked against the neighboring slice's edge tile, as an unsliced filter
-checks it. The plan, the interface specification and the design review (R26 to R30) give the
-mirrors, the links and their timing.
+Release 1.1 is commit `4b78b54`. It closes the strip-edge deviation of release 1.0 (design
+review R7): an event in a slice's edge tile is checked against the neighboring slice's edge
+tile, as an unsliced filter checks it. The plan, the interface specification and the design
+review (R26 to R30) give the mirrors, the links and their timing. The RTL freeze is `cc1c4e4`.
 
-RTL freeze of 1.1: commit `cc1c4e4`. Synthesis gives 21,129 cells a slice and 11,811 in the
-top, 180,843 for the block (8 x 21,129 + 11,811), against the estimate of about 177,000. At
-53% utilization that netlist gives a slice of 63.612 x 367.20 um (23,358 um2) and a die of
-547.02 x 397.44 um (217,408 um2), as derived in the plan (sections Slice outline and
-Floorplan).
+One `make signoff` ran in a fresh clone of `4b78b54` with an empty build folder: it built both
+levels from the sources, ran each level's whole sign-off and then the own checks (run record
+Release 1.1 closure, with the verdict lines). `make handoff` and `signoff run --release` on both
+levels followed.
 
-Closed in the first full pass (run record Release 1.1 first pass):
-- both levels routed to GDS from the frozen RTL, with clock trees, scan chains, ECO and views;
-- every bench round of both levels passes with the neighbor rule, and the latency (6 cycles),
-  filter rate (500 half-rows per 1,000 cycles) and storm (1,000 events per 1,000 cycles, none
-  lost) figures are unchanged;
-- the own checks: flat timing with every link path by slice pair, flat clock insertion and
-  skew, the floorplan rules with the link pins, the SLVT share, the scan flush and the
-  four-state reset run, each of which rejects its bad input;
-- a whole sign-off run of each level: the slice is open on its outline goal alone, and the top
-  on its outline goal and its two 'tool:' items.
+Signed off in release 1.1: the slice, `evr_slice`, SIGNOFF PASS (27 checks).
 
-Open:
-- both outline goals, which were derived from release 1.0's netlist and are to be derived
-  again from the 1.1 netlist; `signoff/pending` lists them with the measured areas;
-- the two 'tool:' items of the top, static IR drop and placement legality, which release 1.0
-  left open too (below);
-- closure, hand-off and the release of 1.1.
+Not signed off: the top, `evr_top`, SIGNOFF OPEN on one item, static IR drop, under its 'tool:'
+row in `signoff/pending`. Every other check of its whole run passes (27), placement legality
+included, which the command could not judge in release 1.0. The command counts each slice with
+the power of its own run but feeds that current into the slice's 0.12 um M5 supply pins at one
+point, mid-slice, so the M6 crossings nearest that point carry each pin's whole current: 4.79%
+on VDD and 5.66% on VSS against 2.0%. Our analysis of the same layout, bumps and powers spreads
+the current along the pins as the slice's grid draws it: 1.46% and 1.60% (`make check-ir-top`),
+and 1.84% and 1.87% with the slice's own drop against 2.5% (`make check-ir-total`; run record
+Top grid and static drop). A release run does not accept an open item, so `signoff run
+--release` fails the top on it.
+
+Also short of a guide: the top bench's twelve runs take about 64 s against the sign-off
+command's guide of 40 s, which the stall run's timestamp wrap and the quiet time at the start of
+each run rule out without dropping a round (plan, section Verification; run record Top bench run
+time).
 
 ## Targets and results
 
-The 1.1 column comes from the first full pass of release 1.1 (run record Release 1.1 first
-pass): the layouts of both levels and the own checks on them were built from commit `f487fdc`
-(the RTL freeze `cc1c4e4` with the scan stitching's fix), the slice's whole run used the
-benches of commit `d1fb9da` and the top's those of `106c953`, and `runs/signoff.csv` holds both
-runs' figures. The 1.0 column comes from one `make signoff` run in a fresh clone of commit
-`49caed4` with an empty build folder; the table of runs is in `runs/README.rst`.
+The 1.1 column comes from the one `make signoff` run of release 1.1 in a fresh clone of commit
+`4b78b54` (whole runs of both levels with `--record`, then the own checks on the same layouts).
+The 1.0 column comes from one `make signoff` run in a fresh clone of commit `49caed4`. The table
+of runs is in `runs/README.rst`, and `runs/signoff.csv` holds the recorded figures.
 
-| target | specification | release 1.1, first pass | release 1.0 | run |
+| target | specification | release 1.1 | release 1.0 | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.176 ns | slice +48.4 ps setup, +11.7 ps hold at FF; top +91.3 ps, +10.5 ps; flat +55.25 ps setup, +9.72 ps hold at FF | slice +131.5 ps setup, +10.2 ps hold at FF; top +100.4 ps, +9.2 ps; flat +87.8 ps, +10.4 ps | whole runs; own flat timing |
-| edge links, worst pair | met at SS and FF | setup +459.49 ps at SS (slices 3 to 4); hold +127.32 ps at FF (4 to 3), +328.62 ps at SS (1 to 2) | no links | own flat timing |
-| clock insertion to any flop | at most 595 ps | 494.9 ps at SS, 343.8 ps at FF | 470.3 ps, 322.1 ps | own flat clock check |
-| core-domain skew | at most 100 ps | 62.8 ps at SS, 55.2 ps at FF | 51.9 ps, 43.9 ps | own flat clock check |
+| core clock at SS, 0.63 V, 100 C | 1.176 ns | slice +48.4 ps setup, +11.7 ps hold at FF; top +119.2 ps, +12.7 ps; flat +55.25 ps setup, +12.58 ps hold at FF | slice +131.5 ps setup, +10.2 ps hold at FF; top +100.4 ps, +9.2 ps; flat +87.8 ps, +10.4 ps | whole runs; own flat timing |
+| edge links, worst pair | met at SS and FF | setup +462.68 ps at SS (slices 2 to 1); hold +130.51 ps at FF (4 to 3), +330.57 ps at SS (1 to 2) | no links | own flat timing |
+| clock insertion to any flop | at most 595 ps | 496.6 ps at SS, 345.3 ps at FF | 470.3 ps, 322.1 ps | own flat clock check |
+| core-domain skew | at most 100 ps | 63.7 ps at SS, 55.5 ps at FF | 51.9 ps, 43.9 ps | own flat clock check |
 | cells, eight slices and top | about 177,000 | 180,843 synthesized (8 x 21,129 + 11,811) | 123,418 (8 x 13,951 + 11,810) | synthesis |
 | SRAMs | 96 | 96 (12 per slice) | 96 | synthesis |
 | filter decision after row capture | at most 7 cycles | 6 | 6 | slice bench, `test=latency` |
@@ -65,17 +62,17 @@ runs' figures. The 1.0 column comes from one `make signoff` run in a fresh clone
 | storm output rate | 1,000 events per 1,000 cycles | 1,000 | 1,000 | top bench, `test=workload` |
 | events lost in the storm | 0 | 0 | 0 | top bench, `test=workload` |
 | slice utilization | 53% | 53.43% routed | 52.90% | own floorplan check |
-| slice outline | at most 19,237 um2 (1.0's goal) | 63.612 x 367.20 um, 23,358 um2, pending | 19,099 um2 | slice whole run (`die_area_um2`) |
-| die outline | at most 181,961 um2 (1.0's goal) | 547.02 x 397.44 um, 217,408 um2, pending | 180,779 um2 | top whole run (`die_area_um2`) |
+| slice outline | at most 23,359 um2 (19,237 in 1.0) | 63.612 x 367.20 um, 23,358 um2 | 19,099 um2 | slice whole run (`die_area_um2`) |
+| die outline | at most 217,408 um2 (181,961 in 1.0) | 547.02 x 397.44 um, 217,408 um2 | 180,779 um2 | top whole run (`die_area_um2`) |
 | channels between slices | at most 10 um | 5.08 um | 5.08 um | own floorplan check |
 | static IR drop, slice | 0.5% | 0.38% VDD, 0.27% VSS (estimate: typical-only SRAM views) | 0.43% VDD, 0.41% VSS | slice whole run |
-| static IR drop, top | 2.0% | own analysis 1.46% VDD, 1.60% VSS; the command's model 4.79% and 5.66% (see below) | own 1.80% and 1.52%; command's model 5.29% and 5.90% | own `check-ir-top`, top whole run |
+| static IR drop, top | 2.0% | own analysis 1.46% VDD, 1.60% VSS; the command's model 4.79% and 5.66% (open, 'tool:') | own 1.80% and 1.52%; command's model 5.29% and 5.90% | own `check-ir-top`, top whole run |
 | static IR drop, both levels | 2.5% | 1.84% VDD, 1.87% VSS | 2.23% VDD, 1.93% VSS | own `check-ir-total` |
 | power | | slice 54.7 mW (full-rate run), die 441.3 mW | slice 50.3 mW (first bench run), die 405.8 mW | whole runs |
 | SLVT share of cells | at most 25% | 1.75% over both levels | 1.20% | own SLVT check |
 | mutants caught | 85% of 30, 70% of 20 | slice 28/30 and 19/20, top 29/30 and 17/20 | slice 27/30 and 19/20, top 29/30 and 17/20 | whole runs |
 | coverage, lines and branches | 90% | slice 99.6% and 99.5%, top 99.7% and 99.6% | slice 99.6% and 99.5%, top 99.7% and 99.6% | whole runs |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN on its outline goal alone (27 checks pass); top OPEN on its outline goal, its two 'tool:' items and the slice's open goal (25 pass) | slice PASS; top OPEN on two 'tool:' items | whole runs |
+| sign-off | SIGNOFF PASS at both levels | slice PASS (27 checks); top OPEN on its 'tool:' item, static IR drop (27 pass) | slice PASS; top OPEN on two 'tool:' items | whole runs |
 
 ## Release 1.0
 
@@ -90,26 +87,29 @@ Signed off in release 1.0: the slice, `evr_slice` (SIGNOFF PASS, 27 checks). Rel
 no neighbor across a strip edge (design review R7), which release 1.1 adds.
 
 Not signed off: the top, `evr_top`, whose whole run passes every check but two, each a fault of
-the sign-off command, listed in `signoff/pending` with a reason that starts with 'tool:'. Both
-stay open in release 1.1, and the README and the integration notes name the stand-in for each:
+the sign-off command, listed in `signoff/pending` with a reason that starts with 'tool:'. Static
+IR drop stays open in release 1.1, and placement legality is closed there:
 - Static IR drop. The command counts each slice with its own run's power but feeds that current
   into the slice's 0.12 um M5 supply pins at one point, mid-slice, so the M6 crossings nearest
   that point carry each pin's whole current. The slice's own grid draws it along the whole pin.
   Our analysis of the same layout, bumps and powers spreads the current along the pins (`make
   check-ir-top`, and `make check-ir-total` with the slice's share; run record Top grid and
   static drop).
-- Placement legality. The command's `check_placement` stops on a vector range error where the
-  rows stop under the slices and go on in the band above them, and gives no verdict. Rows in
-  the channels, tried in release 1.1, did not change that (run record Release 1.1 first pass).
-  The flow's own `check_placement` passes on the same database at the finish stage and at every
-  stage before it.
+- Placement legality. The command's `check_placement` stopped on a vector range error where the
+  rows stop under the slices and go on in the band above them, and gave no verdict. Its grid
+  keeps one entry per row height and one for a gap of any size, yet finds a cell's entry from
+  its height. Release 1.1 adds a row at every height in the channels and beside the slices,
+  under hard placement blockages, after the fill, and the check passes (run record Top placement
+  check: rows at every height).
 
 Hand-off (`make handoff`, one folder a level under `build/handoff`): the merged GDS, the LEF
 abstract, Liberty at SS, TT and FF, the netlist, SPEF at the max-RC and min-RC extraction
 corners, a stand-alone SDC for each mode (`func`, `shift`) read back against sign-off, the pin
 order, the memory mapping note and a manifest of sizes, checksums, commit and runs. The views
 that carry SRAM timing or power rest on the SRAMs' typical-only models and are estimates
-(`doc/integration.rst`). The hand-off of 1.1 has not been built yet.
+(`doc/integration.rst`). Since release 1.1 the SPEF files are sign-off's own extraction, and
+`make handoff` fails if they differ from it; the SDC read-back sets each mode's slack beside
+sign-off's (run record Hand-off views and their read-back).
 
 ## Using the repository
 
