@@ -172,3 +172,37 @@ setup +462.68 ps at SS (slices 2 to 1) and hold +130.51 ps at FF (4 to 3), flat 
 496.6 ps and skew 63.7 ps at SS (345.3 ps and 55.5 ps at FF), own drop 1.46% and 1.60% at the top
 and 1.84% and 1.87% in all, SLVT 1.75%, slice utilization 53.43%, channels 5.076 um, scan
 chains, the four-state reset run and the monitors in all 24 bench rounds.
+
+Hand-off and release runs
+-------------------------
+
+``make handoff`` then built both hand-off sets in the same clone in 4 minutes, and
+``make handoff-check-fail`` rejected each of its four bad inputs. Every SPEF equals
+sign-off's, the link pins stand on their edges, and the read-back agrees with sign-off to within
+0.5 ps at the top (run record Hand-off views and their read-back):
+
+.. code-block:: text
+
+   handoff: 96 link pins on their side edges and in the pin order
+   parasitics: evr_top max RC 20498 nets 67.053 pF, the same as sign-off's SS (20498 nets 67.053 pF)
+   readback: evr_top func setup SS max RC +119.2 ps, sign-off setup/func/SS +119.2 ps, difference +0.0 ps
+   readback: evr_top shift hold FF min RC +13.2 ps, sign-off hold/shift/FF +12.7 ps, difference +0.5 ps
+
+``signoff run --release`` followed on each level, one at a time, each in its own output folder:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL evr_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+A release run does not accept an open item, so the top's release run fails on its 'tool:' drop
+item, as in release 1.0. The layout pictures in ``runs/`` are those of the release layouts.
+
+Not checked
+-----------
+
+- CI was not run on the final commit before the end of this work. The release run covered the
+  same sign-off checks of both levels, the monitors in every bench round and the own checks.
+- The top bench stays over the 40 s guide.
+- The top's whole run before the release counted the slices at 0 mW (section Top whole run
+  before the release), so its power and drop figures do not count. The release run's do.

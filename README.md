@@ -22,7 +22,11 @@ review (R26 to R30) give the mirrors, the links and their timing. The RTL freeze
 One `make signoff` ran in a fresh clone of `4b78b54` with an empty build folder: it built both
 levels from the sources, ran each level's whole sign-off and then the own checks (run record
 Release 1.1 closure, with the verdict lines). `make handoff` and `signoff run --release` on both
-levels followed.
+levels followed in the same clone: the hand-off set with every SPEF equal to sign-off's, and the
+release runs gave SIGNOFF PASS for the slice (28 checks) and SIGNOFF FAIL on its 'tool:' drop item alone (28 checks pass), which a release run does not accept as open for the top.
+
+Later commits change only documents, run records and the wording of the pending row, which
+quotes that run's lines; no source, script or constraint of the build.
 
 Signed off in release 1.1: the slice, `evr_slice`, SIGNOFF PASS (27 checks).
 
@@ -37,7 +41,7 @@ and 1.84% and 1.87% with the slice's own drop against 2.5% (`make check-ir-total
 Top grid and static drop). A release run does not accept an open item, so `signoff run
 --release` fails the top on it.
 
-Also short of a guide: the top bench's twelve runs take about 64 s against the sign-off
+Also short of a guide: the top bench's twelve runs take 64 to 70 s against the sign-off
 command's guide of 40 s, which the stall run's timestamp wrap and the quiet time at the start of
 each run rule out without dropping a round (plan, section Verification; run record Top bench run
 time).
