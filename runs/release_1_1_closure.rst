@@ -201,8 +201,14 @@ item, as in release 1.0. The layout pictures in ``runs/`` are those of the relea
 Not checked
 -----------
 
-- CI was not run on the final commit before the end of this work. The release run covered the
-  same sign-off checks of both levels, the monitors in every bench round and the own checks.
 - The top bench stays over the 40 s guide.
 - The top's whole run before the release counted the slices at 0 mW (section Top whole run
   before the release), so its power and drop figures do not count. The release run's do.
+
+CI
+--
+
+A fresh clone of commit ``730c6fd`` ran ``.ci/run`` with an empty HOME in 15.6 minutes, exit 0
+(lock, design, bench, mutants and coverage of both levels, the monitors and their bad inputs, the
+slice's flow through global placement with its rule check, equivalence of the placed slice, and
+the early runs of both levels).
