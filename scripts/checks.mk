@@ -14,7 +14,7 @@ CHECK_FAILURES = check-floorplan-final-fail check-floorplan-links-fail check-top
   check-reset-x-fail check-scrub-monitor-fail check-status-monitor-fail
 
 .PHONY: own-checks own-checks-fail $(CHECKS) $(CHECK_FAILURES) check-parasitics check-floorplan-slice check-ir-top check-ir-total-sum \
-  check-floorplan-top
+  check-floorplan-top own-checks-eco own-checks-eco-fail
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
@@ -152,8 +152,8 @@ IR_TOP_OUT ?= $(CHECKS_BUILD)/ir_top
 
 check-ir-top:
 	@rm -rf $(IR_TOP_OUT)
-	PNR=$(PNR) CHECK_THREADS=$(CHECK_THREADS) python3 scripts/ir_top.py $(IR_CONFIG) $(SLICE_REPORT) $(TOP_REPORT) \
-		$(TOP_FINAL)/6_final.def $(SLICE_FINAL)/evr_slice.lef $(IR_TOP_OUT)
+	PNR=$(PNR) CHECK_THREADS=$(CHECK_THREADS) python3 scripts/ir_top.py $(IR_CONFIG) $(SLICE_REPORT) $(SLICE_FINAL)/6_final.def \
+		$(TOP_REPORT) $(TOP_FINAL)/6_final.def $(SLICE_FINAL)/evr_slice.lef $(IR_TOP_OUT)
 
 # The same grid fed from one bump a rail.
 check-ir-top-fail:
@@ -204,14 +204,15 @@ endef
 # Every scan flop of a level counts, so that the chains must hold them all. At the top that is
 # its own and eight slices' worth.
 SCAN_SLICE_NETLIST ?= $(SLICE_FINAL)/6_final.v
+CHECK_TB ?= tb
 SCAN_FLUSH_ARGS ?=
 scan_flops = $$(grep -cE '^\s*SDF\w+_ASAP7_75t_\w+ ' $(1))
 
 check-scan-flush: $(CELL_MODELS)
-	$(call run_bench,evr_scan_flush_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_SLICE_NETLIST) tb/evr_scan_flush_tb.sv,,\
+	$(call run_bench,evr_scan_flush_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SCAN_SLICE_NETLIST) $(CHECK_TB)/evr_scan_flush_tb.sv,,\
 		+scan_flops=$(call scan_flops,$(SCAN_SLICE_NETLIST)) $(SCAN_FLUSH_ARGS),$(CHECKS_BUILD)/evr_slice/scan_flush.log,SCAN FLUSH)
 	$(call run_bench,evr_scan_flush_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SLICE_FINAL)/6_final.v $(TOP_FINAL)/6_final.v \
-		tb/evr_scan_flush_tb.sv,TOP_LEVEL,\
+		$(CHECK_TB)/evr_scan_flush_tb.sv,TOP_LEVEL,\
 		+scan_flops=$$(( $(call scan_flops,$(TOP_FINAL)/6_final.v) + 8 * $(call scan_flops,$(SLICE_FINAL)/6_final.v) )) $(SCAN_FLUSH_ARGS),\
 		$(CHECKS_BUILD)/evr_top/scan_flush.log,SCAN FLUSH)
 
@@ -228,40 +229,45 @@ check-scan-flush-fail: $(CELL_MODELS)
 
 # FOUR-STATE RESET
 # No ring write: the settings come from the ring nodes' own resend after the core reset.
-RESET_SLICE_RTL ?= $(SLICE_RTL)
+CHECK_RTL ?= rtl
+CHECK_SLICE_RTL = $(patsubst rtl/%,$(CHECK_RTL)/%,$(SLICE_RTL))
+CHECK_TOP_RTL = $(patsubst rtl/%,$(CHECK_RTL)/%,$(TOP_RTL))
+RESET_SLICE_RTL ?= $(CHECK_SLICE_RTL)
 
 check-reset-x: $(CELL_MODELS)
-	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RESET_SLICE_RTL) tb/evr_reset_x_tb.sv,,,\
+	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(RESET_SLICE_RTL) $(CHECK_TB)/evr_reset_x_tb.sv,,,\
 		$(CHECKS_BUILD)/evr_slice/reset_x_rtl.log,RESET X)
-	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) tb/evr_reset_x_tb.sv,TOP_LEVEL,,\
+	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(CHECK_TOP_RTL) $(CHECK_TB)/evr_reset_x_tb.sv,TOP_LEVEL,,\
 		$(CHECKS_BUILD)/evr_top/reset_x_rtl.log,RESET X)
-	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SLICE_FINAL)/6_final.v tb/evr_reset_x_tb.sv,,,\
+	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SLICE_FINAL)/6_final.v $(CHECK_TB)/evr_reset_x_tb.sv,,,\
 		$(CHECKS_BUILD)/evr_slice/reset_x.log,RESET X)
 	$(call run_bench,evr_reset_x_tb,$(CELL_MODELS) $(SRAM_MODELS) $(SLICE_FINAL)/6_final.v $(TOP_FINAL)/6_final.v \
-		tb/evr_reset_x_tb.sv,TOP_LEVEL,,$(CHECKS_BUILD)/evr_top/reset_x.log,RESET X)
+		$(CHECK_TB)/evr_reset_x_tb.sv,TOP_LEVEL,,$(CHECKS_BUILD)/evr_top/reset_x.log,RESET X)
 
 # A copy of the slice's row arbiter whose grant lines are left out of the reset.
 check-reset-x-fail: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/bad
-	perl -0pe 's/\n\s*grant_state <= .0;//' rtl/slice/evr_row_arbiter.sv > $(CHECKS_BUILD)/bad/evr_row_arbiter.sv
-	@! cmp -s rtl/slice/evr_row_arbiter.sv $(CHECKS_BUILD)/bad/evr_row_arbiter.sv || { echo "no grant reset to remove"; exit 1; }
+	perl -0pe 's/\n\s*grant_state <= .0;//' $(CHECK_RTL)/slice/evr_row_arbiter.sv > $(CHECKS_BUILD)/bad/evr_row_arbiter.sv
+	@! cmp -s $(CHECK_RTL)/slice/evr_row_arbiter.sv $(CHECKS_BUILD)/bad/evr_row_arbiter.sv || { echo "no grant reset to remove"; exit 1; }
 	$(call expect_failure,check-reset-x \
-		RESET_SLICE_RTL="$(filter-out rtl/slice/evr_row_arbiter.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_row_arbiter.sv",\
+		RESET_SLICE_RTL="$(filter-out $(CHECK_RTL)/slice/evr_row_arbiter.sv,$(CHECK_SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_row_arbiter.sv",\
 		$(CHECKS_BUILD)/bad/reset_x.log,^FAIL controls)
 
 # BOUND MONITORS
 # The scrub and status monitors watch the scrubber and every status crossing from inside, which a
 # bench that sign-off runs may not do and a netlist would not allow. They run here on the RTL, in
 # every round of both benches, with each bench's own file list and the monitors after the model.
-MONITORS = tb/evr_scrub_monitor.sv tb/evr_status_monitor.sv
-MONITOR_SLICE_RTL ?= $(SLICE_RTL)
+MONITORS = $(CHECK_TB)/evr_scrub_monitor.sv $(CHECK_TB)/evr_status_monitor.sv
+MONITOR_SLICE_RTL ?= $(CHECK_SLICE_RTL)
+SLICE_DESIGN ?= designs/evr_slice.json
+TOP_DESIGN ?= designs/evr_top.json
 bench_key = $(shell python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; \
   print(" ".join(bench["files"]) if sys.argv[2] == "files" else " ".join(entry.split()[0].split("=", 1)[1] for entry in bench["plusargs"]))' $(1) $(2))
 with_monitors = $(firstword $(1)) $(MONITORS) $(wordlist 2,$(words $(1)),$(1))
-MONITOR_SLICE_BENCH = $(call with_monitors,$(call bench_key,designs/evr_slice.json,files))
-MONITOR_TOP_BENCH = $(call with_monitors,$(call bench_key,designs/evr_top.json,files))
-MONITOR_SLICE_ROUNDS := $(call bench_key,designs/evr_slice.json,plusargs)
-MONITOR_TOP_ROUNDS := $(call bench_key,designs/evr_top.json,plusargs)
+MONITOR_SLICE_BENCH = $(call with_monitors,$(call bench_key,$(SLICE_DESIGN),files))
+MONITOR_TOP_BENCH = $(call with_monitors,$(call bench_key,$(TOP_DESIGN),files))
+MONITOR_SLICE_ROUNDS := $(call bench_key,$(SLICE_DESIGN),plusargs)
+MONITOR_TOP_ROUNDS := $(call bench_key,$(TOP_DESIGN),plusargs)
 
 check-monitors: $(addprefix check-monitors-slice-,$(MONITOR_SLICE_ROUNDS)) $(addprefix check-monitors-top-,$(MONITOR_TOP_ROUNDS))
 
@@ -280,7 +286,7 @@ check-monitors-slice-%: $(CELL_MODELS)
 		$(CHECKS_BUILD)/monitors/evr_slice_$*.log)
 
 check-monitors-top-%: $(CELL_MODELS)
-	$(call run_monitored,evr_top_tb,$(CELL_MODELS) $(SRAM_MODELS) $(TOP_RTL) $(MONITOR_TOP_BENCH),$*,\
+	$(call run_monitored,evr_top_tb,$(CELL_MODELS) $(SRAM_MODELS) $(CHECK_TOP_RTL) $(MONITOR_TOP_BENCH),$*,\
 		$(CHECKS_BUILD)/monitors/evr_top_$*.log)
 
 # Copies of the scrubber whose pair pointers move on only at every other write, whose activity
@@ -288,30 +294,49 @@ check-monitors-top-%: $(CELL_MODELS)
 check-scrub-monitor-fail: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/bad/order $(CHECKS_BUILD)/bad/visited
 	perl -pe 's/^(\s*)logic \[3:0\]\s+pair_advance;/$$&\n$$1logic pair_turn;\n$$1always_ff \@(posedge clk) pair_turn <= reset_n && (pair_turn ^ stage_write);/; \
-	  s/(pair_advance\[p\] = run && stage_write)/$$1 && pair_turn/' rtl/slice/evr_scrub.sv > $(CHECKS_BUILD)/bad/evr_scrub.sv
-	@[ $$(diff rtl/slice/evr_scrub.sv $(CHECKS_BUILD)/bad/evr_scrub.sv | grep -c '^>') -eq 3 ] || { echo "no pair pointer to slow down"; exit 1; }
+	  s/(pair_advance\[p\] = run && stage_write)/$$1 && pair_turn/' $(CHECK_RTL)/slice/evr_scrub.sv > $(CHECKS_BUILD)/bad/evr_scrub.sv
+	@[ $$(diff $(CHECK_RTL)/slice/evr_scrub.sv $(CHECKS_BUILD)/bad/evr_scrub.sv | grep -c '^>') -eq 3 ] || { echo "no pair pointer to slow down"; exit 1; }
 	$(call expect_failure,check-monitors-slice-smoke \
-		MONITOR_SLICE_RTL="$(filter-out rtl/slice/evr_scrub.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_scrub.sv",\
+		MONITOR_SLICE_RTL="$(filter-out $(CHECK_RTL)/slice/evr_scrub.sv,$(CHECK_SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_scrub.sv",\
 		$(CHECKS_BUILD)/bad/scrub_monitor.log,scrub: [^ ]*u_scrub_monitor)
 	perl -pe 's/activity_pointer <= activity_pointer \+ 7.d1;/activity_pointer <= activity_pointer + 7'"'"'d5;/' \
-	  rtl/slice/evr_scrub.sv > $(CHECKS_BUILD)/bad/order/evr_scrub.sv
-	@! cmp -s rtl/slice/evr_scrub.sv $(CHECKS_BUILD)/bad/order/evr_scrub.sv || { echo "no activity step to change"; exit 1; }
+	  $(CHECK_RTL)/slice/evr_scrub.sv > $(CHECKS_BUILD)/bad/order/evr_scrub.sv
+	@! cmp -s $(CHECK_RTL)/slice/evr_scrub.sv $(CHECKS_BUILD)/bad/order/evr_scrub.sv || { echo "no activity step to change"; exit 1; }
 	$(call expect_failure,check-monitors-slice-smoke \
-		MONITOR_SLICE_RTL="$(filter-out rtl/slice/evr_scrub.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/order/evr_scrub.sv",\
+		MONITOR_SLICE_RTL="$(filter-out $(CHECK_RTL)/slice/evr_scrub.sv,$(CHECK_SLICE_RTL)) $(CHECKS_BUILD)/bad/order/evr_scrub.sv",\
 		$(CHECKS_BUILD)/bad/scrub_monitor_order.log,scrub: [^ ]*u_scrub_monitor)
 	perl -pe 's/else if \(visited_clear \|\| !run\)/else if (visited_clear || run)/' \
-	  rtl/slice/evr_scrub.sv > $(CHECKS_BUILD)/bad/visited/evr_scrub.sv
-	@! cmp -s rtl/slice/evr_scrub.sv $(CHECKS_BUILD)/bad/visited/evr_scrub.sv || { echo "no visited clear to change"; exit 1; }
+	  $(CHECK_RTL)/slice/evr_scrub.sv > $(CHECKS_BUILD)/bad/visited/evr_scrub.sv
+	@! cmp -s $(CHECK_RTL)/slice/evr_scrub.sv $(CHECKS_BUILD)/bad/visited/evr_scrub.sv || { echo "no visited clear to change"; exit 1; }
 	$(call expect_failure,check-monitors-slice-smoke \
-		MONITOR_SLICE_RTL="$(filter-out rtl/slice/evr_scrub.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/visited/evr_scrub.sv",\
+		MONITOR_SLICE_RTL="$(filter-out $(CHECK_RTL)/slice/evr_scrub.sv,$(CHECK_SLICE_RTL)) $(CHECKS_BUILD)/bad/visited/evr_scrub.sv",\
 		$(CHECKS_BUILD)/bad/scrub_monitor_visited.log,scrub: [^ ]*u_scrub_monitor)
 
 # A copy of the status crossing whose snapshot loads for as long as the request is high.
 check-status-monitor-fail: $(CELL_MODELS)
 	@mkdir -p $(CHECKS_BUILD)/bad
 	perl -pe 's/assign capture = !status_req && !ack_seen;/assign capture = !ack_seen;/' \
-	  rtl/common/evr_status_crossing.sv > $(CHECKS_BUILD)/bad/evr_status_crossing.sv
-	@! cmp -s rtl/common/evr_status_crossing.sv $(CHECKS_BUILD)/bad/evr_status_crossing.sv || { echo "no snapshot capture to change"; exit 1; }
+	  $(CHECK_RTL)/common/evr_status_crossing.sv > $(CHECKS_BUILD)/bad/evr_status_crossing.sv
+	@! cmp -s $(CHECK_RTL)/common/evr_status_crossing.sv $(CHECKS_BUILD)/bad/evr_status_crossing.sv || { echo "no snapshot capture to change"; exit 1; }
 	$(call expect_failure,check-monitors-slice-smoke \
-		MONITOR_SLICE_RTL="$(filter-out rtl/common/evr_status_crossing.sv,$(SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_status_crossing.sv",\
+		MONITOR_SLICE_RTL="$(filter-out $(CHECK_RTL)/common/evr_status_crossing.sv,$(CHECK_SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_status_crossing.sv",\
 		$(CHECKS_BUILD)/bad/status_monitor.log,status: [^ ]*u_status_monitor)
+
+# ECO LAYOUTS
+# The same checks on the ECO's final files of both levels, its whole runs' reports and its
+# patched sources and benches.
+ECO_CHECKS_BUILD ?= build/own-checks-eco
+SLICE_ECO_FINAL ?= build/flow/evr_slice_eco
+TOP_ECO_FINAL ?= build/flow/evr_top_eco
+SLICE_ECO_REPORT ?= build/signoff/evr_slice_eco/report.json
+TOP_ECO_REPORT ?= build/signoff/evr_top_eco/report.json
+ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) SLICE_FINAL=$(SLICE_ECO_FINAL) TOP_FINAL=$(TOP_ECO_FINAL) \
+  SLICE_REPORT=$(SLICE_ECO_REPORT) TOP_REPORT=$(TOP_ECO_REPORT) IR_CONFIG=signoff/evr_top_eco.toml \
+  CHECK_RTL=$(ECO_DIR)/rtl CHECK_TB=$(ECO_DIR)/tb SLICE_DESIGN=designs/evr_slice_eco.json TOP_DESIGN=designs/evr_top_eco.json
+
+own-checks-eco:
+	$(MAKE) own-checks $(ECO_CHECK_SETTINGS)
+
+# Each bad input is made again from the ECO's files and sources.
+own-checks-eco-fail:
+	$(MAKE) own-checks-fail $(ECO_CHECK_SETTINGS)
