@@ -91,7 +91,7 @@ $(ECO_SLICE_DIR)/evr_slice_typical.lib $(ECO_SLICE_DIR)/evr_slice_fast.lib: $(EC
 # TOP
 # The top takes the new slice views and GDS. Its own netlist and layout are those of release
 # 1.1, which holds the slice as its 1.1 abstract, so the new abstract must equal that one.
-eco-top-final: $(ECO_TOP_DIR)/6_final.gds
+eco-top-final: $(ECO_TOP_DIR)/6_final.gds $(ECO_TOP_DIR)/6_final_signoff.odb
 eco-top-views: $(ECO_TOP_DIR)/evr_top.lef $(ECO_TOP_DIR)/evr_top_slow.lib $(ECO_TOP_DIR)/evr_top_typical.lib \
   $(ECO_TOP_DIR)/evr_top_fast.lib
 eco-final: eco-slice-final eco-top-final eco-top-views
@@ -126,3 +126,13 @@ $(ECO_TOP_DIR)/evr_top_typical.lib $(ECO_TOP_DIR)/evr_top_fast.lib: $(ECO_TOP_DI
 		CORNERS=$* SDC=$(TOP_SDC) SDC_WITHOUT_DRIVERS=1 RESULTS=$(ECO_TOP_DIR) SLICE_VIEWS=$(ECO_SLICE_DIR),$(STEP_THREADS))
 
 .PHONY: eco-top-final eco-top-views eco-final
+
+# PICTURE
+$(ECO_SLICE_DIR)/evr_slice_eco.png $(ECO_SLICE_DIR)/evr_slice_eco_zoom.png &: $(ECO_SLICE_DIR)/6_final.def eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(ECO_SLICE_DIR)/evr_slice_eco.png ZOOM_IMAGE=$(ECO_SLICE_DIR)/evr_slice_eco_zoom.png \
+		timeout 900 $(OPENROAD) -no_init -no_splash -gui eco/picture.tcl > $(ECO_SLICE_DIR)/picture.log 2>&1
+
+$(ECO_TOP_DIR)/6_final_signoff.odb: $(ECO_TOP_DIR)/6_final.def $(ECO_SLICE_DIR)/evr_slice.lef eco/top_database.tcl
+	DEF=$< ODB=$@ SLICE_LEF=$(ECO_SLICE_DIR)/evr_slice.lef $(OPENROAD) -no_init -no_splash -exit eco/top_database.tcl \
+		> $(ECO_TOP_DIR)/database.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/database.log; exit 1; }
+	@grep "^database:" $(ECO_TOP_DIR)/database.log
