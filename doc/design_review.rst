@@ -8,14 +8,18 @@ later, while the design was built, that changed the architecture or its rules
 follow as R14 to R16, the cases of a second reading of the plan as R17 to R22,
 and the findings of the closure work on the scrubber and the status crossing as
 R23 to R25. Release 1.1 adds neighbor tiles across strip edges, which is the fix
-that R7 lacked, and R26 to R30 are the findings of the review of its plan. The
+that R7 lacked, and R26 to R30 are the findings of the review of its plan.
+Release 1.2 adds broadcast writes of the slices' settings as a functional ECO on
+the 1.1 layouts, and R31 to R33 are the findings of the review of its plan. The
 table keeps the result.
 
 Bench runs are named by level and run (for example slice ``reset_core``) and
 were run in the sign-off command's bench check on the RTL. The scrub and status
 monitors run in every round of both benches in the own check
 ``make check-monitors``. The merge models run with ``make model``, in which each
-named faulty variant must fail with its own error.
+named faulty variant must fail with its own error. For R31 to R33 the table
+names the checks of the ECO's whole runs and the bench rounds that cover them,
+and gives no result yet.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +402,47 @@ named faulty variant must fail with its own error.
        input, a link pin moved off its side (``make
        check-floorplan-links-fail``), fails with ``FAIL link_pins: 96 link
        pins, 1 misplaced``
+   * - R31
+     - Aliases that read back their register. A read of 0x40 at hop count 0
+       returns ``CONTROL`` instead of 0, so every data bit of the ring output
+       changes its function. Copying the changed cones by register name then
+       replaces each output bit's whole fan-in (the forward path, the hop count
+       decrement and the read select), about 48 to 58 cells a slice against
+       the 40 planned.
+     - serious
+     - The aliases are write-only and read 0 like an unknown address, so the
+       read path does not change. The changed logic is the three write
+       enables, the alias decode and the period rule. The replaced cone is
+       counted in the 1.1 netlist before the ECO runs, and the target is at
+       most 40 cells added a slice, or that count if it is larger.
+     - ``cells_added`` of the slice ECO whole run against the target, and the
+       ``alias_read`` rounds of both benches (each alias reads 0, in the top
+       bench at slices 0 and 7 and at the top's node)
+   * - R32
+     - The 1.1 slice is filled, so the new cells need the sites of removed
+       fill cells, which a ``[frozen]`` placement item counts as removed start
+       cells. At the top the slice instances change inside, so a base-layer
+       comparison that reaches into them differs in up to 320 places.
+     - minor
+     - The frozen check leaves fill cells out of its placement comparison, so
+       the slice lists only the 32 removed gates of the replaced cone as
+       exceptions, with their reason. The top keeps its netlist, placement,
+       clock tree, pins, pin order, outline, ports and wires, and its base
+       layers as long as the check counts the top's own cells only.
+     - the ``frozen`` check of both ECO whole runs
+       (``signoff/evr_slice_eco.toml`` and ``signoff/evr_top_eco.toml``)
+   * - R33
+     - A broadcast of ``ACTIVITY_WINDOW`` from 1,000 to 2,000, with
+       ``ring_rst_n`` falling after slices 0 and 1 have loaded it and before
+       slice 2 raises its request. Slices 2 to 7 keep 1,000 until software
+       rewrites the registers after the reset, so neither the 17-cycle spread
+       of the loads nor the end of the free interval holds.
+     - minor
+     - None in the design. The interface specification states that a ring
+       reset can split a broadcast's loads, and that the free interval then
+       ends three edges after the last pass that the rewrite starts.
+     - top ``broadcast_ring_cut`` (edge decisions judged only after that
+       point), and the interface specification, section Broadcasts and resets
 
 Writing the interface specification refined three of the fixes without changing
 the architecture:

@@ -11,6 +11,7 @@ so the filter sees across strip edges. The top (``evr_top``) holds the time
 base, merges the eight slice streams in timestamp order and sends them on a
 96-bit valid/ready port to the chip's event formatter. A byte-wide register
 ring on its own clock configures the slices and the top and reads their status.
+Since release 1.2 one ring packet can write a setting into every slice.
 
 This document gives what is seen at the ports and registers of both levels. The
 slice and top testbenches check the design against it.
@@ -655,7 +656,9 @@ byte  content
   A node that receives hop count 0 takes the packet, and every node forwards the
   hop count less one (mod 256).
 - On a write the addressed node updates the register and forwards the data
-  unchanged. On a read it replaces bytes 2 and 3 with the register value.
+  unchanged. On a read it replaces bytes 2 and 3 with the register value. A
+  write to a broadcast alias is taken by every slice node (section Broadcast
+  writes).
 - Unknown addresses read 0 and ignore writes, as do writes to read-only
   registers. Reserved bits read 0.
 - Bytes after the fourth in one frame are forwarded unchanged and ignored. A
@@ -671,28 +674,32 @@ with its hop count less 9 at the top.
 Slice registers
 ~~~~~~~~~~~~~~~
 
-========  ===================  ======  ==========  ==================================================
-address   name                 access  reset       bits
-========  ===================  ======  ==========  ==================================================
-0x00      ``CONTROL``          rw      0x0003      [0] refractory enable, [1] activity enable
-0x01      ``REFRACTORY``       rw      0x0078      [3:0] ``period`` (a write of 15 stores 14), [7:4] ``coarse_shift`` (0 to 12)
-0x02      ``ACTIVITY_WINDOW``  rw      0x07D0      [15:0] ``window`` in ticks (2,000)
-0x10      ``STATUS_STROBES``   ro      0           unsolicited strobe transitions, saturating
-0x11      ``STATUS_EVENTS``    ro      0           half-row events written into the FIFO, wrapping
-0x12      ``STATUS_DROPPED``   ro      0           issued half-rows with no surviving pixel, wrapping
-0x13      ``STATUS_STATE``     ro      0           [0] configuration loaded, [1] initialization done
-========  ===================  ======  ==========  ==================================================
+========  =============================  ======  ==========  ==================================================
+address   name                           access  reset       bits
+========  =============================  ======  ==========  ==================================================
+0x00      ``CONTROL``                    rw      0x0003      [0] refractory enable, [1] activity enable
+0x01      ``REFRACTORY``                 rw      0x0078      [3:0] ``period`` (a write of 15 stores 14), [7:4] ``coarse_shift`` (0 to 12)
+0x02      ``ACTIVITY_WINDOW``            rw      0x07D0      [15:0] ``window`` in ticks (2,000)
+0x10      ``STATUS_STROBES``             ro      0           unsolicited strobe transitions, saturating
+0x11      ``STATUS_EVENTS``              ro      0           half-row events written into the FIFO, wrapping
+0x12      ``STATUS_DROPPED``             ro      0           issued half-rows with no surviving pixel, wrapping
+0x13      ``STATUS_STATE``               ro      0           [0] configuration loaded, [1] initialization done
+0x40      ``BROADCAST_CONTROL``          wo      none        ``CONTROL`` of every slice
+0x41      ``BROADCAST_REFRACTORY``       wo      none        ``REFRACTORY`` of every slice
+0x42      ``BROADCAST_ACTIVITY_WINDOW``  wo      none        ``ACTIVITY_WINDOW`` of every slice
+========  =============================  ======  ==========  ==================================================
 
 Top registers
 ~~~~~~~~~~~~~
 
-========  ===============  ======  ==========  ==================================================
-address   name             access  reset       bits
-========  ===============  ======  ==========  ==================================================
-0x00      ``PRESCALE``     rw      0x0352      [15:0] core cycles per tick (850), 0 acts as 1
-0x10      ``STATUS``       ro      0           [0] sticky, an event left with age >= 2^15 ticks
-0x11      ``EVENTS_OUT``   ro      0           events sent on the event port, wrapping
-========  ===============  ======  ==========  ==================================================
+============  ===============  ======  ==========  ==================================================
+address       name             access  reset       bits
+============  ===============  ======  ==========  ==================================================
+0x00          ``PRESCALE``     rw      0x0352      [15:0] core cycles per tick (850), 0 acts as 1
+0x10          ``STATUS``       ro      0           [0] sticky, an event left with age >= 2^15 ticks
+0x11          ``EVENTS_OUT``   ro      0           events sent on the event port, wrapping
+0x40 to 0x42  none             none    none        unknown, because the top's node has no broadcast alias
+============  ===============  ======  ==========  ==================================================
 
 Registers read back as written, apart from the stored ``period``. Status counters
 and ``STATUS`` are core-side and are cleared by a core reset.
@@ -745,6 +752,49 @@ The snapshot is taken at one core edge in each round, the edge at which the
 core side raises its request, and it is held unchanged until the next round.
 Every value that a read returns is therefore the set of counters as it stood at
 one such edge, all status registers of one node from the same edge.
+
+Broadcast writes
+~~~~~~~~~~~~~~~~
+
+Addresses 0x40, 0x41 and 0x42 are broadcast aliases of ``CONTROL``,
+``REFRACTORY`` and ``ACTIVITY_WINDOW``. One write to an alias sets that register
+in all eight slices, so the slices' three registers take three packets rather
+than 24.
+
+- Every slice node takes a write to an alias as a write to the register at
+  ``address[5:0]``, whatever hop count it receives. That includes the period
+  rule, so a broadcast of period 15 stores 14 in every slice.
+- Every node forwards an alias packet like any other, with the data unchanged
+  and the hop count less one. The hop count of a broadcast write selects
+  nothing, and any value may be sent.
+- The aliases are write-only. A read of an alias is served by the node that
+  receives hop count 0, which returns 0 in bytes 2 and 3 as for an unknown
+  address, and every other node forwards it unchanged. Software reads a slice's
+  settings at 0x00 to 0x02.
+- The top's node has no alias. It ignores a broadcast write and reads 0 at
+  0x40 to 0x42.
+- Addresses 0x43 to 0x7F are unknown at every node.
+- A packet of fewer than four bytes to an alias changes nothing in any node.
+
+A broadcast reaches the slices one ring cycle apart. With its byte 3 sampled
+from the top's ``ring_in`` at edge ``n``, slice ``k`` samples that byte at edge
+``n + k + 1``, so slices 0 and 7 sample it 7 ring cycles (140 ns) apart. Each
+slice then loads the write within 10 ring cycles of its own sample (section
+Configuration crossing), so the eight loads of one broadcast lie within 17 ring
+cycles (340 ns).
+
+Each slice acts on a broadcast value as on a value written to its own address. A
+new ``CONTROL`` acts on the half-rows that the slice issues after its own load.
+A changed filter setting holds the grants, lets the granted rows finish and runs
+the initialization pass in every slice (section Writing the settings). After a
+broadcast that changes ``REFRACTORY`` or ``ACTIVITY_WINDOW``, the free intervals
+of all seven strip edges (section Equal settings) lie between the first slice's
+load of the new value and three edges after the last write of the last of the
+eight initialization passes under it. Outside that span the settings leave no
+edge decision free. The loads lie within 17 ring cycles, so the span is set
+mainly by the longest time that a slice takes to finish its granted rows, up to
+the pixel die's answer time, and by the 256-cycle pass. Software takes its end
+from ``STATUS_STATE[1]`` of every slice as section Equal settings gives.
 
 Resets
 ------
@@ -848,10 +898,31 @@ Writing the settings
   initialization pass restarts the pass.
 - Adjacent slices share their edge tiles, so every slice gets the same filter
   settings, and a change in RUN leaves the edge decisions free for a while
-  (section Equal settings).
+  (section Equal settings). A broadcast write sets a register in every slice
+  with one packet (section Broadcast writes).
 - After a ring reset alone, software rewrites all registers of all nodes. The
   first write to a node sends the reset values of the registers not yet
   rewritten, and any filter setting that this changes starts a new pass.
+
+Broadcasts and resets
+~~~~~~~~~~~~~~~~~~~~~
+
+- A broadcast write made while the core is in reset is applied after the reset
+  in every slice, by the resend that follows it, and the initialization pass
+  runs with it. A broadcast made as the first access after the reset is taken
+  by every slice like any write.
+- After a ring reset alone, three broadcast writes (0x40 to 0x42) rewrite the
+  registers of every slice, and one write to the top's node rewrites
+  ``PRESCALE``. The first broadcast after the reset sends the reset values of
+  the two registers not yet rewritten in every slice, as any first write does.
+- A ring reset can cut a broadcast. It loses the packet in flight and clears
+  the ring side of every crossing, so until software rewrites every register
+  each slice runs on either the new value or the old one. A slice that loaded
+  the write before the reset has the new value, and a slice that had not
+  sampled byte 3 before the reset keeps the old one. The 17-cycle spread of the
+  loads does not hold then, and the edge decisions are free from the first
+  slice's load of the cut broadcast to three edges after the last write of the
+  last initialization pass that the cut broadcast or the rewrite starts.
 
 Test mode
 ~~~~~~~~~
@@ -909,6 +980,10 @@ event port               ``evt_ready`` low             events wait, none is drop
                                                        stall limit
 configuration crossing   write during a crossing       sent by the next crossing
 configuration crossing   write during a core reset     applied after the reset ends
+slice register           a broadcast and a write to    the value of the later packet holds, because
+                         the slice's own address       every node takes packets in the order sent
+filter settings          a ring reset during a         each slice keeps the new or the old value until
+                         broadcast                     the rewrite (section Broadcasts and resets)
 status crossing          counts during a snapshot      reported by the next snapshot
 =======================  ============================  ================================================
 

@@ -8,7 +8,8 @@ We build it in ASAP7 at 850 MHz as eight identical hardened slices
 (``evr_top``). Each slice serves one 64-column strip. The top holds the time
 base, the merge tree and the register ring. Since release 1.1 every slice also
 keeps a copy of its neighbors' edge tile columns, so that the activity filter
-sees across strip edges. What is seen at the ports and registers of both levels
+sees across strip edges, and since release 1.2 one ring packet can write a
+setting into every slice. What is seen at the ports and registers of both levels
 is given in the interface specification, and the refractory map's new banking in
 the memory-mapping note.
 
@@ -650,3 +651,168 @@ Verification
   levels, and the scan flush, the four-state reset run, flat timing with every
   link path by slice pair, and flat clock insertion and skew pass on the routed
   layouts of release 1.1 (run record Release 1.1 first pass).
+
+Release 1.2: broadcast writes as a functional ECO
+-------------------------------------------------
+
+The neighbor rule of release 1.1 holds only while every slice has the same
+filter settings (design review R26). Software sets them with one ring packet per
+register and slice, 24 packets sent one slice after the other, so the slices run
+on different settings for as long as software takes. Release 1.2 adds broadcast
+aliases, with which one packet sets a register in every slice. The 1.1 slice is
+signed off and the top is open on its 'tool:' drop row alone, so we make the
+change as a functional ECO on those layouts rather than as a new build.
+
+What changes
+~~~~~~~~~~~~
+
+- Addresses 0x40 to 0x42 are write-only aliases of ``CONTROL``, ``REFRACTORY``
+  and ``ACTIVITY_WINDOW``. Every slice node takes a write to an alias whatever
+  hop count it receives, and a read of an alias returns 0 as an unknown address
+  does. The interface specification gives the rules, the spread of the loads and
+  the free interval after a change (sections Broadcast writes, and Broadcasts
+  and resets).
+- The ring link (``evr_ring_link``), which the top's node and the slice node
+  share, gets the alias decode and the write select behind a parameter
+  (``BROADCAST``). With it set, the link keeps the command byte of every packet
+  and lets an alias write enable the high byte and the shadow register at
+  ``address[5:0]``. The slice node sets the parameter and the top's node leaves
+  it off, so the top's netlist does not change.
+- The slice node's period rule matches ``address[5:0]``, so a write of 15
+  through 0x41 stores 14 as a write to 0x01 does.
+- No flop, clock gate, port or pin is added. Scan chains, clock trees, pins
+  and outlines stay as in release 1.1.
+
+Aliases that read back their register were planned first. A read of 0x40 at hop
+count 0 would then return ``CONTROL`` instead of 0, so every data bit of the
+ring output would change its function. The ECO copies the changed registers'
+cones by name, and for each output bit that cone is its whole fan-in: the
+forward path, the hop count decrement and the select over the readable
+registers. That comes to about 48 to 58 cells a slice against the 40 planned
+(design review R31). With write-only aliases the read path stays as it is, and
+the changed logic is the three write enables, the alias decode and the period
+rule, which we estimate at 15 to 20 gates.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's RTL and benches stay as they are, so that make still rebuilds the
+1.1 databases, and a checksum lock holds them. The changes are two patches,
+``eco/rtl.patch`` for the RTL and ``eco/bench.patch`` for the reference model
+and the new bench rounds, which make applies to a copy under ``build/eco``
+(``make eco-sources``). ``make eco-synth`` synthesizes the patched slice into
+``build/eco/synth/evr_slice/evr_slice.v``.
+
+The slice's ECO stage works on the 1.1 layout:
+
+#. It reads the 1.1 final database with sign-off's parasitics.
+#. It finds the changed endpoints, the register data pins and clock gate
+   enables whose function differs between the 1.1 netlist and the patched
+   netlist (``eco/cones.py``). Registers are matched by name, and each
+   endpoint's function is compared over every assignment of its inputs.
+#. It copies the cones of those endpoints from the patched netlist into the
+   database. A gate of the new cone whose function a net of the 1.1 netlist
+   already has, again compared over every input assignment, is taken from the
+   1.1 netlist rather than copied. The gates of the old cones that no longer
+   drive anything are removed.
+#. The 1.1 slice is filled, so the fill cells around each new cell's starting
+   place (the mean of the cells it connects to) are removed to free sites.
+#. The new cells are placed in those sites with every start cell locked.
+#. The wires of the nets whose pins changed are stripped, and the router
+   completes them incrementally.
+#. The stage fills the slice again and writes its GDS and views (LEF, netlist,
+   SPEF and Liberty at the slow, typical and fast corners) into
+   ``build/flow/evr_slice_eco``.
+
+The top keeps its 1.1 netlist and layout. It takes the new slice's LEF, Liberty
+and GDS, is timed again with them, and its GDS is merged with the new slice's
+into ``build/flow/evr_top_eco``.
+
+What is frozen
+~~~~~~~~~~~~~~
+
+Each level has its own sign-off configuration for the ECO
+(``signoff/evr_slice_eco.toml`` and ``signoff/evr_top_eco.toml``), with the
+limits of release 1.1 and a ``[frozen]`` table against its 1.1 final database.
+
+=====  ================================================  ===========================
+level  kept                                              excepted
+=====  ================================================  ===========================
+slice  placement, clock tree, pins, pin order, outline,  the 32 gates of the replaced
+       ports                                             cone
+top    netlist, placement, clock tree, pins, pin order,  none
+       outline, ports, the wires of every layer, base
+       layers
+=====  ================================================  ===========================
+
+- The slice stands eight times in a top whose routing and timing are closed, and
+  the top sees only its outline, pins, pin order and ports, so none of them may
+  change. Placement and the clock tree stay so that only the nets around the
+  ring node can change the slice's timing.
+- The new cells need sites that fill cells hold (design review R32). The
+  frozen check leaves fill cells out of its placement comparison, so the slice
+  lists only the removed gates of the replaced cone, by name and with their
+  reason. The ECO stage writes the names of the removed fill cells into
+  ``eco_cells.txt`` beside its database.
+- The top's node leaves the parameter off, so nothing of the top's own logic or
+  layout changes, its wires included. Its base layers are kept as long as the
+  check counts the top's own cells only. The slice instances stand where they
+  stood, but their insides change, and a comparison that reached into them
+  would differ in up to 320 places (design review R32).
+
+Targets
+~~~~~~~
+
+We counted the cone in the 1.1 netlist before the ECO ran (``eco/cones.py``,
+report ``cones.json``). 23 endpoints change: ``packet_write``, the seven bits of
+``packet_address`` and the eight of ``write_high``, the three shadow clock gate
+enables, bit 0 of the three shadow registers and the crossing's dirty flag.
+Their whole fan-in in the 1.1 netlist holds 79 cells, 16 of them buffers, and
+the copy replaces 32 of them, the gates that no unchanged register shares. The
+count of the replaced cone, 32, is under 40, so the slice's target stays at 40
+cells added.
+The targets below are judged by the ECO's whole sign-off runs.
+
+===================  =================================================  ==========================
+target               bound                                              figure or check
+===================  =================================================  ==========================
+cells added, slice   at most 40, or the replaced cone's count where     ``cells_added``
+                     that is larger
+cells added, top     0                                                  ``cells_added``
+start cells moved    0 at both levels                                   ``cells_moved``
+slice sign-off       SIGNOFF PASS                                       verdict
+top sign-off         SIGNOFF PASS, or OPEN on its 'tool:' drop row      verdict
+                     alone
+bench rounds         every round of release 1.1 and every new round     bench check
+                     pass
+mutants caught       no fewer than release 1.1's (slice 28/30 and       mutant check
+                     19/20, top 29/30 and 17/20)
+===================  =================================================  ==========================
+
+The whole runs write ``build/signoff/evr_slice_eco/`` and
+``build/signoff/evr_top_eco/``, whose ``report.json`` holds the figures.
+
+Tests
+~~~~~
+
+The bench patch gives the reference model the broadcast rule and adds the
+rounds below. ``alias_read`` runs in both benches and ``broadcast_ring_cut`` in
+the top bench.
+
+========================  ============================================================
+round                     case
+========================  ============================================================
+``broadcast_traffic``     a broadcast of each register under traffic, with the
+                          decisions of every slice judged on the new settings outside
+                          the free interval
+``broadcast_unicast``     a broadcast followed by a write to one slice's own address,
+                          whose value that slice keeps
+``alias_read``            a read of each alias, which returns 0 (in the top bench at
+                          slices 0 and 7 and at the top's node)
+``broadcast_core_reset``  a broadcast during a core reset and as the first access
+                          after it
+``broadcast_ring_reset``  a broadcast as the first access after a ring reset
+``broadcast_ring_cut``    a ring reset in the middle of a broadcast, with edge
+                          decisions judged only after the last pass of the rewrite
+``alias_short_packet``    a three-byte packet to an alias, which changes nothing
+========================  ============================================================
