@@ -136,3 +136,29 @@ $(ECO_TOP_DIR)/6_final_signoff.odb: $(ECO_TOP_DIR)/6_final.def $(ECO_SLICE_DIR)/
 	DEF=$< ODB=$@ SLICE_LEF=$(ECO_SLICE_DIR)/evr_slice.lef $(OPENROAD) -no_init -no_splash -exit eco/top_database.tcl \
 		> $(ECO_TOP_DIR)/database.log 2>&1 || { tail -20 $(ECO_TOP_DIR)/database.log; exit 1; }
 	@grep "^database:" $(ECO_TOP_DIR)/database.log
+
+# BROKEN ALIAS DECODES
+# Each case is the patched RTL with its alias decode broken. The level's bench must fail on it;
+# the slice's cases run the slice bench and the eco_alias_top_* cases the top bench.
+ECO_BAD_CASES := $(patsubst tests/cases/%.patch,%,$(wildcard tests/cases/eco_alias_*.patch))
+ECO_BAD_CORES ?= 4
+
+eco-bench-fail: $(addprefix eco-bench-fail-,$(ECO_BAD_CASES))
+
+eco-bench-fail-%: $(ECO_SOURCES)
+	@rm -rf $(ECO_DIR)/bad/$* && mkdir -p $(ECO_DIR)/bad/$*
+	@cp -r $(ECO_DIR)/rtl $(ECO_DIR)/bad/$*/rtl
+	@patch -s -d $(ECO_DIR)/bad/$* -p1 < tests/cases/$*.patch
+	@level=$(if $(findstring _top_,$*),top,slice); \
+	sed 's#"$(ECO_DIR)/rtl/#"$(ECO_DIR)/bad/$*/rtl/#' designs/evr_$${level}_eco.json > $(ECO_DIR)/bad/$*/evr_$${level}_eco.json; \
+	sed "s#designs/evr_$${level}_eco.json#$(ECO_DIR)/bad/$*/evr_$${level}_eco.json#" signoff/evr_$${level}_eco.toml \
+	  > $(ECO_DIR)/bad/$*/evr_$${level}_eco.toml; \
+	grep -q "^design = \"$(ECO_DIR)/bad/$*/" $(ECO_DIR)/bad/$*/evr_$${level}_eco.toml || { echo "eco-bench-fail: no configuration for $*"; exit 1; }; \
+	if signoff run $(ECO_DIR)/bad/$*/evr_$${level}_eco.toml --only design,bench -j $(ECO_BAD_CORES) \
+	  --out $(ECO_DIR)/bad/$*/run > $(ECO_DIR)/bad/$*/run.log 2>&1; then \
+	  echo "eco-bench-fail: the $$level bench passed $*"; exit 1; \
+	elif grep -q "^FAIL  bench" $(ECO_DIR)/bad/$*/run.log; then \
+	  echo "eco-bench-fail: $* rejected, $$(grep -c '^ *fail ' $(ECO_DIR)/bad/$*/run.log) failing runs"; \
+	else tail -5 $(ECO_DIR)/bad/$*/run.log; echo "eco-bench-fail: the $$level bench did not run on $*"; exit 1; fi
+
+.PHONY: eco-bench-fail

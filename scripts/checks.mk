@@ -149,11 +149,12 @@ SLICE_REPORT ?= build/signoff/evr_slice/report.json
 TOP_REPORT ?= build/signoff/evr_top/report.json
 IR_CONFIG ?= signoff/evr_top.toml
 IR_TOP_OUT ?= $(CHECKS_BUILD)/ir_top
+TOP_JUDGED ?= $(TOP_FINAL)/6_final.def
 
 check-ir-top:
 	@rm -rf $(IR_TOP_OUT)
 	PNR=$(PNR) CHECK_THREADS=$(CHECK_THREADS) python3 scripts/ir_top.py $(IR_CONFIG) $(SLICE_REPORT) $(SLICE_FINAL)/6_final.def \
-		$(TOP_REPORT) $(TOP_FINAL)/6_final.def $(SLICE_FINAL)/evr_slice.lef $(IR_TOP_OUT)
+		$(TOP_REPORT) $(TOP_JUDGED) $(TOP_FINAL)/6_final.def $(SLICE_FINAL)/evr_slice.lef $(IR_TOP_OUT)
 
 # The same grid fed from one bump a rail.
 check-ir-top-fail:
@@ -332,6 +333,7 @@ SLICE_ECO_REPORT ?= build/signoff/evr_slice_eco/report.json
 TOP_ECO_REPORT ?= build/signoff/evr_top_eco/report.json
 ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) SLICE_FINAL=$(SLICE_ECO_FINAL) TOP_FINAL=$(TOP_ECO_FINAL) \
   SLICE_REPORT=$(SLICE_ECO_REPORT) TOP_REPORT=$(TOP_ECO_REPORT) IR_CONFIG=signoff/evr_top_eco.toml \
+  TOP_JUDGED=$(TOP_ECO_FINAL)/6_final_signoff.odb \
   CHECK_RTL=$(ECO_DIR)/rtl CHECK_TB=$(ECO_DIR)/tb SLICE_DESIGN=designs/evr_slice_eco.json TOP_DESIGN=designs/evr_top_eco.json
 
 own-checks-eco:

@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
 """Static drop of the top's grid with each slice's current spread along its supply straps.
 
-Usage: ir_top.py CONFIG SLICE_REPORT SLICE_DEF TOP_REPORT TOP_DEF SLICE_LEF OUT
+Usage: ir_top.py CONFIG SLICE_REPORT SLICE_DEF TOP_REPORT TOP_JUDGED TOP_DEF SLICE_LEF OUT
+
+TOP_JUDGED is the file of the top's layout that its sign-off run read: its DEF, or a database
+written from that DEF.
 """
 import csv
 import json
@@ -59,13 +62,13 @@ def segmented_lef(source, target):
     return pieces
 
 
-def main(config, slice_report, slice_def, top_report, top_def, slice_lef, out):
+def main(config, slice_report, slice_def, top_report, top_judged, top_def, slice_lef, out):
     os.makedirs(out, exist_ok=True)
     try:
         with open(config, "rb") as stream:
             sources = tomllib.load(stream)["power"]["sources"]
         slice_mw = checked_report(slice_report, slice_def)["figures"]["power_mw"]
-        checked_report(top_report, top_def)
+        checked_report(top_report, top_judged)
         powers = {}
         with open(os.path.join(os.path.dirname(top_report), "power", "instances.tsv")) as stream:
             for row in csv.DictReader(stream, delimiter="\t"):
@@ -128,6 +131,6 @@ def main(config, slice_report, slice_def, top_report, top_def, slice_lef, out):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 8:
+    if len(sys.argv) != 9:
         sys.exit(__doc__)
     sys.exit(main(*sys.argv[1:]))
