@@ -248,14 +248,20 @@ registers and Top registers. Software follows these sequences:
   ``STATUS_STATE`` reads 0x0003.
 - After a core reset alone: nothing to write, because each node resends its
   registers. Status counters and ``STATUS[0]`` are cleared.
-- After a ring reset alone: assert ``rst_n``, write all registers of all nodes,
-  release ``rst_n``.
+- After a ring reset alone: assert ``rst_n``, write all registers of all nodes
+  (three broadcasts and ``PRESCALE``), release ``rst_n``. A ring reset in the
+  middle of a broadcast can leave some slices on the new value and the rest on
+  the old one until that rewrite.
 - Filter settings: every slice must get the same ``REFRACTORY`` and
   ``ACTIVITY_WINDOW``. A tile at a strip edge is judged against the neighbor
   slice's tile words, and an edge decision between two slices whose windows
-  differ is free.
-- A change of ``REFRACTORY`` or ``ACTIVITY_WINDOW``: write the new value to
-  every slice, either inside a core reset as at start-up or while filtering.
+  differ is free. Since release 1.2 the broadcast aliases 0x40 to 0x42 set a
+  register in all eight slices with one packet, whatever its hop count, so the
+  slices' three registers take three packets. The aliases are write-only and
+  read 0. The top's node has none.
+- A change of ``REFRACTORY`` or ``ACTIVITY_WINDOW``: broadcast the new value,
+  or write it to every slice, either inside a core reset as at start-up or
+  while filtering. The loads of one broadcast lie within 17 ring cycles.
   Written while filtering, each slice finishes the rows it has granted under the old settings
   and then runs its initialization pass under the new ones. Edge decisions stay
   free until every slice's pass has ended, which ``STATUS_STATE[1]`` shows as
@@ -291,7 +297,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds one folder for each level under ``build/handoff`` from
-the finished layouts (run record Hand-off views and their read-back):
+the finished layouts, those of the release 1.2 ECO by default
+(``HANDOFF_RELEASE=1.1`` gives release 1.1's), with the run record Hand-off
+views and their read-back:
 
 =======================  =============================================  =============================================
 view                     slice (``evr_slice``)                          top (``evr_top``)
@@ -311,7 +319,11 @@ notes                    ``memory_map.rst``, ``MANIFEST.txt``           ``memory
   delays.
 - The SDC of each mode stands alone: every port delay is a number against its
   ``-reference_pin``, and nothing is sourced or read from the environment. The
-  SDCs in ``constraints/`` remain their source.
+  SDCs in ``constraints/`` remain their source. The reference pins come from a
+  session that holds the slow corner alone with sign-off's parasitics, as
+  sign-off's session does.
+- The hand-off check tests the slice's link pins and, since release 1.2, the
+  top's row pins in its abstract against the pin order.
 - The SPEF files come from the extraction that sign-off times with: the same
   extractor, the exported DEF and the kit's rules and via resistances. ASAP7 has
   one set of extraction rules, so the max-RC and min-RC files hold the same

@@ -640,7 +640,8 @@ Verification
   2,048 of them the mirror entries' gated clocks. The stall run must reach the
   wrap of ``time_now`` at a tick a cycle (68,358 cycles, about 18 s), and every
   other run starts with the 4,096-cycle quiet time after a core reset, which
-  leaves no room for 40 s without dropping a round.
+  leaves no room for 40 s without dropping a round. With the release 1.2
+  rounds the ECO's top bench takes 80 s (74 s before them in the same check).
 - Every run of both benches passes in the sign-off command's bench check on the
   RTL. The figures are ``decision_latency_cycles`` 6, ``half_rows_per_kcycle``
   500, ``storm_events_per_kcycle`` 1000 and ``lost_events`` 0.

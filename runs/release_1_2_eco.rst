@@ -100,6 +100,80 @@ slack, and the worst core paths do not pass near them. The stage's own session, 
 both corners and its own extraction, read SS setup 46.3 ps before and 42.0 ps after; sign-off
 and the one-corner views show that drop as the session's, not the layout's.
 
+Benches
+-------
+
+The bench patch gives the reference model the aliases (``slice_register_write`` takes 0x40 to
+0x42 as writes of ``address[5:0]``) and adds seven rounds to each bench. No run was added, so
+both benches keep their twelve runs and every release 1.1 round runs unchanged.
+
+=========================  ============================  ===============================
+round                      slice bench run               top bench run
+=========================  ============================  ===============================
+``broadcast_traffic``      ``ring``                      ``edge_settings``
+``broadcast_unicast``      ``ring``                      ``ring``
+``alias_read``             ``ring``                      ``ring``
+``broadcast_core_reset``   ``ring``                      ``reset_core``
+``broadcast_ring_reset``   ``ring``                      ``reset_ring``
+``broadcast_ring_cut``     ``ring``                      ``reset_ring``
+``alias_short_packet``     ``ring``                      ``ring``
+=========================  ============================  ===============================
+
+The commit that added the bench patch names the ring runs alone; in the top bench the rounds
+are spread over the four runs above. The top bench's twelve runs take 80 s by sign-off's count
+(74 s before), the slice bench's ring run 2.7 s (1.0 s before).
+
+In the top bench's ``broadcast_ring_cut`` the ring reset falls between slice 1's and slice 2's
+load of a window broadcast, so slices 0 and 1 ran on window 32 and slices 2 to 7 on 64 until
+the rewrite. The bench judges edge decisions only after the rewrite's last pass. At the slice
+bench the cut falls once between bytes 1 and 2 (not taken) and once right after the last byte,
+where the bench accepts either outcome, since the slice's pins do not show whether the core
+loaded the write.
+
+Each new round fails on at least one RTL copy with a broken alias decode, kept in
+``tests/cases/eco_alias_*.patch`` (the ``eco_alias_top_*`` cases for the top bench). ``make
+eco-bench-fail`` runs the level's bench on each copy through the sign-off command and fails if
+one passes; every slice copy was rejected. The slice bench stops at its first failing round, so
+each round was also run alone (``+test=ROUND``, seed 1) on the final RTL and on each copy:
+
+=============  =======  =======  ==========  ==========  ==========  ========  ===========
+slice copy     traffic  unicast  alias_read  core_reset  ring_reset  ring_cut  short_packet
+=============  =======  =======  ==========  ==========  ==========  ========  ===========
+none           pass     pass     pass        pass        pass        pass      pass
+never          FAIL     FAIL     pass        FAIL        FAIL        FAIL      FAIL
+hop_zero       FAIL     FAIL     pass        FAIL        FAIL        FAIL      FAIL
+wide_decode    pass     pass     FAIL        pass        pass        pass      pass
+bit6           pass     FAIL     pass        pass        pass        pass      pass
+high_byte      FAIL     FAIL     pass        FAIL        FAIL        FAIL      FAIL
+period         pass     FAIL     pass        pass        pass        pass      pass
+read_back      pass     pass     FAIL        pass        pass        pass      pass
+=============  =======  =======  ==========  ==========  ==========  ========  ===========
+
+The top bench runs every round in full, and the table gives each round's error count on each
+copy:
+
+=============  =======  ==========  ==========  ========  ==========  =======  ============
+top copy       traffic  core_reset  ring_reset  ring_cut  alias_read  unicast  short_packet
+=============  =======  ==========  ==========  ========  ==========  =======  ============
+never          362      9           7           8         pass        19       4 (follows)
+hop_zero       323      9           7           7         pass        19       4 (follows)
+wide           pass     pass        pass        pass      pass        8        2 (follows)
+period         pass     pass        pass        pass      pass        7        pass
+readback       pass     pass        pass        pass      5           pass     pass
+early          1021     9           1           15        pass        22       4
+top_alias      19       11          pass        1         pass        1        pass
+=============  =======  ==========  ==========  ========  ==========  =======  ============
+
+"Follows" marks a round that failed only because an earlier round had left the registers
+wrong. In the slice bench ``wide_decode`` is caught by the scrub monitor inside
+``alias_read``, after a write to the unknown address 0x4A was taken as an alias.
+
+Mutants and coverage with the new rounds: slice 28/30 and 19/20, lines 99.64% and branches
+99.53%; top 29/30 and 17/20, lines 99.71% and branches 99.63%, each no lower than release 1.1.
+The survivors are release 1.1's (reset synchronizer test inverter, a FIFO entry's gate enable,
+the status crossings' capture, an edge mirror's ``read_live``, a scrub pointer bit), none in the
+changed logic.
+
 What failed or went unchecked
 -----------------------------
 
@@ -107,5 +181,10 @@ What failed or went unchecked
   for the new configurations before the release run recorded them.
 - The first frozen check of the top could not run (``frozen.start is the final layout itself``),
   which led to the database above.
+- The slice bench's broken copies of the first patch form did not apply to the final one; five
+  were made again on the final RTL (never, hop count 0, too wide, bit 6, byte 2).
+- The new rounds ran with seed 1 in the top bench, seeds 1 to 9 in the slice bench's ring run.
+  The top bench's new rounds read ``EVENTS_OUT`` but not the slices' status counters, and after
+  a cut the top bench does not rewrite ``PRESCALE``.
 - Endpoints outside the ring node are compared by random words only. Sign-off's ``equiv`` and
   ``rtl`` checks then proved the final netlist equal to the patched netlist and RTL.

@@ -121,10 +121,14 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, mutant and coverage checks on both levels,
-the scrub and status monitors in every bench round with their bad inputs, the slice's flow
-through global placement with its floorplan and scan rule check, the equivalence of the placed
-slice netlist with the RTL, and the early sign-off of both levels.
+It runs the sign-off command's lock and design checks on both release 1.1 levels, and the lock,
+design, bench, mutant and coverage checks on both ECO configurations (`evr_slice_eco`,
+`evr_top_eco`), whose benches are release 1.1's with the bench patch applied. The lock holds
+the release 1.1 RTL and benches unchanged, so their bench, mutants and coverage are left to
+`make signoff`, which runs all four configurations whole. CI also runs the scrub and status
+monitors in every bench round with their bad inputs, the slice's flow through global placement
+with its floorplan and scan rule check, the equivalence of the placed slice netlist with the
+RTL, and the early sign-off of both levels.
 
 Other targets:
 - `make synth-slice synth-top`, `make place-slice place-top`;
@@ -138,7 +142,13 @@ Other targets:
   each one rejecting its bad input;
 - `make check-monitors`: the scrub and status monitors in every round of both benches;
 - `make model`: the merge protocol models (outside CI);
-- `make signoff`: every level from synthesis to GDS, both sign-off runs and the own checks.
+- `make eco-sources`, `make eco-synth`: the release 1.2 sources (the patches in `eco/` on a copy
+  of `rtl/` and `tb/` under `build/eco`) and the patched slice's netlist;
+- `make eco-final`: the release 1.2 ECO of the slice on its 1.1 layout, and the 1.1 top with the
+  new slice, with their views (`build/flow/evr_slice_eco`, `build/flow/evr_top_eco`);
+- `make own-checks-eco` and `make own-checks-eco-fail`: the own checks on the ECO's layouts;
+- `make signoff`: every level from synthesis to GDS, both release 1.1 sign-off runs and the own
+  checks, then the ECO, both ECO sign-off runs and the own checks on the ECO's layouts.
 
 Tools the project needs:
 - the installed `signoff` command, which is the project's sign-off (only SIGNOFF PASS is signed
@@ -152,9 +162,10 @@ Tools the project needs:
 
 | folder | contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels (`common/` wrappers and ring modules, `slice/`, `top/`) |
+| `rtl/` | SystemVerilog of both levels (`common/` wrappers and ring modules, `slice/`, `top/`), as in release 1.1 |
+| `eco/` | release 1.2: the RTL and bench patches, the cone copy and the ECO stages |
 | `models/` | simulation models of the two SRAM macros |
-| `tb/` | slice and top benches with the reference model, and the scrub and status monitors |
+| `tb/` | slice and top benches with the reference model, and the scrub and status monitors, as in release 1.1 |
 | `designs/` | the design descriptions that the sign-off command reads |
 | `constraints/` | SDC of both levels, by clock and interface, for the flow and both sign-off modes |
 | `flow/` | floorplan, pin order, power grid, scan, placement, back-end and hand-off stages |
@@ -163,4 +174,5 @@ Tools the project needs:
 | `scripts/` | the project's own rule checks |
 | `doc/` | specification: plan, interface, memory mapping note, design review |
 | `runs/` | run table and run records |
+| `tests/cases/` | bad inputs of the own checks, and RTL copies with a broken alias decode on which each new bench round fails |
 | `tools/` | everything that names the team's tools |
