@@ -17,9 +17,8 @@ Bench runs are named by level and run (for example slice ``reset_core``) and
 were run in the sign-off command's bench check on the RTL. The scrub and status
 monitors run in every round of both benches in the own check
 ``make check-monitors``. The merge models run with ``make model``, in which each
-named faulty variant must fail with its own error. For R31 to R33 the table
-names the checks of the ECO's whole runs and the bench rounds that cover them,
-and gives no result yet.
+named faulty variant must fail with its own error. For R31 to R33 the results
+come from the release 1.2 run of ``make signoff`` (run record Release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -415,9 +414,10 @@ and gives no result yet.
        enables, the alias decode and the period rule. The replaced cone is
        counted in the 1.1 netlist before the ECO runs, and the target is at
        most 40 cells added a slice, or that count if it is larger.
-     - ``cells_added`` of the slice ECO whole run against the target, and the
-       ``alias_read`` rounds of both benches (each alias reads 0, in the top
-       bench at slices 0 and 7 and at the top's node)
+     - slice ECO whole run: ``cells_added`` 38 against the target of 40
+       (the copy replaces 32 gates of the 1.1 netlist). The ``alias_read``
+       rounds of both benches pass (each alias reads 0, in the top bench at
+       slices 0 and 7 and at the top's node)
    * - R32
      - The 1.1 slice is filled, so the new cells need the sites of removed
        fill cells, which a ``[frozen]`` placement item counts as removed start
@@ -429,8 +429,10 @@ and gives no result yet.
        exceptions, with their reason. The top keeps its netlist, placement,
        clock tree, pins, pin order, outline, ports and wires, and its base
        layers as long as the check counts the top's own cells only.
-     - the ``frozen`` check of both ECO whole runs
-       (``signoff/evr_slice_eco.toml`` and ``signoff/evr_top_eco.toml``)
+     - ``frozen`` of both ECO whole runs: the slice passes 7 items with the
+       32 gates excepted and fill left out, the top 25 items with no change,
+       base layers and the wires of M1 to M9 and V1 to V8 included. The
+       check counts the top's own cells only.
    * - R33
      - A broadcast of ``ACTIVITY_WINDOW`` from 1,000 to 2,000, with
        ``ring_rst_n`` falling after slices 0 and 1 have loaded it and before
@@ -441,8 +443,10 @@ and gives no result yet.
      - None in the design. The interface specification states that a ring
        reset can split a broadcast's loads, and that the free interval then
        ends three edges after the last pass that the rewrite starts.
-     - top ``broadcast_ring_cut`` (edge decisions judged only after that
-       point), and the interface specification, section Broadcasts and resets
+     - top ``reset_ring``, round ``broadcast_ring_cut``, passes: the reset
+       falls between slice 1's and slice 2's load, and edge decisions are
+       judged only after the rewrite's last pass. The interface
+       specification, section Broadcasts and resets, states the rule.
 
 Writing the interface specification refined three of the fixes without changing
 the architecture:

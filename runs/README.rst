@@ -48,6 +48,10 @@ make signoff, release 1.0           both   sign-off        +100.4  0        +9.2
 1.1 closure, new limits             slice  sign-off        +48.4   0        +11.7  0         0     53.43%            release_1_1_closure.rst
 1.1 closure, rows and 740 ps bound  top    sign-off        +119.2  0        +12.7  0         0     547.0 x 397.4 um  release_1_1_closure.rst
 make signoff, release 1.1           both   sign-off        +119.2  0        +12.7  0         0     547.0 x 397.4 um  release_1_1_closure.rst
+1.2 ECO, alias term in each enable  slice  GDS             +49.7   0        +12.1  0         0     53.43%            release_1_2_eco.rst
+1.2 ECO, whole sign-off             slice  sign-off        +48.4   0        +11.7  0         0     53.43%            release_1_2_eco.rst
+1.2 ECO, whole sign-off             top    sign-off        +119.2  0        +12.7  0         0     547.0 x 397.4 um  release_1_2_eco.rst
+make signoff, release 1.2           both   sign-off        +119.2  0        +12.7  0         0     547.0 x 397.4 um  release_1_2.rst
 ==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The
@@ -75,3 +79,10 @@ The three closure rows are described in their record. The top's closure run took
 run from another build, which did not match the slice's rewritten GDS, so its power, drop and
 levels figures do not count there. The release row gives the top's timing; the slice's in the
 same run is +48.4 ps and +11.7 ps.
+
+The release 1.2 rows are the ECO of the 1.1 layouts. Its first row is the ECO stage with the
+first form of the RTL patch (46 cells added), timed in the slice's one-corner views; the whole
+runs that follow it are of the final form (38 cells), made in the development build before the
+release run, and failed only their record checks, the top also its levels check (the slice run
+it found had failed its record check) and its 'tool:' drop item. The release row gives the top's
+timing; the slice's ECO in the same run is +48.4 ps and +11.7 ps.
