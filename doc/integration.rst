@@ -357,14 +357,15 @@ Known deviations
 Open items
 ----------
 
-Release 1.1 signs off the slice (SIGNOFF PASS). The top passes every check of
-its whole run but one, which stays open in ``signoff/pending`` under a reason
-that starts with 'tool:', because the sign-off command itself fails on it.
+Release 1.2 signs off the slice's ECO (SIGNOFF PASS), and the release 1.1 slice keeps its
+SIGNOFF PASS. The top, in release 1.1 and with the ECO's slices, passes every check of its
+whole run but one, which stays open in ``signoff/pending`` under a reason that starts with
+'tool:', because the sign-off command itself fails on it.
 
-- ``evr_top:ir``: the command feeds each slice's whole current into its
-  0.12 um M5 supply pins at one point, mid-slice, and reads 4.79% on VDD and
-  5.66% on VSS in the release run. The stand-in is the spread analysis of the
-  same layout, bumps and powers above (1.46% and 1.60%).
+- ``evr_top:ir`` and ``evr_top_eco:ir``: the command feeds each slice's whole current into its
+  0.12 um M5 supply pins at one point, mid-slice, and reads 4.79% on VDD and 5.66% on VSS in
+  the release runs of both. The stand-in is the spread analysis of the same layout, bumps and
+  powers above (1.46% and 1.60%).
 
 Placement legality, open in release 1.0, passes since the top has a row at
 every height (run record Top placement check: rows at every height).

@@ -232,6 +232,29 @@ sign-off to 0.5 ps or better in every mode and check. The two slice differences 
 the causes given above: the reference pins chosen with both corners loaded (-2.1 ps) and the
 kit's clock-gate views in shift (+3.7 ps, an untimed part of the slice rather than a gain).
 
+Release 1.2
+-----------
+
+``make handoff`` now builds the set from the ECO's layouts and whole runs by default
+(``HANDOFF_RELEASE=1.1`` gives release 1.1's), and closes two points that release 1.1 left open.
+
+- The constraints are written by OpenROAD in a session that holds the slow corner alone, with
+  sign-off's parasitics of that corner, as sign-off's session does. With one corner alone the
+  router's session still put the slice's mean clock arrival 0.01 ps higher and took a register
+  whose late arrival is 2.7 ps later as the reference pin (+45.7 ps, 2.7 under), so OpenROAD
+  writes them. On the 1.1 slice the func setup read-back then equalled sign-off's (+48.4 ps).
+- The hand-off check tests the top's 2,080 row pins in its abstract: each on the top edge, in the
+  row order from left to right, and within 1 nm of where the pin order file puts it. A copy with
+  ``row_grant[0]`` and ``row_data[0]`` swapped and one with ``row_req[64]`` moved 1 um down are
+  rejected.
+
+On the release run of 1.2 (run record Release 1.2) every SPEF equals sign-off's, and the
+read-back gives 0.0 ps in every func and shift setup figure. Shift hold reads +3.7 ps at the
+slice and +1.5 ps at the top, from the kit's clock-gate views. At the top the new reference pin
+of the ring port moved a ``ring_in_data[6]`` path from 13.2 to 14.3 ps, and the session's worst
+shift hold is now ``u_time_base.time_copy[110]`` to ``[111]`` at +14.2 ps against sign-off's
++12.7 ps behind a clock gate.
+
 Not checked
 -----------
 
@@ -243,8 +266,8 @@ Not checked
 - The read-back compares the worst slack of the whole session with sign-off's ``setup`` and
   ``hold`` items, which leave out output ports and recovery. In every case here those other
   items of sign-off were larger.
-- The link pin test covers the slice abstract only. The top's pins were not tested.
-- The reference pins of the hand-off SDCs still come from a session holding both corners, which
-  costs the slice's func setup read-back 2.1 ps against sign-off. It was not changed.
+- The top's row pin test cannot show that each pin lies over its own slice, since the top's
+  abstract holds no slice positions. Order and place against the pin order file are tested.
+- The shift mode's reference pins still differ from sign-off's, for the clock-gate views below.
 - The hand-off does not carry clock-gate views without the kit's conditions. The integration
   notes tell an integrator who times shift to remove them in a copy of the kit's views.

@@ -82,7 +82,47 @@ worst (slices 1 to 2).
 Hand-off and release runs
 -------------------------
 
-HANDOFF
+``make handoff`` built the hand-off set of release 1.2 from the ECO's layouts and whole runs in
+5 minutes, and ``make handoff-check-fail`` rejected each of its six bad inputs (a machine path, a
+sourced file, a moved link pin, two swapped and one moved top row pin, a raised SPEF net).
+
+.. code-block:: text
+
+   handoff: 96 link pins on their side edges and in the pin order
+   handoff: 2080 row pins on the top edge, in the row order and where the pin order puts them
+   parasitics: evr_slice max RC 26405 nets 41.294 pF, the same as sign-off's SS (26405 nets 41.294 pF)
+   parasitics: evr_top max RC 20498 nets 67.053 pF, the same as sign-off's SS (20498 nets 67.053 pF)
+
+Read-back of the hand-off SDC and SPEF in a fresh timer session, against sign-off's items (ps):
+
+=====  =====  =====================  ========  =========  ==========
+level  mode   check                  sign-off  read-back  difference
+=====  =====  =====================  ========  =========  ==========
+slice  func   setup at SS, max RC    +48.4     +48.4      0.0
+slice  func   hold at FF, min RC     +11.7     +11.7      0.0
+slice  shift  setup at SS, max RC    +246.9    +246.9     0.0
+slice  shift  hold at FF, min RC     +11.7     +15.3      +3.7
+top    func   setup at SS, max RC    +119.2    +119.2     0.0
+top    func   hold at FF, min RC     +12.7     +12.7      0.0
+top    shift  setup at SS, max RC    +373.4    +373.4     0.0
+top    shift  hold at FF, min RC     +12.7     +14.2      +1.5
+=====  =====  =====================  ========  =========  ==========
+
+The slice's func setup now agrees with sign-off, as the reference pins come from a session that
+holds one corner (2.1 ps under in release 1.1). Shift hold still reads higher at both levels,
+because the kit's clock-gate views leave the flops behind the gates untimed in shift (integration
+notes, Hand-off views). At the top that gap grew from 0.5 to 1.5 ps: the ring port's new
+reference pin moved a ``ring_in_data[6]`` path from 13.2 to 14.3 ps, and the worst path the
+read-back sees is now ``u_time_base.time_copy[110]`` to ``[111]`` at +14.2 ps.
+
+``signoff run --release`` on the slice's ECO passed every check, the record check against the
+figures that the release run wrote included:
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+TOP_RELEASE
 
 What failed or went unchecked
 -----------------------------
@@ -92,4 +132,15 @@ What failed or went unchecked
   which that run does not read (it reads the database written from the DEF), so
   ``own-checks-eco`` would have failed. The analysis now judges the report against the database,
   and the release run started again from ``60dd989``.
-FAILED
+- The hand-off and the slice's release run were started by a script that took a line of the
+  make log for the end of ``make signoff``. ``make handoff`` then ran before the top's ECO run
+  had written its report and failed on the missing report, and the slice's release run ran
+  beside the top's ECO whole run rather than after it. Both were made again after ``make
+  signoff`` had ended, the hand-off in full; the slice's release run judges files that the top's
+  run does not write, and was kept.
+- CI ran on a fresh clone of ``60dd989`` beside this run and passed, in 24.4 minutes on a
+  loaded machine; see section CI below for the figure on a later clone.
+- The top bench stays over the 40 s guide (80 s).
+- ``evr_top:ir`` and ``evr_top_eco:ir`` stay open under their 'tool:' rows, with their
+  stand-ins.
+- Not run: a render of the documents.
