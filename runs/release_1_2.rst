@@ -122,7 +122,22 @@ figures that the release run wrote included:
 
    SIGNOFF PASS evr_slice_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-TOP_RELEASE
+``signoff run --release`` on the top's ECO passed every check but its 'tool:' drop item, which a
+release run does not accept as open, so its verdict is FAIL on that item alone:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 4.7914 % (at most 2), 33.5 mV at u_slice_1 (102.156, 209.52)
+           fail drop/VSS: 5.6596 % (at most 2), 39.6 mV at u_slice_2 (170.652, 209.52)
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL evr_top_eco (not signed off): 30 passed; failed: ir; not applicable: antenna, rebuilt, faults
+
+CI
+--
+
+CI_SECTION
 
 What failed or went unchecked
 -----------------------------

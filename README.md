@@ -45,17 +45,23 @@ passed (run record Release 1.2). `make handoff` and `signoff run --release` on b
 configurations followed in the same clone.
 
 Signed off in release 1.2: the slice's ECO, `evr_slice_eco`, SIGNOFF PASS (29 checks; 30 in its
-release run). The release 1.1 slice keeps SIGNOFF PASS (28 checks, the lock included).
+release run, whose record check passes too). The release 1.1 slice keeps SIGNOFF PASS (28 checks, the lock included).
 
 Not signed off: the top's ECO, `evr_top_eco`, SIGNOFF OPEN on one item, static IR drop, under
 its 'tool:' row in `signoff/pending`, as for the release 1.1 top (which keeps SIGNOFF OPEN, 28
 checks pass). Its other 29 checks pass, the frozen check among them. The command's model reads
 4.79% on VDD and 5.66% on VSS against 2.0%; our spread analysis of the same layout reads 1.46%
-and 1.60%, and 1.84% and 1.87% with the slice's own drop against 2.5%.
+and 1.60%, and 1.84% and 1.87% with the slice's own drop against 2.5%. A release run does not
+accept an open item, so `signoff run --release` fails the top's ECO on that item alone (30
+checks pass).
 
 The top's final layout goes to sign-off as a database written from its DEF: the DEF equals the
 frozen start byte for byte, which the frozen check refuses as a misnamed start (run record
 Release 1.2 ECO). The top bench's twelve runs now take 80 s against the 40 s guide.
+
+Later commits change only documents, run records, the pending row's wording and the figures that
+the release run recorded in `runs/signoff.csv`; no source, patch, script or constraint of the
+build.
 
 ## Release 1.1
 
