@@ -137,7 +137,18 @@ release run does not accept as open, so its verdict is FAIL on that item alone:
 CI
 --
 
-CI_SECTION
+CI ran ``.ci/run`` with an empty HOME on fresh clones, with the ECO configurations' lock, design,
+bench, mutant and coverage checks and the release 1.1 levels' lock and design checks:
+
+==============================  ==================================  ===========  ======
+clone                           machine                             time         exit
+==============================  ==================================  ===========  ======
+``60dd989``                     beside the release run              24.4 min     0
+``03574b9``                     beside the top's release run         21.7 min     0
+``cdbb9e1``                     alone                               15.9 min     0
+==============================  ==================================  ===========  ======
+
+The clones had no lock beside them, so the lock checks did not apply there, as in CI.
 
 What failed or went unchecked
 -----------------------------
@@ -153,8 +164,8 @@ What failed or went unchecked
   beside the top's ECO whole run rather than after it. Both were made again after ``make
   signoff`` had ended, the hand-off in full; the slice's release run judges files that the top's
   run does not write, and was kept.
-- CI ran on a fresh clone of ``60dd989`` beside this run and passed, in 24.4 minutes on a
-  loaded machine; see section CI below for the figure on a later clone.
+- CI passed on every clone; alone it took 15.9 minutes, beside the sign-off runs up to 24.4
+  (section CI).
 - The top bench stays over the 40 s guide (80 s).
 - ``evr_top:ir`` and ``evr_top_eco:ir`` stay open under their 'tool:' rows, with their
   stand-ins.

@@ -85,13 +85,14 @@ that DEF.
 Timing before and after
 -----------------------
 
-Setup at SS and hold at FF, in ps, from the whole runs:
+Setup at SS and hold at FF, in ps, from the whole runs of release 1.1 and of the ECO (both in
+the release run of 1.2 and in the development build, with the same figures):
 
 =====  ===============  ===============  ===============  ===============
 level  setup, 1.1       setup, ECO       hold, 1.1        hold, ECO
 =====  ===============  ===============  ===============  ===============
 slice  +48.4            +48.4            +11.7            +11.7
-top    +119.2           see below        +12.7            see below
+top    +119.2           +119.2           +12.7            +12.7
 =====  ===============  ===============  ===============  ===============
 
 The single-corner timing views of the slice agree: SS setup +49.7 and hold +35.5, FF setup
