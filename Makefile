@@ -10,7 +10,6 @@ include tools/tools.mk
 -include formal/model.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
 # SOURCES
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
@@ -82,45 +81,33 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/evr_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/evr_top.early
 
 # SIGN-OFF
-# Every level is rebuilt from the sources, then judged whole. The whole runs keep the command's
+# Both levels are rebuilt from the sources, then judged whole. The whole runs keep the command's
 # own folders, since the top's power and static drop take each slice's power from the slice's run.
-# The ECO starts from the release 1.1 layouts and the slice's sign-off parasitics, so it follows
-# the release 1.1 runs.
 signoff:
-	rm -rf build/synth build/flow build/equivalence build/signoff build/eco
+	rm -rf build/synth build/flow build/equivalence build/signoff
 	$(MAKE) synth-slice synth-top slice-final top-final top-views
 	status=0; \
 	signoff run signoff/evr_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/evr_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-final || exit 1; \
-	signoff run signoff/evr_slice_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/evr_top_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # CI
-# The release 1.1 RTL and benches are held unchanged by the lock, so their levels keep the lock
-# and design checks in CI and leave bench, mutants and coverage to make signoff. The ECO's
-# configurations run their benches with mutants and coverage. The scrub and status monitors
-# follow the slice's checks, with their bad inputs.
-# Three jobs share the machine's 15 cores:
-# the top's checks, whose mutants take longest, the slice's checks, and the slice's flow with
-# its equivalence check and the early runs of both levels.
-RELEASE_CI_CHECKS = lock,design
-ECO_CI_CHECKS = lock,design,bench,mutants,coverage
+# Both levels run their lock, design, bench, mutant and coverage checks. The scrub and status
+# monitors follow the slice's checks, with their bad inputs. Three jobs share the machine's 15
+# cores: the top's checks, whose mutants take longest, the slice's checks, and the slice's flow
+# with its equivalence check and the early runs of both levels.
+CI_CHECKS = lock,design,bench,mutants,coverage
 CI_TOP_CORES = 9
 CI_SLICE_CORES = 3
 CI_FLOW_CORES = 3
 
-ci-slice-checks: eco-sources
-	signoff run signoff/evr_slice.toml --only $(RELEASE_CI_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice.ci
-	signoff run signoff/evr_slice_eco.toml --only $(ECO_CI_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice_eco.ci
+ci-slice-checks:
+	signoff run signoff/evr_slice.toml --only $(CI_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice.ci
 	$(MAKE) -k check-monitors check-scrub-monitor-fail check-status-monitor-fail
 
-ci-top-checks: eco-sources
-	signoff run signoff/evr_top.toml --only $(RELEASE_CI_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top.ci
-	signoff run signoff/evr_top_eco.toml --only $(ECO_CI_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top_eco.ci
+ci-top-checks:
+	signoff run signoff/evr_top.toml --only $(CI_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top.ci
 
 ci-flow: flow-check equivalence-slice
 	$(MAKE) early SIGNOFF_CORES=$(CI_FLOW_CORES)

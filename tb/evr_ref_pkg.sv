@@ -36,6 +36,9 @@ package evr_ref_pkg;
   localparam logic [6:0] REG_STATUS_EVENTS = 7'h11;
   localparam logic [6:0] REG_STATUS_DROPPED = 7'h12;
   localparam logic [6:0] REG_STATUS_STATE = 7'h13;
+  localparam logic [6:0] REG_BROADCAST_CONTROL = 7'h40;      // write-only aliases of 0x00 to 0x02
+  localparam logic [6:0] REG_BROADCAST_REFRACTORY = 7'h41;
+  localparam logic [6:0] REG_BROADCAST_ACTIVITY_WINDOW = 7'h42;
 
   // TOP REGISTERS
   localparam logic [6:0] REG_PRESCALE = 7'h00;
@@ -59,13 +62,20 @@ package evr_ref_pkg;
     return address < REG_RESERVED;
   endfunction
 
-  // Reserved bits are dropped and a period of 15 is stored as 14.
+  // Every slice node takes a write to a broadcast alias, whatever hop count it receives.
+  function automatic bit slice_register_broadcast(logic [6:0] address);
+    return address >= REG_BROADCAST_CONTROL && address <= REG_BROADCAST_ACTIVITY_WINDOW;
+  endfunction
+
+  // Reserved bits are dropped and a period of 15 is stored as 14. An alias writes its register.
   function automatic slice_registers_t slice_register_write(slice_registers_t registers,
                                                             logic [6:0] address,
                                                             logic [15:0] data);
     slice_registers_t result;
+    logic [6:0] target;
     result = registers;
-    case (address)
+    target = slice_register_broadcast(address) ? {1'b0, address[5:0]} : address;
+    case (target)
       REG_CONTROL: result.control = {14'd0, data[1:0]};
       REG_REFRACTORY: result.refractory = {8'd0, data[7:4], (data[3:0] == 4'd15) ? 4'd14 : data[3:0]};
       REG_ACTIVITY_WINDOW: result.activity_window = data;

@@ -1306,11 +1306,11 @@ module evr_slice_tb;
 
     // Ends a core reset so that the first active edge falls about half a ring cycle before the
     // edge that samples the packet's last byte.
-    task write_at_release(logic [6:0] address, logic [15:0] data);
+    task write_at_release(logic [6:0] address, logic [15:0] data, logic [7:0] hop = 8'd0);
       longint first_edge;
       logic [31:0] packet;
       int waited;
-      packet = ring_packet(8'd0, 1'b1, address, data);
+      packet = ring_packet(hop, 1'b1, address, data);
       settings_sent(slice_register_write(shadow, address, data));
       ring_drive({32'd0, packet}, 4, first_edge);
       shadow = slice_register_write(shadow, address, data);
@@ -1320,7 +1320,7 @@ module evr_slice_tb;
         ring_cycles(1);
         waited++;
       end
-      if (ring_frames.size() == 0 || ring_frames[0].bytes[31:0] !== ring_packet(8'hFF, 1'b1, address, data)) begin
+      if (ring_frames.size() == 0 || ring_frames[0].bytes[31:0] !== ring_packet(hop - 8'd1, 1'b1, address, data)) begin
         fail($sformatf("no reply to the write of %h at the end of a core reset", data));
       end
       ring_frames.delete();
@@ -1461,7 +1461,7 @@ module evr_slice_tb;
 
     // A filter setting written in RUN, which the model takes with the first row granted after the
     // pass. Returns once the model has it.
-    task write_setting(logic [6:0] address, logic [15:0] data);
+    task write_setting(logic [6:0] address, logic [15:0] data, logic [7:0] hop = 8'd0);
       longint first_edge;
       int waited;
       if (settings_pending) begin
@@ -1469,7 +1469,7 @@ module evr_slice_tb;
       end
       // taken just before the node samples the last byte
       settings_sent(slice_register_write(shadow, address, data));
-      ring_drive({32'd0, ring_packet(8'd0, 1'b1, address, data)}, 4, first_edge);
+      ring_drive({32'd0, ring_packet(hop, 1'b1, address, data)}, 4, first_edge);
       settings_edge = edge_index;
       shadow = slice_register_write(shadow, address, data);
       settings_next = shadow;
@@ -1480,7 +1480,7 @@ module evr_slice_tb;
         ring_cycles(1);
         waited++;
       end
-      if (ring_frames.size() == 0 || ring_frames[0].bytes[31:0] !== ring_packet(8'hFF, 1'b1, address, data)) begin
+      if (ring_frames.size() == 0 || ring_frames[0].bytes[31:0] !== ring_packet(hop - 8'd1, 1'b1, address, data)) begin
         fail($sformatf("no reply to the write of %h in RUN", data));
       end
       ring_frames.delete();
@@ -3064,6 +3064,328 @@ module evr_slice_tb;
       check_status();
     endtask
 
+    // BROADCAST WRITES
+    // The slice takes any write at hop count 0 and an alias write at every hop count.
+    task ring_write_at(logic [7:0] hop, logic [6:0] address, logic [15:0] data);
+      logic [15:0] result;
+      bit taken;
+      taken = hop == 8'd0 || slice_register_broadcast(address);
+      if (taken) begin
+        settings_sent(slice_register_write(shadow, address, data));
+      end
+      ring_access(hop, 1'b1, address, data, result);
+      if (taken) begin
+        shadow = slice_register_write(shadow, address, data);
+      end
+    endtask
+
+    task expect_settings();
+      expect_register(REG_CONTROL, shadow.control);
+      expect_register(REG_REFRACTORY, shadow.refractory);
+      expect_register(REG_ACTIVITY_WINDOW, shadow.activity_window);
+    endtask
+
+    // With no row granted, the model takes the written settings once the passes they start are over.
+    task settle_settings();
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      cycles(2 * INIT_CYCLES);
+      if (model.load(shadow)) begin
+        note("filter settings changed, history cleared");
+      end
+    endtask
+
+    // CONTROL acts on the half-rows issued after it lands, which the bench cannot place to the
+    // cycle, so new grants wait until the write has crossed.
+    task broadcast_control(logic [7:0] hop, logic [15:0] data);
+      bit generating;
+      generating = die.generate_rows;
+      die.generate_rows = 1'b0;
+      while (die.grants.size() != 0 || die.answers.size() != 0) begin
+        cycles(1);
+      end
+      cycles(8);
+      ring_write_at(hop, REG_BROADCAST_CONTROL, data);
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      model.registers.control = shadow.control;
+      die.generate_rows = generating;
+    endtask
+
+    task judged_traffic(int length);
+      if (!scrub_bound_met(shadow, tick_cycles)) begin
+        fail($sformatf("settings %h miss the scrub bound at a tick of %0d cycles", shadow, tick_cycles));
+      end
+      die.generated_rows = '1;
+      die.density = 6;
+      die.answer_cycles = 0;
+      die.answer_spread = 3;
+      die.generate_rows = 1'b1;
+      run_traffic(length);
+      die.generate_rows = 1'b0;
+      quiesce();
+      check_status();
+    endtask
+
+    // A broadcast packet cut by a ring reset right after the slice has sampled byte last_byte.
+    // A cut after byte 3 reaches the core only if the crossing ends before the reset, so the links
+    // may then show a pass under either window.
+    task broadcast_cut(logic [7:0] hop, logic [6:0] address, logic [15:0] data, int last_byte);
+      logic [31:0] packet;
+      packet = ring_packet(hop, 1'b1, address, data);
+      if (last_byte == 3) begin
+        settings_sent(slice_register_write(shadow, address, data));
+      end
+      @(posedge ring_clk);
+      #(RING_OFFSET_NS);
+      for (int i = 0; i < 4; i++) begin
+        ring_next_frame = 1'b1;
+        ring_next_data = packet[8 * (3 - i) +: 8];
+        ring_cycles(1);
+        if (i == last_byte) begin
+          ring_reset_begin();
+        end
+      end
+      ring_next_frame = 1'b0;
+      ring_next_data = '0;
+      ring_cycles(2);
+      ring_reset_end();
+      ring_cycles(ACTIVE_EDGE);
+      note($sformatf("broadcast of %h to %h cut by a ring reset after byte %0d", data, address, last_byte));
+    endtask
+
+    // BROADCAST ROUNDS
+    task broadcast_rounds();
+      broadcast_ring_reset_round();
+      broadcast_core_reset_round();
+      broadcast_traffic_round();
+      broadcast_unicast_round();
+      alias_read_round();
+      alias_short_packet_round();
+      broadcast_ring_cut_round();
+    endtask
+
+    // The first write after a ring reset also sends the reset values of CONTROL and REFRACTORY.
+    task broadcast_ring_reset_round();
+      note("round broadcast_ring_reset");
+      watchdog_cycles = edge_index + 30000;
+      quiesce();
+      ring_reset_begin();
+      ring_cycles(2);
+      ring_reset_end();
+      while (ring_edge + 3 < ring_active_edge) begin
+        ring_cycles(1);
+      end
+      ring_write_at(8'd6, REG_BROADCAST_ACTIVITY_WINDOW, 16'd150);
+      settle_settings();
+      expect_settings();
+      judged_traffic(1200);
+    endtask
+
+    task broadcast_core_reset_round();
+      note("round broadcast_core_reset");
+      watchdog_cycles = edge_index + 30000;
+      quiesce();
+      core_reset_begin();
+      ring_write_at(8'd255, REG_BROADCAST_REFRACTORY, 16'h0072);
+      ring_write_at(8'd2, REG_BROADCAST_CONTROL, 16'h0003);
+      cycles(20);
+      write_at_release(REG_BROADCAST_ACTIVITY_WINDOW, 16'd120, 8'd1);
+      wait_state_ready();
+      expect_settings();
+      wait_quiet();
+      judged_traffic(1200);
+    endtask
+
+    // Light traffic runs through every write. Group 50 is left to the probes, which show the
+    // broadcast values: period 6 against 2, then window 400 against 120.
+    task broadcast_traffic_round();
+      longint base;
+      note("round broadcast_traffic");
+      watchdog_cycles = edge_index + 40000;
+      quiesce();
+      watch_first = 8 * SETTINGS_GROUP;
+      watch_last = watch_first + 7;
+      watch_results.delete();
+      die.generated_rows = '1;
+      die.generated_rows[8 * SETTINGS_GROUP +: 8] = '0;
+      die.density = 4;
+      die.answer_cycles = 0;
+      die.answer_spread = 6;
+      die.generate_rows = 1'b1;
+      die.set_hold(1'b0);
+      cycles(600);
+
+      // refractory alone
+      broadcast_control(8'd0, 16'h0001);
+      write_setting(REG_BROADCAST_REFRACTORY, 16'h0076, 8'd3);
+      fire(406, pixel(12, 1, 0));
+      base = watch_ts >> 7;
+      wait_coarse(base + 4, 7);
+      fire(406, pixel(12, 0, 1));
+      wait_coarse(base + 6, 7);
+      fire(406, pixel(12, 1, 1));
+      expect_decisions("period broadcast", "101");
+
+      // activity alone
+      broadcast_control(8'd7, 16'h0002);
+      write_setting(REG_BROADCAST_ACTIVITY_WINDOW, 16'd400, 8'd255);
+      fire(400, pixel(20, 1, 0));
+      wait_time(watch_ts + 200);
+      fire(401, pixel(24, 1, 0));
+      fire(404, pixel(40, 1, 0));
+      wait_time(watch_ts + 450);
+      fire(405, pixel(44, 0, 1));
+      expect_decisions("window broadcast", "0100");
+
+      die.generate_rows = 1'b0;
+      die.generated_rows = '1;
+      quiesce();
+      check_status();
+      expect_settings();
+    endtask
+
+    // Hop count 2 or 3 addresses another slice, which keeps its unicast value while this slice
+    // keeps the broadcast one.
+    task broadcast_unicast_round();
+      note("round broadcast_unicast");
+      watchdog_cycles = edge_index + 30000;
+      quiesce();
+      ring_write_at(8'd5, REG_BROADCAST_CONTROL, 16'h0003);
+      ring_write_at(8'd200, REG_BROADCAST_REFRACTORY, 16'h007F);
+      expect_register(REG_REFRACTORY, 16'h007E);
+      ring_write_at(8'd0, REG_REFRACTORY, 16'h0074);
+      ring_write_at(8'd2, REG_BROADCAST_ACTIVITY_WINDOW, 16'd500);
+      ring_write_at(8'd3, REG_ACTIVITY_WINDOW, 16'd900);
+      ring_write_at(8'd2, REG_CONTROL, 16'h0000);
+      expect_settings();
+      ring_write_at(8'd0, REG_CONTROL, 16'h0001);
+      ring_write_at(8'd4, REG_BROADCAST_CONTROL, 16'h0003);
+      expect_settings();
+      settle_settings();
+    endtask
+
+    // Alias reads at hop count 0 have their data replaced by 0; others pass unchanged. The
+    // addresses above the aliases are unknown, and each write below would change a register if
+    // its low two bits selected one.
+    task alias_read_round();
+      logic [15:0] value;
+      logic [6:0] unknown [10];
+      logic [15:0] unknown_data [10];
+      note("round alias_read");
+      watchdog_cycles = edge_index + 30000;
+      for (int i = 0; i < 3; i++) begin
+        ring_access(8'd0, 1'b0, REG_BROADCAST_CONTROL + 7'(i), 16'hBEEF, value);
+        if (value !== 16'h0000) begin
+          fail($sformatf("alias %h reads %h, expected 0", REG_BROADCAST_CONTROL + 7'(i), value));
+        end
+        ring_access(8'(3 + 4 * i), 1'b0, REG_BROADCAST_CONTROL + 7'(i), 16'h4C1D, value);
+      end
+      expect_settings();
+
+      unknown = '{7'h43, 7'h44, 7'h45, 7'h46, 7'h47, 7'h4A, 7'h60, 7'h7C, 7'h7D, 7'h7F};
+      unknown_data = '{16'hFFFF, 16'h0000, 16'h00F2, 16'h1234, 16'hFFFF, 16'h0BB8, 16'h0000, 16'h0002, 16'h0041, 16'hFFFF};
+      foreach (unknown[i]) begin
+        ring_write_at(8'(i % 2 == 0 ? 0 : 1 + i), unknown[i], unknown_data[i]);
+      end
+      expect_register(7'h43, 16'h0000);
+      expect_register(7'h44, 16'h0000);
+      expect_register(7'h7F, 16'h0000);
+      expect_settings();
+    endtask
+
+    // Three-byte packets to each alias, then a short packet and a full broadcast one idle cycle
+    // after it, which must still be taken.
+    task alias_short_packet_round();
+      logic [63:0] reply;
+      logic [7:0] hops [3];
+      logic [7:0] highs [3];
+      longint first_edge;
+      int waited;
+      note("round alias_short_packet");
+      watchdog_cycles = edge_index + 30000;
+      hops = '{8'd0, 8'd3, 8'd255};
+      highs = '{8'h00, 8'h00, 8'hFF};
+      for (int i = 0; i < 3; i++) begin
+        logic [23:0] packet;
+        packet = {hops[i], 1'b1, REG_BROADCAST_CONTROL + 7'(i), highs[i]};
+        ring_exchange({40'd0, packet}, 3, reply);
+        if (reply[23:0] !== {hops[i] - 8'd1, packet[15:0]}) begin
+          fail($sformatf("short packet %h came back as %h", packet, reply[23:0]));
+        end
+      end
+      expect_settings();
+
+      settings_sent(slice_register_write(shadow, REG_BROADCAST_ACTIVITY_WINDOW, 16'd700));
+      ring_drive({40'd0, 8'd3, 1'b1, REG_BROADCAST_ACTIVITY_WINDOW, 8'h02}, 3, first_edge);
+      ring_drive({32'd0, ring_packet(8'd3, 1'b1, REG_BROADCAST_ACTIVITY_WINDOW, 16'd700)}, 4, first_edge);
+      shadow = slice_register_write(shadow, REG_BROADCAST_ACTIVITY_WINDOW, 16'd700);
+      waited = 0;
+      while (ring_frames.size() < 2 && waited < 20) begin
+        ring_cycles(1);
+        waited++;
+      end
+      if (ring_frames.size() != 2 || ring_frames[0].count != 3 || ring_frames[1].count != 4
+          || ring_frames[1].bytes[31:0] !== ring_packet(8'd2, 1'b1, REG_BROADCAST_ACTIVITY_WINDOW, 16'd700)) begin
+        fail($sformatf("%0d replies to a short packet and a broadcast after it", ring_frames.size()));
+      end
+      ring_frames.delete();
+      ring_cycles(1);
+      expect_settings();
+      settle_settings();
+    endtask
+
+    // A ring reset cuts a broadcast of the window, first between bytes 1 and 2, then right after
+    // the last byte. Either way the slice ends on the rewrite, and decisions are judged only after
+    // the passes that the rewrite starts.
+    task broadcast_ring_cut_round();
+      note("round broadcast_ring_cut");
+      watchdog_cycles = edge_index + 40000;
+      quiesce();
+      broadcast_cut(8'd4, REG_BROADCAST_ACTIVITY_WINDOW, 16'd1000, 1);
+      expect_reset_values();
+      ring_write_at(8'd3, REG_BROADCAST_CONTROL, 16'h0003);
+      ring_write_at(8'd0, REG_BROADCAST_REFRACTORY, 16'h0073);
+      ring_write_at(8'd255, REG_BROADCAST_ACTIVITY_WINDOW, 16'd1000);
+      settle_settings();
+      expect_settings();
+      judged_traffic(1000);
+
+      broadcast_cut(8'd2, REG_BROADCAST_ACTIVITY_WINDOW, 16'd2500, 3);
+      expect_reset_values();
+      ring_write_at(8'd9, REG_BROADCAST_CONTROL, 16'h0003);
+      ring_write_at(8'd6, REG_BROADCAST_REFRACTORY, 16'h0075);
+      ring_write_at(8'd0, REG_BROADCAST_ACTIVITY_WINDOW, 16'd250);
+      settle_settings();
+      expect_settings();
+      judged_traffic(1000);
+    endtask
+
+    task test_broadcast();
+      tick_cycles = 4;
+      watchdog_cycles = 40000;
+      start_up(SLICE_REGISTERS_RESET);
+      broadcast_rounds();
+    endtask
+
+    // One broadcast round alone, from the settings that the round before it leaves, with traffic
+    // after it under the settings it leaves.
+    task test_broadcast_round(string name);
+      tick_cycles = 4;
+      watchdog_cycles = 40000;
+      start_up(registers_of(16'h0003, 16'h0073, 16'd100));
+      wait_quiet();
+      case (name)
+        "broadcast_ring_reset": broadcast_ring_reset_round();
+        "broadcast_core_reset": broadcast_core_reset_round();
+        "broadcast_traffic": broadcast_traffic_round();
+        "broadcast_unicast": broadcast_unicast_round();
+        "alias_read": alias_read_round();
+        "alias_short_packet": alias_short_packet_round();
+        "broadcast_ring_cut": broadcast_ring_cut_round();
+        default: fail($sformatf("unknown broadcast round %s", name));
+      endcase
+      judged_traffic(600);
+    endtask
+
     // SINGLE ROUNDS
     // Each round of a run above can also run alone.
     task test_full_rate_worst();
@@ -3243,7 +3565,10 @@ module evr_slice_tb;
       "reset_ring": bench.test_reset_ring();
       "unsolicited": bench.test_unsolicited();
       "scrub": bench.test_scrub();
-      "ring": bench.test_ring();
+      "ring": begin
+        bench.test_ring();
+        bench.broadcast_rounds();
+      end
       "filters": bench.test_filters();
       "test_mode": bench.test_test_mode();
       "window": bench.window_then_edge_links();
@@ -3257,6 +3582,9 @@ module evr_slice_tb;
       "scrub_period14": bench.test_scrub_period14();
       "reset_alone": bench.test_reset_alone();
       "edge_links": bench.test_edge_links();
+      "broadcast": bench.test_broadcast();
+      "broadcast_ring_reset", "broadcast_core_reset", "broadcast_traffic", "broadcast_unicast", "alias_read",
+        "alias_short_packet", "broadcast_ring_cut": bench.test_broadcast_round(test_name);
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
 

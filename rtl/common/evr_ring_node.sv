@@ -3,7 +3,8 @@ module evr_ring_node #(
   parameter int                       RW_COUNT     = 1,
   parameter int                       STATUS_COUNT = 1,
   parameter logic [16*RW_COUNT-1:0]   RW_RESET     = '0,
-  parameter logic [16*RW_COUNT-1:0]   RW_MASK      = '1
+  parameter logic [16*RW_COUNT-1:0]   RW_MASK      = '1,
+  parameter bit                       BROADCAST    = 1'b0
 ) (
   input  logic                        ring_clk,
   input  logic                        ring_rst_n,
@@ -37,7 +38,8 @@ module evr_ring_node #(
     .RW_COUNT     (RW_COUNT),
     .STATUS_COUNT (STATUS_COUNT),
     .RW_RESET     (RW_RESET),
-    .RW_MASK      (RW_MASK)
+    .RW_MASK      (RW_MASK),
+    .BROADCAST    (BROADCAST)
   ) u_link (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_rst_n),

@@ -35,16 +35,16 @@ module evr_slice_ring_node (
 
   // PERIOD LIMIT
   // A period of 15 would let a rewritten expired age wrap back inside it after one coarse
-  // tick, so a write of 15 stores 14. The low byte comes from the ring port rather than from the
-  // node's write word, because Verilator missed updates on a combinational path that left the
-  // node and re-entered it.
+  // tick, so a write of 15 stores 14, through the broadcast alias too. The low byte comes from
+  // the ring port rather than from the node's write word, because Verilator missed updates on
+  // a combinational path that left the node and re-entered it.
   logic [6:0]  write_address;
   logic [15:0] write_word;
   logic [15:0] store_word;
 
   always_comb begin
     store_word = {write_word[15:8], ring_in_data};
-    if ((write_address == REFRACTORY_ADDRESS) && (ring_in_data[3:0] == 4'hF)) begin
+    if ((write_address[5:0] == REFRACTORY_ADDRESS[5:0]) && (ring_in_data[3:0] == 4'hF)) begin
       store_word[3:0] = 4'hE;
     end
   end
@@ -56,7 +56,8 @@ module evr_slice_ring_node (
     .RW_COUNT     (3),
     .STATUS_COUNT (4),
     .RW_RESET     (RW_RESET),
-    .RW_MASK      (RW_MASK)
+    .RW_MASK      (RW_MASK),
+    .BROADCAST    (1'b1)
   ) u_node (
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_reset_n),
