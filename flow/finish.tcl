@@ -4,25 +4,39 @@ source flow/checks.tcl
 # DESIGN
 read_db $::env(RESULTS)/5_eco.odb
 
-# FILL
-# Fillers carry no metal but their rails, so they fill every gap in the rows after routing
-# without meeting a wire. Decap cells would, with their own M1. Each gap takes the threshold
-# flavor of its neighbours, so every flavor's fillers are offered.
+# DECAP AND FILL
+# The kit's decap cells go first, widest first, and fillers close what is left of each gap. One
+# call takes both, since a call must fill every gap whole. Each gap takes the threshold flavor of
+# its neighbours, so every flavor is offered. Decap has M1 of its
+# own, which is clear of the routes because signals start on M2 and the only M1 of a route is a
+# via's landing inside its own cell's pin.
+set decaps {}
 set fillers {}
+foreach width {10 6 4 2 1} {
+  foreach flavor $vt_flavors {
+    lappend decaps DECAPx${width}_ASAP7_75t_$flavor
+  }
+}
 foreach flavor $vt_flavors {
   lappend fillers FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor
 }
-filler_placement $fillers
+filler_placement [concat $decaps $fillers]
 global_connect
 check_placement
 check_supplies
 set filled 0
+set decapped 0
+set decap_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match FILLER* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[string match FILLER* [$master getName]]} {
     incr filled
+  } elseif {[string match DECAP* [$master getName]]} {
+    incr decapped
+    set decap_area [expr {$decap_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
-puts "fill: $filled filler cells"
+puts [format "fill: %d decap cells of %.1f um2, %d filler cells" $decapped $decap_area $filled]
 
 # ROWS BESIDE THE SLICES
 # A placement legality check whose grid keeps one entry per row height and a single entry for a

@@ -9,17 +9,11 @@ STA ?= sta
 PYTHON ?= python3
 SIGNOFF_RESULTS ?= build/signoff
 
-# LAYOUTS BY RELEASE
-# Release 1.2 is the functional ECO of the 1.1 layouts, built and signed off in folders of its own.
-HANDOFF_RELEASE ?= 1.2
-ifeq ($(filter 1.1 1.2,$(HANDOFF_RELEASE)),)
-$(error handoff: HANDOFF_RELEASE must be 1.1 or 1.2, not '$(HANDOFF_RELEASE)')
-endif
-release_suffix := $(if $(filter 1.2,$(HANDOFF_RELEASE)),_eco)
-HANDOFF_SLICE_DIR ?= $(FLOW_BUILD)/evr_slice$(release_suffix)
-HANDOFF_TOP_DIR ?= $(FLOW_BUILD)/evr_top$(release_suffix)
-HANDOFF_SLICE_SIGNOFF ?= $(SIGNOFF_RESULTS)/evr_slice$(release_suffix)
-HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_RESULTS)/evr_top$(release_suffix)
+# LAYOUTS
+HANDOFF_SLICE_DIR ?= $(FLOW_BUILD)/evr_slice
+HANDOFF_TOP_DIR ?= $(FLOW_BUILD)/evr_top
+HANDOFF_SLICE_SIGNOFF ?= $(SIGNOFF_RESULTS)/evr_slice
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_RESULTS)/evr_top
 
 SLICE_HANDOFF := $(HANDOFF)/evr_slice
 TOP_HANDOFF := $(HANDOFF)/evr_top
@@ -125,6 +119,23 @@ $(TOP_HANDOFF)/evr_top_row_pins.txt:
 		$(PNR) -exit -no_init -threads $(HANDOFF_THREADS) scripts/top_row_pins.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1 \
 		|| { tail -20 $(HANDOFF_LOGS)/$(@F).log; rm -f $@; exit 1; }
 
+# SPARE CELLS
+# Every spare cell of the level with its group, master, place and orientation, from the final layout.
+define spare_list
+@mkdir -p $(@D) $(HANDOFF_LOGS)
+@echo "handoff: $@"
+@env DEF=$(1)/6_final.def OUTPUT=$@ $(2) \
+	$(PNR) -exit -no_init -threads $(HANDOFF_THREADS) scripts/spare_list.tcl > $(HANDOFF_LOGS)/$(@F).log 2>&1 \
+	|| { tail -20 $(HANDOFF_LOGS)/$(@F).log; rm -f $@; exit 1; }
+@grep "^spares:" $(HANDOFF_LOGS)/$(@F).log
+endef
+
+$(SLICE_HANDOFF)/evr_slice_spares.txt:
+	$(call spare_list,$(HANDOFF_SLICE_DIR))
+
+$(TOP_HANDOFF)/evr_top_spares.txt:
+	$(call spare_list,$(HANDOFF_TOP_DIR),SLICE_LEF=$(HANDOFF_SLICE_DIR)/evr_slice.lef)
+
 # MEMORY MAP
 $(SLICE_HANDOFF)/memory_map.rst $(TOP_HANDOFF)/memory_map.rst:
 	@mkdir -p $(@D)
@@ -176,23 +187,17 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 
 # FOLDERS
 SLICE_HANDOFF_FILES := $(addprefix $(SLICE_HANDOFF)/,$(SLICE_COPIES) evr_slice_func.sdc evr_slice_shift.sdc \
-	evr_slice_max_rc.spef evr_slice_min_rc.spef evr_slice_pins.txt memory_map.rst)
+	evr_slice_max_rc.spef evr_slice_min_rc.spef evr_slice_pins.txt evr_slice_spares.txt memory_map.rst)
 TOP_HANDOFF_FILES := $(addprefix $(TOP_HANDOFF)/,$(TOP_COPIES) evr_top_func.sdc evr_top_shift.sdc \
-	evr_top_max_rc.spef evr_top_min_rc.spef evr_top_row_pins.txt memory_map.rst)
+	evr_top_max_rc.spef evr_top_min_rc.spef evr_top_row_pins.txt evr_top_spares.txt memory_map.rst)
 
 handoff-files: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) $(HANDOFF_COMPARISONS) $(HANDOFF_READBACKS)
 
 # MANIFESTS
 # The run that made each file: its make stage and the log it came from.
-ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_SLICE_STAGE ?= make slice-final
 HANDOFF_TOP_STAGE ?= make top-final
 HANDOFF_TOP_VIEWS_STAGE ?= make top-views
-else
-HANDOFF_SLICE_STAGE ?= make eco-slice-final
-HANDOFF_TOP_STAGE ?= make eco-top-final
-HANDOFF_TOP_VIEWS_STAGE ?= make eco-top-views
-endif
 
 SLICE_RUNS := \
 	'6_final.gds=$(HANDOFF_SLICE_STAGE), $(HANDOFF_SLICE_DIR)/6_final.log' \
@@ -204,6 +209,7 @@ SLICE_RUNS := \
 	$(foreach mode,$(HANDOFF_MODES),'evr_slice_$(mode).sdc=make handoff, $(HANDOFF_LOGS)/evr_slice_$(mode).sdc.log') \
 	$(foreach rc,max min,'evr_slice_$(rc)_rc.spef=make handoff, $(HANDOFF_LOGS)/evr_slice_$(rc)_rc.spef.log') \
 	'evr_slice_pins.txt=make handoff, copy of flow/evr_slice_pins.txt' \
+	'evr_slice_spares.txt=make handoff, $(HANDOFF_LOGS)/evr_slice_spares.txt.log' \
 	'memory_map.rst=make handoff, copy of doc/memory_map.rst'
 
 TOP_RUNS := \
@@ -216,6 +222,7 @@ TOP_RUNS := \
 	$(foreach mode,$(HANDOFF_MODES),'evr_top_$(mode).sdc=make handoff, $(HANDOFF_LOGS)/evr_top_$(mode).sdc.log') \
 	$(foreach rc,max min,'evr_top_$(rc)_rc.spef=make handoff, $(HANDOFF_LOGS)/evr_top_$(rc)_rc.spef.log') \
 	'evr_top_row_pins.txt=make handoff, $(HANDOFF_LOGS)/evr_top_row_pins.txt.log' \
+	'evr_top_spares.txt=make handoff, $(HANDOFF_LOGS)/evr_top_spares.txt.log' \
 	'memory_map.rst=make handoff, copy of doc/memory_map.rst'
 
 # FOLDER CHECKS

@@ -13,6 +13,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* *_SL}
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density 0.6 -pad_left 1 -pad_right 1
 
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 global_connect
 global_placement -incremental -timing_driven -density 0.6 -pad_left 1 -pad_right 1

@@ -25,13 +25,13 @@ write_timing_model -library_name evr_slice_$corner -corner $corner $::env(RESULT
 # ABSTRACT AND NETLIST
 # Layers M1 to M5 are closed over the whole slice but for its pins, and the M5 straps are its
 # power pins, so the top routes over it on M6 and M7 and joins its grid there. The netlist
-# leaves out the fillers.
+# leaves out the fillers and decap.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/evr_slice.lef
   set fillers {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
-      if {[string match FILLER* [$master getName]]} {
+      if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
         lappend fillers [$master getName]
       }
     }

@@ -26,7 +26,7 @@ if {$corner eq "slow"} {
   set fillers {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
-      if {[string match FILLER* [$master getName]]} {
+      if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
         lappend fillers [$master getName]
       }
     }

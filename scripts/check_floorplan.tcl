@@ -35,6 +35,7 @@ foreach inst [$block getInsts] {
     lappend cells $inst
   }
 }
+set function_cells [lmap cell $cells {expr {[string match spare_* [$cell getName]] ? [continue] : $cell}}]
 
 # TARGETS
 set utilization_range {52.5 53.5}
@@ -195,8 +196,8 @@ proc check_layers {top_signal power_layers} {
   verdict pin_layers [expr {[tcl::mathfunc::max {*}$pin_layers] <= $top_signal}] "pins on M[join $pin_layers ,M]"
 }
 
-proc utilization {} {
-  global block macros cells core
+proc utilization {cells} {
+  global macros core
   set area 0.0
   foreach inst [concat $macros $cells] {
     set master [$inst getMaster]
@@ -205,13 +206,233 @@ proc utilization {} {
   return [expr {100.0 * $area / ([um [$core dx]] * [um [$core dy]])}]
 }
 
+# SPARE GROUPS
+# Group NN holds the cells spare_NN_<role>, and its gate inputs take the group's own ties.
+source flow/spare_sites.tcl
+set spare_roles {
+  inv_0 INVx1 low inv_1 INVx1 low buf BUFx2 low nand2 NAND2xp5 high nor2 NOR2xp33 low
+  and2 AND2x2 low or2 OR2x2 low xor2 XOR2xp5 low aoi21 AOI21xp5 low oai21 OAI21xp5 high
+  ao22 AO22x1 low oa22 OA22x2 low flop SDFHx1 low tiehi TIEHIx1 high tielo TIELOx1 low
+}
+set spare_masters [dict create]
+set spare_ties [dict create]
+foreach {role master tie} $spare_roles {
+  dict set spare_masters $role ${master}_ASAP7_75t_R
+  dict set spare_ties $role $tie
+}
+set spare_limit 25.0
+set spare_step 0.54
+
+set spare_groups [dict create]
+set spare_strays {}
+foreach cell $cells {
+  if {[regexp {^spare_([0-9]{2})_(.+)$} [$cell getName] -> number role]} {
+    dict set spare_groups $number $role $cell
+  } elseif {[string match spare_* [$cell getName]]} {
+    lappend spare_strays [$cell getName]
+  }
+}
+
+proc faults_text {faults} {
+  switch [llength $faults] {
+    0 { return "no faults" }
+    1 { return "1 fault: [lindex $faults 0]" }
+    default { return "[llength $faults] faults: [join [lrange $faults 0 3] {, }]" }
+  }
+}
+
+proc spare_centre {members} {
+  set boxes [lmap cell [dict values $members] {$cell getBBox}]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+  return [list [um [expr {($x0 + $x1) / 2}]] [um [expr {($y0 + $y1) / 2}]]]
+}
+
+# Groups are numbered from 00 without a gap. A pair of tie nets without its cells counts as a
+# group, so that a group removed whole still shows.
+proc check_spares {} {
+  global block cells spare_groups spare_strays spare_masters
+  set numbers [dict keys $spare_groups]
+  foreach net [$block getNets] {
+    if {[regexp {^spare_([0-9]{2})_(low|high)$} [$net getName] -> number]} {
+      lappend numbers $number
+    }
+  }
+  set count [expr {[llength $numbers] ? [scan [lindex [lsort $numbers] end] %d] + 1 : 0}]
+  set faults [lmap name $spare_strays {string cat "$name is in no group"}]
+  set spare_count 0
+  for {set index 0} {$index < $count} {incr index} {
+    set number [format %02d $index]
+    set members [expr {[dict exists $spare_groups $number] ? [dict get $spare_groups $number] : {}}]
+    set missing {}
+    dict for {role master} $spare_masters {
+      if {![dict exists $members $role]} {
+        lappend missing $role
+      } elseif {[[[dict get $members $role] getMaster] getName] ne $master} {
+        lappend faults "spare_${number}_$role is [[[dict get $members $role] getMaster] getName]"
+      }
+    }
+    if {[dict size $members] == 0} {
+      lappend faults "spare_$number has no cells"
+    } elseif {[llength $missing]} {
+      lappend faults "spare_$number lacks [join $missing {, }]"
+    }
+    foreach role [dict keys $members] {
+      if {![dict exists $spare_masters $role]} {
+        lappend faults "spare_${number}_$role has no role"
+      }
+    }
+    incr spare_count [dict size $members]
+  }
+  incr spare_count [llength $spare_strays]
+  verdict spares [expr {$count > 0 && [llength $faults] == 0}] \
+    [format "%d groups, %d spare cells, %.2f%% of the level's %d cells, %s" \
+      $count $spare_count [expr {100.0 * $spare_count / [llength $cells]}] [llength $cells] [faults_text $faults]]
+}
+
+proc check_spare_spread {} {
+  global spare_groups spare_limit spare_step
+  set centres [dict create]
+  dict for {number members} $spare_groups {
+    dict set centres spare_$number [spare_centre $members]
+  }
+  set samples [spare_sample_points $spare_step]
+  set worst -1.0
+  set where {}
+  foreach sample $samples {
+    lassign $sample x y
+    set nearest 1e30
+    set group ""
+    dict for {name centre} $centres {
+      set distance [expr {([lindex $centre 0] - $x) ** 2 + ([lindex $centre 1] - $y) ** 2}]
+      if {$distance < $nearest} {
+        set nearest $distance
+        set group $name
+      }
+    }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set where [list $x $y $group]
+    }
+  }
+  if {[dict size $centres] == 0 || [llength $samples] == 0} {
+    verdict spare_spread 0 "[dict size $centres] groups and [llength $samples] sites, nothing to measure"
+    return
+  }
+  lassign $where x y group
+  set worst [expr {sqrt($worst)}]
+  verdict spare_spread [expr {$worst <= $spare_limit}] \
+    [format "%d sites every %.2f um, the farthest at (%.2f, %.2f) um lies %.2f um from %s, limit %.1f um" \
+      [llength $samples] $spare_step $x $y $worst $group $spare_limit]
+}
+
+# A tie net holds its own tie cell and the group's gate inputs and flop data input alone. An
+# output counts as open on no net or on a net with no other pin.
+proc check_spare_ties {} {
+  global block spare_groups spare_ties
+  set faults {}
+  set inputs 0
+  set outputs 0
+  set flops 0
+  dict for {number members} $spare_groups {
+    set prefix spare_$number
+    dict for {role cell} $members {
+      if {![dict exists $spare_ties $role]} continue
+      set tie_net ${prefix}_[dict get $spare_ties $role]
+      if {$role eq "flop"} {
+        incr flops
+      }
+      foreach iterm [$cell getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set pin [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        set name [$cell getName]/$pin
+        if {$role eq "flop" && $pin in {CLK SE}} {
+          set port [dict get {CLK clk SE scan_en} $pin]
+          if {$net eq "NULL" || [clock_root $net] ne $port} {
+            lappend faults "$name does not reach port $port"
+          }
+        } elseif {$role in {tiehi tielo} || ($role eq "flop" && $pin eq "D") || ($role ne "flop" && [$iterm isInputSignal])} {
+          if {$role ni {tiehi tielo}} {
+            incr inputs
+          }
+          if {$net_name ne $tie_net} {
+            lappend faults "$name is on [expr {$net eq "NULL" ? "no net" : $net_name}]"
+          }
+        } elseif {$role ne "flop" && [$iterm isOutputSignal]} {
+          incr outputs
+          if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend faults "$name drives $net_name with [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}] other pins"
+          }
+        }
+      }
+    }
+    foreach tie {low high} {
+      set net [$block findNet ${prefix}_$tie]
+      if {$net eq "NULL"} continue
+      foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![string match ${prefix}_* $name]} {
+          lappend faults "${prefix}_$tie reaches $name/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {[llength [$net getBTerms]]} {
+        lappend faults "${prefix}_$tie reaches a port"
+      }
+    }
+  }
+  verdict spare_ties [expr {[dict size $spare_groups] > 0 && [llength $faults] == 0}] \
+    "$inputs gate and flop data inputs, $outputs gate outputs, $flops flop clocks and scan enables, [faults_text $faults]"
+}
+
+# Two groups stand in each mirror region, and every cell of theirs is a member of the region's group.
+proc check_spare_regions {} {
+  global block spare_groups
+  set faults {}
+  set held {}
+  set mirrors [spare_seed_regions]
+  foreach name [lsort -unique [lmap region $mirrors {lindex $region 0}]] {
+    set boxes [lmap region [lsearch -all -inline -index 0 $mirrors $name] {lrange $region 1 end}]
+    set inside {}
+    dict for {number members} $spare_groups {
+      if {[spare_inside {*}[spare_centre $members] $boxes]} {
+        lappend inside spare_$number
+        foreach cell [dict values $members] {
+          set group [$cell getGroup]
+          if {$group eq "NULL" || [$group getName] ne $name} {
+            lappend faults "[$cell getName] is no member of $name"
+          }
+        }
+      }
+    }
+    if {[llength $inside] != 2} {
+      lappend faults "$name holds [llength $inside] groups"
+    }
+    lappend held "$name holds [expr {[llength $inside] ? [join $inside { and }] : {no group}}]"
+  }
+  verdict spare_regions [expr {[llength $mirrors] > 0 && [llength $faults] == 0}] \
+    "[join $held {, }], [faults_text $faults]"
+}
+
+proc check_spare_groups {} {
+  check_spares
+  check_spare_spread
+  check_spare_ties
+}
+
 # SLICE
 proc check_slice {} {
-  global block macros cells core die utilization_range sram_halo slice_channel
-  set value [utilization]
+  global block macros cells function_cells core die utilization_range sram_halo slice_channel
+  set value [utilization $function_cells]
   lassign $utilization_range low high
   verdict utilization [expr {$value >= $low && $value <= $high}] \
-    [format "%.2f%% of the core for cells, taps and SRAMs, target %s to %s%%" $value $low $high]
+    [format "%.2f%% of the core for cells, taps and SRAMs without the spare groups, %.2f%% with them, target %s to %s%%" \
+      $value [utilization $cells] $low $high]
+  check_spare_groups
+  check_spare_regions
 
   set counts [dict create fakeram_256x64 0 fakeram7_128x64 0]
   foreach macro $macros {
@@ -428,6 +649,7 @@ proc check_top {} {
   }
   verdict slice_row $row_ok "u_slice_0 to u_slice_7 in one row, left to right, unrotated"
   verdict channel [expr {$row_ok && $widest <= $top_channel_max}] [format "widest channel between slices %.3f um, limit %.1f um" $widest $top_channel_max]
+  check_spare_groups
   if {!$row_ok} return
 
   # Top cells stay in the strip under the slices. Only the row ports' buffers, the repair buffers

@@ -9,12 +9,14 @@ PLATFORM_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 CHECKS = check-floorplan-final check-top-pins check-slvt check-flat-timing check-flat-clock check-ir-total \
   check-scan-flush check-reset-x check-monitors
-CHECK_FAILURES = check-floorplan-final-fail check-floorplan-links-fail check-top-pins-fail check-slvt-fail \
-  check-flat-timing-fail check-flat-clock-fail check-ir-top-fail check-ir-total-fail check-scan-flush-fail \
+CHECK_FAILURES = check-floorplan-final-fail check-floorplan-links-fail check-floorplan-spares-fail \
+  check-floorplan-spare-spread-fail check-floorplan-spare-ties-fail check-floorplan-spare-regions-fail \
+  check-floorplan-utilization-fail check-top-pins-fail check-slvt-fail check-flat-timing-fail check-flat-clock-fail \
+  check-ir-top-fail check-ir-total-fail check-scan-flush-fail \
   check-reset-x-fail check-scrub-monitor-fail check-status-monitor-fail
 
 .PHONY: own-checks own-checks-fail $(CHECKS) $(CHECK_FAILURES) check-parasitics check-floorplan-slice check-ir-top check-ir-total-sum \
-  check-floorplan-top own-checks-eco own-checks-eco-fail
+  check-floorplan-top
 
 # Every check runs, and the target fails if any of them did.
 own-checks:
@@ -46,16 +48,18 @@ endef
 
 # FLOORPLAN RULES ON THE FINAL LAYOUTS
 # The placement's rule check, read again on the routed layouts: utilization, SRAM channel and
-# halo, channels between slices, pin sides and order, link pins, layers and chains. The slice's
-# rules also run on its placed layout with FLOORPLAN_SLICE_DEF and FLOORPLAN_STAGE=placed.
+# halo, channels between slices, pin sides and order, link pins, layers, chains and the spare
+# groups. The slice's rules also run on its placed layout with FLOORPLAN_SLICE_DEF and
+# FLOORPLAN_STAGE=placed.
 FINAL_PIN_ORDER ?= flow/evr_slice_pins.txt
 FLOORPLAN_SLICE_DEF ?= $(SLICE_FINAL)/6_final.def
 FLOORPLAN_STAGE ?= routed
+FLOORPLAN_SLICE_LOG ?= $(CHECKS_BUILD)/evr_slice/floorplan.log
 
 check-floorplan-final: check-floorplan-slice check-floorplan-top
 
 check-floorplan-slice:
-	$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/evr_slice/floorplan.log,\
+	$(call run_check,scripts/check_floorplan.tcl,$(FLOORPLAN_SLICE_LOG),\
 		STAGE=$(FLOORPLAN_STAGE) LEVEL=evr_slice DEF=$(FLOORPLAN_SLICE_DEF) PIN_ORDER=$(FINAL_PIN_ORDER) \
 		ROUTING_LAYERS=$(SLICE_LAYERS))
 
@@ -71,6 +75,45 @@ check-floorplan-final-fail:
 check-floorplan-links-fail:
 	$(call expect_failure,check-floorplan-slice FINAL_PIN_ORDER=tests/cases/evr_slice_pins_link_moved.txt,\
 		$(CHECKS_BUILD)/bad/floorplan_links.log,^FAIL link_pins)
+
+# SPARE GROUPS AND UTILIZATION
+# $(call break_spares,CASE) reads the slice's layout as the rule check does, breaks it with
+# tests/cases/CASE.tcl and writes the copy to $(CHECKS_BUILD)/bad/CASE.def.
+define break_spares
+@mkdir -p $(CHECKS_BUILD)/bad
+@env DEF=$(FLOORPLAN_SLICE_DEF) OUTPUT=$(CHECKS_BUILD)/bad/$(1).def \
+  $(PNR) -exit -no_init -threads $(CHECK_THREADS) tests/cases/$(1).tcl > $(CHECKS_BUILD)/bad/$(1).log 2>&1 \
+  || { tail -20 $(CHECKS_BUILD)/bad/$(1).log; echo "tests/cases/$(1).tcl: failed, see $(CHECKS_BUILD)/bad/$(1).log"; exit 1; }
+endef
+
+spare_case_settings = FLOORPLAN_SLICE_DEF=$(CHECKS_BUILD)/bad/$(1).def FLOORPLAN_SLICE_LOG=$(CHECKS_BUILD)/bad/$(1)_rules.log
+
+# $(call expect_spare_failure,CASE,RULE) passes when the slice's rules reject the case's copy for the rule.
+define expect_spare_failure
+$(call break_spares,$(1))
+$(call expect_failure,check-floorplan-slice $(call spare_case_settings,$(1)),$(CHECKS_BUILD)/bad/floorplan_$(1).log,^FAIL $(2):)
+endef
+
+# A copy without group 01's cells
+check-floorplan-spares-fail:
+	$(call expect_spare_failure,spares_group_removed,spares)
+
+# A copy with every group stacked on group 00
+check-floorplan-spare-spread-fail:
+	$(call expect_spare_failure,spares_crowded,spare_spread)
+
+# Copies with a NAND2 input off its tie, and with an inverter output on a net of the function
+check-floorplan-spare-ties-fail:
+	$(call expect_spare_failure,spares_untied_input,spare_ties)
+	$(call expect_spare_failure,spares_output_used,spare_ties)
+
+# A copy with group 00 out of its mirror region's group
+check-floorplan-spare-regions-fail:
+	$(call expect_spare_failure,spares_region_left,spare_regions)
+
+# A copy with buffers added outside the spare groups up to 54% of the core
+check-floorplan-utilization-fail:
+	$(call expect_spare_failure,spares_utilization_over,utilization)
 
 # ROW PINS OF THE TOP
 # Each slice's row pins on the die's top edge, over the slice and in the slice's own order.
@@ -322,23 +365,3 @@ check-status-monitor-fail: $(CELL_MODELS)
 	$(call expect_failure,check-monitors-slice-smoke \
 		MONITOR_SLICE_RTL="$(filter-out $(CHECK_RTL)/common/evr_status_crossing.sv,$(CHECK_SLICE_RTL)) $(CHECKS_BUILD)/bad/evr_status_crossing.sv",\
 		$(CHECKS_BUILD)/bad/status_monitor.log,status: [^ ]*u_status_monitor)
-
-# ECO LAYOUTS
-# The same checks on the ECO's final files of both levels, its whole runs' reports and its
-# patched sources and benches.
-ECO_CHECKS_BUILD ?= build/own-checks-eco
-SLICE_ECO_FINAL ?= build/flow/evr_slice_eco
-TOP_ECO_FINAL ?= build/flow/evr_top_eco
-SLICE_ECO_REPORT ?= build/signoff/evr_slice_eco/report.json
-TOP_ECO_REPORT ?= build/signoff/evr_top_eco/report.json
-ECO_CHECK_SETTINGS = CHECKS_BUILD=$(ECO_CHECKS_BUILD) SLICE_FINAL=$(SLICE_ECO_FINAL) TOP_FINAL=$(TOP_ECO_FINAL) \
-  SLICE_REPORT=$(SLICE_ECO_REPORT) TOP_REPORT=$(TOP_ECO_REPORT) IR_CONFIG=signoff/evr_top_eco.toml \
-  TOP_JUDGED=$(TOP_ECO_FINAL)/6_final_signoff.odb \
-  CHECK_RTL=$(ECO_DIR)/rtl CHECK_TB=$(ECO_DIR)/tb SLICE_DESIGN=designs/evr_slice_eco.json TOP_DESIGN=designs/evr_top_eco.json
-
-own-checks-eco:
-	$(MAKE) own-checks $(ECO_CHECK_SETTINGS)
-
-# Each bad input is made again from the ECO's files and sources.
-own-checks-eco-fail:
-	$(MAKE) own-checks-fail $(ECO_CHECK_SETTINGS)
