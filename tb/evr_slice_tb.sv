@@ -228,6 +228,11 @@ module evr_slice_tb;
   int               frame_count = 0;
   longint           frame_edge = 0;
   ring_frame_t      ring_frames [$];
+  realtime          ring_edge_ns = 0;        // time of ring edge ring_edge
+
+  // strobe transitions, logged for the status age round
+  realtime          strobe_times [$];
+  bit               strobe_log = 1'b0;
 
   // neighbor slices, their transfers kept by the edge that samples them
   evr_random        link_random;
@@ -288,6 +293,7 @@ module evr_slice_tb;
     localparam int EDGE_PROBE_ROW = 194;    // pair 0, next to the row_sel 0 storm rows
     localparam int SETTINGS_GROUP = 50;     // tile rows 100 and 101, kept silent for the settings probes
     localparam int PHASE_SPACING = 17;      // cycles between the scrub phase round's rows
+    localparam int STATUS_AGE_READS = 12;
 
     // CHECK HELPERS
     function void note(string text);
@@ -3359,6 +3365,113 @@ module evr_slice_tb;
       judged_traffic(1000);
     endtask
 
+    // STATUS AGE
+    // Reads back to back, five ring cycles apart, so that byte 1 meets every phase of the status
+    // handshake. Returns the values and the times of the edges that sampled byte 1.
+    task ring_read_train(logic [6:0] address, int count, output logic [15:0] values [$],
+                         output realtime sample_ns [$]);
+      longint first_edge;
+      int waited;
+      values.delete();
+      sample_ns.delete();
+      ring_frames.delete();
+      for (int i = 0; i < count; i++) begin
+        ring_drive({32'd0, ring_packet(8'd0, 1'b0, address, 16'd0)}, 4, first_edge);
+        sample_ns.push_back(ring_edge_ns - real'(ring_edge - first_edge - 1) * RING_PERIOD_NS);
+      end
+      waited = 0;
+      while (ring_frames.size() < count && waited < 20) begin
+        ring_cycles(1);
+        waited++;
+      end
+      if (ring_frames.size() != count) begin
+        fail($sformatf("%0d ring replies to %0d reads", ring_frames.size(), count));
+      end
+      foreach (ring_frames[i]) begin
+        if (ring_frames[i].count != 4 || ring_frames[i].bytes[31:16] !== {8'hFF, 1'b0, address}) begin
+          fail($sformatf("reply %h to a read of %h", ring_frames[i].bytes[31:0], address));
+        end
+        values.push_back(ring_frames[i].bytes[15:0]);
+      end
+      ring_frames.delete();
+      ring_cycles(1);
+    endtask
+
+    // A count that changes at a core edge reaches a read only through a snapshot taken at a later
+    // edge, whose request passes at least one ring flop before the shadow loads at a later ring
+    // edge, and the read takes the shadow as it stood before the edge that samples byte 1. A
+    // half-row is decided at c3 at the earliest, more than four cycles after its strobe, so no
+    // read may count an event of a row strobed less than two ring cycles and four core cycles
+    // before that edge.
+    function void check_status_age(logic [15:0] value, logic [15:0] base, realtime sample_ns,
+                                   inout realtime closest);
+      int rows;
+      realtime latest;
+      rows = (int'(16'(value - base)) + 1) / 2;
+      if (rows == 0) begin
+        return;
+      end
+      if (rows > strobe_times.size()) begin
+        fail($sformatf("STATUS_EVENTS read %0d after %0d strobes from a count of %0d", value,
+                       strobe_times.size(), base));
+        return;
+      end
+      latest = sample_ns - 2.0 * RING_PERIOD_NS - 4.0 * period_ns;
+      if (strobe_times[rows - 1] > latest) begin
+        fail($sformatf("STATUS_EVENTS read %0d at %0.3f ns counts the row strobed at %0.3f ns, %0.3f ns before byte 1",
+                       value, sample_ns, strobe_times[rows - 1], sample_ns - strobe_times[rows - 1]));
+      end else if (latest - strobe_times[rows - 1] < closest) begin
+        closest = latest - strobe_times[rows - 1];
+      end
+    endfunction
+
+    // Status snapshot taken when its request rises (status crossing)
+    task status_age_round();
+      logic [15:0] base;
+      logic [15:0] values [$];
+      realtime sample_ns [$];
+      realtime closest;
+      note("round status_age");
+      watchdog_cycles = edge_index + 20000;
+      quiesce();
+      wait_quiet();
+      ring_write(REG_CONTROL, 16'h0000);
+      ring_cycles(CROSSING_RING_CYCLES + 2);
+      model.registers.control = shadow.control;
+      ring_read(REG_STATUS_EVENTS, base);
+      if (base !== 16'(model.events_written)) begin
+        fail($sformatf("STATUS_EVENTS reads %0d at rest, expected %0d", base, model.events_written));
+      end
+
+      // full rate, every half non-empty
+      strobe_times.delete();
+      strobe_log = 1'b1;
+      die.answer_cycles = 0;
+      die.answer_spread = 0;
+      die.density = 30;
+      die.full_rate_order = 1'b1;
+      die.generated_rows = '1;
+      die.generate_rows = 1'b1;
+      die.set_hold(1'b0);
+      cycles(300);
+      ring_read_train(REG_STATUS_EVENTS, STATUS_AGE_READS, values, sample_ns);
+      die.generate_rows = 1'b0;
+      die.full_rate_order = 1'b0;
+      quiesce();
+      strobe_log = 1'b0;
+
+      closest = 1.0e9;
+      foreach (values[i]) begin
+        check_status_age(values[i], base, sample_ns[i], closest);
+      end
+      if (values.size() == 0 || values[0] == base || values[$] == values[0]) begin
+        fail("STATUS_EVENTS did not move through the reads while rows flowed");
+      end
+      note($sformatf("%0d STATUS_EVENTS reads while rows flowed, the closest %0.3f ns older than the bound",
+                     STATUS_AGE_READS, closest));
+      check_status();
+    endtask
+
     task test_broadcast();
       tick_cycles = 4;
       watchdog_cycles = 40000;
@@ -3497,6 +3610,7 @@ module evr_slice_tb;
   always begin
     @(posedge ring_clk);
     ring_edge = ring_edge + 1;
+    ring_edge_ns = $realtime;
     #(RING_DRIVE_NS);
     ring_rst_n = !ring_reset_request;
     ring_in_frame = ring_next_frame;
@@ -3505,6 +3619,12 @@ module evr_slice_tb;
 
   always @(negedge ring_clk) begin
     bench.ring_sample();
+  end
+
+  always @(row_strobe) begin
+    if (strobe_log) begin
+      strobe_times.push_back($realtime);
+    end
   end
 
   // FUNCTIONAL MODE
@@ -3568,6 +3688,7 @@ module evr_slice_tb;
       "ring": begin
         bench.test_ring();
         bench.broadcast_rounds();
+        bench.status_age_round();
       end
       "filters": bench.test_filters();
       "test_mode": bench.test_test_mode();
@@ -3583,6 +3704,10 @@ module evr_slice_tb;
       "reset_alone": bench.test_reset_alone();
       "edge_links": bench.test_edge_links();
       "broadcast": bench.test_broadcast();
+      "status_age": begin
+        bench.start_up(SLICE_REGISTERS_RESET);
+        bench.status_age_round();
+      end
       "broadcast_ring_reset", "broadcast_core_reset", "broadcast_traffic", "broadcast_unicast", "alias_read",
         "alias_short_packet", "broadcast_ring_cut": bench.test_broadcast_round(test_name);
       default: bench.fail($sformatf("unknown test %s", test_name));

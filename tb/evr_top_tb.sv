@@ -964,6 +964,97 @@ module evr_top_tb;
     ring_current_sequence = -1;
   end
 
+  // STATUS AGE
+  // A count that changes at a core edge reaches a read only through a snapshot taken at a later
+  // edge, whose request passes at least one ring flop before the shadow loads at a later ring
+  // edge, and the read takes the shadow as it stood before the edge at which its node samples
+  // byte 1. So no read may hold a count less than two ring cycles old at that edge. A slice
+  // decides a half-row at c3 at the earliest, more than four cycles after its row's strobe, and
+  // the port counts a transfer two cycles after its edge. With both filters off every non-empty
+  // half of an answered row is an event, so the n-th event of a slice since the core reset comes
+  // from a row strobed no later than the n-th non-empty half. A dropped strobe only adds early
+  // entries, which loosens the bound.
+  localparam realtime STATUS_MIN_AGE_NS = 4.0 * RING_HALF_NS;
+
+  bit          age_read [int];           // by ring sequence number
+  int          age_node [int];
+  realtime     age_sample [int];         // edge at which the read's node sampled byte 1
+  logic [15:0] age_allowed [int];        // latest count of the port that an EVENTS_OUT read may hold
+  int          age_armed;
+  int          age_checked;
+  bit          age_seen [NODES];
+  logic [15:0] age_first [NODES];        // first and last value read from each node
+  logic [15:0] age_last [NODES];
+  realtime     age_closest;
+  realtime     half_log [8][$];          // strobe time of each non-empty half since the core reset
+
+  initial begin
+    age_armed = -1;
+    age_checked = 0;
+    age_closest = 1.0e9;
+  end
+
+  // The row is sampled at the next rising edge, inside its hold time.
+  for (genvar k = 0; k < 8; k++) begin : gen_half_log
+    always @(row_strobe[k] or negedge rst_n) begin
+      realtime toggle;
+      if (!rst_n) begin
+        half_log[k].delete();
+      end else begin
+        toggle = $realtime;
+        @(posedge clk);
+        for (int half = 0; half < 2; half++) begin
+          if (row_data[128 * k + 64 * half +: 64] != '0) begin
+            half_log[k].push_back(toggle);
+          end
+        end
+      end
+    end
+  end
+
+  function automatic void age_check(input int sequence_number, input logic [15:0] value);
+    int node;
+    int count;
+    realtime latest;
+    realtime strobe;
+    node = age_node[sequence_number];
+    if (!age_sample.exists(sequence_number)) begin
+      fail("a status age read came back without its byte 1 being seen");
+      return;
+    end
+    age_checked++;
+    if (!age_seen[node]) begin
+      age_first[node] = value;
+      age_seen[node] = 1'b1;
+    end
+    age_last[node] = value;
+    if (node == TOP_NODE) begin
+      if (value != age_allowed[sequence_number] && 16'(value - age_allowed[sequence_number]) < 16'h8000) begin
+        fail($sformatf("EVENTS_OUT read %0d, but the port counted only %0d two ring cycles before byte 1 reached the node",
+                       value, age_allowed[sequence_number]));
+      end
+      return;
+    end
+    count = int'(value);
+    if (count == 0) begin
+      return;
+    end
+    if (count > half_log[node - 1].size()) begin
+      fail($sformatf("slice %0d STATUS_EVENTS read %0d after %0d non-empty halves", node - 1, count,
+                     half_log[node - 1].size()));
+      return;
+    end
+    latest = age_sample[sequence_number] - STATUS_MIN_AGE_NS - 4.0 * period_ns;
+    strobe = half_log[node - 1][count - 1];
+    if (strobe > latest) begin
+      fail($sformatf("slice %0d STATUS_EVENTS read %0d at %0.3f ns counts the row strobed at %0.3f ns, %0.3f ns before byte 1",
+                     node - 1, value, age_sample[sequence_number], strobe,
+                     age_sample[sequence_number] - strobe));
+    end else if (latest - strobe < age_closest) begin
+      age_closest = latest - strobe;
+    end
+  endfunction
+
   initial begin
     ring_cycle = '0;
     ring_in_data = '0;
@@ -1001,6 +1092,9 @@ module evr_top_tb;
       endcase
       if (ring_byte == 2 && live_read.exists(ring_current_sequence)) begin
         live_armed = ring_current_sequence;
+      end
+      if (ring_byte == 2 && age_read.exists(ring_current_sequence)) begin
+        age_armed = ring_current_sequence;
       end
       if (ring_byte == 4 && load_sequence.exists(ring_current_sequence)) begin
         load_latest[load_sequence[ring_current_sequence]] = load_deadline(load_sequence[ring_current_sequence]);
@@ -1069,6 +1163,9 @@ module evr_top_tb;
     if (live_read.exists(ring_back.size())) begin
       live_check(ring_back.size(), back.data);
     end
+    if (age_read.exists(ring_back.size())) begin
+      age_check(ring_back.size(), back.data);
+    end
     ring_back.push_back(back);
   endfunction
 
@@ -1078,6 +1175,11 @@ module evr_top_tb;
       live_oldest[live_armed] = count_at($realtime - STATUS_AGE_NS);
       live_newest[live_armed] = 16'(events_out);
       live_armed = -1;
+    end
+    if (age_armed >= 0) begin
+      age_sample[age_armed] = $realtime + 2.0 * RING_HALF_NS * real'(age_node[age_armed]);
+      age_allowed[age_armed] = count_at($realtime - STATUS_MIN_AGE_NS);
+      age_armed = -1;
     end
     if (!ring_rst_n) begin
       if (ring_reset_edges > 0 && ring_out_frame) begin
@@ -1173,6 +1275,14 @@ module evr_top_tb;
     ring_frame(node, 1'b0, address, 16'hdead, 4);
     ring_check_value[sequence_number] = value;
     ring_check_name[sequence_number] = $sformatf("%s of node %0d", name, node);
+  endtask
+
+  task automatic status_age_read(input int node);
+    int sequence_number;
+    sequence_number = ring_sent.size() + ring_outbox.size();
+    ring_frame(node, 1'b0, (node == TOP_NODE) ? REG_EVENTS_OUT : REG_STATUS_EVENTS, 16'hdead, 4);
+    age_read[sequence_number] = 1'b1;
+    age_node[sequence_number] = node;
   endtask
 
   task automatic events_out_live_read();
@@ -1747,6 +1857,52 @@ module evr_top_tb;
     $display("EVENTS_OUT read %0d times while events flowed", live_checked);
     $display("FIGURE storm_events_per_kcycle %0d", window_count * 1000 / window);
     $display("FIGURE lost_events %0d", events_lost + expected_inside());
+  endtask
+
+  // Status snapshot taken when its request rises (status crossing)
+  // Each node is read six times back to back, five ring cycles apart, so that byte 1 meets its
+  // status handshake at many phases. The storm runs on one slice at a time, whose count then
+  // moves at its full rate, and stays on until byte 1 of that slice's last read has passed its
+  // node. The top's node is read during the first slice's turn.
+  localparam int AGE_READS = 6;
+  localparam int AGE_RAMP_CYCLES = 40;
+
+  task automatic status_age_round();
+    $display("round status_age");
+    storm_all(1'b0);
+    for (int node = 0; node < NODES; node++) begin
+      age_seen[node] = 1'b0;
+    end
+    for (int slice = 0; slice < 8; slice++) begin
+      @(posedge clk);
+      strip_storm[slice] = 1'b1;
+      wait_cycles(AGE_RAMP_CYCLES);
+      for (int read = 0; read < AGE_READS; read++) begin
+        if (slice == 0) begin
+          status_age_read(TOP_NODE);
+        end
+      end
+      for (int read = 0; read < AGE_READS; read++) begin
+        status_age_read(slice + 1);
+      end
+      while (ring_outbox.size() > 0 || ring_byte != 0) begin
+        @(posedge ring_clk);
+      end
+      repeat (slice + 2) @(posedge ring_clk);
+      @(posedge clk);
+      strip_storm[slice] = 1'b0;
+    end
+    ring_wait_back();
+    if (age_checked != NODES * AGE_READS) begin
+      fail($sformatf("%0d of %0d status age reads checked", age_checked, NODES * AGE_READS));
+    end
+    for (int node = 0; node < NODES; node++) begin
+      if (age_seen[node] && age_first[node] == age_last[node]) begin
+        fail($sformatf("the status count of node %0d stood at %0d through its reads", node, age_last[node]));
+      end
+    end
+    $display("status read %0d times with rows flowing, the closest slice count %0.3f ns older than the bound",
+             age_checked, age_closest);
   endtask
 
   // ORDER
@@ -3242,6 +3398,7 @@ module evr_top_tb;
       fail($sformatf("%0d cycles with evt_ready high and no event between short stalls of a storm",
                      short_misses));
     end
+    status_age_round();
     drain(3000);
 
     // decided half against a later event (model variants FLOOR_HOLDS_PIPELINE, FLOOR_HOLDS_DECISION)
