@@ -27,16 +27,19 @@ check_supplies
 set filled 0
 set decapped 0
 set decap_area 0.0
+set fill_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[string match FILLER* [$master getName]]} {
     incr filled
+    set fill_area [expr {$fill_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   } elseif {[string match DECAP* [$master getName]]} {
     incr decapped
     set decap_area [expr {$decap_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
   }
 }
-puts [format "fill: %d decap cells of %.1f um2, %d filler cells" $decapped $decap_area $filled]
+puts [format "fill: %d decap cells of %.1f um2, %d filler cells of %.1f um2, decap in %.1f%% of the free sites" \
+  $decapped $decap_area $filled $fill_area [expr {100.0 * $decap_area / ($decap_area + $fill_area)}]]
 
 # ROWS BESIDE THE SLICES
 # A placement legality check whose grid keeps one entry per row height and a single entry for a

@@ -216,7 +216,7 @@ $(TOP_DIR)/evr_top_typical.lib $(TOP_DIR)/evr_top_fast.lib: $(TOP_DIR)/evr_top_%
 		CORNERS=$* SDC=$(TOP_SDC) SDC_WITHOUT_DRIVERS=1 RESULTS=$(TOP_DIR) SLICE_VIEWS=$(SLICE_DIR),$(STEP_THREADS))
 
 $(TOP_DIR)/evr_top_routed.png: $(TOP_DIR)/6_final.def flow/top_picture.tcl
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ SLICE_LEF=$(SLICE_DIR)/evr_slice.lef \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ STRIP_IMAGE=$(TOP_DIR)/evr_top_strip.png SLICE_LEF=$(SLICE_DIR)/evr_slice.lef \
 		timeout 900 $(OPENROAD) -no_init -no_splash -gui flow/top_picture.tcl > $(TOP_DIR)/routed_picture.log 2>&1
 
 # FLOORPLAN AND SCAN RULES

@@ -16,6 +16,15 @@ foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] ni {ROUTING CUT}} continue
   gui::set_display_controls "Layers/[$layer getName]" visible [expr {$layer eq $top_layer}]
 }
+# SPARE GROUPS
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 2
+    incr spares
+  }
+}
+puts "picture: $spares spare cells highlighted"
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]

@@ -38,6 +38,60 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_SL \
   -max_skew 40 -max_slew 60 -clone_clock_gates
 set_propagated_clock [all_clocks]
 
+# TREE CELLS OF THE MIRRORS
+# The tree's buffers and copied gates join no group, so those that feed one mirror alone were
+# legalized at its region's edge. Above the mirror band the rails there end at the SRAM halo,
+# 4.2 um short of their first via stack, and two leaf buffers on them dropped 4.8 mV, against
+# the slice's 3.5 mV. Joined to the region, four of them stood side by side on its top row and
+# dropped as much. Each tree cell whose loads all lie in one group joins that group and moves to
+# the centre of its loads, and the last legalization below places it there.
+set joined 0
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} continue
+    set groups {}
+    set clock_output 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+      set clock_output 1
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+          set group [[$load getInst] getGroup]
+          set name [expr {$group eq "NULL" ? "" : [$group getName]}]
+          lappend groups $name
+          set group_of($name) $group
+        }
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {$clock_output && [llength $groups] == 1 && [lindex $groups 0] ne ""} {
+      $group_of([lindex $groups 0]) addInst $inst
+      set x 0
+      set y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+        foreach load [$net getITerms] {
+          if {[$load isInputSignal]} {
+            set box [[$load getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+            incr count
+          }
+        }
+      }
+      $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+      incr joined
+      set changed 1
+    }
+  }
+}
+puts "clock: $joined tree cells joined the group of their loads"
+
 # CONSTRAINTS BEHIND THE TREE
 # Port budgets count from the registers' mean clock arrival, which the constraints find only
 # once the tree is built.

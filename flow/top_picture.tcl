@@ -17,8 +17,30 @@ foreach net [$block getNets] {
     gui::highlight_net [$net getName] [expr {$clock eq "clk" ? 0 : 1}]
   }
 }
+# SPARE GROUPS
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    gui::highlight_inst [$inst getName] 2
+    incr spares
+  }
+}
+puts "picture: $spares spare cells highlighted"
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]
 save_image -area [list 0 0 $width $height] -resolution [expr {$width / 1200.0}] [file normalize $::env(IMAGE)]
+
+# STRIP WITH ITS SPARE GROUPS
+# Cells alone, with the clock trunks and the spare groups highlighted, over the strip's height.
+if {[info exists ::env(STRIP_IMAGE)]} {
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+      gui::set_display_controls "Layers/[$layer getName]" visible false
+    }
+  }
+  set strip_top [ord::dbu_to_microns [[[lindex [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+    [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]] 0] getBBox] yMin]]
+  save_image -area [list 0 0 $width $strip_top] -resolution [expr {$width / 2400.0}] [file normalize $::env(STRIP_IMAGE)]
+}
 exit

@@ -15,22 +15,6 @@ evr_slice,setup_slack_ns,0.048403
 evr_slice,synth_cells,21117
 evr_slice,timed_endpoints,33235
 evr_slice,wire_length_um,261815
-evr_slice_eco,bench_decision_latency_cycles,6
-evr_slice_eco,bench_half_rows_per_kcycle,500
-evr_slice_eco,bench_half_rows_per_kcycle_worst,500
-evr_slice_eco,cell_area_um2,4829.39
-evr_slice_eco,core_area_um2,22432.4
-evr_slice_eco,die_area_um2,23358.3
-evr_slice_eco,excepted_endpoints,8208
-evr_slice_eco,exceptions,14
-evr_slice_eco,hold_slack_ns,0.011679
-evr_slice_eco,max_delays_ns,1.976
-evr_slice_eco,period_ns,1.176
-evr_slice_eco,power_mw,54.7276
-evr_slice_eco,setup_slack_ns,0.048403
-evr_slice_eco,synth_cells,21089
-evr_slice_eco,timed_endpoints,33235
-evr_slice_eco,wire_length_um,261946
 evr_top,bench_edge_decisions_free,28
 evr_top,bench_edge_decisions_judged,987
 evr_top,bench_lost_events,0
@@ -50,22 +34,3 @@ evr_top,setup_slack_ns,0.119228
 evr_top,synth_cells,11803
 evr_top,timed_endpoints,22638
 evr_top,wire_length_um,384904
-evr_top_eco,bench_edge_decisions_free,28
-evr_top_eco,bench_edge_decisions_judged,987
-evr_top_eco,bench_lost_events,0
-evr_top_eco,bench_storm_events_per_kcycle,1000
-evr_top_eco,bench_storm_window_end_ns,16887
-evr_top_eco,bench_storm_window_start_ns,5127
-evr_top_eco,cell_area_um2,2817.7
-evr_top_eco,core_area_um2,215201
-evr_top_eco,die_area_um2,217408
-evr_top_eco,excepted_endpoints,15076
-evr_top_eco,exceptions,16
-evr_top_eco,hold_slack_ns,0.012686
-evr_top_eco,max_delays_ns,14.268
-evr_top_eco,period_ns,1.176
-evr_top_eco,power_mw,441.283
-evr_top_eco,setup_slack_ns,0.119228
-evr_top_eco,synth_cells,11803
-evr_top_eco,timed_endpoints,22638
-evr_top_eco,wire_length_um,384904
