@@ -10,15 +10,19 @@ and the findings of the closure work on the scrubber and the status crossing as
 R23 to R25. Release 1.1 adds neighbor tiles across strip edges, which is the fix
 that R7 lacked, and R26 to R30 are the findings of the review of its plan.
 Release 1.2 adds broadcast writes of the slices' settings as a functional ECO on
-the 1.1 layouts, and R31 to R33 are the findings of the review of its plan. The
-table keeps the result.
+the 1.1 layouts, and R31 to R33 are the findings of the review of its plan.
+Release 1.3 rebuilds both levels as a production base with spare cell groups and
+decap, and R34 to R36 are the findings of the review of its plan. The table keeps
+the result.
 
 Bench runs are named by level and run (for example slice ``reset_core``) and
 were run in the sign-off command's bench check on the RTL. The scrub and status
 monitors run in every round of both benches in the own check
 ``make check-monitors``. The merge models run with ``make model``, in which each
 named faulty variant must fail with its own error. For R31 to R33 the results
-come from the release 1.2 run of ``make signoff`` (run record Release 1.2).
+come from the release 1.2 run of ``make signoff`` (run record Release 1.2), and
+for R34 to R36 from the release 1.3 run (run record Release 1.3 spares and
+decap).
 
 .. list-table::
    :header-rows: 1
@@ -447,6 +451,62 @@ come from the release 1.2 run of ``make signoff`` (run record Release 1.2).
        falls between slice 1's and slice 2's load, and edge decisions are
        judged only after the rewrite's last pass. The interface
        specification, section Broadcasts and resets, states the rule.
+   * - R34
+     - A spare flop with its clock tied low is a register that no clock
+       reaches. With 14 groups in a slice, timing's register clock check
+       reports 14 unclocked register pins, so the whole run's constraint
+       check and CI's early run on the placed slice fail, and the top fails
+       on its own groups. The floorplan rule's chain cover reads N of N + 14
+       scan flops on the chains, the scan flush bench fails its chain count,
+       and the flat clock check finds about 125 registers that neither clock
+       reaches. A group made after the stitching has its flop on no chain.
+     - serious
+     - The spare flop is clocked by ``clk`` and takes ``scan_en``, so it is a
+       sink of the clock tree and the stitching chains it. Only its data
+       input is tied low. The groups are made between the two global
+       placements, before the stitching.
+     - CI's floorplan and scan rule check on the placed slice
+       (PASS chain_cover: 7550 of 7550 scan flops on the chains, each once) and its early run
+       (SIGNOFF PARTIAL, all five checks that it runs passing, the constraint checks among them) pass with the groups in. The top's
+       early run reads its synthesized netlist, which has no groups, so the
+       top's groups are judged by its whole run
+       (0 register clock pins have no clock). The scan flush count
+       equals the netlist's scan flop count at both levels (``make
+       check-scan-flush`` in the own checks: the chains hold all 7,550 scan flops of the slice and all 64,648 of the top with its slices)
+   * - R35
+     - The floorplan rule counts every cell but the spacers, against 52.5 to
+       53.5% for the routed slice, which stood at 53.43% of its 22,432 um2
+       core in release 1.2, 15.7 um2 below the top. A group takes about
+       1.46 um2, so 14 to 27 groups a slice add 0.09 to 0.18 points (53.52 to
+       53.61%), and the outline cannot grow on the 2.16 um grid.
+     - minor
+     - The rule judges the function's cells, taps and SRAMs, leaving the
+       spare groups out by name as at the freeze that set the outline, and
+       prints the figure with the spare groups beside it.
+     - floorplan rule on the placed slice (``make flow-check``:
+       51.75% without the groups, 51.88% with them) and on the routed slice
+       (``make check-floorplan-final``:
+       53.36% and 53.50%), both figures in its
+       report. Its bad input, a copy with buffers added outside the groups
+       up to 54% of the core (``make check-floorplan-utilization-fail``):
+       rejected, 54.00% without the groups
+   * - R36
+     - Groups kept out of the mirror regions leave a site at a region's outer
+       edge, halfway up, 28.6 um from the nearest group. The top's row-port
+       band and the rows in the channels lie 184 to 369 um from any group in
+       the strip, where the strip rule admits no other cell.
+     - minor
+     - Each mirror region takes two groups, which join the region's group.
+       The 25 um spread holds over the sites where the level's logic may
+       stand, so the top's row-port band and the rows that the finish stage
+       adds beside the slices are left out and listed.
+     - spread figure, the largest distance from a site to a group, in each
+       level's run record (run record Release 1.3 spares and decap): slice
+       24.46 um, top 24.85 um. The floorplan rule's
+       ``spare_spread`` item holds both routed levels to 25 um, and its bad
+       input, every group stacked on group 00 (``make
+       check-floorplan-spare-spread-fail``):
+       rejected, 295.50 um
 
 Writing the interface specification refined three of the fixes without changing
 the architecture:

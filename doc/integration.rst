@@ -14,6 +14,8 @@ release run of 1.1 (run record Release 1.1 closure), unless
 another run is named. The views that ``make handoff`` builds are listed at the
 end. Release 1.1 adds links and mirrors between neighboring slices, which make
 the slices and the block taller than in release 1.0 (547.02 x 330.48 um).
+Release 1.3 adds groups of spare cells and decap inside both levels, which add no
+pin and change nothing that the chip connects.
 
 Instancing and placement
 ------------------------
@@ -178,8 +180,9 @@ Test
   low in functional operation, which both benches assert in every functional
   run, and has a 200 ps input budget, as have ``scan_in`` and ``scan_out``.
 - Eight core chains run from ``scan_in[i]`` through the top's own segment and
-  then slices 0 to 7 to ``scan_out[i]``, 7,848 to 7,857 flops each (up to 78.6
-  us at 100 MHz). One ring chain runs the same way on ``ring_clk``, 1,663 flops
+  then slices 0 to 7 to ``scan_out[i]``, 7,867 to 7,876 flops
+  each with the spare groups' flops (up to 78.8 us
+  at 100 MHz). One ring chain runs the same way on ``ring_clk``, 1,663 flops
   (16.6 us). Chains of SDFH flops invert at every flop with QN, so a chain's
   polarity depends on its length (own scan flush check, ``make
   check-scan-flush``).
@@ -293,13 +296,55 @@ Power
   estimate. A 25% rise in the die's current would use up the top's margin on
   VSS.
 
+Spare cells and decap
+---------------------
+
+Both levels carry groups of spare cells, so that a small logic fix can be made
+in metal alone, and decap in their free sites (plan, section Release 1.3).
+
+- A group holds two INVx1, BUFx2, NAND2xp5, NOR2xp33, AND2x2, OR2x2, XOR2xp5,
+  AOI21xp5, OAI21xp5, AO22x1 and OA22x2, one SDFHx1 scan flop, a TIEHIx1 and a
+  TIELOx1, all regular-threshold, named ``spare_NN_ROLE``. The inputs of the
+  NAND2 and the OAI21 are tied to the group's high net ``spare_NN_high``, every
+  other gate input to its low net ``spare_NN_low``, and every gate output is
+  open.
+- The flop is clocked by ``clk``, takes ``scan_en`` and stands on a core chain
+  like any other flop. Its data input is tied low, so it loads 0 in functional
+  operation, and its output drives only the chain.
+- Every site where a level's logic may stand lies within 25 um of a group. The
+  slice has 21 groups, which stand in every slice instance
+  (``u_slice_k/spare_NN_ROLE``), and the top 19 of its own in
+  the strip.
+- The hand-off set lists the groups of each level in ``evr_slice_spares.txt``
+  and ``evr_top_spares.txt``, with every cell's name, master and place. The
+  slice's places are in the slice's own coordinates.
+- Decap fills the free sites of both levels, with fillers in the gaps that are
+  left. The kit gives decap no Liberty, so no timing, power or drop figure
+  counts it, and the netlists leave it out as they leave out fill. In the
+  hand-off set it appears in the GDS alone.
+
+A metal-only fix uses a group's gates as follows:
+
+- Cut the tie of each input that the fix needs: the input's V1 landing and wire
+  to ``spare_NN_low``, or to ``spare_NN_high`` for the NAND2 and the OAI21.
+  Route the new net to the pin, and take the gate's open output to its new
+  loads, cutting their old wires.
+- The spare flop takes a new data input by cutting its low tie. It is already
+  clocked and on a scan chain, and its output must keep its chain connection.
+- The fix may change signal routing and its vias only: M2 to M5 in the slice
+  and M2 to M7 at the top, with the vias from V1 up. It must not change the base
+  layers (diffusion, poly, implants, the cells' own M1 shapes) nor any cell's
+  place.
+- A functional ECO that needs new sites removes decap there, as release 1.2
+  removed fill.
+
 Hand-off views
 --------------
 
 ``make handoff`` builds one folder for each level under ``build/handoff`` from
-the finished layouts, those of the release 1.2 ECO by default
-(``HANDOFF_RELEASE=1.1`` gives release 1.1's), with the run record Hand-off
-views and their read-back:
+the finished layouts of release 1.3, with the run record Hand-off views and
+their read-back. The hand-off set of release 1.2 is built in a clone of its
+commit, ``60dd989``:
 
 =======================  =============================================  =============================================
 view                     slice (``evr_slice``)                          top (``evr_top``)
@@ -311,6 +356,7 @@ netlist                  ``evr_slice.v``, scan stitched                 ``evr_to
 parasitics               ``evr_slice_{max,min}_rc.spef``                ``evr_top_{max,min}_rc.spef``
 constraints by mode      ``evr_slice_{func,shift}.sdc``                 ``evr_top_{func,shift}.sdc``
 pin order                ``evr_slice_pins.txt``                         ``evr_top_row_pins.txt``
+spare groups             ``evr_slice_spares.txt``                       ``evr_top_spares.txt``
 notes                    ``memory_map.rst``, ``MANIFEST.txt``           ``memory_map.rst``, ``MANIFEST.txt``
 =======================  =============================================  =============================================
 
@@ -350,22 +396,24 @@ Known deviations
   the neighbor's write, between slices with different windows, and after a
   change of the filter settings until every pass has ended. The tiles beyond
   slices 0 and 7 lie outside the array and count as inactive.
-- Cell count: the block has 180,843 cells at synthesis (8 x 21,129 + 11,811),
-  2.2% above the estimate of about 177,000 and inside the planned range. The
-  FIFO depth stays at 20.
+- Cell count: the block has
+  180,539 (8 x 21,089 + 11,827) cells at synthesis,
+  2.0% above the estimate of about 177,000 and
+  inside the planned range, and 2,805 (8 x 315 + 285) spare
+  cells besides. The FIFO depth stays at 20.
 
 Open items
 ----------
 
-Release 1.2 signs off the slice's ECO (SIGNOFF PASS), and the release 1.1 slice keeps its
-SIGNOFF PASS. The top, in release 1.1 and with the ECO's slices, passes every check of its
-whole run but one, which stays open in ``signoff/pending`` under a reason that starts with
-'tool:', because the sign-off command itself fails on it.
+Release 1.3 signs off the slice (SIGNOFF PASS). The top passes every check of
+its whole run but one, which stays open in ``signoff/pending`` under a reason
+that starts with 'tool:', because the sign-off command itself fails on it.
 
-- ``evr_top:ir`` and ``evr_top_eco:ir``: the command feeds each slice's whole current into its
-  0.12 um M5 supply pins at one point, mid-slice, and reads 4.79% on VDD and 5.66% on VSS in
-  the release runs of both. The stand-in is the spread analysis of the same layout, bumps and
-  powers above (1.46% and 1.60%).
+- ``evr_top:ir``: the command feeds each slice's whole current into its 0.12 um
+  M5 supply pins at one point, mid-slice, and reads
+  4.77% on VDD and 5.64% on VSS in the release run of 1.3. The stand-in
+  is the spread analysis of the same layout, bumps and powers above
+  (1.45% on VDD and 1.60% on VSS).
 
 Placement legality, open in release 1.0, passes since the top has a row at
 every height (run record Top placement check: rows at every height).

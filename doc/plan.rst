@@ -9,7 +9,9 @@ We build it in ASAP7 at 850 MHz as eight identical hardened slices
 base, the merge tree and the register ring. Since release 1.1 every slice also
 keeps a copy of its neighbors' edge tile columns, so that the activity filter
 sees across strip edges, and since release 1.2 one ring packet can write a
-setting into every slice. What is seen at the ports and registers of both levels
+setting into every slice. Release 1.3 rebuilds both levels with that function as
+a production base, with groups of spare cells for fixes in metal alone and decap
+in the free sites. What is seen at the ports and registers of both levels
 is given in the interface specification, and the refractory map's new banking in
 the memory-mapping note.
 
@@ -817,3 +819,194 @@ round                     case
                           decisions judged only after the last pass of the rewrite
 ``alias_short_packet``    a three-byte packet to an alias, which changes nothing
 ========================  ============================================================
+
+Release 1.3: a production base with spare cells and decap
+---------------------------------------------------------
+
+The 1.1 layouts, and the 1.2 ECO on them, have no spare cells and no decap. Release 1.2's fix
+therefore had to free fill sites and add cells, so every mask changed. Release 1.3 rebuilds both
+levels with release 1.2's function as a base for the next tape-out, on which a small logic fix
+can be made in metal alone, and fills the free sites with decap rather than bare fill. The
+outline, channels, pins, grid, clock plan, budgets and locked limits are those of releases 1.1
+and 1.2.
+
+Sources
+~~~~~~~
+
+- ``rtl/`` is release 1.2's patched RTL and ``tb/`` its patched benches, with every round of
+  release 1.2 kept. The lock holds both by checksum.
+- The benches add tests for the mutants that survived release 1.1's benches (run record Tests
+  for the surviving mutants).
+- ``eco/``, the ECO stages and the configurations ``evr_slice_eco`` and ``evr_top_eco`` are
+  retired, and ``evr_slice`` and ``evr_top`` are signed off again. The section Release 1.2 above
+  describes the ECO as commit ``60dd989`` holds it, and that commit's ``make signoff`` rebuilds
+  it.
+
+Spare groups
+~~~~~~~~~~~~
+
+A group holds the cells that a small fix needs, all regular-threshold, named
+``spare_NN_ROLE``:
+
+=================  ==============  ============================================
+role               cell            connections
+=================  ==============  ============================================
+``inv_0, inv_1``   INVx1           inputs on ``spare_NN_low``
+``buf``            BUFx2           input on ``spare_NN_low``
+``nand2``          NAND2xp5        inputs on ``spare_NN_high``
+``nor2``           NOR2xp33        inputs on ``spare_NN_low``
+``and2``           AND2x2          inputs on ``spare_NN_low``
+``or2``            OR2x2           inputs on ``spare_NN_low``
+``xor2``           XOR2xp5         inputs on ``spare_NN_low``
+``aoi21``          AOI21xp5        inputs on ``spare_NN_low``
+``oai21``          OAI21xp5        inputs on ``spare_NN_high``
+``ao22``           AO22x1          inputs on ``spare_NN_low``
+``oa22``           OA22x2          inputs on ``spare_NN_low``
+``flop``           SDFHx1          ``D`` on ``spare_NN_low``, ``CLK`` on ``clk``,
+                                   ``SE`` on ``scan_en``, scan in and out on a
+                                   core chain
+``tiehi``          TIEHIx1         drives ``spare_NN_high``
+``tielo``          TIELOx1         drives ``spare_NN_low``
+=================  ==============  ============================================
+
+- Every gate output is left open, and every gate input is tied to the group's own tie cells, so
+  that a fix cuts a tie in metal alone. NAND2 and OAI21 take the high tie so that both tie cells
+  carry loads.
+- The flop is a working scan flop: it is a sink of the ``clk`` tree, and the stitching chains
+  it like any other flop (design review R34). Only its data input is tied.
+- The 15 cells take 5.4 um of sites in two rows, 1.46 um2, at the group's point, clear of the
+  taps. Every cell is locked in place. The gates, the tie cells and both tie nets are
+  dont_touch, so that no repair sizes or removes them. The flop is not, since the tree builder
+  stops at a dont_touch flop.
+- ``flow/spares.tcl`` makes the groups in the placement stage between the two global
+  placements, before the scan stitching, so the incremental placement and the stitching see
+  them.
+
+Grid and spread
+~~~~~~~~~~~~~~~
+
+Every site where the level's logic may stand must lie within 25 um of a group. Those sites are
+the rows less the SRAM halos, the top's row-port band and the rows that the finish stage adds
+beside the slices. The row-port band holds only the row ports' buffers, and the added rows stand
+under placement blockages, so no logic stands in either (design review R36).
+
+- The stage samples those sites every 1.08 um along every fourth row. Half the diagonal of that
+  grid is 0.76 um, so it covers each sample within 24.2 um, and every site then lies within
+  25 um.
+- Each mirror region of the slice first gets two groups on its middle line, at a quarter and
+  at three quarters of its height, and both join the region's group.
+- Candidate points lie on a 2.16 um grid and must hold a whole group on rows, clear of the SRAM
+  halos, the fences and a 2.16 um band along each core edge, where the pins and their buffers
+  stand. A greedy cover then takes the candidate that reaches the most uncovered samples, until
+  every sample is covered.
+- A group whose every sample another group also reaches is dropped, the latest first. The stage
+  fails if a sample that no candidate reached lies more than 24.5 um from a group.
+
+In the slice the groups stand in the channel between the macro columns, the mirror regions and
+the row and decision bands. At the top the merge-node fences cover most of the strip, so the
+groups stand in the free parts of the middle and root bands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 18 22 30
+
+   * - level
+     - groups, cells
+     - share of the level's cells
+     - spread, largest distance to a group
+     - expected
+   * - slice
+     - 21, 315
+     - 1.5% of 21,089 synthesized, 1.1% of 28,531 routed
+     - 24.46 um
+     - 21 groups, 315 cells, 1.5% of about 21,100
+   * - top
+     - 19, 285
+     - 2.4% of 11,827 synthesized, 1.5% of 19,423 routed
+     - 24.85 um
+     - 19 to 22 groups, 285 to 330 cells, 2.4 to 2.8% of about 11,800
+
+The top's share is higher because its cells fill about 15% of its strip, so the spread, and not
+the cell count, sets the number of groups. The spare flops join the core chains in placement
+order, so a slice's core chains hold 919 to 920 flops and the top's full
+core chains 7,867 to 7,876.
+
+The floorplan rule check holds the groups to this plan, on the placed slice in CI and on the
+routed layouts of both levels in the own checks:
+
+- ``spares``: every group has its fifteen cells with their masters, and the line gives the
+  count and the share of the level's cells.
+- ``spare_spread``: the largest distance from a sampled site to a group is at most 25 um.
+- ``spare_ties``: each tie net holds its own tie cell and the group's gate inputs and flop data
+  input alone, and every gate output is open.
+- ``spare_regions`` (slice): each mirror region holds two groups, every cell of them a member of
+  the region's group.
+
+Each rule has a bad input, a copy of the slice broken by a script in ``tests/cases/``, which
+``make own-checks-fail`` expects it to reject.
+
+Decap
+~~~~~
+
+- The finish stage fills after detailed routing. It offers the kit's decap cells of every
+  threshold flavor, widest first (DECAPx10, x6, x4, x2, x1), and then the fillers for what is
+  left of each gap, in one call, since a call must fill each gap whole. Each gap takes the
+  flavor of its neighbors.
+- Decap has M1 of its own. Signals start on M2, and the only M1 of a route is a via's landing
+  inside its own cell's pin, so decap meets no routed shape. Sign-off's DRC and LVS pass on
+  both levels with the decap in (run record Release 1.3 spares and decap).
+- The kit gives decap no Liberty, so no timing, power or drop figure counts it, and no dynamic
+  drop analysis is run. The netlists of the hand-off leave decap out, as they leave out fill.
+- The stage prints the count and area: 37,220 cells of 8,844.8 um2, 96.2% of the free sites,
+  in the slice and 40,696 cells of 10,915.8 um2, 97.8%, at the top.
+- A later functional ECO that needs sites removes decap, as release 1.2 removed fill.
+
+Utilization
+~~~~~~~~~~~
+
+The floorplan rule judges the function's cells, taps and SRAMs over the core and leaves the
+spare groups out by name, as at the freeze that set the outline. It prints the figure with the
+spare groups beside it (design review R35). Decap and fill are spacer cells and count in
+neither figure. The rule's bad input is a copy of the slice with buffers added outside the
+spare groups up to 54% of the core.
+
+The routed slice of release 1.2 stood at 53.43% of its 22,432 um2 core against the rule's 52.5
+to 53.5%, 15.7 um2 below the top of the range. 21 groups of 1.46 um2 add 30.6 um2, 0.14 points,
+which would put the slice at about 53.57%. The outline cannot grow to make room, since the
+slice's 23,358 um2 stands 1 um2 under its goal of at most 23,359 um2, and one 2.16 um step
+adds 137 um2.
+
+=================  ===================================  ===================================
+slice              without the spare groups (judged)    with them
+=================  ===================================  ===================================
+placed             51.75%                               51.88%
+routed             53.36%                               53.50%
+=================  ===================================  ===================================
+
+The cell counts give the spares apart as well: the function's cells were 180,891 in release
+1.2, and in release 1.3 they are 180,539 (8 x 21,089 + 11,827) with
+2,805 (8 x 315 + 285) spare cells beside them.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix on this base changes signal routing and its vias alone: M2 to M5 in the slice and M2 to
+M7 at the top, with the vias from V1 up. It never changes a base layer (diffusion, poly,
+implants, the cells' own M1 shapes) or any cell's place.
+
+- To use a gate, the fix cuts the tie of each input it needs, which is the input's V1 landing
+  and wire to ``spare_NN_low`` or ``spare_NN_high``, and routes the new net to that pin. The
+  gate's output is open and takes the new loads, whose old wires are cut.
+- The spare flop takes a new data input by cutting its low tie. It is already clocked and on a
+  scan chain, so its output must keep its scan connection to the next flop.
+- The group nearest the changed logic is at most 25 um away. The hand-off set lists every
+  group with its cells and places (integration notes, section Spare cells and decap).
+
+Targets
+~~~~~~~
+
+The slice must reach SIGNOFF PASS, and the top SIGNOFF PASS or open on its 'tool:' drop row
+alone. Every own check must pass: flat timing, insertion at most 595 ps, skew at most 100 ps, the summed
+drop at most 2.5%, the SLVT share, the scan flush, the four-state reset and the floorplan rules.
+Mutant scores must be no lower than release 1.2's. The run record Release 1.3 spares and decap
+gives the spares' count, share and spread and the decap's count and area at each level.

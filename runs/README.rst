@@ -52,6 +52,9 @@ make signoff, release 1.1           both   sign-off        +119.2  0        +12.
 1.2 ECO, whole sign-off             slice  sign-off        +48.4   0        +11.7  0         0     53.43%            release_1_2_eco.rst
 1.2 ECO, whole sign-off             top    sign-off        +119.2  0        +12.7  0         0     547.0 x 397.4 um  release_1_2_eco.rst
 make signoff, release 1.2           both   sign-off        +119.2  0        +12.7  0         0     547.0 x 397.4 um  release_1_2.rst
+tests for surviving mutants         both   bench           n/a     n/a      n/a    n/a       n/a   n/a               mutant_survivors.rst
+1.3, first whole run                slice  sign-off        +85.0   0        +13.8  0         0     53.19%            release_1_3.rst
+make signoff, release 1.3           both   sign-off        +116.9  0        +11.8  0         0     547.0 x 397.4 um  release_1_3.rst
 ==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The
@@ -86,3 +89,9 @@ runs that follow it are of the final form (38 cells), made in the development bu
 release run, and failed only their record checks, the top also its levels check (the slice run
 it found had failed its record check) and its 'tool:' drop item. The release row gives the top's
 timing; the slice's ECO in the same run is +48.4 ps and +11.7 ps.
+
+The row of tests for the surviving mutants records bench work on the folded RTL and has no
+layout figures. The release 1.3 rows are the rebuild of both levels with spare groups and decap.
+The first whole run of the rebuilt slice, in the development build, failed its static drop
+(0.68%) and its record check alone. The release row gives the top's timing; the slice's in the
+same run is +64.7 ps and +12.3 ps.

@@ -120,7 +120,7 @@ top lines / branches                99.71 / 99.63%   99.71 / 99.63%
 slice bench runs (simulator time)   31.0 s           31.4 s
 top bench runs (simulator time)     65 s (recorded)  91.5 s
 slice run ``ring``, simulated       74 us            77 us
-top run ``backpressure``, simulated 20 us            26 us
+top run backpressure, simulated     20 us            26 us
 ==================================  ===============  ===============
 
 Coverage reached 551 of 553 lines and 212 of 213 branches at the slice, and 676 of 678 and 266 of

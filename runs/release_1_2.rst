@@ -40,7 +40,9 @@ ECO levels
 
 The top's frozen check passed its 25 items with no change (netlist, placement, clock tree, pins,
 pin order, outline, ports, base layers and the wires of M1 to M9 and V1 to V8), and its levels
-check found the slice ECO's passing run on the new slice GDS.
+check found the slice ECO's passing run on the new slice GDS. The reason in the top
+configuration's ``[frozen]`` table reads "test", a placeholder (run record Release 1.2 ECO,
+section Known defect).
 
 =====================================  =========================  =========================
 figure                                 ``evr_slice_eco``          ``evr_top_eco``

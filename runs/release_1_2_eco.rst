@@ -82,6 +82,18 @@ top's DEF equals the start byte for byte, and the check refuses a final file equ
 as a misnamed start, so the same layout goes to sign-off as a database written by OpenROAD from
 that DEF.
 
+Known defect
+------------
+
+The ``[frozen]`` table of ``signoff/evr_top_eco.toml`` gives its reason as ``reason = "test"``,
+a placeholder from the commit that made the configuration (``43ac366``), which stayed through
+the release commit ``60dd989``. The reason it should give is the plan's (section Release 1.2,
+What is frozen): the top's node leaves the parameter off, so nothing of the top's own logic or
+layout changes, and its base layers are compared for the top's own cells only (design review
+R32). The check passed its 25 items with the placeholder, so no verdict of release 1.2 rests on
+the text. Release 1.3 retires the configuration, so the defect stands in ``60dd989`` and in
+every rebuild of release 1.2 from it.
+
 Timing before and after
 -----------------------
 
