@@ -82,16 +82,16 @@ The totals are the sums of the nets' total capacitance (ground and coupling). Th
 ``wire_capacitance_SS_pf`` figures of sign-off's reports (41.270 and 70.198). A few nets read the same in both
 files:
 
-=====  ======================  ==============
-level  net                     total (fF)
-=====  ======================  ==============
-slice  ``clk``                 0.137
-slice  ``edge_east_out_valid`` 0.205
-slice  ``ring_in_frame``       0.101
-top    ``ring_in_frame``       0.826
-top    ``row_data[243]``       0.132
-top    ``_05632_``             1.833
-=====  ======================  ==============
+=====  ========================  ==============
+level  net                       total (fF)
+=====  ========================  ==============
+slice  ``clk``                   0.137
+slice  ``edge_east_out_valid``   0.205
+slice  ``ring_in_frame``         0.101
+top    ``ring_in_frame``         0.826
+top    ``row_data[243]``         0.132
+top    ``_05632_``               1.833
+=====  ========================  ==============
 
 Read-back against sign-off
 --------------------------
@@ -254,6 +254,35 @@ slice and +1.5 ps at the top, from the kit's clock-gate views. At the top the ne
 of the ring port moved a ``ring_in_data[6]`` path from 13.2 to 14.3 ps, and the session's worst
 shift hold is now ``u_time_base.time_copy[110]`` to ``[111]`` at +14.2 ps against sign-off's
 +12.7 ps behind a clock gate.
+
+Release 1.3
+-----------
+
+``make handoff`` builds the set from the rebuilt layouts of both levels again, and each folder
+gains its list of spare groups (``evr_slice_spares.txt``, ``evr_top_spares.txt``): every spare
+cell with its group, name, master, lower-left corner in um and orientation, from the final DEF.
+The lists of the release run (run record Release 1.3 spares and decap) hold 21 groups and 315
+cells of the slice, in the slice's own coordinates, and 19 groups and 285 cells of the top.
+
+The release run's read-back, in ps:
+
+=====  ======  ===========  ========  ==========  ==========
+level  mode    check        sign-off  read-back   difference
+=====  ======  ===========  ========  ==========  ==========
+slice  func    setup, SS    +64.7     +64.7       0.0
+slice  func    hold, FF     +12.3     +12.3       0.0
+slice  shift   setup, SS    +407.0    +407.0      0.0
+slice  shift   hold, FF     +12.3     +12.3       0.0
+top    func    setup, SS    +116.9    +116.9      0.0
+top    func    hold, FF     +11.8     +11.8       0.0
+top    shift   setup, SS    +657.3    +657.3      0.0
+top    shift   hold, FF     +11.8     +12.7       +0.9
+=====  ======  ===========  ========  ==========  ==========
+
+Every SPEF equals sign-off's (slice 26,117 nets and 39.323 pF, top 21,394 nets and 66.156 pF),
+and ``make handoff-check-fail`` rejected each of its six bad copies. The slice's shift hold now
+reads as sign-off's. The top's +0.9 ps in shift hold was not traced; release 1.2's differences
+there came from the kit's clock-gate views.
 
 Not checked
 -----------
