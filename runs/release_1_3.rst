@@ -119,6 +119,63 @@ top keeps its 'tool:' drop item open: the command's model reads 4.77% on VDD and
 (``fail drop/VDD: 4.7721 % (at most 2), 33.4 mV at u_slice_1 (102.156, 209.52)``), as in
 releases 1.1 and 1.2.
 
+Release run
+-----------
+
+The release sequence ran in a fresh clone of ``09e8dae`` with an empty build folder and the lock
+beside it, each step once the one before had ended:
+
+======================================  ==========  ==============================================
+step                                    wall time   result
+======================================  ==========  ==============================================
+``make signoff SIGNOFF_CORES=14``       46.2 min    exit 0: slice SIGNOFF PASS (28 checks), top
+                                                    SIGNOFF OPEN on ``ir`` alone (28 pass), every
+                                                    own check PASS
+``sha256sum -c`` of the RTL lock        under 1 s   29 of 29 files ``OK``, exit 0
+``make handoff``                        2.4 min     exit 0, read-back in run record Hand-off views
+``make handoff-check-fail``             4 s         exit 0, each of six bad copies rejected
+``signoff run --release``, slice        12.4 min    SIGNOFF PASS, 29 checks
+``signoff run --release``, top          27.2 min    SIGNOFF FAIL on ``ir`` alone, 29 checks pass
+``make slice-routed-picture``           0.4 min     exit 0, both levels' pictures
+``top-routed-picture``
+======================================  ==========  ==============================================
+
+.. code-block:: text
+
+   SIGNOFF PASS evr_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  ir           0 of 2 items passed, 491 s
+           fail drop/VDD: 4.7721 % (at most 2), 33.4 mV at u_slice_1 (102.156, 209.52) [open: tool: ...]
+           fail drop/VSS: 5.6367 % (at most 2), 39.5 mV at u_slice_2 (170.652, 209.52) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 1626 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL evr_top (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+A release run does not accept an open item, so the top fails there on its 'tool:' drop item
+alone; that item was tried again in this run with the sign-off command 1.6d and read as in
+releases 1.1 and 1.2. Its other checks, the record check against the figures that ``make
+signoff`` wrote included, pass.
+
+An earlier run of the same sequence on the same commit, on the machine that the project used
+before, took 98 minutes for ``make signoff`` and recorded the same figures. That machine was
+replaced before its release runs had ended, and their logs were lost with it, so the whole
+sequence ran again on the replacement. Its ``runs/signoff.csv`` equals the earlier run's line for
+line, and the fill and decap counts, the spread and the read-back match, since every stage
+repeats exactly.
+
+Pictures
+--------
+
+Both levels' routed pictures come from the release run's layouts, with the spare groups marked
+in cyan, highlight group 2 (``flow/picture.tcl`` highlighted 315 slice spare cells and
+``flow/top_picture.tcl`` 285 top spare cells):
+
+- ``runs/evr_slice_routed.png``: the slice, with its 21 groups over the channel, the mirror
+  regions (shaded, two groups each) and the row and decision bands;
+- ``runs/evr_top_routed.png``: the die, eight slices over the top's strip, whose groups are
+  too small to see at this scale;
+- ``runs/evr_top_strip.png``: the strip alone at the die's width, cells only, with the clock
+  trunks and the top's 19 groups.
+
 Failures met on the way
 -----------------------
 
