@@ -162,6 +162,18 @@ sequence ran again on the replacement. Its ``runs/signoff.csv`` equals the earli
 line, and the fill and decap counts, the spread and the read-back match, since every stage
 repeats exactly.
 
+CI
+--
+
+CI ran ``.ci/run`` with an empty HOME on a fresh clone of ``7399f2a`` (the release commit's
+sources with this record's documents), alone on the machine: exit 0 in 12.5 minutes (748 s),
+against a limit of 20. Both levels' design, bench, mutant and coverage checks passed (the lock
+check is not applicable in CI, whose clone has no lock beside it), with the same survivors as the
+release run: slice 20 and 29, top 2 and 104. The monitors rejected their bad inputs, and the
+slice's flow to scan stitching, its floorplan and scan rule check, its equivalence check and the
+early runs of both levels passed. A run of a clone of ``09e8dae`` beside the earlier machine's
+release runs had taken 24.3 minutes.
+
 Pictures
 --------
 
@@ -195,8 +207,9 @@ Failures met on the way
   the limit, gave 25 slice and 23 top groups. Finer samples, a search radius 0.8 um inside the
   limit and a pass that drops every group whose sites another group reaches brought that to 21
   and 19.
-- The top bench takes 84 s against the command's 40 s guide (80 s in release 1.2), since
-  the ``status_age`` round adds about 1.5 s and the machine was loaded.
+- The top bench takes 66 s against the command's 40 s guide in the release run's ``make
+  signoff`` (65 s in the top's release run, 69 s in CI; 84 s on the earlier machine beside other
+  runs, 80 s in release 1.2). The ``status_age`` round adds about 1.5 s.
 
 What was not checked
 --------------------

@@ -59,8 +59,8 @@ not accept an open item, so `signoff run --release` fails the top on that item a
 The own checks beside sign-off all pass: flat timing, clock insertion and
 skew, the summed drop, the SLVT share, the scan flush through every chain with the spare flops,
 the four-state reset, the floorplan rules with both utilization figures, and the top's pin
-order. Also short of a guide: the top bench's twelve runs take 84 s
-against the sign-off command's 40 s, which the stall run's timestamp wrap and the quiet time at
+order. Also short of a guide: the top bench's twelve runs take 66 s
+in the release run (65 to 84 s in other runs) against the sign-off command's 40 s, which the stall run's timestamp wrap and the quiet time at
 the start of each run rule out without dropping a round (plan, section Verification; run record
 Top bench run time).
 
