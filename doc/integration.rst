@@ -366,9 +366,9 @@ notes                    ``memory_map.rst``, ``MANIFEST.txt``           ``memory
   Without driving cells a port's input edge is ideal in those sessions, so the
   top's FF session of the release 1.3 run reads its worst hold as +2.3 ps, on
   ``scan_in[1]`` through five hold buffers to ``u_time_base.time_copy[9]/SI``,
-  where the flow's session with the constraints' driving cells reads +11.9 ps
-  and sign-off reads the top's FF hold as +11.8 ps. A chip times that port with
-  its own scan driver.
+  a path that reads +22.0 ps in the same session with the constraints' driving
+  cells (whose worst hold is then +11.9 ps); sign-off reads the top's FF hold as
+  +11.8 ps. A chip times that port with its own scan driver.
 - The SDC of each mode stands alone: every port delay is a number against its
   ``-reference_pin``, and nothing is sourced or read from the environment. The
   SDCs in ``constraints/`` remain their source. The reference pins come from a
