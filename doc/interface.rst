@@ -231,10 +231,8 @@ Refractory filter
 
 Every pixel has a 4-bit age, the coarse time of its last event that passed this
 filter. The coarse time of a half-row is ``coarse = (ts >> coarse_shift) mod 16``
-and ``period`` is the refractory period (0 to 14). ``coarse_shift`` must be 12 or
-less. Above 12 the coarse time has only ``16 - coarse_shift`` changing bits and
-wraps early at every wrap of ``time_now``, so decisions near that wrap differ
-from the unbounded filter.
+and ``period`` is the refractory period. ``REFRACTORY`` keeps ``coarse_shift``
+within 0 to 12 and ``period`` within 0 to 14 (section Slice registers).
 
 - A pixel event is a pixel with its ON bit, its OFF bit or both set. Both bits
   set count as one event and both are kept if it survives.
@@ -678,7 +676,7 @@ Slice registers
 address   name                           access  reset       bits
 ========  =============================  ======  ==========  ==================================================
 0x00      ``CONTROL``                    rw      0x0003      [0] refractory enable, [1] activity enable
-0x01      ``REFRACTORY``                 rw      0x0078      [3:0] ``period`` (a write of 15 stores 14), [7:4] ``coarse_shift`` (0 to 12)
+0x01      ``REFRACTORY``                 rw      0x0078      [3:0] ``period`` (a write of 15 stores 14), [7:4] ``coarse_shift`` (a write of 13 to 15 stores 12)
 0x02      ``ACTIVITY_WINDOW``            rw      0x07D0      [15:0] ``window`` in ticks (2,000)
 0x10      ``STATUS_STROBES``             ro      0           unsolicited strobe transitions, saturating
 0x11      ``STATUS_EVENTS``              ro      0           half-row events written into the FIFO, wrapping
@@ -688,6 +686,25 @@ address   name                           access  reset       bits
 0x41      ``BROADCAST_REFRACTORY``       wo      none        ``REFRACTORY`` of every slice
 0x42      ``BROADCAST_ACTIVITY_WINDOW``  wo      none        ``ACTIVITY_WINDOW`` of every slice
 ========  =============================  ======  ==========  ==================================================
+
+``REFRACTORY`` limits both of its fields as it stores a write:
+
+- A write of 15 to ``period`` stores 14. A period of 15 would let a rewritten
+  expired age wrap back inside the period after one coarse tick.
+- A write of 13, 14 or 15 to ``coarse_shift`` stores 12. Above 12 the coarse time
+  would have fewer than four changing bits and wrap early at every wrap of
+  ``time_now``, and decisions near that wrap would differ from the unbounded
+  filter. Release 1.3 and earlier store 13 to 15 as written.
+- Each field is limited on its own, so a write of 0xFF stores 0xCE, 0xF7 stores
+  0xC7 and 0xBF stores 0xBE. A read returns the stored value.
+- The limits apply to every write whose ``address[5:0]`` is 0x01, that is to
+  0x01 and to the broadcast alias 0x41 alike, and to no other address. Writes to
+  ``CONTROL`` and ``ACTIVITY_WINDOW`` and their aliases are not limited, so
+  ``ACTIVITY_WINDOW`` stores a low byte of 0xFF as 0xFF.
+- The stored value is the one that the core loads. A write that stores the value
+  in force changes no setting and starts no initialization pass, even where the
+  written value differs from it. A write of 15 to ``coarse_shift`` with 12 in
+  force, or of 15 to ``period`` with 14 in force, is such a write.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -701,8 +718,8 @@ address       name             access  reset       bits
 0x40 to 0x42  none             none    none        unknown, because the top's node has no broadcast alias
 ============  ===============  ======  ==========  ==================================================
 
-Registers read back as written, apart from the stored ``period``. Status counters
-and ``STATUS`` are core-side and are cleared by a core reset.
+Registers read back as written, apart from the limits of ``REFRACTORY``. Status
+counters and ``STATUS`` are core-side and are cleared by a core reset.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -762,8 +779,8 @@ in all eight slices, so the slices' three registers take three packets rather
 than 24.
 
 - Every slice node takes a write to an alias as a write to the register at
-  ``address[5:0]``, whatever hop count it receives. That includes the period
-  rule, so a broadcast of period 15 stores 14 in every slice.
+  ``address[5:0]``, whatever hop count it receives. That includes the limits of
+  ``REFRACTORY``, so a broadcast of 0xF0 to 0x41 stores 0xC0 in every slice.
 - Every node forwards an alias packet like any other, with the data unchanged
   and the hop count less one. The hop count of a broadcast write selects
   nothing, and any value may be sent.
@@ -894,8 +911,9 @@ Writing the settings
   (``STATUS_STATE[1]`` low), and grants again when the pass ends. The filters then
   start with no earlier event, as after a core reset, because ages and words
   stored under the old settings would have no meaning under the new ones.
-- Writing the same value again changes nothing. A change that lands during the
-  initialization pass restarts the pass.
+- A write that stores the value in force changes nothing (section Slice
+  registers). A change that lands during the initialization pass restarts the
+  pass.
 - Adjacent slices share their edge tiles, so every slice gets the same filter
   settings, and a change in RUN leaves the edge decisions free for a while
   (section Equal settings). A broadcast write sets a register in every slice

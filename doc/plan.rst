@@ -11,9 +11,10 @@ keeps a copy of its neighbors' edge tile columns, so that the activity filter
 sees across strip edges, and since release 1.2 one ring packet can write a
 setting into every slice. Release 1.3 rebuilds both levels with that function as
 a production base, with groups of spare cells for fixes in metal alone and decap
-in the free sites. What is seen at the ports and registers of both levels
-is given in the interface specification, and the refractory map's new banking in
-the memory-mapping note.
+in the free sites. Release 1.4 bounds ``coarse_shift`` in hardware, as a fix in
+metal alone on the spare gates of the 1.3 slice. What is seen at the ports and
+registers of both levels is given in the interface specification, and the
+refractory map's new banking in the memory-mapping note.
 
 Design
 ------
@@ -1010,3 +1011,199 @@ alone. Every own check must pass: flat timing, insertion at most 595 ps, skew at
 drop at most 2.5%, the SLVT share, the scan flush, the four-state reset and the floorplan rules.
 Mutant scores must be no lower than release 1.2's. The run record Release 1.3 spares and decap
 gives the spares' count, share and spread and the decap's count and area at each level.
+
+Release 1.4: a metal-only fix of the shift setting
+--------------------------------------------------
+
+Release 1.3 left spare groups in both levels so that a small logic fix can be made in metal
+alone. Release 1.4 is the first such fix. It bounds ``coarse_shift`` in hardware and is made on
+the released 1.3 slice, so that the spares, their ties and the flow that uses them are proven
+before a tape-out depends on them. The top's own logic and layout do not change.
+
+Function
+~~~~~~~~
+
+Up to release 1.3 the bound on ``coarse_shift`` (``REFRACTORY[7:4]``) was a rule for software. A
+slice stored a write of 13 to 15 as written, and with such a shift the coarse time wraps early at
+every wrap of ``time_now``, so decisions near that wrap differ from the unbounded filter. In
+release 1.4 the slice node keeps the bound itself, as it already keeps ``period`` below 15.
+
+- A write of 13, 14 or 15 to ``coarse_shift`` stores 12, and a read returns 12. A unicast write
+  to 0x01 and a broadcast to 0x41 behave alike.
+- The period rule is kept, so a write of 0xFF stores 0xCE.
+- The new rule stands beside the period rule in the node's store word
+  (``evr_slice_ring_node``), in the ``ring_clk`` domain. It acts only on a write whose
+  ``address[5:0]`` is 0x01, so the same low byte written to ``CONTROL`` or ``ACTIVITY_WINDOW``
+  is stored unchanged.
+- A write that stores the value in force changes no setting and starts no initialization pass,
+  in the way a write of 15 to ``period`` already does with 14 in force.
+- Nothing in the ``clk`` domain changes, and no flop, clock gate, port or pin is added.
+
+The interface specification gives the rule in section Slice registers.
+
+Logic
+~~~~~
+
+The patched RTL adds one condition on the stored low byte, whose bits we call d7 to d0. The
+node takes that byte from ``ring_in_data``.
+
+- Address. The rule acts when the registered ``write_address[5:0]`` is 0x01. The period rule
+  decodes the same address, so the fix taps its net where the netlist holds one, and rebuilds
+  the decode from the address bits otherwise.
+- Value. ``d7 & d6 & (d5 | d4)`` marks a shift of 13 to 15.
+- Store. Two gates clear bits 5 and 4 of the stored value when both terms hold. Bits 7 and 6
+  are already 1 then, so the field stores 12 with no other change.
+
+We expect 6 to 12 gates, which one to three spare groups near the slice node can give. Where the
+chosen groups have no free gate of the exact type, a gate of another type is used with one input
+tied: an AOI21 serves as a NAND2 or a NOR2, and an AO22 as an AND2 or an OR2. The spare flop is
+not needed.
+
+How the ECO is built
+~~~~~~~~~~~~~~~~~~~~
+
+``rtl/`` and ``tb/`` stay as release 1.3 released them, and the lock's checksums hold them, so
+that make rebuilds the 1.3 databases. ``eco/`` and the configurations ``evr_slice_eco`` and
+``evr_top_eco``, retired in release 1.3, return with new content. The RTL change and the bench
+change are ``eco/rtl.patch`` and ``eco/bench.patch``, which ``make eco-sources`` applies to a
+copy under ``build/eco``, and ``make eco-synth`` synthesizes the patched slice. The fix itself is
+a gate-level patch, written from the RTL difference, that a script applies to the routed 1.3
+slice.
+
+The slice's ECO stage works as follows:
+
+#. It compares the rebuilt 1.3 slice and top with digests of the released 1.3 layouts (the
+   placement and each layer's shapes, without dates) and stops on any difference. The digests
+   are committed with the script that writes them, and the comparison is seen to fail once on a
+   rebuilt base with one cell moved. A rebuild that a tool update or a setting
+   has moved would still pass every frozen item, yet the fix on it would need new base masks
+   against the released part (design review R39).
+#. It finds the changed registers and nets by query.
+#. It reads the layers of the tie connection at each candidate gate input, and of the wiring at
+   each point where the new logic taps an existing net. A tie cell that stands beside its gate
+   can reach it by an M1 jog with no V1, and the router may have added M1 patches at pins, so
+   some ties cannot be cut on V1 to M3 (design review R38). The stage keeps only the gates and
+   taps that V1 to M3 can reach, takes the nearest such groups by distance from the cone's pins,
+   and stops if fewer gates qualify than the fix needs. It reports the candidate and usable
+   gates of each group.
+#. It cuts the ties of the gates it uses and connects them. No cell is added, removed, resized
+   or moved, and fill and decap stay in place, so the base layers are those of release 1.3.
+#. The router completes the changed nets under the layer rules below, and the stage counts the
+   nets it rerouted.
+#. The stage writes the slice's GDS and views (LEF, netlist, SPEF and Liberty at the slow,
+   typical and fast corners) into ``build/flow/evr_slice_eco``.
+
+The slice's pins and abstract do not change, so the top's layout does not change either. The top
+takes the new slice's GDS and views, is timed again with them, and its GDS is merged with the
+slice's into ``build/flow/evr_top_eco``.
+
+Layers
+~~~~~~
+
+We hold M1, M4, V4 and M5 as a fix on few masks would, so the patch may change V1 to V3 and M2
+to M3 alone.
+
+=====================  ==========================================
+layers                 in release 1.4
+=====================  ==========================================
+base layers            held
+M1                     held
+V1, M2, V2, M3, V3     may change
+M4, V4, M5             held
+=====================  ==========================================
+
+The fix adds a load to the write data bit d7, a net that already reaches the three shadow registers,
+the forward register and the read multiplexer, and it moves the D pins of ``REFRACTORY`` bits 5
+and 4. Stripping such nets whole would delete whatever they carry on M1 or M4 (design review
+R37). The routing therefore keeps to these rules:
+
+- No shape on a held layer is removed.
+- A changed net whose 1.3 wiring lies on M2 and M3 alone may be rerouted whole on those layers.
+- A changed net with shapes on a held layer keeps them, and its new pins join it as branches. A
+  V3 that lands on the net's own M4 is allowed.
+- Every other net is fixed wiring from the start, so the nets that the router reroutes are the
+  changed nets alone.
+
+What is frozen
+~~~~~~~~~~~~~~
+
+``signoff/evr_slice_eco.toml`` and ``signoff/evr_top_eco.toml`` include the same locked limits
+as ``evr_slice`` and ``evr_top``. Each has a ``[frozen]`` table against its level's 1.3 final
+database, with a written reason.
+
+=====  ======================================================  ============================
+level  kept                                                    held layers
+=====  ======================================================  ============================
+slice  base layers, placement, clock tree, pins, pin order,    M1, M4, V4, M5
+       outline, ports
+top    netlist, base layers, placement, clock tree, pins, pin  every layer, M1 to M9 and V1
+       order, outline, ports                                   to V8
+=====  ======================================================  ============================
+
+- The sign-off command's own equivalence check proves the patched slice equal to the patched
+  RTL.
+- The top's final layout is its 1.3 layout, and its DEF equals the frozen start byte for byte,
+  which the frozen check refuses as a misnamed start. The configuration reads the same layout as
+  a database written from that DEF, as in release 1.2.
+
+Targets
+~~~~~~~
+
+===========================  =================================================  ==========================
+target                       bound                                              figure or check
+===========================  =================================================  ==========================
+released base                the rebuilt 1.3 slice and top equal their          the ECO stage's comparison
+                             committed digests
+cells changed                0 added, removed, resized and moved at both        ``cells_added``,
+                             levels                                             ``cells_removed``,
+                                                                                ``cells_resized``,
+                                                                                ``cells_moved``
+held layers                  unchanged                                          frozen check
+rerouted nets                the changed nets alone                             the ECO stage's count
+slice sign-off               SIGNOFF PASS                                       verdict
+top sign-off                 SIGNOFF PASS, or OPEN on its 'tool:' drop row      verdict
+                             alone
+bench rounds                 all rounds of release 1.3 and the new rounds       bench check
+                             pass
+own checks                   pass on the ECO's layouts                          own checks
+mutants caught               no fewer than release 1.3's (slice 28/30 and       mutant check
+                             20/20, top 29/30 and 19/20)
+release 1.3 levels           keep their verdicts in the same ``make signoff``   whole runs
+===========================  =================================================  ==========================
+
+The hand-off set of release 1.4 marks the spare cells that the fix uses in each level's spare
+list.
+
+Tests
+~~~~~
+
+The bench patch gives the reference model the new rule and adds the cases below. The broadcast
+case runs in the top bench, which reads slices 0 and 7. Each case on the bound is seen to fail on
+a bench run of the unpatched 1.3 RTL. The other two pass on both and guard the decode against a
+rule that catches too much (design review R40).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - case
+     - on the 1.3 RTL
+   * - unicast writes of 13, 14 and 15 to ``coarse_shift`` read back 12, and the decisions
+       follow a shift of 12
+     - fails
+   * - writes of 0 to 12 to ``coarse_shift`` store as written
+     - passes
+   * - a write of 0xFF to ``REFRACTORY`` stores 0xCE
+     - fails
+   * - the same low byte written to ``ACTIVITY_WINDOW`` and ``CONTROL`` is stored as in
+       release 1.3
+     - passes
+   * - a broadcast of 0xF0 to 0x41 reads back 0xC0 at slices 0 and 7
+     - fails
+   * - a write of 15 to ``coarse_shift`` during a core reset stores 12, and the pass after the
+       reset runs with it
+     - fails
+   * - the same write as the first access after a core reset, and after a ring reset, stores 12
+     - fails
+   * - a write of 15 to ``coarse_shift`` with 12 in force starts no initialization pass
+     - fails
