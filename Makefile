@@ -15,6 +15,7 @@ include tools/tools.mk
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
+-include eco/eco.mk
 
 SLICE_NETLIST = build/synth/evr_slice/evr_slice.v
 TOP_NETLIST = build/synth/evr_top/evr_top.v
@@ -81,38 +82,50 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/evr_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/evr_top.early
 
 # SIGN-OFF
-# Both levels are rebuilt from the sources, then judged whole. The whole runs keep the command's
-# own folders, since the top's power and static drop take each slice's power from the slice's run.
+# Both levels of release 1.3 are rebuilt from the sources and judged whole, then release 1.4 is
+# made on them as a metal fix and judged whole. The whole runs keep the command's own folders,
+# since the top's power and static drop take each slice's power from the slice's run, and the
+# ECO starts from the 1.3 slice's sign-off parasitics.
 signoff:
-	rm -rf build/synth build/flow build/equivalence build/signoff
+	rm -rf build/synth build/flow build/equivalence build/signoff build/eco build/own-checks build/own-checks-eco
 	$(MAKE) synth-slice synth-top slice-final top-final top-views
 	status=0; \
 	signoff run signoff/evr_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/evr_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-synth eco-final eco-ring-paths eco-masks || status=1; \
+	signoff run signoff/evr_slice_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	signoff run signoff/evr_top_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # CI
-# Both levels run their lock, design, bench, mutant and coverage checks. The scrub and status
-# monitors follow the slice's checks, with their bad inputs. Three jobs share the machine's 15
-# cores: the top's checks, whose mutants take longest, the slice's checks, and the slice's flow
-# with its equivalence check and the early runs of both levels.
+# Release 1.4's configurations run their lock, design, bench, mutant and coverage checks on the
+# patched RTL, and release 1.3's their lock and design checks. The scrub and status monitors
+# follow the slice's checks, on the patched RTL, with their bad inputs. Three jobs share the
+# machine's 15 cores: the top's checks, whose mutants take longest, the slice's checks, and the
+# slice's flow with its equivalence check and the early runs of both levels.
 CI_CHECKS = lock,design,bench,mutants,coverage
+CI_BASE_CHECKS = lock,design
 CI_TOP_CORES = 9
 CI_SLICE_CORES = 3
 CI_FLOW_CORES = 3
+ECO_MONITOR_SETTINGS = CHECK_RTL=build/eco/rtl CHECK_TB=build/eco/tb SLICE_DESIGN=designs/evr_slice_eco.json \
+  TOP_DESIGN=designs/evr_top_eco.json CHECKS_BUILD=build/own-checks-eco
 
-ci-slice-checks:
-	signoff run signoff/evr_slice.toml --only $(CI_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice.ci
-	$(MAKE) -k check-monitors check-scrub-monitor-fail check-status-monitor-fail
+ci-slice-checks: eco-sources
+	signoff run signoff/evr_slice_eco.toml --only $(CI_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice_eco.ci
+	signoff run signoff/evr_slice.toml --only $(CI_BASE_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice.ci
+	$(MAKE) -k check-monitors check-scrub-monitor-fail check-status-monitor-fail $(ECO_MONITOR_SETTINGS)
 
-ci-top-checks:
-	signoff run signoff/evr_top.toml --only $(CI_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top.ci
+ci-top-checks: eco-sources
+	signoff run signoff/evr_top_eco.toml --only $(CI_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top_eco.ci
+	signoff run signoff/evr_top.toml --only $(CI_BASE_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top.ci
 
 ci-flow: flow-check equivalence-slice
 	$(MAKE) early SIGNOFF_CORES=$(CI_FLOW_CORES)
 
-ci:
+ci: eco-sources
 	$(MAKE) -k -j 3 --output-sync=target ci-top-checks ci-slice-checks ci-flow
 
 FORCE:
