@@ -330,17 +330,46 @@ proc check_spare_spread {} {
 
 # A tie net holds its own tie cell and the group's gate inputs and flop data input alone. An
 # output counts as open on no net or on a net with no other pin.
+# A metal fix lists the spare gates that it uses, each with the inputs that it took off the ties.
+# Those inputs and the gate's output are on nets of the function, and its other inputs stay tied.
+set spares_used [dict create]
+if {[info exists ::env(USED_SPARES)]} {
+  foreach line [split [string trim [read [open $::env(USED_SPARES)]]] "\n"] {
+    dict set spares_used [lindex $line 0] [lrange $line 1 end]
+  }
+}
+
 proc check_spare_ties {} {
-  global block spare_groups spare_ties
+  global block spare_groups spare_ties spares_used
   set faults {}
   set inputs 0
   set outputs 0
   set flops 0
+  set used 0
   dict for {number members} $spare_groups {
     set prefix spare_$number
     dict for {role cell} $members {
       if {![dict exists $spare_ties $role]} continue
       set tie_net ${prefix}_[dict get $spare_ties $role]
+      if {[dict exists $spares_used [$cell getName]]} {
+        incr used
+        set taken [dict get $spares_used [$cell getName]]
+        foreach iterm [$cell getITerms] {
+          set net [$iterm getNet]
+          set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+          set name [$cell getName]/[[$iterm getMTerm] getName]
+          if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in $taken} {
+            if {$net eq "NULL" || [string match ${prefix}_* $net_name]} {
+              lappend faults "$name is in use but on [expr {$net eq "NULL" ? "no net" : $net_name}]"
+            }
+          } elseif {[$iterm isInputSignal] && $net_name ne $tie_net} {
+            lappend faults "$name is not in use but on [expr {$net eq "NULL" ? "no net" : $net_name}]"
+          } elseif {[$iterm isOutputSignal] && ($net eq "NULL" || [llength [$net getITerms]] < 2)} {
+            lappend faults "$name is in use but drives nothing"
+          }
+        }
+        continue
+      }
       if {$role eq "flop"} {
         incr flops
       }
@@ -384,8 +413,11 @@ proc check_spare_ties {} {
       }
     }
   }
+  if {[dict size $spares_used] && $used != [dict size $spares_used]} {
+    lappend faults "[dict size $spares_used] gates listed in use, $used found"
+  }
   verdict spare_ties [expr {[dict size $spare_groups] > 0 && [llength $faults] == 0}] \
-    "$inputs gate and flop data inputs, $outputs gate outputs, $flops flop clocks and scan enables, [faults_text $faults]"
+    "$inputs gate and flop data inputs, $outputs gate outputs, $flops flop clocks and scan enables, $used gates in use by a fix, [faults_text $faults]"
 }
 
 # Two groups stand in each mirror region, and every cell of theirs is a member of the region's group.
