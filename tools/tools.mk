@@ -4,6 +4,9 @@ PNR = laypnr
 EQUIV_TOOL = eqcheck
 
 KIT_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# The router's own commands that the metal fix uses
+ECO_HOOKS = tools/eco_hooks.tcl
 SRAM_LIBS = $(KIT_LIBS)/fakeram_256x64.lib $(KIT_LIBS)/fakeram7_128x64.lib
 
 # SYNTHESIS
