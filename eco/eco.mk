@@ -53,26 +53,26 @@ eco-slice-views: $(ECO_SLICE_DIR)/evr_slice.lef $(ECO_SLICE_DIR)/evr_slice_slow.
   $(ECO_SLICE_DIR)/evr_slice_typical.lib $(ECO_SLICE_DIR)/evr_slice_fast.lib
 
 $(ECO_SLICE_DIR)/eco.sum: $(BASE_CHECK) $(SLICE_DIR)/6_final.def $(SLICE_SIGNOFF_SPEF)/SS.spef $(SLICE_SIGNOFF_SPEF)/FF.spef \
-		$(SLICE_SDC) eco/spare_fix.tcl eco/wiring.tcl $(BACK_END_COMMON) FORCE
+		$(SLICE_SDC) eco/spare_fix.tcl eco/wiring.tcl $(ECO_HOOKS) $(BACK_END_COMMON) FORCE
 	$(flow_sum)
 
 $(ECO_SLICE_DIR)/eco_scratch.def $(ECO_SLICE_DIR)/changed_nets.txt $(ECO_SLICE_DIR)/branches.txt \
 		$(ECO_SLICE_DIR)/shapes_before.txt &: $(ECO_SLICE_DIR)/eco.sum
 	$(call flow_run,eco/spare_fix.tcl,$(ECO_SLICE_DIR)/5_eco.log,\
 		START=$(SLICE_DIR)/6_final.odb SPEF_SLOW=$(SLICE_SIGNOFF_SPEF)/SS.spef SPEF_FAST=$(SLICE_SIGNOFF_SPEF)/FF.spef \
-		SDC=$(SLICE_SDC) RESULTS=$(ECO_SLICE_DIR),$(STEP_THREADS))
+		SDC=$(SLICE_SDC) RESULTS=$(ECO_SLICE_DIR) ECO_HOOKS=$(ECO_HOOKS),$(STEP_THREADS))
 
 $(ECO_SLICE_DIR)/5_eco.def: $(ECO_SLICE_DIR)/eco_scratch.def eco/splice_def.py
 	$(PYTHON) eco/splice_def.py --start $(SLICE_DIR)/6_final.def --routed $< --changed $(ECO_SLICE_DIR)/changed_nets.txt \
 		--branches $(ECO_SLICE_DIR)/branches.txt --out $@
 
-$(ECO_SLICE_DIR)/finish.sum: $(ECO_SLICE_DIR)/5_eco.def eco/slice_finish.tcl eco/wiring.tcl flow/gds_merge.py \
+$(ECO_SLICE_DIR)/finish.sum: $(ECO_SLICE_DIR)/5_eco.def eco/slice_finish.tcl eco/wiring.tcl $(ECO_HOOKS) flow/gds_merge.py \
 		$(BACK_END_COMMON) FORCE
 	$(flow_sum)
 
 $(ECO_SLICE_DIR)/6_final.odb $(ECO_SLICE_DIR)/6_final.def $(ECO_SLICE_DIR)/6_final.v $(ECO_SLICE_DIR)/6_final.gds \
 		$(ECO_SLICE_DIR)/shapes_after.txt &: $(ECO_SLICE_DIR)/finish.sum
-	$(call flow_run,eco/slice_finish.tcl,$(ECO_SLICE_DIR)/6_final.log,RESULTS=$(ECO_SLICE_DIR),$(STEP_THREADS))
+	$(call flow_run,eco/slice_finish.tcl,$(ECO_SLICE_DIR)/6_final.log,RESULTS=$(ECO_SLICE_DIR) ECO_HOOKS=$(ECO_HOOKS),$(STEP_THREADS))
 	$(PYTHON) eco/compare_shapes.py $(ECO_SLICE_DIR)/shapes_before.txt $(ECO_SLICE_DIR)/shapes_after.txt \
 		--nets $(ECO_SLICE_DIR)/changed_nets.txt > $(ECO_SLICE_DIR)/layers.txt || { cat $(ECO_SLICE_DIR)/layers.txt; exit 1; }
 	@tail -1 $(ECO_SLICE_DIR)/layers.txt

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source $::env(ECO_HOOKS)
 source eco/wiring.tcl
 
 # PATCHED SLICE
@@ -8,12 +9,8 @@ read_def $::env(RESULTS)/5_eco.def
 set block [ord::get_db_block]
 
 # WIRING CHECKS
-set opens [check_wiring]
-detailed_route -check_only -output_drc $::env(RESULTS)/eco_check_drc.rpt -verbose 0
-set markers 0
-if {[file exists $::env(RESULTS)/eco_check_drc.rpt]} {
-  set markers [regexp -all -line {^violation type} [read [open $::env(RESULTS)/eco_check_drc.rpt]]]
-}
+set opens [wiring_faults]
+set markers [routing_violations $::env(RESULTS)/eco_check_drc.rpt]
 puts "eco: $opens wiring faults, $markers routing violations in the patched slice"
 if {$opens > 0 || $markers > 0} {
   error "eco: the patched slice has $opens wiring faults and $markers routing violations"

@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source $::env(ECO_HOOKS)
 
 # START
 # The released 1.3 slice, routed and filled, with sign-off's parasitics of it.
@@ -552,7 +553,7 @@ close $channel
 # ROUTE
 # The changed nets route on M2 and M3. The new pins of a tapped net join its wiring there.
 set_routing_layers -signal M2-M5 -clock M4-M5
-set_net_routing -layers M2-M3 [lmap name [dict keys $changed] {get_nets $name}]
+route_on_layers [lmap name [dict keys $changed] {get_nets $name}] M2-M3
 global_route -verbose
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $::env(RESULTS)/eco_route_drc.rpt -verbose 1
 
