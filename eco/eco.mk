@@ -198,3 +198,16 @@ own-checks-eco: eco-sources
 	$(MAKE) -k $(CHECKS) eco-masks eco-ring-paths $(ECO_CHECK_SETTINGS)
 
 .PHONY: own-checks-eco
+
+# PICTURE
+eco-picture: $(ECO_SLICE_DIR)/evr_slice_eco.png
+
+$(ECO_SLICE_DIR)/evr_slice_eco.png $(ECO_SLICE_DIR)/evr_slice_eco_zoom.png &: $(ECO_SLICE_DIR)/6_final.def \
+		$(ECO_SLICE_DIR)/spares_used.txt $(ECO_SLICE_DIR)/changed_nets.txt eco/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< USED_SPARES=$(ECO_SLICE_DIR)/spares_used.txt CHANGED_NETS=$(ECO_SLICE_DIR)/changed_nets.txt \
+		IMAGE=$(ECO_SLICE_DIR)/evr_slice_eco.png ZOOM_IMAGE=$(ECO_SLICE_DIR)/evr_slice_eco_zoom.png \
+		timeout 900 $(OPENROAD) -no_init -no_splash -gui eco/picture.tcl > $(ECO_SLICE_DIR)/picture.log 2>&1 \
+		|| { tail -20 $(ECO_SLICE_DIR)/picture.log; exit 1; }
+	@grep "^picture:" $(ECO_SLICE_DIR)/picture.log
+
+.PHONY: eco-picture

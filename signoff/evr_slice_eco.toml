@@ -33,6 +33,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The stage changes the pins of 17 nets: seven new ones, two ties, two register inputs and six
+# tapped nets. Every other net keeps its wiring.
+[[goal]]
+figure = "nets_rerouted"
+max = 17
+
 # PORT BUDGETS
 # Each budget is the slice's share of a path that the top or the pixel die completes.
 [[timing.port]]
