@@ -269,7 +269,12 @@ registers and Top registers. Software follows these sequences:
   and then runs its initialization pass under the new ones. Edge decisions stay
   free until every slice's pass has ended, which ``STATUS_STATE[1]`` shows as
   the interface specification, section Equal settings, gives.
-- ``coarse_shift`` must be 12 or less.
+- ``coarse_shift`` (``REFRACTORY[7:4]``) holds 0 to 12. Since release 1.4 a
+  write of 13, 14 or 15 stores 12 and reads back 12, through 0x01 and the alias
+  0x41 alike, as a write of 15 to the period stores 14, so a write of 0xFF
+  stores 0xCE. A write that stores the value in force starts no initialization
+  pass. Releases 1.3 and earlier store 13 to 15 as written, and software for
+  those must keep the shift at 12 or less itself.
 
 Power
 -----
@@ -337,6 +342,29 @@ A metal-only fix uses a group's gates as follows:
   place.
 - A functional ECO that needs new sites removes decap there, as release 1.2
   removed fill.
+
+Release 1.4 is such a fix, on the slice alone (plan, section Release 1.4):
+
+- It uses seven gates of group ``spare_10``, the group nearest the slice's ring
+  node: the AND2, NAND2, OR2, NOR2 and ``inv_0`` as they are, the AO22 as an
+  AND2 with its B inputs left on the low tie, and the OA22 as an AND2 with A2
+  and B2 left on the low tie. The slice's spare list in the hand-off set marks
+  them, with the inputs that left the ties.
+- 17 nets change: the seven new ones, the group's two ties, the two register
+  inputs that moved to the new gates, and six tapped nets (ring data bits 4 to
+  7, the address decode of 0x01 and the ring reset term). Every other net keeps
+  its 1.3 wiring.
+- The masks that change are V1, M2, V2 and M3. M1, V3, M4, V4 and M5 are those
+  of 1.3 when the flat merged shapes are compared, and so are the base layers
+  and every cell's place. The tapped nets keep their M4 and M5 wiring, and the
+  new pins join it on M2 and M3.
+- The slice's abstract is that of 1.3 (its pins are listed in another order),
+  so the top keeps its 1.3 netlist, placement and wiring on every layer. The
+  die's GDS differs from 1.3's in the slice cell alone.
+- Near the ring node, 29 spare gates stay free: five in ``spare_10`` (the
+  second inverter, the buffer, the XOR2, the AOI21 and the OAI21), and twelve
+  each in ``spare_17`` and ``spare_16``, at a mean of 8.4, 13.0 and 28.6 um
+  from the fix's pins. Each of the three groups also keeps its flop.
 
 Hand-off views
 --------------
