@@ -415,7 +415,8 @@ foreach object [lsort -unique $touched] {
 }
 dict for {name how} $changed {
   set net [$block findNet $name]
-  note "net $name: $how, [llength [$net getITerms]] pins, wiring on [join [net_layers $net] {, }]"
+  set layers [join [net_layers $net] {, }]
+  note "net $name: $how, [llength [$net getITerms]] pins, 1.3 wiring on [expr {$layers eq "" ? "no layer" : $layers}]"
 }
 
 # WIRES TO ROUTE AGAIN
@@ -558,7 +559,9 @@ global_route -verbose
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $::env(RESULTS)/eco_route_drc.rpt -verbose 1
 
 foreach name [dict keys $changed] {
-  note "routed $name: [dict get $changed $name], wiring on [join [net_layers [$block findNet $name]] {, }]"
+  set layers [join [net_layers [$block findNet $name]] {, }]
+  set what [expr {[dict exists $branches $name] ? "new branch" : "wiring"}]
+  note "routed $name: [dict get $changed $name], $what on [expr {$layers eq "" ? "no layer" : $layers}]"
 }
 note "rerouted whole: [join $rerouted {, }]"
 set channel [open $::env(RESULTS)/changed_nets.txt w]
