@@ -211,3 +211,11 @@ $(ECO_SLICE_DIR)/evr_slice_eco.png $(ECO_SLICE_DIR)/evr_slice_eco_zoom.png &: $(
 	@grep "^picture:" $(ECO_SLICE_DIR)/picture.log
 
 .PHONY: eco-picture
+
+# The 1.3 slice with the list of gates that 1.4 uses: their taken inputs are still on the ties
+# there, so the spare rule must reject it.
+check-floorplan-used-spares-fail: $(ECO_SLICE_DIR)/spares_used.txt
+	$(call expect_failure,check-floorplan-slice USED_SPARES=$(ECO_SLICE_DIR)/spares_used.txt \
+		FLOORPLAN_SLICE_LOG=$(CHECKS_BUILD)/bad/used_spares_rules.log,$(CHECKS_BUILD)/bad/used_spares.log,^FAIL spare_ties:)
+
+.PHONY: check-floorplan-used-spares-fail
