@@ -188,11 +188,13 @@ eco-masks-fail: $(ECO_SLICE_DIR)/6_final.gds
 
 # OWN CHECKS OF RELEASE 1.4
 # The checks of release 1.3 on the patched layouts, RTL and benches, with sign-off's reports of
-# the ECO levels, and the spare gates in use listed for the floorplan rules.
+# the ECO levels, the spare gates in use listed for the slice's floorplan rules, and the top's
+# drop judged against the database that its sign-off run read.
 ECO_CHECK_SETTINGS = CHECKS_BUILD=build/own-checks-eco SLICE_FINAL=$(ECO_SLICE_DIR) TOP_FINAL=$(ECO_TOP_DIR) \
   SLICE_REPORT=build/signoff/evr_slice_eco/report.json TOP_REPORT=build/signoff/evr_top_eco/report.json \
   IR_CONFIG=signoff/evr_top_eco.toml CHECK_RTL=$(ECO_DIR)/rtl CHECK_TB=$(ECO_DIR)/tb \
-  SLICE_DESIGN=designs/evr_slice_eco.json TOP_DESIGN=designs/evr_top_eco.json USED_SPARES=$(ECO_SLICE_DIR)/spares_used.txt
+  SLICE_DESIGN=designs/evr_slice_eco.json TOP_DESIGN=designs/evr_top_eco.json \
+  SLICE_USED_SPARES=$(ECO_SLICE_DIR)/spares_used.txt TOP_JUDGED=$(ECO_TOP_DIR)/6_final_signoff.odb
 
 own-checks-eco: eco-sources
 	$(MAKE) -k $(CHECKS) eco-masks eco-ring-paths $(ECO_CHECK_SETTINGS)
@@ -215,7 +217,7 @@ $(ECO_SLICE_DIR)/evr_slice_eco.png $(ECO_SLICE_DIR)/evr_slice_eco_zoom.png &: $(
 # The 1.3 slice with the list of gates that 1.4 uses: their taken inputs are still on the ties
 # there, so the spare rule must reject it.
 check-floorplan-used-spares-fail: $(ECO_SLICE_DIR)/spares_used.txt
-	$(call expect_failure,check-floorplan-slice USED_SPARES=$(ECO_SLICE_DIR)/spares_used.txt \
+	$(call expect_failure,check-floorplan-slice SLICE_USED_SPARES=$(ECO_SLICE_DIR)/spares_used.txt \
 		FLOORPLAN_SLICE_LOG=$(CHECKS_BUILD)/bad/used_spares_rules.log,$(CHECKS_BUILD)/bad/used_spares.log,^FAIL spare_ties:)
 
 .PHONY: check-floorplan-used-spares-fail

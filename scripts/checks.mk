@@ -55,13 +55,16 @@ FINAL_PIN_ORDER ?= flow/evr_slice_pins.txt
 FLOORPLAN_SLICE_DEF ?= $(SLICE_FINAL)/6_final.def
 FLOORPLAN_STAGE ?= routed
 FLOORPLAN_SLICE_LOG ?= $(CHECKS_BUILD)/evr_slice/floorplan.log
+# The slice's spare gates that a metal fix uses, which only the slice's rules may read: the top's
+# groups carry the same names.
+SLICE_USED_SPARES ?=
 
 check-floorplan-final: check-floorplan-slice check-floorplan-top
 
 check-floorplan-slice:
 	$(call run_check,scripts/check_floorplan.tcl,$(FLOORPLAN_SLICE_LOG),\
 		STAGE=$(FLOORPLAN_STAGE) LEVEL=evr_slice DEF=$(FLOORPLAN_SLICE_DEF) PIN_ORDER=$(FINAL_PIN_ORDER) \
-		ROUTING_LAYERS=$(SLICE_LAYERS))
+		ROUTING_LAYERS=$(SLICE_LAYERS) $(if $(SLICE_USED_SPARES),USED_SPARES=$(SLICE_USED_SPARES)))
 
 check-floorplan-top:
 	$(call run_check,scripts/check_floorplan.tcl,$(CHECKS_BUILD)/evr_top/floorplan.log,\
