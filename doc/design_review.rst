@@ -12,8 +12,9 @@ that R7 lacked, and R26 to R30 are the findings of the review of its plan.
 Release 1.2 adds broadcast writes of the slices' settings as a functional ECO on
 the 1.1 layouts, and R31 to R33 are the findings of the review of its plan.
 Release 1.3 rebuilds both levels as a production base with spare cell groups and
-decap, and R34 to R36 are the findings of the review of its plan. The table keeps
-the result.
+decap, and R34 to R36 are the findings of the review of its plan. Release 1.4 bounds
+the coarse shift as a metal-only fix with the 1.3 spare gates, and R37 to R40 are
+the findings of the review of its plan. The table keeps the result.
 
 Bench runs are named by level and run (for example slice ``reset_core``) and
 were run in the sign-off command's bench check on the RTL. The scrub and status
@@ -22,7 +23,8 @@ monitors run in every round of both benches in the own check
 named faulty variant must fail with its own error. For R31 to R33 the results
 come from the release 1.2 run of ``make signoff`` (run record Release 1.2), and
 for R34 to R36 from the release 1.3 run (run record Release 1.3 spares and
-decap).
+decap), and for R37 to R40 from the release 1.4 run (run record Release 1.4
+metal-only fix) and the bench runs of run record Release 1.4 benches.
 
 .. list-table::
    :header-rows: 1
@@ -507,6 +509,72 @@ decap).
        input, every group stacked on group 00 (``make
        check-floorplan-spare-spread-fail``):
        rejected, 295.50 um
+   * - R37
+     - The fix adds a spare-gate input to ring data bit 7, a net that already
+       reaches the three registers, the forward register and the read
+       multiplexer, and it moves the D pins of ``REFRACTORY`` bits 5 and 4.
+       Stripping the whole wiring of every net whose pins changed deletes what
+       those nets carry on M1 or M4, so the held layers change, and holding
+       other nets only where the router moved them contradicts a count of
+       rerouted nets.
+     - serious
+     - No shape on a held layer is stripped. A changed net whose 1.3 wiring
+       lies on M2 and M3 alone is routed again whole there. A changed net with
+       wiring on a held layer keeps all of it, and its new pins are routed on M2
+       and M3 to its nearest old pin as a branch, with the old wiring held, and
+       spliced into its 1.3 entry. Every other net is held as fixed wiring from
+       the start, and the stage counts the rerouted nets.
+     - ECO stage: 17 changed nets, five of them (ring data bits 4 to 7 and the
+       ring reset term) joined as branches with their M4 and M5 wiring kept,
+       and the shape comparison of each changed net before and after reads 0
+       held-layer changes. The frozen check of ``evr_slice_eco`` reads 0
+       changes on M4, V4 and M5 and ``nets_rerouted`` = 17, the changed nets
+       alone. Its M1 item counts each new or removed V1 as an M1 change and
+       stays open under a 'tool:' row; the flat merged M1 of the 1.4 GDS equals
+       1.3's (``make eco-masks``)
+   * - R38
+     - A tie cell beside the gate that it ties can reach it by an M1 jog with
+       no V1, and the router may add M1 patches at pins. Cutting such a tie
+       needs an M1 change, so the number of gates near the slice node that V1
+       to M3 can free is not known from the plan.
+     - serious
+     - Before choosing gates, the stage reads by query the layers of the tie
+       net at every candidate input and whether a V1 of the tie reaches the
+       pin, and the layers of each tapped net. It takes only gates and taps
+       that V1 to M3 can reach, and stops if fewer qualify than the fix needs.
+     - ECO stage report: groups ``spare_10``, ``spare_17`` and ``spare_16`` at
+       8.4, 13.0 and 28.6 um from the cone, each with 12 gates, all 12 with
+       every tie on V1 to M3 and reached by a V1. Seven gates of ``spare_10``
+       are used. The frozen check's M1 item: see R37
+   * - R39
+     - The ECO's start is the 1.3 base as ``make signoff`` rebuilds it, and the
+       frozen check compares the patched slice with that rebuild. If a tool
+       update or an unrepeatable step changes the rebuild, every frozen item
+       still passes and the 1.4 GDS needs new base masks against the released
+       part.
+     - serious
+     - Digests of the released 1.3 layouts of both levels (placement, pins,
+       routing by layer, GDS shapes by layer and cell placements, without
+       dates) are committed with the script that makes them. The ECO stage
+       compares the rebuilt base with them first and stops on any difference.
+     - ``make eco-base-check`` in the release run of 1.4: all 467 items equal.
+       A slice copy with one cell moved a site (``make eco-base-check-fail``):
+       rejected on its placement and GDS instance items (run record Release 1.4
+       base digests)
+   * - R40
+     - A rule that every new round fails on the unpatched 1.3 RTL cannot hold:
+       writes of 0 to 12, and the same low byte written to
+       ``ACTIVITY_WINDOW`` and ``CONTROL``, store as written on both.
+     - minor
+     - The rounds on the bound are each seen to fail on 1.3, and the other two
+       pass on both and guard the decode against a clamp that is too wide.
+     - ``make eco-bench-base``: slice and top ``shift_clamp``,
+       ``shift_period_clamp``, ``shift_broadcast``, ``shift_no_pass``,
+       ``shift_core_reset``, ``shift_core_release`` and
+       ``shift_ring_release`` fail on the 1.3 RTL, ``shift_below_bound`` and
+       ``shift_other_registers`` pass; all nine pass on the patched RTL. Mutant
+       scores of the patched RTL: slice 28/30 and 20/20, top 29/30 and 19/20,
+       as in 1.3
 
 Writing the interface specification refined three of the fixes without changing
 the architecture:

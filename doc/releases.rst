@@ -1,17 +1,61 @@
 Releases
 ========
 
-The event readout has had four releases. Release 1.0 built the eight slices and the merge top
+The event readout has had five releases. Release 1.0 built the eight slices and the merge top
 from the first RTL. Release 1.1 added the edge mirrors and links, so that the activity filter
 sees across strip edges, and rebuilt both levels on a taller outline. Release 1.2 added broadcast
-writes of the filter settings as a functional ECO on the 1.1 layouts. Release 1.3 folds that
-change into the sources and rebuilds both levels as a production base with spare cell groups and
-decap. The README gives the sign-off state and targets of release 1.3. This note keeps those of
-the earlier releases, each as its release run left it.
+writes of the filter settings as a functional ECO on the 1.1 layouts. Release 1.3 folded that
+change into the sources and rebuilt both levels as a production base with spare cell groups and
+decap. Release 1.4 bounds the coarse shift in hardware, as a metal-only fix made with the 1.3
+spare gates. The README gives the sign-off state and targets of releases 1.4 and 1.3. This note
+keeps those of the earlier releases, each as its release run left it, and release 1.3's account.
 
 The figures of each release come from one ``make signoff`` run in a fresh clone of its own
 commit. The table of runs is in ``runs/README.rst``, and ``runs/signoff.csv`` holds the recorded
 figures.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``09e8dae``. Its RTL and benches are release 1.2's patched sources, folded
+into ``rtl/`` and ``tb/`` and held by the lock. The benches keep every round of release 1.2 and
+add tests for release 1.1's surviving mutants (run record Tests for the surviving mutants). The
+patches, the ECO stages and the ECO configurations of release 1.2 were retired, so its ``make
+signoff`` builds and signs off ``evr_slice`` and ``evr_top`` alone, with the locked limits of
+releases 1.1 and 1.2 (plan, section Release 1.3; design review R34 to R36).
+
+- Spare cells: each level has groups of 15 cells (twelve gates, a scan flop and two tie cells),
+  every gate input tied and every gate output open, placed so that every site where the level's
+  logic may stand lies within 25 um of a group. The slice has 21 groups (315 cells, 1.5% of its
+  21,089 synthesized cells) and the top 19 (285 cells, 2.4% of its 11,827), with a spread of
+  24.46 um and 24.85 um (run record Release 1.3 spares and decap). The top's share is above the
+  plan's 1 to 2%, since the merge-node fences leave the groups only part of its strip and the
+  spread sets their number.
+- Decap: the finish stage fills the free sites with the kit's decap cells, widest first, and
+  closes the gaps with fillers: 37,220 cells of 8,844.8 um2 (96.2% of the free sites) in the
+  slice, 40,696 cells of 10,915.8 um2 (97.8%) at the top. Decap has no Liberty, so no timing,
+  power or drop figure counts it.
+
+One ``make signoff`` ran in a fresh clone of ``09e8dae`` with an empty build folder and the lock
+beside it (46 minutes, 14 cores for sign-off). It rebuilt both levels from the sources, ran their
+whole sign-off and then the own checks. ``make handoff`` and ``signoff run --release`` on both
+levels followed in the same clone (run record Release 1.3 spares and decap).
+
+Signed off in release 1.3: the slice, ``evr_slice``, SIGNOFF PASS (28 checks; SIGNOFF PASS with
+29 checks, the record check included, in its release run).
+
+Not signed off: the top, ``evr_top``, SIGNOFF OPEN on one item, static IR drop, under its 'tool:'
+row ``evr_top:ir`` in ``signoff/pending``. Its other 28 checks pass. The command's model reads
+4.77% on VDD and 5.64% on VSS against 2.0%. Our spread analysis of the same layout reads 1.45%
+and 1.60%, and 1.73% and 1.87% with the slice's own drop against 2.5%. A release run does not
+accept an open item, so ``signoff run --release`` fails the top on that item alone (its other 29
+checks pass, the record check included). The top bench's twelve runs took 66 s in the release
+run against the 40 s guide. Four mutants of the command's draw survive, because no output at the
+ports differs with them (run record Tests for the surviving mutants).
+
+Later commits up to ``70ece28`` change only documents and run records. Release 1.4 keeps
+``rtl/``, ``tb/`` and every 1.3 build stage, so its ``make signoff`` rebuilds and judges the 1.3
+levels first, and ``09e8dae`` rebuilds release 1.3 alone.
 
 Release 1.2
 -----------
@@ -150,24 +194,30 @@ sign-off's (run record Hand-off views and their read-back).
 Targets and results
 -------------------
 
-The 1.2 column comes from the one ``make signoff`` run of release 1.2 in a fresh clone of commit
-``60dd989`` (the ECO's whole runs and own checks). The 1.1 column comes from the one ``make
+The 1.3 column comes from the one ``make signoff`` run of release 1.3 in a fresh clone of commit
+``09e8dae`` (whole runs of both levels with ``--record``, then the own checks on the same
+layouts), as the README gives it beside release 1.4. The 1.2 column comes from the one ``make
+signoff`` run of release 1.2 in a fresh clone of commit ``60dd989`` (the ECO's whole runs and own
+checks). The 1.1 column comes from the one ``make
 signoff`` run of release 1.1 in a fresh clone of commit ``4b78b54`` (whole runs of both levels
 with ``--record``, then the own checks on the same layouts). The 1.0 column comes from one
 ``make signoff`` run in a fresh clone of commit ``49caed4``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 12 20 20 18 16
+   :widths: 12 10 17 17 17 15 12
 
    * - target
      - specification
+     - release 1.3
      - release 1.2
      - release 1.1
      - release 1.0
      - run
    * - core clock at SS, 0.63 V, 100 C
      - 1.176 ns
+     - slice +64.7 ps setup, +12.3 ps hold at FF; top +116.9 ps, +11.8 ps; flat +56.82 ps
+       setup, +12.11 ps hold at FF
      - slice +48.4 ps setup, +11.7 ps hold at FF; top +119.2 ps, +12.7 ps; flat +55.25 ps
        setup, +12.58 ps hold at FF
      - slice +48.4 ps setup, +11.7 ps hold at FF; top +119.2 ps, +12.7 ps; flat +55.25 ps
@@ -177,6 +227,8 @@ with ``--record``, then the own checks on the same layouts). The 1.0 column come
      - whole runs; own flat timing
    * - edge links, worst pair
      - met at SS and FF
+     - setup +533.12 ps at SS (slices 3 to 4); hold +113.64 ps at FF (4 to 3), +296.47 ps at SS
+       (4 to 3)
      - setup +462.68 ps at SS (slices 2 to 1); hold +130.51 ps at FF (4 to 3), +330.57 ps at SS
        (1 to 2)
      - setup +462.68 ps at SS (slices 2 to 1); hold +130.51 ps at FF (4 to 3), +330.57 ps at SS
@@ -185,23 +237,27 @@ with ``--record``, then the own checks on the same layouts). The 1.0 column come
      - own flat timing
    * - clock insertion to any flop
      - at most 595 ps
+     - 523.5 ps at SS, 351.8 ps at FF
      - 496.6 ps at SS, 345.3 ps at FF
      - 496.6 ps at SS, 345.3 ps at FF
      - 470.3 ps, 322.1 ps
      - own flat clock check
    * - core-domain skew
      - at most 100 ps
+     - 61.0 ps at SS, 42.0 ps at FF
      - 63.7 ps at SS, 55.5 ps at FF
      - 63.7 ps at SS, 55.5 ps at FF
      - 51.9 ps, 43.9 ps
      - own flat clock check
    * - cells, eight slices and top
      - about 177,000
+     - 180,539 synthesized (8 x 21,089 + 11,827), and 2,805 (8 x 315 + 285) spare cells
      - 180,891: release 1.1's 180,843 with 38 cells added and 32 removed a slice
      - 180,843 synthesized (8 x 21,129 + 11,811)
      - 123,418 (8 x 13,951 + 11,810)
      - synthesis
    * - SRAMs
+     - 96
      - 96
      - 96
      - 96 (12 per slice)
@@ -212,9 +268,11 @@ with ``--record``, then the own checks on the same layouts). The 1.0 column come
      - 6
      - 6
      - 6
+     - 6
      - slice bench, ``test=latency``
    * - slice filter rate
      - 500 half-rows per 1,000 cycles
+     - 500
      - 500
      - 500
      - 500
@@ -224,8 +282,10 @@ with ``--record``, then the own checks on the same layouts). The 1.0 column come
      - 1,000
      - 1,000
      - 1,000
+     - 1,000
      - top bench, ``test=workload``
    * - events lost in the storm
+     - 0
      - 0
      - 0
      - 0
@@ -233,6 +293,7 @@ with ``--record``, then the own checks on the same layouts). The 1.0 column come
      - top bench, ``test=workload``
    * - slice utilization
      - 53%
+     - 53.36% routed, 53.50% with the spare groups
      - 53.43% routed
      - 53.43% routed
      - 52.90%
@@ -240,11 +301,13 @@ with ``--record``, then the own checks on the same layouts). The 1.0 column come
    * - slice outline
      - at most 23,359 um2 (19,237 in 1.0)
      - 23,358 um2, unchanged
+     - 23,358 um2, unchanged
      - 63.612 x 367.20 um, 23,358 um2
      - 19,099 um2
      - slice whole run (``die_area_um2``)
    * - die outline
      - at most 217,408 um2 (181,961 in 1.0)
+     - 217,408 um2, unchanged
      - 217,408 um2, unchanged
      - 547.02 x 397.44 um, 217,408 um2
      - 180,779 um2
@@ -254,21 +317,25 @@ with ``--record``, then the own checks on the same layouts). The 1.0 column come
      - 5.08 um
      - 5.08 um
      - 5.08 um
+     - 5.08 um
      - own floorplan check
    * - static IR drop, slice
      - 0.5%
+     - 0.27% VDD, 0.27% VSS (estimate)
      - 0.38% VDD, 0.27% VSS (estimate)
      - 0.38% VDD, 0.27% VSS (estimate: typical-only SRAM views)
      - 0.43% VDD, 0.41% VSS
      - slice whole run
    * - static IR drop, top
      - 2.0%
+     - own analysis 1.45% VDD, 1.60% VSS; the command's model 4.77% and 5.64% (open, 'tool:')
      - own analysis 1.46% VDD, 1.60% VSS; the command's model 4.79% and 5.66% (open, 'tool:')
      - own analysis 1.46% VDD, 1.60% VSS; the command's model 4.79% and 5.66% (open, 'tool:')
      - own 1.80% and 1.52%; command's model 5.29% and 5.90%
      - own ``check-ir-top``, top whole run
    * - static IR drop, both levels
      - 2.5%
+     - 1.73% VDD, 1.87% VSS
      - 1.84% VDD, 1.87% VSS
      - 1.84% VDD, 1.87% VSS
      - 2.23% VDD, 1.93% VSS
@@ -276,17 +343,20 @@ with ``--record``, then the own checks on the same layouts). The 1.0 column come
    * - power
      -
      - slice 54.7 mW (full-rate run), die 441.3 mW
+     - slice 54.5 mW (full-rate run), die 439.5 mW
      - slice 54.7 mW, die 441.3 mW
      - slice 50.3 mW (first bench run), die 405.8 mW
      - whole runs
    * - SLVT share of cells
      - at most 25%
+     - 1.91% over both levels
      - 1.75% over both levels
      - 1.75% over both levels
      - 1.20%
      - own SLVT check
    * - mutants caught
      - 85% of 30, 70% of 20
+     - slice 28/30 and 20/20, top 29/30 and 19/20
      - slice 28/30 and 19/20, top 29/30 and 17/20 (benches with the new rounds)
      - slice 28/30 and 19/20, top 29/30 and 17/20
      - slice 27/30 and 19/20, top 29/30 and 17/20
@@ -296,9 +366,11 @@ with ``--record``, then the own checks on the same layouts). The 1.0 column come
      - slice 99.6% and 99.5%, top 99.7% and 99.6%
      - slice 99.6% and 99.5%, top 99.7% and 99.6%
      - slice 99.6% and 99.5%, top 99.7% and 99.6%
+     - slice 99.6% and 99.5%, top 99.7% and 99.6%
      - whole runs
    * - sign-off
      - SIGNOFF PASS at both levels
+     - slice PASS (28 checks); top OPEN on its 'tool:' item, static IR drop (28 pass)
      - ECO slice PASS (29 checks); ECO top OPEN on its 'tool:' item, static IR drop (29 pass);
        1.1 levels keep their verdicts
      - slice PASS (27 checks); top OPEN on its 'tool:' item, static IR drop (27 pass)

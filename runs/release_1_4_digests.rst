@@ -48,9 +48,9 @@ line in ``build/eco/base_check.txt`` as the stamp for the ECO stage.
    PASS base_check: all 467 items of evr_slice and evr_top equal eco/base_digests.txt
 
 The development build is a copy of the release run's build, and its four final files are equal
-to the released ones byte for byte, so this pass shows that the check reads what it should. It
-does not yet show that a fresh rebuild repeats the release. That comparison comes with the next
-``make signoff``.
+to the released ones byte for byte, so this pass shows that the check reads what it should. The
+release run of 1.4 then made the comparison on a fresh rebuild, in a clone with an empty build
+folder, and it passed with the same line (run record Release 1.4 metal-only fix).
 
 With the top's folder pointed at an empty path, the check failed on the missing files:
 
@@ -90,5 +90,5 @@ digests of the top                 14.4 s
 ``make eco-base-check-fail``       26.9 s
 =================================  ==========
 
-Each run is one Python process with the KLayout module. The check is not part of CI, and no ECO
-stage depends on its stamp yet.
+Each run is one Python process with the KLayout module. The ECO stage depends on the check's
+stamp. CI builds no routed layout, so it does not run the check.
