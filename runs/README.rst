@@ -55,6 +55,10 @@ make signoff, release 1.2           both   sign-off        +119.2  0        +12.
 tests for surviving mutants         both   bench           n/a     n/a      n/a    n/a       n/a   n/a               mutant_survivors.rst
 1.3, first whole run                slice  sign-off        +85.0   0        +13.8  0         0     53.19%            release_1_3.rst
 make signoff, release 1.3           both   sign-off        +116.9  0        +11.8  0         0     547.0 x 397.4 um  release_1_3.rst
+1.4 benches, shift bound            both   bench           n/a     n/a      n/a    n/a       n/a   n/a               release_1_4_bench.rst
+1.4 fix, development                slice  sign-off        +64.7   0        +12.3  0         0     53.50%            release_1_4.rst
+make signoff, release 1.4, first    both   sign-off        +116.9  0        +11.8  0         0     547.0 x 397.4 um  release_1_4.rst
+make signoff, release 1.4           both   sign-off        +116.9  0        +11.8  0         0     547.0 x 397.4 um  release_1_4.rst
 ==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The
@@ -95,3 +99,13 @@ layout figures. The release 1.3 rows are the rebuild of both levels with spare g
 The first whole run of the rebuilt slice, in the development build, failed its static drop
 (0.68%) and its record check alone. The release row gives the top's timing; the slice's in the
 same run is +64.7 ps and +12.3 ps.
+
+The release 1.4 rows are the metal-only fix of the 1.3 slice. The bench row records the shift
+rounds on the patched and the 1.3 RTL and has no layout figures. The development row is the
+fixed slice's run of every check but the function group, which failed the frozen check's M1
+item alone once the patch's comment was mended. The first release run's own checks on the 1.4
+layouts failed on two settings of their own (the top's floorplan rules read the slice's list of
+spare gates in use, and the top's drop was judged against the DEF instead of the database that
+its run read), and the top's levels item failed with the slice's open row. The release row
+gives the top's timing; the fixed slice's in the same run is +64.7 ps and +12.3 ps, with 0 cells
+added, removed, resized or moved and 17 nets rerouted.
