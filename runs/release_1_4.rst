@@ -288,6 +288,15 @@ Both settings were mended (only the slice's rules read the list, and the top's d
 against the database), the top's levels item got its 'tool:' row, and the release run above was
 started from a fresh clone of the new commit.
 
+CI
+--
+
+``.ci/run`` ran on a fresh clone of ``3412648``, whose sources, patches and make files are those
+of the release commit, with an empty HOME and alone on the machine. It passed in 642 s, within
+the 20 minutes that CI aims at. It ran lock, design, bench, mutant and coverage checks on both
+1.4 configurations, lock and design on both 1.3 ones, the monitors with their bad inputs, and the
+slice's flow through placement with its equivalence check and the early runs.
+
 Pictures
 --------
 

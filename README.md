@@ -136,7 +136,8 @@ in every round of both patched benches with their bad inputs. It also runs the s
 through global placement, spare groups and scan stitching included, with its floorplan and scan
 rule check, the equivalence of the placed slice netlist with the RTL, and the early sign-off of
 both levels (the slice on its placed database, the top on its synthesized netlist). The ECO
-stage itself starts from a routed slice, so CI does not run it.
+stage itself starts from a routed slice, so CI does not run it. On a fresh clone of `3412648`
+with an empty HOME, alone on the machine, `.ci/run` passed in 10.7 minutes (642 s).
 
 Other targets:
 - `make synth-slice synth-top`, `make place-slice place-top`;
