@@ -10,12 +10,13 @@ interface, the chip's event formatter and a register ring master.
 
 The port behaviour is given in full in the interface specification. These notes
 give what the chip must provide and what it receives. Figures come from the
-release run of 1.1 (run record Release 1.1 closure), unless
-another run is named. The views that ``make handoff`` builds are listed at the
-end. Release 1.1 adds links and mirrors between neighboring slices, which make
-the slices and the block taller than in release 1.0 (547.02 x 330.48 um).
-Release 1.3 adds groups of spare cells and decap inside both levels, which add no
-pin and change nothing that the chip connects.
+release run of 1.4, one ``make signoff`` in a fresh clone of commit ``78215fb``
+(run record Release 1.4 metal-only fix), unless another run is named. The views
+that ``make handoff`` builds are listed at the end. Release 1.1 adds links and
+mirrors between neighboring slices, which make the slices and the block taller
+than in release 1.0 (547.02 x 330.48 um). Release 1.3 adds groups of spare
+cells and decap inside both levels, which add no pin and change nothing that the
+chip connects.
 
 Instancing and placement
 ------------------------
@@ -110,8 +111,8 @@ clock           ``func``      ``shift``    notes
 ==============  ============  ===========  ===================================
 
 - The block builds its own trees. Insertion delay from the ``clk`` pin to any
-  flop is 496.6 ps at SS and 345.3 ps at FF, against at most 595 ps, with
-  63.7 ps and 55.5 ps of skew over the top and all slices, against at most
+  flop is 523.5 ps at SS and 351.8 ps at FF, against at most 595 ps, with
+  61.0 ps and 42.0 ps of skew over the top and all slices, against at most
   100 ps (own flat clock check, ``make check-flat-clock``).
 - The block's constraints count 35 ps of setup and 10 ps of hold uncertainty
   on both clocks.
@@ -139,10 +140,10 @@ port                         direction   budget      clock
 
 ``row_req``, ``row_strobe``, ``rst_n`` and ``ring_rst_n`` are asynchronous, and
 ``row_sel`` and ``row_data`` are bundled data behind the strobe. The budgets are
-met with the layout's own timing: in the top's whole run of release 1.1 the
-top has +119.2 ps of setup at SS and +12.7 ps of hold at FF over every path,
-and flat timing of both levels together (``make check-flat-timing``) has
-+55.3 ps and +12.6 ps.
+met with the layout's own timing: in the top's whole run the top has
++116.9 ps of setup at SS and +11.8 ps of hold at FF over every path, and flat
+timing of both levels together (``make check-flat-timing``) has +56.82 ps and
++12.11 ps.
 
 Resets
 ------
@@ -157,10 +158,10 @@ mid-traffic with an access at the first active edge after it.
 
 - Core reset alone (``rst_n``): every event held in the block is discarded, the
   status counters and ``STATUS[0]`` clear, and every grant line returns to 0. The
-  ring nodes resend their registers by themselves, and the block grants no row
-  for 4,096 cycles, then runs each slice's initialization pass (256 cycles). A
-  ring access in flight completes, and a write made during the reset acts after
-  it. Software writes nothing.
+  ring nodes resend their registers by themselves, each slice runs its
+  initialization pass (256 cycles) at once, and the block grants no row for
+  4,096 cycles. A ring access in flight completes, and a write made during the
+  reset acts after it. Software writes nothing.
 - Ring reset alone (``ring_rst_n``): the ring nodes' registers return to their
   reset values on the ring side, and a packet cut by the reset is lost.
   Filtering and merging run on with the settings last loaded into the core.
@@ -287,12 +288,12 @@ Power
 - The static IR drop budget is 2.5% on each rail from the bumps to the cells,
   shared as 2.0% for the top's grid and 0.5% inside a slice. The drop above the
   bumps, in the bumps, package and board, is the chip's.
-- The block draws 441.3 mW in the sign-off power checks at the typical corner
+- The block draws 439.5 mW in the sign-off power checks at the typical corner
   and 0.7 V: the top's own cells on its storm workload, and each slice at the
-  54.7 mW of its own full-rate run.
-- The drop inside a slice is 0.38% on VDD and 0.27% on VSS (slice whole run).
-  The top's grid drops 1.46% on VDD and 1.60% on VSS with each slice's current
-  drawn along its supply pins (``make check-ir-top``), 1.84% and 1.87% in all
+  54.5 mW of its own full-rate run.
+- The drop inside a slice is 0.27% on VDD and 0.27% on VSS (slice whole run).
+  The top's grid drops 1.45% on VDD and 1.60% on VSS with each slice's current
+  drawn along its supply pins (``make check-ir-top``), 1.73% and 1.87% in all
   (``make check-ir-total``). The sign-off command's own model, which feeds a
   slice's current in at one point, gives more for the top, and that item stays
   open (see Open items). The run record Top grid and static drop says what the
@@ -370,7 +371,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds one folder for each level under ``build/handoff`` from
-the finished layouts of release 1.3, with the run record Hand-off views and
+the finished layouts of release 1.4, with the run record Hand-off views and
 their read-back. The hand-off set of release 1.2 is built in a clone of its
 commit, ``60dd989``:
 
@@ -439,15 +440,24 @@ Known deviations
 Open items
 ----------
 
-Release 1.3 signs off the slice (SIGNOFF PASS). The top passes every check of
-its whole run but one, which stays open in ``signoff/pending`` under a reason
-that starts with 'tool:', because the sign-off command itself fails on it.
+Neither level is signed off. Each passes every check of its whole run but its
+open items (28 checks pass at each level), and each open item stays in
+``signoff/pending`` under a reason that starts with 'tool:', because the
+sign-off command itself fails on it. The slice is open on one item and the top
+on two:
 
-- ``evr_top:ir``: the command feeds each slice's whole current into its 0.12 um
-  M5 supply pins at one point, mid-slice, and reads
-  4.77% on VDD and 5.64% on VSS in the release run of 1.3. The stand-in
-  is the spread analysis of the same layout, bumps and powers above
-  (1.45% on VDD and 1.60% on VSS).
+- ``evr_slice_eco:frozen:layer/M1``: the frozen check counts each new or
+  removed V1 as a change of M1, since a via's record has a landing on M1, so a
+  fix with spare gates, whose inputs are M1 pins that only a V1 reaches, fails
+  it however the mask stands. It reads 16 changes, all V1s. The stand-in is the
+  mask comparison (``make eco-masks``), in which the flat merged M1 of the
+  slice's GDS equals that of release 1.3, as M4, V4 and M5 do.
+- ``evr_top_eco:ir``: the command feeds each slice's whole current into its
+  0.12 um M5 supply pins at one point, mid-slice, and reads 4.77% on VDD and
+  5.64% on VSS. The stand-in is the spread analysis of the same layout, bumps
+  and powers above (1.45% on VDD and 1.60% on VSS).
+- ``evr_top_eco:levels:evr_slice``: the levels check takes the slice's run as
+  passed only if it says PASS, so it fails with the slice's M1 item.
 
 Placement legality, open in release 1.0, passes since the top has a row at
 every height (run record Top placement check: rows at every height).

@@ -242,6 +242,8 @@ within 0 to 12 and ``period`` within 0 to 14 (section Slice registers).
   ``coarse - period``, which is exactly expired. All other ages are kept.
 - The age is updated for every event that passes this check, whatever the
   activity filter decides.
+- With the filter disabled, every pixel event counts as passed and sets its age
+  to ``coarse``.
 
 Activity filter
 ~~~~~~~~~~~~~~~
@@ -265,8 +267,9 @@ event in it. ``window`` is ``ACTIVITY_WINDOW``.
 - The second half of a row sees the tiles that the first half updated. The
   first half's slot writes the write-back of the whole row (the input events of
   both halves), and the second half takes its window results from the first
-  half's write-back held in registers. Both give the same words and decisions as
-  a second read after the first half's write-back.
+  half's write-back held in registers. Its decisions equal those of a second
+  read after a write-back of the first half's own events, so a second half never
+  sees its own events.
 
 Decision
 ~~~~~~~~
@@ -530,8 +533,9 @@ Timestamps here are compared unwrapped. The benches check these properties:
   ``sev_wm`` at that edge,
 - ``sev_wm`` never decreases outside a core reset, and it is 0 in reset,
 - ``sev_wm`` is never later than the ``time_now`` input,
-- when the slice holds no event and has no unfinished captured row,
-  ``sev_wm`` equals a ``time_now`` value from at most three cycles earlier.
+- when the slice has held no event and no unfinished captured row since the
+  edge before, ``sev_wm`` equals a ``time_now`` value from at most three cycles
+  earlier.
 
 Top
 ---
@@ -551,7 +555,8 @@ every ``PRESCALE`` cycles and wraps. One tick is 1 us at the default of 850.
   it once more. All users therefore see the count two cycles late, in the same
   cycle.
 - After a core reset the time base runs at the reset ``PRESCALE`` until the
-  ring node's resend loads the written value, a few ring cycles later.
+  ring node's resend loads the written value, within the bound of section
+  Configuration crossing.
 - The slice expects ``time_now`` to move by +1 (mod 2^16) at most once a cycle.
 
 Merge order
@@ -582,9 +587,9 @@ between its pop and the next hop. The rules are:
   waits only while the next buffer is full, so that buffer is not empty while
   the event waits and its head bounds the event.
 
-An event that meets empty buffers takes two cycles a level. From the edge at
-which it leaves a slice on ``sev_*`` it is on ``evt_valid`` 7 edges later with
-``evt_ready`` high (three levels, then the port register).
+An event that meets empty buffers takes two cycles a level. From the edge after
+which it is on a slice's ``sev_valid``, it is on ``evt_valid`` 7 edges later
+with ``evt_ready`` high (three levels, then the port register).
 
 The outcome at the event port is:
 
@@ -751,8 +756,9 @@ The outcomes are:
 The core side has a flag, low in a core reset and high from its first load
 after it. The ring side starts a crossing whenever it is idle and the
 synchronized flag is low, as well as when the shadow is dirty. A core reset of
-any length is therefore followed by a resend of all registers. A ring reset
-alone sends nothing.
+any length is therefore followed by a resend of all registers, which loads in
+the core within 12 ``ring_clk`` cycles of the later of the core's and the ring
+side's first active edges. A ring reset alone sends nothing.
 
 Status crossing
 ~~~~~~~~~~~~~~~
@@ -762,8 +768,10 @@ request. The ring side loads its status shadow on the synchronized request and
 acknowledges, and the core side starts a new snapshot once the acknowledge has
 fallen again. A status read returns the ring-side shadow, which is at most 10
 ``ring_clk`` cycles old (up to 9 in the top bench's ``workload`` run). A read is exact when the
-counters have not changed for 10 ``ring_clk`` cycles. A read samples the whole
-16-bit value when byte 1 passes the node.
+counters have not changed for 10 ``ring_clk`` cycles. From a core reset until 12
+``ring_clk`` cycles after its first active edge, a read returns either the last
+snapshot taken before the reset or the cleared counters. A read samples the
+whole 16-bit value when byte 1 passes the node.
 
 The snapshot is taken at one core edge in each round, the edge at which the
 core side raises its request, and it is held unchanged until the next round.
