@@ -12,10 +12,14 @@ include tools/tools.mk
 -include flow/handoff.mk
 
 # SOURCES
+# rtl/ and tb/ hold the sources of release 1.3. The later releases change them by the patches in
+# eco/, which make applies to a copy under build/eco, and the block is built from that copy.
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 SLICE_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
 TOP_RTL := $(SLICE_RTL) $(sort $(wildcard rtl/top/*.sv))
 -include eco/eco.mk
+BUILD_SLICE_RTL = $(addprefix $(ECO_DIR)/,$(SLICE_RTL))
+BUILD_TOP_RTL = $(addprefix $(ECO_DIR)/,$(TOP_RTL))
 
 SLICE_NETLIST = build/synth/evr_slice/evr_slice.v
 TOP_NETLIST = build/synth/evr_top/evr_top.v
@@ -34,17 +38,17 @@ endef
 all: synth-slice synth-top place-slice place-top
 
 # SYNTHESIS
-build/synth/evr_slice/inputs.sha: $(SLICE_RTL) constraints/evr_slice.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+build/synth/evr_slice/inputs.sha: $(BUILD_SLICE_RTL) constraints/evr_slice.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(stamp)
 
 $(SLICE_NETLIST): build/synth/evr_slice/inputs.sha
-	$(call synthesize,evr_slice,$(SLICE_RTL))
+	$(call synthesize,evr_slice,$(BUILD_SLICE_RTL))
 
-build/synth/evr_top/inputs.sha: $(TOP_RTL) constraints/evr_top.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
+build/synth/evr_top/inputs.sha: $(BUILD_TOP_RTL) constraints/evr_top.sdc $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(stamp)
 
 $(TOP_NETLIST): build/synth/evr_top/inputs.sha
-	$(call synthesize,evr_top,$(TOP_RTL))
+	$(call synthesize,evr_top,$(BUILD_TOP_RTL))
 
 synth-slice: $(SLICE_NETLIST)
 synth-top: $(TOP_NETLIST)
@@ -57,18 +61,18 @@ place-top: top-place
 # Placement writes its netlist beside the database.
 $(SLICE_PLACED_NETLIST): build/flow/evr_slice/2_place.odb ;
 
-build/equivalence/evr_slice.sha: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST) $(SLICE_RTL) tools/tools.mk FORCE
+build/equivalence/evr_slice.sha: $(SLICE_PLACED_NETLIST) $(SLICE_NETLIST) $(BUILD_SLICE_RTL) tools/tools.mk FORCE
 	$(stamp)
 
 build/equivalence/evr_slice/proved: build/equivalence/evr_slice.sha
-	$(call equivalence,evr_slice,$(SLICE_PLACED_NETLIST),build/synth/evr_slice/stages,$(SLICE_RTL))
+	$(call equivalence,evr_slice,$(SLICE_PLACED_NETLIST),build/synth/evr_slice/stages,$(BUILD_SLICE_RTL))
 
 equivalence-slice: build/equivalence/evr_slice/proved
 
 # BENCHES
 SIGNOFF_CORES = 8
 
-bench:
+bench: eco-sources
 	signoff run signoff/evr_slice.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/evr_slice.bench
 	signoff run signoff/evr_top.toml --only design,bench -j $(SIGNOFF_CORES) --out build/signoff/evr_top.bench
 
@@ -82,45 +86,34 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/evr_top.toml --early $(TOP_NETLIST) -j $(SIGNOFF_CORES) --out build/signoff/evr_top.early
 
 # SIGN-OFF
-# Both levels of release 1.3 are rebuilt from the sources and judged whole, then release 1.4 is
-# made on them as a metal fix and judged whole. The whole runs keep the command's own folders,
-# since the top's power and static drop take each slice's power from the slice's run, and the
-# ECO starts from the 1.3 slice's sign-off parasitics.
+# Both levels are built from the patched sources and judged whole. The whole runs keep the
+# command's own folders, since the top's power and static drop take each slice's power from the
+# slice's run.
 signoff:
-	rm -rf build/synth build/flow build/equivalence build/signoff build/eco build/own-checks build/own-checks-eco
+	rm -rf build/eco build/synth build/flow build/equivalence build/signoff build/own-checks
 	$(MAKE) synth-slice synth-top slice-final top-final top-views
 	status=0; \
 	signoff run signoff/evr_slice.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	signoff run signoff/evr_top.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) eco-synth eco-final eco-ring-paths eco-masks || status=1; \
-	signoff run signoff/evr_slice_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	signoff run signoff/evr_top_eco.toml -j $(SIGNOFF_CORES) --record || status=1; \
-	$(MAKE) own-checks-eco || status=1; \
 	exit $$status
 
 # CI
-# Release 1.4's configurations run their lock, design, bench, mutant and coverage checks on the
-# patched RTL, and release 1.3's their lock and design checks. The scrub and status monitors
-# follow the slice's checks, on the patched RTL, with their bad inputs. Three jobs share the
-# machine's 15 cores: the top's checks, whose mutants take longest, the slice's checks, and the
-# slice's flow with its equivalence check and the early runs of both levels.
+# Each level runs its lock, design, bench, mutant and coverage checks on the patched sources, and
+# the scrub and status monitors follow the slice's checks with their bad inputs. Three jobs share
+# the machine's 15 cores: the top's checks, whose mutants take longest, the slice's checks, and
+# the slice's flow with its equivalence check and the early runs of both levels.
 CI_CHECKS = lock,design,bench,mutants,coverage
-CI_BASE_CHECKS = lock,design
 CI_TOP_CORES = 9
 CI_SLICE_CORES = 3
 CI_FLOW_CORES = 3
-ECO_MONITOR_SETTINGS = CHECK_RTL=build/eco/rtl CHECK_TB=build/eco/tb SLICE_DESIGN=designs/evr_slice_eco.json \
-  TOP_DESIGN=designs/evr_top_eco.json CHECKS_BUILD=build/own-checks-eco
 
 ci-slice-checks: eco-sources
-	signoff run signoff/evr_slice_eco.toml --only $(CI_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice_eco.ci
-	signoff run signoff/evr_slice.toml --only $(CI_BASE_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice.ci
-	$(MAKE) -k check-monitors check-scrub-monitor-fail check-status-monitor-fail $(ECO_MONITOR_SETTINGS)
+	signoff run signoff/evr_slice.toml --only $(CI_CHECKS) -j $(CI_SLICE_CORES) --out build/signoff/evr_slice.ci
+	$(MAKE) -k check-monitors check-scrub-monitor-fail check-status-monitor-fail
 
 ci-top-checks: eco-sources
-	signoff run signoff/evr_top_eco.toml --only $(CI_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top_eco.ci
-	signoff run signoff/evr_top.toml --only $(CI_BASE_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top.ci
+	signoff run signoff/evr_top.toml --only $(CI_CHECKS) -j $(CI_TOP_CORES) --out build/signoff/evr_top.ci
 
 ci-flow: flow-check equivalence-slice
 	$(MAKE) early SIGNOFF_CORES=$(CI_FLOW_CORES)

@@ -1,35 +1,35 @@
 {
   "top": "evr_top",
   "files": [
-    "rtl/common/evr_clock_gate.sv",
-    "rtl/common/evr_config_crossing.sv",
-    "rtl/common/evr_reset_sync.sv",
-    "rtl/common/evr_ring_link.sv",
-    "rtl/common/evr_ring_node.sv",
-    "rtl/common/evr_sram_128x64.sv",
-    "rtl/common/evr_sram_256x64.sv",
-    "rtl/common/evr_status_crossing.sv",
-    "rtl/common/evr_sync.sv",
-    "rtl/slice/evr_edge_mirror.sv",
-    "rtl/slice/evr_edge_forward.sv",
-    "rtl/slice/evr_activity.sv",
-    "rtl/slice/evr_col_arbiter.sv",
-    "rtl/slice/evr_decision.sv",
-    "rtl/slice/evr_event_fifo.sv",
-    "rtl/slice/evr_refractory.sv",
-    "rtl/slice/evr_refractory_pair.sv",
-    "rtl/slice/evr_row_arbiter.sv",
-    "rtl/slice/evr_row_capture.sv",
-    "rtl/slice/evr_row_sync.sv",
-    "rtl/slice/evr_scrub.sv",
-    "rtl/slice/evr_slice.sv",
-    "rtl/slice/evr_slice_ring_node.sv",
-    "rtl/top/evr_event_port.sv",
-    "rtl/top/evr_merge_buffer.sv",
-    "rtl/top/evr_merge_node.sv",
-    "rtl/top/evr_merge_tree.sv",
-    "rtl/top/evr_time_base.sv",
-    "rtl/top/evr_top.sv"
+    "build/eco/rtl/common/evr_clock_gate.sv",
+    "build/eco/rtl/common/evr_config_crossing.sv",
+    "build/eco/rtl/common/evr_reset_sync.sv",
+    "build/eco/rtl/common/evr_ring_link.sv",
+    "build/eco/rtl/common/evr_ring_node.sv",
+    "build/eco/rtl/common/evr_sram_128x64.sv",
+    "build/eco/rtl/common/evr_sram_256x64.sv",
+    "build/eco/rtl/common/evr_status_crossing.sv",
+    "build/eco/rtl/common/evr_sync.sv",
+    "build/eco/rtl/slice/evr_edge_mirror.sv",
+    "build/eco/rtl/slice/evr_edge_forward.sv",
+    "build/eco/rtl/slice/evr_activity.sv",
+    "build/eco/rtl/slice/evr_col_arbiter.sv",
+    "build/eco/rtl/slice/evr_decision.sv",
+    "build/eco/rtl/slice/evr_event_fifo.sv",
+    "build/eco/rtl/slice/evr_refractory.sv",
+    "build/eco/rtl/slice/evr_refractory_pair.sv",
+    "build/eco/rtl/slice/evr_row_arbiter.sv",
+    "build/eco/rtl/slice/evr_row_capture.sv",
+    "build/eco/rtl/slice/evr_row_sync.sv",
+    "build/eco/rtl/slice/evr_scrub.sv",
+    "build/eco/rtl/slice/evr_slice.sv",
+    "build/eco/rtl/slice/evr_slice_ring_node.sv",
+    "build/eco/rtl/top/evr_event_port.sv",
+    "build/eco/rtl/top/evr_merge_buffer.sv",
+    "build/eco/rtl/top/evr_merge_node.sv",
+    "build/eco/rtl/top/evr_merge_tree.sv",
+    "build/eco/rtl/top/evr_time_base.sv",
+    "build/eco/rtl/top/evr_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -59,10 +59,10 @@
   "bench": {
     "top": "evr_top_tb",
     "files": [
-      "tb/evr_ref_pkg.sv",
-      "tb/evr_top_edge_pkg.sv",
-      "tb/evr_top_tb_strip.sv",
-      "tb/evr_top_tb.sv"
+      "build/eco/tb/evr_ref_pkg.sv",
+      "build/eco/tb/evr_top_edge_pkg.sv",
+      "build/eco/tb/evr_top_tb_strip.sv",
+      "build/eco/tb/evr_top_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -84,7 +84,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "tb/evr_ref_pkg.sv",
+  "model": "build/eco/tb/evr_ref_pkg.sv",
   "macros": [
     "fakeram_256x64",
     "fakeram7_128x64",

@@ -1,6 +1,5 @@
 # HAND-OFF
-# The views of both levels for chip integration, from the finished layouts in the flow's folders:
-# those of release 1.4, the metal fix of the 1.3 slice, with the top that holds it.
+# The views of both levels for chip integration, from the finished layouts in the flow's folders.
 # The targets read those layouts and rebuild none of them, so a missing view fails the hand-off.
 HANDOFF ?= build/handoff
 HANDOFF_JOBS ?= 3
@@ -11,10 +10,10 @@ PYTHON ?= python3
 SIGNOFF_RESULTS ?= build/signoff
 
 # LAYOUTS
-HANDOFF_SLICE_DIR ?= $(FLOW_BUILD)/evr_slice_eco
-HANDOFF_TOP_DIR ?= $(FLOW_BUILD)/evr_top_eco
-HANDOFF_SLICE_SIGNOFF ?= $(SIGNOFF_RESULTS)/evr_slice_eco
-HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_RESULTS)/evr_top_eco
+HANDOFF_SLICE_DIR ?= $(FLOW_BUILD)/evr_slice
+HANDOFF_TOP_DIR ?= $(FLOW_BUILD)/evr_top
+HANDOFF_SLICE_SIGNOFF ?= $(SIGNOFF_RESULTS)/evr_slice
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_RESULTS)/evr_top
 
 SLICE_HANDOFF := $(HANDOFF)/evr_slice
 TOP_HANDOFF := $(HANDOFF)/evr_top
@@ -132,8 +131,7 @@ define spare_list
 endef
 
 $(SLICE_HANDOFF)/evr_slice_spares.txt:
-	$(call spare_list,$(HANDOFF_SLICE_DIR),$(if $(wildcard $(HANDOFF_SLICE_DIR)/spares_used.txt),\
-		USED_SPARES=$(HANDOFF_SLICE_DIR)/spares_used.txt FIX_RELEASE=1.4))
+	$(call spare_list,$(HANDOFF_SLICE_DIR),)
 
 $(TOP_HANDOFF)/evr_top_spares.txt:
 	$(call spare_list,$(HANDOFF_TOP_DIR),SLICE_LEF=$(HANDOFF_SLICE_DIR)/evr_slice.lef)
@@ -197,9 +195,9 @@ handoff-files: $(SLICE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) $(HANDOFF_COMPARISONS
 
 # MANIFESTS
 # The run that made each file: its make stage and the log it came from.
-HANDOFF_SLICE_STAGE ?= make eco-slice-final
-HANDOFF_TOP_STAGE ?= make eco-top-final
-HANDOFF_TOP_VIEWS_STAGE ?= make eco-top-views
+HANDOFF_SLICE_STAGE ?= make slice-final
+HANDOFF_TOP_STAGE ?= make top-final
+HANDOFF_TOP_VIEWS_STAGE ?= make top-views
 
 SLICE_RUNS := \
 	'6_final.gds=$(HANDOFF_SLICE_STAGE), $(HANDOFF_SLICE_DIR)/6_final.log' \

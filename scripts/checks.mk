@@ -19,7 +19,7 @@ CHECK_FAILURES = check-floorplan-final-fail check-floorplan-links-fail check-flo
   check-floorplan-top
 
 # Every check runs, and the target fails if any of them did.
-own-checks:
+own-checks: eco-sources
 	$(MAKE) -k $(CHECKS)
 
 own-checks-fail:
@@ -251,7 +251,7 @@ endef
 # Every scan flop of a level counts, so that the chains must hold them all. At the top that is
 # its own and eight slices' worth.
 SCAN_SLICE_NETLIST ?= $(SLICE_FINAL)/6_final.v
-CHECK_TB ?= tb
+CHECK_TB ?= build/eco/tb
 SCAN_FLUSH_ARGS ?=
 scan_flops = $$(grep -cE '^\s*SDF\w+_ASAP7_75t_\w+ ' $(1))
 
@@ -276,7 +276,7 @@ check-scan-flush-fail: $(CELL_MODELS)
 
 # FOUR-STATE RESET
 # No ring write: the settings come from the ring nodes' own resend after the core reset.
-CHECK_RTL ?= rtl
+CHECK_RTL ?= build/eco/rtl
 CHECK_SLICE_RTL = $(patsubst rtl/%,$(CHECK_RTL)/%,$(SLICE_RTL))
 CHECK_TOP_RTL = $(patsubst rtl/%,$(CHECK_RTL)/%,$(TOP_RTL))
 RESET_SLICE_RTL ?= $(CHECK_SLICE_RTL)
