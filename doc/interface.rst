@@ -318,8 +318,8 @@ scrubber takes every slot that no half-row uses (an idle slot).
   pairs, so the pointer of every pair moves at least once in every 7 cycles, and
   the activity pointer at least once in every 7 cycles apart from its wait after
   a wrap. The scrubber never takes a slot from a row and never withholds a grant.
-- Initialization: the pass starts at the edge after the first configuration
-  load that follows a core reset. It writes all entries of the four pairs (ages
+- Initialization: the pass starts at the second edge after the first
+  configuration load that follows a core reset. It writes all entries of the four pairs (ages
   ``coarse - period``) and of the activity banks (words ``ts - window``) in 256
   cycles, before the first grant. It restarts from entry 0 whenever
   ``REFRACTORY`` or ``ACTIVITY_WINDOW`` changes while it runs, so all entries

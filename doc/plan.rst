@@ -12,7 +12,9 @@ sees across strip edges, and since release 1.2 one ring packet can write a
 setting into every slice. Release 1.3 rebuilds both levels with that function as
 a production base, with groups of spare cells for fixes in metal alone and decap
 in the free sites. Release 1.4 bounds ``coarse_shift`` in hardware, as a fix in
-metal alone on the spare gates of the 1.3 slice. What is seen at the ports and
+metal alone on the spare gates of the 1.3 slice. Release 1.5 holds back the
+first write of every initialization pass by one cycle and lays both levels out
+again. What is seen at the ports and
 registers of both levels is given in the interface specification, and the
 refractory map's new banking in the memory-mapping note.
 
@@ -1207,3 +1209,84 @@ rule that catches too much (design review R40).
      - fails
    * - a write of 15 to ``coarse_shift`` with 12 in force starts no initialization pass
      - fails
+
+Release 1.5: the first write of the initialization pass
+-------------------------------------------------------
+
+Release 1.5 changes when the initialization pass issues its first write. The pass's writes take
+the slot constants of the refractory and activity filters (``coarse``, ``expired_age`` and
+``expired_word``), which are registered a cycle ahead from the slot time and the settings in
+force. In the first cycle of a pass those registers can still hold the slot time from before the
+first configuration load after a core reset, or the settings in force before a change in RUN.
+
+Function
+~~~~~~~~
+
+- The pass issues no write in its first cycle. Its first write comes a cycle later, so it starts
+  at the second edge after the first configuration load that follows a core reset (interface
+  specification, section Scrub and initialization), and a pass in RUN starts a cycle after the
+  rows in flight have left the filters.
+- Every write of a pass, and every link word that it sends, takes the slice's time and the
+  settings of that pass. A pass still sends 256 link words on consecutive edges.
+- A pass that restarts under a settings change goes on at the next edge, as before, since the
+  settings in force take the loaded ones at the same edge.
+- Nothing else changes: a flop (``init_started`` in ``evr_scrub``) and one gate are added in
+  the ``clk`` domain, and no port, pin or register changes.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+The release lays both levels out again from the patched sources rather than wiring spare cells.
+The fix needs a register with its reset besides gates, and a new layout goes through the flow
+and every sign-off item as the earlier full releases did, where a fix on spare gates leaves the
+frozen check's M1 item open under its 'tool:' row (release 1.4). ``rtl/`` and ``tb/`` stay as
+release 1.3 released them. ``eco/init_pass_rtl.patch`` and ``eco/init_pass_bench.patch`` follow
+release 1.4's patches in the copy under ``build/eco``, and synthesis, layout, equivalence and
+sign-off read that copy. ``signoff/evr_slice.toml`` and ``signoff/evr_top.toml`` judge the new
+layouts, with no frozen table. The release 1.4 stages, its configurations ``evr_slice_eco`` and
+``evr_top_eco`` and its digests stay in ``eco/`` and ``signoff/`` outside the build and CI, and
+run at commit ``78215fb``.
+
+Targets
+~~~~~~~
+
+====================  =====================================================  ==================
+target                bound                                                  figure or check
+====================  =====================================================  ==================
+slice sign-off        SIGNOFF PASS                                           verdict
+top sign-off          SIGNOFF PASS, or OPEN on its 'tool:' drop row alone    verdict
+bench rounds          all rounds of release 1.4 and the new rounds pass      bench check
+new rounds            each fails on the release 1.4 RTL                      bench run on 1.4
+own checks            pass on the new layouts                                own checks
+mutants caught        no fewer than release 1.4's (slice 28/30 and 20/20,    mutant check
+                      top 29/30 and 19/20)
+====================  =====================================================  ==================
+
+
+Tests
+~~~~~
+
+The bench patch adds four rounds to the slice bench, at the end of its ``ring`` run. Each checks
+that a pass sends 256 link words on consecutive edges, tile rows 0 to 127 twice, each with the
+slice's time less the pass's window, and each is seen to fail on a bench run of the release 1.4
+RTL (``make init-pass-bench-base``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - round
+     - case
+   * - ``init_core_reset``
+     - a core reset with the refractory filter alone at the default settings, a tick of 850
+       cycles and ``time_now`` at 0x068C (coarse 13) at the first active edge; rows 0 and 1,
+       every pixel ON in both halves, give four events with every pixel after the quiet time
+   * - ``init_core_reset_traffic``
+     - the same after a core reset of 300 cycles in mid-traffic, during which the coarse time
+       moves from 7 to 8
+   * - ``init_settings_run``
+     - an idle slice in RUN takes one write of ``ACTIVITY_WINDOW`` (0x07D0 to 0x1234), then one of
+       ``REFRACTORY`` (0x0085 to 0x0086); no link word carries the old window
+   * - ``init_settings_restart``
+     - a second window write lands during the pass; the pass restarts from tile row 0 under the
+       new window
