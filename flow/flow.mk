@@ -145,8 +145,8 @@ $(TOP_DIR)/1_floorplan.odb $(TOP_DIR)/1_floorplan.def &: $(TOP_DIR)/floorplan.su
 		NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) RESULTS=$(TOP_DIR) \
 		SLICE_LEF=$(SLICE_DIR)/evr_slice_placed.lef SLICE_LIB=$(SLICE_DIR)/evr_slice_placed_slow.lib)
 
-$(TOP_DIR)/place.sum: $(TOP_DIR)/1_floorplan.def $(TOP_SDC) \
-		flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
+$(TOP_DIR)/place.sum: $(TOP_DIR)/1_floorplan.def $(TOP_SDC) $(SLICE_DIR)/evr_slice_placed.lef \
+		$(SLICE_DIR)/evr_slice_placed_slow.lib flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) FORCE
 	$(flow_sum)
 
 $(TOP_DIR)/2_place.odb $(TOP_DIR)/2_place.def &: $(TOP_DIR)/place.sum
