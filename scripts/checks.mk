@@ -15,7 +15,7 @@ CHECK_FAILURES = check-floorplan-final-fail check-floorplan-links-fail check-flo
   check-ir-top-fail check-ir-total-fail check-scan-flush-fail \
   check-reset-x-fail check-scrub-monitor-fail check-status-monitor-fail
 
-.PHONY: own-checks own-checks-fail $(CHECKS) $(CHECK_FAILURES) check-parasitics check-floorplan-slice check-ir-top check-ir-total-sum \
+.PHONY: own-checks own-checks-fail $(CHECKS) $(CHECK_FAILURES) report-slice-clock-stage check-parasitics check-floorplan-slice check-ir-top check-ir-total-sum \
   check-floorplan-top
 
 # Every check runs, and the target fails if any of them did.
@@ -173,6 +173,16 @@ check-flat-timing-fail:
 		$(CHECKS_BUILD)/bad/flat_timing.log,^FAIL hold_top_to_slice)
 
 # FLAT CLOCK TREE
+# The slice's share of the insertion delay at each corner, against the plan's stage budget. It
+# reports and judges nothing.
+report-slice-clock-stage: check-parasitics
+	@for corner in slow fast; do \
+	  env $(FLAT_ENVIRONMENT) SDC=constraints/evr_top.sdc SIGNOFF_MODE=func CORNERS=$$corner \
+	    $(PNR) -exit -no_init -threads $(CHECK_THREADS) scripts/slice_clock_stage.tcl \
+	    > $(CHECKS_BUILD)/slice_clock_stage_$$corner.log 2>&1 || { tail -5 $(CHECKS_BUILD)/slice_clock_stage_$$corner.log; exit 1; }; \
+	  grep "^slice stage:" $(CHECKS_BUILD)/slice_clock_stage_$$corner.log; \
+	done
+
 check-flat-clock: check-parasitics
 	$(call run_check,scripts/flat_clock.tcl,$(CHECKS_BUILD)/flat_clock_slow.log,\
 		$(FLAT_ENVIRONMENT) SDC=constraints/evr_top.sdc SIGNOFF_MODE=func CORNERS=slow)
