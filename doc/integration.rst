@@ -10,8 +10,8 @@ interface, the chip's event formatter and a register ring master.
 
 The port behaviour is given in full in the interface specification. These notes
 give what the chip must provide and what it receives. Figures come from the
-release run of 1.4, one ``make signoff`` in a fresh clone of commit ``78215fb``
-(run record Release 1.4 metal-only fix), unless another run is named. The views
+release run of 1.5, one ``make signoff`` in a fresh clone of commit ``656476e``
+(run record Release 1.5 initialization pass), unless another run is named. The views
 that ``make handoff`` builds are listed at the end. Release 1.1 adds links and
 mirrors between neighboring slices, which make the slices and the block taller
 than in release 1.0 (547.02 x 330.48 um). Release 1.3 adds groups of spare
@@ -111,8 +111,8 @@ clock           ``func``      ``shift``    notes
 ==============  ============  ===========  ===================================
 
 - The block builds its own trees. Insertion delay from the ``clk`` pin to any
-  flop is 523.5 ps at SS and 351.8 ps at FF, against at most 595 ps, with
-  61.0 ps and 42.0 ps of skew over the top and all slices, against at most
+  flop is 534.6 ps at SS and 358.9 ps at FF, against at most 595 ps, with
+  70.1 ps and 48.5 ps of skew over the top and all slices, against at most
   100 ps (own flat clock check, ``make check-flat-clock``).
 - The block's constraints count 35 ps of setup and 10 ps of hold uncertainty
   on both clocks.
@@ -141,9 +141,9 @@ port                         direction   budget      clock
 ``row_req``, ``row_strobe``, ``rst_n`` and ``ring_rst_n`` are asynchronous, and
 ``row_sel`` and ``row_data`` are bundled data behind the strobe. The budgets are
 met with the layout's own timing: in the top's whole run the top has
-+116.9 ps of setup at SS and +11.8 ps of hold at FF over every path, and flat
-timing of both levels together (``make check-flat-timing``) has +56.82 ps and
-+12.11 ps.
++138.3 ps of setup at SS and +11.4 ps of hold at FF over every path, and flat
+timing of both levels together (``make check-flat-timing``) has +76.59 ps and
++10.99 ps.
 
 Resets
 ------
@@ -288,12 +288,12 @@ Power
 - The static IR drop budget is 2.5% on each rail from the bumps to the cells,
   shared as 2.0% for the top's grid and 0.5% inside a slice. The drop above the
   bumps, in the bumps, package and board, is the chip's.
-- The block draws 439.5 mW in the sign-off power checks at the typical corner
+- The block draws 439.4 mW in the sign-off power checks at the typical corner
   and 0.7 V: the top's own cells on its storm workload, and each slice at the
   54.5 mW of its own full-rate run.
-- The drop inside a slice is 0.27% on VDD and 0.27% on VSS (slice whole run).
+- The drop inside a slice is 0.36% on VDD and 0.29% on VSS (slice whole run).
   The top's grid drops 1.45% on VDD and 1.60% on VSS with each slice's current
-  drawn along its supply pins (``make check-ir-top``), 1.73% and 1.87% in all
+  drawn along its supply pins (``make check-ir-top``), 1.81% and 1.89% in all
   (``make check-ir-total``). The sign-off command's own model, which feeds a
   slice's current in at one point, gives more for the top, and that item stays
   open (see Open items). The run record Top grid and static drop says what the
@@ -344,34 +344,14 @@ A metal-only fix uses a group's gates as follows:
 - A functional ECO that needs new sites removes decap there, as release 1.2
   removed fill.
 
-Release 1.4 is such a fix, on the slice alone (plan, section Release 1.4):
-
-- It uses seven gates of group ``spare_10``, the group nearest the slice's ring
-  node: the AND2, NAND2, OR2, NOR2 and ``inv_0`` as they are, the AO22 as an
-  AND2 with its B inputs left on the low tie, and the OA22 as an AND2 with A2
-  and B2 left on the low tie. The slice's spare list in the hand-off set marks
-  them, with the inputs that left the ties.
-- 17 nets change: the seven new ones, the group's two ties, the two register
-  inputs that moved to the new gates, and six tapped nets (ring data bits 4 to
-  7, the address decode of 0x01 and the ring reset term). Every other net keeps
-  its 1.3 wiring.
-- The masks that change are V1, M2, V2 and M3. M1, V3, M4, V4 and M5 are those
-  of 1.3 when the flat merged shapes are compared, and so are the base layers
-  and every cell's place. The tapped nets keep their M4 and M5 wiring, and the
-  new pins join it on M2 and M3.
-- The slice's abstract is that of 1.3 (its pins are listed in another order),
-  so the top keeps its 1.3 netlist, placement and wiring on every layer. The
-  die's GDS differs from 1.3's in the slice cell alone.
-- Near the ring node, 29 spare gates stay free: five in ``spare_10`` (the
-  second inverter, the buffer, the XOR2, the AOI21 and the OAI21), and twelve
-  each in ``spare_17`` and ``spare_16``, at a mean of 8.4, 13.0 and 28.6 um
-  from the fix's pins. Each of the three groups also keeps its flop.
+Every spare gate and flop of the delivered layouts is free, with its inputs on
+their ties.
 
 Hand-off views
 --------------
 
 ``make handoff`` builds one folder for each level under ``build/handoff`` from
-the finished layouts of release 1.4, with the run record Hand-off views and
+the finished layouts of release 1.5, with the run record Hand-off views and
 their read-back. The hand-off set of release 1.2 is built in a clone of its
 commit, ``60dd989``:
 
@@ -440,24 +420,14 @@ Known deviations
 Open items
 ----------
 
-Neither level is signed off. Each passes every check of its whole run but its
-open items (28 checks pass at each level), and each open item stays in
-``signoff/pending`` under a reason that starts with 'tool:', because the
-sign-off command itself fails on it. The slice is open on one item and the top
-on two:
+The slice is signed off (SIGNOFF PASS). The top passes every check of its whole
+run but one, which stays open in ``signoff/pending`` under a reason that starts
+with 'tool:', because the sign-off command itself fails on it.
 
-- ``evr_slice_eco:frozen:layer/M1``: the frozen check counts each new or
-  removed V1 as a change of M1, since a via's record has a landing on M1, so a
-  fix with spare gates, whose inputs are M1 pins that only a V1 reaches, fails
-  it however the mask stands. It reads 16 changes, all V1s. The stand-in is the
-  mask comparison (``make eco-masks``), in which the flat merged M1 of the
-  slice's GDS equals that of release 1.3, as M4, V4 and M5 do.
-- ``evr_top_eco:ir``: the command feeds each slice's whole current into its
-  0.12 um M5 supply pins at one point, mid-slice, and reads 4.77% on VDD and
-  5.64% on VSS. The stand-in is the spread analysis of the same layout, bumps
-  and powers above (1.45% on VDD and 1.60% on VSS).
-- ``evr_top_eco:levels:evr_slice``: the levels check takes the slice's run as
-  passed only if it says PASS, so it fails with the slice's M1 item.
+- ``evr_top:ir``: the command feeds each slice's whole current into its 0.12 um
+  M5 supply pins at one point, mid-slice, and reads 4.77% on VDD and 5.64% on
+  VSS. The stand-in is the spread analysis of the same layout, bumps and powers
+  above (1.45% on VDD and 1.60% on VSS).
 
 Placement legality, open in release 1.0, passes since the top has a row at
 every height (run record Top placement check: rows at every height).

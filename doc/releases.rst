@@ -1,18 +1,64 @@
 Releases
 ========
 
-The event readout has had five releases. Release 1.0 built the eight slices and the merge top
+The event readout has had six releases. Release 1.0 built the eight slices and the merge top
 from the first RTL. Release 1.1 added the edge mirrors and links, so that the activity filter
 sees across strip edges, and rebuilt both levels on a taller outline. Release 1.2 added broadcast
 writes of the filter settings as a functional ECO on the 1.1 layouts. Release 1.3 folded that
 change into the sources and rebuilt both levels as a production base with spare cell groups and
-decap. Release 1.4 bounds the coarse shift in hardware, as a metal-only fix made with the 1.3
-spare gates. The README gives the sign-off state and targets of releases 1.4 and 1.3. This note
-keeps those of the earlier releases, each as its release run left it, and release 1.3's account.
+decap. Release 1.4 bounded the coarse shift in hardware, as a metal-only fix made with the 1.3
+spare gates. Release 1.5 holds back the first write of the initialization pass by one cycle and
+lays both levels out again. The README gives the sign-off state and targets of releases 1.5 and
+1.4. This note keeps those of the earlier releases, each as its release run left it, and the
+accounts of releases 1.4 and 1.3.
 
 The figures of each release come from one ``make signoff`` run in a fresh clone of its own
 commit. The table of runs is in ``runs/README.rst``, and ``runs/signoff.csv`` holds the recorded
 figures.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``78215fb``. A write of 13, 14 or 15 to ``coarse_shift``
+(``REFRACTORY[7:4]``) stores 12, through the unicast address 0x01 and the broadcast alias 0x41
+alike, and a write that stores the value in force starts no initialization pass (plan, section
+Release 1.4; design review R37 to R40). ``rtl/`` and ``tb/`` kept release 1.3's sources, and the
+change was in ``eco/rtl.patch`` and ``eco/bench.patch``.
+
+- The fix used seven gates of the spare group nearest the slice's ring node, five as they are and
+  the AO22 and OA22 as AND2 gates with inputs left on their ties. No cell was added, removed,
+  resized or moved, and 17 nets changed, routed on M2 and M3 with every other net held (run
+  record Release 1.4 metal-only fix).
+- The masks that changed were V1, M2, V2 and M3. The top kept its 1.3 layout on every layer and
+  took the new slice GDS and views.
+
+One ``make signoff`` ran in a fresh clone of ``78215fb`` with an empty build folder and the lock
+beside it (99 minutes, 14 cores for sign-off). It rebuilt the 1.3 levels, checked them against
+the digests of the released 1.3 layouts in all 467 items, ran their whole sign-off and own
+checks, then made the fix and ran the whole sign-off of both 1.4 levels and the own checks on
+their layouts. ``make handoff`` and ``signoff run --release`` on both 1.4 levels followed in the
+same clone.
+
+Signed off in release 1.4: nothing. Both levels were open on 'tool:' rows alone, and every other
+check passed:
+
+- ``evr_slice_eco``, SIGNOFF OPEN on the frozen check's M1 item (28 checks pass). The command
+  counts each new or removed V1 as a change of M1, since a via's record has a landing on M1, so
+  a fix with spare gates fails it however the mask stands. It read 16 changes, all V1s, and the
+  flat merged M1, M4, V4 and M5 of the 1.4 slice GDS equalled 1.3's (``make eco-masks``).
+- ``evr_top_eco``, SIGNOFF OPEN on static IR drop (4.77% and 5.64% by the command's model, 1.45%
+  and 1.60% by our spread analysis, 1.73% and 1.87% with the slice's own drop) and on the levels
+  item, which takes the slice's run as passed only if it says PASS (28 checks pass).
+- The release 1.3 levels kept their verdicts in the same run, and ``signoff run --release``
+  failed both 1.4 levels on their open items alone.
+
+Timing, clocks, drop, power and the benches' figures were those of release 1.3. The four mutants
+of release 1.3 survived, and the top bench's twelve runs took 76 s against the 40 s guide.
+
+Later commits up to ``fd00e1c`` change only documents and run records. Release 1.5 lays both
+levels out again from the patched sources, so its build no longer includes the ECO stages, which
+stay in ``eco/metal_fix.mk`` with the configurations ``evr_slice_eco`` and ``evr_top_eco`` and
+the base digests, and run at ``78215fb``.
 
 Release 1.3
 -----------
@@ -53,9 +99,8 @@ checks pass, the record check included). The top bench's twelve runs took 66 s i
 run against the 40 s guide. Four mutants of the command's draw survive, because no output at the
 ports differs with them (run record Tests for the surviving mutants).
 
-Later commits up to ``70ece28`` change only documents and run records. Release 1.4 keeps
-``rtl/``, ``tb/`` and every 1.3 build stage, so its ``make signoff`` rebuilds and judges the 1.3
-levels first, and ``09e8dae`` rebuilds release 1.3 alone.
+Later commits up to ``70ece28`` change only documents and run records. ``rtl/`` and ``tb/``
+still hold release 1.3's sources, and ``09e8dae`` rebuilds release 1.3 alone.
 
 Release 1.2
 -----------
@@ -196,7 +241,7 @@ Targets and results
 
 The 1.3 column comes from the one ``make signoff`` run of release 1.3 in a fresh clone of commit
 ``09e8dae`` (whole runs of both levels with ``--record``, then the own checks on the same
-layouts), as the README gives it beside release 1.4. The 1.2 column comes from the one ``make
+layouts). The README gives release 1.4's targets beside release 1.5's. The 1.2 column comes from the one ``make
 signoff`` run of release 1.2 in a fresh clone of commit ``60dd989`` (the ECO's whole runs and own
 checks). The 1.1 column comes from the one ``make
 signoff`` run of release 1.1 in a fresh clone of commit ``4b78b54`` (whole runs of both levels

@@ -59,6 +59,10 @@ make signoff, release 1.3           both   sign-off        +116.9  0        +11.
 1.4 fix, development                slice  sign-off        +64.7   0        +12.3  0         0     53.50%            release_1_4.rst
 make signoff, release 1.4, first    both   sign-off        +116.9  0        +11.8  0         0     547.0 x 397.4 um  release_1_4.rst
 make signoff, release 1.4           both   sign-off        +116.9  0        +11.8  0         0     547.0 x 397.4 um  release_1_4.rst
+1.5 init pass, first form           slice  bench           n/a     n/a      n/a    n/a       n/a   n/a               release_1_5.rst
+1.5 development, whole run          slice  sign-off        +48.5   0        +13.5  0         0     53.43%            release_1_5.rst
+1.5 development, stale placement    top    sign-off        +134.3  0        +6.8   0         0     547.0 x 397.4 um  release_1_5.rst
+make signoff, release 1.5           both   sign-off        +138.3  0        +11.4  0         0     547.0 x 397.4 um  release_1_5.rst
 ==================================  =====  ==============  ======  =======  =====  ========  ====  ================  ========================
 
 The synthesis rows come from the synthesis tool's own timing with ideal clocks and no wires. The
