@@ -209,6 +209,17 @@ read-back leaves untimed in shift. The top's hold reads 0.2 ps more in both mode
 1.4 read the same in ``func``. We traced neither path.
 
 
+CI
+--
+
+``.ci/run`` ran on a fresh clone of ``8ab728b``, whose sources, patches and make files are those
+of the release commit with the fix of the top placement's stamp, with an empty HOME and alone on
+the machine. It passed in 718 s, within the 20 minutes that CI aims at. It ran lock, design,
+bench, mutant and coverage checks on both configurations, the monitors with their bad inputs, and
+the slice's flow through placement with its equivalence check and the early runs. A first try
+with the whole environment cleared stopped at once, since the kit's path was gone with it, and
+the run above kept the environment and emptied HOME alone.
+
 Pictures
 --------
 

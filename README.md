@@ -120,7 +120,9 @@ configurations (`evr_slice`, `evr_top`, on the patched RTL and benches), and the
 monitors in every round of both benches with their bad inputs. It also runs the slice's flow
 through global placement, spare groups and scan stitching included, with its floorplan and scan
 rule check, the equivalence of the placed slice netlist with the RTL, and the early sign-off of
-both levels (the slice on its placed database, the top on its synthesized netlist).
+both levels (the slice on its placed database, the top on its synthesized netlist). On a fresh
+clone of `8ab728b` with an empty HOME, alone on the machine, `.ci/run` passed in 12.0 minutes
+(718 s).
 
 Other targets:
 - `make eco-sources`: the patched RTL and benches under `build/eco`;
