@@ -213,7 +213,7 @@ CI
 --
 
 ``.ci/run`` ran on a fresh clone of ``8ab728b``, whose sources, patches and make files are those
-of the release commit with the fix of the top placement's stamp, with an empty HOME and alone on
+of the release commit with the fix of the top placement's stamp and the clock stage report added, with an empty HOME and alone on
 the machine. It passed in 718 s, within the 20 minutes that CI aims at. It ran lock, design,
 bench, mutant and coverage checks on both configurations, the monitors with their bad inputs, and
 the slice's flow through placement with its equivalence check and the early runs. A first try
