@@ -228,6 +228,22 @@ release 1.5, and ``runs/evr_top_strip.png`` the top's strip (``make slice-routed
 top-routed-picture`` in the development build, whose layouts equal the release build's). The
 earlier run records that show these files by name now show the release 1.5 layouts.
 
+'tool:' rows tried again
+------------------------
+
+The sign-off command on this machine is version 1.6d. Its drop model reads the 1.5 top as it read
+every top since 1.1 (section Release run), so ``evr_top:ir`` stays. The rows of release 1.4's
+configurations no longer arise, since the build no longer runs them. To try the slice's M1 row
+once more, release 1.4 was rebuilt in a clone of ``78215fb``: the 1.3 levels through their views,
+the slice's sign-off parasitics, the ECO stage and its frozen check alone. The rebuilt 1.3 base
+equalled the released digests (``PASS base_check: all 467 items of evr_slice and evr_top equal
+eco/base_digests.txt``), and the frozen check read the M1 item as in both release runs of 1.4:
+
+.. code-block:: text
+
+   OPEN  frozen       10 of 11 items passed, 57 s
+           fail layer/M1: 16 changes: _14331_ (VIA12 new at 7.101 24.075), _14990_ (VIA12 gone from 15.363 22.455), ...
+
 Failures on the way
 -------------------
 
