@@ -412,8 +412,8 @@ Known deviations
   change of the filter settings until every pass has ended. The tiles beyond
   slices 0 and 7 lie outside the array and count as inactive.
 - Cell count: the block has
-  180,539 (8 x 21,089 + 11,827) cells at synthesis,
-  2.0% above the estimate of about 177,000 and
+  180,811 (8 x 21,123 + 11,827) cells at synthesis,
+  2.2% above the estimate of about 177,000 and
   inside the planned range, and 2,805 (8 x 315 + 285) spare
   cells besides. The FIFO depth stays at 20.
 
